@@ -1,0 +1,71 @@
+# Deming-BM top level: limits from the specification
+kind = "block"
+kit = "asap7"
+cells = 30000                  # ceiling: twice the top's own estimate of 15,000
+
+[timing]
+max_delay_ns = 0.833           # a crossing or asynchronous input is bounded by one core period
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.833              # 1.2 GHz core
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "hclk"
+modes = ["func"]
+period_ns = 2.5                # 400 MHz AHB fabric, asynchronous to clk
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0               # 100 MHz scan shift
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.port]]
+name = ["ig*"]
+modes = ["func"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = ["eg*"]
+modes = ["func"]
+input_ns = [0.0, 0.333]
+output_ns = [0.0, 0.333]
+
+[[timing.port]]
+name = ["sch*"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["pfc*"]
+modes = ["func"]
+input_ns = [0.0, 0.458]
+output_ns = [0.0, 0.458]
+
+[[timing.port]]
+name = ["ahb*"]
+modes = ["func"]
+input_ns = [0.0, 1.25]
+output_ns = [0.0, 1.25]
+
+[limits]
+ir_drop_pct = 2.0              # top share of the 3% per rail; the bank partition takes 1.0%
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeram_256x128 = 4.0
+macro_mw.fakeregfile_128x64 = 2.0
+macro_mw.fakeregfile_64x64 = 1.5
+
+[[goal]]
+figure = "bench_writes_per_cycle"   # FIGURE writes_per_cycle from the sustained workload
+min = 1.96
