@@ -1,0 +1,820 @@
+==============================
+Deming-BM Design Specification
+==============================
+
+Deming-BM is the shared packet buffer of one 800G pipe. Two ingress ports write 64-byte cells into
+four bank partitions, and two egress ports read them back when the egress scheduler asks for a
+packet. A queue manager keeps 16 packet lists (two egress ports by eight classes) over the 1,024
+cells of the buffer. Admission charges every cell to a lossless pool with PFC headroom, a lossy
+pool, or a shared pool lent between the two. When a lossless queue stays paused too long, the trim
+unit cuts its head packets down to their first cell and moves them to a lossy class.
+
+The block runs at 1.2 GHz in ASAP7 and must take two cell writes and give two cell reads every
+cycle. The clock comes from the line rate. Two 400GbE ports carrying 65-byte packets deliver 2.35
+billion cells a second, because a 65-byte packet needs two cells and arrives every 1.7 ns on each
+port. At 1.2 GHz that is 0.98 cells a cycle per port, so we need 1.96 writes a cycle in total.
+
+The top level ``dbm_top`` holds admission, write steering, the queue manager, trimming, the egress
+muxes and the AHB registers. The bank partition ``dbm_bank`` is hardened once and placed four times
+(``u_bank0`` to ``u_bank3``). Our first estimate was about 23,000 cells in each bank and 15,000
+at the top, with 28 SRAM macros in all, and the bank's synthesis figures are under Sizing. The
+ports, registers and every cycle-level rule are in the Deming-BM Interface Specification. This
+document gives the architecture, floorplan, clocking and budgets.
+
+
+Cell flow
+=========
+
+We follow one packet through the block as an example. A 130-byte IPv4 packet of class 2 arrives on
+ingress port 0 for egress port 1. It needs three cells, the last one holding 2 bytes.
+
+Write
+-----
+
+Each cell is registered at the west edge, charged to its pool, and steered to a bank. Egress port 0
+has banks 0 and 1 as its home banks and egress port 1 has banks 2 and 3. Steering picks a home bank
+that has write-buffer room and a free cell index, preferring one that is not being read and has the
+emptiest buffer. A cell goes to the other pair only when both home banks are out of room or
+indices. Our three cells land in banks 2 and 3, and later reads of egress port 1 come almost only
+from those two banks, so the two read ports rarely meet on one bank. Without home banks the two
+in-order read ports meet on one of four banks a quarter of the time, which we estimated at about
+1.78 reads a cycle whatever the buffer depth.
+
+The cell index comes from a short queue of four free indices that each bank keeps filled from its
+free-cell bitmap. The cell waits in the bank's write buffer and is written to the cell SRAMs in a
+cycle when the bank is not read. A write that has waited 16 cycles takes its bank ahead of a read,
+so no entry starves. Each bank returns a write-done strobe for every cell and link it writes.
+
+A packet is appended to its queue only when all its cells and links are written, and only after
+every older packet of the same ingress port has been appended. The first rule means a read never
+finds a cell still in a write buffer. The second keeps the packets of one flow in order even when
+an earlier packet waits in a busy bank while a later one is written at once.
+
+Credits
+-------
+
+The write buffers are the ingress storage, and there is no other input FIFO. A credit stands for a
+usable entry, which is an empty write-buffer entry in a bank that also has an unreserved free cell
+index. The block returns a credit only while the usable entries exceed the credits outstanding plus
+the cells in flight. An admitted cell therefore always finds a bank with room and an index, and
+when the banks run out of indices the MACs are held back rather than cells lost. Each ingress port
+holds at most half of the 4 x ``WB_DEPTH`` entries, which is 8 credits at the planned depth of 4.
+A credit comes back when its cell leaves a write buffer for the SRAM, or at once when admission
+drops the cell.
+
+The credit loop runs from the freed entry through the credit register, the MAC, the ingress
+register, steering and bank capture back into the buffer. It must be at most 5 cycles, and the
+Interface Specification gives its cycle-by-cycle timing. The loop and the depth together set the
+throughput (see Sizing below).
+
+Links
+-----
+
+Each descriptor holds the addresses of the first three cells of its packet. The link store in each
+bank holds, for cell i, the address of cell i+3 of the same packet. The ingress side keeps the last
+three cell addresses of every packet in progress and writes link(i) when cell i+3 is allocated.
+
+On the read side, a read of cell i returns link(i) three cycles after it was issued, just in time
+to issue cell i+3. One egress port can thus read one cell a cycle from a packet of any length. The
+loop runs from the issue register through the bank's link store (whose read address is not
+registered at the partition boundary) and the bank link register back to the issue register. Our
+three-cell packet needs no link at all, because the descriptor holds all three addresses. Returned
+links go into a three-entry address queue in each dequeue engine, so a read that loses a
+bank conflict delays its chain by a cycle and drops nothing. A cell address is
+{bank[1:0], index[7:0]}.
+
+Descriptors
+-----------
+
+A packet's descriptor is stored at the address of its head cell, so allocating the head cell also
+allocates the descriptor and no descriptor free list is needed. Descriptor SRAM {bank, index[7]}
+holds it at word index[6:0]. The 64-bit descriptor holds the next descriptor, the addresses of
+cells 1 and 2, the cell count, the bytes in the last cell, the class, the ingress port, the IPv4
+flag, the arrival time and the lossless and trimmed flags.
+
+An append writes the new descriptor and links it behind the tail with a masked write of the tail's
+next field. Each queue keeps its head descriptor and the following one in a head cache, so one port
+can take a packet from the same queue every two cycles. When the queue's tail sits in the head
+cache, the append also updates the cached next field or fills the empty following slot, and a
+refill read that meets a pending write to the same descriptor takes the write data. Without this a
+packet appended behind a cached tail would be lost with everything after it.
+
+Read
+----
+
+The scheduler asks for one packet of one class queue of its own port, in our example class 2 of
+egress port 1. The dequeue engine pops the head packet, issues its cells in order to their banks,
+and frees each cell as it is read. Each bank returns the cell's data and link. When both engines
+want one bank in one cycle, priority alternates between them.
+
+Seven registers lie between the request pins and the egress pins: the request register, the head
+cache response, the issue register, the SRAM, the bank read register, the bank output register
+(after the header rewrite) and the egress register. The first cell therefore leaves 7 cycles after
+the request is taken. The limit is 8 cycles without a bank conflict, and a testbench assertion
+checks it. A request for a queue that holds no packet, for example one that trim has just emptied,
+is taken and answered with an empty response.
+
+Trim
+----
+
+Each lossless queue has a pause timer that counts while its class is paused on its egress port
+(``pfc_pause``) and the queue is not empty. At the programmed timeout the trim unit takes head
+packets one at a time for as long as the condition holds. It pops the packet from the lossless
+queue through the same head-cache path as a dequeue, so a packet is either dequeued or trimmed and
+never both. It always finishes a packet it has popped and checks the pause again only before the
+next one.
+
+The trim unit then frees the payload cells (cell 1 onward). It finds them by link-only reads in idle
+bank cycles. Each cell is freed in the same command that reads its own link, so a link is never read
+after its cell has been freed. Link-only reads and frees use the bank's ordinary read command with
+the data read turned off. The unit keeps cell 0, marks the descriptor trimmed with a count of one,
+moves the lossless charge to the lossy pool and appends the packet to the configured lossy queue of
+the same egress port. As the trimmed cell leaves its bank, the bank sets DSCP to the trim codepoint,
+cuts the IPv4 total length to the 64-byte frame and updates the header checksum incrementally.
+
+Admission
+---------
+
+RoCE classes go to the lossless pool and Ultra Ethernet classes to the lossy pool, and either may
+borrow from the shared pool. At reset classes 0 to 3 are lossless, so our class 2 packet is charged
+one cell at a time to the lossless pool and to the count of ingress port 0 and class 2. Lossless
+cells are never dropped. They are charged one at a time, and per-class XOFF to the ingress MAC rises
+at its threshold so that the headroom can take the cells still in flight. A lossy packet is admitted
+or dropped whole at its first cell. To be admitted it must fit its full length into the lossy and
+shared pools, taken from the length field or 144 cells (a 9,216-byte frame) when the length is
+unknown. Without this reservation two lossy jumbo frames admitted near the limit could grow 286
+cells past it and take the lossless headroom.
+
+The occupancy registers take up to two charges and all releases in one cycle, and the next cycle's
+check reads the updated values. Both cells of one cycle are checked in port order, port 1 seeing
+port 0's charge. Every release names the ingress port from the descriptor, so a dequeued lossless
+cell lowers the XOFF count of the port it came in on. The Interface Specification gives the exact
+rules.
+
+
+Units and memories
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 30
+
+   * - Module
+     - Contents
+     - Placed in
+   * - ``dbm_ingress``
+     - ingress registers, credits, admission, steering, link generation, in-order write tracker
+     - west end of the north strip, core band
+   * - ``dbm_qmgr``
+     - queue lists, head cache (about 2,000 flops), eight descriptor SRAMs, queue status
+     - core band
+   * - ``dbm_trim``
+     - pause timers, trim sequencer
+     - core band
+   * - ``dbm_read``
+     - dequeue engines, read arbiter, per-bank issue registers, egress muxes and registers
+     - engines near the notch, issue registers beside each bank, egress in the south strip
+   * - ``dbm_regs``
+     - AHB-Lite slave, clock-domain crossing, configuration registers and counters
+     - core band, beside the AHB pins
+   * - ``dbm_top``
+     - reset synchronizers, bank reset registers, the units above
+     - whole outline
+   * - ``dbm_bank``
+     - write capture for both buses, write buffer, bank arbiter, cell SRAMs, link store with its
+       write queue, free-cell bitmap with its index queue, read pipeline with header rewrite
+     - four partitions
+
+SRAMs, clock gates and synchronizers are instantiated only through the wrappers
+``dbm_sram_256x128``, ``dbm_rf_64x64``, ``dbm_rf_128x64``, ``dbm_clock_gate``, ``dbm_sync`` and
+``dbm_reset_sync``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 16 10 26
+
+   * - Memory
+     - Macro
+     - Size (um)
+     - Count
+     - Use
+   * - cell data, 256 x 128, single port
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 4 a bank, 16
+     - one 128-bit quarter of every cell
+   * - link store, 64 x 64, masked, 1R1W
+     - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - 1 a bank, 4
+     - four 16-bit link slots a word
+   * - descriptors, 128 x 64, masked, 1R1W
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 8 at the top
+     - 1,024 descriptors
+
+The kit's SRAM views are typical only, so sign-off derates them by 10%. Their clock to output is
+0.218 ns (0.240 ns derated) and their setup and hold are 0.050 ns. The kit has no usable simulation
+model of the register files, so the project keeps its own models of all three macros.
+
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 0.833 ns (1.2 GHz)
+     - everything except the AHB slave
+   * - ``hclk``
+     - 2.5 ns (400 MHz), asynchronous to ``clk``
+     - AHB-Lite slave and its half of the crossing
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 0.833 ns, ``hclk`` 2.5 ns
+   * - ``shift``
+     - 1
+     - 1
+     - both 10 ns (100 MHz)
+
+In ``shift`` the scan chains shift. Each clock has its own chains, so no chain crosses between
+domains. ``test_mode`` holds every internal reset released, and ``scan_en`` is the test enable of
+every clock gate.
+
+Resets
+------
+
+``rst_n`` (core) and ``hresetn`` (fabric) are asynchronous active-low pins. Three synchronizers turn
+them into synchronous resets. Each clears its first two flops asynchronously and passes the result
+through two plain flops. Its output therefore falls at the second rising clock edge after the pin
+falls and rises at the fourth edge after the pin rises, and both changes are synchronous. We need
+the assertion synchronous too, because logic outside that reset samples it (the crossing, the bank
+reset registers). An asynchronous assertion could reach those flops in the middle of a cycle and be
+seen in different cycles by different flops. All other flops use a plain synchronous reset, because
+the kit has no scan flop with an asynchronous reset and we want all of them in the scan chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synchronizer
+     - From
+     - Clock
+     - Resets
+   * - core
+     - ``rst_n``
+     - ``clk``
+     - all core logic, and the banks through one register each
+   * - fabric
+     - ``hresetn``
+     - ``hclk``
+     - the AHB slave
+   * - crossing
+     - ``hresetn``
+     - ``clk``
+     - the core half of the AHB crossing
+
+A core reset alone clears all buffer state, the queues, the pools, the counters and the
+configuration. The core half of the AHB crossing keeps running, because it is reset by the
+crossing synchronizer and not by the core reset. While the core is in reset it answers every
+forwarded access with an error and never touches a register, so the AHB master sees ERROR for any
+reset width and no write is replayed after the reset. After a core reset the block returns credits
+only once every bank has refilled its queue of free indices. The ingress MACs' credit counters must
+be cleared by the same reset, as the Deming-BM Integration Notes require.
+
+A fabric reset alone resets the AHB slave and both halves of its crossing. Traffic, configuration
+and counters are untouched. No port accepts a transfer while the logic behind it is in reset. The
+Interface Specification, section Resets, lists what every port does during each reset.
+
+
+Floorplan
+=========
+
+The outline is an L in a bounding box of 590 by 270 um. The egress scheduler of this pipe fills a
+notch about 295 um wide and 40 um deep in the northeast quarter. The floorplan follows the data
+flow. Writes come in at the west edge and run east along a north strip, each bank takes its writes
+and commands on its north edge and gives read data on its south edge, and read data runs along a
+south strip to the egress pins on the south edge.
+
+.. code-block:: text
+
+     270 +------------------------------+
+         | core band (40 um)            |   notch (egress scheduler)
+     230 +------------------------------+-----------------------------+
+     ig  | north strip (54 um)                                        |
+     176 +-------------+-+-------------+-+-------------+-+-------------+
+         |    bank 0   | |    bank 1   | |    bank 2   | |    bank 3   |
+         |  135 x 135  | |             | |             | |             |
+      41 +-------------+-+-------------+-+-------------+-+-------------+
+         | south strip (41 um)                                        |
+       0 +------------------------------------------------------------+
+                eg0                              eg1
+         0                            295                           590
+
+From south to north the heights are the south strip (41 um), the banks (135 um), the north strip
+(54 um) and the core band (40 um), 270 um in all. Across, four banks of 135 um with three channels
+of 12 um take 576 um, and about 7 um at each end between the outer banks and the outline keeps the
+top's rows and power connections, which gives 590 um.
+
+Banks
+-----
+
+The four banks sit side by side across the middle, all in the same orientation, so one abstract
+serves all four placements. Each bank is cut into four slices of about 34 um, one for each cell
+SRAM and its 128-bit quarter of the buses. The SRAMs stand upright along the bank's south edge with
+their pin column (all pins on one long side, on M4) facing about 17 um of logic in their own slice.
+They are mirrored in pairs, so SRAMs 0 and 1 face each other across a shared channel of logic, as
+do SRAMs 2 and 3, and SRAMs 1 and 2 stand back to back in the middle. Read data leaves from the
+lowest pins and runs down to the south edge, and write data comes down from the north edge. The link
+store and the bank's control sit near the north edge, close to the read-command pins, because the
+read address goes into the SRAMs without a register.
+
+Strips and core band
+--------------------
+
+The north strip runs above all four banks, from the ingress registers at the west end to bank 3.
+It carries both write buses, the link writes, the read commands and the bank status back to
+steering, and under the notch it is the only way to banks 2 and 3. The dequeue issue registers sit
+in it beside each bank's read-command pins. The south strip runs below the banks and holds the
+egress muxes and egress registers. Each half of the south strip first picks between its own two
+banks, so only two 512-bit words cross between the halves.
+
+The strips lie between the banks and the outline, so they are not channels, and their height comes
+from their track count (see Budgets). The gaps between banks are channels of 12 um at most. Over a
+bank the top routes only on M7, which runs north and south. Traffic between the strips therefore
+runs in the channels and over the banks on M7.
+
+The core band lies above the north strip in the west leg, on the north edge next to the PFC and AHB
+pins. It holds the descriptor SRAMs, the queue manager, admission, trim and the AHB registers. Its
+40 um take the descriptor SRAMs standing upright (33.6 um) with a row of cells along them. The
+dequeue engines sit at its east end, next to the notch's inner corner where the scheduler pins are.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+   * - west, beside the north strip
+     - ``ig0_*``, ``ig1_*``
+     - 1,156
+   * - south, each port under its home banks
+     - ``eg0_*`` (west half), ``eg1_*`` (east half)
+     - 1,154
+   * - notch, inner edges near the inner corner
+     - ``clk``, ``rst_n``, ``sch0_*``, ``sch1_*``, ``sch_qstat_nonempty``
+     - 30
+   * - north edge of the west leg
+     - ``pfc_*``, ``ahb_*``, ``hclk``, ``hresetn``, ``scan_en``, ``test_mode``, ``scan_in``,
+       ``scan_out``
+     - 140
+
+The ingress pins use the horizontal layers M4 and M6, which give 36.5 tracks a micron (20.8 on M4
+at 48 nm and 15.6 on M6 at 64 nm). The 1,156 pins need 32 um of edge at full use, so the 54 um
+beside the north strip holds them at 59%. The egress pins use M5 and M7 at the same density and
+spread over about 150 um under each port's home banks.
+
+The bank has one pin plan for all four placements. Write buses, link writes, read commands,
+allocation and status pins, ``clk`` and the scan pins are on its north edge, and ``rd_data`` is on
+its south edge.
+
+
+Power grid
+==========
+
+Each bank has cell rails on M1 and M2 and straps on M5 and M6, and its M6 straps are its supply
+pins. The top adds the same rails and straps in its own areas, a mesh on M8 and M9 over the whole
+outline, and via stacks through M7 onto the banks' M6 straps. M7 carries no power except those
+stacks, so the top's signals keep it. The mesh is fed on M9 at the chip's bump sites.
+
+The requirement allows 3% static IR drop per rail. Because a bank's drop adds to the top's, we
+share it out as 1.0% inside a bank and 2.0% from the bumps to the bank pins and the top's cells. At
+the typical corner (0.70 V) that is 7 mV and 14 mV. The macros alone take 17.5 mW in each bank (four
+cell SRAMs at 4 mW and the link store at 1.5 mW) and 16 mW at the top (eight descriptor SRAMs at
+2 mW), 86 mW in all. The logic's share comes from the sustained workload's activity once the
+netlist exists.
+
+
+Clock structure
+===============
+
+``clk`` enters at the notch's inner corner. A trunk runs along the north strip as an H. It first
+splits east and west at the pin, runs 147 um to the point between two banks, and splits again to
+the middle of each bank's north edge. Every bank clock pin is then about 275 um of trunk from the
+clock pin, so the four banks see the same trunk delay. Branches feed the core band and, down the
+channel under the clock pin, the south strip.
+
+Every flop and SRAM clock pin must be reached within 595 ps (flat, across the top and all four
+banks), and the flat skew must stay within 100 ps. The banks' own trees drive wide SRAM clock
+pins and run long, so the top's own sinks are delayed to the same flat arrival. We plan the split
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Budget (ps)
+   * - top trunk, clock pin to a bank clock pin
+     - 200
+   * - bank tree, bank clock pin to its sinks
+     - 300
+   * - margin
+     - 95
+   * - flat insertion, at most
+     - 595
+
+Port budgets count from the mean clock arrival at the port registers, so insertion does not eat
+them. Sign-off holds the registers on each port's paths within about 30 ps of their mean, so each
+port's flops hang on one balanced branch. Hold into the banks' unregistered SRAM inputs must close
+at FF, and the SRAM pins need 50 ps of hold at every corner.
+
+Scan flops (``SDFH``, inverted output) replace the plain flops after floorplan and are stitched by
+location after global placement. Each bank holds 8 chain segments. The top's 8 ``clk`` chains run
+through the four banks in turn and pick up the top's own ``clk`` flops, and a ninth chain holds the
+``hclk`` flops. Clock gates use ``ICG`` with the test enable
+on ``scan_en``.
+
+
+Budgets
+=======
+
+Stage budget
+------------
+
+Every register-to-register stage gets the same budget. We take the scan flop ``SDFHx1`` in LVT at
+the slow corner (SS, 0.63 V, 100 C), with 40 ps clock slew and a light load. Its clock to output is
+77 ps and its setup 23 ps. Sign-off derates the launch clock and the data path 5% late and the
+capture clock 5% early. On the roughly 125 ps of clock path that launch and capture do not share
+inside one tree, that costs about 12 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Stage inside one level (ps)
+     - Stage between bank and top (ps)
+   * - period
+     - 833
+     - 833
+   * - setup uncertainty
+     - -25
+     - -25
+   * - capture setup
+     - -23
+     - -23
+   * - skew between the bank's clock and the top's
+     -
+     - -100
+   * - OCV on unshared clock paths
+     - -12
+     - -30
+   * - left for clock to output, logic and wire at 5% late derate
+     - 773
+     - 655
+   * - the same before derate (divided by 1.05)
+     - 736
+     - 624
+   * - launch clock to output
+     - -77
+     - -77
+   * - left for logic and wire
+     - about 660
+     - about 550
+
+A stage that crosses between a bank and the top keeps about 0.55 ns. Up to 100 ps of skew can lie
+between a bank's clock and the top's, and each side has about 300 ps of clock path of its own, so
+OCV takes 30 ps. The link loop has no spare cycle to give. Its crossing stages (bank link register
+to issue register, issue register to link store) must therefore fit this budget with few logic
+levels next to the boundary. The stage from the issue register to the SRAM address also pays the
+SRAM's 50 ps setup in place of the flop's 23 ps and keeps about 0.52 ns, most of it wire from the
+north strip into the bank.
+
+An SRAM read stage starts from the derated clock to output of 240 ps. We also keep 50 ps for the
+macro's clock pin, which hangs on the bank tree and can arrive after the flops that capture its
+data. That leaves 833 - 25 - 23 - 12 - 50 - 240 = 483 ps, or about 0.46 ns after the 5% data
+derate. The SRAM figures rest on the typical-only views and are estimates.
+
+The longest crossing carries read data from a bank output register to the egress register of the
+other half, up to about 300 um of wire in the south strip with two mux levels. It must fit the
+0.55 ns crossing budget with repeaters and nothing else.
+
+Port budgets
+------------
+
+Each external delay counts from the mean clock arrival at the port's registers. The registers can
+sit 30 ps from that mean, and we keep that much. An input has the rest of the cycle to the
+register's setup. An output's time includes the register's own clock to output (77 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - External delay (ns)
+     - Left inside (ns)
+     - Rule
+   * - ``ig*`` inputs
+     - 0.375
+     - 0.38
+     - register at the pins
+   * - ``ig*_credit``
+     - 0.375
+     - 0.40
+     - straight from the credit register
+   * - ``eg*`` outputs
+     - 0.333
+     - 0.45
+     - straight from the egress register
+   * - ``sch*`` inputs
+     - 0.300
+     - 0.46
+     - request register at the notch corner
+   * - ``sch*`` outputs
+     - 0.300
+     - 0.48
+     - from registers
+   * - ``pfc_pause*``
+     - 0.458
+     - 0.30
+     - register near the pins
+   * - ``pfc_xoff*``
+     - 0.458
+     - 0.32
+     - straight from a register near the pins
+   * - ``ahb_*`` (on ``hclk``)
+     - 1.25
+     - 1.17 in, 1.20 out
+     - short logic allowed
+
+The left-inside figures are the period less the external delay, the 25 ps uncertainty, the 30 ps
+register spread and, for inputs, the 23 ps setup. The PFC ports have the least room, so their
+registers sit at the pins on the north edge.
+
+Bank port budgets
+-----------------
+
+The bank has one set of port budgets for all four placements. Each figure is the part of a
+crossing stage that lies outside the bank, counted from the mean clock arrival at the bank's port
+registers, and is taken at the far bank (bank 3), where the write buses have come about 450 um along
+the north strip. What is left inside follows the same rule as for the top's ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank ports
+     - Outside (ns)
+     - Left inside (ns)
+     - Reason for the outside figure
+   * - ``wr0_*``, ``wr1_*``, ``lk0_*``, ``lk1_*``
+     - 0.35
+     - 0.40
+     - steering registers at the west end, about 450 um of north strip to bank 3
+   * - ``rd_en``, ``rd_link_en``, ``rd_index``, ``rd_free``, ``rd_rewrite``
+     - 0.30
+     - 0.43 to the SRAM address pins
+     - issue register just above the bank's command pins
+   * - ``rst_n``, ``cfg_trim_dscp``
+     - 0.30
+     - 0.46
+     - bank reset register and configuration register beside the bank
+   * - ``rd_link``
+     - 0.55
+     - 0.23
+     - the dequeue engines choose the next address from it in the same cycle
+   * - ``rd_data``
+     - 0.45
+     - 0.33
+     - egress mux and register in the south strip, up to the other half
+   * - status (``wr_done*``, ``lk_done*``, ``wb_free``, ``rd_block``, ``alloc_*``)
+     - 0.50
+     - 0.28
+     - steering at the west end uses it in the same cycle
+
+The outputs leave straight from registers at the bank's edge, so their small inside figures hold
+only the register's clock to output and the wire to the pin. ``cfg_trim_dscp`` is static, and the
+bank registers it before the checksum logic uses it.
+
+Strip heights
+-------------
+
+A strip's height is set by the wires that cross its widest cut. It runs east and west, so its wires
+use M4 and M6 (36.5 tracks a micron together), and we plan 70% use, or 25.5 wires a micron.
+
+.. list-table::
+   :header-rows: 1
+
+   * - North strip, cut just east of bank 0
+     - Wires
+   * - write buses (512 data, 8 index, 4 tag, twice)
+     - 1,048
+   * - write enables of banks 1 to 3
+     - 6
+   * - link writes (8 index, 10 link, 4 tag, twice) and their enables
+     - 50
+   * - read candidates to the issue registers of banks 1 to 3
+     - 40
+   * - status of banks 1 to 3 to steering (allocation 44, write and link done 12, buffer room 3,
+       read block 1)
+     - 180
+   * - links from banks 1 to 3 to the dequeue engines
+     - 30
+   * - resets, trim codepoint
+     - 10
+   * - total
+     - 1,364
+
+The north strip needs 1,364 / 25.5 = 54 um. The south strip's widest cut, between the halves,
+carries two 512-bit words with their valid and select lines, about 1,030 wires, so it needs 41 um.
+A 12 um channel holds about 300 wires at 70% of M5 and M7, which is enough for the egress metadata
+and the few control lines that run between the strips.
+
+Bank size
+---------
+
+A bank holds 5,852 um2 of macros (four 16.72 x 84 um cell SRAMs and one 8.36 x 28 um link store).
+Its 23,000 cells include about 3,700 flops (the write buffer's 2,100, the read and output registers'
+1,024, the 256-bit bitmap and the link write queue). At 0.36 um2 a scan flop and about 0.12 um2 for
+an average logic cell, the cells take about 3,650 um2. At 53% utilization (cells and macros over the
+core) a bank needs 9,500 / 0.53 = 17,900 um2, which is a square of 134 um. We plan 135 x 135 um,
+which also gives four slices of 34 um for the four SRAMs. The bank came out much smaller than the
+estimate in its first synthesis (see Sizing), and its size follows the cell count once the depth is
+fixed.
+
+
+Sizing
+======
+
+``WB_DEPTH`` is the write-buffer depth of a bank and the block's sizing parameter. The RTL works
+for any depth from 2 to 6, and 4 is planned. Each entry adds a 512-bit cell register with its
+index and tag, about 530 flops and their input muxes, to every bank.
+
+Depth and credit loop together set the throughput. A closed-loop estimate with evenly spread
+destinations gave these write rates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Depth
+     - 5-cycle credit loop
+     - 6-cycle credit loop
+   * - 2
+     - 1.25
+     -
+   * - 3
+     - 1.73
+     -
+   * - 4
+     - 1.96
+     - 1.93
+   * - 5
+     -
+     - 1.96
+
+Depths 2 and 3 cannot reach 1.96. With random destinations no depth reached 1.96 (about 1.93 at
+depth 6), because cells spilled into the other bank pair cost read slots that an egress port at
+line rate cannot make up. We state that figure as a limitation and do not tune it away.
+
+The depth is set after the first synthesis. We take the depth that brings the bank nearest 23,000
+cells while the throughput model and the sustained workload still show 1.96 writes a cycle.
+
+.. Sizing result: update the next paragraph and table when WB_DEPTH is fixed.
+
+The first synthesis of the bank (at SS, before scan and repair buffers) gave these sizes, so no
+depth comes near the 23,000-cell estimate. ``WB_DEPTH`` stays at the planned 4 until the depth is
+fixed from these figures and the throughput model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Depth
+     - Cells
+     - Flops
+     - Cell area (um2)
+   * - 2
+     - 7,703
+     - 2,627
+     - 1,140
+   * - 3
+     - 9,329
+     - 3,159
+     - 1,392
+   * - 4
+     - 11,123
+     - 3,691
+     - 1,692
+   * - 5
+     - 12,264
+     - 4,223
+     - 1,928
+   * - 6
+     - 13,489
+     - 4,755
+     - 2,192
+
+At depth 4 the first placement, with scan flops, taps and repair buffers, had 13,420 cells and
+filled a 126 um square at 53%.
+
+
+Targets
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+   * - core clock, at SS 0.63 V 100 C with 5% OCV
+     - 1.2 GHz (0.833 ns), hold also at FF
+   * - AHB clock, scan shift
+     - 400 MHz, 100 MHz
+   * - uncertainty
+     - setup 25 ps, hold 8 ps
+   * - bank utilization, top channels
+     - 53%, at most 12 um wide
+   * - layers
+     - bank to M6, top to M7, power on M8 and M9
+   * - SLVT cells
+     - at most 35%
+   * - clock insertion, skew (flat, both levels)
+     - at most 595 ps, at most 100 ps
+   * - hold buffers
+     - under 10% of cell area
+   * - static IR drop
+     - 3% per rail (1.0% bank, 2.0% top)
+   * - writes per cycle, sustained workload
+     - at least 1.96
+   * - dequeue to first cell, without bank conflict
+     - at most 8 cycles
+
+
+Verification
+============
+
+The queue lists are the block's main protocol, so we check them in models before the RTL of the
+queue manager. A Murphi model of the messages runs enqueue, dequeue, trim and credits on one queue
+at the smallest size where requests collide. A second one steps the queue manager pipeline cycle
+by cycle with its head cache and SRAM latencies. ``make model`` runs both, and each has broken
+variants that must fail. The closed-loop throughput model, with the credit loop in it, chooses
+``WB_DEPTH``. The Deming-BM Protocol Models document says what each model covers, what it leaves
+out and what it found.
+
+The top testbench is self-checking and follows the Interface Specification, independently of the
+RTL. A scoreboard checks every cell's data, every packet's cell count and the
+order within each flow. Assertions check the dequeue latency and that no read meets a pending write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - What it does
+   * - workload
+     - 65-byte packets at 400GbE line rate on both ingress ports, destinations spread evenly over
+       both egress ports and all classes, scheduler at line rate. Prints ``FIGURE writes_per_cycle``
+       and ``FIGURE reads_per_cycle`` from a window after the buffer reaches its steady fill, and
+       gives the activity for power.
+   * - random
+     - the same with random destinations, printing its own figures
+   * - mixed
+     - mixed sizes up to 9,216 bytes, with data, cell count and per-flow order checked
+   * - lossless
+     - PFC XOFF and headroom, no lossless drop, both ingress ports into one queue
+   * - lossy
+     - lossy drops and reservations, jumbo lossy packets never taking headroom
+   * - trim
+     - trim at the timeout, pause ending mid-trim with a dequeue waiting, a request for a queue that
+       trim has just emptied in each neighbouring cycle
+   * - conflict
+     - forced bank conflicts on long packets, a bank held busy by reads while a short packet for it
+       is enqueued and requested, two banks filled while the other two are kept busy
+   * - queue
+     - dequeue of an empty queue, back-to-back packets into a queue being drained
+   * - core_reset
+     - core reset alone in mid-traffic (short and long), an ingress cell and an AHB access in the
+       first cycle after it ends, AHB accesses during it
+   * - fabric_reset
+     - fabric reset alone in mid-traffic, an AHB access in the first cycle after it, traffic
+       untouched
+   * - regs
+     - register reset values, reads and writes, ERROR responses
+
+The sign-off command runs the bench on the RTL and the netlists, with coverage and mutants, and
+checks equivalence, crossings, timing, layout and the decks. Our own scripts add a scan shift
+simulation through every chain, a short four-state simulation in which no control output is unknown
+after reset, flat timing across both levels, and the targets above that the command does not
+measure (SLVT share, hold buffer area, flat insertion and skew).
