@@ -35,8 +35,8 @@ set_input_delay {*}$core -min 0 $control_in
 
 # link return
 # The returned link feeds the top's issue choice in the same cycle, which needs 550 ps.
-set_output_delay {*}$core -max 550 [get_ports rd_link*]
-set_output_delay {*}$core -min 0 [get_ports rd_link*]
+set_output_delay {*}$core -max 550 [get_ports {rd_link[*]}]
+set_output_delay {*}$core -min 0 [get_ports {rd_link[*]}]
 
 # read data
 # The egress mux and register in the south strip need 450 ps.

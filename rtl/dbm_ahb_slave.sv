@@ -41,6 +41,8 @@ module dbm_ahb_slave (
   logic        legal;
   logic        accept;
   logic        error_first;
+  logic        reset_error_first;
+  logic        reset_error_last;
 
   dbm_sync u_ack_sync (
     .clk (hclk),
@@ -62,6 +64,14 @@ module dbm_ahb_slave (
     end else if (!ack_sync) begin
       armed <= 1'b1;
     end
+  end
+
+  // A transfer while the slave is still in reset is refused with ERROR, so no transfer is taken
+  // in the cycles between the pin's release and the synchronized reset's. These two flops have no
+  // reset because they must work during it.
+  always_ff @(posedge hclk) begin
+    reset_error_first <= !rst_n & start;
+    reset_error_last  <= reset_error_first;
   end
 
   // address and data phases
@@ -150,6 +160,14 @@ module dbm_ahb_slave (
         ahb_hreadyout = 1'b1;
       end
     endcase
+    if (reset_error_first) begin
+      ahb_hreadyout = 1'b0;
+      ahb_hresp     = 1'b1;
+    end
+    if (reset_error_last) begin
+      ahb_hreadyout = 1'b1;
+      ahb_hresp     = 1'b1;
+    end
   end
 
 endmodule

@@ -161,8 +161,11 @@ module dbm_regs_tb;
     ahb_rst_n  = 1'b0;
     xing_rst_n = 1'b0;
     repeat (3) @(posedge hclk);
-    ahb_rst_n  = 1'b1;
     xing_rst_n = 1'b1;
+
+    // a transfer while the slave is still in reset is refused
+    expect_write(12'h024, 32'd12, 1'b1);
+    ahb_rst_n  = 1'b1;
     expect_read(12'h024, 32'd11, 1'b0);
 
     if (errors == 0) begin
