@@ -1,0 +1,510 @@
+// Write steering, index allocation and ingress credits. Each cell goes to a home bank of its
+// egress port with room and a free index, else to the other pair, and takes the next index of
+// that bank's queue. A credit stands for an entry that some bank can still take, and the margin
+// is counted from bank status registered here, so only this cycle's drain strobes enter it late.
+module dbm_steer
+  import dbm_pkg::NUM_BANKS,
+         dbm_pkg::ALLOC_DEPTH,
+         dbm_pkg::INDEX_BITS,
+         dbm_pkg::TAG_BITS,
+         dbm_pkg::ADDR_BITS,
+         dbm_pkg::CELL_BITS,
+         dbm_pkg::COUNT_BITS;
+#(
+  parameter int WB_DEPTH = dbm_pkg::WB_DEPTH
+) (
+  input  logic                                      clk,
+  input  logic                                      rst_n,
+
+  // cells at the steering stage
+  input  logic [1:0]                                valid,
+  input  logic [1:0]                                sop,
+  input  logic [1:0]                                dst,
+  input  logic [1:0][CELL_BITS-1:0]                 data,
+  input  logic [1:0]                                keep,
+  input  logic [1:0][TAG_BITS-1:0]                  tag,
+  input  logic [1:0][TAG_BITS:0]                    slots_used,
+  output logic [1:0]                                cons,
+  output logic [1:0]                                place,
+  output logic [1:0][ADDR_BITS-1:0]                 place_addr,
+  output logic [1:0][COUNT_BITS-1:0]                place_num,
+
+  // bank status
+  input  logic [NUM_BANKS-1:0][ALLOC_DEPTH*INDEX_BITS-1:0] alloc_index,
+  input  logic [NUM_BANKS-1:0][2:0]                 alloc_count,
+  input  logic [NUM_BANKS-1:0][8:0]                 alloc_free,
+  input  logic [NUM_BANKS-1:0][2:0]                 wb_free,
+  input  logic [NUM_BANKS-1:0]                      read_busy,
+  input  logic [NUM_BANKS-1:0]                      wr_done,
+  input  logic [NUM_BANKS-1:0]                      wr_done_port,
+  input  logic [NUM_BANKS-1:0][TAG_BITS-1:0]        wr_done_tag,
+  input  logic [NUM_BANKS-1:0]                      lk_done,
+  input  logic [NUM_BANKS-1:0]                      lk_done_port,
+  input  logic [NUM_BANKS-1:0][TAG_BITS-1:0]        lk_done_tag,
+
+  // write-done strobes, registered, for the write trackers
+  output logic [2*NUM_BANKS-1:0]                    done_valid,
+  output logic [2*NUM_BANKS-1:0]                    done_port,
+  output logic [2*NUM_BANKS-1:0][TAG_BITS-1:0]      done_tag,
+
+  // credits
+  output logic                                      ig0_credit,
+  output logic                                      ig1_credit,
+  output logic                                      primed,
+  output logic [1:0]                                ev_nocredit,
+
+  // write buses
+  output logic [NUM_BANKS-1:0]                      wr0_en,
+  output logic [INDEX_BITS-1:0]                     wr0_index,
+  output logic [TAG_BITS-1:0]                       wr0_tag,
+  output logic [CELL_BITS-1:0]                      wr0_data,
+  output logic [NUM_BANKS-1:0]                      wr1_en,
+  output logic [INDEX_BITS-1:0]                     wr1_index,
+  output logic [TAG_BITS-1:0]                       wr1_tag,
+  output logic [CELL_BITS-1:0]                      wr1_data,
+
+  // link writes
+  output logic [NUM_BANKS-1:0]                      lk0_en,
+  output logic [INDEX_BITS-1:0]                     lk0_index,
+  output logic [ADDR_BITS-1:0]                      lk0_link,
+  output logic [TAG_BITS-1:0]                       lk0_tag,
+  output logic [NUM_BANKS-1:0]                      lk1_en,
+  output logic [INDEX_BITS-1:0]                     lk1_index,
+  output logic [ADDR_BITS-1:0]                      lk1_link,
+  output logic [TAG_BITS-1:0]                       lk1_tag
+);
+
+  localparam int CREDIT_CAP = 2 * WB_DEPTH;
+  localparam int OWED_BITS  = $clog2(CREDIT_CAP + 1);
+  localparam int SLOTS      = 1 << TAG_BITS;
+
+  // Credit thresholds are kept as flags T >= FLAG_LOW .. FLAG_LOW+FLAGS-1, the range that the
+  // late terms (drains, drops and credits of the last cycles) can move the margin across.
+  localparam int FLAG_LOW = -9;
+  localparam int FLAGS    = 14;
+
+  // cells of each bank in the write registers
+  logic [NUM_BANKS-1:0][1:0] inflight;
+
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      inflight[b] = {1'b0, wr0_en[b]} + {1'b0, wr1_en[b]};
+    end
+  end
+
+  // bank status registers
+  // room_q[b][k]: bank b can take k more cells after the ones now in the write registers,
+  // counting both empty buffer entries and queued free indices.
+  logic [NUM_BANKS-1:0][4:1]                  room_q;
+  logic [NUM_BANKS-1:0][2:0]                  level_q;
+  logic [NUM_BANKS-1:0][3:0][INDEX_BITS-1:0]  cand_q;
+  logic [NUM_BANKS-1:0]                       busy_q;
+  logic [NUM_BANKS-1:0][2:0]                  usable_q;
+  logic [NUM_BANKS-1:0]                       gap1_q;
+  logic [NUM_BANKS-1:0]                       gap2_q;
+  logic [NUM_BANKS-1:0]                       drain_one_q;
+  logic [NUM_BANKS-1:0]                       drain_next_q;
+
+  // Index reach for the credit count: the bank adds one index at the end of every cycle that its
+  // queue starts below ALLOC_DEPTH while its bitmap holds a free cell. With eight or more free
+  // cells that holds for this cycle and the next, so reach counts those two refills on top of
+  // the queue, and the credit count two cycles on may rely on them.
+  // The values with and without refills are formed from alloc_count and wb_free, and the
+  // free-cell count, which comes last over the longest wire, only selects between them.
+  logic [NUM_BANKS-1:0]      plenty;
+  logic [NUM_BANKS-1:0][1:0] refills;
+  logic [NUM_BANKS-1:0][2:0] reach;
+  logic [NUM_BANKS-1:0][2:0] usable_lean;
+  logic [NUM_BANKS-1:0][2:0] usable_rich;
+  logic [NUM_BANKS-1:0]      gap1_lean;
+  logic [NUM_BANKS-1:0]      gap1_rich;
+  logic [NUM_BANKS-1:0]      gap2_lean;
+  logic [NUM_BANKS-1:0]      gap2_rich;
+
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      plenty[b]      = |alloc_free[b][8:3];
+      refills[b]     = 2'(alloc_count[b] < 3'(ALLOC_DEPTH)) + 2'((alloc_count[b] < 3'(ALLOC_DEPTH - 1)) | (inflight[b] != '0));
+      reach[b]       = alloc_count[b] + 3'(refills[b]);
+      usable_lean[b] = (wb_free[b] < alloc_count[b]) ? wb_free[b] : alloc_count[b];
+      usable_rich[b] = (wb_free[b] < reach[b]) ? wb_free[b] : reach[b];
+      gap1_lean[b]   = wb_free[b] < alloc_count[b];
+      gap1_rich[b]   = wb_free[b] < reach[b];
+      gap2_lean[b]   = {1'b0, wb_free[b]} + 4'd1 < {1'b0, alloc_count[b]};
+      gap2_rich[b]   = {1'b0, wb_free[b]} + 4'd1 < {1'b0, reach[b]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      room_q       <= '0;
+      level_q      <= '0;
+      busy_q       <= '0;
+      usable_q     <= '0;
+      gap1_q       <= '0;
+      gap2_q       <= '0;
+      drain_one_q  <= '0;
+      drain_next_q <= '0;
+    end else begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        for (int k = 1; k <= 4; k++) begin
+          room_q[b][k] <= ({1'b0, wb_free[b]} >= 4'(k) + 4'(inflight[b])) && ({1'b0, alloc_count[b]} >= 4'(k) + 4'(inflight[b]));
+        end
+        level_q[b]      <= wb_free[b] - 3'(inflight[b]);
+        busy_q[b]       <= read_busy[b];
+        usable_q[b]     <= plenty[b] ? usable_rich[b] : usable_lean[b];
+        gap1_q[b]       <= plenty[b] ? gap1_rich[b] : gap1_lean[b];
+        gap2_q[b]       <= plenty[b] ? gap2_rich[b] : gap2_lean[b];
+        drain_one_q[b]  <= wr_done[b] & gap1_q[b];
+        drain_next_q[b] <= wr_done[b] ? gap2_q[b] : gap1_q[b];
+      end
+    end
+  end
+
+  // The bank pops the indices that the write registers use at the end of this cycle, so the
+  // candidates skip those entries.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int k = 0; k < 4; k++) begin
+        if (int'(inflight[b]) + k < ALLOC_DEPTH) begin
+          cand_q[b][k] <= alloc_index[b][(int'(inflight[b]) + k) * INDEX_BITS +: INDEX_BITS];
+        end else begin
+          cand_q[b][k] <= '0;
+        end
+      end
+    end
+  end
+
+  // write-done strobes
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_valid <= '0;
+    end else begin
+      done_valid <= {lk_done, wr_done};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    done_port <= {lk_done_port, wr_done_port};
+    done_tag  <= {lk_done_tag, wr_done_tag};
+  end
+
+  // primed once every index queue has filled after reset
+  logic all_full;
+
+  always_comb begin
+    all_full = 1'b1;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (alloc_count[b] != 3'(ALLOC_DEPTH)) begin
+        all_full = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      primed <= 1'b0;
+    end else begin
+      primed <= primed | all_full;
+    end
+  end
+
+  // credit state
+  // owed: credits returned whose cells have not yet passed this stage, less the credits
+  // in the credit registers now.
+  logic [1:0][OWED_BITS-1:0] owed;
+  logic [1:0]                credit;
+  logic [1:0]                dropped;
+  logic [5:0]                committed;
+  logic [FLAGS-1:0]          margin_flag;
+  logic                      priority_q;
+
+  always_comb begin
+    cons[0] = valid[0] & (owed[0] != '0);
+    cons[1] = valid[1] & (owed[1] != '0);
+  end
+
+  // Margin for the next cycle without its late terms:
+  // usable entries two cycles back, less the credits and cells counted since then.
+  logic signed [7:0] margin_base;
+
+  always_comb begin
+    margin_base = 8'sd0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      margin_base = margin_base + 8'(usable_q[b]);
+    end
+    margin_base = margin_base - 8'(committed) - 8'(credit[0]) - 8'(credit[1]) + 8'(dropped[0]) + 8'(dropped[1]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owed        <= '0;
+      credit      <= '0;
+      dropped     <= '0;
+      committed   <= '0;
+      margin_flag <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        owed[p] <= owed[p] + OWED_BITS'(credit[p]) - OWED_BITS'(cons[p]);
+      end
+      credit      <= grant;
+      dropped     <= cons & ~place;
+      committed   <= 6'(|wr0_en) + 6'(|wr1_en) + 6'(owed[0]) + 6'(owed[1]) + 6'(credit[0]) + 6'(credit[1]);
+      for (int i = 0; i < FLAGS; i++) begin
+        margin_flag[i] <= margin_base >= 8'(FLAG_LOW + i);
+      end
+    end
+  end
+
+  assign ig0_credit = credit[0];
+  assign ig1_credit = credit[1];
+
+  // late terms of the margin
+  // known: drains of last cycle with index room, drops, credits now out
+  // late: drains of this cycle with index room
+  logic [2:0] known_up;
+  logic [1:0] known_down;
+  logic [3:0] flag_pos_1;
+  logic [3:0] flag_pos_2;
+  logic [4:0] enough_1;
+  logic [4:0] enough_2;
+  logic [3:0] drain_late;
+  logic [4:0] late_at_least;
+  logic       margin_1;
+  logic       margin_2;
+
+  always_comb begin
+    known_up = 3'(dropped[0]) + 3'(dropped[1]);
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      known_up = known_up + 3'(drain_one_q[b]);
+    end
+    known_down = 2'(credit[0]) + 2'(credit[1]);
+    for (int j = 0; j < 5; j++) begin
+      flag_pos_1  = 4'(1 - FLAG_LOW - j) + 4'(known_down) - 4'(known_up);
+      flag_pos_2  = flag_pos_1 + 4'd1;
+      enough_1[j] = margin_flag[flag_pos_1];
+      enough_2[j] = margin_flag[flag_pos_2];
+    end
+  end
+
+  always_comb begin
+    drain_late       = wr_done & drain_next_q;
+    late_at_least[0] = 1'b1;
+    late_at_least[1] = |drain_late;
+    late_at_least[2] = (drain_late[0] & (drain_late[1] | drain_late[2] | drain_late[3])) | (drain_late[1] & (drain_late[2] | drain_late[3])) | (drain_late[2] & drain_late[3]);
+    late_at_least[3] = (drain_late[0] & drain_late[1] & (drain_late[2] | drain_late[3])) | (drain_late[2] & drain_late[3] & (drain_late[0] | drain_late[1]));
+    late_at_least[4] = &drain_late;
+    margin_1 = |(late_at_least & enough_1);
+    margin_2 = |(late_at_least & enough_2);
+  end
+
+  // credit grant
+  // One credit a port a cycle, within the port's share, within its free tracker slots, and
+  // priority alternates when only one can be given.
+  logic [1:0]               eligible;
+  logic [1:0]               grant;
+  logic [1:0][OWED_BITS:0]  owed_total;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      owed_total[p] = {1'b0, owed[p]} + (OWED_BITS + 1)'(credit[p]);
+      eligible[p]   = primed && (int'(owed_total[p]) < CREDIT_CAP) && (int'(owed_total[p]) + int'(slots_used[p]) < SLOTS);
+    end
+    grant = 2'b00;
+    if (eligible == 2'b11) begin
+      if (margin_2) begin
+        grant = 2'b11;
+      end else if (margin_1) begin
+        grant = priority_q ? 2'b10 : 2'b01;
+      end
+    end else if (margin_1) begin
+      grant = eligible;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      priority_q <= 1'b0;
+    end else if ((eligible == 2'b11) && margin_1 && !margin_2) begin
+      priority_q <= ~priority_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ev_nocredit <= '0;
+    end else begin
+      ev_nocredit <= valid & ~cons;
+    end
+  end
+
+  // room now
+  logic [NUM_BANKS-1:0]      room1;
+  logic [NUM_BANKS-1:0]      room2;
+  logic [NUM_BANKS-1:0][3:0] score;
+
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      room1[b] = room_q[b][1 + int'(inflight[b])];
+      room2[b] = (int'(inflight[b]) < 3) ? room_q[b][2 + int'(inflight[b])] : 1'b0;
+      score[b] = {1'b0, level_q[b]} + 4'(inflight[b ^ 1]);
+    end
+  end
+
+  // Choice within a pair: a bank that port 0 did not take, then one not being read, then the
+  // emptier buffer. score adds the partner's in-flight cells so that no subtraction goes negative.
+  function automatic logic prefer_low(input logic taken_low, input logic taken_high, input logic busy_low, input logic busy_high, input logic [3:0] score_low, input logic [3:0] score_high);
+    if (taken_low != taken_high) begin
+      return taken_high;
+    end
+    if (busy_low != busy_high) begin
+      return busy_high;
+    end
+    return score_low >= score_high;
+  endfunction
+
+  function automatic logic [2:0] choose(input logic home, input logic [NUM_BANKS-1:0] avail, input logic [NUM_BANKS-1:0] taken, input logic [NUM_BANKS-1:0] busy, input logic [NUM_BANKS-1:0][3:0] level);
+    logic [1:0] low_pick;
+    logic [1:0] pick;
+    logic       pair;
+    for (int q = 0; q < 2; q++) begin
+      low_pick[q] = avail[2 * q] & (~avail[2 * q + 1] | prefer_low(taken[2 * q], taken[2 * q + 1], busy[2 * q], busy[2 * q + 1], level[2 * q], level[2 * q + 1]));
+    end
+    pick[0] = ~low_pick[0];
+    pick[1] = ~low_pick[1];
+    if (avail[2 * home] | avail[2 * home + 1]) begin
+      pair = home;
+    end else begin
+      pair = ~home;
+    end
+    return {avail[2 * pair] | avail[2 * pair + 1], pair, pick[pair]};
+  endfunction
+
+  logic [2:0]           choice0;
+  logic [2:0]           choice1;
+  logic [NUM_BANKS-1:0] taken0;
+  logic [NUM_BANKS-1:0] avail1;
+  logic [1:0]           bank0;
+  logic [1:0]           bank1;
+  logic [1:0]           found;
+  logic                 shared_bank;
+  logic [INDEX_BITS-1:0] index0;
+  logic [INDEX_BITS-1:0] index1;
+
+  always_comb begin
+    choice0  = choose(dst[0], room1, '0, busy_q, score);
+    bank0    = choice0[1:0];
+    found[0] = choice0[2];
+    taken0   = '0;
+    if (cons[0] & found[0]) begin
+      taken0[bank0] = 1'b1;
+    end
+    avail1   = (room1 & ~taken0) | (room2 & taken0);
+    choice1  = choose(dst[1], avail1, taken0, busy_q, score);
+    bank1    = choice1[1:0];
+    found[1] = choice1[2];
+    place    = keep & found;
+
+    // port 0 takes the first free entry of a bank that both ports use
+    shared_bank = place[0] & (bank0 == bank1);
+    index0      = cand_q[bank0][inflight[bank0]];
+    index1      = cand_q[bank1][2'(inflight[bank1]) + 2'(shared_bank)];
+  end
+
+  // write registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr0_en <= '0;
+      wr1_en <= '0;
+    end else begin
+      wr0_en <= place[0] ? (NUM_BANKS'(1) << bank0) : '0;
+      wr1_en <= place[1] ? (NUM_BANKS'(1) << bank1) : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wr0_index <= index0;
+    wr0_tag   <= tag[0];
+    wr0_data  <= data[0];
+    wr1_index <= index1;
+    wr1_tag   <= tag[1];
+    wr1_data  <= data[1];
+  end
+
+  assign place_addr[0] = {bank0, index0};
+  assign place_addr[1] = {bank1, index1};
+
+  // link generation
+  // Per port the last three cell addresses of the packet in progress. Cell n >= 3 writes
+  // link(n-3) = address of cell n into the bank of cell n-3.
+  logic [1:0][COUNT_BITS-1:0] cell_count;
+  logic [1:0]                 deep;
+  logic [1:0][ADDR_BITS-1:0]  hist1;
+  logic [1:0][ADDR_BITS-1:0]  hist2;
+  logic [1:0][ADDR_BITS-1:0]  hist3;
+  logic [1:0]                 link_now;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      place_num[p] = sop[p] ? '0 : cell_count[p];
+      link_now[p]  = place[p] & ~sop[p] & deep[p];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cell_count <= '0;
+      deep       <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        if (place[p]) begin
+          if (sop[p]) begin
+            cell_count[p] <= COUNT_BITS'(1);
+            deep[p]       <= 1'b0;
+          end else begin
+            cell_count[p] <= cell_count[p] + 1'b1;
+            deep[p]       <= deep[p] | (cell_count[p] == COUNT_BITS'(2));
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (place[p]) begin
+        hist1[p] <= place_addr[p];
+        hist2[p] <= hist1[p];
+        hist3[p] <= hist2[p];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lk0_en <= '0;
+      lk1_en <= '0;
+    end else begin
+      lk0_en <= link_now[0] ? (NUM_BANKS'(1) << hist3[0][ADDR_BITS-1 -: 2]) : '0;
+      lk1_en <= link_now[1] ? (NUM_BANKS'(1) << hist3[1][ADDR_BITS-1 -: 2]) : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lk0_index <= hist3[0][INDEX_BITS-1:0];
+    lk0_link  <= place_addr[0];
+    lk0_tag   <= tag[0];
+    lk1_index <= hist3[1][INDEX_BITS-1:0];
+    lk1_link  <= place_addr[1];
+    lk1_tag   <= tag[1];
+  end
+
+  // a credited cell always finds a bank
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(keep[0] && !found[0])) else $error("port 0 cell admitted with no bank room");
+      assert (!(keep[1] && !found[1])) else $error("port 1 cell admitted with no bank room");
+    end
+  end
+
+endmodule
