@@ -393,11 +393,14 @@ module dbm_top
 
   // bank partitions
   logic [NUM_BANKS-1:0]      bank_rst_n;
+  logic [NUM_BANKS-1:0][5:0] bank_trim_dscp;
   logic [NUM_BANKS:0][7:0]   bank_scan;
 
-  // one reset register per bank, placed at its clock pin's side of the north strip
+  // One reset and one trim codepoint register per bank, so that the wire to the far banks gets a
+  // cycle of its own.
   always_ff @(posedge clk) begin
-    bank_rst_n <= {NUM_BANKS{core_rst_n}};
+    bank_rst_n     <= {NUM_BANKS{core_rst_n}};
+    bank_trim_dscp <= {NUM_BANKS{cfg_trim_dscp}};
   end
 
   assign bank_scan[0] = scan_in[7:0];
@@ -408,7 +411,7 @@ module dbm_top
     .scan_en       (scan_en),
     .scan_in       (bank_scan[0]),
     .scan_out      (bank_scan[1]),
-    .cfg_trim_dscp (cfg_trim_dscp),
+    .cfg_trim_dscp (bank_trim_dscp[0]),
     .wr0_en        (wr0_en[0]),
     .wr0_index     (wr0_index),
     .wr0_tag       (wr0_tag),
@@ -451,7 +454,7 @@ module dbm_top
     .scan_en       (scan_en),
     .scan_in       (bank_scan[1]),
     .scan_out      (bank_scan[2]),
-    .cfg_trim_dscp (cfg_trim_dscp),
+    .cfg_trim_dscp (bank_trim_dscp[1]),
     .wr0_en        (wr0_en[1]),
     .wr0_index     (wr0_index),
     .wr0_tag       (wr0_tag),
@@ -494,7 +497,7 @@ module dbm_top
     .scan_en       (scan_en),
     .scan_in       (bank_scan[2]),
     .scan_out      (bank_scan[3]),
-    .cfg_trim_dscp (cfg_trim_dscp),
+    .cfg_trim_dscp (bank_trim_dscp[2]),
     .wr0_en        (wr0_en[2]),
     .wr0_index     (wr0_index),
     .wr0_tag       (wr0_tag),
@@ -537,7 +540,7 @@ module dbm_top
     .scan_en       (scan_en),
     .scan_in       (bank_scan[3]),
     .scan_out      (bank_scan[4]),
-    .cfg_trim_dscp (cfg_trim_dscp),
+    .cfg_trim_dscp (bank_trim_dscp[3]),
     .wr0_en        (wr0_en[3]),
     .wr0_index     (wr0_index),
     .wr0_tag       (wr0_tag),
