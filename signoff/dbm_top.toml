@@ -1,0 +1,43 @@
+# Deming-BM top level: sign-off configuration
+include = "signoff/dbm_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/dbm_top/synth/netlist.v"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dbm_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dbm_top_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "dbm_bank"
+lef = "build/dbm_bank/abstract/dbm_bank.lef"
+lib = { slow = "build/dbm_bank/abstract/dbm_bank_slow.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "asynchronous reset pins, taken only by reset synchronizers"
