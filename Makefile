@@ -1,4 +1,4 @@
-# Deming-BM build: synthesis, floorplan and placement of the bank partition and the top
+# Deming-BM build: synthesis and layout of the bank partition and the top
 # The tool commands are in tools/flow.mk, the layout settings and scripts of each level in flow/.
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -6,41 +6,61 @@ export FLOW_HOME
 
 include flow/common.mk
 include tools/flow.mk
+include model/model.mk
 
 .DEFAULT_GOAL := place
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: FORCE synth floorplan place bank-synth bank-floorplan bank-place bank-equivalence \
-  top-synth top-floorplan top-place
+.PHONY: FORCE synth floorplan place cts grt bank-synth bank-floorplan bank-place bank-cts bank-grt \
+  bank-views bank-equivalence top-synth top-floorplan top-place top-cts top-grt
 
 # RTL of each level
 RTL_dbm_bank = rtl/dbm_pkg.sv $(sort $(wildcard rtl/dbm_bank*.sv)) rtl/dbm_sram_256x128.sv \
   rtl/dbm_rf_64x64.sv rtl/dbm_clock_gate.sv
 RTL_dbm_top = rtl/dbm_pkg.sv $(filter-out rtl/dbm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-# the bank partition is a hardened block of the top, seen through its abstract
+# The bank partition is a hardened block of the top, seen through its abstract. The abstract is
+# written from the bank's database after the stage BANK_VIEW_STAGE (3_place or 4_cts).
+BANK_VIEW_STAGE ?= 4_cts
 BLACKBOXES_dbm_bank =
 BLACKBOXES_dbm_top = dbm_bank
-ABSTRACT = build/dbm_bank/abstract/dbm_bank.lef build/dbm_bank/abstract/dbm_bank_slow.lib
+ABSTRACT = build/dbm_bank/abstract/dbm_bank.lef build/dbm_bank/abstract/dbm_bank_slow.lib \
+  build/dbm_bank/abstract/dbm_bank_fast.lib
 BLOCK_VIEWS_dbm_bank =
 BLOCK_VIEWS_dbm_top = $(ABSTRACT)
 
 SDC_FILES = constraints/$(1)_func.sdc constraints/dbm_common.sdc
-LAYOUT_FILES = flow/common.mk flow/scan.tcl flow/report_placement.tcl flow/dont_use.tcl flow/$(1)/config.mk \
-  $(wildcard flow/$(1)/*.tcl)
+
+# Scripts and settings read by each stage. Each level's config.mk holds every stage's settings
+# but the clock tree's and routing's, which are in flow/clock_route.mk.
+FLOORPLAN_FILES = flow/common.mk flow/wire_rc.tcl flow/dont_use.tcl flow/scan.tcl flow/$(1)/config.mk \
+  flow/$(1)/macros.tcl flow/$(1)/pdn.tcl flow/$(1)/pins.tcl flow/$(1)/scan_swap.tcl build/$(1)/die.mk
+PLACE_FILES = flow/common.mk flow/scan.tcl flow/$(1)/config.mk flow/$(1)/scan_stitch.tcl \
+  $(wildcard flow/$(1)/regions.tcl)
+REPAIR_FILES = flow/common.mk flow/$(1)/config.mk flow/place_repair.tcl flow/report_timing.tcl
+CTS_FILES = flow/common.mk flow/clock_route.mk flow/$(1)/config.mk $(wildcard flow/cts_*.tcl) \
+  flow/report_timing.tcl
+GRT_FILES = flow/common.mk flow/clock_route.mk flow/$(1)/config.mk flow/report_timing.tcl \
+  flow/report_grt.tcl
 
 bank-synth: build/dbm_bank/synth/netlist.v
 bank-floorplan: build/dbm_bank/def/2_floorplan.def
-bank-place: build/dbm_bank/def/3_place.def build/dbm_bank/dbm_bank_placed.png $(ABSTRACT) \
-  build/dbm_bank/checks.txt
+bank-place: build/dbm_bank/def/3_place.def build/dbm_bank/dbm_bank_placed.png build/dbm_bank/checks.txt
+bank-cts: build/dbm_bank/def/4_cts.def build/dbm_bank/dbm_bank_cts.png
+bank-grt: build/dbm_bank/def/5_1_grt.def build/dbm_bank/dbm_bank_grt.png
+bank-views: $(ABSTRACT)
 top-synth: build/dbm_top/synth/netlist.v
 top-floorplan: build/dbm_top/def/2_floorplan.def
 top-place: build/dbm_top/def/3_place.def build/dbm_top/dbm_top_placed.png build/dbm_top/checks.txt
+top-cts: build/dbm_top/def/4_cts.def build/dbm_top/dbm_top_cts.png
+top-grt: build/dbm_top/def/5_1_grt.def build/dbm_top/dbm_top_grt.png
 
 synth: bank-synth top-synth
 floorplan: bank-floorplan top-floorplan
 place: bank-place top-place
+cts: bank-cts top-cts
+grt: bank-grt top-grt
 
 # Each stage depends on a stamp that holds the hashes of its inputs. A stamp is rewritten only
 # when a hash changes, so a stage runs again for new content and never for a new date alone.
@@ -51,6 +71,11 @@ define update_stamp
 endef
 
 RESULTS = build/$(1)/results/asap7/$(1)/base
+REPORTS = build/$(1)/reports/asap7/$(1)/base
+
+# one saved stage of a level as DEF: $(call save_def,LEVEL,STAGE)
+save_def = SAVE_DB=$(call RESULTS,$(1))/$(2).odb SAVE_DEF=build/$(1)/def/$(2).def \
+  $(call layout_script,flow/save_def.tcl) > build/$(1)/def/save.log
 
 # synthesis
 build/%/stamps/synth.sha: $$(RTL_$$*) $$(call SDC_FILES,$$*) $$(BLOCK_VIEWS_$$*) tools/synth.tcl \
@@ -61,10 +86,23 @@ build/%/synth/netlist.v: build/%/stamps/synth.sha
 	$(call synthesize,$*,$(abspath constraints/$*_func.sdc),$(BLACKBOXES_$*))
 	mv $(@D)/$*.v $@
 
+# die: the bank's from its netlist, the top's from the bank's size
+DIE_INPUTS_dbm_bank = build/dbm_bank/synth/netlist.v
+DIE_INPUTS_dbm_top = build/dbm_bank/abstract/dbm_bank.lef
+
+build/%/stamps/die.sha: $$(DIE_INPUTS_$$*) flow/$$*/die.tcl FORCE
+	$(update_stamp)
+
+build/%/die.mk: build/%/stamps/die.sha
+	DIE_LEFS='$(foreach name,TECH_LEF SC_LEF ADDITIONAL_LEFS,$(call orfs_variable,$*,$(name)))' \
+	  DIE_TECH_LEF=$(call orfs_variable,$*,TECH_LEF) DIE_NETLIST=build/$*/synth/netlist.v DIE_TOP=$* DIE_BANK_LEF=build/dbm_bank/abstract/dbm_bank.lef \
+	  DIE_INCLUDE=$@ $(call layout_script,flow/$*/die.tcl) > build/$*/die.log 2>&1
+	@grep -h 'FLW-092' build/$*/die.log
+
 # floorplan: macros, taps, supply grid, pins and scan flops
 # The flow reads the constraints through a one-line file, so that they find their own folder.
 build/%/stamps/floorplan.sha: build/%/synth/netlist.v $$(call SDC_FILES,$$*) $$(BLOCK_VIEWS_$$*) \
-  $$(call LAYOUT_FILES,$$*) FORCE
+  $$(call FLOORPLAN_FILES,$$*) FORCE
 	$(update_stamp)
 
 build/%/def/2_floorplan.def: build/%/stamps/floorplan.sha
@@ -73,27 +111,42 @@ build/%/def/2_floorplan.def: build/%/stamps/floorplan.sha
 	echo "source $(abspath constraints/$*_func.sdc)" > $(call RESULTS,$*)/1_2_yosys.sdc
 	$(call orfs,$*) do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
 	  do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
-	SAVE_DB=$(call RESULTS,$*)/2_floorplan.odb SAVE_DEF=$@ $(call layout_script,flow/save_def.tcl) \
-	  > build/$*/def/save.log
+	$(call save_def,$*,2_floorplan)
 
 # global placement and scan stitching
-build/%/stamps/global_place.sha: build/%/def/2_floorplan.def $$(call LAYOUT_FILES,$$*) FORCE
+build/%/stamps/global_place.sha: build/%/def/2_floorplan.def $$(call PLACE_FILES,$$*) FORCE
 	$(update_stamp)
 
 build/%/def/3_3_place_gp.def: build/%/stamps/global_place.sha
 	$(call orfs,$*) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-	SAVE_DB=$(call RESULTS,$*)/3_3_place_gp.odb SAVE_DEF=$@ $(call layout_script,flow/save_def.tcl) \
-	  > build/$*/def/save.log
+	$(call save_def,$*,3_3_place_gp)
 
-# repair and detailed placement
-build/%/stamps/detail_place.sha: build/%/def/3_3_place_gp.def $$(call LAYOUT_FILES,$$*) FORCE
+# design repair, detailed placement and setup repair on the placement
+build/%/stamps/place.sha: build/%/def/3_3_place_gp.def $$(call REPAIR_FILES,$$*) FORCE
 	$(update_stamp)
 
-build/%/def/3_place.def: build/%/stamps/detail_place.sha
+build/%/def/3_place.def: build/%/stamps/place.sha
 	$(call orfs,$*) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
-	SAVE_DB=$(call RESULTS,$*)/3_place.odb SAVE_DEF=$@ $(call layout_script,flow/save_def.tcl) \
-	  > build/$*/def/save.log
-	cp build/$*/reports/asap7/$*/base/3_placed_timing.rpt build/$*/placed_timing.rpt
+	$(call save_def,$*,3_place)
+	cp $(call REPORTS,$*)/3_placed_timing.rpt build/$*/placed_timing.rpt
+
+# clock tree, then setup and hold repair behind it
+build/%/stamps/cts.sha: build/%/def/3_place.def $$(call CTS_FILES,$$*) FORCE
+	$(update_stamp)
+
+build/%/def/4_cts.def: build/%/stamps/cts.sha
+	$(call orfs,$*) do-4_1_cts do-4_cts
+	$(call save_def,$*,4_cts)
+	cp $(call REPORTS,$*)/4_cts_timing.rpt build/$*/cts_timing.rpt
+
+# global route, with design and timing repair on the routes
+build/%/stamps/grt.sha: build/%/def/4_cts.def $$(call GRT_FILES,$$*) FORCE
+	$(update_stamp)
+
+build/%/def/5_1_grt.def: build/%/stamps/grt.sha
+	$(call orfs,$*) do-5_1_grt
+	$(call save_def,$*,5_1_grt)
+	cp $(call REPORTS,$*)/5_grt_timing.rpt build/$*/grt_timing.rpt
 
 # constraints, macros and supplies of the placed level
 build/%/stamps/checks.sha: build/%/def/3_place.def $$(call SDC_FILES,$$*) flow/check_layout.tcl FORCE
@@ -102,15 +155,22 @@ build/%/stamps/checks.sha: build/%/def/3_place.def $$(call SDC_FILES,$$*) flow/c
 build/%/checks.txt: build/%/stamps/checks.sha
 	$(call check_layout,$*,$(call RESULTS,$*)/3_place.odb)
 
-# early abstract of the placed bank for the top
-build/dbm_bank/stamps/abstract.sha: build/dbm_bank/def/3_place.def constraints/dbm_bank_func.sdc \
-  constraints/dbm_common.sdc flow/write_abstract.tcl FORCE
+# abstract of the bank for the top
+build/dbm_bank/stamps/abstract.sha: build/dbm_bank/def/$(BANK_VIEW_STAGE).def constraints/dbm_bank_func.sdc \
+  constraints/dbm_common.sdc flow/write_abstract.tcl flow/wire_rc.tcl FORCE
 	$(update_stamp)
 
 $(ABSTRACT) &: build/dbm_bank/stamps/abstract.sha
-	$(call write_abstract,dbm_bank,$(call RESULTS,dbm_bank)/3_place.odb)
+	$(call write_abstract,dbm_bank,$(call RESULTS,dbm_bank)/$(BANK_VIEW_STAGE).odb,$(if $(filter 3_place,$(BANK_VIEW_STAGE)),0,1))
 
+# pictures
 build/%_placed.png: $$(@D)/def/3_place.def flow/picture.tcl
+	$(call picture,$(notdir $(@D)),$<,$@)
+
+build/%_cts.png: $$(@D)/def/4_cts.def flow/picture.tcl
+	$(call picture,$(notdir $(@D)),$<,$@)
+
+build/%_grt.png: $$(@D)/def/5_1_grt.def flow/picture.tcl
 	$(call picture,$(notdir $(@D)),$<,$@)
 
 FORCE:

@@ -1,0 +1,338 @@
+==========================
+Deming-BM Protocol Models
+==========================
+
+The queue lists are the main protocol of Deming-BM, so we check them in two Murphi models beside the
+RTL. The message model runs enqueue, dequeue, trim and credits on one queue as messages between the
+units. The queue manager pipeline model steps ``dbm_qmgr`` cycle by cycle with its head cache,
+descriptor SRAM latency and tail-link writes. A transaction-level reference model of the whole block
+in Python gives the expected outcome of every port transfer, and a closed-loop cycle model of the
+cell path sets ``WB_DEPTH``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Model
+     - File
+     - Run by
+   * - message model
+     - ``model/murphi/dbm_queue.m``
+     - ``make model`` (outside CI)
+   * - queue manager pipeline model
+     - ``model/murphi/dbm_qmgr.m``
+     - ``make model`` (outside CI)
+   * - reference model and its tests
+     - ``model/dbm_model.py``, ``model/tests/``
+     - ``make model-test`` (in CI)
+   * - throughput model
+     - ``model/throughput.py``
+     - ``make throughput``
+
+``make model`` needs Debian's ``rumur`` package and a C compiler. Each model is generated to C,
+compiled with ``-O2 -mcx16`` and run on two threads, and a run that takes more than five minutes
+fails. Every model also has broken variants, selected by its ``VARIANT`` constant, and ``make model``
+requires each of them to fail with its own error, which shows that every check can fail. A broken
+variant runs on one thread, so that its counterexample is the shortest and the same every time.
+
+
+Message model
+=============
+
+Each unit is a set of rules, and a rule is one step of one unit: the MAC starts a packet or sends a
+cell on a credit, the block returns a credit, steering captures a cell into a bank's write buffer, a
+bank writes a buffered cell or a link and sends a write-done, the write tracker takes a write-done or
+appends a packet, the scheduler makes a request, the dequeue engine pops, issues reads and takes
+their data, and the trim unit pops, reads a link, frees a cell or appends. The checker tries the
+steps in every order. A message that arrives where its receiver does not expect it, such as a
+write-done for a packet with no write outstanding or read data for a cell that is not being read,
+is an error.
+
+The model holds two banks of two cells, each bank with one write-buffer entry, one ingress port,
+one lossless queue and the lossy queue that trim appends to. Packets have one to four cells, so a
+four-cell packet fills the whole buffer and has one link (cell 0 names cell 3). Two packets can be
+in the block at once, and packet numbers are reused, so traffic never ends. This is the smallest
+buffer in which two packets contend for cells and credits and the cells of one packet are written
+out of order. A second run gives each bank two write-buffer entries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - How
+   * - ownership
+     - A cell is free, buffered, stored (written and held by its packet) or being read. The packet
+       that holds a cell must name it and the cell must name the packet, so a leaked or doubly held
+       cell fails. Freeing a free cell is an error.
+   * - data
+     - A bank write stores the packet and cell number, and a free clears them. A read must return
+       the packet and cell number of the cell it asked for, and a link must have been written
+       before it is read.
+   * - order
+     - A packet may leave the lossless queue only after every older packet of its port has left
+       it, and trimmed packets leave the lossy queue in arrival order.
+   * - credits
+     - A cell that the MAC sends on a credit must find a bank with an empty entry and a free index.
+   * - progress
+     - From every state the buffer can drain, every request can be answered (an empty queue
+       included), and the trim unit can finish its packet. A state with no step is an error.
+   * - pop
+     - Dequeue and trim take a packet only from the head of a queue, so a packet is never taken by
+       both.
+
+The model leaves out the second ingress port and the second egress port (the pipeline model has
+several appending sources), the pools, XOFF and lossy drops, the pause timer (trim may start at any
+time, which covers every timeout), the scheduler's classes, bank timing and the starvation rule
+(every interleaving is tried instead), and the header rewrite. Packets of more than four cells,
+which need links of links, are not in it.
+
+
+Queue manager pipeline model
+============================
+
+This model follows the queue manager RTL register by register. Appends are offered by their
+sources and held until taken, and of two appends to one queue, or with heads in one descriptor SRAM,
+the one offered first goes ahead (the lower source among those offered in one cycle). An append
+writes its new descriptor (W1) in the cycle it is taken and loads the tail's next field (W2) into
+its source's tail-link register, which has its SRAM's write port before new descriptors. Each queue
+has two head-cache slots, each empty, valid, pending a refill or landing, with a fixed bit for a
+next field set by an append. Refill reads win one read per SRAM group and cycle, the SRAM returns
+the word in the next cycle as it was before that cycle's write, and the landing data takes the next
+field of any tail-link write that was waiting in the read cycle. A pop is granted when the queue is
+empty or its head slot is valid, and trim yields to an engine that asks for the same queue.
+
+Each cycle the model first chooses the inputs one at a time (new appends, pop requests, the trim
+unit dropping its request, and which queue wins a contested refill group) and then steps every
+register at once. A reference list of each queue, updated as appends are taken and heads are
+popped, is compared with the head cache at every pop. Descriptor fields that no register holds are
+undefined, and descriptors are cleared when popped, so any use of stale data is an error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - How
+   * - order and data
+     - A granted pop of a queue that holds packets takes the reference head, with that packet's
+       descriptor and the right next field in the cache. A pop of an empty queue takes nothing and
+       is answered empty. A descriptor is never appended twice.
+   * - state
+     - The queue status and the length decoded from the head and tail pointers match the reference.
+       A queue never has two refills. The head is cached or on its way, and a queue of several
+       holds its second descriptor once the head is cached.
+   * - hazards
+     - No tail-link register is overwritten, no new descriptor meets a tail-link write on one write
+       port, no refill reads a descriptor written in the same cycle, at most one waiting tail link
+       matches a landing word, and a refill reads only a descriptor that a queue holds.
+   * - progress
+     - From every state every append can be taken, every pop granted, and the queues drained.
+
+The model holds two queues of egress port 0 (a lossless class and the trim class) and four
+descriptors. Descriptors 0 and 1 share one SRAM, descriptor 2 has another SRAM of the same group and
+descriptor 3 is in the other group, so two writes can meet on one write port and two refills on one
+group read. Both ingress sources append to either queue, the trim source appends what it popped to
+the trim class, engine 0 pops either queue and trim pops the lossless one. Four descriptors are the
+fewest with which a tail outside the head cache can be appended to while trim holds a packet.
+
+The model leaves out the other 14 queues and engine 1, whose queues meet these two only at the SRAM
+ports and refill groups. The rotating refill priority is replaced by a free choice, and a popped
+descriptor may be offered again in the next cycle, sooner than the cell path allows. Both only add
+behaviour. Descriptor contents are reduced to the packet they belong to and the next field.
+
+
+Sizes, run times and broken variants
+====================================
+
+These are the runs of ``make model`` on two threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 15 15
+
+   * - Model
+     - Configuration
+     - States
+     - Time
+   * - message
+     - as above
+     - 384,537
+     - 13 s
+   * - message
+     - two write-buffer entries a bank, 4 credits
+     - 479,679
+     - 18 s
+   * - queue manager pipeline
+     - as above
+     - 4,945,856
+     - 157 s
+
+With three cells in each bank the message model ran past five minutes, so it stays at two. The
+pipeline model with three descriptors has 229,360 states and takes 6 s, and the broken variants of
+the pipeline model run at that size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Variant
+     - What is broken
+     - Error found
+   * - message 1
+     - the write tracker appends in write-completion order
+     - packet left the lossless queue ahead of an older packet of its port
+   * - message 2
+     - a packet is appended before its link is written
+     - trim read a link before it was written
+   * - message 3
+     - trim works on the head packet before popping it
+     - dequeue took a packet that is not queued
+   * - message 4
+     - a credit counts an empty entry in a bank with no free index
+     - an admitted cell always finds a usable entry (invariant)
+   * - pipeline 1
+     - an append to a cached tail writes the SRAM only (finding O4)
+     - a queue that holds packets knows its head and tail (invariant)
+   * - pipeline 2
+     - a refill ignores a waiting tail-link write
+     - head descriptor's next field was never written
+   * - pipeline 3
+     - a pop is granted while the head is being refilled
+     - pop answered from a head slot that holds no descriptor
+
+The intended design passed both models, so they found no fault in the specification or in the
+queue manager RTL. Each counterexample is the shortest one (one thread, breadth first), and each is
+a directed test.
+
+* Message 1 is the case of two single-cell packets A and B of one port and queue, with A held in a
+  busy bank's write buffer while B is written at once. B must not leave before A (bench run mixed).
+* Message 2 is a four-cell packet whose link of cell 0 is still in its bank's link write queue when
+  its cells are written. It must not be appended until the link is written, and a trim of it right
+  after must free cells 1 to 3 once each (bench run trim).
+* Message 3 is a dequeue pop and a trim pop of a one-packet queue in one cycle. The dequeue gets the
+  packet and no cell is freed twice (bench run trim).
+* Message 4 is a bank whose buffer drains while it has no free index left. No credit may be given
+  for its empty entries (bench run conflict).
+* Pipeline 1 is an append to a queue of one packet in the cycle that packet is popped. The next pop
+  must return the appended packet (bench run queue).
+* Pipeline 2 is an append behind a tail beyond the head cache in the cycle the head lands, so that
+  the next cycle's refill of that tail reads its word in the cycle the tail-link write drains. The
+  packet behind it must not be lost (bench run queue).
+* Pipeline 3 is a pop held on a queue whose head is being refilled. Grants come at t, t+1, t+3, t+5
+  and never in the cycle the head lands (bench run queue).
+
+
+What the models decided
+=======================
+
+Writing the models forced a few choices that the Deming-BM Interface Specification must state.
+
+* A packet waits for its link writes as well as its cell writes before it is appended.
+* Trim finds cell 3 of a packet of four or more cells by a link-only read of cell 0 that does not
+  free cell 0.
+* Usable write-buffer entries are counted per bank as the smaller of its empty entries and its
+  unreserved free indices, and summed over the banks.
+* A cell is freed by the read that takes its data, so its index may be handed out again while the
+  data is still in the read pipeline.
+* The next field of a newly written descriptor is left as it was and is never read before an
+  append behind it writes it or fixes it in the head cache.
+* Appends to one queue are taken in the order offered, and in source order (ingress port 0, ingress
+  port 1, trim) among those offered in one cycle.
+
+
+Reference model
+===============
+
+``model/dbm_model.py`` models the block at transaction level, one port transfer at a time. It
+covers admission with the lossless, lossy and shared pools, the reservation of lossy packets, XOFF
+with its two thresholds and the pool rule, the 16 queues with per-port arrival order, dequeue with
+the egress metadata, trim with the pause timer, the header rewrite and its incremental checksum,
+credits with the per-port share and the hold-back when cells run out, and the register map. It also
+packs and unpacks the ingress metadata, egress metadata and descriptor formats.
+
+The model has no cycle timing. A packet is appended when its last cell arrives, a credit comes back
+as soon as its cell is taken, and trim takes a head packet in the cycle after the pause timer
+reaches TRIM_TIMEOUT. The order of packets from the two ingress ports in one queue follows the
+order of the calls, while the block may take either, so a scoreboard compares order per ingress
+port and queue. Bank placement, links and the head cache are not in it.
+
+The 35 tests in ``model/tests/`` take under a second. They cover the formats, the header rewrite
+against a full checksum, admission and XOFF, queue order and release, trim and credits, and a short
+run of the throughput model at depths 2 and 4.
+
+
+Throughput model
+================
+
+``model/throughput.py`` steps the cell path cycle by cycle with the credit loop closed. Two ingress
+MACs offer 0.98 cells a cycle each of 65-byte packets (two cells) and send on credits. The block
+returns a credit to a port while the usable entries exceed the credits out and the cells in flight,
+with at most 2 x ``WB_DEPTH`` per port. Steering prefers the home banks of the destination, a bank
+not read this cycle and the emptiest buffer, and spills to the other pair only when the home banks
+have no room. Each bank reads first and writes its oldest buffered cell otherwise, and a write that
+would wait 16 cycles blocks the next read. A packet is appended four cycles after its last write
+and only after every older packet of its port. Each scheduler asks at line rate with a four-cell
+egress FIFO. Each engine takes a request while it holds at most three cells not yet granted and
+reads its packets in order, with the stride-3 link walk (which never holds back a two-cell packet)
+and alternating priority when both engines want one bank.
+
+The credit loop is counted from the cycle t in which a bank writes a cell and frees its entry. With
+a 5-cycle loop the credit is at the MAC in t+2, the cell is sent in t+2 and captured into the entry
+in t+4, so the entry is written again at t+5 at the earliest. The 6-cycle loop adds one cycle at
+the MAC, as when the MAC sends only in the cycle after it sees the credit.
+
+The table below is the output of ``make throughput`` (seed 1, 50,000 cycles of warm-up, then a
+window of 150,000 cycles, 38 s on two processes). Figures are writes per cycle, and reads equal
+writes within 0.004 in every case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Destinations
+     - Loop
+     - Depth 2
+     - Depth 3
+     - Depth 4
+     - Depth 5
+     - Depth 6
+   * - even
+     - 5
+     - 1.333
+     - 1.800
+     - 1.960
+     - 1.960
+     - 1.960
+   * - even
+     - 6
+     - 1.238
+     - 1.632
+     - 1.960
+     - 1.960
+     - 1.960
+   * - random
+     - 5
+     - 1.382
+     - 1.753
+     - 1.907
+     - 1.907
+     - 1.894
+   * - random
+     - 6
+     - 1.208
+     - 1.605
+     - 1.822
+     - 1.921
+     - 1.912
+
+``WB_DEPTH`` 4 holds 1.96 writes a cycle with evenly spread destinations, with a 5-cycle and with a
+6-cycle credit loop, so the planned depth stands. Over 400,000 cycles the 6-cycle loop gives 1.960
+at depth 4 as well, which is more than the earlier estimate of 1.93. Depths 2 and 3 cannot reach
+1.96 (1.333 and 1.800 with a 5-cycle loop) because their credits cover too little of the loop.
+
+With random destinations no depth reaches 1.96, and depth 4 gives 1.907. A burst of packets for one
+egress port fills its home banks' buffers, 5 to 8% of the cells spill into the other pair, and
+there they meet the other engine's reads. About 8% of cycles lose a read to such a conflict, which
+an egress port at line rate cannot make up, and the buffer holds 600 to 950 cells at the end of the
+window. A deeper buffer does not help (1.894 at depth 6). We state this as a limitation of the
+random workload and do not tune it away.

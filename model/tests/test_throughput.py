@@ -1,0 +1,12 @@
+import throughput
+
+
+def test_planned_depth_holds_line_rate():
+    result = throughput.run(4, 5, "even", warmup=2000, window=6000)
+    assert result["writes"] >= 1.955
+    assert abs(result["reads"] - result["writes"]) < 0.01
+
+
+def test_shallow_buffer_is_credit_bound():
+    result = throughput.run(2, 5, "even", warmup=2000, window=6000)
+    assert result["writes"] < 4 * 2 / 5 * 2
