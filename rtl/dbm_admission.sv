@@ -8,7 +8,8 @@ module dbm_admission
   input  logic                         clk,
   input  logic                         rst_n,
 
-  // cells at the steering stage that hold a credit
+  // cells at the steering stage, and those of them that hold a credit
+  input  logic [1:0]                   valid,
   input  logic [1:0]                   cons,
   input  logic [1:0]                   sop,
   input  logic [1:0]                   eop,
@@ -36,6 +37,7 @@ module dbm_admission
   // decisions
   output logic [1:0]                   keep,
   output logic [1:0]                   lossless,
+  output logic [1:0]                   pkt_open,
   output logic [1:0]                   ev_drop,
 
   // flow control and status
@@ -73,10 +75,13 @@ module dbm_admission
   assign ly_total_in = {1'b0, sh_limit_in} + {1'b0, ly_limit_in};
 
   always_ff @(posedge clk) begin
+    mask        <= cfg_lossless_mask;
+    xoff_thresh <= cfg_xoff_thresh;
+    xon_thresh  <= cfg_xon_thresh;
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      mask          <= '0;
-      xoff_thresh   <= '0;
-      xon_thresh    <= '0;
       ll_limit_in   <= '0;
       ly_limit_in   <= '0;
       sh_limit_in   <= '0;
@@ -89,9 +94,6 @@ module dbm_admission
       ll_limit_step <= '0;
       ly_total_step <= '0;
     end else begin
-      mask          <= cfg_lossless_mask;
-      xoff_thresh   <= cfg_xoff_thresh;
-      xon_thresh    <= cfg_xon_thresh;
       ll_limit_in   <= cfg_lossless_limit;
       ly_limit_in   <= cfg_lossy_limit;
       sh_limit_in   <= cfg_shared_limit;
@@ -152,16 +154,21 @@ module dbm_admission
   assign room       = ly_room - ll_excess;
 
   // packet state per port
+  // A cell without a credit still opens or closes its packet: a first cell drops the packet,
+  // and a last cell ends it with one cell less.
   logic [1:0]      in_pkt;
   logic [1:0]      pkt_keep;
   logic [1:0]      pkt_lossless;
   logic [1:0][2:0] pkt_cls;
   logic [1:0][8:0] pkt_rem;
 
+  assign pkt_open = in_pkt & pkt_keep;
+
   // per-port cell view
   logic [1:0]      sop_lossless;
   logic [1:0][2:0] cell_cls;
   logic [1:0]      cont;
+  logic [1:0]      miss_end;
   logic [1:0]      charge_ll;
   logic [1:0]      cont_lossy;
   logic            charge_one;
@@ -174,7 +181,8 @@ module dbm_admission
     for (int p = 0; p < 2; p++) begin
       sop_lossless[p]  = mask[cls[p]];
       cell_cls[p]      = sop[p] ? cls[p] : pkt_cls[p];
-      cont[p]          = cons[p] & ~sop[p] & in_pkt[p] & pkt_keep[p];
+      cont[p]          = cons[p] & ~sop[p] & pkt_open[p];
+      miss_end[p]      = valid[p] & ~cons[p] & ~sop[p] & eop[p] & pkt_open[p];
       charge_ll[p]     = (cons[p] & sop[p] & sop_lossless[p]) | (cont[p] & pkt_lossless[p]);
       cont_lossy[p]    = cont[p] & ~pkt_lossless[p];
       ask[p]           = cons[p] & sop[p] & ~sop_lossless[p];
@@ -232,7 +240,7 @@ module dbm_admission
       if (sop[p]) begin
         keep[p] = cons[p] & (sop_lossless[p] | admit[p]);
       end else begin
-        keep[p] = cons[p] & in_pkt[p] & pkt_keep[p];
+        keep[p] = cons[p] & pkt_open[p];
       end
       take[p]     = ask[p] & admit[p];
       lossless[p] = sop_lossless[p];
@@ -242,30 +250,32 @@ module dbm_admission
   // packet state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_pkt       <= '0;
-      pkt_keep     <= '0;
-      pkt_lossless <= '0;
-      pkt_cls      <= '0;
-      pkt_rem      <= '0;
-      ev_drop      <= '0;
+      in_pkt   <= '0;
+      pkt_keep <= '0;
+      ev_drop  <= '0;
     end else begin
       for (int p = 0; p < 2; p++) begin
-        if (cons[p] & sop[p]) begin
-          in_pkt[p]       <= ~eop[p];
-          pkt_keep[p]     <= sop_lossless[p] | admit[p];
-          pkt_lossless[p] <= sop_lossless[p];
-          pkt_cls[p]      <= cls[p];
-          pkt_rem[p]      <= resv[p] - 9'd1;
-        end else if (cons[p] & in_pkt[p]) begin
-          if (eop[p]) begin
-            in_pkt[p] <= 1'b0;
-          end
-          if (pkt_rem[p] != '0) begin
-            pkt_rem[p] <= pkt_rem[p] - 9'd1;
-          end
+        if (valid[p] & sop[p]) begin
+          in_pkt[p]   <= ~eop[p];
+          pkt_keep[p] <= cons[p] & (sop_lossless[p] | admit[p]);
+        end else if (valid[p] & eop[p]) begin
+          in_pkt[p] <= 1'b0;
         end
       end
       ev_drop <= ask & ~admit;
+    end
+  end
+
+  // read only while the packet is open and kept
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (valid[p] & sop[p]) begin
+        pkt_lossless[p] <= sop_lossless[p];
+        pkt_cls[p]      <= cls[p];
+        pkt_rem[p]      <= resv[p] - 9'd1;
+      end else if (cons[p] & (pkt_rem[p] != '0)) begin
+        pkt_rem[p] <= pkt_rem[p] - 9'd1;
+      end
     end
   end
 
@@ -310,6 +320,8 @@ module dbm_admission
         end else if (eop[p]) begin
           early_charge[p] = occ_t'(1) - occ_t'(pkt_rem[p]);
         end
+      end else if (miss_end[p] & ~pkt_lossless[p]) begin
+        early_charge[p] = -occ_t'(pkt_rem[p]);
       end
     end
     ly_release = occ_t'(rel_ly_q[0]) + occ_t'(rel_ly_q[1]);
@@ -435,24 +447,19 @@ module dbm_admission
     ly_occ_full = occ_t'(ly_total_prev) - ly_room;
   end
 
+  // recomputed every cycle from reset state
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lossless_occ <= '0;
-      lossy_occ    <= '0;
-      shared_occ   <= '0;
-    end else begin
-      lossless_occ <= ll_occ_full[POOL_BITS-1:0];
-      lossy_occ    <= ly_occ_full[POOL_BITS-1:0];
-      shared_occ   <= shared_sum[POOL_BITS-1:0];
-    end
+    lossless_occ <= ll_occ_full[POOL_BITS-1:0];
+    lossy_occ    <= ly_occ_full[POOL_BITS-1:0];
+    shared_occ   <= shared_sum[POOL_BITS-1:0];
   end
 
   // A first cell while an admitted packet of the port is still open would leave that packet
   // without its last cell, and its tracker slot would never complete.
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(cons[0] && sop[0] && in_pkt[0] && pkt_keep[0])) else $error("port 0 first cell inside an open packet");
-      assert (!(cons[1] && sop[1] && in_pkt[1] && pkt_keep[1])) else $error("port 1 first cell inside an open packet");
+      assert (!(valid[0] && sop[0] && pkt_open[0])) else $error("port 0 first cell inside an open packet");
+      assert (!(valid[1] && sop[1] && pkt_open[1])) else $error("port 1 first cell inside an open packet");
     end
   end
 

@@ -16,6 +16,7 @@ module dbm_ingress
 ) (
   input  logic                                      clk,
   input  logic                                      rst_n,
+  input  logic                                      scan_en,
 
   // ingress pins
   input  logic                                      in0_valid,
@@ -96,9 +97,15 @@ module dbm_ingress
   output logic [1:0]                                ev_nocredit
 );
 
+  // A port keeps a tracker slot free for every credit it has out, and a slot is freed four
+  // cycles after the last write of its packet, three cycles after that write's credit could
+  // return, so one-cell packets at one a cycle need three slots beyond the port's credits. The
+  // tracker holds the port's share of credits and four more, within the tags of the banks.
+  localparam int SLOTS = (2 * WB_DEPTH + 4 < (1 << TAG_BITS)) ? 2 * WB_DEPTH + 4 : 1 << TAG_BITS;
+
   // ingress registers
   logic [1:0]                 cell_valid;
-  logic [1:0][CELL_BITS-1:0]  cell_data;
+  logic [1:0][CELL_BITS-1:0]  cell_data_n;
   ig_meta_t [1:0]             cell_meta;
 
   dbm_ingress_port u_port0 (
@@ -108,7 +115,7 @@ module dbm_ingress
     .in_data  (in0_data),
     .in_meta  (in0_meta),
     .valid    (cell_valid[0]),
-    .data     (cell_data[0]),
+    .data_n   (cell_data_n[0]),
     .meta     (cell_meta[0])
   );
 
@@ -119,7 +126,7 @@ module dbm_ingress
     .in_data  (in1_data),
     .in_meta  (in1_meta),
     .valid    (cell_valid[1]),
-    .data     (cell_data[1]),
+    .data_n   (cell_data_n[1]),
     .meta     (cell_meta[1])
   );
 
@@ -144,10 +151,12 @@ module dbm_ingress
   logic [1:0] cons;
   logic [1:0] keep;
   logic [1:0] lossless;
+  logic [1:0] pkt_open;
 
   dbm_admission u_admission (
     .clk                (clk),
     .rst_n              (rst_n),
+    .valid              (cell_valid),
     .cons               (cons),
     .sop                (cell_sop),
     .eop                (cell_eop),
@@ -169,6 +178,7 @@ module dbm_ingress
     .cfg_xon_thresh     (cfg_xon_thresh),
     .keep               (keep),
     .lossless           (lossless),
+    .pkt_open           (pkt_open),
     .ev_drop            (ev_drop),
     .pfc_xoff0          (pfc_xoff0),
     .pfc_xoff1          (pfc_xoff1),
@@ -178,31 +188,35 @@ module dbm_ingress
   );
 
   // steering, credits and link generation
-  logic [1:0]                           place;
-  logic [1:0][ADDR_BITS-1:0]            place_addr;
-  logic [1:0][COUNT_BITS-1:0]           place_num;
+  logic [1:0][COUNT_BITS-1:0]           cell_count;
   logic [1:0][TAG_BITS-1:0]             tag;
   logic [1:0][TAG_BITS:0]               slots_used;
+  logic [1:0][2:0][ADDR_BITS-1:0]       wr_addr;
+  logic [1:0][TAG_BITS-1:0]             wr_slot;
+  logic [1:0][2:0]                      wr_position;
   logic [2*NUM_BANKS-1:0]               done_valid;
   logic [2*NUM_BANKS-1:0]               done_port;
   logic [2*NUM_BANKS-1:0][TAG_BITS-1:0] done_tag;
 
   dbm_steer #(
-    .WB_DEPTH (WB_DEPTH)
+    .WB_DEPTH (WB_DEPTH),
+    .SLOTS    (SLOTS)
   ) u_steer (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .valid        (cell_valid),
     .sop          (cell_sop),
     .dst          (cell_dst),
-    .data         (cell_data),
+    .data_n       (cell_data_n),
     .keep         (keep),
     .tag          (tag),
     .slots_used   (slots_used),
     .cons         (cons),
-    .place        (place),
-    .place_addr   (place_addr),
-    .place_num    (place_num),
+    .cell_count   (cell_count),
+    .wr_addr      (wr_addr),
+    .wr_slot      (wr_slot),
+    .wr_position  (wr_position),
     .alloc_index  (alloc_index),
     .alloc_count  (alloc_count),
     .alloc_free   (alloc_free),
@@ -239,69 +253,103 @@ module dbm_ingress
     .lk1_tag      (lk1_tag)
   );
 
+  // packet events for the trackers
+  // A last cell closes its packet whether or not it holds a credit, and the count is then the
+  // cells placed. Without a credit a first cell opens nothing.
+  logic [1:0]                 alloc;
+  logic [1:0]                 last_write;
+  logic [1:0]                 close;
+  logic [1:0][COUNT_BITS-1:0] count;
+  logic [1:0]                 wr_issued;
+  logic [1:0]                 lk_issued;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      alloc[p]       = cell_sop[p] & keep[p];
+      last_write[p]  = cell_valid[p] & cell_eop[p] & (cell_sop[p] ? cons[p] : pkt_open[p]);
+      close[p]       = cell_valid[p] & cell_eop[p] & (cell_sop[p] ? keep[p] : pkt_open[p]);
+      if (cell_sop[p]) begin
+        count[p] = COUNT_BITS'(1);
+      end else begin
+        count[p] = cell_count[p] + COUNT_BITS'(cons[p]);
+      end
+    end
+  end
+
+  assign wr_issued[0] = |wr0_en;
+  assign wr_issued[1] = |wr1_en;
+  assign lk_issued[0] = |lk0_en;
+  assign lk_issued[1] = |lk1_en;
+
   // write trackers
   dbm_wr_track #(
-    .PORT (1'b0)
+    .PORT  (1'b0),
+    .SLOTS (SLOTS)
   ) u_track0 (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .place      (place[0]),
-    .sop        (cell_sop[0]),
-    .eop        (cell_eop[0]),
-    .cell_num   (place_num[0]),
-    .addr       (place_addr[0]),
-    .dst        (cell_meta[0].dst),
-    .cls        (cell_meta[0].cls),
-    .ipv4       (cell_meta[0].ipv4),
-    .arrival    (cell_meta[0].arrival),
-    .last_bytes (cell_meta[0].last_bytes),
-    .lossless   (lossless[0]),
-    .tag        (tag[0]),
-    .slots_used (slots_used[0]),
-    .wr_issued  (|wr0_en),
-    .wr_tag     (wr0_tag),
-    .lk_issued  (|lk0_en),
-    .lk_tag     (lk0_tag),
-    .done_valid (done_valid),
-    .done_port  (done_port),
-    .done_tag   (done_tag),
-    .app_ready  (app_ready[0]),
-    .app_valid  (app_valid[0]),
-    .app_qid    (app_qid[0]),
-    .app_head   (app_head[0]),
-    .app_desc   (app_desc[0])
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .sop         (cell_sop[0]),
+    .alloc       (alloc[0]),
+    .last_write  (last_write[0]),
+    .close       (close[0]),
+    .dst         (cell_meta[0].dst),
+    .cls         (cell_meta[0].cls),
+    .lossless    (lossless[0]),
+    .ipv4        (cell_meta[0].ipv4),
+    .arrival     (cell_meta[0].arrival),
+    .count       (count[0]),
+    .last_bytes  (cell_meta[0].last_bytes),
+    .tag         (tag[0]),
+    .slots_used  (slots_used[0]),
+    .wr_issued   (wr_issued[0]),
+    .lk_issued   (lk_issued[0]),
+    .wr_tag      (wr_slot[0]),
+    .wr_addr     (wr_addr[0]),
+    .wr_position (wr_position[0]),
+    .done_valid  (done_valid),
+    .done_port   (done_port),
+    .done_tag    (done_tag),
+    .app_ready   (app_ready[0]),
+    .app_valid   (app_valid[0]),
+    .app_qid     (app_qid[0]),
+    .app_head    (app_head[0]),
+    .app_desc    (app_desc[0])
   );
 
   dbm_wr_track #(
-    .PORT (1'b1)
+    .PORT  (1'b1),
+    .SLOTS (SLOTS)
   ) u_track1 (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .place      (place[1]),
-    .sop        (cell_sop[1]),
-    .eop        (cell_eop[1]),
-    .cell_num   (place_num[1]),
-    .addr       (place_addr[1]),
-    .dst        (cell_meta[1].dst),
-    .cls        (cell_meta[1].cls),
-    .ipv4       (cell_meta[1].ipv4),
-    .arrival    (cell_meta[1].arrival),
-    .last_bytes (cell_meta[1].last_bytes),
-    .lossless   (lossless[1]),
-    .tag        (tag[1]),
-    .slots_used (slots_used[1]),
-    .wr_issued  (|wr1_en),
-    .wr_tag     (wr1_tag),
-    .lk_issued  (|lk1_en),
-    .lk_tag     (lk1_tag),
-    .done_valid (done_valid),
-    .done_port  (done_port),
-    .done_tag   (done_tag),
-    .app_ready  (app_ready[1]),
-    .app_valid  (app_valid[1]),
-    .app_qid    (app_qid[1]),
-    .app_head   (app_head[1]),
-    .app_desc   (app_desc[1])
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .sop         (cell_sop[1]),
+    .alloc       (alloc[1]),
+    .last_write  (last_write[1]),
+    .close       (close[1]),
+    .dst         (cell_meta[1].dst),
+    .cls         (cell_meta[1].cls),
+    .lossless    (lossless[1]),
+    .ipv4        (cell_meta[1].ipv4),
+    .arrival     (cell_meta[1].arrival),
+    .count       (count[1]),
+    .last_bytes  (cell_meta[1].last_bytes),
+    .tag         (tag[1]),
+    .slots_used  (slots_used[1]),
+    .wr_issued   (wr_issued[1]),
+    .lk_issued   (lk_issued[1]),
+    .wr_tag      (wr_slot[1]),
+    .wr_addr     (wr_addr[1]),
+    .wr_position (wr_position[1]),
+    .done_valid  (done_valid),
+    .done_port   (done_port),
+    .done_tag    (done_tag),
+    .app_ready   (app_ready[1]),
+    .app_valid   (app_valid[1]),
+    .app_qid     (app_qid[1]),
+    .app_head    (app_head[1]),
+    .app_desc    (app_desc[1])
   );
 
 endmodule

@@ -11,7 +11,7 @@ module dbm_ingress_port
   input  logic [META_BITS-1:0] in_meta,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic                 valid,
-  output logic [CELL_BITS-1:0] data,
+  output logic [CELL_BITS-1:0] data_n,
   output ig_meta_t             meta
 );
 
@@ -26,6 +26,7 @@ module dbm_ingress_port
 
   localparam int KEPT_BITS = META_BITS - 24;
 
+  logic [CELL_BITS-1:0] data;
   logic [KEPT_BITS-1:0] kept;
 
   always_ff @(posedge clk) begin
@@ -33,6 +34,9 @@ module dbm_ingress_port
     kept <= in_meta[KEPT_BITS-1:0];
   end
 
-  assign meta = ig_meta_t'({24'd0, kept});
+  // The flops have an inverted output alone, and the write register holds the data inverted,
+  // so the data leaves here inverted and no inverter is needed on either side.
+  assign data_n = ~data;
+  assign meta   = ig_meta_t'({24'd0, kept});
 
 endmodule

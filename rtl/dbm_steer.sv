@@ -11,23 +11,28 @@ module dbm_steer
          dbm_pkg::CELL_BITS,
          dbm_pkg::COUNT_BITS;
 #(
-  parameter int WB_DEPTH = dbm_pkg::WB_DEPTH
+  parameter int WB_DEPTH = dbm_pkg::WB_DEPTH,
+  parameter int SLOTS    = 2 * WB_DEPTH
 ) (
   input  logic                                      clk,
   input  logic                                      rst_n,
+  input  logic                                      scan_en,
 
   // cells at the steering stage
   input  logic [1:0]                                valid,
   input  logic [1:0]                                sop,
   input  logic [1:0]                                dst,
-  input  logic [1:0][CELL_BITS-1:0]                 data,
+  input  logic [1:0][CELL_BITS-1:0]                 data_n,
   input  logic [1:0]                                keep,
   input  logic [1:0][TAG_BITS-1:0]                  tag,
   input  logic [1:0][TAG_BITS:0]                    slots_used,
   output logic [1:0]                                cons,
-  output logic [1:0]                                place,
-  output logic [1:0][ADDR_BITS-1:0]                 place_addr,
-  output logic [1:0][COUNT_BITS-1:0]                place_num,
+  output logic [1:0][COUNT_BITS-1:0]                cell_count,
+
+  // the cells in the write registers, for the write trackers
+  output logic [1:0][2:0][ADDR_BITS-1:0]            wr_addr,
+  output logic [1:0][TAG_BITS-1:0]                  wr_slot,
+  output logic [1:0][2:0]                           wr_position,
 
   // bank status
   input  logic [NUM_BANKS-1:0][ALLOC_DEPTH*INDEX_BITS-1:0] alloc_index,
@@ -76,7 +81,6 @@ module dbm_steer
 
   localparam int CREDIT_CAP = 2 * WB_DEPTH;
   localparam int OWED_BITS  = $clog2(CREDIT_CAP + 1);
-  localparam int SLOTS      = 1 << TAG_BITS;
 
   // Credit thresholds are kept as flags T >= FLAG_LOW .. FLAG_LOW+FLAGS-1, the range that the
   // late terms (drains, drops and credits of the last cycles) can move the margin across.
@@ -94,7 +98,8 @@ module dbm_steer
 
   // bank status registers
   // room_q[b][k]: bank b can take k more cells after the ones now in the write registers,
-  // counting both empty buffer entries and queued free indices.
+  // counting both empty buffer entries and queued free indices. These registers are reloaded
+  // every cycle and no credit is given before the banks are primed, so they need no reset.
   logic [NUM_BANKS-1:0][4:1]                  room_q;
   logic [NUM_BANKS-1:0][2:0]                  level_q;
   logic [NUM_BANKS-1:0][3:0][INDEX_BITS-1:0]  cand_q;
@@ -136,41 +141,34 @@ module dbm_steer
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      room_q       <= '0;
-      level_q      <= '0;
-      busy_q       <= '0;
-      usable_q     <= '0;
-      gap1_q       <= '0;
-      gap2_q       <= '0;
-      drain_one_q  <= '0;
-      drain_next_q <= '0;
-    end else begin
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        for (int k = 1; k <= 4; k++) begin
-          room_q[b][k] <= ({1'b0, wb_free[b]} >= 4'(k) + 4'(inflight[b])) && ({1'b0, alloc_count[b]} >= 4'(k) + 4'(inflight[b]));
-        end
-        level_q[b]      <= wb_free[b] - 3'(inflight[b]);
-        busy_q[b]       <= read_busy[b];
-        usable_q[b]     <= plenty[b] ? usable_rich[b] : usable_lean[b];
-        gap1_q[b]       <= plenty[b] ? gap1_rich[b] : gap1_lean[b];
-        gap2_q[b]       <= plenty[b] ? gap2_rich[b] : gap2_lean[b];
-        drain_one_q[b]  <= wr_done[b] & gap1_q[b];
-        drain_next_q[b] <= wr_done[b] ? gap2_q[b] : gap1_q[b];
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int k = 1; k <= 4; k++) begin
+        room_q[b][k] <= ({1'b0, wb_free[b]} >= 4'(k) + 4'(inflight[b])) && ({1'b0, alloc_count[b]} >= 4'(k) + 4'(inflight[b]));
       end
+      level_q[b]      <= wb_free[b] - 3'(inflight[b]);
+      busy_q[b]       <= read_busy[b];
+      usable_q[b]     <= plenty[b] ? usable_rich[b] : usable_lean[b];
+      gap1_q[b]       <= plenty[b] ? gap1_rich[b] : gap1_lean[b];
+      gap2_q[b]       <= plenty[b] ? gap2_rich[b] : gap2_lean[b];
+      drain_one_q[b]  <= wr_done[b] & gap1_q[b];
+      drain_next_q[b] <= wr_done[b] ? gap2_q[b] : gap1_q[b];
     end
   end
 
   // The bank pops the indices that the write registers use at the end of this cycle, so the
-  // candidates skip those entries.
+  // candidates skip those entries. The queue is padded so that no offset reads past its end.
+  logic [NUM_BANKS-1:0][ALLOC_DEPTH+4-1:0][INDEX_BITS-1:0] queue_padded;
+
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      queue_padded[b] = {(4 * INDEX_BITS)'(0), alloc_index[b]};
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       for (int k = 0; k < 4; k++) begin
-        if (int'(inflight[b]) + k < ALLOC_DEPTH) begin
-          cand_q[b][k] <= alloc_index[b][(int'(inflight[b]) + k) * INDEX_BITS +: INDEX_BITS];
-        end else begin
-          cand_q[b][k] <= '0;
-        end
+        cand_q[b][k] <= queue_padded[b][int'(inflight[b]) + k];
       end
     end
   end
@@ -214,10 +212,13 @@ module dbm_steer
   // in the credit registers now.
   logic [1:0][OWED_BITS-1:0] owed;
   logic [1:0]                credit;
+  logic [1:0]                place;
   logic [1:0]                dropped;
   logic [5:0]                committed;
   logic [FLAGS-1:0]          margin_flag;
   logic                      priority_q;
+  logic [1:0]                eligible;
+  logic [1:0]                grant;
 
   always_comb begin
     cons[0] = valid[0] & (owed[0] != '0);
@@ -238,21 +239,22 @@ module dbm_steer
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      owed        <= '0;
-      credit      <= '0;
-      dropped     <= '0;
-      committed   <= '0;
-      margin_flag <= '0;
+      owed   <= '0;
+      credit <= '0;
     end else begin
       for (int p = 0; p < 2; p++) begin
         owed[p] <= owed[p] + OWED_BITS'(credit[p]) - OWED_BITS'(cons[p]);
       end
-      credit      <= grant;
-      dropped     <= cons & ~place;
-      committed   <= 6'(|wr0_en) + 6'(|wr1_en) + 6'(owed[0]) + 6'(owed[1]) + 6'(credit[0]) + 6'(credit[1]);
-      for (int i = 0; i < FLAGS; i++) begin
-        margin_flag[i] <= margin_base >= 8'(FLAG_LOW + i);
-      end
+      credit <= grant;
+    end
+  end
+
+  // recomputed every cycle from the state above, and read only once primed
+  always_ff @(posedge clk) begin
+    dropped   <= cons & ~place;
+    committed <= 6'(|wr0_en) + 6'(|wr1_en) + 6'(owed[0]) + 6'(owed[1]) + 6'(credit[0]) + 6'(credit[1]);
+    for (int i = 0; i < FLAGS; i++) begin
+      margin_flag[i] <= margin_base >= 8'(FLAG_LOW + i);
     end
   end
 
@@ -262,28 +264,33 @@ module dbm_steer
   // late terms of the margin
   // known: drains of last cycle with index room, drops, credits now out
   // late: drains of this cycle with index room
-  logic [2:0] known_up;
-  logic [1:0] known_down;
-  logic [3:0] flag_pos_1;
-  logic [3:0] flag_pos_2;
-  logic [4:0] enough_1;
-  logic [4:0] enough_2;
-  logic [3:0] drain_late;
-  logic [4:0] late_at_least;
-  logic       margin_1;
-  logic       margin_2;
+  // The flags form a thermometer, so each known term shifts it by one place, one 2:1 stage a
+  // term, instead of summing the terms and indexing the flags with the sum.
+  logic [7:0]       known_step;
+  logic [FLAGS-1:0] shifted [9];
+  logic [4:0]       enough_1;
+  logic [4:0]       enough_2;
+  logic [3:0]       drain_late;
+  logic [4:0]       late_at_least;
+  logic             margin_1;
+  logic             margin_2;
+
+  assign known_step = {credit, drain_one_q, dropped};
 
   always_comb begin
-    known_up = 3'(dropped[0]) + 3'(dropped[1]);
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      known_up = known_up + 3'(drain_one_q[b]);
+    shifted[0] = margin_flag;
+    for (int k = 0; k < 8; k++) begin
+      if (!known_step[k]) begin
+        shifted[k + 1] = shifted[k];
+      end else if (k < 6) begin
+        shifted[k + 1] = {shifted[k][FLAGS-2:0], 1'b0};
+      end else begin
+        shifted[k + 1] = {1'b0, shifted[k][FLAGS-1:1]};
+      end
     end
-    known_down = 2'(credit[0]) + 2'(credit[1]);
     for (int j = 0; j < 5; j++) begin
-      flag_pos_1  = 4'(1 - FLAG_LOW - j) + 4'(known_down) - 4'(known_up);
-      flag_pos_2  = flag_pos_1 + 4'd1;
-      enough_1[j] = margin_flag[flag_pos_1];
-      enough_2[j] = margin_flag[flag_pos_2];
+      enough_1[j] = shifted[8][1 - FLAG_LOW - j];
+      enough_2[j] = shifted[8][2 - FLAG_LOW - j];
     end
   end
 
@@ -299,11 +306,9 @@ module dbm_steer
   end
 
   // credit grant
-  // One credit a port a cycle, within the port's share, within its free tracker slots, and
-  // priority alternates when only one can be given.
-  logic [1:0]               eligible;
-  logic [1:0]               grant;
-  logic [1:0][OWED_BITS:0]  owed_total;
+  // One credit a port a cycle, within the port's share, with a free tracker slot in reserve
+  // for every credit out, and priority alternates when only one can be given.
+  logic [1:0][OWED_BITS:0] owed_total;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
@@ -380,30 +385,32 @@ module dbm_steer
     return {avail[2 * pair] | avail[2 * pair + 1], pair, pick[pair]};
   endfunction
 
-  logic [2:0]           choice0;
-  logic [2:0]           choice1;
-  logic [NUM_BANKS-1:0] taken0;
-  logic [NUM_BANKS-1:0] avail1;
-  logic [1:0]           bank0;
-  logic [1:0]           bank1;
-  logic [1:0]           found;
-  logic                 shared_bank;
+  // A credited cell always finds a bank with room and an index, so an admitted cell is placed
+  // without waiting for the choice, and found only feeds the assertion below.
+  logic [2:0]            choice0;
+  logic [2:0]            choice1;
+  logic [NUM_BANKS-1:0]  taken0;
+  logic [NUM_BANKS-1:0]  avail1;
+  logic [1:0]            bank0;
+  logic [1:0]            bank1;
+  logic [1:0]            found;
+  logic                  shared_bank;
   logic [INDEX_BITS-1:0] index0;
   logic [INDEX_BITS-1:0] index1;
 
   always_comb begin
+    place    = keep;
     choice0  = choose(dst[0], room1, '0, busy_q, score);
     bank0    = choice0[1:0];
     found[0] = choice0[2];
     taken0   = '0;
-    if (cons[0] & found[0]) begin
+    if (place[0]) begin
       taken0[bank0] = 1'b1;
     end
     avail1   = (room1 & ~taken0) | (room2 & taken0);
     choice1  = choose(dst[1], avail1, taken0, busy_q, score);
     bank1    = choice1[1:0];
     found[1] = choice1[2];
-    place    = keep & found;
 
     // port 0 takes the first free entry of a bank that both ports use
     shared_bank = place[0] & (bank0 == bank1);
@@ -412,6 +419,20 @@ module dbm_steer
   end
 
   // write registers
+  // The trackers and the link history take their own copies of the cell address and tag, so
+  // that the bus registers drive the banks alone. Each address copy feeds one field of the
+  // tracker slots and is held inverted, so its inverted output drives the slots directly.
+  logic [1:0]                     wr0_bank;
+  logic [1:0]                     wr1_bank;
+  logic [1:0][2:0][ADDR_BITS-1:0] track_addr_n;
+  logic [1:0][TAG_BITS-1:0]       track_tag;
+
+  // The flops of the library have an inverted output alone, so the write data is held inverted:
+  // the inverted output of the ingress register loads it directly, and its own inverted output
+  // drives the bus, with no inverter in either place.
+  logic [CELL_BITS-1:0]      wr0_data_n;
+  logic [CELL_BITS-1:0]      wr1_data_n;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wr0_en <= '0;
@@ -423,60 +444,97 @@ module dbm_steer
   end
 
   always_ff @(posedge clk) begin
-    wr0_index <= index0;
-    wr0_tag   <= tag[0];
-    wr0_data  <= data[0];
-    wr1_index <= index1;
-    wr1_tag   <= tag[1];
-    wr1_data  <= data[1];
-  end
-
-  assign place_addr[0] = {bank0, index0};
-  assign place_addr[1] = {bank1, index1};
-
-  // link generation
-  // Per port the last three cell addresses of the packet in progress. Cell n >= 3 writes
-  // link(n-3) = address of cell n into the bank of cell n-3.
-  logic [1:0][COUNT_BITS-1:0] cell_count;
-  logic [1:0]                 deep;
-  logic [1:0][ADDR_BITS-1:0]  hist1;
-  logic [1:0][ADDR_BITS-1:0]  hist2;
-  logic [1:0][ADDR_BITS-1:0]  hist3;
-  logic [1:0]                 link_now;
-
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      place_num[p] = sop[p] ? '0 : cell_count[p];
-      link_now[p]  = place[p] & ~sop[p] & deep[p];
+    wr0_bank      <= bank0;
+    wr0_index     <= index0;
+    wr0_tag       <= tag[0];
+    wr0_data_n    <= data_n[0];
+    wr1_bank      <= bank1;
+    wr1_index     <= index1;
+    wr1_tag       <= tag[1];
+    wr1_data_n    <= data_n[1];
+    track_tag     <= tag;
+    for (int g = 0; g < 3; g++) begin
+      track_addr_n[0][g] <= ~{bank0, index0};
+      track_addr_n[1][g] <= ~{bank1, index1};
     end
   end
 
+  assign wr0_data = ~wr0_data_n;
+  assign wr1_data = ~wr1_data_n;
+
+  assign wr_addr = ~track_addr_n;
+  assign wr_slot = track_tag;
+
+  // cells placed of the packet in progress
+  // cell_count is set at every first cell before it is read, so it needs no reset.
+  logic [1:0]      deep;
+  logic [1:0][2:0] position;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cell_count <= '0;
-      deep       <= '0;
-    end else begin
-      for (int p = 0; p < 2; p++) begin
-        if (place[p]) begin
-          if (sop[p]) begin
-            cell_count[p] <= COUNT_BITS'(1);
-            deep[p]       <= 1'b0;
-          end else begin
-            cell_count[p] <= cell_count[p] + 1'b1;
-            deep[p]       <= deep[p] | (cell_count[p] == COUNT_BITS'(2));
-          end
+    for (int p = 0; p < 2; p++) begin
+      if (place[p]) begin
+        if (sop[p]) begin
+          cell_count[p] <= COUNT_BITS'(1);
+        end else begin
+          cell_count[p] <= cell_count[p] + 1'b1;
         end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  // With a cell in the write register, cell_count is one past its number.
+  always_comb begin
     for (int p = 0; p < 2; p++) begin
-      if (place[p]) begin
-        hist1[p] <= place_addr[p];
-        hist2[p] <= hist1[p];
-        hist3[p] <= hist2[p];
-      end
+      position[p][0] = cell_count[p] == COUNT_BITS'(1);
+      position[p][1] = cell_count[p] == COUNT_BITS'(2);
+      position[p][2] = cell_count[p] == COUNT_BITS'(3);
+      deep[p]        = cell_count[p] >= COUNT_BITS'(3);
+    end
+  end
+
+  assign wr_position = position;
+
+  // link generation
+  // Per port the addresses of the last three cells that left the write register. A cell n >= 3
+  // writes link(n-3) = address of cell n into the bank of cell n-3. When the write register
+  // holds cell n-1, cell n-3 is the second entry, else the third.
+  logic [1:0]                 wr_valid;
+  logic [1:0]                 link_now;
+  logic [1:0][ADDR_BITS-1:0]  link_from;
+  logic [1:0][ADDR_BITS-1:0]  hist2;
+  logic [1:0][ADDR_BITS-1:0]  hist3;
+
+  assign wr_valid[0] = |wr0_en;
+  assign wr_valid[1] = |wr1_en;
+
+  for (genvar p = 0; p < 2; p++) begin : g_history
+    logic hist_clk;
+
+    dbm_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (wr_valid[p]),
+      .test_enable (scan_en),
+      .gclk        (hist_clk)
+    );
+
+    logic [ADDR_BITS-1:0] hist1_q;
+    logic [ADDR_BITS-1:0] hist2_q;
+    logic [ADDR_BITS-1:0] hist3_q;
+
+    always_ff @(posedge hist_clk) begin
+      hist1_q <= wr_addr[p][0];
+      hist2_q <= hist1_q;
+      hist3_q <= hist2_q;
+    end
+
+    assign hist2[p] = hist2_q;
+    assign hist3[p] = hist3_q;
+  end
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      link_now[p]  = place[p] & ~sop[p] & deep[p];
+      link_from[p] = wr_valid[p] ? hist2[p] : hist3[p];
     end
   end
 
@@ -485,19 +543,21 @@ module dbm_steer
       lk0_en <= '0;
       lk1_en <= '0;
     end else begin
-      lk0_en <= link_now[0] ? (NUM_BANKS'(1) << hist3[0][ADDR_BITS-1 -: 2]) : '0;
-      lk1_en <= link_now[1] ? (NUM_BANKS'(1) << hist3[1][ADDR_BITS-1 -: 2]) : '0;
+      lk0_en <= link_now[0] ? (NUM_BANKS'(1) << link_from[0][ADDR_BITS-1 -: 2]) : '0;
+      lk1_en <= link_now[1] ? (NUM_BANKS'(1) << link_from[1][ADDR_BITS-1 -: 2]) : '0;
     end
   end
 
   always_ff @(posedge clk) begin
-    lk0_index <= hist3[0][INDEX_BITS-1:0];
-    lk0_link  <= place_addr[0];
-    lk0_tag   <= tag[0];
-    lk1_index <= hist3[1][INDEX_BITS-1:0];
-    lk1_link  <= place_addr[1];
-    lk1_tag   <= tag[1];
+    lk0_index <= link_from[0][INDEX_BITS-1:0];
+    lk1_index <= link_from[1][INDEX_BITS-1:0];
   end
+
+  // the link goes out with the write of the cell it points to, from the same registers
+  assign lk0_link = {wr0_bank, wr0_index};
+  assign lk0_tag  = wr0_tag;
+  assign lk1_link = {wr1_bank, wr1_index};
+  assign lk1_tag  = wr1_tag;
 
   // a credited cell always finds a bank
   always_ff @(posedge clk) begin

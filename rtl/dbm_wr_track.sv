@@ -1,36 +1,40 @@
 // Write tracker of one ingress port. Every admitted packet takes the next slot of an in-order
-// table of 16, and the slot number is the tag that its cell and link writes carry to the banks.
-// A slot counts the writes issued minus the write-done strobes that return for it, and the packet
-// at the head of the table is appended once its last cell has been placed and its count is zero,
-// so packets of one port reach the queue manager in arrival order and only when fully written.
+// table, and the slot number is the tag that its cell and link writes carry to the banks. A slot
+// counts the writes issued minus the write-done strobes that return for it, and the oldest packet
+// is appended once it is closed and its count is zero, so the packets of one port reach the queue
+// manager in arrival order and only when fully written.
 module dbm_wr_track
   import dbm_pkg::*;
 #(
-  parameter logic PORT = 1'b0
+  parameter logic PORT  = 1'b0,
+  parameter int   SLOTS = 1 << TAG_BITS
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
 
-  // cell placed at the steering stage
-  input  logic                         place,
+  // cell at the steering stage
   input  logic                         sop,
-  input  logic                         eop,
-  input  logic [COUNT_BITS-1:0]        cell_num,
-  input  logic [ADDR_BITS-1:0]         addr,
+  input  logic                         alloc,
+  input  logic                         last_write,
+  input  logic                         close,
   input  logic                         dst,
   input  logic [2:0]                   cls,
+  input  logic                         lossless,
   input  logic                         ipv4,
   input  logic [TIME_BITS-1:0]         arrival,
+  input  logic [COUNT_BITS-1:0]        count,
   input  logic [5:0]                   last_bytes,
-  input  logic                         lossless,
   output logic [TAG_BITS-1:0]          tag,
   output logic [TAG_BITS:0]            slots_used,
 
-  // writes issued, from the write and link registers
+  // cell and link writes in the write registers, with a copy of the address for each of
+  // cells 0, 1 and 2
   input  logic                         wr_issued,
-  input  logic [TAG_BITS-1:0]          wr_tag,
   input  logic                         lk_issued,
-  input  logic [TAG_BITS-1:0]          lk_tag,
+  input  logic [TAG_BITS-1:0]          wr_tag,
+  input  logic [2:0][ADDR_BITS-1:0]    wr_addr,
+  input  logic [2:0]                   wr_position,
 
   // write-done strobes of all banks, registered
   input  logic [2*NUM_BANKS-1:0]       done_valid,
@@ -45,105 +49,138 @@ module dbm_wr_track
   output desc_t                        app_desc
 );
 
-  localparam int SLOTS        = 1 << TAG_BITS;
-  localparam int PENDING_BITS = 7;
+  // The writes in flight for one packet are bounded by its port's credits and the link queues
+  // of the banks, well below 64.
+  localparam int PENDING_BITS = 6;
+  localparam int FIELD_BITS   = 4 + 1 + 1 + TIME_BITS;
+  localparam int FIRST_BITS   = FIELD_BITS + ADDR_BITS;
+  localparam int END_BITS     = COUNT_BITS + 6;
 
-  // packet being received
-  logic [TAG_BITS-1:0]   open_tag;
-  logic [3:0]            open_qid;
-  logic [ADDR_BITS-1:0]  open_head;
-  logic [ADDR_BITS-1:0]  open_cell1;
-  logic [ADDR_BITS-1:0]  open_cell2;
-  logic [COUNT_BITS-1:0] open_count;
-  logic [5:0]            open_last_bytes;
-  logic                  open_lossless;
-  logic                  open_ipv4;
-  logic [TIME_BITS-1:0]  open_arrival;
-  logic                  close;
+  function automatic logic [TAG_BITS-1:0] next_slot(input logic [TAG_BITS-1:0] slot);
+    if (slot == TAG_BITS'(SLOTS - 1)) begin
+      return '0;
+    end
+    return slot + 1'b1;
+  endfunction
 
-  // slot pointers, one bit wider than the slot number
-  logic [TAG_BITS:0] head_ptr;
-  logic [TAG_BITS:0] tail_ptr;
+  // slot pointers
+  // newest is the slot of the packet received last, and only that packet can still be open.
+  logic [TAG_BITS-1:0] newest;
+  logic [TAG_BITS-1:0] oldest;
+  logic [TAG_BITS-1:0] free_slot;
+  logic [TAG_BITS:0]   used;
+  logic                open;
+  logic                load;
 
-  assign tag        = sop ? tail_ptr[TAG_BITS-1:0] : open_tag;
-  assign slots_used = tail_ptr - head_ptr;
+  assign free_slot  = next_slot(newest);
+  assign tag        = sop ? free_slot : newest;
+  assign slots_used = used;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      close <= 1'b0;
+      newest <= TAG_BITS'(SLOTS - 1);
+      oldest <= '0;
+      used   <= '0;
+      open   <= 1'b0;
     end else begin
-      close <= place & eop;
+      if (alloc) begin
+        newest <= free_slot;
+      end
+      if (load) begin
+        oldest <= next_slot(oldest);
+      end
+      used <= used + (TAG_BITS + 1)'(alloc) - (TAG_BITS + 1)'(load);
+      if (alloc) begin
+        open <= ~close;
+      end else if (close) begin
+        open <= 1'b0;
+      end
     end
   end
+
+  // first-cell fields, a cycle later with the first cell in the write register
+  // This copy keeps the slot table off the ingress register and the class decode of admission.
+  logic [FIELD_BITS-1:0] first_fields;
 
   always_ff @(posedge clk) begin
-    if (place) begin
-      if (sop) begin
-        open_tag      <= tail_ptr[TAG_BITS-1:0];
-        open_qid      <= {dst, cls};
-        open_head     <= addr;
-        open_lossless <= lossless;
-        open_ipv4     <= ipv4;
-        open_arrival  <= arrival;
-      end
-      if (cell_num == COUNT_BITS'(1)) begin
-        open_cell1 <= addr;
-      end
-      if (cell_num == COUNT_BITS'(2)) begin
-        open_cell2 <= addr;
-      end
-      open_count      <= cell_num + 1'b1;
-      open_last_bytes <= last_bytes;
-    end
+    first_fields <= {dst, cls, lossless, ipv4, arrival};
   end
 
-  // slot table, written once the last cell of a packet is placed
-  // Only the fields that vary are stored: next and trimmed are zero here and in_port is fixed.
-  typedef struct packed {
-    logic [3:0]            qid;
-    logic [ADDR_BITS-1:0]  head;
-    logic [ADDR_BITS-1:0]  cell1;
-    logic [ADDR_BITS-1:0]  cell2;
-    logic [COUNT_BITS-1:0] count;
-    logic [5:0]            last_bytes;
-    logic                  lossless;
-    logic                  ipv4;
-    logic [TIME_BITS-1:0]  arrival;
-  } entry_t;
+  // slot table
+  // Each field group has its own clock gate and is written once per packet: the end fields from
+  // the steering stage, the first-cell fields and the three cell addresses from the write
+  // registers a cycle later. The end fields of a first cell may land in a free slot for a packet
+  // that admission then drops, which is harmless because the slot stays free.
+  logic [FIRST_BITS-1:0] first_in;
+  logic [END_BITS-1:0]   end_in;
+  logic [FIRST_BITS-1:0] slot_first [SLOTS];
+  logic [ADDR_BITS-1:0]  slot_cell1 [SLOTS];
+  logic [ADDR_BITS-1:0]  slot_cell2 [SLOTS];
+  logic [END_BITS-1:0]   slot_end   [SLOTS];
 
-  logic [SLOTS-1:0]                   complete;
-  entry_t [SLOTS-1:0]                 slot;
-  logic [SLOTS-1:0][PENDING_BITS-1:0] pending;
-  entry_t                             open_entry;
+  assign first_in = {first_fields, wr_addr[0]};
+  assign end_in   = {count, last_bytes};
 
-  always_comb begin
-    open_entry.qid        = open_qid;
-    open_entry.head       = open_head;
-    open_entry.cell1      = open_cell1;
-    open_entry.cell2      = open_cell2;
-    open_entry.count      = open_count;
-    open_entry.last_bytes = open_last_bytes;
-    open_entry.lossless   = open_lossless;
-    open_entry.ipv4       = open_ipv4;
-    open_entry.arrival    = open_arrival;
-  end
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic [3:0] load_group;
+    logic [3:0] group_clk;
 
-  always_ff @(posedge clk) begin
-    if (close) begin
-      slot[open_tag] <= open_entry;
+    assign load_group[0] = wr_issued & wr_position[0] & (wr_tag == TAG_BITS'(s));
+    assign load_group[1] = wr_issued & wr_position[1] & (wr_tag == TAG_BITS'(s));
+    assign load_group[2] = wr_issued & wr_position[2] & (wr_tag == TAG_BITS'(s));
+    assign load_group[3] = last_write & (tag == TAG_BITS'(s));
+
+    for (genvar g = 0; g < 4; g++) begin : g_gate
+      dbm_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (load_group[g]),
+        .test_enable (scan_en),
+        .gclk        (group_clk[g])
+      );
     end
+
+    logic [FIRST_BITS-1:0] first_q;
+    logic [ADDR_BITS-1:0]  cell1_q;
+    logic [ADDR_BITS-1:0]  cell2_q;
+    logic [END_BITS-1:0]   end_q;
+
+    always_ff @(posedge group_clk[0]) begin
+      first_q <= first_in;
+    end
+
+    always_ff @(posedge group_clk[1]) begin
+      cell1_q <= wr_addr[1];
+    end
+
+    always_ff @(posedge group_clk[2]) begin
+      cell2_q <= wr_addr[2];
+    end
+
+    always_ff @(posedge group_clk[3]) begin
+      end_q <= end_in;
+    end
+
+    assign slot_first[s] = first_q;
+    assign slot_cell1[s] = cell1_q;
+    assign slot_cell2[s] = cell2_q;
+    assign slot_end[s]   = end_q;
   end
 
   // outstanding writes per slot
-  logic [SLOTS-1:0][3:0] returned;
+  // The cell and link writes of one cycle always belong to the open packet, so both count
+  // against wr_tag.
+  logic [SLOTS-1:0][PENDING_BITS-1:0] pending;
+  logic [SLOTS-1:0][1:0]              issued;
+  logic [SLOTS-1:0][3:0]              returned;
+  logic [2*NUM_BANKS-1:0]             mine;
 
   always_comb begin
+    mine = done_valid & (PORT ? done_port : ~done_port);
     for (int s = 0; s < SLOTS; s++) begin
+      issued[s]   = (wr_tag == TAG_BITS'(s)) ? 2'(wr_issued) + 2'(lk_issued) : 2'd0;
       returned[s] = '0;
       for (int d = 0; d < 2 * NUM_BANKS; d++) begin
-        if (done_valid[d] && (done_port[d] == PORT) && (done_tag[d] == TAG_BITS'(s))) begin
-          returned[s] = returned[s] + 1'b1;
-        end
+        returned[s] = returned[s] + 4'(mine[d] && (done_tag[d] == TAG_BITS'(s)));
       end
     end
   end
@@ -153,76 +190,99 @@ module dbm_wr_track
       pending <= '0;
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
-        pending[s] <= pending[s] + PENDING_BITS'(wr_issued && (wr_tag == TAG_BITS'(s))) + PENDING_BITS'(lk_issued && (lk_tag == TAG_BITS'(s))) - PENDING_BITS'(returned[s]);
+        pending[s] <= pending[s] + PENDING_BITS'(issued[s]) - PENDING_BITS'(returned[s]);
       end
     end
   end
 
-  // append the oldest packet once it is written
-  logic [TAG_BITS-1:0] head_slot;
-  logic                head_ready;
-  logic                load;
+  // append the oldest packet once it is closed and written
+  // A write issued for it in this cycle is not in its count yet, so it holds the packet back.
+  logic                  oldest_closed;
+  logic                  oldest_idle;
+  logic [FIRST_BITS-1:0] oldest_first;
+  logic [ADDR_BITS-1:0]  oldest_cell1;
+  logic [ADDR_BITS-1:0]  oldest_cell2;
+  logic [END_BITS-1:0]   oldest_end;
 
-  assign head_slot  = head_ptr[TAG_BITS-1:0];
-  assign head_ready = (head_ptr != tail_ptr) && complete[head_slot] && (pending[head_slot] == '0);
+  always_comb begin
+    oldest_idle  = 1'b0;
+    oldest_first = '0;
+    oldest_cell1 = '0;
+    oldest_cell2 = '0;
+    oldest_end   = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (oldest == TAG_BITS'(s)) begin
+        oldest_idle  = pending[s] == '0;
+        oldest_first = slot_first[s];
+        oldest_cell1 = slot_cell1[s];
+        oldest_cell2 = slot_cell2[s];
+        oldest_end   = slot_end[s];
+      end
+    end
+    oldest_closed = (oldest != newest) | ~open;
+  end
+
+  logic head_ready;
+
+  assign head_ready = (used != '0) && oldest_closed && oldest_idle && !((wr_issued || lk_issued) && (wr_tag == oldest));
   assign load       = head_ready && (!app_valid || app_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_ptr  <= '0;
-      tail_ptr  <= '0;
-      complete  <= '0;
       app_valid <= 1'b0;
-    end else begin
-      if (place && sop) begin
-        tail_ptr <= tail_ptr + 1'b1;
-      end
-      if (load) begin
-        head_ptr <= head_ptr + 1'b1;
-      end
-      for (int s = 0; s < SLOTS; s++) begin
-        if (close && (open_tag == TAG_BITS'(s))) begin
-          complete[s] <= 1'b1;
-        end else if (load && (head_slot == TAG_BITS'(s))) begin
-          complete[s] <= 1'b0;
-        end
-      end
-      if (load) begin
-        app_valid <= 1'b1;
-      end else if (app_ready) begin
-        app_valid <= 1'b0;
-      end
+    end else if (load) begin
+      app_valid <= 1'b1;
+    end else if (app_ready) begin
+      app_valid <= 1'b0;
     end
   end
 
-  entry_t app_entry;
+  // append register
+  logic                  app_clk;
+  logic [FIELD_BITS-1:0] app_meta;
+  logic [ADDR_BITS-1:0]  app_cell1;
+  logic [ADDR_BITS-1:0]  app_cell2;
+  logic [END_BITS-1:0]   app_end;
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      app_entry <= slot[head_slot];
-    end
+  dbm_clock_gate u_app_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gclk        (app_clk)
+  );
+
+  always_ff @(posedge app_clk) begin
+    app_meta  <= oldest_first[FIRST_BITS-1 -: FIELD_BITS];
+    app_head  <= oldest_first[ADDR_BITS-1:0];
+    app_cell1 <= oldest_cell1;
+    app_cell2 <= oldest_cell2;
+    app_end   <= oldest_end;
   end
 
   always_comb begin
-    app_qid             = app_entry.qid;
-    app_head            = app_entry.head;
+    app_qid             = app_meta[FIELD_BITS-1 -: 4];
     app_desc            = '0;
-    app_desc.cell1      = app_entry.cell1;
-    app_desc.cell2      = app_entry.cell2;
-    app_desc.count      = app_entry.count;
-    app_desc.last_bytes = app_entry.last_bytes;
-    app_desc.cls        = app_entry.qid[2:0];
-    app_desc.lossless   = app_entry.lossless;
+    app_desc.cell1      = app_cell1;
+    app_desc.cell2      = app_cell2;
+    app_desc.count      = app_end[END_BITS-1 -: COUNT_BITS];
+    app_desc.last_bytes = app_end[5:0];
+    app_desc.cls        = app_meta[FIELD_BITS-2 -: 3];
+    app_desc.lossless   = app_meta[TIME_BITS + 1];
     app_desc.in_port    = PORT;
-    app_desc.ipv4       = app_entry.ipv4;
-    app_desc.arrival    = app_entry.arrival;
+    app_desc.ipv4       = app_meta[TIME_BITS];
+    app_desc.arrival    = app_meta[TIME_BITS-1:0];
   end
 
-  // the credit gate keeps a slot free for every packet that can still arrive
+  // The credit gate keeps a slot free for every credit that is out, so a first cell always
+  // finds one, and the write counts stay within their width.
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(place && sop && (slots_used == (TAG_BITS + 1)'(SLOTS)))) else $error("write tracker table full at a first cell");
-      assert (!(close && complete[open_tag])) else $error("write tracker slot closed twice");
+      assert (!(alloc && (used == (TAG_BITS + 1)'(SLOTS)))) else $error("write tracker table full at a first cell");
+      assert (!(alloc && open)) else $error("write tracker packet opened inside an open packet");
+      for (int s = 0; s < SLOTS; s++) begin
+        assert ({1'b0, pending[s]} + (PENDING_BITS + 1)'(issued[s]) >= (PENDING_BITS + 1)'(returned[s])) else $error("write tracker slot %0d returned more writes than it issued", s);
+        assert ({1'b0, pending[s]} + (PENDING_BITS + 1)'(issued[s]) < (PENDING_BITS + 1)'(1 << PENDING_BITS)) else $error("write tracker slot %0d count overflow", s);
+      end
     end
   end
 

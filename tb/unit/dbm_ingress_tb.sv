@@ -5,6 +5,7 @@ module dbm_ingress_tb;
 
   parameter int WBD = WB_DEPTH;
 
+  localparam int AD         = ALLOC_DEPTH;
   localparam int CREDIT_CAP = 2 * WBD;
   localparam int WAIT_LIMIT = 16;
   localparam int LINK_QUEUE = 8;
@@ -24,7 +25,7 @@ module dbm_ingress_tb;
   logic                      ig1_credit;
   logic [7:0]                pfc_xoff0;
   logic [7:0]                pfc_xoff1;
-  logic [3:0][31:0]          alloc_index;
+  logic [3:0][AD*8-1:0]      alloc_index;
   logic [3:0][2:0]           alloc_count;
   logic [3:0][8:0]           alloc_free;
   logic [3:0][2:0]           wb_free;
@@ -82,6 +83,7 @@ module dbm_ingress_tb;
   ) dut (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (1'b0),
     .in0_valid          (in_valid[0]),
     .in0_data           (in_data[0]),
     .in0_meta           (in_meta[0]),
@@ -178,13 +180,16 @@ module dbm_ingress_tb;
   typedef struct packed {
     logic       valid;
     logic       credited;
+    logic       cheat;
     logic [7:0] num;
     pkt_t       pkt;
   } cell_t;
 
+  // a packet as stored, without the cells lost for want of a credit
   typedef struct packed {
-    pkt_t  pkt;
-    logic  lossless;
+    pkt_t         pkt;
+    logic         lossless;
+    logic [255:0] lost;
   } expect_t;
 
   function automatic logic [CELL_BITS-1:0] pattern(input int port, input logic [15:0] id, input logic [7:0] num);
@@ -208,6 +213,8 @@ module dbm_ingress_tb;
   int  ready_rate;        // percent of cycles app_ready is high
   int  link_stall;        // percent of cycles a link queue does not drain
   int  lossy_share;       // percent of packets of a lossy class, or -1 for any class
+  int  cheat_rate;        // percent of cycles a MAC without a credit sends anyway
+  bit  cheat_once;        // at most once a packet
   bit  traffic_on;
   bit  hold_drains;
   bit  drain_once;
@@ -216,7 +223,7 @@ module dbm_ingress_tb;
   bit  release_hold;
 
   // banks
-  logic [7:0]           bq        [4][4];
+  logic [7:0]           bq        [4][AD];
   int                   bq_n      [4];
   bit                   bm        [4][256];
   int                   bm_n      [4];
@@ -357,7 +364,7 @@ module dbm_ingress_tb;
           wb_age[b][wb_n[b]]   = 0;
           wb_n[b]++;
         end
-        for (int k = 0; k + 1 < 4; k++) begin
+        for (int k = 0; k + 1 < AD; k++) begin
           bq[b][k] = bq[b][k+1];
         end
         if (bq_n[b] > 0) begin
@@ -369,7 +376,7 @@ module dbm_ingress_tb;
     end
 
     // refill one index when the queue was not full, as the bank does
-    if (before_n < 4 && bm_n[b] > 0) begin
+    if (before_n < AD && bm_n[b] > 0) begin
       pick  = $urandom_range(255);
       tries = 0;
       while (!bm[b][pick] && tries < 256) begin
@@ -450,7 +457,7 @@ module dbm_ingress_tb;
     end
 
     // registered outputs
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < AD; k++) begin
       alloc_index[b][8*k +: 8] <= (k < bq_n[b]) ? bq[b][k] : 8'h00;
     end
     alloc_count[b]  <= 3'(bq_n[b]);
@@ -475,6 +482,9 @@ module dbm_ingress_tb;
   cell_t reg_cell  [2];
   int    sent_cells[2];
   int    credit_total[2];
+  int    cheats     [2];
+  int    lost_cells [2];
+  bit    cur_cheated[2];
   bit    stray;
 
   function automatic pkt_t new_packet(input int port);
@@ -505,6 +515,17 @@ module dbm_ingress_tb;
     return pkt;
   endfunction
 
+  // A cell sent without a credit still has one if the credit pin is high in its own cycle.
+  task automatic mac_settle(input int p, inout bit credit_in);
+    if (pin_cell[p].cheat) begin
+      pin_cell[p].credited = credit_in;
+      if (credit_in) begin
+        credit_total[p]++;
+        credit_in = 1'b0;
+      end
+    end
+  endtask
+
   task automatic mac_cycle(input int p, input bit credit_in);
     ig_meta_t meta;
     if (credit_in) begin
@@ -515,18 +536,26 @@ module dbm_ingress_tb;
     if (stray) begin
       pin_cell[p].valid      = 1'b1;
       pin_cell[p].pkt.ncells = 8'd1;
-    end else if ((traffic_on || cur_open[p]) && credits[p] > 0 && $urandom_range(99) < mac_rate) begin
+    end else if ((traffic_on || cur_open[p]) && (credits[p] > 0 || ((!cur_cheated[p] || !cheat_once) && $urandom_range(99) < cheat_rate)) && $urandom_range(99) < mac_rate) begin
       if (!cur_open[p]) begin
-        cur_pkt[p]  = new_packet(p);
-        cur_num[p]  = 0;
-        cur_open[p] = 1'b1;
+        cur_pkt[p]     = new_packet(p);
+        cur_num[p]     = 0;
+        cur_open[p]    = 1'b1;
+        cur_cheated[p] = 1'b0;
         next_id[p]++;
       end
       pin_cell[p].valid    = 1'b1;
       pin_cell[p].credited = 1'b1;
       pin_cell[p].num      = 8'(cur_num[p]);
       pin_cell[p].pkt      = cur_pkt[p];
-      credits[p]--;
+      if (credits[p] > 0) begin
+        credits[p]--;
+      end else begin
+        // whether the cell holds a credit is settled by the credit pin of its own cycle
+        pin_cell[p].cheat = 1'b1;
+        cur_cheated[p]    = 1'b1;
+        cheats[p]++;
+      end
       sent_cells[p]++;
       cur_num[p]++;
       if (cur_num[p] == int'(cur_pkt[p].ncells)) begin
@@ -570,6 +599,10 @@ module dbm_ingress_tb;
   logic [10:0] xoff_h;
   logic [10:0] xon_h;
   int  drops      [2];
+  int  nocredit_first;
+  int  nocredit_middle;
+  int  nocredit_last;
+  int  directed;
   int  order_cases;
   int  pool_cycles;
   int  xoff_rises;
@@ -696,6 +729,38 @@ module dbm_ingress_tb;
       this_cell        = reg_cell[p];
       drop_now[p] = 1'b0;
       m_nocredit_q[p] = this_cell.valid && !this_cell.credited;
+      if (this_cell.valid && !this_cell.credited) begin
+        bit sop;
+        bit eop;
+        sop = this_cell.num == 0;
+        eop = int'(this_cell.num) + 1 == int'(this_cell.pkt.ncells);
+        // a first cell without a credit drops its packet, a later one is lost alone
+        if (sop) begin
+          m_in_pkt[p] = !eop;
+          m_keep[p]   = 1'b0;
+          nocredit_first++;
+        end else if (m_in_pkt[p]) begin
+          if (m_keep[p]) begin
+            lost_cells[p]++;
+            if (eop) begin
+              nocredit_last++;
+            end else begin
+              nocredit_middle++;
+            end
+            if (p == 0) begin
+              expq0[$].lost[this_cell.num] = 1'b1;
+            end else begin
+              expq1[$].lost[this_cell.num] = 1'b1;
+            end
+            if (eop && !m_lossless[p]) begin
+              ly_back = ly_back + m_rem[p];
+            end
+          end
+          if (eop) begin
+            m_in_pkt[p] = 1'b0;
+          end
+        end
+      end
       if (this_cell.valid && this_cell.credited) begin
         bit sop;
         bit eop;
@@ -738,6 +803,7 @@ module dbm_ingress_tb;
             end
           end
           if (m_keep[p]) begin
+            e          = '0;
             e.pkt      = this_cell.pkt;
             e.lossless = lossless;
             if (p == 0) begin
@@ -839,6 +905,7 @@ module dbm_ingress_tb;
     desc_t      d;
     logic [9:0] addr [256];
     int         n;
+    int         num;
     bit         trim;
     int         due;
     d = app_desc[p];
@@ -856,13 +923,13 @@ module dbm_ingress_tb;
       e = expq1.pop_front();
     end
     appended[p]++;
-    n = int'(e.pkt.ncells);
+    n = int'(e.pkt.ncells) - $countones(e.lost);
 
     // descriptor fields
     if (app_qid[p] != {e.pkt.dst, e.pkt.cls}) begin
       fail($sformatf("port %0d packet %0d qid %0h", p, e.pkt.id, app_qid[p]));
     end
-    if (d.count != e.pkt.ncells || d.last_bytes != e.pkt.last_bytes || d.cls != e.pkt.cls || d.lossless != e.lossless || d.trimmed || d.in_port != 1'(p) || d.ipv4 != e.pkt.ipv4 || d.arrival != e.pkt.arrival || d.next != '0) begin
+    if (int'(d.count) != n || d.last_bytes != e.pkt.last_bytes || d.cls != e.pkt.cls || d.lossless != e.lossless || d.trimmed || d.in_port != 1'(p) || d.ipv4 != e.pkt.ipv4 || d.arrival != e.pkt.arrival || d.next != '0) begin
       fail($sformatf("port %0d packet %0d descriptor fields (count %0d of %0d)", p, e.pkt.id, d.count, e.pkt.ncells));
     end
 
@@ -870,9 +937,13 @@ module dbm_ingress_tb;
     addr[0] = app_head[p];
     addr[1] = d.cell1;
     addr[2] = d.cell2;
+    num     = 0;
     for (int i = 0; i < n; i++) begin
       logic [1:0] b;
       logic [7:0] x;
+      while (e.lost[num]) begin
+        num++;
+      end
       if (i >= 3) begin
         b = addr[i-3][9:8];
         x = addr[i-3][7:0];
@@ -888,10 +959,11 @@ module dbm_ingress_tb;
         fail($sformatf("port %0d packet %0d cell %0d not written at append", p, e.pkt.id, i));
         return;
       end
-      if (cell_mem[b][x] != pattern(p, e.pkt.id, 8'(i))) begin
+      if (cell_mem[b][x] != pattern(p, e.pkt.id, 8'(num))) begin
         fail($sformatf("port %0d packet %0d cell %0d holds the wrong data", p, e.pkt.id, i));
         return;
       end
+      num++;
     end
 
     // schedule the release: a trimmed lossless packet frees cells 1.. at once and keeps this_cell 0
@@ -906,7 +978,7 @@ module dbm_ingress_tb;
       r.cls          = e.pkt.cls;
       r.release_pool = !(trim && i > 0);
       r.trim         = trim && i == 0;
-      r.trim_count   = e.pkt.ncells;
+      r.trim_count   = 8'(n);
       r.due          = 32'(due);
       relq.push_back(r);
     end
@@ -982,6 +1054,7 @@ module dbm_ingress_tb;
   endtask
 
   // main cycle
+  bit   credit_pin [2];
   logic rst_q;
   int   loop_start;
   int   loop_cycles;
@@ -1011,7 +1084,7 @@ module dbm_ingress_tb;
     // credits only once every bank has primed, and within each port's share
     if (!rst_n) begin
       seen_all_full = 1'b0;
-    end else if (alloc_count == {4{3'd4}}) begin
+    end else if (alloc_count == {4{3'(AD)}}) begin
       seen_all_full = 1'b1;
     end
     if ((ig0_credit || ig1_credit) && !primed) begin
@@ -1031,10 +1104,15 @@ module dbm_ingress_tb;
       end
     end
     release_cycle();
+    credit_pin[0] = ig0_credit && rst_n;
+    credit_pin[1] = ig1_credit && rst_n;
+    for (int p = 0; p < 2; p++) begin
+      mac_settle(p, credit_pin[p]);
+    end
     reg_cell[0] = rst_n ? pin_cell[0] : '0;
     reg_cell[1] = rst_n ? pin_cell[1] : '0;
-    mac_cycle(0, ig0_credit && rst_n);
-    mac_cycle(1, ig1_credit && rst_n);
+    mac_cycle(0, credit_pin[0]);
+    mac_cycle(1, credit_pin[1]);
     stray = 1'b0;
     for (int p = 0; p < 2; p++) begin
       if (credits[p] > CREDIT_CAP) begin
@@ -1141,8 +1219,16 @@ module dbm_ingress_tb;
     ready_rate   = 90;
     link_stall   = 0;
     lossy_share  = -1;
+    cheat_rate   = 0;
+    cheat_once   = 1'b1;
     set_traffic(100, 4, 30, 40);
+    nocredit_first  = 0;
+    nocredit_middle = 0;
+    nocredit_last   = 0;
     for (int p = 0; p < 2; p++) begin
+      cheats[p]       = 0;
+      lost_cells[p]   = 0;
+      cur_cheated[p]  = 1'b0;
       credits[p]      = 0;
       next_id[p]      = 0;
       cur_open[p]     = 1'b0;
@@ -1346,6 +1432,63 @@ module dbm_ingress_tb;
       check_empty("full");
     end
 
+    // cells without a credit: a first cell drops its packet, a later one is lost alone and a
+    // last one still closes the packet, so the port goes on appending
+    if (phase_on("nocredit")) begin
+      $display("phase nocredit");
+      set_traffic(100, 6, 85, 40);
+      cheat_rate = 10;
+      traffic_on = 1'b1;
+      repeat (5000) @(posedge clk);
+      traffic_on = 1'b0;
+      cheat_rate = 0;
+      settle(20000);
+      check_empty("nocredit");
+
+      // At the end of traffic, with every drain held until the credits are gone, each MAC
+      // sends the rest of its packet without credits. Its last cell must still close it.
+      directed = 0;
+      for (int round = 0; round < 4; round++) begin
+        set_traffic(100, 5, 0, 10);
+        hold_drains = 1'b1;
+        traffic_on  = 1'b1;
+        repeat (60) @(posedge clk);
+        traffic_on  = 1'b0;
+        repeat (10) @(posedge clk);
+        directed = directed + int'(cur_open[0]) + int'(cur_open[1]);
+        cheat_rate = 100;
+        cheat_once = 1'b0;
+        repeat (10) @(posedge clk);
+        cheat_rate  = 0;
+        cheat_once  = 1'b1;
+        hold_drains = 1'b0;
+        settle(20000);
+        check_empty("nocredit, last cells without credits");
+      end
+      $display("nocredit: %0d packets ended without credits at the end of traffic", directed);
+      $display("nocredit: %0d and %0d cells sent without a credit, %0d first cells, %0d middle and %0d last cells lost", cheats[0], cheats[1], nocredit_first, nocredit_middle, nocredit_last);
+      if (nocredit_first == 0 || nocredit_middle == 0 || nocredit_last == 0 || directed == 0) begin
+        fail("nocredit phase missed a case: first, middle or last cell without a credit");
+      end
+      set_traffic(100, 4, 30, 40);
+    end
+
+    // With nothing sent, each port fills up to its share, and all ports together to the
+    // usable entries.
+    if (phase_on("idle")) begin
+      int idle_total;
+      $display("phase idle");
+      traffic_on = 1'b0;
+      settle(20000);
+      repeat (100) @(posedge clk);
+      idle_total = (2 * CREDIT_CAP < 4 * ((AD < WBD) ? AD : WBD)) ? 2 * CREDIT_CAP : 4 * ((AD < WBD) ? AD : WBD);
+      $display("FIGURE idle_credits_port0 %0d", credits[0]);
+      $display("FIGURE idle_credits_port1 %0d", credits[1]);
+      if (credits[0] + credits[1] != idle_total || credits[0] > CREDIT_CAP || credits[1] > CREDIT_CAP) begin
+        fail($sformatf("idle: %0d and %0d credits, expected %0d in all and at most %0d a port", credits[0], credits[1], idle_total, CREDIT_CAP));
+      end
+    end
+
     // core reset in mid-traffic, then traffic again
     if (phase_on("reset")) begin
       $display("phase reset");
@@ -1361,7 +1504,7 @@ module dbm_ingress_tb;
     end
 
     $display("cells sent %0d %0d, appended %0d %0d, released %0d", sent_cells[0], sent_cells[1], appended[0], appended[1], released);
-    if (appended[0] == 0 || appended[1] == 0) begin
+    if (sent_cells[0] + sent_cells[1] != 0 && (appended[0] == 0 || appended[1] == 0)) begin
       fail("no packets appended");
     end
     if (errors == 0) begin
