@@ -1,15 +1,16 @@
 // Queue manager: 16 packet lists over the descriptors in eight 128x64 SRAMs, with a head cache
 // that holds each queue's head descriptor and the one after it. An append is applied in the cycle
-// of its handshake, one per queue and cycle. A new descriptor is written straight into its SRAM in
-// that cycle, and the tail's next field goes through a small register per source that has the
-// SRAM's write port before new descriptors. Pops are answered from the head cache in the
-// cycle after the grant, and refill reads (one per group of four SRAMs and cycle) bring the
-// following descriptors in behind them.
+// of its handshake, one per queue and cycle. Every new descriptor is written straight into its
+// SRAM in that cycle, and the tail's next field goes through a small register per source that has
+// the SRAM's write port before new descriptors. Pops are answered from the head cache in the cycle
+// after the grant, and refill reads (one per group of four SRAMs and cycle) bring the following
+// descriptors in behind them.
 module dbm_qmgr
   import dbm_pkg::ADDR_BITS, dbm_pkg::NUM_CLASSES, dbm_pkg::NUM_QUEUES, dbm_pkg::addr_t, dbm_pkg::desc_t;
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
 
   // appends: 0 and 1 from the ingress ports, 2 from trim
   input  logic [2:0]                   app_valid,
@@ -38,6 +39,11 @@ module dbm_qmgr
   localparam logic [63:0] BODY_MASK = {{ADDR_BITS{1'b0}}, {BODY_BITS{1'b1}}};
 
   typedef logic [BODY_BITS-1:0] body_t;
+
+  // the part of a descriptor that the head cache keeps: all but next and class
+  localparam int CACHED_BITS = 51;
+
+  typedef logic [CACHED_BITS-1:0] cached_t;
 
   // appends as they arrive
   logic [NUM_SOURCES-1:0]              in_valid;
@@ -73,14 +79,13 @@ module dbm_qmgr
   addr_t [NUM_QUEUES-1:0]              queue_app_head;
   desc_t [NUM_QUEUES-1:0]              queue_app_desc;
   logic [NUM_QUEUES-1:0]               queue_pop;
-  logic [NUM_QUEUES-1:0]               queue_fetch_grant;
   logic [NUM_QUEUES-1:0]               queue_head_valid;
+  logic [NUM_QUEUES-1:0]               queue_head_slot;
   addr_t [NUM_QUEUES-1:0]              queue_head_addr;
-  desc_t [NUM_QUEUES-1:0]              queue_head_desc;
+  cached_t [NUM_QUEUES-1:0][1:0]       queue_body;
   addr_t [NUM_QUEUES-1:0]              queue_tail;
-  logic [NUM_QUEUES-1:0]               queue_need_desc;
   logic [NUM_QUEUES-1:0]               queue_need_link;
-  logic [NUM_QUEUES-1:0]               queue_fetch_request;
+  logic [NUM_QUEUES-1:0][1:0]          queue_fetch_request;
   addr_t [NUM_QUEUES-1:0]              queue_fetch_addr;
   logic [NUM_QUEUES-1:0]               poppable;
   logic [NUM_QUEUES-1:0]               engine_hit;
@@ -109,12 +114,11 @@ module dbm_qmgr
   endfunction
 
   logic [NUM_SOURCES-1:0][2:0]         head_sram;
-  logic [NUM_SOURCES-1:0][2:0]         link_sram;
+  logic [NUM_SOURCES-1:0][NUM_SRAMS-1:0] link_sram;
 
   always_comb begin
     for (int s = 0; s < NUM_SOURCES; s++) begin
       head_sram[s] = in_head[s][ADDR_BITS-1 -: 3];
-      link_sram[s] = link_addr[s][ADDR_BITS-1 -: 3];
     end
   end
 
@@ -172,7 +176,7 @@ module dbm_qmgr
       end
       link_blocks[s] = 1'b0;
       for (int r = 0; r < NUM_SOURCES; r++) begin
-        link_blocks[s] = link_blocks[s] | (link_valid[r] & (link_sram[r] == head_sram[s]));
+        link_blocks[s] = link_blocks[s] | (link_valid[r] & link_sram[r][head_sram[s]]);
       end
     end
   end
@@ -183,7 +187,7 @@ module dbm_qmgr
       link_drain[s] = link_valid[s];
       for (int r = 0; r < NUM_SOURCES; r++) begin
         if (r != s) begin
-          if (link_valid[r] && link_sram[r] == link_sram[s]
+          if (link_valid[r] && (link_sram[r] & link_sram[s]) != '0
               && ((link_waited[r] && !link_waited[s]) || (link_waited[r] == link_waited[s] && r < s))) begin
             link_drain[s] = 1'b0;
           end
@@ -196,9 +200,11 @@ module dbm_qmgr
                      & ~(link_valid & ~link_drain);
   assign accept = in_valid & app_ready;
 
+  // Every append writes its descriptor, also one that the head cache takes, because a follow
+  // slot that cannot be filled while its head lands is refilled from that word.
   always_comb begin
     for (int s = 0; s < NUM_SOURCES; s++) begin
-      desc_write[s] = accept[s] & queue_need_desc[in_qid[s]];
+      desc_write[s] = accept[s];
       link_load[s] = accept[s] & queue_need_link[in_qid[s]];
       source_tail[s] = queue_tail[in_qid[s]];
     end
@@ -235,19 +241,59 @@ module dbm_qmgr
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < NUM_SOURCES; s++) begin
-      if (link_load[s]) begin
-        link_addr[s] <= source_tail[s];
-        link_next[s] <= in_head[s];
-      end
+  for (genvar s = 0; s < NUM_SOURCES; s++) begin : g_link
+    logic link_clk;
+
+    dbm_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (link_load[s]),
+      .test_enable (scan_en),
+      .gclk        (link_clk)
+    );
+
+    addr_t                 addr_q;
+    addr_t                 next_q;
+    logic [NUM_SRAMS-1:0]  sram_q;
+
+    // the SRAM is kept decoded too, because it selects the write port's mask, 64 pins a macro
+    always_ff @(posedge link_clk) begin
+      addr_q <= source_tail[s];
+      next_q <= in_head[s];
+      sram_q <= NUM_SRAMS'(1) << source_tail[s][ADDR_BITS-1 -: 3];
     end
+
+    assign link_addr[s] = addr_q;
+    assign link_next[s] = next_q;
+    assign link_sram[s] = sram_q;
+  end
+
+  always_ff @(posedge clk) begin
     seen_addr <= link_addr;
     seen_next <= link_next;
   end
 
   // SRAM write ports: a waiting tail link first, else the new descriptor of the source whose
-  // head lies in the SRAM
+  // head lies in the SRAM and that no other append with a head there goes ahead of. The pick is
+  // made on decoded SRAM numbers, so that few gates lie between an append and the write pins.
+  logic [NUM_SOURCES-1:0][NUM_SRAMS-1:0] head_here;
+  logic [NUM_SOURCES-1:0][NUM_SRAMS-1:0] desc_pick;
+
+  always_comb begin
+    for (int s = 0; s < NUM_SOURCES; s++) begin
+      for (int k = 0; k < NUM_SRAMS; k++) begin
+        head_here[s][k] = in_valid[s] & (head_sram[s] == 3'(k));
+      end
+    end
+    for (int s = 0; s < NUM_SOURCES; s++) begin
+      desc_pick[s] = head_here[s];
+      for (int r = 0; r < NUM_SOURCES; r++) begin
+        if (r != s) begin
+          desc_pick[s] = desc_pick[s] & ~(head_here[r] & {NUM_SRAMS{ahead[r][s]}});
+        end
+      end
+    end
+  end
+
   always_comb begin
     for (int k = 0; k < NUM_SRAMS; k++) begin
       logic [6:0]  link_word;
@@ -261,18 +307,16 @@ module dbm_qmgr
       desc_word = '0;
       desc_value = '0;
       for (int s = 0; s < NUM_SOURCES; s++) begin
-        if (link_valid[s] && link_sram[s] == 3'(k)) begin
+        if (link_valid[s] && link_sram[s][k]) begin
           link_here[k] = 1'b1;
           if (link_drain[s]) begin
             link_word = link_addr[s][6:0];
             link_value = link_next[s];
           end
         end
-        if (in_valid[s] && !same_sram_ahead[s] && head_sram[s] == 3'(k)) begin
-          desc_word = in_head[s][6:0];
-          desc_value = in_body[s];
-          desc_here[k] = desc_write[s];
-        end
+        desc_word = desc_word | (in_head[s][6:0] & {7{desc_pick[s][k]}});
+        desc_value = desc_value | (in_body[s] & {BODY_BITS{desc_pick[s][k]}});
+        desc_here[k] = desc_here[k] | (desc_pick[s][k] & desc_write[s]);
       end
       write_enable[k] = link_here[k] | desc_here[k];
       write_addr[k] = link_here[k] ? link_word : desc_word;
@@ -288,19 +332,20 @@ module dbm_qmgr
     ) u_queue (
       .clk             (clk),
       .rst_n           (rst_n),
+      .scan_en         (scan_en),
       .app_offer       (queue_offer[q]),
       .app_valid       (queue_app[q]),
       .app_head        (queue_app_head[q]),
       .app_desc        (queue_app_desc[q]),
       .pop             (queue_pop[q]),
-      .fetch_grant     (queue_fetch_grant[q]),
+      .fetch_grant     ({group_grant[1][q], group_grant[0][q]}),
       .refill_desc     (refill_desc),
       .nonempty        (nonempty[q]),
       .head_valid      (queue_head_valid[q]),
+      .head_slot       (queue_head_slot[q]),
       .head_addr       (queue_head_addr[q]),
-      .head_desc       (queue_head_desc[q]),
+      .cached_body     (queue_body[q]),
       .tail            (queue_tail[q]),
-      .need_desc_write (queue_need_desc[q]),
       .need_link_write (queue_need_link[q]),
       .fetch_request   (queue_fetch_request[q]),
       .fetch_addr      (queue_fetch_addr[q])
@@ -308,13 +353,19 @@ module dbm_qmgr
   end
 
   // Pops. Engine e asks only for queues of egress port e, so its class picks the queue. Trim
-  // yields to an engine that asks for the same queue, granted or not.
+  // pops only in a cycle in which the engine of the queue's port asks for no queue at all, so
+  // that it can take that engine's response path.
+  logic [1:0][2:0] response_class;
+
   assign poppable = ~nonempty | queue_head_valid;
 
   always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      response_class[e] = pop_valid[e] ? pop_qid[e][2:0] : pop_qid[2][2:0];
+    end
     for (int q = 0; q < NUM_QUEUES; q++) begin
       engine_hit[q] = pop_valid[q / NUM_CLASSES] && pop_qid[q / NUM_CLASSES][2:0] == 3'(q % NUM_CLASSES);
-      trim_hit[q] = pop_valid[2] && pop_qid[2] == 4'(q) && !engine_hit[q];
+      trim_hit[q] = pop_valid[2] && pop_qid[2] == 4'(q) && !pop_valid[q / NUM_CLASSES];
       queue_pop[q] = rst_n & (engine_hit[q] | trim_hit[q]) & queue_head_valid[q];
     end
   end
@@ -323,10 +374,33 @@ module dbm_qmgr
     for (int e = 0; e < 2; e++) begin
       pop_grant[e] = rst_n & pop_valid[e] & poppable[{1'(e), pop_qid[e][2:0]}];
     end
-    pop_grant[2] = rst_n & pop_valid[2] & poppable[pop_qid[2]] & !engine_hit[pop_qid[2]];
+    pop_grant[2] = rst_n & pop_valid[2] & poppable[pop_qid[2]] & !pop_valid[{1'b0, pop_qid[2][3]}];
   end
 
-  // responses during the cycle after the grant
+  // Responses during the cycle after the grant. The head descriptor is picked straight from the
+  // slots of the port's queues, without a head multiplexer in each queue.
+  logic [1:0][NUM_CLASSES-1:0][1:0] response_pick;
+  cached_t [1:0]                    response_body;
+  addr_t [1:0]                      response_head;
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      response_body[e] = '0;
+      response_head[e] = '0;
+      for (int c = 0; c < NUM_CLASSES; c++) begin
+        logic asked;
+        asked = response_class[e] == 3'(c);
+        response_pick[e][c][0] = asked & !queue_head_slot[e * NUM_CLASSES + c];
+        response_pick[e][c][1] = asked & queue_head_slot[e * NUM_CLASSES + c];
+        response_head[e] = response_head[e] | (queue_head_addr[e * NUM_CLASSES + c] & {ADDR_BITS{asked}});
+        for (int i = 0; i < 2; i++) begin
+          response_body[e] = response_body[e]
+                             | (queue_body[e * NUM_CLASSES + c][i] & {CACHED_BITS{response_pick[e][c][i]}});
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pop_resp_valid <= '0;
@@ -335,15 +409,36 @@ module dbm_qmgr
     end
   end
 
+  // The response registers hold the complement of the head and body, because the flops have
+  // only an inverted output and the complement costs nothing at the multiplexer before them.
+  // The class is the queue's own and the next field is not passed.
+  addr_t [2:0]     response_head_n;
+  cached_t [2:0]   response_body_n;
+  logic [2:0][2:0] response_cls;
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < 2; e++) begin
       pop_resp_empty[e] <= !nonempty[{1'(e), pop_qid[e][2:0]}];
-      pop_resp_head[e] <= queue_head_addr[{1'(e), pop_qid[e][2:0]}];
-      pop_resp_desc[e] <= queue_head_desc[{1'(e), pop_qid[e][2:0]}];
+      response_head_n[e] <= ~response_head[e];
+      response_body_n[e] <= ~response_body[e];
+      response_cls[e] <= pop_qid[e][2:0];
     end
     pop_resp_empty[2] <= !nonempty[pop_qid[2]];
-    pop_resp_head[2] <= queue_head_addr[pop_qid[2]];
-    pop_resp_desc[2] <= queue_head_desc[pop_qid[2]];
+    response_head_n[2] <= ~response_head[pop_qid[2][3]];
+    response_body_n[2] <= ~response_body[pop_qid[2][3]];
+    response_cls[2] <= pop_qid[2][2:0];
+  end
+
+  always_comb begin
+    for (int p = 0; p < 3; p++) begin
+      desc_t desc;
+      desc = '0;
+      {desc.cell1, desc.cell2, desc.count, desc.last_bytes, desc.lossless, desc.trimmed, desc.in_port,
+       desc.ipv4, desc.arrival} = ~response_body_n[p];
+      desc.cls = response_cls[p];
+      pop_resp_head[p] = ~response_head_n[p];
+      pop_resp_desc[p] = desc;
+    end
   end
 
   // refill reads: the priority pointer moves by one queue every cycle
@@ -357,12 +452,10 @@ module dbm_qmgr
 
   always_comb begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      group_request[0][q] = queue_fetch_request[q] & !queue_fetch_addr[q][ADDR_BITS-1];
-      group_request[1][q] = queue_fetch_request[q] & queue_fetch_addr[q][ADDR_BITS-1];
+      group_request[0][q] = queue_fetch_request[q][0];
+      group_request[1][q] = queue_fetch_request[q][1];
     end
   end
-
-  assign queue_fetch_grant = group_grant[0] | group_grant[1];
 
   for (genvar g = 0; g < 2; g++) begin : g_group
     dbm_qmgr_fetch #(

@@ -1,9 +1,8 @@
-// One packet queue of the queue manager: its head and tail pointers and its two head-cache slots.
-// The slots form a ring of two, head_slot marking the head descriptor and the other slot holding
-// the one after it. A slot is empty, valid, pending a refill read, or landing (the read was issued
-// last cycle and its data is on the refill bus now), and at most one slot is pending or landing.
-// An append whose tail is a pending or landing slot fixes that slot's next field, which then wins
-// over the next field that the refill brings.
+// One packet queue of the queue manager: head and tail pointers and a head cache of two
+// descriptors, the head (d0) and the one after it (d1). Slot states and next fields are kept by
+// position, so the refill requests and addresses come straight from registers, while the two
+// descriptor bodies stay in place and head_slot names the one that holds d0. Both bodies load on
+// gated clocks from one bus per queue, which carries the landing refill or else the offered append.
 module dbm_qmgr_queue
   import dbm_pkg::ADDR_BITS, dbm_pkg::addr_t, dbm_pkg::desc_t;
 #(
@@ -11,6 +10,7 @@ module dbm_qmgr_queue
 )(
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
 
   // append offered to this queue, and taken in this cycle
   input  logic            app_offer,
@@ -18,24 +18,24 @@ module dbm_qmgr_queue
   input  addr_t           app_head,
   input  desc_t           app_desc,
 
-  // granted pop of the head packet, refill read granted, refill data of both groups
+  // granted pop of the head packet, refill read granted by group, refill data of both groups
   input  logic            pop,
-  input  logic            fetch_grant,
+  input  logic [1:0]      fetch_grant,
   input  desc_t [1:0]     refill_desc,
 
   // head of the queue
   output logic            nonempty,
   output logic            head_valid,
+  output logic            head_slot,
   output addr_t           head_addr,
-  output desc_t           head_desc,
+  output logic [1:0][50:0] cached_body,
 
   // what an append in this cycle needs
   output addr_t           tail,
-  output logic            need_desc_write,
   output logic            need_link_write,
 
   // refill read
-  output logic            fetch_request,
+  output logic [1:0]      fetch_request,
   output addr_t           fetch_addr
 );
 
@@ -43,197 +43,361 @@ module dbm_qmgr_queue
 
   typedef logic [BODY_BITS-1:0] body_t;
 
-  // the cached part of a descriptor without next and class (class is the queue's own)
-
-  // the pop response carries no next field
-  function automatic desc_t desc_of(input body_t body);
-    desc_t desc;
-    {desc.cell1, desc.cell2, desc.count, desc.last_bytes, desc.lossless, desc.trimmed,
-     desc.in_port, desc.ipv4, desc.arrival} = body;
-    desc.next = '0;
-    desc.cls = CLASS;
-    return desc;
-  endfunction
-
-  // queue state
-  addr_t                  tail_addr;
-  addr_t                  head_pointer;
-  logic                   head_slot;
-  logic                   nonempty_reg;
-
-  // head-cache slots
-  logic [1:0]             slot_valid;
-  logic [1:0]             slot_pending;
-  logic [1:0]             slot_landing;
-  logic [1:0]             slot_fixed;
-  addr_t [1:0]            slot_next;
-  body_t [1:0]            slot_body;
-
-  // next state
-  logic                   head_slot_next;
-  addr_t                  head_pointer_next;
-  logic [1:0]             valid_next;
-  logic [1:0]             pending_next;
-  logic [1:0]             landing_next;
-  logic [1:0]             fixed_next;
-  addr_t [1:0]            next_next;
-  body_t [1:0]            body_next;
-
-  logic                   follow_slot;
-  logic                   follow_empty;
-  addr_t                  head_next;
-  logic                   only_one;
-  logic                   several;
-  logic                   follow_is_tail;
-  logic                   head_in_flight;
-  logic [1:0]             fill_target;
-  logic [1:0]             app_fill;
-  logic [1:0]             app_fix;
-  desc_t                  refill;
+  // the cached part of a descriptor: all but next and class, which is the queue's own
   body_t                  refill_body;
   body_t                  app_body;
-  logic                   keep_pair;
 
+  // queue state
+  logic                   nonempty_reg;
+  logic                   only_one;
+  logic                   follow_is_tail;
+  addr_t                  head_pointer;
+  addr_t                  tail_addr;
+  logic                   head_index;
+
+  // cache by position: head (d0) and follow (d1)
+  logic                   head_is_valid;
+  logic                   head_pending;
+  logic                   head_landing;
+  logic                   head_fixed;
+  addr_t                  head_next;
+  logic                   follow_valid;
+  logic                   follow_pending;
+  logic                   follow_landing;
+  logic                   follow_fixed;
+  addr_t                  follow_next;
+  logic                   landing_group;
+  logic [1:0]             request;
+
+  // decoded conditions
+  logic                   empty;
+  logic                   several;
+  logic                   follow_in_use;
+  logic                   landing;
+  desc_t                  refill;
+  logic                   fill_head;
+  logic                   fill_follow;
+  logic                   fix_head;
+  logic                   fix_follow;
+  logic                   head_grant;
+  logic                   follow_grant;
+  addr_t                  head_next_landed;
+  addr_t                  follow_next_landed;
+
+  // next state
+  typedef struct packed {
+    logic       head_index;
+    logic       head_valid;
+    logic       head_pending;
+    logic       head_landing;
+    logic       follow_valid;
+    logic       follow_pending;
+    logic       follow_landing;
+    logic       nonempty;
+    logic       only_one;
+    logic [1:0] request;
+  } control_t;
+
+  control_t [1:0]         control_case;
+  control_t               control_next;
+  logic                   head_fixed_next;
+  logic                   follow_fixed_next;
+  logic                   head_next_load;
+  addr_t                  head_next_value;
+  logic                   follow_next_load;
+  logic                   head_pointer_load;
+  addr_t                  head_pointer_value;
+  logic [1:0]             body_load;
+  body_t                  body_value;
+
+  assign empty = !nonempty_reg;
+  assign several = nonempty_reg & !only_one;
+  assign follow_in_use = follow_valid | follow_pending | follow_landing;
+  assign follow_is_tail = follow_in_use & (head_next == tail_addr);
+  assign landing = head_landing | follow_landing;
+  assign refill = refill_desc[landing_group];
   assign refill_body = {refill.cell1, refill.cell2, refill.count, refill.last_bytes, refill.lossless,
                         refill.trimmed, refill.in_port, refill.ipv4, refill.arrival};
   assign app_body = {app_desc.cell1, app_desc.cell2, app_desc.count, app_desc.last_bytes, app_desc.lossless,
                      app_desc.trimmed, app_desc.in_port, app_desc.ipv4, app_desc.arrival};
 
-  // Length classes by address: one packet when the head is the tail, and two when the following
-  // slot is in use and the head's next field names the tail. The next field of a head in flight
-  // is the one fixed by the append that filled the following slot.
-  assign follow_slot = !head_slot;
-  assign follow_empty = !(slot_valid[follow_slot] | slot_pending[follow_slot] | slot_landing[follow_slot]);
-  assign head_next = slot_next[head_slot];
-  assign only_one = nonempty_reg & (head_pointer == tail_addr);
-  assign several = nonempty_reg & (head_pointer != tail_addr);
-  assign follow_is_tail = !follow_empty & (head_next == tail_addr);
-
   // status
   assign nonempty = nonempty_reg;
-  assign head_valid = slot_valid[head_slot];
+  assign head_valid = head_is_valid;
+  assign head_slot = head_index;
   assign head_addr = head_pointer;
-  assign head_desc = desc_of(slot_body[head_slot]);
   assign tail = tail_addr;
-  assign need_desc_write = several;
   assign need_link_write = several & !follow_is_tail;
 
-  // refill address: the head pointer while the head is in flight, else the head's next field
-  assign head_in_flight = slot_pending[head_slot] | slot_landing[head_slot];
-  assign fetch_request = |slot_pending;
-  assign fetch_addr = head_in_flight ? head_pointer : head_next;
-  assign refill = refill_desc[fetch_addr[ADDR_BITS-1]];
+  // A pending slot is the head while the head is in flight, else the follow slot, whose address
+  // is the head's next field.
+  assign fetch_request = request;
+  assign fetch_addr = head_pending ? head_pointer : head_next;
+  assign head_grant = head_pending & (|fetch_grant);
+  assign follow_grant = follow_pending & (|fetch_grant);
 
-  // Append targets: an empty queue fills the head slot, a queue of one fills the following slot,
-  // and a tail held in a slot gets its next field fixed. The target slot of a fill is empty, so
-  // its descriptor loads whenever an append is offered, and only its state waits for the taking.
+  // Append targets. An empty queue fills the head slot and a queue of one the follow slot, and
+  // the tail's next field is fixed where the tail is cached. A fill never meets a landing of the
+  // same queue, because both use the queue's one body bus: while the head lands, an append to a
+  // queue of one leaves the follow slot empty and it is refilled from the new descriptor's word.
+  // Bodies and next fields may load on an offer that is not taken, because they are free then.
+  assign fill_head = empty;
+  assign fill_follow = only_one & !head_landing;
+  assign fix_head = only_one;
+  assign fix_follow = several & follow_is_tail;
+
+  // next fields as they stand at the end of this cycle, before any pop
   always_comb begin
-    fill_target = '0;
-    app_fix = '0;
-    fill_target[head_slot] = !nonempty_reg;
-    fill_target[follow_slot] = only_one;
-    app_fix[head_slot] = only_one;
-    app_fix[follow_slot] = several & follow_is_tail;
-    app_fill = fill_target & {2{app_valid}};
-    app_fix = app_fix & {2{app_valid}};
+    head_next_landed = head_next;
+    if (fix_head && app_offer) begin
+      head_next_landed = app_head;
+    end else if (head_landing && !head_fixed) begin
+      head_next_landed = refill.next;
+    end
+    follow_next_landed = follow_next;
+    if (fix_follow && app_offer) begin
+      follow_next_landed = app_head;
+    end else if (follow_landing && !follow_fixed) begin
+      follow_next_landed = refill.next;
+    end
   end
 
-  // the pop leaves two or more packets behind (a popped head always has its follower in the cache)
-  assign keep_pair = several & (!follow_is_tail | app_valid);
-
+  // Data loads. They depend on the offer and the pop, never on whether the append is taken.
   always_comb begin
-    // append, landing and refill issue
-    for (int i = 0; i < 2; i++) begin
-      valid_next[i] = slot_valid[i] | slot_landing[i] | app_fill[i];
-      pending_next[i] = slot_pending[i] & !fetch_grant;
-      landing_next[i] = slot_pending[i] & fetch_grant;
-      fixed_next[i] = slot_fixed[i] | app_fix[i];
-      next_next[i] = slot_next[i];
-      body_next[i] = slot_body[i];
-      if (app_fix[i]) begin
-        next_next[i] = app_head;
-      end else if (slot_landing[i] && !slot_fixed[i]) begin
-        next_next[i] = refill.next;
-      end
-      if (slot_landing[i]) begin
-        body_next[i] = refill_body;
-      end else if (fill_target[i] && app_offer) begin
-        body_next[i] = app_body;
-      end
-    end
+    head_next_load = (fix_head & app_offer) | (head_landing & !head_fixed);
+    head_next_value = head_next_landed;
+    follow_next_load = (fix_follow & app_offer) | (follow_landing & !follow_fixed);
+    head_pointer_load = empty & app_offer;
+    head_pointer_value = app_head;
 
-    // the head has landed, so the following descriptor's address is known
-    if (slot_landing[head_slot] && several && follow_empty) begin
-      pending_next[follow_slot] = 1'b1;
-      fixed_next[follow_slot] = 1'b0;
-    end
-
-    head_slot_next = head_slot;
-    head_pointer_next = head_pointer;
-    if (!nonempty_reg && app_offer) begin
-      head_pointer_next = app_head;
-    end
-
-    // Pop: the following slot becomes the head and the freed slot refills behind it. A popped
-    // head is valid, so its next field comes from the slot or from this cycle's append.
+    // Pop: the follow slot becomes the head. The new head's address is the old head's next
+    // field, fixed this cycle by an append to a queue of one, and if that append is not taken
+    // the queue is empty anyway.
     if (pop) begin
-      head_slot_next = follow_slot;
-      head_pointer_next = app_fix[head_slot] ? app_head : head_next;
-      valid_next[head_slot] = 1'b0;
-      pending_next[head_slot] = keep_pair & valid_next[follow_slot];
-      landing_next[head_slot] = 1'b0;
-      fixed_next[head_slot] = 1'b0;
+      head_next_load = 1'b1;
+      head_next_value = follow_next_landed;
+      follow_next_load = 1'b0;
+      head_pointer_load = 1'b1;
+      head_pointer_value = head_next_landed;
     end
+  end
+
+  // Fixed bits. They may be set by an offer that is not taken, because a fixed next field only
+  // guards the tail's next field, which means nothing until an append is taken.
+  always_comb begin
+    head_fixed_next = head_fixed | (fix_head & app_offer);
+    follow_fixed_next = (follow_fixed | (fix_follow & app_offer)) & !(head_landing & !follow_in_use);
+    if (pop) begin
+      head_fixed_next = follow_fixed | (fix_follow & app_offer);
+      follow_fixed_next = 1'b0;
+    end
+  end
+
+  // Control state, worked out for the append taken and not taken, because the taking is known
+  // late in the cycle and picks between the two at the registers.
+  for (genvar taken = 0; taken < 2; taken++) begin : g_taken
+    always_comb begin
+      control_t next;
+      logic     keep_pair;
+      logic     head_lands;
+      logic     follow_refills;
+
+      // the pop leaves two or more packets behind (a popped head has its follower in the cache)
+      keep_pair = several & (!follow_is_tail | 1'(taken));
+      follow_refills = pop & keep_pair & (follow_valid | follow_landing);
+
+      // the head lands with more behind it and no follower in the cache yet
+      head_lands = head_landing & !follow_in_use & (several | (only_one & 1'(taken)));
+
+      // append, landing and refill issue in place
+      next.head_index = head_index;
+      next.head_valid = head_is_valid | head_landing | (fill_head & 1'(taken));
+      next.head_pending = head_pending & !head_grant;
+      next.head_landing = head_grant;
+      next.follow_valid = follow_valid | follow_landing | (fill_follow & 1'(taken));
+      next.follow_pending = (follow_pending & !follow_grant) | head_lands;
+      next.follow_landing = follow_grant;
+
+      // pop: the freed slot refills behind the new head once that head is known
+      if (pop) begin
+        next.head_index = !head_index;
+        next.head_valid = next.follow_valid;
+        next.head_pending = follow_pending & !follow_grant;
+        next.head_landing = follow_grant;
+        next.follow_valid = 1'b0;
+        next.follow_pending = follow_refills;
+        next.follow_landing = 1'b0;
+      end
+
+      // A queue of one holds only the head. An append counts from the state before it, and a
+      // pop of a queue of two leaves one.
+      next.nonempty = 1'(taken) | (nonempty_reg & !(pop & only_one));
+      if (taken) begin
+        next.only_one = empty | (only_one & pop);
+      end else begin
+        next.only_one = (only_one & !pop) | (several & pop & follow_is_tail);
+      end
+
+      // Refill requests by group, registered so that the read arbitration starts from flops. A
+      // pending slot keeps its address through a pop, so only a new one needs its group.
+      next.request = request & {2{!(|fetch_grant)}};
+      if (follow_refills) begin
+        next.request[follow_next_landed[ADDR_BITS-1]] = 1'b1;
+      end
+      if (head_lands) begin
+        next.request[head_next_landed[ADDR_BITS-1]] = 1'b1;
+      end
+
+      control_case[taken] = next;
+    end
+  end
+
+  assign control_next = app_valid ? control_case[1] : control_case[0];
+
+  // body loads: a landing into its slot, else an offered fill into an empty slot
+  always_comb begin
+    body_load = '0;
+    body_load[head_index] = head_landing | (fill_head & app_offer);
+    body_load[!head_index] = follow_landing | (fill_follow & app_offer);
+    body_value = landing ? refill_body : app_body;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       nonempty_reg <= 1'b0;
-      head_slot <= 1'b0;
-      slot_valid <= '0;
-      slot_pending <= '0;
-      slot_landing <= '0;
-      slot_fixed <= '0;
+      only_one <= 1'b0;
+      head_index <= 1'b0;
+      head_is_valid <= 1'b0;
+      head_pending <= 1'b0;
+      head_landing <= 1'b0;
+      follow_valid <= 1'b0;
+      follow_pending <= 1'b0;
+      follow_landing <= 1'b0;
+      request <= '0;
     end else begin
-      nonempty_reg <= app_valid | (nonempty_reg & !(pop & only_one));
-      head_slot <= head_slot_next;
-      slot_valid <= valid_next;
-      slot_pending <= pending_next;
-      slot_landing <= landing_next;
-      slot_fixed <= fixed_next;
+      nonempty_reg <= control_next.nonempty;
+      only_one <= control_next.only_one;
+      head_index <= control_next.head_index;
+      head_is_valid <= control_next.head_valid;
+      head_pending <= control_next.head_pending;
+      head_landing <= control_next.head_landing;
+      follow_valid <= control_next.follow_valid;
+      follow_pending <= control_next.follow_pending;
+      follow_landing <= control_next.follow_landing;
+      request <= control_next.request;
     end
   end
 
-  // pointers and descriptors need no reset: the slot states qualify them
+  // a fixed bit is cleared whenever its slot starts a refill, so it needs no reset
   always_ff @(posedge clk) begin
-    head_pointer <= head_pointer_next;
-    if (app_valid) begin
-      tail_addr <= app_head;
+    head_fixed <= head_fixed_next;
+    follow_fixed <= follow_fixed_next;
+    if (|fetch_grant) begin
+      landing_group <= fetch_grant[1];
     end
-    slot_next <= next_next;
-    slot_body <= body_next;
+  end
+
+  // pointers, next fields and bodies on gated clocks
+  logic head_pointer_clk;
+  logic tail_clk;
+  logic head_next_clk;
+  logic follow_next_clk;
+
+  dbm_clock_gate u_head_pointer_gate (
+    .clk         (clk),
+    .enable      (head_pointer_load),
+    .test_enable (scan_en),
+    .gclk        (head_pointer_clk)
+  );
+
+  dbm_clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      (app_valid),
+    .test_enable (scan_en),
+    .gclk        (tail_clk)
+  );
+
+  dbm_clock_gate u_head_next_gate (
+    .clk         (clk),
+    .enable      (head_next_load),
+    .test_enable (scan_en),
+    .gclk        (head_next_clk)
+  );
+
+  dbm_clock_gate u_follow_next_gate (
+    .clk         (clk),
+    .enable      (follow_next_load),
+    .test_enable (scan_en),
+    .gclk        (follow_next_clk)
+  );
+
+  always_ff @(posedge head_pointer_clk) begin
+    head_pointer <= head_pointer_value;
+  end
+
+  always_ff @(posedge tail_clk) begin
+    tail_addr <= app_head;
+  end
+
+  always_ff @(posedge head_next_clk) begin
+    head_next <= head_next_value;
+  end
+
+  always_ff @(posedge follow_next_clk) begin
+    follow_next <= follow_next_landed;
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_slot
+    logic body_clk;
+
+    dbm_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (body_load[i]),
+      .test_enable (scan_en),
+      .gclk        (body_clk)
+    );
+
+    body_t body_q;
+
+    always_ff @(posedge body_clk) begin
+      body_q <= body_value;
+    end
+
+    assign cached_body[i] = body_q;
   end
 
   // invariants
   pop_of_invalid_head: assert property (@(posedge clk) disable iff (!rst_n)
-    pop |-> slot_valid[head_slot]);
+    pop |-> head_is_valid);
   taken_without_offer: assert property (@(posedge clk) disable iff (!rst_n)
     app_valid |-> app_offer);
   refill_without_request: assert property (@(posedge clk) disable iff (!rst_n)
-    fetch_grant |-> fetch_request);
+    (|(fetch_grant & ~request)) == 1'b0);
+  request_of_pending: assert property (@(posedge clk) disable iff (!rst_n)
+    request == ({2{head_pending | follow_pending}} & {fetch_addr[ADDR_BITS-1], !fetch_addr[ADDR_BITS-1]}));
   two_refills: assert property (@(posedge clk) disable iff (!rst_n)
-    !((slot_pending[0] | slot_landing[0]) & (slot_pending[1] | slot_landing[1])));
-  slot_state_conflict: assert property (@(posedge clk) disable iff (!rst_n)
-    (slot_valid & slot_pending) == '0 && (slot_valid & slot_landing) == '0 && (slot_pending & slot_landing) == '0);
+    !((head_pending | head_landing) & (follow_pending | follow_landing)));
+  head_state_conflict: assert property (@(posedge clk) disable iff (!rst_n)
+    $countones({head_is_valid, head_pending, head_landing}) <= 1);
+  follow_state_conflict: assert property (@(posedge clk) disable iff (!rst_n)
+    $countones({follow_valid, follow_pending, follow_landing}) <= 1);
   refill_of_other_class: assert property (@(posedge clk) disable iff (!rst_n)
-    (|slot_landing) |-> refill.cls == CLASS);
+    landing |-> refill.cls == CLASS);
   append_of_other_class: assert property (@(posedge clk) disable iff (!rst_n)
     app_valid |-> (app_desc.cls == CLASS && app_desc.next == '0));
   append_of_queued_cell: assert property (@(posedge clk) disable iff (!rst_n)
-    app_valid |-> (!nonempty_reg || (app_head != tail_addr && app_head != head_pointer)));
+    app_valid |-> (empty || (app_head != tail_addr && app_head != head_pointer)));
   head_missing: assert property (@(posedge clk) disable iff (!rst_n)
-    nonempty_reg |-> (slot_valid[head_slot] | head_in_flight));
+    nonempty_reg == (head_is_valid | head_pending | head_landing));
   follow_missing: assert property (@(posedge clk) disable iff (!rst_n)
-    (several && slot_valid[head_slot]) |-> !follow_empty);
+    (several && head_is_valid) |-> follow_in_use);
+  follow_without_head: assert property (@(posedge clk) disable iff (!rst_n)
+    follow_in_use |-> several);
+  fill_meets_landing: assert property (@(posedge clk) disable iff (!rst_n)
+    landing |-> !((fill_head | fill_follow) & app_offer));
+  one_of_none: assert property (@(posedge clk) disable iff (!rst_n)
+    only_one |-> nonempty_reg);
+  length_one_flag: assert property (@(posedge clk) disable iff (!rst_n)
+    nonempty_reg |-> (only_one == (head_pointer == tail_addr)));
 
 endmodule

@@ -188,6 +188,7 @@ module dbm_top
   dbm_ingress u_ingress (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .in0_valid          (ig0_valid),
     .in0_data           (ig0_data),
     .in0_meta           (ig0_meta),
@@ -256,6 +257,7 @@ module dbm_top
   dbm_qmgr u_qmgr (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .app_valid      (app_valid),
     .app_ready      (app_ready),
     .app_qid        (app_qid),

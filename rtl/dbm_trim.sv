@@ -310,6 +310,8 @@ module dbm_trim
     pop_resp_valid |-> state == RESPONSE);
   response_missing: assert property (@(posedge clk) disable iff (!rst_n)
     state == RESPONSE |-> pop_resp_valid);
+  response_with_next: assert property (@(posedge clk) disable iff (!rst_n)
+    pop_resp_valid |-> pop_resp_desc.next == '0);
   link_fifo_overflow: assert property (@(posedge clk) disable iff (!rst_n)
     !(push && fifo_count == 2'd3 && !issue));
   link_lost: assert property (@(posedge clk) disable iff (!rst_n)

@@ -27,6 +27,7 @@ module dbm_qmgr_tb;
   dbm_qmgr dut (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .app_valid      (app_valid),
     .app_ready      (app_ready),
     .app_qid        (app_qid),
@@ -85,6 +86,8 @@ module dbm_qmgr_tb;
   int      seen_link_block = 0;
   int      seen_same_queue = 0;
   int      seen_trim_yield = 0;
+  int      seen_trim_port_wait = 0;
+  int      seen_late_follow = 0;
 
   always_ff @(posedge clk) begin
     cycle <= cycle + 1;
@@ -266,10 +269,16 @@ module dbm_qmgr_tb;
           last_grant[p] = cycle;
         end
       end
-      if (pop_valid[2] && pop_valid[pop_qid[2][3]] && pop_qid[pop_qid[2][3]] == pop_qid[2]) begin
-        seen_trim_yield++;
+      // trim pops only while the engine of its queue's port asks for nothing
+      if (pop_valid[2] && pop_valid[pop_qid[2][3]]) begin
+        if (pop_qid[pop_qid[2][3]] == pop_qid[2]) begin
+          seen_trim_yield++;
+        end else begin
+          seen_trim_port_wait++;
+        end
         if (pop_grant[2]) begin
-          $error("trim was granted queue %0d against an engine", pop_qid[2]);
+          $error("trim was granted queue %0d while engine %0d asked for queue %0d", pop_qid[2],
+                 pop_qid[2][3], pop_qid[pop_qid[2][3]]);
           errors++;
         end
       end
@@ -343,14 +352,19 @@ module dbm_qmgr_tb;
   logic [1:0]            probe_forward;
   logic [NUM_QUEUES-1:0] probe_fixed;
   logic [NUM_QUEUES-1:0] probe_pop_landing;
+  logic [NUM_QUEUES-1:0] probe_late_follow;
 
   for (genvar g = 0; g < 2; g++) begin : g_probe_group
     assign probe_forward[g] = (|dut.g_group[g].u_fetch.link_hit) && (|dut.g_group[g].u_fetch.landing_sram);
   end
 
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_probe_queue
-    assign probe_fixed[q] = |(dut.g_queue[q].u_queue.slot_landing & dut.g_queue[q].u_queue.slot_fixed);
-    assign probe_pop_landing[q] = dut.queue_pop[q] && (|dut.g_queue[q].u_queue.slot_landing);
+    assign probe_fixed[q] = (dut.g_queue[q].u_queue.head_landing & dut.g_queue[q].u_queue.head_fixed)
+                            | (dut.g_queue[q].u_queue.follow_landing & dut.g_queue[q].u_queue.follow_fixed);
+    assign probe_pop_landing[q] = dut.queue_pop[q] && dut.g_queue[q].u_queue.follow_landing;
+    // an append to a queue of one while its head lands: the follower is refilled from the SRAM
+    assign probe_late_follow[q] = dut.queue_app[q] && dut.g_queue[q].u_queue.only_one
+                                  && dut.g_queue[q].u_queue.head_landing;
   end
 
   always @(posedge clk) begin
@@ -358,6 +372,7 @@ module dbm_qmgr_tb;
       seen_link_forward += $countones(probe_forward);
       seen_fixed_landing += $countones(probe_fixed);
       seen_pop_on_landing += $countones(probe_pop_landing);
+      seen_late_follow += $countones(probe_late_follow);
       if (|(dut.in_valid & dut.link_blocks)) begin
         seen_link_block++;
       end
@@ -500,7 +515,8 @@ module dbm_qmgr_tb;
       errors++;
     end
     if (seen_link_forward == 0 || seen_fixed_landing == 0 || seen_pop_on_landing == 0
-        || seen_link_block == 0 || seen_same_queue == 0 || seen_trim_yield == 0) begin
+        || seen_link_block == 0 || seen_same_queue == 0 || seen_trim_yield == 0
+        || seen_trim_port_wait == 0 || seen_late_follow == 0) begin
       $error("a hazard was never reached");
       errors++;
     end
@@ -509,6 +525,8 @@ module dbm_qmgr_tb;
     $display("link forwards %0d, fixed landings %0d, pops on landing %0d, link blocks %0d, same-queue waits %0d, trim yields %0d",
              seen_link_forward, seen_fixed_landing, seen_pop_on_landing, seen_link_block, seen_same_queue,
              seen_trim_yield);
+    $display("trim waits for its port's engine %0d, followers refilled after a landing append %0d",
+             seen_trim_port_wait, seen_late_follow);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
