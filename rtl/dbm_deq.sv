@@ -30,7 +30,8 @@ module dbm_deq
   input  logic [NUM_BANKS-1:0][ADDR_BITS-1:0] rd_link,
 
   // arbiter
-  output logic [NUM_BANKS-1:0]                req_bank,
+  output logic [NUM_BANKS-1:0]                req_head_bank,
+  output logic [NUM_BANKS-1:0]                req_link_bank,
   output logic [INDEX_BITS-1:0]               req_index,
   output logic                                req_link,
   output logic                                req_rewrite,
@@ -99,6 +100,24 @@ module dbm_deq
     return fill;
   endfunction
 
+  // Flags of a cell and of the one after it, from the cells left in the packet counting this one.
+  // A cell's link is read when cell i+3 exists.
+  typedef struct packed {
+    logic last;
+    logic link;
+    logic following_last;
+    logic following_link;
+  } flags_t;
+
+  function automatic flags_t count_flags(input logic [COUNT_BITS-1:0] remaining);
+    flags_t flags;
+    flags.last = remaining == COUNT_BITS'(1);
+    flags.link = remaining > COUNT_BITS'(3);
+    flags.following_last = remaining == COUNT_BITS'(2);
+    flags.following_link = remaining > COUNT_BITS'(4);
+    return flags;
+  endfunction
+
   // request register
   logic       request_valid;
   logic [2:0] request_qid;
@@ -150,13 +169,17 @@ module dbm_deq
   assign response_info.arrival = pop_resp_desc.arrival;
 
   // Registered state. The cell offered in a cycle stays in it until the next cycle, where the
-  // taken register tells whether the arbiter granted it.
+  // first bank select register tells whether the arbiter granted it. Its flags, and those of the
+  // cell after it, are kept ready, so that the offer's enables come from registers through two
+  // muxes and no count is compared behind the grant.
   logic                      taken;
   logic                      current_valid;
   info_t                     current_info;
   logic [COUNT_BITS-1:0]     current_seq;
   logic [COUNT_BITS-1:0]     current_remaining;
-  logic                      current_last;
+  flags_t                    current_flags;
+  logic                      current_first;
+  logic                      current_rewrite;
   entry_t [2:0]              queue;
   logic [2:0]                fill;
   logic                      next_valid;
@@ -164,7 +187,10 @@ module dbm_deq
   addr_t                     next_cell1;
   addr_t                     next_cell2;
   info_t                     next_info;
-  logic [2:0][NUM_BANKS-1:0] link_stage;
+  logic [1:0][NUM_BANKS-1:0] link_stage;
+  logic [3:0][NUM_BANKS-1:0] cell_select;
+
+  assign taken = cell_select[0] != '0;
 
   // The previous grant is applied from registers alone, so that neither the returning link nor
   // this cycle's grant has to pass the address queue's shift or the start of the next packet.
@@ -173,16 +199,22 @@ module dbm_deq
   info_t                 active_info;
   logic [COUNT_BITS-1:0] active_seq;
   logic [COUNT_BITS-1:0] active_remaining;
+  flags_t                active_flags;
+  logic                  active_first;
+  logic                  active_rewrite;
   entry_t [2:0]          active_queue;
   logic [2:0]            active_fill;
 
-  assign finished = taken & current_last;
+  assign finished = taken & current_flags.last;
 
   always_comb begin
     active_valid = current_valid;
     active_info = current_info;
     active_seq = current_seq;
     active_remaining = current_remaining;
+    active_flags = current_flags;
+    active_first = current_first;
+    active_rewrite = current_rewrite;
     active_queue = queue;
     active_fill = fill;
     pending_valid = next_valid;
@@ -192,140 +224,158 @@ module dbm_deq
       active_info = next_info;
       active_seq = '0;
       active_remaining = next_info.count;
+      active_flags = count_flags(next_info.count);
+      active_first = 1'b1;
+      active_rewrite = next_info.trimmed & next_info.ipv4;
       active_queue[0] = make_entry(next_head);
       active_queue[1] = make_entry(next_cell1);
       active_queue[2] = make_entry(next_cell2);
       active_fill = next_valid ? first_fill(next_info.count) : 3'b000;
       pending_valid = 1'b0;
     end else if (taken) begin
+      // the following cell's flags were kept, and the one after that compares the old count
       active_seq = current_seq + COUNT_BITS'(1);
       active_remaining = current_remaining - COUNT_BITS'(1);
+      active_flags.last = current_flags.following_last;
+      active_flags.link = current_flags.following_link;
+      active_flags.following_last = current_remaining == COUNT_BITS'(3);
+      active_flags.following_link = current_remaining > COUNT_BITS'(5);
+      active_first = 1'b0;
+      active_rewrite = 1'b0;
       active_queue = {queue[2], queue[2:1]};
       active_fill = {1'b0, fill[2:1]};
     end
   end
 
-  // Returning link, from the read three cycles back. Its bank is decoded at each source ahead of
-  // the select, so the request is one decode and one AND-OR away from the bank's link register.
-  logic   link_valid;
-  entry_t link_entry;
-
-  always_comb begin
-    link_entry = '0;
-    for (int source = 0; source < NUM_BANKS; source++) begin
-      entry_t returned;
-      returned = make_entry(rd_link[source]);
-      link_entry.bank = link_entry.bank | (returned.bank & {NUM_BANKS{link_stage[2][source]}});
-      link_entry.index = link_entry.index | (returned.index & {INDEX_BITS{link_stage[2][source]}});
-    end
-  end
-
-  assign link_valid = |link_stage[2];
-
   // candidate cell
   logic                  use_link;
-  entry_t                early_candidate;
-  entry_t                candidate;
+  entry_t                head_entry;
+  logic [NUM_BANKS-1:0]  head_bank;
   info_t                 info;
   logic [COUNT_BITS-1:0] seq;
   logic [COUNT_BITS-1:0] remaining;
-  logic                  candidate_last;
-  logic                  candidate_link;
-  logic                  granted;
+  flags_t                flags;
+  logic                  first;
+  logic                  rewrite;
 
   // An idle engine offers cell 0 in the cycle that the pop response arrives. A busy engine offers
   // the head of its address queue, or the returning link itself when the queue is empty. Whether
-  // it is the link comes from registers alone, so the link meets a single mux.
-  assign use_link = current_valid & (taken ? ~current_last & ~fill[1] : ~fill[0]);
+  // it is the link comes from registers alone.
+  assign use_link = current_valid & (taken ? ~current_flags.last & ~fill[1] : ~fill[0]);
 
   always_comb begin
-    early_candidate = active_queue[0];
+    head_entry = active_queue[0];
     if (!active_valid) begin
-      early_candidate = make_entry(pop_resp_head);
-      early_candidate.bank = early_candidate.bank & {NUM_BANKS{response_ok}};
+      head_entry = make_entry(pop_resp_head);
+      head_entry.bank = head_entry.bank & {NUM_BANKS{response_ok}};
     end
   end
 
-  assign candidate = use_link ? link_entry : early_candidate;
+  assign head_bank = head_entry.bank & {NUM_BANKS{~use_link}};
 
   assign info = active_valid ? active_info : response_info;
   assign seq = active_valid ? active_seq : '0;
-
-  // Cells left count down, so that the last-cell and link tests are no adders behind the grant.
   assign remaining = active_valid ? active_remaining : pop_resp_desc.count;
-  assign candidate_last = remaining == COUNT_BITS'(1);
-  assign candidate_link = remaining > COUNT_BITS'(3);
-  assign granted = |grant;
+  assign flags = active_valid ? active_flags : count_flags(pop_resp_desc.count);
+  assign first = active_valid ? active_first : 1'b1;
+  assign rewrite = active_valid ? active_rewrite : pop_resp_desc.trimmed & pop_resp_desc.ipv4;
 
-  assign req_bank = candidate.bank;
-  assign req_index = candidate.index;
-  assign req_link = candidate_link;
-  assign req_rewrite = (seq == '0) & info.trimmed & info.ipv4;
+  // Returning link, from the read three cycles back. Its source is chosen first and its bank
+  // number compared after, and the arbiter takes this request apart from the head's, so that the
+  // link meets only the bank compare and the last gates before the issue registers.
+  entry_t               link_entry;
+  logic [1:0]           link_number;
+  logic [NUM_BANKS-1:0] link_bank;
+
+  always_comb begin
+    link_entry = '0;
+    link_number = '0;
+    for (int source = 0; source < NUM_BANKS; source++) begin
+      link_number = link_number | (rd_link[source][ADDR_BITS-1:INDEX_BITS] & {2{link_stage[1][source]}});
+      link_entry.index = link_entry.index | (rd_link[source][INDEX_BITS-1:0] & {INDEX_BITS{link_stage[1][source]}});
+    end
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      link_entry.bank[bank] = link_number == 2'(bank);
+      link_bank[bank] = use_link & (link_number == 2'(bank));
+    end
+  end
+
+  assign req_head_bank = head_bank;
+  assign req_link_bank = link_bank;
+  assign req_index = use_link ? link_entry.index : head_entry.index;
+  assign req_link = flags.link;
+  assign req_rewrite = rewrite;
 
   // next state, with the offered cell still in it
+  logic                  link_present;
+  logic [2:0]            kept_fill;
+  logic [2:0]            push_slot;
   logic                  current_valid_next;
-  info_t                 current_info_next;
   entry_t [2:0]          queue_next;
   logic [2:0]            fill_next;
-  logic [2:0]            push_slot;
   logic                  next_valid_next;
   logic                  next_load;
 
+  // A link never returns in the cycle that a packet finishes, so the slot it joins depends on
+  // the previous grant alone, and the link is the last choice before the address queue.
+  assign link_present = link_stage[1] != '0;
+  assign kept_fill = taken ? {1'b0, fill[2:1]} : fill;
+  assign push_slot = ~kept_fill & {kept_fill[1:0], 1'b1};
+
   always_comb begin
     current_valid_next = active_valid;
-    current_info_next = active_info;
     queue_next = active_queue;
     fill_next = active_fill;
     next_valid_next = pending_valid;
     next_load = 1'b0;
-    push_slot = ~active_fill & {active_fill[1:0], 1'b1};
 
     if (!active_valid) begin
       // start with cell 0 from the response
       current_valid_next = response_ok;
-      current_info_next = response_info;
       queue_next[0] = make_entry(pop_resp_head);
       queue_next[1] = make_entry(pop_resp_desc.cell1);
       queue_next[2] = make_entry(pop_resp_desc.cell2);
       fill_next = response_ok ? first_fill(pop_resp_desc.count) : 3'b000;
-    end else begin
-      // returning link joins the address queue
-      if (link_valid) begin
-        for (int slot = 0; slot < 3; slot++) begin
-          if (push_slot[slot]) begin
-            queue_next[slot] = link_entry;
-          end
+    end else if (response_ok) begin
+      next_valid_next = 1'b1;
+      next_load = 1'b1;
+    end
+
+    // returning link joins the address queue
+    if (link_present) begin
+      for (int slot = 0; slot < 3; slot++) begin
+        if (push_slot[slot]) begin
+          queue_next[slot] = link_entry;
         end
-        fill_next = {active_fill[1:0], 1'b1};
       end
-      if (response_ok) begin
-        next_valid_next = 1'b1;
-        next_load = 1'b1;
-      end
+      fill_next = {kept_fill[1:0], 1'b1};
     end
   end
 
+  // The link stages start from the first bank select register and the kept link flag, not from
+  // the grant itself, which keeps them off the returning link's path. A link comes back two
+  // cycles after that register.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      taken <= 1'b0;
       current_valid <= 1'b0;
       fill <= 3'b000;
       next_valid <= 1'b0;
       link_stage <= '0;
     end else begin
-      taken <= granted;
       current_valid <= current_valid_next;
       fill <= fill_next;
       next_valid <= next_valid_next;
-      link_stage <= {link_stage[1:0], grant & {NUM_BANKS{candidate_link}}};
+      link_stage <= {link_stage[0], cell_select[0] & {NUM_BANKS{current_flags.link}}};
     end
   end
 
   always_ff @(posedge clk) begin
-    current_info <= current_info_next;
+    current_info <= info;
     current_seq <= seq;
     current_remaining <= remaining;
-    current_last <= candidate_last;
+    current_flags <= flags;
+    current_first <= first;
+    current_rewrite <= rewrite;
     queue <= queue_next;
     if (next_load) begin
       next_head <= pop_resp_head;
@@ -338,17 +388,16 @@ module dbm_deq
   // Cell metadata goes down with the bank select until the read data returns, and its last
   // register is the egress metadata register, zero in an idle cycle.
   cell_t                     candidate_meta;
-  logic [3:0][NUM_BANKS-1:0] cell_select;
   cell_t [3:0]               cell_meta;
   cell_t                     egress_meta;
   eg_meta_t                  egress_fields;
 
   always_comb begin
-    candidate_meta.sop = seq == '0;
-    candidate_meta.eop = candidate_last;
+    candidate_meta.sop = first;
+    candidate_meta.eop = flags.last;
     candidate_meta.cls = info.cls;
     candidate_meta.ipv4 = info.ipv4;
-    candidate_meta.last_bytes = candidate_last ? info.last_bytes : '0;
+    candidate_meta.last_bytes = flags.last ? info.last_bytes : '0;
     candidate_meta.count = info.count;
     candidate_meta.seq = seq;
     candidate_meta.trimmed = info.trimmed;
@@ -401,12 +450,13 @@ module dbm_deq
   // While a packet is read with its address queue empty, the next address is the link that
   // returns in this cycle. The request register holds back the pop while a packet waits in the
   // next-packet register, so a response never finds it occupied.
-  assert property (@(posedge clk) disable iff (!rst_n) (active_valid && !active_fill[0]) |-> link_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) link_valid |-> active_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) !(link_valid && active_fill[2]));
+  assert property (@(posedge clk) disable iff (!rst_n) (active_valid && !active_fill[0]) |-> link_present);
+  assert property (@(posedge clk) disable iff (!rst_n) link_present |-> (active_valid && !finished));
+  assert property (@(posedge clk) disable iff (!rst_n) !(link_present && active_fill[2]));
   assert property (@(posedge clk) disable iff (!rst_n) pop_resp_valid |-> !pending_valid);
   assert property (@(posedge clk) disable iff (!rst_n) pending_valid |-> active_valid);
   assert property (@(posedge clk) disable iff (!rst_n) taken |-> (current_valid && fill[0]));
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(grant) && ((grant & ~req_bank) == '0));
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0({head_bank, link_bank}));
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(grant) && ((grant & ~(head_bank | link_bank)) == '0));
 
 endmodule

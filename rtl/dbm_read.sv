@@ -61,7 +61,8 @@ module dbm_read
   output logic [META_BITS-1:0]                 eg1_meta
 );
 
-  logic [1:0][NUM_BANKS-1:0]  req_bank;
+  logic [1:0][NUM_BANKS-1:0]  req_head_bank;
+  logic [1:0][NUM_BANKS-1:0]  req_link_bank;
   logic [1:0][INDEX_BITS-1:0] req_index;
   logic [1:0]                 req_link;
   logic [1:0]                 req_rewrite;
@@ -86,7 +87,8 @@ module dbm_read
     .pop_resp_head  (pop_resp_head[0]),
     .pop_resp_desc  (pop_resp_desc[0]),
     .rd_link        (rd_link),
-    .req_bank       (req_bank[0]),
+    .req_head_bank  (req_head_bank[0]),
+    .req_link_bank  (req_link_bank[0]),
     .req_index      (req_index[0]),
     .req_link       (req_link[0]),
     .req_rewrite    (req_rewrite[0]),
@@ -116,7 +118,8 @@ module dbm_read
     .pop_resp_head  (pop_resp_head[1]),
     .pop_resp_desc  (pop_resp_desc[1]),
     .rd_link        (rd_link),
-    .req_bank       (req_bank[1]),
+    .req_head_bank  (req_head_bank[1]),
+    .req_link_bank  (req_link_bank[1]),
     .req_index      (req_index[1]),
     .req_link       (req_link[1]),
     .req_rewrite    (req_rewrite[1]),
@@ -133,11 +136,13 @@ module dbm_read
   dbm_rd_arb u_arb (
     .clk            (clk),
     .rst_n          (rst_n),
-    .req0_bank      (req_bank[0]),
+    .req0_head_bank (req_head_bank[0]),
+    .req0_link_bank (req_link_bank[0]),
     .req0_index     (req_index[0]),
     .req0_link      (req_link[0]),
     .req0_rewrite   (req_rewrite[0]),
-    .req1_bank      (req_bank[1]),
+    .req1_head_bank (req_head_bank[1]),
+    .req1_link_bank (req_link_bank[1]),
     .req1_index     (req_index[1]),
     .req1_link      (req_link[1]),
     .req1_rewrite   (req_rewrite[1]),
