@@ -81,6 +81,15 @@ out of order. A second run gives each bank two write-buffer entries.
      - Dequeue and trim take a packet only from the head of a queue, so a packet is never taken by
        both.
 
+The block has six write-buffer entries and a queue of six pre-allocated free indices in each bank,
+and twelve credits a port. A model bank has only two cells, so a buffer deeper than two would never
+fill, and an index queue of six holds every free cell of such a bank. The model therefore lets
+steering take any free cell and counts usable entries as the smaller of a bank's empty entries and
+its free cells, which is what the index queue gives once it has refilled. The RTL's count trails
+the bitmap by the refill, which only lowers it. The model's one port may hold a credit for every
+entry, where a port of the block holds half of them, so credits meet the buffer limit more often
+than in the block.
+
 The model leaves out the second ingress port and the second egress port (the pipeline model has
 several appending sources), the pools, XOFF and lossy drops, the pause timer (trim may start at any
 time, which covers every timeout), the scheduler's classes, bank timing and the starvation rule
@@ -93,20 +102,34 @@ Queue manager pipeline model
 
 This model follows the queue manager RTL register by register. Appends are offered by their
 sources and held until taken, and of two appends to one queue, or with heads in one descriptor SRAM,
-the one offered first goes ahead (the lower source among those offered in one cycle). An append
-writes its new descriptor (W1) in the cycle it is taken and loads the tail's next field (W2) into
-its source's tail-link register, which has its SRAM's write port before new descriptors. Each queue
-has two head-cache slots, each empty, valid, pending a refill or landing, with a fixed bit for a
-next field set by an append. Refill reads win one read per SRAM group and cycle, the SRAM returns
-the word in the next cycle as it was before that cycle's write, and the landing data takes the next
-field of any tail-link write that was waiting in the read cycle. A pop is granted when the queue is
-empty or its head slot is valid, and trim yields to an engine that asks for the same queue.
+the one offered first goes ahead (the lower source among those offered in one cycle). Every taken
+append writes its new descriptor (W1) in its own cycle. An append behind a tail that the head cache
+does not hold also loads the tail's next field (W2) into its source's tail-link register, which has
+its SRAM's write port before new descriptors.
+
+The head cache of a queue has two positions, the head and the follow (the descriptor after it).
+Each position is empty, valid, pending a refill or landing, and has a next field and a fixed bit,
+which an append sets when it writes the next field of a cached tail. States, fixed bits and next
+fields move with the positions on a pop, while the two descriptor bodies stay in their slots and a
+head-slot bit names the head's. Both slots load from one body bus per queue, which carries the
+landing refill or else the offered append. So an append to a queue of one in the cycle its head
+lands cannot fill the follow slot: it fixes the head's next field, and the follow position becomes
+pending with the new descriptor's address and is refilled from the word that the append has just
+written.
+
+Refill requests are registered per SRAM group, and one read per group wins each cycle. The SRAM
+returns the word in the next cycle as it was before that cycle's write, and the landing data takes
+the next field of any tail-link write that was waiting in the read cycle. A fixed next field wins
+over the landing data. A pop is granted when the queue is empty or its head position is valid.
+Trim is granted only in a cycle in which the engine of its port asks for no queue at all, so the
+engine also wins a queue that both ask for.
 
 Each cycle the model first chooses the inputs one at a time (new appends, pop requests, the trim
 unit dropping its request, and which queue wins a contested refill group) and then steps every
 register at once. A reference list of each queue, updated as appends are taken and heads are
-popped, is compared with the head cache at every pop. Descriptor fields that no register holds are
-undefined, and descriptors are cleared when popped, so any use of stale data is an error.
+popped, is compared with the head cache at every pop and with the queue's registers after every
+cycle. Descriptor fields that no register holds are undefined, and descriptors are cleared when
+popped, so any use of stale data is an error.
 
 .. list-table::
    :header-rows: 1
@@ -119,13 +142,17 @@ undefined, and descriptors are cleared when popped, so any use of stale data is 
        descriptor and the right next field in the cache. A pop of an empty queue takes nothing and
        is answered empty. A descriptor is never appended twice.
    * - state
-     - The queue status and the length decoded from the head and tail pointers match the reference.
-       A queue never has two refills. The head is cached or on its way, and a queue of several
-       holds its second descriptor once the head is cached.
+     - The queue status, the one-packet flag and the head and tail pointers match the reference.
+       A queue never has two refills, a position is in one state, the head is cached or on its
+       way exactly when the queue holds packets, and the follow position is in use only in a queue
+       of several and always once the head of such a queue is valid. The refill request bits name
+       the group of the pending position's address and nothing else.
    * - hazards
-     - No tail-link register is overwritten, no new descriptor meets a tail-link write on one write
-       port, no refill reads a descriptor written in the same cycle, at most one waiting tail link
-       matches a landing word, and a refill reads only a descriptor that a queue holds.
+     - No tail-link register is overwritten, and no two of them wait to write one descriptor. No
+       SRAM write port takes two writes in a cycle. A refill reads only a descriptor that a queue
+       holds and whose word has been written, never one written in the same cycle, and its data
+       lands in the position that asked for it. At most one waiting tail link matches a landing
+       word, and a tail link writes only a descriptor that a queue holds.
    * - progress
      - From every state every append can be taken, every pop granted, and the queues drained.
 
@@ -137,15 +164,31 @@ the trim class, engine 0 pops either queue and trim pops the lossless one. Four 
 fewest with which a tail outside the head cache can be appended to while trim holds a packet.
 
 The model leaves out the other 14 queues and engine 1, whose queues meet these two only at the SRAM
-ports and refill groups. The rotating refill priority is replaced by a free choice, and a popped
-descriptor may be offered again in the next cycle, sooner than the cell path allows. Both only add
-behaviour. Descriptor contents are reduced to the packet they belong to and the next field.
+ports and refill groups. The rotating refill priority is replaced by a free choice, a popped
+descriptor may be offered again in the next cycle, sooner than the cell path allows, and the engine
+may ask again in the cycle after its grant, where the dequeue engine takes a request every second
+cycle at most. These only add behaviour. Descriptor contents are reduced to the packet they belong
+to and the next field. The pop response registers are not modelled, and a pop is checked in its
+grant cycle against the values that they load. Reset and scan are left out, and a register on a
+gated clock is a register with a load enable.
+
+Where a register holds a value that no state qualifies, the RTL keeps it stale and the model makes
+it undefined: the next field of an empty position and of a pending one that no append has fixed, a
+body slot that is not valid, the landing group between refills and the pointers of an empty queue.
+The model thus proves that none of them is read, which is why they need no reset. A fixed bit is
+read only while its position is pending or landing, and a position becomes pending only with its
+fixed bit cleared, so the model clears the fixed bit of an empty or valid position. An append
+offered but not taken loads the next field and fixed bit of a cached tail in the RTL, and the model
+does the same. It also loads an empty body slot and the head pointer of an empty queue, which stay
+undefined in the model because their state does not change.
 
 
 Sizes, run times and broken variants
 ====================================
 
-These are the runs of ``make model`` on two threads.
+These are the runs of ``make model`` on two threads, against the queue manager RTL after its area
+and timing rework. The whole of ``make model``, with its C compiles and the broken variants, takes
+about four minutes.
 
 .. list-table::
    :header-rows: 1
@@ -158,19 +201,21 @@ These are the runs of ``make model`` on two threads.
    * - message
      - as above
      - 384,537
-     - 13 s
+     - 12 s
    * - message
      - two write-buffer entries a bank, 4 credits
      - 479,679
-     - 18 s
+     - 17 s
    * - queue manager pipeline
      - as above
-     - 4,945,856
-     - 157 s
+     - 3,325,224
+     - 102 s
 
-With three cells in each bank the message model ran past five minutes, so it stays at two. The
-pipeline model with three descriptors has 229,360 states and takes 6 s, and the broken variants of
-the pipeline model run at that size.
+About half of the pipeline model's time goes into the progress checks after the states are
+explored. The model of the RTL before its rework had 4,945,856 states. With three cells in each
+bank the message model ran past five minutes, so it stays at two. The pipeline model with three
+descriptors has 175,476 states and takes 5 s, and the broken variants of the pipeline model run at
+that size.
 
 .. list-table::
    :header-rows: 1
@@ -196,10 +241,18 @@ the pipeline model run at that size.
      - a queue that holds packets knows its head and tail (invariant)
    * - pipeline 2
      - a refill ignores a waiting tail-link write
-     - head descriptor's next field was never written
+     - refill address taken from a next field that was never written
    * - pipeline 3
      - a pop is granted while the head is being refilled
      - pop answered from a head slot that holds no descriptor
+   * - pipeline 4
+     - an append to a queue of one fills the follow slot while the head lands, so the slot takes
+       the landing refill from the shared body bus
+     - pop answered with another packet's descriptor
+   * - pipeline 5
+     - a new descriptor is written only when its queue already holds several, as in the RTL before
+       the rework
+     - refill read a descriptor that was never written
 
 The intended design passed both models, so they found no fault in the specification or in the
 queue manager RTL. Each counterexample is the shortest one (one thread, breadth first), and each is
@@ -221,6 +274,11 @@ a directed test.
   packet behind it must not be lost (bench run queue).
 * Pipeline 3 is a pop held on a queue whose head is being refilled. Grants come at t, t+1, t+3, t+5
   and never in the cycle the head lands (bench run queue).
+* Pipelines 4 and 5 share one case. A queue holds A, B and C, with C refilled from the SRAM. Pops
+  of A and B leave C as the head in flight, and a new packet D is appended in the cycle C lands.
+  D's follow slot is refilled from the word written that cycle, so the pop of C is granted one
+  cycle after the landing, the pop of D one cycle after D's own landing, and D comes out with its
+  own descriptor (bench run queue). In the shortest trace D reuses B's descriptor address.
 
 
 What the models decided
@@ -239,6 +297,15 @@ Writing the models forced a few choices that the Deming-BM Interface Specificati
   append behind it writes it or fixes it in the head cache.
 * Appends to one queue are taken in the order offered, and in source order (ingress port 0, ingress
   port 1, trim) among those offered in one cycle.
+* Every new descriptor is written to its SRAM at its append, also one that the head cache takes
+  directly, because a follow slot that cannot be filled while its head lands is refilled from that
+  word (variant 5 shows the refill of an unwritten word otherwise). The pop of the packet behind
+  such a head is granted one cycle later than after a direct fill.
+* The head cache's stale fields (listed above) are never read, so they need no reset.
+* Trim is held off while the engine of its port asks for any queue. The model's progress check
+  shows only that a grant can come, so trim relies on the engine dropping its request at least
+  every second cycle, which the engine's request register does. A pop that the queue manager
+  withholds keeps the engine's request up, and trim waits behind it for those cycles.
 
 
 Reference model
@@ -248,8 +315,9 @@ Reference model
 covers admission with the lossless, lossy and shared pools, the reservation of lossy packets, XOFF
 with its two thresholds and the pool rule, the 16 queues with per-port arrival order, dequeue with
 the egress metadata, trim with the pause timer, the header rewrite and its incremental checksum,
-credits with the per-port share and the hold-back when cells run out, and the register map. It also
-packs and unpacks the ingress metadata, egress metadata and descriptor formats.
+credits with the per-port share (2 x ``WB_DEPTH``, 12 at the block's depth of 6) and the hold-back
+when cells run out, and the register map. It also packs and unpacks the ingress metadata, egress
+metadata and descriptor formats.
 
 The model has no cycle timing. A packet is appended when its last cell arrives, a credit comes back
 as soon as its cell is taken, and trim takes a head packet in the cycle after the pause timer
@@ -259,7 +327,7 @@ port and queue. Bank placement, links and the head cache are not in it.
 
 The 35 tests in ``model/tests/`` take under a second. They cover the formats, the header rewrite
 against a full checksum, admission and XOFF, queue order and release, trim and credits, and a short
-run of the throughput model at depths 2 and 4.
+run of the throughput model at depths 2 and 6.
 
 
 Throughput model
@@ -268,23 +336,27 @@ Throughput model
 ``model/throughput.py`` steps the cell path cycle by cycle with the credit loop closed. Two ingress
 MACs offer 0.98 cells a cycle each of 65-byte packets (two cells) and send on credits. The block
 returns a credit to a port while the usable entries exceed the credits out and the cells in flight,
-with at most 2 x ``WB_DEPTH`` per port. Steering prefers the home banks of the destination, a bank
-not read this cycle and the emptiest buffer, and spills to the other pair only when the home banks
-have no room. Each bank reads first and writes its oldest buffered cell otherwise, and a write that
-would wait 16 cycles blocks the next read. A packet is appended four cycles after its last write
-and only after every older packet of its port. Each scheduler asks at line rate with a four-cell
-egress FIFO. Each engine takes a request while it holds at most three cells not yet granted and
-reads its packets in order, with the stride-3 link walk (which never holds back a two-cell packet)
-and alternating priority when both engines want one bank.
+with at most 2 x ``WB_DEPTH`` per port. Each bank keeps a queue of six pre-allocated free indices,
+refilled with one index a cycle from its bitmap, and steering and credits count only the queued
+indices, as the RTL does. The RTL's credit count also counts up to two refills due before a credited
+cell can arrive when the bank has eight or more free cells, so the model's count is a little lower.
+Steering prefers the home banks of the destination, a bank not read this cycle and the emptiest
+buffer, and spills to the other pair only when the home banks have no room or no queued index. Each
+bank reads first and writes its oldest buffered cell otherwise, and a write that would wait 16
+cycles blocks the next read. A packet is appended four cycles after its last write and only after
+every older packet of its port. Each scheduler asks at line rate with a four-cell egress FIFO. Each
+engine takes a request while it holds at most three cells not yet granted and reads its packets in
+order, with the stride-3 link walk (which never holds back a two-cell packet) and alternating
+priority when both engines want one bank.
 
 The credit loop is counted from the cycle t in which a bank writes a cell and frees its entry. With
 a 5-cycle loop the credit is at the MAC in t+2, the cell is sent in t+2 and captured into the entry
 in t+4, so the entry is written again at t+5 at the earliest. The 6-cycle loop adds one cycle at
 the MAC, as when the MAC sends only in the cycle after it sees the credit.
 
-The table below is the output of ``make throughput`` (seed 1, 50,000 cycles of warm-up, then a
-window of 150,000 cycles, 38 s on two processes). Figures are writes per cycle, and reads equal
-writes within 0.004 in every case.
+The table below is the output of ``make throughput`` (seed 1, six pre-allocated indices a bank,
+50,000 cycles of warm-up, then a window of 150,000 cycles, 36 s on two processes). Figures are
+writes per cycle, and reads equal writes within 0.001 in every case.
 
 .. list-table::
    :header-rows: 1
@@ -315,24 +387,29 @@ writes within 0.004 in every case.
      - 1.382
      - 1.753
      - 1.907
-     - 1.907
-     - 1.894
+     - 1.900
+     - 1.891
    * - random
      - 6
      - 1.208
      - 1.605
      - 1.822
-     - 1.921
-     - 1.912
+     - 1.922
+     - 1.910
 
-``WB_DEPTH`` 4 holds 1.96 writes a cycle with evenly spread destinations, with a 5-cycle and with a
-6-cycle credit loop, so the planned depth stands. Over 400,000 cycles the 6-cycle loop gives 1.960
-at depth 4 as well, which is more than the earlier estimate of 1.93. Depths 2 and 3 cannot reach
-1.96 (1.333 and 1.800 with a 5-cycle loop) because their credits cover too little of the loop.
+``WB_DEPTH`` is 6, the depth that brings the bank nearest its cell estimate (see Sizing in the
+Deming-BM Design Specification), and it holds 1.96 writes a cycle with evenly spread destinations,
+with a 5-cycle and with a 6-cycle credit loop. Over a window of 400,000 cycles both loops give
+1.9600 at depth 6. Depths 4 and 5 reach 1.96 as well, while depths 2 and 3 cannot (1.333 and 1.800
+with a 5-cycle loop), because their credits cover too little of the loop. Against a count of all
+free cells, the index queue changes none of the even figures and moves the random ones at depths 5
+and 6 by 0.007 at most, because a bank that takes two cells in a cycle gets only one index back a
+cycle.
 
-With random destinations no depth reaches 1.96, and depth 4 gives 1.907. A burst of packets for one
-egress port fills its home banks' buffers, 5 to 8% of the cells spill into the other pair, and
-there they meet the other engine's reads. About 8% of cycles lose a read to such a conflict, which
-an egress port at line rate cannot make up, and the buffer holds 600 to 950 cells at the end of the
-window. A deeper buffer does not help (1.894 at depth 6). We state this as a limitation of the
-random workload and do not tune it away.
+With random destinations no depth reaches 1.96, and depth 6 gives 1.891 with a 5-cycle loop and
+1.910 with a 6-cycle loop. A burst of packets for one egress port fills its home banks' buffers, 4
+to 8% of the cells spill into the other pair, and there they meet the other engine's reads. At depth
+6 about 7 to 9% of cycles lose a read to such a conflict, which an egress port at line rate cannot
+make up, and wherever the buffer fills it holds 760 to 940 cells at the end of the window. A deeper
+buffer does not help (1.907 at depth 4, 1.891 at depth 6, both with a 5-cycle loop). We state this
+as a limitation of the random workload and do not tune it away.

@@ -25,8 +25,10 @@ model-qmgr:
 	@command -v rumur > /dev/null || { echo "FAIL model: rumur is not installed (apt-get install rumur)"; exit 1; }
 	$(MODEL_RUN) $(MODEL_QMGR) $(MODEL_BUILD)/murphi pass
 	$(MODEL_RUN) $(MODEL_QMGR) $(MODEL_BUILD)/murphi "a queue that holds packets knows its head and tail" NUM_ADDRESSES=3 VARIANT=1
-	$(MODEL_RUN) $(MODEL_QMGR) $(MODEL_BUILD)/murphi "next field was never written" NUM_ADDRESSES=3 VARIANT=2
+	$(MODEL_RUN) $(MODEL_QMGR) $(MODEL_BUILD)/murphi "refill address taken from a next field that was never written" NUM_ADDRESSES=3 VARIANT=2
 	$(MODEL_RUN) $(MODEL_QMGR) $(MODEL_BUILD)/murphi "pop answered from a head slot that holds no descriptor" NUM_ADDRESSES=3 VARIANT=3
+	$(MODEL_RUN) $(MODEL_QMGR) $(MODEL_BUILD)/murphi "pop answered with another packet's descriptor" NUM_ADDRESSES=3 VARIANT=4
+	$(MODEL_RUN) $(MODEL_QMGR) $(MODEL_BUILD)/murphi "refill read a descriptor that was never written" NUM_ADDRESSES=3 VARIANT=5
 
 model-test:
 	PYTHONDONTWRITEBYTECODE=1 $(MODEL_PYTHON) -m pytest -q -p no:cacheprovider $(MODEL_DIR)/tests

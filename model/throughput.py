@@ -13,6 +13,10 @@ STARVATION_LIMIT = 16
 LINK_LATENCY = 3
 CREDITS_PER_PORT_SHARE = 2
 
+# Pre-allocated free indices a bank advertises. The bank moves one index a cycle
+# from its bitmap into the queue, and steering and credits count queued indices.
+ALLOC_DEPTH = 6
+
 # Cycles from the last cell write to the scheduler seeing the packet: write done,
 # write tracker, append, registered queue status.
 APPEND_LATENCY = 4
@@ -40,7 +44,8 @@ class Packet:
         self.done_at = None
 
 
-def run(depth, loop, pattern, cells=2, warmup=50000, window=150000, seed=1):
+def run(depth, loop, pattern, cells=2, warmup=50000, window=150000, seed=1,
+        alloc_depth=ALLOC_DEPTH):
     """Run one case and return its figures over the measured window."""
     rng = random.Random(seed)
 
@@ -58,7 +63,8 @@ def run(depth, loop, pattern, cells=2, warmup=50000, window=150000, seed=1):
 
     # banks
     buffers = [collections.deque() for _ in range(NUM_BANKS)]
-    free_cells = [BANK_CELLS] * NUM_BANKS
+    queued = [alloc_depth] * NUM_BANKS
+    free_cells = [BANK_CELLS - alloc_depth] * NUM_BANKS
     issue = [None] * NUM_BANKS
 
     # egress side, an engine entry is [bank, earliest grant cycle, link follower]
@@ -184,7 +190,7 @@ def run(depth, loop, pattern, cells=2, warmup=50000, window=150000, seed=1):
                 best = None
                 for b in group:
                     fill = registered_fill[b] + in_flight[b]
-                    if fill >= depth or free_cells[b] == 0:
+                    if fill >= depth or queued[b] == 0:
                         continue
                     key = (read_busy[b], fill, b)
                     if best is None or key < best:
@@ -198,7 +204,7 @@ def run(depth, loop, pattern, cells=2, warmup=50000, window=150000, seed=1):
                 steered += 1
                 spills += chosen not in home
             in_flight[chosen] += 1
-            free_cells[chosen] -= 1
+            queued[chosen] -= 1
             stored += 1
             packet.banks.append(chosen)
             write_regs.append((chosen, packet))
@@ -234,7 +240,7 @@ def run(depth, loop, pattern, cells=2, warmup=50000, window=150000, seed=1):
         usable = 0
         for b in range(NUM_BANKS):
             steered_now = in_flight[b] - captured_now[b]
-            usable += min(depth - len(buffers[b]) - steered_now, free_cells[b])
+            usable += min(depth - len(buffers[b]) - steered_now, queued[b])
         for offset in range(2):
             port = (credit_priority + offset) % 2
             share = CREDITS_PER_PORT_SHARE * depth
@@ -242,6 +248,12 @@ def run(depth, loop, pattern, cells=2, warmup=50000, window=150000, seed=1):
                 claims[port] += 1
                 credit_arrivals[port].append(cycle + loop - 3)
         credit_priority ^= 1
+
+        # index queues refill from the bitmap
+        for b in range(NUM_BANKS):
+            if queued[b] < alloc_depth and free_cells[b] > 0:
+                queued[b] += 1
+                free_cells[b] -= 1
 
     return {
         "depth": depth,
@@ -267,10 +279,12 @@ def main():
     parser.add_argument("--window", type=int, default=150000)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--cells", type=int, default=2, help="cells per packet")
+    parser.add_argument("--alloc-depth", type=int, default=ALLOC_DEPTH,
+                        help="pre-allocated indices a bank")
     parser.add_argument("--jobs", type=int, default=2)
     args = parser.parse_args()
 
-    cases = [(depth, loop, pattern, args.cells, args.warmup, args.window, args.seed)
+    cases = [(depth, loop, pattern, args.cells, args.warmup, args.window, args.seed, args.alloc_depth)
              for pattern in ("even", "random")
              for loop in (5, 6)
              for depth in range(2, 7)]
@@ -278,6 +292,7 @@ def main():
         results = pool.starmap(run, cases)
 
     print(f"{args.cells}-cell packets, 0.98 cells/cycle per ingress port, "
+          f"{args.alloc_depth} pre-allocated indices a bank, "
           f"window {args.window} cycles after {args.warmup}, seed {args.seed}")
     print()
     header = ("destinations", "loop", "WB_DEPTH", "writes/cycle", "reads/cycle",

@@ -11,12 +11,17 @@
 --
 -- A cycle takes the inputs one at a time in phases and then steps every
 -- register at once. A descriptor field that no register holds is undefined,
--- so any use of stale data is an error.
+-- so any use of stale data is an error. The head cache keeps its states, fixed
+-- bits and next fields by position (head and follow) and its two bodies in
+-- place, as the RTL does.
 --
 -- VARIANT 0 is the design. The others are broken on purpose and must fail:
 --   1  an append to a cached tail writes the SRAM only (review finding O4)
 --   2  a refill does not take the tail-link writes that were waiting
 --   3  a pop is granted while the head is still being refilled
+--   4  an append to a queue of one fills the follow slot while its head lands,
+--      so the fill takes the queue's body bus from the landing refill
+--   5  a new descriptor is written only when its queue already holds several
 const
   NUM_ADDRESSES: 4;
   NUM_INGRESS: 2;
@@ -68,16 +73,25 @@ type
     next: pointer_t;
   end;
 
+  -- one cache position: empty, valid, pending a refill or landing
+  position_t: record
+    valid: boolean;
+    pending: boolean;
+    landing: boolean;
+    fixed: boolean;
+    next: pointer_t;
+  end;
+
   queue_rec_t: record
     nonempty: boolean;
+    only_one: boolean;
     head_slot: slot_t;
-    valid: array[slot_t] of boolean;
-    pending: array[slot_t] of boolean;
-    landing: array[slot_t] of boolean;
-    fixed: array[slot_t] of boolean;
+    head: position_t;
+    follow: position_t;
+    request: array[group_t] of boolean;
+    landing_group: group_t;
     head_pointer: pointer_t;
     tail: pointer_t;
-    next: array[slot_t] of pointer_t;
     body: array[slot_t] of body_t;
   end;
 
@@ -138,68 +152,33 @@ end;
 
 -- queue state as the RTL decodes it
 
-function follow(q: queue_t): slot_t;
+function in_use(p: position_t): boolean;
 begin
-  return 1 - queues[q].head_slot;
-end;
-
-function follow_empty(q: queue_t): boolean;
-var f: slot_t;
-begin
-  f := follow(q);
-  return !(queues[q].valid[f] | queues[q].pending[f] | queues[q].landing[f]);
-end;
-
-function head_valid(q: queue_t): boolean;
-begin
-  return queues[q].valid[queues[q].head_slot];
-end;
-
-function head_in_flight(q: queue_t): boolean;
-var h: slot_t;
-begin
-  h := queues[q].head_slot;
-  return queues[q].pending[h] | queues[q].landing[h];
-end;
-
-function only_one(q: queue_t): boolean;
-begin
-  if !queues[q].nonempty then
-    return false;
-  end;
-  return queues[q].head_pointer.at = queues[q].tail.at;
+  return p.valid | p.pending | p.landing;
 end;
 
 function several(q: queue_t): boolean;
 begin
-  if !queues[q].nonempty then
-    return false;
-  end;
-  return queues[q].head_pointer.at != queues[q].tail.at;
+  return queues[q].nonempty & !queues[q].only_one;
 end;
 
 function follow_is_tail(q: queue_t): boolean;
 begin
-  if follow_empty(q) then
+  if !in_use(queues[q].follow) then
     return false;
   end;
-  if isundefined(queues[q].next[queues[q].head_slot].at) then
+  if isundefined(queues[q].head.next.at) then
     error "head descriptor's next field was never written";
   end;
-  return queues[q].next[queues[q].head_slot].at = queues[q].tail.at;
-end;
-
-function fetch_request(q: queue_t): boolean;
-begin
-  return queues[q].pending[0] | queues[q].pending[1];
+  return queues[q].head.next.at = queues[q].tail.at;
 end;
 
 function fetch_addr(q: queue_t): pointer_t;
 begin
-  if head_in_flight(q) then
+  if queues[q].head.pending then
     return queues[q].head_pointer;
   end;
-  return queues[q].next[queues[q].head_slot];
+  return queues[q].head.next;
 end;
 
 function fetch_at(q: queue_t): address_t;
@@ -212,11 +191,6 @@ begin
   return p.at;
 end;
 
-function need_desc_write(q: queue_t): boolean;
-begin
-  return several(q);
-end;
-
 function need_link_write(q: queue_t): boolean;
 begin
   if VARIANT = 1 then
@@ -225,19 +199,29 @@ begin
   return several(q) & !follow_is_tail(q);
 end;
 
+function need_desc_write(q: queue_t): boolean;
+begin
+  if VARIANT = 5 then
+    return several(q);
+  end;
+  return true;
+end;
+
 function poppable(q: queue_t): boolean;
 begin
   if VARIANT = 3 then
     return true;
   end;
-  return !queues[q].nonempty | head_valid(q);
+  return !queues[q].nonempty | queues[q].head.valid;
 end;
 
--- both queues want a refill from one group
+-- both queues want the read of one group
 function contested(): boolean;
 begin
-  if fetch_request(0) & fetch_request(1) then
-    return group_of(fetch_at(0)) = group_of(fetch_at(1));
+  for g: group_t do
+    if queues[0].request[g] & queues[1].request[g] then
+      return true;
+    end;
   end;
   return false;
 end;
@@ -289,10 +273,10 @@ begin
     error "pop answered with another packet's descriptor";
   end;
   if ghost[q].count > 1 then
-    if isundefined(queues[q].next[h].at) then
+    if isundefined(queues[q].head.next.at) then
       error "head descriptor lost the next field of its successor";
     end;
-    if queues[q].next[h].at != ghost[q].entry[1] then
+    if queues[q].head.next.at != ghost[q].entry[1] then
       error "head descriptor has the wrong next field";
     end;
   end;
@@ -318,6 +302,20 @@ begin
   ghost[q].count := ghost[q].count + 1;
 end;
 
+-- Fields that no later cycle reads are undefined, so that states differ only
+-- in what matters: a fixed bit is read only while its position is pending or
+-- landing, a next field only while its position is in use and, when pending,
+-- fixed, and a body only while its slot is valid.
+procedure settle(var p: position_t);
+begin
+  if !p.pending & !p.landing then
+    p.fixed := false;
+  end;
+  if !in_use(p) | (p.pending & !p.fixed) then
+    undefine p.next;
+  end;
+end;
+
 -- one clock edge
 
 procedure clock();
@@ -338,10 +336,13 @@ var
   app_body: array[queue_t] of body_t;
 
   -- decoded queue state
+  was_empty: array[queue_t] of boolean;
   was_one: array[queue_t] of boolean;
   was_several: array[queue_t] of boolean;
   was_follow_tail: array[queue_t] of boolean;
-  was_follow_empty: array[queue_t] of boolean;
+  was_follow_in_use: array[queue_t] of boolean;
+  wants_link: array[queue_t] of boolean;
+  wants_desc: array[queue_t] of boolean;
 
   -- pops
   engine_hit: array[queue_t] of boolean;
@@ -351,31 +352,50 @@ var
   trim_grant: boolean;
 
   -- refill
-  requesting: array[group_t] of array[queue_t] of boolean;
   fetch_grant: array[queue_t] of boolean;
+  granted_group: array[queue_t] of group_t;
   reading: array[group_t] of boolean;
   chosen: array[group_t] of pointer_t;
   refill_desc: array[group_t] of word_t;
   hits: 0..NUM_SOURCES;
   refill: word_t;
 
+  -- one queue's step
+  now: queue_rec_t;
+  offer: boolean;
+  taken: boolean;
+  pop: boolean;
+  landing: boolean;
+  head_grant: boolean;
+  follow_grant: boolean;
+  fill_head: boolean;
+  fill_follow: boolean;
+  fix_head: boolean;
+  fix_follow: boolean;
+  keep_pair: boolean;
+  follow_refills: boolean;
+  head_lands: boolean;
+  head_next_landed: pointer_t;
+  follow_next_landed: pointer_t;
+  bus: body_t;
+  h: slot_t;
+  f: slot_t;
+  q: queue_t;
+
   -- next state
   next_queues: array[queue_t] of queue_rec_t;
   next_links: array[source_t] of link_t;
   next_landings: array[group_t] of landing_t;
-  keep_pair: boolean;
-  fix_head: boolean;
-  fix_follow: boolean;
-  h: slot_t;
-  f: slot_t;
-  q: queue_t;
   wrote: boolean;
 begin
   for q: queue_t do
-    was_one[q] := only_one(q);
+    was_empty[q] := !queues[q].nonempty;
+    was_one[q] := queues[q].only_one;
     was_several[q] := several(q);
     was_follow_tail[q] := follow_is_tail(q);
-    was_follow_empty[q] := follow_empty(q);
+    was_follow_in_use[q] := in_use(queues[q].follow);
+    wants_link[q] := need_link_write(q);
+    wants_desc[q] := need_desc_write(q);
   end;
 
   -- The append offered first goes ahead, and of two offered in one cycle the
@@ -437,8 +457,8 @@ begin
     desc_write[s] := false;
     link_load[s] := false;
     if accept[s] then
-      desc_write[s] := need_desc_write(offers[s].qid);
-      link_load[s] := need_link_write(offers[s].qid);
+      desc_write[s] := wants_desc[offers[s].qid];
+      link_load[s] := wants_link[offers[s].qid];
     end;
     if link_load[s] & links[s].valid & !link_drain[s] then
       error "tail-link register overwritten";
@@ -463,46 +483,42 @@ begin
     end;
   end;
 
-  -- pops: trim yields to the engine on the same queue
+  -- Pops. Trim is granted only while the engine of the queue's port asks for
+  -- no queue at all, so the engine also wins a queue that both ask for.
   for q: queue_t do
     engine_hit[q] := engine_valid & engine_qid = q;
-    trim_hit[q] := trim_valid & q = LOSSLESS_QUEUE & !engine_hit[q];
-    queue_pop[q] := (engine_hit[q] | trim_hit[q]) & head_valid(q);
+    trim_hit[q] := trim_valid & q = LOSSLESS_QUEUE & !engine_valid;
+    queue_pop[q] := (engine_hit[q] | trim_hit[q]) & queues[q].head.valid;
     if VARIANT = 3 then
       queue_pop[q] := (engine_hit[q] | trim_hit[q]) & queues[q].nonempty;
     end;
   end;
   engine_grant := engine_valid & poppable(engine_qid);
-  trim_grant := trim_valid & poppable(LOSSLESS_QUEUE) & !engine_hit[LOSSLESS_QUEUE];
+  trim_grant := trim_valid & poppable(LOSSLESS_QUEUE) & !engine_valid;
 
-  -- refill reads, one per group and cycle
+  -- refill reads from the registered requests, one per group and cycle
+  for q: queue_t do
+    fetch_grant[q] := false;
+    undefine granted_group[q];
+  end;
   for g: group_t do
     reading[g] := false;
     undefine chosen[g];
-    for q: queue_t do
-      requesting[g][q] := false;
-      if fetch_request(q) then
-        if group_of(fetch_at(q)) = g then
-          requesting[g][q] := true;
-          reading[g] := true;
-        end;
-      end;
-    end;
-  end;
-  for q: queue_t do
-    fetch_grant[q] := false;
-  end;
-  for g: group_t do
-    if reading[g] then
-      if requesting[g][0] & requesting[g][1] then
+    if queues[0].request[g] | queues[1].request[g] then
+      if queues[0].request[g] & queues[1].request[g] then
         q := refill_pick;
-      elsif requesting[g][0] then
+      elsif queues[0].request[g] then
         q := 0;
       else
         q := 1;
       end;
+      reading[g] := true;
       fetch_grant[q] := true;
+      granted_group[q] := g;
       chosen[g] := fetch_addr(q);
+      if isundefined(chosen[g].at) then
+        error "refill address taken from a next field that was never written";
+      end;
     end;
   end;
 
@@ -541,90 +557,154 @@ begin
 
   -- queues
   for q: queue_t do
-    next_queues[q] := queues[q];
-    h := queues[q].head_slot;
-    f := follow(q);
-    fix_head := queue_app[q] & was_one[q] & VARIANT != 1;
-    fix_follow := queue_app[q] & was_several[q] & was_follow_tail[q] & VARIANT != 1;
-    keep_pair := was_several[q] & (!was_follow_tail[q] | queue_app[q]);
+    now := queues[q];
+    next_queues[q] := now;
+    h := now.head_slot;
+    f := 1 - h;
+    offer := queue_offer[q];
+    taken := queue_app[q];
+    pop := queue_pop[q];
+    head_grant := now.head.pending & fetch_grant[q];
+    follow_grant := now.follow.pending & fetch_grant[q];
+    landing := now.head.landing | now.follow.landing;
 
     undefine refill;
-    if queues[q].landing[0] | queues[q].landing[1] then
-      refill := refill_desc[group_of(fetch_at(q))];
+    if landing then
+      if !landings[now.landing_group].valid then
+        error "landing without a refill read";
+      end;
+      if (now.head.landing & landings[now.landing_group].addr.at != now.head_pointer.at)
+         | (now.follow.landing & landings[now.landing_group].addr.at != now.head.next.at) then
+        error "landing data belongs to another refill";
+      end;
+      refill := refill_desc[now.landing_group];
     end;
 
-    for i: slot_t do
-      next_queues[q].valid[i] := queues[q].valid[i] | queues[q].landing[i];
-      next_queues[q].pending[i] := queues[q].pending[i] & !fetch_grant[q];
-      next_queues[q].landing[i] := queues[q].pending[i] & fetch_grant[q];
-      if queues[q].landing[i] then
-        if !queues[q].fixed[i] then
-          next_queues[q].next[i] := refill.next;
-        end;
-        next_queues[q].body[i] := refill.body;
-      end;
+    -- Append targets. While the head lands, an append to a queue of one
+    -- leaves the follow slot empty and refills it from the new word.
+    fill_head := was_empty[q];
+    fill_follow := was_one[q] & !now.head.landing;
+    if VARIANT = 4 then
+      fill_follow := was_one[q];
+    end;
+    fix_head := was_one[q] & VARIANT != 1;
+    fix_follow := was_several[q] & was_follow_tail[q] & VARIANT != 1;
+
+    -- next fields at the end of this cycle, before any pop; an offer that is
+    -- not taken loads its head too, which means nothing until one is taken
+    head_next_landed := now.head.next;
+    if fix_head & offer then
+      head_next_landed := app_head[q];
+    elsif now.head.landing & !now.head.fixed then
+      head_next_landed := refill.next;
+    end;
+    follow_next_landed := now.follow.next;
+    if fix_follow & offer then
+      follow_next_landed := app_head[q];
+    elsif now.follow.landing & !now.follow.fixed then
+      follow_next_landed := refill.next;
     end;
 
-    -- append: an empty queue fills the head slot, a queue of one the following
-    -- slot, and a tail held in a slot gets its next field fixed
-    if queue_app[q] then
-      if !queues[q].nonempty then
-        next_queues[q].valid[h] := true;
-        if !queues[q].landing[h] then
-          next_queues[q].body[h] := app_body[q];
-        end;
-        next_queues[q].head_pointer := app_head[q];
-      end;
-      if was_one[q] then
-        next_queues[q].valid[f] := true;
-        if !queues[q].landing[f] then
-          next_queues[q].body[f] := app_body[q];
-        end;
-      end;
-      if fix_head then
-        next_queues[q].fixed[h] := true;
-        next_queues[q].next[h] := app_head[q];
-      end;
-      if fix_follow then
-        next_queues[q].fixed[f] := true;
-        next_queues[q].next[f] := app_head[q];
-      end;
+    keep_pair := was_several[q] & (!was_follow_tail[q] | taken);
+    follow_refills := pop & keep_pair & (now.follow.valid | now.follow.landing);
+    head_lands := now.head.landing & !was_follow_in_use[q] & (was_several[q] | (was_one[q] & taken));
+    if VARIANT = 4 then
+      head_lands := now.head.landing & !was_follow_in_use[q] & was_several[q];
+    end;
+
+    -- positions in place: append, landing and refill issue
+    next_queues[q].head.valid := now.head.valid | now.head.landing | (fill_head & taken);
+    next_queues[q].head.pending := now.head.pending & !head_grant;
+    next_queues[q].head.landing := head_grant;
+    next_queues[q].head.fixed := now.head.fixed | (fix_head & offer);
+    if (fix_head & offer) | (now.head.landing & !now.head.fixed) then
+      next_queues[q].head.next := head_next_landed;
+    end;
+    next_queues[q].follow.valid := now.follow.valid | now.follow.landing | (fill_follow & taken);
+    next_queues[q].follow.pending := (now.follow.pending & !follow_grant) | head_lands;
+    next_queues[q].follow.landing := follow_grant;
+    next_queues[q].follow.fixed := (now.follow.fixed | (fix_follow & offer))
+                                   & !(now.head.landing & !was_follow_in_use[q]);
+    if (fix_follow & offer) | (now.follow.landing & !now.follow.fixed) then
+      next_queues[q].follow.next := follow_next_landed;
+    end;
+
+    -- pop: the follow position becomes the head, and the freed slot refills
+    -- behind the new head once that head is known
+    if pop then
+      next_queues[q].head_slot := f;
+      next_queues[q].head.valid := next_queues[q].follow.valid;
+      next_queues[q].head.pending := now.follow.pending & !follow_grant;
+      next_queues[q].head.landing := follow_grant;
+      next_queues[q].head.fixed := now.follow.fixed | (fix_follow & offer);
+      next_queues[q].head.next := follow_next_landed;
+      next_queues[q].follow.valid := false;
+      next_queues[q].follow.pending := follow_refills;
+      next_queues[q].follow.landing := false;
+      next_queues[q].follow.fixed := false;
+    end;
+
+    -- pointers
+    if pop then
+      next_queues[q].head_pointer := head_next_landed;
+    elsif was_empty[q] & offer then
+      next_queues[q].head_pointer := app_head[q];
+    end;
+    if taken then
       next_queues[q].tail := app_head[q];
     end;
 
-    -- the head has landed, so the following address is known
-    if queues[q].landing[h] & was_several[q] & was_follow_empty[q] then
-      next_queues[q].pending[f] := true;
-      next_queues[q].fixed[f] := false;
+    -- length
+    next_queues[q].nonempty := taken | (now.nonempty & !(pop & was_one[q]));
+    if taken then
+      next_queues[q].only_one := was_empty[q] | (was_one[q] & pop);
+    else
+      next_queues[q].only_one := (was_one[q] & !pop) | (was_several[q] & pop & was_follow_tail[q]);
     end;
 
-    -- pop: the following slot becomes the head and the freed slot refills
-    if queue_pop[q] then
-      next_queues[q].head_slot := f;
-      if fix_head then
-        next_queues[q].head_pointer := app_head[q];
-      else
-        next_queues[q].head_pointer := queues[q].next[h];
+    -- refill requests by group
+    if fetch_grant[q] then
+      next_queues[q].request[0] := false;
+      next_queues[q].request[1] := false;
+      next_queues[q].landing_group := granted_group[q];
+    end;
+    if follow_refills then
+      if isundefined(follow_next_landed.at) then
+        error "refill address taken from a next field that was never written";
       end;
-      next_queues[q].valid[h] := false;
-      next_queues[q].pending[h] := keep_pair & next_queues[q].valid[f];
-      next_queues[q].landing[h] := false;
-      next_queues[q].fixed[h] := false;
+      next_queues[q].request[group_of(follow_next_landed.at)] := true;
+    end;
+    if head_lands then
+      if isundefined(head_next_landed.at) then
+        error "refill address taken from a next field that was never written";
+      end;
+      next_queues[q].request[group_of(head_next_landed.at)] := true;
     end;
 
-    next_queues[q].nonempty := queue_app[q] | (queues[q].nonempty & !(queue_pop[q] & was_one[q]));
+    -- bodies: one bus a queue, the landing refill or else the offered append
+    if landing then
+      bus := refill.body;
+    else
+      bus := app_body[q];
+    end;
+    if now.head.landing | (fill_head & offer) then
+      next_queues[q].body[h] := bus;
+    end;
+    if now.follow.landing | (fill_follow & offer) then
+      next_queues[q].body[f] := bus;
+    end;
 
     -- idle fields
-    for i: slot_t do
-      if !next_queues[q].valid[i] & !next_queues[q].landing[i] then
-        undefine next_queues[q].body[i];
-        if !next_queues[q].fixed[i] then
-          undefine next_queues[q].next[i];
-        end;
-      end;
-      if !next_queues[q].valid[i] & !next_queues[q].pending[i] & !next_queues[q].landing[i] then
-        next_queues[q].fixed[i] := false;
-      end;
+    settle(next_queues[q].head);
+    settle(next_queues[q].follow);
+    if !next_queues[q].head.valid then
+      undefine next_queues[q].body[next_queues[q].head_slot];
+    end;
+    if !next_queues[q].follow.valid then
+      undefine next_queues[q].body[1 - next_queues[q].head_slot];
+    end;
+    if !next_queues[q].head.landing & !next_queues[q].follow.landing then
+      undefine next_queues[q].landing_group;
     end;
     if !next_queues[q].nonempty then
       undefine next_queues[q].head_pointer;
@@ -643,6 +723,9 @@ begin
       if owner[chosen[g].at] != ADDRESS_QUEUED then
         error "refill read of a descriptor that no queue holds";
       end;
+      if isundefined(sram[chosen[g].at].body.owner) then
+        error "refill read a descriptor that was never written";
+      end;
     end;
   end;
 
@@ -652,6 +735,9 @@ begin
     for s: source_t do
       if links[s].valid & link_drain[s] then
         if sram_of(links[s].addr.at) = k then
+          if owner[links[s].addr.at] != ADDRESS_QUEUED then
+            error "tail-link write to a descriptor that no queue holds";
+          end;
           sram[links[s].addr.at].next := links[s].next;
           wrote := true;
         end;
@@ -661,7 +747,7 @@ begin
       if desc_write[s] then
         if sram_of(offers[s].head.at) = k then
           if wrote then
-            error "new descriptor and tail link on one write port";
+            error "two writes on one SRAM write port";
           end;
           for g: group_t do
             if reading[g] then
@@ -780,16 +866,24 @@ begin
   undefine refill_pick;
   for q: queue_t do
     queues[q].nonempty := false;
+    queues[q].only_one := false;
     queues[q].head_slot := 0;
-    for i: slot_t do
-      queues[q].valid[i] := false;
-      queues[q].pending[i] := false;
-      queues[q].landing[i] := false;
-      queues[q].fixed[i] := false;
+    queues[q].head.valid := false;
+    queues[q].head.pending := false;
+    queues[q].head.landing := false;
+    queues[q].head.fixed := false;
+    undefine queues[q].head.next;
+    queues[q].follow.valid := false;
+    queues[q].follow.pending := false;
+    queues[q].follow.landing := false;
+    queues[q].follow.fixed := false;
+    undefine queues[q].follow.next;
+    for g: group_t do
+      queues[q].request[g] := false;
     end;
+    undefine queues[q].landing_group;
     undefine queues[q].head_pointer;
     undefine queues[q].tail;
-    undefine queues[q].next;
     undefine queues[q].body;
     ghost[q].count := 0;
     undefine ghost[q].entry;
@@ -932,33 +1026,60 @@ invariant "a queue that holds packets knows its head and tail"
 invariant "queue status matches the reference"
   phase != 0 | forall q: queue_t do queues[q].nonempty = (ghost[q].count > 0) end;
 
-invariant "length by address matches the reference"
+invariant "length flag matches the reference"
+  phase != 0 | forall q: queue_t do queues[q].only_one = (ghost[q].count = 1) end;
+
+invariant "head and tail pointers match the reference"
   phase != 0 | forall q: queue_t do
-    only_one(q) = (ghost[q].count = 1) & several(q) = (ghost[q].count > 1)
+    ghost[q].count = 0
+    | (queues[q].head_pointer.at = ghost[q].entry[0]
+       & queues[q].tail.at = ghost[q].entry[ghost[q].count - 1])
   end;
 
 invariant "at most one refill per queue"
   forall q: queue_t do
-    !((queues[q].pending[0] | queues[q].landing[0]) & (queues[q].pending[1] | queues[q].landing[1]))
+    !((queues[q].head.pending | queues[q].head.landing)
+      & (queues[q].follow.pending | queues[q].follow.landing))
   end;
 
-invariant "a slot is in one state"
+invariant "a position is in one state"
   forall q: queue_t do
-    forall i: slot_t do
-      !(queues[q].valid[i] & queues[q].pending[i])
-      & !(queues[q].valid[i] & queues[q].landing[i])
-      & !(queues[q].pending[i] & queues[q].landing[i])
-    end
+    !(queues[q].head.valid & queues[q].head.pending)
+    & !(queues[q].head.valid & queues[q].head.landing)
+    & !(queues[q].head.pending & queues[q].head.landing)
+    & !(queues[q].follow.valid & queues[q].follow.pending)
+    & !(queues[q].follow.valid & queues[q].follow.landing)
+    & !(queues[q].follow.pending & queues[q].follow.landing)
   end;
 
 invariant "the head of a queue is cached or on its way"
   forall q: queue_t do
-    !queues[q].nonempty | head_valid(q) | head_in_flight(q)
+    queues[q].nonempty = in_use(queues[q].head)
   end;
 
 invariant "a queue of several holds its second descriptor once the head is cached"
   forall q: queue_t do
-    !(several(q) & head_valid(q)) | !follow_empty(q)
+    !(several(q) & queues[q].head.valid) | in_use(queues[q].follow)
+  end;
+
+invariant "a second descriptor only in a queue of several"
+  forall q: queue_t do
+    !in_use(queues[q].follow) | several(q)
+  end;
+
+invariant "refill requests match the pending position"
+  forall q: queue_t do
+    forall g: group_t do
+      queues[q].request[g]
+      = ((queues[q].head.pending | queues[q].follow.pending) & group_of(fetch_at(q)) = g)
+    end
+  end;
+
+invariant "two tail-link writes to one descriptor"
+  forall r: source_t do
+    forall s: source_t do
+      r = s | !links[r].valid | !links[s].valid | links[r].addr.at != links[s].addr.at
+    end
   end;
 
 invariant "every queued descriptor has one owner"

@@ -5,7 +5,7 @@ from builders import send_packet
 def test_credit_share_per_port():
     model = BufferModel()
     taken = sum(model.take_credit(0) for _ in range(20))
-    assert taken == 8
+    assert taken == 12
     assert model.take_credit(1)
 
 

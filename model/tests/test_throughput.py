@@ -1,8 +1,8 @@
 import throughput
 
 
-def test_planned_depth_holds_line_rate():
-    result = throughput.run(4, 5, "even", warmup=2000, window=6000)
+def test_chosen_depth_holds_line_rate():
+    result = throughput.run(6, 5, "even", warmup=2000, window=6000)
     assert result["writes"] >= 1.955
     assert abs(result["reads"] - result["writes"]) < 0.01
 
