@@ -3,7 +3,7 @@ package dbm_pkg;
 
   // sizes
   localparam int NUM_BANKS   = 4;
-  localparam int WB_DEPTH    = 4;
+  localparam int WB_DEPTH    = 6;
   localparam int CELL_BITS   = 512;
   localparam int META_BITS   = 64;
   localparam int INDEX_BITS  = 8;
@@ -14,7 +14,7 @@ package dbm_pkg;
   localparam int COUNT_BITS  = 8;
   localparam int TIME_BITS   = 13;
   localparam int POOL_BITS   = 11;
-  localparam int ALLOC_DEPTH = 4;
+  localparam int ALLOC_DEPTH = 6;
 
   // cell address: {bank, index}
   typedef logic [ADDR_BITS-1:0] addr_t;
