@@ -46,13 +46,19 @@ endef
 # one layout script on a saved database: $(call layout_script,SCRIPT) with its settings in the environment
 layout_script = $(PLACE_ROUTE) -exit -no_init -threads $(THREADS) $(1)
 
-# early abstract of a placed partition: $(call write_abstract,LEVEL,DATABASE)
+# Abstract of a partition: its LEF and a timing view of each corner, one corner a session:
+# $(call write_abstract,LEVEL,DATABASE,CLOCK_TREE_BUILT,SPEF or nothing for estimated wires)
 define write_abstract
 	@mkdir -p build/$(1)/abstract
-	ABSTRACT_LIBS='$(call orfs_variable,$(1),LIB_FILES)' ABSTRACT_DB=$(2) \
-	ABSTRACT_SDC=constraints/$(1)_func.sdc ABSTRACT_NAME=$(1) \
-	ABSTRACT_LEF=build/$(1)/abstract/$(1).lef ABSTRACT_LIB=build/$(1)/abstract/$(1)_slow.lib \
-	$(call layout_script,flow/write_abstract.tcl) > build/$(1)/abstract/abstract.log 2>&1
+	ABSTRACT_LIBS='$(call orfs_variable,$(1),SLOW_LIB_FILES)' ABSTRACT_DB=$(2) \
+	ABSTRACT_SDC=constraints/$(1)_func.sdc ABSTRACT_CLOCK_TREE=$(3) ABSTRACT_CELL=$(1) ABSTRACT_SPEF=$(4) \
+	ABSTRACT_NAME=$(1)_slow ABSTRACT_LEF=build/$(1)/abstract/$(1).lef \
+	ABSTRACT_LIB=build/$(1)/abstract/$(1)_slow.lib \
+	$(call layout_script,flow/write_abstract.tcl) > build/$(1)/abstract/abstract_slow.log 2>&1
+	ABSTRACT_LIBS='$(call orfs_variable,$(1),FAST_LIB_FILES)' ABSTRACT_DB=$(2) \
+	ABSTRACT_SDC=constraints/$(1)_func.sdc ABSTRACT_CLOCK_TREE=$(3) ABSTRACT_CELL=$(1) ABSTRACT_SPEF=$(4) \
+	ABSTRACT_NAME=$(1)_fast ABSTRACT_LEF= ABSTRACT_LIB=build/$(1)/abstract/$(1)_fast.lib \
+	$(call layout_script,flow/write_abstract.tcl) > build/$(1)/abstract/abstract_fast.log 2>&1
 endef
 
 # layout checks of one level into the target: $(call check_layout,LEVEL,DATABASE)
