@@ -6,14 +6,20 @@ export FLOW_HOME
 
 include flow/common.mk
 include tools/flow.mk
-include model/model.mk
+
+# for the layout scripts that run outside the flow
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
 
 .DEFAULT_GOAL := place
 .SECONDEXPANSION:
+
+include model/model.mk
+include flow/targets.mk
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: FORCE synth floorplan place cts grt bank-synth bank-floorplan bank-place bank-cts bank-grt \
-  bank-views bank-equivalence top-synth top-floorplan top-place top-cts top-grt
+.PHONY: FORCE synth floorplan place cts grt route final bank-synth bank-floorplan bank-place bank-cts \
+  bank-grt bank-route bank-final bank-views bank-equivalence top-synth top-floorplan top-place top-cts \
+  top-grt top-route top-final
 
 # RTL of each level
 RTL_dbm_bank = rtl/dbm_pkg.sv $(sort $(wildcard rtl/dbm_bank*.sv)) rtl/dbm_sram_256x128.sv \
@@ -21,8 +27,9 @@ RTL_dbm_bank = rtl/dbm_pkg.sv $(sort $(wildcard rtl/dbm_bank*.sv)) rtl/dbm_sram_
 RTL_dbm_top = rtl/dbm_pkg.sv $(filter-out rtl/dbm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 # The bank partition is a hardened block of the top, seen through its abstract. The abstract is
-# written from the bank's database after the stage BANK_VIEW_STAGE (3_place or 4_cts).
-BANK_VIEW_STAGE ?= 4_cts
+# written from the bank's database after the stage BANK_VIEW_STAGE (3_place, 4_cts or 6_final,
+# the last with its extracted parasitics).
+BANK_VIEW_STAGE ?= 6_final
 BLACKBOXES_dbm_bank =
 BLACKBOXES_dbm_top = dbm_bank
 ABSTRACT = build/dbm_bank/abstract/dbm_bank.lef build/dbm_bank/abstract/dbm_bank_slow.lib \
@@ -32,8 +39,9 @@ BLOCK_VIEWS_dbm_top = $(ABSTRACT)
 
 SDC_FILES = constraints/$(1)_func.sdc constraints/dbm_common.sdc
 
-# Scripts and settings read by each stage. Each level's config.mk holds every stage's settings
-# but the clock tree's and routing's, which are in flow/clock_route.mk.
+# Scripts and settings read by each stage. Each level's config.mk holds the settings up to
+# placement, flow/clock_route.mk those of the clock tree and global route, and flow/finish.mk
+# those of detailed route, fill and GDS.
 FLOORPLAN_FILES = flow/common.mk flow/wire_rc.tcl flow/dont_use.tcl flow/scan.tcl flow/$(1)/config.mk \
   flow/$(1)/macros.tcl flow/$(1)/pdn.tcl flow/$(1)/pins.tcl flow/$(1)/scan_swap.tcl build/$(1)/die.mk
 PLACE_FILES = flow/common.mk flow/scan.tcl flow/$(1)/config.mk flow/$(1)/scan_stitch.tcl \
@@ -41,26 +49,37 @@ PLACE_FILES = flow/common.mk flow/scan.tcl flow/$(1)/config.mk flow/$(1)/scan_st
 REPAIR_FILES = flow/common.mk flow/$(1)/config.mk flow/place_repair.tcl flow/report_timing.tcl
 CTS_FILES = flow/common.mk flow/clock_route.mk flow/$(1)/config.mk $(wildcard flow/cts_*.tcl) \
   flow/report_timing.tcl
-GRT_FILES = flow/common.mk flow/clock_route.mk flow/$(1)/config.mk flow/report_timing.tcl \
+GRT_FILES = flow/common.mk flow/clock_route.mk flow/$(1)/config.mk flow/report_timing.tcl flow/grt_prepare.tcl \
   flow/report_grt.tcl
+ROUTE_FILES = flow/common.mk flow/clock_route.mk flow/finish.mk flow/$(1)/config.mk
+# the routed bank, whose GDS the top's takes in
+BLOCK_GDS_dbm_top = build/dbm_bank/def/6_final.def build/dbm_bank/results/asap7/dbm_bank/base/6_final.gds
+FINAL_FILES = flow/common.mk flow/clock_route.mk flow/finish.mk flow/$(1)/config.mk flow/report_timing.tcl \
+  flow/report_clock.tcl flow/report_final.tcl $(BLOCK_GDS_$(1))
 
 bank-synth: build/dbm_bank/synth/netlist.v
 bank-floorplan: build/dbm_bank/def/2_floorplan.def
 bank-place: build/dbm_bank/def/3_place.def build/dbm_bank/dbm_bank_placed.png build/dbm_bank/checks.txt
 bank-cts: build/dbm_bank/def/4_cts.def build/dbm_bank/dbm_bank_cts.png
 bank-grt: build/dbm_bank/def/5_1_grt.def build/dbm_bank/dbm_bank_grt.png
+bank-route: build/dbm_bank/def/5_route.def
+bank-final: build/dbm_bank/def/6_final.def build/dbm_bank/dbm_bank_final.png
 bank-views: $(ABSTRACT)
 top-synth: build/dbm_top/synth/netlist.v
 top-floorplan: build/dbm_top/def/2_floorplan.def
 top-place: build/dbm_top/def/3_place.def build/dbm_top/dbm_top_placed.png build/dbm_top/checks.txt
 top-cts: build/dbm_top/def/4_cts.def build/dbm_top/dbm_top_cts.png
 top-grt: build/dbm_top/def/5_1_grt.def build/dbm_top/dbm_top_grt.png
+top-route: build/dbm_top/def/5_route.def
+top-final: build/dbm_top/def/6_final.def build/dbm_top/dbm_top_final.png
 
 synth: bank-synth top-synth
 floorplan: bank-floorplan top-floorplan
 place: bank-place top-place
 cts: bank-cts top-cts
 grt: bank-grt top-grt
+route: bank-route top-route
+final: bank-final top-final
 
 # Each stage depends on a stamp that holds the hashes of its inputs. A stamp is rewritten only
 # when a hash changes, so a stage runs again for new content and never for a new date alone.
@@ -148,6 +167,23 @@ build/%/def/5_1_grt.def: build/%/stamps/grt.sha
 	$(call save_def,$*,5_1_grt)
 	cp $(call REPORTS,$*)/5_grt_timing.rpt build/$*/grt_timing.rpt
 
+# detailed route and fill cells
+build/%/stamps/route.sha: build/%/def/5_1_grt.def $$(call ROUTE_FILES,$$*) FORCE
+	$(update_stamp)
+
+build/%/def/5_route.def: build/%/stamps/route.sha
+	$(call orfs,$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call save_def,$*,5_route)
+
+# metal fill, extraction, final reports and the GDS
+build/%/stamps/final.sha: build/%/def/5_route.def $$(call FINAL_FILES,$$*) FORCE
+	$(update_stamp)
+
+build/%/def/6_final.def: build/%/stamps/final.sha
+	$(call orfs,$*) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $(call RESULTS,$*)/6_final.def $@
+	cp $(call REPORTS,$*)/6_final_timing.rpt build/$*/final_timing.rpt
+
 # constraints, macros and supplies of the placed level
 build/%/stamps/checks.sha: build/%/def/3_place.def $$(call SDC_FILES,$$*) flow/check_layout.tcl FORCE
 	$(update_stamp)
@@ -161,7 +197,7 @@ build/dbm_bank/stamps/abstract.sha: build/dbm_bank/def/$(BANK_VIEW_STAGE).def co
 	$(update_stamp)
 
 $(ABSTRACT) &: build/dbm_bank/stamps/abstract.sha
-	$(call write_abstract,dbm_bank,$(call RESULTS,dbm_bank)/$(BANK_VIEW_STAGE).odb,$(if $(filter 3_place,$(BANK_VIEW_STAGE)),0,1))
+	$(call write_abstract,dbm_bank,$(call RESULTS,dbm_bank)/$(BANK_VIEW_STAGE).odb,$(if $(filter 3_place,$(BANK_VIEW_STAGE)),0,1),$(if $(filter 6_final,$(BANK_VIEW_STAGE)),$(call RESULTS,dbm_bank)/6_final.spef))
 
 # pictures
 build/%_placed.png: $$(@D)/def/3_place.def flow/picture.tcl
@@ -171,6 +207,9 @@ build/%_cts.png: $$(@D)/def/4_cts.def flow/picture.tcl
 	$(call picture,$(notdir $(@D)),$<,$@)
 
 build/%_grt.png: $$(@D)/def/5_1_grt.def flow/picture.tcl
+	$(call picture,$(notdir $(@D)),$<,$@)
+
+build/%_final.png: $$(@D)/def/6_final.def flow/picture.tcl
 	$(call picture,$(notdir $(@D)),$<,$@)
 
 FORCE:

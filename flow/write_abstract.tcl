@@ -1,15 +1,30 @@
-# Early abstract of a placed partition for the level above: LEF and a slow-corner timing view
-# The view is written from the constraints without their driving cell, which it would otherwise
-# count into every arc.
+# Abstract of a partition for the level above: its LEF, or its timing view at one corner
+# A session holds one corner only, because with several loaded every view takes the slow
+# corner's clock-to-output. The view is written from the constraints without their driving
+# cell, which it would otherwise count into every arc, and behind a built tree with the tree's
+# delays in it. A routed partition is timed on its extracted parasitics.
 
 foreach lib $::env(ABSTRACT_LIBS) {
   read_liberty $lib
 }
 read_db $::env(ABSTRACT_DB)
-set ::dbm_for_views 1
-read_sdc $::env(ABSTRACT_SDC)
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
 
-write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_LEF)
-write_timing_model -library_name $::env(ABSTRACT_NAME)_slow $::env(ABSTRACT_LIB)
+if {$::env(ABSTRACT_LEF) != ""} {
+  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_LEF)
+}
+
+set ::dbm_for_views 1
+set ::clock_tree_built $::env(ABSTRACT_CLOCK_TREE)
+read_sdc $::env(ABSTRACT_SDC)
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+if {$::env(ABSTRACT_SPEF) != ""} {
+  read_spef $::env(ABSTRACT_SPEF)
+} else {
+  source $::env(LAYER_PARASITICS_FILE)
+  estimate_parasitics -placement
+}
+
+write_timing_model -library_name $::env(ABSTRACT_NAME) -cell_name $::env(ABSTRACT_CELL) \
+  $::env(ABSTRACT_LIB)

@@ -7,13 +7,13 @@ export SDC_FILE = $(DESIGN_DIR)/../../constraints/dbm_bank_func.sdc
 
 # cell SRAMs and link store
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+MACRO_SLOW_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+MACRO_FAST_LIBS = $(MACRO_SLOW_LIBS)
 
 # floorplan
-# The core is sized for 53% utilization with the placed cells and macros (8,180 um2 at
-# WB_DEPTH 4), and keeps 1.08 um (4 rows, 20 sites) to the die edge for the pins.
-export DIE_AREA = 0 0 126.36 126.36
-export CORE_AREA = 1.08 1.08 125.28 125.28
+# The die is square and sized from the synthesized netlist for 53% utilization (die.tcl), with
+# 1.08 um (4 rows, 20 sites) from the core to the die edge for the pins.
+-include $(WORK_HOME)/die.mk
 export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/../dont_use.tcl
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 1.08 1.08
@@ -29,4 +29,8 @@ export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
-export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/../report_placement.tcl
+export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/../place_repair.tcl
+
+# clock tree, routing and finishing
+include $(dir $(DESIGN_CONFIG))../clock_route.mk
+include $(dir $(DESIGN_CONFIG))../finish.mk

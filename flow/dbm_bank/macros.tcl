@@ -36,12 +36,15 @@ proc macro_names {master} {
 # pins) is next to the south edge and the address pins at its top face the control above.
 # The SRAMs of slices 0 and 1 face each other across one channel of logic, as do those of
 # slices 2 and 3, and SRAMs 1 and 2 stand back to back in the middle. Each pin column then faces
-# its own slice's half of a 33 um channel, which is wide enough for taps and routing.
+# its own slice's half of a 33 um channel, which is wide enough for taps and routing. SRAMs 1 and
+# 2 keep 1.08 um apart, because their M4 blockages reach their edges and would break the
+# spacing rule where they abut.
 lassign [master_size fakeram_256x128] sram_width
+set back_gap 1.08
 set srams [macro_names fakeram_256x128]
 place_macro -macro_name [lindex $srams 0] -location [list [on_sites $core_left] $core_bottom] -orientation MY
-place_macro -macro_name [lindex $srams 1] -location [list [on_sites [expr {$middle - $sram_width}]] $core_bottom] -orientation R0
-place_macro -macro_name [lindex $srams 2] -location [list [on_sites $middle] $core_bottom] -orientation MY
+place_macro -macro_name [lindex $srams 1] -location [list [on_sites [expr {$middle - $back_gap / 2 - $sram_width}]] $core_bottom] -orientation R0
+place_macro -macro_name [lindex $srams 2] -location [list [on_sites [expr {$middle + $back_gap / 2}]] $core_bottom] -orientation MY
 place_macro -macro_name [lindex $srams 3] -location [list [on_sites [expr {$core_right - $sram_width}]] $core_bottom] -orientation R0
 
 # link store

@@ -8,15 +8,16 @@ export SDC_FILE = $(DESIGN_DIR)/../../constraints/dbm_top_func.sdc
 # descriptor SRAMs and the bank partition's early abstract
 BANK_VIEWS = $(DESIGN_DIR)/../../build/dbm_bank/abstract
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(BANK_VIEWS)/dbm_bank.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(BANK_VIEWS)/dbm_bank_slow.lib
+MACRO_SLOW_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(BANK_VIEWS)/dbm_bank_slow.lib
+MACRO_FAST_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(BANK_VIEWS)/dbm_bank_fast.lib
 
 # floorplan
 # An L: the banks sit in a row between the south strip (45.36 um) and the north strip (45.36 um),
 # and the core band (37.8 um) lies above the north strip on the west leg only. The notch in the
-# northeast quarter, above banks 2 and 3, is left to the egress scheduler. The core keeps 1.08 um
-# to the die edge, and its inner corner is the die's moved in by the same margin.
-export DIE_AREA = 0 0 561.6 0 561.6 219.24 281.88 219.24 281.88 257.04 0 257.04
-export CORE_AREA = 1.08 1.08 560.52 1.08 560.52 218.16 280.8 218.16 280.8 255.96 1.08 255.96
+# northeast quarter, above banks 2 and 3, is left to the egress scheduler. The outline follows the
+# bank's size (die.tcl). The core keeps 1.08 um to the die edge, and its inner corner is the die's
+# moved in by the same margin.
+-include $(WORK_HOME)/die.mk
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 1.08 1.08
 export MACRO_ROWS_HALO_X = 1.08
@@ -33,5 +34,13 @@ export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 
 # placement
-export PLACE_DENSITY = 0.50
-export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/../report_placement.tcl
+# The top's cells fill under a fifth of its core, and at a density of 0.5 the placer packed the
+# queue manager and ingress into the west leg more tightly than their wires can be routed:
+# 0.3 halved the global route's overflow.
+export PLACE_DENSITY = 0.30
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/regions.tcl
+export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/../place_repair.tcl
+
+# clock tree, routing and finishing
+include $(dir $(DESIGN_CONFIG))../clock_route.mk
+include $(dir $(DESIGN_CONFIG))../finish.mk

@@ -31,8 +31,10 @@ proc macro_names {master} {
 
 # banks
 # All four in one orientation, in a row above the south strip, with a channel west of bank 0,
-# between the banks and east of bank 3. Channels are 10.8 um, under the specification's 12 um.
-set channel 10.8
+# between the banks and east of bank 3. Channels are 11.88 um, just under the specification's
+# 12 um, because the wires between the strips crowd the channels' ends: at 10.8 um the top of
+# the channel between banks 0 and 1 was the one place that the global route could not clear.
+set channel 11.88
 set south_strip 45.36
 set north_strip 45.36
 lassign [master_size dbm_bank] bank_width bank_height

@@ -1,0 +1,16 @@
+# Behind the clock tree: SRAM clocks onto the tree, constraints read again, setup and hold repair
+source [file join [file dirname [info script]] cts_hang_macros.tcl]
+
+# Port delays count from the mean clock arrival at the port registers once the tree is built.
+set ::clock_tree_built 1
+read_sdc $::env(DBM_CONSTRAINTS)
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+set report_file $::env(REPORTS_DIR)/4_cts_timing.rpt
+source [file join [file dirname [info script]] report_timing.tcl]
+source [file join [file dirname [info script]] report_clock.tcl]

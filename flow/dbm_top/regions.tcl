@@ -1,0 +1,91 @@
+# Placement regions in the north strip for the registers copied once per bank
+# Each bank's reset and trim codepoint registers stand over its own control pins, found from the
+# bank pins that they drive. Other cells may share the regions, and everything else is placed
+# freely. The write-data registers are left where placement puts them, next to the ingress
+# registers: held midway along the strip, they put both the ingress data and the write bus
+# through its west half, which tripled the global route's overflow there.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "dbm_bank"} {
+    lappend banks [list [[$inst getBBox] xMin] $inst]
+  }
+}
+set banks [lmap entry [lsort -integer -index 0 $banks] {lindex $entry 1}]
+set strip_bottom [expr {[[[lindex $banks 0] getBBox] yMax] + round(2.16 * $dbu)}]
+
+# The register behind a pin of a bank, through at most two inverters or buffers, and whether
+# every net on the way has that one load alone (scan inputs aside)
+proc driving_register {iterm} {
+  set net [$iterm getNet]
+  set alone 1
+  for {set step 0} {$step < 3 && $net != "NULL"} {incr step} {
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL"} {
+      return {}
+    }
+    set loads 0
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [[$load getMTerm] getName] ne "SI"} {
+        incr loads
+      }
+    }
+    if {$loads != 1} {
+      set alone 0
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm CLK] != "NULL"} {
+      return [list $inst $alone]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return {}
+}
+
+# Registers that drive the pins of the given banks that match the patterns, each alone
+proc registers_driving {banks pin_patterns} {
+  set registers {}
+  foreach bank $banks {
+    foreach iterm [$bank getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {![llength [lmap pattern $pin_patterns {if {[string match $pattern $pin]} {set pattern} else continue}]]} {
+        continue
+      }
+      lassign [driving_register $iterm] register alone
+      if {$register != "" && $alone} {
+        lappend registers $register
+      }
+    }
+  }
+  return [lsort -unique $registers]
+}
+
+# Puts the instances into an inclusive region of the given box (in database units).
+proc place_in_region {name members x0 y0 x1 y1} {
+  if {![llength $members]} {
+    utl::warn FLW 931 "Region $name has no registers to hold."
+    return
+  }
+  set region [odb::dbRegion_create [ord::get_db_block] $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  foreach inst $members {
+    $region addInst $inst
+  }
+  utl::info FLW 930 [format "Region %s: %d registers in (%.1f %.1f) (%.1f %.1f) um." $name \
+    [llength $members] [expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}] [expr {$x1 / 1000.0}] \
+    [expr {$y1 / 1000.0}]]
+}
+
+# per-bank copies, over the middle of each bank's north edge where its control pins are
+set half_width [expr {round(10 * $dbu)}]
+foreach bank $banks {
+  set box [$bank getBBox]
+  set center [expr {([$box xMin] + [$box xMax]) / 2}]
+  place_in_region "[$bank getName]_control" [registers_driving [list $bank] {rst_n cfg_trim_dscp*}] \
+    [expr {$center - $half_width}] $strip_bottom [expr {$center + $half_width}] \
+    [expr {$strip_bottom + round(6 * $dbu)}]
+}
