@@ -14,24 +14,28 @@ source /opt/signoff/sdc.tcl
 
 set core [at_mean_arrival clk]
 
+# Every input comes from a register of the top, whose clock-to-output at the fast corner is at
+# least 25 ps, so that is the earliest an input can change.
+set earliest 25
+
 # write buses and link writes
 # The top's steering registers reach bank 3 over about 450 um of the north strip, which
 # takes 350 ps of the period before the bank's capture.
 set write_in [get_ports {wr0_* wr1_* lk0_* lk1_*}]
 set_input_delay {*}$core -max 350 $write_in
-set_input_delay {*}$core -min 0 $write_in
+set_input_delay {*}$core -min $earliest $write_in
 
 # read commands
 # The issue registers sit in the north strip above the bank's command pins, and the
 # command goes unregistered to the SRAM and link store address pins.
 set read_in [get_ports {rd_en rd_link_en rd_index* rd_free rd_rewrite}]
 set_input_delay {*}$core -max 300 $read_in
-set_input_delay {*}$core -min 0 $read_in
+set_input_delay {*}$core -min $earliest $read_in
 
 # reset and static configuration
 set control_in [get_ports {rst_n cfg_trim_dscp*}]
 set_input_delay {*}$core -max 300 $control_in
-set_input_delay {*}$core -min 0 $control_in
+set_input_delay {*}$core -min $earliest $control_in
 
 # link return
 # The returned link feeds the top's issue choice in the same cycle, which needs 550 ps.
