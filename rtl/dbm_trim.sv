@@ -1,5 +1,5 @@
-// Trim unit: each lossless queue has a pause timer that counts down from the timeout while its
-// class is paused on its egress port and the queue holds packets, and reloads when either ends.
+// Trim unit: each lossless queue has a pause timer that counts down from the timeout while trim is
+// enabled, its class is paused on its egress port and the queue holds packets, and reloads when any ends.
 // When a timer has run out, the unit pops that queue's head packet, frees cells 1 onward with
 // link-only reads through the read arbiter, releases the packet's charge and appends cell 0 as a
 // one-cell trimmed packet to the trim class of the same port. A popped packet is always finished,
@@ -123,7 +123,7 @@ module dbm_trim
 
   always_comb begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      paused[q] = pause[q] & nonempty[q] & cfg_lossless_mask[q % 8];
+      paused[q] = pause[q] & nonempty[q] & cfg_lossless_mask[q % 8] & cfg_trim_enable;
       expired[q] = paused[q] & timer_zero[q];
     end
   end
@@ -153,7 +153,7 @@ module dbm_trim
   // The choice is made a cycle ahead from registered timer states, and the chosen queue must
   // still qualify when it is popped.
   always_ff @(posedge clk) begin
-    candidates <= expired & {NUM_QUEUES{cfg_trim_enable}};
+    candidates <= expired;
     chosen <= choice;
   end
   assign choice = (|(candidates & first_mask)) ? lowest(candidates & first_mask) : lowest(candidates);
@@ -174,7 +174,7 @@ module dbm_trim
       ev_trim <= 1'b0;
       case (state)
         IDLE: begin
-          if (chosen_ready && cfg_trim_enable) begin
+          if (chosen_ready) begin
             state <= POP;
             pop_valid <= 1'b1;
             pop_qid <= encode(chosen);
@@ -185,7 +185,7 @@ module dbm_trim
           if (pop_grant) begin
             state <= RESPONSE;
             pop_valid <= 1'b0;
-          end else if (!expired[pop_qid] || !cfg_trim_enable) begin
+          end else if (!expired[pop_qid]) begin
             state <= IDLE;
             pop_valid <= 1'b0;
           end
