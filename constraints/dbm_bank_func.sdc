@@ -7,6 +7,7 @@ set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # mode
+# Scan enable is held low while the bank runs its function.
 set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] dbm_common.sdc]

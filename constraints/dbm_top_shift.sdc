@@ -7,8 +7,8 @@ set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # mode
-set_case_analysis 1 [get_ports scan_en]
-set_case_analysis 1 [get_ports test_mode]
+# Scan enable and test mode are held high while the chains shift.
+set_case_analysis 1 [get_ports {scan_en test_mode}]
 
 source [file join [file dirname [info script]] dbm_common.sdc]
 source /opt/signoff/sdc.tcl

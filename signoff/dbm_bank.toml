@@ -4,6 +4,8 @@ design = "designs/dbm_bank.json"
 
 [files]
 synth = "build/dbm_bank/synth/netlist.v"
+def = "build/dbm_bank/results/asap7/dbm_bank/base/6_final.def"
+gds = "build/dbm_bank/results/asap7/dbm_bank/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -12,6 +14,59 @@ sdc = ["constraints/dbm_bank_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/dbm_bank_shift.sdc"]
+
+# Port budgets of the bank, one set for all four placements (doc/plan.rst, Budgets). Every input
+# comes from a register of the top, so none changes earlier than 25 ps after the clock.
+[[timing.port]]
+name = ["wr0_*", "wr1_*", "lk0_*", "lk1_*"]
+modes = ["func"]
+input_ns = [0.025, 0.35]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = ["rd_en", "rd_link_en", "rd_index*", "rd_free", "rd_rewrite", "rst_n", "cfg_trim_dscp*"]
+modes = ["func"]
+input_ns = [0.025, 0.3]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = ["rd_link*"]
+modes = ["func"]
+output_ns = [0.0, 0.55]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = ["rd_data*"]
+modes = ["func"]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = ["wr_done*", "wb_free*", "rd_block", "lk_done*", "alloc_*"]
+modes = ["func"]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.025, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
 
 [[macro]]
 name = "fakeram_256x128"

@@ -13,6 +13,24 @@ sdc = ["constraints/dbm_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/dbm_top_shift.sdc"]
 
+# Drivers and loads of every port, and the budgets of the ports that the specification leaves to
+# the implementation (scan and test in both modes, every port while the chains shift).
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.v"]
