@@ -61,6 +61,15 @@ define write_abstract
 	$(call layout_script,flow/write_abstract.tcl) > build/$(1)/abstract/abstract_fast.log 2>&1
 endef
 
+# the typical-corner Liberty of a partition, in a session of its own: same arguments
+define write_typical_view
+	@mkdir -p build/$(1)/abstract
+	ABSTRACT_LIBS='$(call orfs_variable,$(1),TYPICAL_LIB_FILES)' ABSTRACT_DB=$(2) \
+	ABSTRACT_SDC=constraints/$(1)_func.sdc ABSTRACT_CLOCK_TREE=$(3) ABSTRACT_CELL=$(1) ABSTRACT_SPEF=$(4) \
+	ABSTRACT_NAME=$(1)_typical ABSTRACT_LEF= ABSTRACT_LIB=build/$(1)/abstract/$(1)_typical.lib \
+	$(call layout_script,flow/write_abstract.tcl) > build/$(1)/abstract/abstract_typical.log 2>&1
+endef
+
 # layout checks of one level into the target: $(call check_layout,LEVEL,DATABASE)
 define check_layout
 	@CHECK_LIBS='$(call orfs_variable,$(1),LIB_FILES)' CHECK_DB=$(2) \
