@@ -15,6 +15,7 @@ export PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
 
 include model/model.mk
 include flow/targets.mk
+include ci.mk
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: FORCE synth floorplan place cts grt route final bank-synth bank-floorplan bank-place bank-cts \
@@ -36,6 +37,7 @@ ABSTRACT = build/dbm_bank/abstract/dbm_bank.lef build/dbm_bank/abstract/dbm_bank
   build/dbm_bank/abstract/dbm_bank_fast.lib
 BLOCK_VIEWS_dbm_bank =
 BLOCK_VIEWS_dbm_top = $(ABSTRACT)
+TYPICAL_VIEW = build/dbm_bank/abstract/dbm_bank_typical.lib
 
 SDC_FILES = constraints/$(1)_func.sdc constraints/dbm_common.sdc
 
@@ -48,8 +50,10 @@ PLACE_FILES = flow/common.mk flow/scan.tcl flow/$(1)/config.mk flow/$(1)/scan_st
   $(wildcard flow/$(1)/regions.tcl)
 REPAIR_FILES = flow/common.mk flow/$(1)/config.mk flow/place_repair.tcl flow/report_timing.tcl
 CTS_FILES = flow/common.mk flow/clock_route.mk flow/$(1)/config.mk $(wildcard flow/cts_*.tcl) \
+  $(wildcard flow/$(1)/clock_gates.tcl) \
   flow/report_timing.tcl
 GRT_FILES = flow/common.mk flow/clock_route.mk flow/$(1)/config.mk flow/report_timing.tcl flow/grt_prepare.tcl \
+  $(wildcard flow/$(1)/grt_repair.tcl flow/$(1)/grt_channels.tcl) \
   flow/report_grt.tcl
 ROUTE_FILES = flow/common.mk flow/clock_route.mk flow/finish.mk flow/$(1)/config.mk
 # the routed bank, whose GDS the top's takes in
@@ -64,7 +68,7 @@ bank-cts: build/dbm_bank/def/4_cts.def build/dbm_bank/dbm_bank_cts.png
 bank-grt: build/dbm_bank/def/5_1_grt.def build/dbm_bank/dbm_bank_grt.png
 bank-route: build/dbm_bank/def/5_route.def
 bank-final: build/dbm_bank/def/6_final.def build/dbm_bank/dbm_bank_final.png
-bank-views: $(ABSTRACT)
+bank-views: $(ABSTRACT) $(TYPICAL_VIEW)
 top-synth: build/dbm_top/synth/netlist.v
 top-floorplan: build/dbm_top/def/2_floorplan.def
 top-place: build/dbm_top/def/3_place.def build/dbm_top/dbm_top_placed.png build/dbm_top/checks.txt
@@ -198,6 +202,10 @@ build/dbm_bank/stamps/abstract.sha: build/dbm_bank/def/$(BANK_VIEW_STAGE).def co
 
 $(ABSTRACT) &: build/dbm_bank/stamps/abstract.sha
 	$(call write_abstract,dbm_bank,$(call RESULTS,dbm_bank)/$(BANK_VIEW_STAGE).odb,$(if $(filter 3_place,$(BANK_VIEW_STAGE)),0,1),$(if $(filter 6_final,$(BANK_VIEW_STAGE)),$(call RESULTS,dbm_bank)/6_final.spef))
+
+# The typical view serves power and the top's typical corner; no stage of the top reads it.
+$(TYPICAL_VIEW): build/dbm_bank/stamps/abstract.sha
+	$(call write_typical_view,dbm_bank,$(call RESULTS,dbm_bank)/$(BANK_VIEW_STAGE).odb,$(if $(filter 3_place,$(BANK_VIEW_STAGE)),0,1),$(if $(filter 6_final,$(BANK_VIEW_STAGE)),$(call RESULTS,dbm_bank)/6_final.spef))
 
 # pictures
 build/%_placed.png: $$(@D)/def/3_place.def flow/picture.tcl

@@ -12,6 +12,8 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_SLOW_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_FAST_LIBS)
+# the bank's typical view, for power and the top's typical corner
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_SLOW_LIBS)
 export ADDITIONAL_LIBS = $(MACRO_SLOW_LIBS)
 
 # Clock nets are estimated on M5, where the tree is routed, instead of the platform's average

@@ -61,6 +61,12 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 2
 
 [[timing.port]]
+name = ["clk"]
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
 name = ["*"]
 modes = ["shift"]
 input_ns = [0.025, 2.0]

@@ -46,7 +46,7 @@ model = ["tb/macros/fakeregfile_64x64.v"]
 [[macro]]
 name = "dbm_bank"
 lef = "build/dbm_bank/abstract/dbm_bank.lef"
-lib = { slow = "build/dbm_bank/abstract/dbm_bank_slow.lib" }
+lib = { slow = "build/dbm_bank/abstract/dbm_bank_slow.lib", typical = "build/dbm_bank/abstract/dbm_bank_typical.lib", fast = "build/dbm_bank/abstract/dbm_bank_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
