@@ -92,3 +92,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# The bank's own testbench, checked against the interface specification cycle by cycle.
+[[extra_bench]]
+top = "dbm_bank_tb"
+files = ["tb/unit/dbm_bank_tb.sv"]
+plusargs = ["+test=random +seed=1", "+test=exhaust +seed=2", "+test=links +seed=3",
+            "+test=starve +seed=4", "+test=rewrite +seed=5"]
