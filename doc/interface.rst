@@ -3,14 +3,13 @@ Deming-BM Interface Specification
 =================================
 
 Deming-BM stores the cells of two ingress ports in four bank partitions and sends them out on two
-egress ports when the egress scheduler asks for a packet. This document gives what is seen at every
-port of ``dbm_top`` and of the bank partition ``dbm_bank``, the register map, the data formats, and
-the outcome wherever two requests can meet on one address or resource. The testbench is written
-from it. The architecture behind these rules is in the Deming-BM Design Specification.
+egress ports when the egress scheduler asks for a packet. What is seen at the ports of ``dbm_top``
+and of the bank partition ``dbm_bank`` is specified here, fully enough for the testbench to be
+written from it. The architecture behind these rules is in the Deming-BM Design Specification.
 
 Times are counted in cycles of the port's clock. Cycle t ends with a rising edge, and a signal "in
 cycle t" is the value that this edge samples. Every output of the block is driven from registers,
-with no combinational path from an input. ``WB_DEPTH`` is 4, and a figure that depends on it gives
+with no combinational path from an input. ``WB_DEPTH`` is 6, and a figure that depends on it gives
 the formula too.
 
 
@@ -201,14 +200,18 @@ A cell is one cycle with ``ig<p>_valid`` high, with its data and metadata in the
 block counts a credit from the cycle in which ``ig<p>_credit`` is high, so a cell in that same
 cycle already has it.
 
-At most 2 x ``WB_DEPTH`` = 8 credits are outstanding on a port. The block returns a credit when a
+At most 2 x ``WB_DEPTH`` = 12 credits are outstanding on a port. The block returns a credit when a
 cell leaves its write buffer for the SRAM, or at once when admission drops it. It gives a credit
-only while the usable write-buffer entries (empty entries in banks that have a free index) exceed
-the credits outstanding plus the cells in flight. When the banks run out of free cells the credits
-stop and no cell is lost. The credits of the two ports are independent, and either port may get a
-credit in consecutive cycles.
+only while the usable write-buffer entries exceed the credits outstanding plus the cells in flight.
+A bank's usable entries are the smaller of its empty entries and its unreserved free indices, and
+the block sums them over the four banks. When the banks run out of free cells the credits stop and
+no cell is lost. A port also needs a free slot in its in-order table for every credit it holds. The
+table has min(16, 2 x ``WB_DEPTH`` + 4) = 16 slots, and a packet keeps its slot until it is passed
+on to its queue, so credits can pause while many short packets wait to be appended. The credits of
+the two ports are independent, and either port may get a credit in consecutive cycles.
 
-The credit loop takes 5 cycles from a freed entry to a new cell in it.
+The credit loop takes 5 cycles from the SRAM write that frees an entry to the capture of a new cell
+into it.
 
 .. list-table::
    :header-rows: 1
@@ -218,15 +221,15 @@ The credit loop takes 5 cycles from a freed entry to a new cell in it.
    * - t
      - a bank writes the cell of entry E to its SRAMs
    * - t+1
-     - the bank reports the empty entry
+     - ``wr_done`` and ``wb_free`` show the empty entry, and the credit register loads
    * - t+2
      - ``ig<p>_credit`` is high
    * - t+3
      - the MAC sends a cell
    * - t+4
-     - steering picks a bank and an index
+     - steering picks a bank and an index, and the steering register loads
    * - t+5
-     - the bank captures the cell into entry E
+     - ``wr<p>_en`` is at the bank, which captures the cell into entry E
 
 After a core reset no credit comes until every bank has filled its queue of free indices (STATUS
 bit 0). The first credits come within 16 cycles of ``rst_n`` rising.
@@ -315,14 +318,20 @@ For example, take the limits at reset with ``lossy_occ`` at 484, so that the los
 borrows 100 cells of the shared pool. A lossy jumbo packet of unknown length then needs 144 cells
 and is dropped, while a 1,500-byte one needs 24 and is admitted.
 
-The occupancy registers take up to two charges and all releases in one cycle, and the next cycle's
-checks read the updated values. When both ports bring a first cell in one cycle, port 0 is checked
-first and port 1 sees port 0's charge.
+A cell at the ingress pins in cycle t is checked and charged in t+1, and the check in t+2 sees the
+charge. The occupancy registers take up to two charges and all releases in one cycle. When both
+ports bring a first cell in one cycle, port 0 is checked first and port 1 sees port 0's charge.
 
 Every cell read by a dequeue releases one cell. A lossless cell releases ``lossless_occ`` and
 ``pc_occ`` of the ingress port and class in its descriptor, and a lossy cell releases
 ``lossy_occ``. Trimming an n-cell lossless packet releases n from ``lossless_occ`` and ``pc_occ``
-and charges 1 to ``lossy_occ``.
+and charges 1 to ``lossy_occ``. Releases come in through a register, so the checks see a dequeued
+cell's release from two cycles before the cell leaves on ``eg<e>``, and a trim's release from the
+third cycle after the trimmed packet is appended to its lossy queue.
+
+Admission keeps its own copy of the configuration. It uses a new LOSSLESS_MASK, XOFF_THRESH or
+XON_THRESH from the second cycle after the register changes, and new pool limits from the fourth,
+so a check in between uses the old value.
 
 XOFF
 ----
@@ -332,8 +341,10 @@ XOFF_THRESH. It also rises when the lossless cells have used up their own pool a
 shared pool that the lossy class leaves them, which is when ``lossless_occ`` >= LOSSLESS_LIMIT +
 SHARED_LIMIT - max(0, ``lossy_occ`` - LOSSY_LIMIT). This second rule raises XOFF for every lossless
 port and class whose ``pc_occ`` is above 0. XOFF falls when ``pc_occ[p][c]`` is below XON_THRESH and
-the pool condition is gone, and holds its value in between. The output is registered, so it follows
-the occupancy by one cycle.
+the pool condition is gone, and holds its value in between. A cell at the ingress pins in cycle t
+that takes ``pc_occ`` to XOFF_THRESH raises ``pfc_xoff`` in t+3. A change that comes through the
+pool condition shows one cycle later, in t+4. A dequeued cell lowers ``pc_occ`` two cycles before
+it leaves on ``eg<e>``, and XOFF can fall one cycle before it leaves.
 
 
 Egress
@@ -346,7 +357,7 @@ or a starving write can leave idle cycles inside a packet. Packets never interle
 they leave in the order of the requests that asked for them.
 
 The metadata comes from the packet's descriptor, with ``sop``, ``eop`` and ``seq`` added for each
-cell. Its reserved bits are 0.
+cell. Its reserved bits are 0, and in a cycle without a cell both data and metadata are 0.
 
 Egress metadata
 ---------------
@@ -408,9 +419,10 @@ for the queue (e, class). A request transfers in a cycle where ``sch<e>_deq_vali
 high, with the class unchanged, until the request transfers.
 
 ``sch<e>_deq_ready`` is a register output and does not depend on valid in the same cycle. It is low
-in the cycle after every transfer and stays low until the engine has taken that request's packet
-from its queue. A port therefore takes at most one request every two cycles, which is the packet
-rate of 64-byte frames at 400 Gb/s. Ready is also low while the core is in reset.
+in the cycle after every transfer and stays low until the engine has popped that request's queue.
+A port therefore takes at most one request every two cycles, which is the packet rate of 64-byte
+frames at 400 Gb/s and the rate at which one queue can be popped. Ready is also low while the core
+is in reset.
 
 Every transferred request is answered exactly once, either by its packet on ``eg<e>`` or by one
 empty response.
@@ -442,17 +454,19 @@ With the request transferred in cycle T and no waiting, the cycles are these.
      - cell 0 on ``eg<e>`` with ``sop``
      -
 
-The first cell leaves 7 cycles after the transfer and never more than 8 when it meets no bank
-conflict. The testbench asserts this bound whenever the engine has no earlier packet still to send.
-Later cells follow one a cycle unless a bank conflict or a starving write delays one.
+The first cell leaves 7 cycles after the transfer when nothing waits, and 8 when cell 0 loses one
+bank conflict. Without a bank conflict it never takes more than 8, and the testbench checks this
+bound whenever the engine has no earlier packet still to send. Later cells follow one a cycle
+unless a bank conflict or a starving write delays one.
 
 Empty response
 --------------
 
 A request for a queue that holds no packet is taken like any other and answered by
-``sch<e>_deq_empty`` high for one cycle, two cycles after the pop. That is cycle T+3 when the pop
-does not wait. The pop can wait, for example while the engine still holds a packet it has not
-started to send, or while the queue's head cache refills after a trim pop. Ready stays low until the
+``sch<e>_deq_empty`` high for one cycle, two cycles after the pop is granted. That is cycle T+3 when
+the pop does not wait. The pop can wait while the engine still holds a packet it has not started to
+send, or while the queue's head descriptor is still being read from its SRAM (after a trim pop, or
+after an append to a queue of one packet in the cycle its head arrived). Ready stays low until the
 pop, so no later request of the port has transferred by then. An empty response in cycle c therefore
 always answers the newest request that transferred in cycle c-3 or earlier.
 
@@ -473,7 +487,13 @@ is high, the queue holds a packet and TRIM_CTRL bit 0 is set, and it is cleared 
 reaches TRIM_TIMEOUT (0 trims at once), the trim unit trims the queue's head packets one at a time
 for as long as the pause holds and the queue is not empty. It finishes every packet it has popped,
 even if the pause ends meanwhile. When several queues have timed out, the order in which they are
-served is free.
+served is free. Trim pops a queue of egress port e only in a cycle in which the dequeue engine of
+port e asks for no pop, so the engine wins a queue that both want.
+
+The trim unit frees a packet's cells with the bank's read command and the data read off. For a
+packet of four or more cells it first reads the link of cell 0, without freeing cell 0, to find
+cell 3. It then frees cells 1 to n-1 in order, each in the command that reads its own link when
+cell i+3 exists.
 
 A trimmed packet keeps only its first cell. Its other cells are freed, TRIM_COUNT counts it, and
 then it is appended to queue (e, TRIM_CTRL class). On egress it is a one-cell packet with
@@ -532,7 +552,8 @@ on the number.
      - ERROR after the wait states
    * - legal, served while the core is in reset
      - ERROR after the wait states
-   * - any, while the AHB slave is in reset
+   * - any, while the AHB slave is in reset, including the cycles between the rise of
+       ``hresetn`` and the slave's release
      - ERROR at once (see Resets)
 
 ERROR takes two cycles, the first with ``ahb_hreadyout`` low and ``ahb_hresp`` high and the second
@@ -684,8 +705,8 @@ full reset of two edges. Both clocks must run while their reset is applied.
      - unaffected
    * - AHB
      - ERROR for every access that reaches the core half during the reset
-     - ``ahb_hreadyout`` high while ``hresetn`` is low, ERROR at once for a transfer in the first
-       four cycles after it rises
+     - ERROR at once for a transfer while the slave is in reset, which lasts four ``hclk`` edges
+       past the rise of ``hresetn``, and ``ahb_hreadyout`` high otherwise
    * - registers and counters
      - reset values
      - kept
@@ -698,10 +719,11 @@ Seen from the AHB pins, an access whose address phase comes two or more ``hclk``
 overlaps either edge of ``rst_n``, including one in the first cycle after it rises, ends either in
 ERROR with no effect or in OKAY with its full effect, and never in between.
 
-While ``hresetn`` is low the AHB masters are in reset too and make no transfer. The slave leaves
-reset four ``hclk`` edges after ``hresetn`` rises, and a transfer before that (in the first cycle
-after the rise, for example) gets ERROR and changes nothing. An access in progress when ``hresetn``
-falls is abandoned, and its write has either been done whole or not at all.
+While ``hresetn`` is low the AHB masters are normally in reset too and make no transfer. The slave
+leaves reset four ``hclk`` edges after ``hresetn`` rises. A transfer while it is in reset, in the
+first cycle after the rise for example, gets the two-cycle ERROR and changes nothing. An access in
+progress when ``hresetn`` falls is abandoned, and its write has either been done whole or not at
+all.
 
 
 Test ports
@@ -734,7 +756,7 @@ SRAM and link store address pins without a register, and every output comes from
    * - ``rst_n``
      - 1
      - in
-     - synchronous reset from the top's bank reset register
+     - synchronous reset from the top's reset register for this bank
    * - ``scan_en``
      - 1
      - in
@@ -746,7 +768,7 @@ SRAM and link store address pins without a register, and every output comes from
    * - ``cfg_trim_dscp``
      - 6
      - in
-     - trim DSCP from TRIM_CTRL
+     - trim DSCP from TRIM_CTRL, through the top's register for this bank
    * - ``wr0_en``, ``wr1_en``
      - 1
      - in
@@ -774,7 +796,7 @@ SRAM and link store address pins without a register, and every output comes from
    * - ``wb_free``
      - 3
      - out
-     - empty write-buffer entries
+     - empty write-buffer entries, 0 to ``WB_DEPTH``
    * - ``rd_block``
      - 1
      - out
@@ -804,13 +826,13 @@ SRAM and link store address pins without a register, and every output comes from
      - out
      - that link's ingress port and tag
    * - ``alloc_index``
-     - 32
+     - 48
      - out
-     - queue of free indices, entry k in bits [8k+7:8k], entry 0 first
+     - queue of ``ALLOC_DEPTH`` = 6 free indices, entry k in bits [8k+7:8k], entry 0 first
    * - ``alloc_count``
      - 3
      - out
-     - valid entries in ``alloc_index``, 0 to 4
+     - valid entries in ``alloc_index``, 0 to 6
    * - ``alloc_free``
      - 9
      - out
@@ -855,20 +877,24 @@ high in w+1 and ``wb_free`` counts the entry again from w+1.
 
 Reads come first, but no buffered cell waits more than 16 cycles. When the bank needs a cycle for
 a waiting cell it raises ``rd_block`` in cycle t, the top must not drive ``rd_en`` in t+1, and the
-bank writes in t+1.
+bank writes in t+1. The bank raises ``rd_block`` exactly when, with every unreserved cycle a read,
+some buffered cell would otherwise wait longer, so a cell captured in cycle t is written by t+17.
 
-Link writes go into an 8-entry queue and are written one a cycle into their 16-bit slot of the link
-store. If a link is written in cycle v, ``lk_done`` with its port and tag is high in v+1.
+Link writes go into an 8-entry queue and are written one a cycle, in arrival order, into their
+16-bit slot of the link store. Two links of one cycle go in either order and are told apart by
+port. If a link is written in cycle v, ``lk_done`` with its port and tag is high in v+1.
 
 Allocation
 ----------
 
-``alloc_index`` shows up to four free indices. At the end of every cycle the bank removes as many
+``alloc_index`` shows up to six free indices. At the end of every cycle the bank removes as many
 entries from the front as it got cells (``wr0_en`` plus ``wr1_en``), and port 0's cell takes the
 first. The top's write register is one cycle ahead of that removal, so the top skips the entries it
 used in the previous cycle. The bank refills at least one entry a cycle from its bitmap while free
-cells remain. After reset all 256 cells are free and the queue fills, and a bank with
-``alloc_count`` = 4 is primed.
+cells remain. A cell freed in cycle t counts in ``alloc_free`` from t+2, may enter the queue from
+t+2, and enters it by t+3 if the queue has room. After reset ``wr_done``, ``lk_done`` and
+``rd_block`` are low, ``wb_free`` is 6, ``alloc_count`` is 0 and ``alloc_free`` is 256, and the queue
+fills by one index a cycle, so a bank is primed (``alloc_count`` = 6) six cycles after its reset.
 
 Read commands
 -------------
@@ -978,14 +1004,16 @@ Where requests meet
      - The write goes first in the cycle after ``rd_block``, and the read issues later, leaving an
        idle cycle on its egress port.
    * - a dequeue pop and a trim pop of one queue in one cycle
-     - The dequeue takes the head packet. Trim pops the next head later if the queue is still
-       paused and not empty. A packet is never both dequeued and trimmed.
+     - The dequeue takes the head packet. Trim pops only in a cycle in which the engine of that
+       port asks for no pop, and then takes the next head if the queue is still paused and not
+       empty. A packet is never both dequeued and trimmed.
    * - a pop and an append to one queue in one cycle, queue not empty
      - The pop takes the head and the new packet goes behind the tail.
    * - a pop and an append to one queue in one cycle, queue empty
      - The pop is answered empty. The new packet can be popped from the next cycle on.
-   * - two or three appends to one queue in one cycle
-     - They are queued in the order ingress port 0, ingress port 1, trim.
+   * - two or three appends to one queue
+     - One is taken a cycle, in the order they were offered, and in the order ingress port 0,
+       ingress port 1, trim among those offered in the same cycle.
    * - an append behind a tail held in the head cache
      - The cached next field is updated, or the empty following slot is filled, in the same cycle.
        A refill read that meets a pending write to the same descriptor takes the write data. No
@@ -1001,9 +1029,9 @@ Where requests meet
      - The read returns the word as it was before the write. The slot being read is never the one
        being written, because a packet is appended only after all its links are written.
    * - a free and an allocation of one index
-     - The freed index can enter the allocation queue from the next cycle on. Which free index a
-       bank hands out is free. An index in the allocation queue or in the write buffer is never
-       freed.
+     - The freed index can enter the allocation queue from the next cycle on, while the freed
+       cell's data may still be in the bank's read pipeline. Which free index a bank hands out is
+       free. An index in the allocation queue or in the write buffer is never freed.
    * - first cells of both ingress ports charging the pools in one cycle
      - Port 0 is checked first and port 1 sees port 0's charge.
    * - charges and releases in one cycle
@@ -1011,14 +1039,19 @@ Where requests meet
    * - a cell without a credit
      - The cell is dropped and NOCREDIT_COUNT counts it, and no credit comes back for it. It still
        opens or closes its packet. If it carries ``sop`` the whole packet is dropped, and its later
-       cells are dropped uncounted with their credits back at once. If it is a later cell the packet
-       goes on without it, is closed by its ``eop``, and leaves one cell short.
+       cells are dropped with their credits back at once (counted only if they too lack a credit).
+       If it is a later cell the packet goes on without it, is closed by its ``eop``, and leaves one
+       cell short. When the lost cell is the last one, the packet's ``last_bytes`` still comes from
+       that cell's metadata.
    * - ingress cells, scheduler requests or AHB accesses during a core reset
      - See Resets. No credit, no request is taken, and every AHB access gets ERROR.
    * - AHB access during a fabric reset
-     - See Resets. ERROR in the first four ``hclk`` cycles after ``hresetn`` rises.
+     - See Resets. ERROR at once until four ``hclk`` edges after ``hresetn`` rises.
    * - an AHB write to a configuration register while traffic runs
-     - The new value applies from a cycle during the access, and a decision made in that cycle may
-       use either value. LOSSLESS_MASK is read once per packet, at its first cell.
+     - Every unit uses the new value before the write ends with OKAY, which at the nominal clocks
+       comes more than ten ``clk`` cycles after the register changes. A decision made in between
+       may use either value (see Admission for its delays). LOSSLESS_MASK is read once per packet,
+       at its first cell, and a queue's pause timer starts from TRIM_TIMEOUT only when its pause
+       begins.
    * - an AHB read of a counter or occupancy in the cycle it changes
      - The old or the new value is returned.
