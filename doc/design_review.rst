@@ -8,9 +8,10 @@ keeps their findings, the fix that the specification now holds, and the test or 
 each one. Ordinary operation is O1 to O5, limits, errors and mode changes are L1 to L5, and budgets
 are B1 to B5.
 
-Bench runs are those of the top testbench in the Deming-BM Design Specification, section
-Verification, and the models are described in the Deming-BM Protocol Models document. "Not run
-yet" means that the test or run does not exist yet or has not been run.
+Bench runs are those of the top testbench (Deming-BM Design Specification, section Verification),
+and every one named here passes under the sign-off command at ``WB_DEPTH`` 6. The Murphi models and
+their broken variants are described in the Deming-BM Protocol Models document, and the unit benches
+are in tb/unit. A row says so where its test or run does not exist or has not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -26,18 +27,20 @@ yet" means that the test or run does not exist yet or has not been run.
        registers). At depth 2 a port holds 4 credits and carries at most 0.8 cells a cycle, 1.6
        writes a cycle for both.
      - misses the 1.96 target
-     - The credit loop is held to 5 cycles, the throughput model is closed-loop with the loop in,
-       and depths 2 and 3 are ruled out (1.25 and 1.73 writes a cycle).
-     - throughput model, bench run workload, run record of the credit loop measured in simulation
-       (not run yet)
+     - The credit loop is held to 5 cycles and the throughput model is closed-loop with the loop
+       in. Depths 2 and 3 are ruled out (1.333 and 1.800 writes a cycle), and depth 6 gives each
+       port 12 credits.
+     - throughput model (1.960 at depth 6), bench run workload (1.960 writes a cycle, lone-cell
+       credit return 5 cycles). No run record of the loop yet.
    * - O2
      - With random destinations about 5% of cells spill into the other bank pair, and half of
        their reads meet the other port's read. An egress port at line rate has 2% slack, so reads
        settle near 1.94 a cycle and the buffer fills.
      - misses the target under random traffic
-     - The workload is defined with evenly spread destinations, where depth 4 gives 1.96. The
-       random run reports its own figure as a stated limitation.
-     - bench runs workload and random, their FIGURE lines (not run yet)
+     - The workload is defined with evenly spread destinations, where depth 6 gives 1.96. The
+       shortfall with random destinations is stated as a limitation (Design Specification, Sizing).
+     - bench runs workload and random (random 1.960 writes and 1.904 reads a cycle while the
+       buffer fills), throughput model (1.891 at depth 6)
    * - O3
      - A one-cell packet waits 18 to 28 cycles behind reads in bank 0, while the scheduler can ask
        for it 4 cycles after it is enqueued. The read returns the index's previous cell and the
@@ -45,15 +48,21 @@ yet" means that the test or run does not exist yet or has not been run.
      - breaks function
      - Banks strobe write-done for every cell and link, and a packet is appended only when all are
        written. A write that has waited 16 cycles takes its bank.
-     - bench run conflict, the scoreboard's data check, bank assertions, message model (not run yet)
+     - bench run conflict (short packets requested at once from a bank kept busy by reads) with
+       the scoreboard's data check, the banks' assertions, message model variant 2, ingress unit
+       bench (no append before every write is done). The bank unit bench still models four queued
+       indices and fails at six.
    * - O4
      - Queue Q holds H and F, both in the head cache with F's next empty. P is appended by a masked
        write of F's next in the SRAM only. After H leaves, the cache still sees F as the tail, so P
        and everything behind it are lost and their cells leak.
      - breaks function
      - An append to a cached tail also updates the cached next field or fills the empty following
-       slot, and a refill read that meets a pending write takes its data.
-     - queue manager pipeline model, bench run queue (not run yet)
+       slot, and a refill read that meets a waiting tail-link write takes its data.
+     - queue manager pipeline model with variants 1, 2, 4 and 5, bench run queue (back-to-back
+       packets into queues being drained), queue manager unit bench (reaches the case of variants 4
+       and 5 in random traffic). The top bench's directed test of variants 4 and 5 (an append to a
+       queue of one in the cycle its head arrives) is not written yet.
    * - O5
      - Egress 0 streams a 24-cell packet and loses bank 0 to egress 1 for one cycle. The link for
        cell 6 comes back while the issue register still holds cell 5, one address is overwritten,
@@ -61,37 +70,43 @@ yet" means that the test or run does not exist yet or has not been run.
      - breaks function
      - Each dequeue engine has a three-entry queue of returned addresses in front of its issue
        register.
-     - bench run conflict, the scoreboard's cell count per packet (not run yet)
+     - bench run conflict (long packets that spill and meet the other port's reads) with the
+       scoreboard's cell count, read side unit bench (conflict phases)
    * - L1
      - Banks 2 and 3 are full of a paused port's cells, and banks 0 and 1 are read every cycle, so
-       their buffers never drain. The MACs still hold 8 credits and their cells have nowhere to go.
+       their buffers never drain. The MACs still hold their credits and their cells have nowhere
+       to go.
      - breaks function, lossless cells lost
-     - A credit stands for an empty buffer entry in a bank with an unreserved free index, and
-       credits are held back when no entry is usable.
-     - bench run conflict, message model (not run yet)
+     - A bank's usable entries are the smaller of its empty entries and its unreserved free
+       indices, and credits are held back when none is usable.
+     - bench run conflict (two banks filled while the other two are read, and the whole buffer
+       filled until the credits stop), message model variant 4
    * - L2
-     - A MAC holds 5 unused credits when ``rst_n`` falls and gets 8 more afterwards, 13 against a
-       share of 8. A cell sent in the first cycle after the reset finds no index ready.
+     - A MAC holds 5 unused credits when ``rst_n`` falls and gets its full share again afterwards.
+       A cell sent in the first cycle after the reset finds no index ready.
      - breaks function
      - The MACs' credit counters are cleared by the same reset, credits return only after every bank
        has primed its index queue, and a cell without a credit is dropped and counted.
-     - bench run core_reset (not run yet)
+     - bench run core_reset (a cell in the first cycle after each reset, first credit within 16
+       cycles)
    * - L3
      - The AHB slave sees a core reset only through a synchronizer. An access in the first 5 to
        7.5 ns gets OKAY, waits in the cleared core half and is replayed into the fresh registers. A
        2-cycle core reset can be missed entirely.
      - breaks a stated rule and function
      - The core half of the crossing is reset by the fabric reset synchronized into ``clk``. While
-       the core is in reset it answers ERROR and touches no register.
-     - register block unit bench (passes), bench runs core_reset and fabric_reset (not run yet)
+       the core is in reset it answers ERROR and touches no register. A transfer while the slave
+       itself is in reset gets ERROR too.
+     - bench runs core_reset and fabric_reset, register block unit bench
    * - L4
      - Trim has freed cells 1 to 4 of a 10-cell head packet when the pause ends, and the scheduler
        then dequeues the same packet, reading and freeing cells that were already handed out again.
      - breaks function
-     - Trim first pops the packet through the head-cache path, arbitrated per queue, always
-       finishes it, checks the pause only between packets, and frees a cell only with its link
-       read.
-     - message model, bench run trim (not run yet)
+     - Trim first pops the packet through the head-cache path, and only in a cycle in which its
+       port's engine asks for no pop. It always finishes the packet, checks the pause only
+       between packets, and frees a cell only with its link read.
+     - message model variant 3, bench run trim (pause ending mid-trim with a request waiting),
+       trim unit bench
    * - L5
      - A packet is dequeued while one of its cells is still in a write buffer, reached through
        reads that keep a bank busy. This is O3 again.
@@ -105,21 +120,22 @@ yet" means that the test or run does not exist yet or has not been run.
      - Not taken, because port budgets count from the mean clock arrival at the port registers, so
        insertion cancels. What stands is that each port's registers stay within about 30 ps of their
        mean, on one balanced branch.
-     - sign-off clock and constraint checks at each level (not run yet)
+     - sign-off clock and constraint checks at each level, not run yet
    * - B2
      - One strip of 55 um gives 2,005 tracks on M4 and M6 for 2,150 wires.
      - blocks the floorplan
      - Write buses run along a north strip and read data along a south strip, each sized at 70% of
-       its tracks (54 and 41 um), and the outline grows to 590 by 270 um.
-     - congestion and overflow of the first top placement, with its run record (not run yet)
+       its tracks, and the outline grows to about 590 by 270 um.
+     - congestion and overflow of the top's global route, with its run record. The top has not
+       been routed yet.
    * - B3
      - The 16.72 x 84 um cell SRAM has all its pins on one 84 um side. Turned to face a bus it is
        84 um wide, and four need 336 um in a 135 um bank.
      - breaks the bank floorplan
      - The SRAMs stand upright in four 34 um slices, each pin column facing the logic of its slice,
        and read data leaves from the lowest pins to the south edge.
-     - bank floorplan script and its placed picture (first placement made, no run record yet),
-       floorplan check in CI (not run yet)
+     - bank floorplan script and its routed layout at depth 4, the floorplan and scan target check
+       in CI (passes on the placed bank). The bank at depth 6 has not been laid out yet.
    * - B4
      - The credit loop counted from its stages is at least 5 cycles with no wait. This is O1 again.
      - misses the 1.96 target
@@ -132,7 +148,7 @@ yet" means that the test or run does not exist yet or has not been run.
      - costs margin on the loop that gives one cell a cycle
      - Crossing stages are budgeted separately, and the dequeue issue registers sit in the north
        strip beside the banks' read-command pins.
-     - flat timing of the link loop with extracted parasitics at SS, by path group (not run yet)
+     - flat timing of the link loop with extracted parasitics at SS, by path group, not run yet
 
 
 Second review
@@ -157,20 +173,21 @@ fix changed the specification.
      - breaks function, order within a flow
      - Packets are appended in arrival order per ingress port, so a finished packet waits for every
        older packet of its port.
-     - bench run mixed (order per flow), message model (not run yet)
+     - message model variant 1, bench run mixed (order per flow), ingress unit bench
    * - R2
      - A dequeued lossless cell must lower the count of the ingress port and class it was charged
        to, but the descriptor did not hold the ingress port. With both ports feeding one queue,
        one port's XOFF could stay high or fall too early.
      - breaks function
      - The descriptor and the egress metadata carry the ingress port, and every release names it.
-     - bench run lossless (not run yet)
+     - bench run lossless (both ingress ports into one queue)
    * - R3
      - The scheduler asks for a lossless queue that trim has emptied a cycle earlier. The request
        had no defined outcome, so the dequeue engine could wait for ever.
      - breaks function
      - The request is taken and answered with an empty response two cycles after its pop.
-     - bench runs trim and queue (not run yet)
+     - bench runs trim (requests in each cycle around the timeout) and queue (a request for every
+       empty queue)
    * - R4
      - With the shared pool nearly full, two lossy 144-cell packets are each admitted on a first
        cell that fits. Their other 286 cells cannot be dropped once admitted and take the 128-cell
@@ -178,7 +195,7 @@ fix changed the specification.
      - breaks the lossless guarantee
      - A lossy packet reserves its full length at its first cell (144 cells when the length is
        unknown) and releases the unused part at its last.
-     - bench run lossy (not run yet)
+     - bench run lossy (exact admission against the bench's model)
    * - R5
      - The reset synchronizers asserted their output asynchronously, while logic outside that
        reset samples it (the crossing, the bank reset registers). An assertion in mid-cycle can

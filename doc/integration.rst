@@ -3,16 +3,16 @@ Deming-BM Integration Notes
 =============================
 
 Deming-BM is the packet buffer of one 800G pipe, between two ingress MACs, two egress MACs, the
-pipe's egress scheduler and the AHB-Lite register fabric. These notes list what the chip must give
-the block and what it gets back. Every cycle-level rule is in the Deming-BM Interface
-Specification, and the notes below only point out what the surrounding logic must do about it.
+pipe's egress scheduler and the AHB-Lite register fabric. The surrounding logic owes it a few
+things that the ports alone cannot enforce, and they are collected here. Every cycle-level rule is
+in the Deming-BM Interface Specification.
 
 
 Placement and pins
 ==================
 
-The block is an L in a bounding box of 590 by 270 um. The pipe's egress scheduler fills the notch
-in the northeast quarter, about 295 um wide and 40 um deep.
+The block is an L in a bounding box of about 590 by 272 um. The pipe's egress scheduler fills the
+notch in the northeast quarter, about 295 um wide and 40 um deep.
 
 .. list-table::
    :header-rows: 1
@@ -63,7 +63,7 @@ Ingress MACs
 ============
 
 The MAC sends a cell only while it holds a credit, and it may send in the cycle after it sees the
-credit. It never holds more than 8 credits a port (twice the write-buffer depth). The cells of a
+credit. It can hold up to 12 credits a port, twice the write-buffer depth of 6. The cells of a
 packet come in order, from ``sop`` to ``eop``, and the cells of two packets never interleave on one
 port.
 
@@ -73,7 +73,8 @@ than a packet of known length. ``arrival`` is stored and returned untouched. The
 expects IPv4 packets without a VLAN tag, with the IP header at byte 14.
 
 A cell sent without a credit is a protocol error. The block drops it and counts it in
-NOCREDIT_COUNT, and if it was a first cell the whole packet is lost.
+NOCREDIT_COUNT. If it was a first cell the whole packet is lost, and otherwise the packet leaves one
+cell short.
 
 
 Egress MACs
@@ -117,8 +118,9 @@ The block only times them, to trim a lossless queue that stays paused longer tha
 
 The headroom must hold the cells that still arrive after XOFF, over the link's PFC round trip. It is
 what the three pool limits leave of the 1,024 cells. At reset that is 128 cells, or 64 cells for
-each ingress port when both are paused, which is about 82 ns of traffic at 400 Gb/s. A longer link
-needs lower limits.
+each ingress port when both are paused, which is about 82 ns of traffic at 400 Gb/s. The block adds
+little to the round trip. ``pfc_xoff`` rises 3 cycles after the cell that reaches the threshold is
+at the ingress pins, or 4 through the pool condition. A longer link needs lower limits.
 
 
 AHB-Lite registers
@@ -130,11 +132,12 @@ transfer of another size, a misaligned address, an unmapped address and a write 
 register all get ERROR, and change nothing.
 
 During a core reset every access gets ERROR, and no write is ever replayed after the reset. An
-access near either edge of the core reset either fails with ERROR or succeeds whole, so software
-can simply retry an access that gets ERROR. After ``hresetn`` rises the slave stays in reset for
-four ``hclk`` edges, and a transfer in that time gets ERROR. The fabric's first access should come
-on the fifth ``hclk`` edge after ``hresetn`` rises or later, or be retried. STATUS bit 0 tells
-software when credits have been enabled after a core reset.
+access near either edge of the core reset either fails with ERROR or succeeds whole, so software can
+simply retry an access that gets ERROR. After ``hresetn`` rises the slave stays in reset for four
+``hclk`` edges, and it answers a transfer in that time with ERROR and ignores it. The fabric's first
+access should come on the fifth ``hclk`` edge after ``hresetn`` rises or later, or be retried. At
+the nominal clocks a configuration write is in effect everywhere by the time it ends with OKAY.
+STATUS bit 0 tells software when credits have been enabled after a core reset.
 
 
 Test

@@ -40,32 +40,37 @@ from those two banks, so the two read ports rarely meet on one bank. Without hom
 in-order read ports meet on one of four banks a quarter of the time, which we estimated at about
 1.78 reads a cycle whatever the buffer depth.
 
-The cell index comes from a short queue of four free indices that each bank keeps filled from its
-free-cell bitmap. The cell waits in the bank's write buffer and is written to the cell SRAMs in a
-cycle when the bank is not read. A write that has waited 16 cycles takes its bank ahead of a read,
-so no entry starves. Each bank returns a write-done strobe for every cell and link it writes.
+The cell index comes from a short queue of six free indices (``ALLOC_DEPTH``) that each bank refills
+from its free-cell bitmap, one index a cycle. The cell waits in the bank's write buffer and is
+written to the cell SRAMs in a cycle when the bank is not read. A write that has waited 16 cycles
+takes its bank ahead of a read, so no entry starves. Each bank returns a write-done strobe for every
+cell and link it writes.
 
 A packet is appended to its queue only when all its cells and links are written, and only after
 every older packet of the same ingress port has been appended. The first rule means a read never
 finds a cell still in a write buffer. The second keeps the packets of one flow in order even when
-an earlier packet waits in a busy bank while a later one is written at once.
+an earlier packet waits in a busy bank while a later one is written at once. Each port keeps its
+packets in an in-order table of min(16, 2 x ``WB_DEPTH`` + 4) slots, 16 at depth 6. A slot is
+freed four cycles after its packet's last write, so the table holds the port's full share of
+credits and four slots more, enough for one-cell packets at one a cycle.
 
 Credits
 -------
 
 The write buffers are the ingress storage, and there is no other input FIFO. A credit stands for a
-usable entry, which is an empty write-buffer entry in a bank that also has an unreserved free cell
-index. The block returns a credit only while the usable entries exceed the credits outstanding plus
-the cells in flight. An admitted cell therefore always finds a bank with room and an index, and
+usable entry, an empty write-buffer entry that comes with an unreserved free cell index. A bank's
+usable entries are the smaller of its empty entries and its queued free indices, and the block
+returns a credit only while their sum over the banks exceeds the credits outstanding plus the cells
+in flight. An admitted cell therefore always finds a bank with room and an index, and
 when the banks run out of indices the MACs are held back rather than cells lost. Each ingress port
-holds at most half of the 4 x ``WB_DEPTH`` entries, which is 8 credits at the planned depth of 4.
-A credit comes back when its cell leaves a write buffer for the SRAM, or at once when admission
-drops the cell.
+holds at most half of the 4 x ``WB_DEPTH`` entries, which is 12 credits at our depth of 6, and a
+credit also needs a free slot in the port's in-order table. A credit comes back when its cell
+leaves a write buffer for the SRAM, or at once when admission drops the cell.
 
-The credit loop runs from the freed entry through the credit register, the MAC, the ingress
-register, steering and bank capture back into the buffer. It must be at most 5 cycles, and the
-Interface Specification gives its cycle-by-cycle timing. The loop and the depth together set the
-throughput (see Sizing below).
+The credit loop runs from the SRAM write that frees an entry through the write-done strobe, the
+credit register, the MAC, the ingress register and the steering register to the bank capture that
+fills the entry again. It takes 5 cycles, the most we allow, and the Interface Specification gives
+its cycle-by-cycle timing. The loop and the depth together set the throughput (see Sizing below).
 
 Links
 -----
@@ -92,27 +97,39 @@ holds it at word index[6:0]. The 64-bit descriptor holds the next descriptor, th
 cells 1 and 2, the cell count, the bytes in the last cell, the class, the ingress port, the IPv4
 flag, the arrival time and the lossless and trimmed flags.
 
-An append writes the new descriptor and links it behind the tail with a masked write of the tail's
-next field. Each queue keeps its head descriptor and the following one in a head cache, so one port
-can take a packet from the same queue every two cycles. When the queue's tail sits in the head
+An append takes effect in the cycle the queue manager accepts it, one per queue and cycle. It
+writes the new descriptor into its SRAM in that cycle, whatever the queue holds, and links it
+behind the tail with a masked write of the tail's next field. That write waits in a small register
+of the appending source, which has the SRAM's write port ahead of new descriptors. Appends to one
+queue are taken in the order they are offered, and in the order ingress port 0, ingress port 1,
+trim among those offered in the same cycle.
+
+Each queue keeps its head descriptor and the following one in a head cache, and refills the
+following one from the SRAM behind every pop. A pop waits while the head itself is still being
+read, so one queue gives a packet every two cycles at most. When the queue's tail sits in the head
 cache, the append also updates the cached next field or fills the empty following slot, and a
-refill read that meets a pending write to the same descriptor takes the write data. Without this a
-packet appended behind a cached tail would be lost with everything after it.
+refill read that meets a waiting tail-link write takes its data. Without this a packet appended
+behind a cached tail would be lost with everything after it. Both cache slots of a queue load
+through one path, so an append to a queue of one in the cycle its head arrives from the SRAM
+cannot fill the following slot. It sets the head's next field instead, and the following
+descriptor is refilled from the word that the append has just written.
 
 Read
 ----
 
 The scheduler asks for one packet of one class queue of its own port, in our example class 2 of
-egress port 1. The dequeue engine pops the head packet, issues its cells in order to their banks,
-and frees each cell as it is read. Each bank returns the cell's data and link. When both engines
-want one bank in one cycle, priority alternates between them.
+egress port 1. The engine's request register takes one request every second cycle, the rate at
+which one queue can be popped, so ``sch*_deq_ready`` comes straight from a register. The dequeue
+engine pops the head packet, issues its cells in order to their banks, and frees each cell as it
+is read. Each bank returns the cell's data and link. When both engines want one bank in one cycle,
+priority alternates between them.
 
 Seven registers lie between the request pins and the egress pins: the request register, the head
 cache response, the issue register, the SRAM, the bank read register, the bank output register
 (after the header rewrite) and the egress register. The first cell therefore leaves 7 cycles after
-the request is taken. The limit is 8 cycles without a bank conflict, and a testbench assertion
-checks it. A request for a queue that holds no packet, for example one that trim has just emptied,
-is taken and answered with an empty response.
+the request is taken, or 8 when it loses one bank conflict. The limit is 8 cycles without a bank
+conflict, and the testbench checks it. A request for a queue that holds no packet, for example one
+that trim has just emptied, is taken and answered with an empty response.
 
 Trim
 ----
@@ -121,16 +138,19 @@ Each lossless queue has a pause timer that counts while its class is paused on i
 (``pfc_pause``) and the queue is not empty. At the programmed timeout the trim unit takes head
 packets one at a time for as long as the condition holds. It pops the packet from the lossless
 queue through the same head-cache path as a dequeue, so a packet is either dequeued or trimmed and
-never both. It always finishes a packet it has popped and checks the pause again only before the
-next one.
+never both. Trim is granted a pop only in a cycle in which the dequeue engine of that egress port
+asks for no pop at all, so the engine always wins a queue that both want. The trim unit always
+finishes a packet it has popped and checks the pause again only before the next one.
 
 The trim unit then frees the payload cells (cell 1 onward). It finds them by link-only reads in idle
-bank cycles. Each cell is freed in the same command that reads its own link, so a link is never read
-after its cell has been freed. Link-only reads and frees use the bank's ordinary read command with
-the data read turned off. The unit keeps cell 0, marks the descriptor trimmed with a count of one,
-moves the lossless charge to the lossy pool and appends the packet to the configured lossy queue of
-the same egress port. As the trimmed cell leaves its bank, the bank sets DSCP to the trim codepoint,
-cuts the IPv4 total length to the 64-byte frame and updates the header checksum incrementally.
+bank cycles, and for a packet of four or more cells it first reads the link of cell 0, without
+freeing it, to find cell 3. A cell whose link is needed is freed in the same command that reads that
+link, so a link is never read after its cell has been freed. Link-only reads and frees use the
+bank's ordinary read command with the data read turned off. The unit keeps cell 0, marks the
+descriptor trimmed with a count of one, moves the lossless charge to the lossy pool and appends the
+packet to the configured lossy queue of the same egress port. As the trimmed cell leaves its bank,
+the bank sets DSCP to the trim codepoint, cuts the IPv4 total length to the 64-byte frame and
+updates the header checksum incrementally.
 
 Admission
 ---------
@@ -148,8 +168,9 @@ cells past it and take the lossless headroom.
 The occupancy registers take up to two charges and all releases in one cycle, and the next cycle's
 check reads the updated values. Both cells of one cycle are checked in port order, port 1 seeing
 port 0's charge. Every release names the ingress port from the descriptor, so a dequeued lossless
-cell lowers the XOFF count of the port it came in on. The Interface Specification gives the exact
-rules.
+cell lowers the XOFF count of the port it came in on. The releases and the configuration come from
+across the floorplan, so admission registers both where they enter and counts each release a cycle
+later. The Interface Specification gives the exact rules and the delays that follow.
 
 
 Units and memories
@@ -178,7 +199,8 @@ Units and memories
      - AHB-Lite slave, clock-domain crossing, configuration registers and counters
      - core band, beside the AHB pins
    * - ``dbm_top``
-     - reset synchronizers, bank reset registers, the units above
+     - reset synchronizers, a reset register and a trim codepoint register for each bank, the
+       units above
      - whole outline
    * - ``dbm_bank``
      - write capture for both buses, write buffer, bank arbiter, cell SRAMs, link store with its
@@ -296,14 +318,16 @@ only once every bank has refilled its queue of free indices. The ingress MACs' c
 be cleared by the same reset, as the Deming-BM Integration Notes require.
 
 A fabric reset alone resets the AHB slave and both halves of its crossing. Traffic, configuration
-and counters are untouched. No port accepts a transfer while the logic behind it is in reset. The
-Interface Specification, section Resets, lists what every port does during each reset.
+and counters are untouched. The slave answers ERROR to a transfer that comes while it is still in
+reset, including the few ``hclk`` cycles between the rise of ``hresetn`` and the synchronized
+release, so no port accepts a transfer while the logic behind it is in reset. The Interface
+Specification, section Resets, lists what every port does during each reset.
 
 
 Floorplan
 =========
 
-The outline is an L in a bounding box of 590 by 270 um. The egress scheduler of this pipe fills a
+The outline is an L in a bounding box of 590 by 272 um. The egress scheduler of this pipe fills a
 notch about 295 um wide and 40 um deep in the northeast quarter. The floorplan follows the data
 flow. Writes come in at the west edge and run east along a north strip, each bank takes its writes
 and commands on its north edge and gives read data on its south edge, and read data runs along a
@@ -311,10 +335,10 @@ south strip to the egress pins on the south edge.
 
 .. code-block:: text
 
-     270 +------------------------------+
+     272 +------------------------------+
          | core band (40 um)            |   notch (egress scheduler)
-     230 +------------------------------+-----------------------------+
-     ig  | north strip (54 um)                                        |
+     232 +------------------------------+-----------------------------+
+     ig  | north strip (56 um)                                        |
      176 +-------------+-+-------------+-+-------------+-+-------------+
          |    bank 0   | |    bank 1   | |    bank 2   | |    bank 3   |
          |  135 x 135  | |             | |             | |             |
@@ -325,7 +349,7 @@ south strip to the egress pins on the south edge.
          0                            295                           590
 
 From south to north the heights are the south strip (41 um), the banks (135 um), the north strip
-(54 um) and the core band (40 um), 270 um in all. Across, four banks of 135 um with three channels
+(56 um) and the core band (40 um), 272 um in all. Across, four banks of 135 um with three channels
 of 12 um take 576 um, and about 7 um at each end between the outer banks and the outline keeps the
 top's rows and power connections, which gives 590 um.
 
@@ -386,8 +410,8 @@ Pins
      - 140
 
 The ingress pins use the horizontal layers M4 and M6, which give 36.5 tracks a micron (20.8 on M4
-at 48 nm and 15.6 on M6 at 64 nm). The 1,156 pins need 32 um of edge at full use, so the 54 um
-beside the north strip holds them at 59%. The egress pins use M5 and M7 at the same density and
+at 48 nm and 15.6 on M6 at 64 nm). The 1,156 pins need 32 um of edge at full use, so the 56 um
+beside the north strip holds them at 57%. The egress pins use M5 and M7 at the same density and
 spread over about 150 um under each port's home banks.
 
 The bank has one pin plan for all four placements. Write buses, link writes, read commands,
@@ -606,8 +630,9 @@ the north strip. What is left inside follows the same rule as for the top's port
      - steering at the west end uses it in the same cycle
 
 The outputs leave straight from registers at the bank's edge, so their small inside figures hold
-only the register's clock to output and the wire to the pin. ``cfg_trim_dscp`` is static, and the
-bank registers it before the checksum logic uses it.
+only the register's clock to output and the wire to the pin. The top registers the reset and the
+trim codepoint once for each bank, and the layout places those registers over the bank's control
+pins, so the wire to the far banks gets a cycle of its own.
 
 Strip heights
 -------------
@@ -628,17 +653,17 @@ use M4 and M6 (36.5 tracks a micron together), and we plan 70% use, or 25.5 wire
      - 50
    * - read candidates to the issue registers of banks 1 to 3
      - 40
-   * - status of banks 1 to 3 to steering (allocation 44, write and link done 12, buffer room 3,
+   * - status of banks 1 to 3 to steering (allocation 60, write and link done 12, buffer room 3,
        read block 1)
-     - 180
+     - 228
    * - links from banks 1 to 3 to the dequeue engines
      - 30
    * - resets, trim codepoint
      - 10
    * - total
-     - 1,364
+     - 1,412
 
-The north strip needs 1,364 / 25.5 = 54 um. The south strip's widest cut, between the halves,
+The north strip needs 1,412 / 25.5 = 56 um. The south strip's widest cut, between the halves,
 carries two 512-bit words with their valid and select lines, about 1,030 wires, so it needs 41 um.
 A 12 um channel holds about 300 wires at 70% of M5 and M7, which is enough for the egress metadata
 and the few control lines that run between the strips.
@@ -647,56 +672,29 @@ Bank size
 ---------
 
 A bank holds 5,852 um2 of macros (four 16.72 x 84 um cell SRAMs and one 8.36 x 28 um link store).
-Its 23,000 cells include about 3,700 flops (the write buffer's 2,100, the read and output registers'
-1,024, the 256-bit bitmap and the link write queue). At 0.36 um2 a scan flop and about 0.12 um2 for
-an average logic cell, the cells take about 3,650 um2. At 53% utilization (cells and macros over the
-core) a bank needs 9,500 / 0.53 = 17,900 um2, which is a square of 134 um. We plan 135 x 135 um,
-which also gives four slices of 34 um for the four SRAMs. The bank came out much smaller than the
-estimate in its first synthesis (see Sizing), and its size follows the cell count once the depth is
-fixed.
+Our estimate of 23,000 cells counted about 3,700 flops at the planned depth of 4 (the write buffer's
+2,100, the read and output registers' 1,024, the 256-bit bitmap and the link write queue). At 0.36
+um2 a scan flop and about 0.12 um2 for an average logic cell, the cells take about 3,650 um2. At 53%
+utilization (cells and macros over the core) a bank needs 9,500 / 0.53 = 17,900 um2, which is a
+square of 134 um. We plan 135 x 135 um, which also gives four slices of 34 um for the four SRAMs.
+The bank came out much smaller than the estimate (see Sizing), so the layout scripts size its square
+from the synthesized netlist at 53% and derive the outline from it. At depth 4 that gave a bank of
+128.52 um and an outline of 570.24 by 259.2 um. The layout at depth 6 has not been run yet.
 
 
 Sizing
 ======
 
 ``WB_DEPTH`` is the write-buffer depth of a bank and the block's sizing parameter. The RTL works
-for any depth from 2 to 6, and 4 is planned. Each entry adds a 512-bit cell register with its
-index and tag, about 530 flops and their input muxes, to every bank.
+for any depth from 2 to 6, the accepted range, as long as the sustained workload still shows 1.96
+writes a cycle. Each entry adds a 512-bit cell register with its index and tag, about 530 flops and
+their input muxes, to every bank. The queue of pre-allocated indices (``ALLOC_DEPTH``) is as deep
+as the buffer, because credits count only queued indices. With four a bank, the two ports could
+hold only 16 credits between them instead of 24.
 
-Depth and credit loop together set the throughput. A closed-loop estimate with evenly spread
-destinations gave these write rates.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Depth
-     - 5-cycle credit loop
-     - 6-cycle credit loop
-   * - 2
-     - 1.25
-     -
-   * - 3
-     - 1.73
-     -
-   * - 4
-     - 1.96
-     - 1.93
-   * - 5
-     -
-     - 1.96
-
-Depths 2 and 3 cannot reach 1.96. With random destinations no depth reached 1.96 (about 1.93 at
-depth 6), because cells spilled into the other bank pair cost read slots that an egress port at
-line rate cannot make up. We state that figure as a limitation and do not tune it away.
-
-The depth is set after the first synthesis. We take the depth that brings the bank nearest 23,000
-cells while the throughput model and the sustained workload still show 1.96 writes a cycle.
-
-.. Sizing result: update the next paragraph and table when WB_DEPTH is fixed.
-
-The first synthesis of the bank (at SS, before scan and repair buffers) gave these sizes, so no
-depth comes near the 23,000-cell estimate. ``WB_DEPTH`` stays at the planned 4 until the depth is
-fixed from these figures and the throughput model.
+We set the depth to 6. The table gives the bank's first synthesis at each depth (SS, before scan
+and repair buffers), the closed-loop throughput model with evenly spread destinations, and the
+testbench's workload run under the sign-off command.
 
 .. list-table::
    :header-rows: 1
@@ -705,29 +703,55 @@ fixed from these figures and the throughput model.
      - Cells
      - Flops
      - Cell area (um2)
+     - Model (writes a cycle)
+     - Workload run (writes a cycle)
    * - 2
      - 7,703
      - 2,627
      - 1,140
+     - 1.333
+     -
    * - 3
      - 9,329
      - 3,159
      - 1,392
+     - 1.800
+     -
    * - 4
      - 11,123
      - 3,691
      - 1,692
+     - 1.960
+     - 1.882
    * - 5
      - 12,264
      - 4,223
      - 1,928
+     - 1.960
+     -
    * - 6
      - 13,489
      - 4,755
      - 2,192
+     - 1.960
+     - 1.960
 
-At depth 4 the first placement, with scan flops, taps and repair buffers, had 13,420 cells and
-filled a 126 um square at 53%.
+No depth comes near the 23,000-cell estimate, and depth 6 comes nearest. The model reaches 1.96 from
+depth 4 on, but the workload run at depth 4 gave only 1.882, because under load the banks are busy
+with reads, the write buffers drain late and 8 credits a port do not cover the wait. Its MACs waited
+for a credit in 118 of 2,000 cycles a port. At depth 6 they never wait, they hold 4.2 of their 12
+credits on average, and the run shows 1.960 writes and 1.955 reads a cycle.
+
+Our 5-cycle credit loop ends with the capture that fills the freed entry. The throughput model
+counts on to the entry's next SRAM write and calls the same loop 6 cycles. Both of its loop lengths
+give 1.960 at depth 6 (Deming-BM Protocol Models, section Throughput model).
+
+With random destinations no depth reaches 1.96. The model gives 1.891 writes a cycle at depth 6
+(1.910 with its 6-cycle loop). The testbench's random run still writes 1.960 a cycle over its
+window but reads only 1.904, and the buffer grows from 103 to 215 cells meanwhile, so the writes
+would fall once the buffer fills. Cells that spill into the other bank pair meet the other engine's
+reads, and an egress port at line rate cannot make up the read slots it loses. We state this as a
+limitation of the block and do not tune it away.
 
 
 Targets
@@ -765,17 +789,19 @@ Targets
 Verification
 ============
 
-The queue lists are the block's main protocol, so we check them in models before the RTL of the
+The queue lists are the block's main protocol, so we checked them in models before the RTL of the
 queue manager. A Murphi model of the messages runs enqueue, dequeue, trim and credits on one queue
 at the smallest size where requests collide. A second one steps the queue manager pipeline cycle
 by cycle with its head cache and SRAM latencies. ``make model`` runs both, and each has broken
-variants that must fail. The closed-loop throughput model, with the credit loop in it, chooses
+variants that must fail. The closed-loop throughput model, with the credit loop in it, chose
 ``WB_DEPTH``. The Deming-BM Protocol Models document says what each model covers, what it leaves
 out and what it found.
 
 The top testbench is self-checking and follows the Interface Specification, independently of the
-RTL. A scoreboard checks every cell's data, every packet's cell count and the
-order within each flow. Assertions check the dequeue latency and that no read meets a pending write.
+RTL. A scoreboard checks every cell's data against what went in, every packet's cell count and the
+order within each flow, so a read that met a pending write would show as wrong data. The bench also
+checks the dequeue latency, and the banks assert that no cell is read or freed while it waits in a
+write buffer. All eleven runs pass under the sign-off command at depth 6.
 
 .. list-table::
    :header-rows: 1
@@ -784,34 +810,43 @@ order within each flow. Assertions check the dequeue latency and that no read me
    * - Run
      - What it does
    * - workload
-     - 65-byte packets at 400GbE line rate on both ingress ports, destinations spread evenly over
-       both egress ports and all classes, scheduler at line rate. Prints ``FIGURE writes_per_cycle``
-       and ``FIGURE reads_per_cycle`` from a window after the buffer reaches its steady fill, and
-       gives the activity for power.
+     - 65-byte packets at 0.98 cells a cycle on both ingress ports, each port cycling over both
+       egress ports and all classes, schedulers at line rate. It first measures the credit return
+       of a lone cell (``FIGURE credit_return_cycles``), then prints ``FIGURE writes_per_cycle`` and
+       ``FIGURE reads_per_cycle`` from a 2,000-cycle window after 600 cycles of fill, and gives the
+       window's times for the power activity.
    * - random
-     - the same with random destinations, printing its own figures
+     - the same with random destinations and classes, printing its own figures
    * - mixed
-     - mixed sizes up to 9,216 bytes, with data, cell count and per-flow order checked
+     - sizes from 64 to 9,216 bytes, IPv4 and not, lengths known and unknown, at full rate
    * - lossless
-     - PFC XOFF and headroom, no lossless drop, both ingress ports into one queue
+     - XOFF of the right port with both ingress ports into one queue, the pool condition, and MACs
+       that ignore XOFF with every lossless cell kept
    * - lossy
-     - lossy drops and reservations, jumbo lossy packets never taking headroom
+     - exact admission of lossy packets, so that jumbo packets never take headroom
    * - trim
-     - trim at the timeout, pause ending mid-trim with a dequeue waiting, a request for a queue that
-       trim has just emptied in each neighbouring cycle
+     - trim at the timeout and never before, trimming disabled, the pause ending mid-trim with a
+       request waiting, and requests in each cycle around the timeout for a queue that trim is
+       emptying
    * - conflict
-     - forced bank conflicts on long packets, a bank held busy by reads while a short packet for it
-       is enqueued and requested, two banks filled while the other two are kept busy
+     - long packets that spill and meet the other port's reads, two banks filled while both ports
+       read the other two and short packets are requested at once, and the whole buffer filled
+       until the credits stop, then a cell without a credit
    * - queue
-     - dequeue of an empty queue, back-to-back packets into a queue being drained
+     - a request for every empty queue, one timed packet in each queue, back-to-back packets into
+       queues being drained, and 24 packets from one queue at two cycles each
    * - core_reset
-     - core reset alone in mid-traffic (short and long), an ingress cell and an AHB access in the
-       first cycle after it ends, AHB accesses during it
+     - core reset alone in mid-traffic (60 cycles, 2 cycles and shorter than a cycle), AHB accesses
+       during and across it, and an ingress cell and an AHB write in the first cycle after it
    * - fabric_reset
-     - fabric reset alone in mid-traffic, an AHB access in the first cycle after it, traffic
-       untouched
+     - fabric reset alone in mid-traffic, an AHB write cut by it, and AHB accesses in the first
+       cycle after it, with traffic untouched
    * - regs
-     - register reset values, reads and writes, ERROR responses
+     - register reset values, reads and writes, ERROR responses, pipelined AHB transfers
+
+Each unit of the top and the bank also has a unit testbench in tb/unit (bank, ingress, queue
+manager, read side, registers, trim) that checks it against its own model. All pass at depth 6
+except the bank's, whose model still has four queued indices.
 
 The sign-off command runs the bench on the RTL and the netlists, with coverage and mutants, and
 checks equivalence, crossings, timing, layout and the decks. Our own scripts add a scan shift
