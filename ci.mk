@@ -14,6 +14,6 @@ ci-bench:
 	signoff run signoff/dbm_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top
 
 # The bank is judged on its placed layout, the top on its synthesized netlist.
-ci-early: build/dbm_bank/def/3_place.def build/dbm_top/synth/netlist.v
+ci-early: build/dbm_bank/def/3_place.def build/dbm_top/synth/netlist.v bank-views
 	signoff run signoff/dbm_bank.toml --early build/dbm_bank/def/3_place.def --out build/signoff/early_bank
 	signoff run signoff/dbm_top.toml --early build/dbm_top/synth/netlist.v --out build/signoff/early_top
