@@ -12,8 +12,8 @@ MACRO_SLOW_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(BANK_VIEWS)/
 MACRO_FAST_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(BANK_VIEWS)/dbm_bank_fast.lib
 
 # floorplan
-# An L: the banks sit in a row between the south strip (45.36 um) and the north strip (45.36 um),
-# and the core band (37.8 um) lies above the north strip on the west leg only. The notch in the
+# An L: the banks sit in a row between the south strip (41.04 um) and the north strip (56.16 um),
+# and the core band (43.2 um) lies above the north strip on the west leg only. The notch in the
 # northeast quarter, above banks 2 and 3, is left to the egress scheduler. The outline follows the
 # bank's size (die.tcl). The core keeps 1.08 um to the die edge, and its inner corner is the die's
 # moved in by the same margin.
@@ -44,3 +44,18 @@ export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/../place_repair.tcl
 # clock tree, routing and finishing
 include $(dir $(DESIGN_CONFIG))../clock_route.mk
 include $(dir $(DESIGN_CONFIG))../finish.mk
+
+# Clock gates whose registers spread wider than this many um are copied by region before the
+# tree is built (clock_gates.tcl, which also runs cts_prepare.tcl).
+export CLOCK_GATE_SQUARE = 40
+export PRE_CTS_TCL = $(DESIGN_DIR)/clock_gates.tcl
+
+# The top's tree is built of SLVT buffers. In LVT its registers were clocked at 550 to 590 ps
+# behind the tree and 580 to 640 ps on the global routes, over the 595 ps that the flat tree may
+# take; SLVT took 80 ps off at the same skew. The banks' own trees stay LVT.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -distance_between_buffers 60 \
+  -buf_list {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL} -root_buf BUFx12_ASAP7_75t_SL
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/grt_repair.tcl
+# A second round of setup repair on the global routes lost ground (-288 to -343 ps), so one.
+export GRT_SETUP_ROUNDS = 1
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/grt_channels.tcl

@@ -34,9 +34,10 @@ proc macro_names {master} {
 # between the banks and east of bank 3. Channels are 11.88 um, just under the specification's
 # 12 um, because the wires between the strips crowd the channels' ends: at 10.8 um the top of
 # the channel between banks 0 and 1 was the one place that the global route could not clear.
-set channel 11.88
-set south_strip 45.36
-set north_strip 45.36
+# Channel and strip heights are die.tcl's.
+set channel $::env(TOP_CHANNEL)
+set south_strip $::env(TOP_SOUTH_STRIP)
+set north_strip $::env(TOP_NORTH_STRIP)
 lassign [master_size dbm_bank] bank_width bank_height
 set bank_bottom [expr {$core_bottom + $south_strip}]
 set x [expr {$core_left + $channel}]
