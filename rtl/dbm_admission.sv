@@ -454,10 +454,24 @@ module dbm_admission
     shared_occ   <= shared_sum[POOL_BITS-1:0];
   end
 
+  // Assertions wait for a reset of two cycles or more, because a random start can give one unit
+  // a single reset cycle that its neighbours miss.
+  /* verilator lint_off PROCASSINIT */
+  bit reset_last_cycle = 1'b0;
+  bit checks_on = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    reset_last_cycle <= !rst_n;
+    if (!rst_n && reset_last_cycle) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // A first cell while an admitted packet of the port is still open would leave that packet
   // without its last cell, and its tracker slot would never complete.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_on && rst_n) begin
       assert (!(valid[0] && sop[0] && pkt_open[0])) else $error("port 0 first cell inside an open packet");
       assert (!(valid[1] && sop[1] && pkt_open[1])) else $error("port 1 first cell inside an open packet");
     end
@@ -465,7 +479,7 @@ module dbm_admission
 
   // a pool never goes below empty
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_on && rst_n) begin
       assert (!ll_occ_full[OW-1]) else $error("lossless occupancy below zero");
       assert (!ly_occ_full[OW-1]) else $error("lossy occupancy below zero");
     end

@@ -206,14 +206,28 @@ module dbm_bank_alloc
     free_hit = bitmap_q[rd_index] || queued_hit || (free_q && free_index_q == rd_index);
   end
 
-  pop_beyond_count: assert property (@(posedge clk) disable iff (!rst_n)
+  // Assertions wait for a reset of two cycles or more, because a random start can give one unit
+  // a single reset cycle that its neighbours miss.
+  /* verilator lint_off PROCASSINIT */
+  bit reset_last_cycle = 1'b0;
+  bit checks_on = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    reset_last_cycle <= !rst_n;
+    if (!rst_n && reset_last_cycle) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  pop_beyond_count: assert property (@(posedge clk) disable iff (!(checks_on && rst_n))
     3'(pops) <= count_q);
 
-  pop_out_of_order: assert property (@(posedge clk) disable iff (!rst_n)
+  pop_out_of_order: assert property (@(posedge clk) disable iff (!(checks_on && rst_n))
     (!wr0_en || wr0_index == queue_q[0]) &&
     (!wr1_en || wr1_index == (wr0_en ? queue_q[1] : queue_q[0])));
 
-  double_free: assert property (@(posedge clk) disable iff (!rst_n)
+  double_free: assert property (@(posedge clk) disable iff (!(checks_on && rst_n))
     !(rd_free && free_hit));
 
 endmodule

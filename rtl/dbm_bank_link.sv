@@ -178,10 +178,24 @@ module dbm_bank_link
     end
   end
 
-  link_queue_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  // Assertions wait for a reset of two cycles or more, because a random start can give one unit
+  // a single reset cycle that its neighbours miss.
+  /* verilator lint_off PROCASSINIT */
+  bit reset_last_cycle = 1'b0;
+  bit checks_on = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    reset_last_cycle <= !rst_n;
+    if (!rst_n && reset_last_cycle) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  link_queue_overflow: assert property (@(posedge clk) disable iff (!(checks_on && rst_n))
     count_next <= 5'(QUEUE_DEPTH));
 
-  read_of_pending_link: assert property (@(posedge clk) disable iff (!rst_n)
+  read_of_pending_link: assert property (@(posedge clk) disable iff (!(checks_on && rst_n))
     !(rd_link_en && pending_hit));
 
 endmodule

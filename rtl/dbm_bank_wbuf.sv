@@ -206,16 +206,30 @@ module dbm_bank_wbuf
     end
   end
 
-  write_buffer_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  // Assertions wait for a reset of two cycles or more, because a random start can give one unit
+  // a single reset cycle that its neighbours miss.
+  /* verilator lint_off PROCASSINIT */
+  bit reset_last_cycle = 1'b0;
+  bit checks_on = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    reset_last_cycle <= !rst_n;
+    if (!rst_n && reset_last_cycle) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  write_buffer_overflow: assert property (@(posedge clk) disable iff (!(checks_on && rst_n))
     3'(wr0_en) + 3'(wr1_en) <= free_q);
 
-  free_count_consistent: assert property (@(posedge clk) disable iff (!rst_n)
+  free_count_consistent: assert property (@(posedge clk) disable iff (!(checks_on && rst_n))
     free_q == empty_count);
 
-  read_in_reserved_cycle: assert property (@(posedge clk) disable iff (!rst_n)
+  read_in_reserved_cycle: assert property (@(posedge clk) disable iff (!(checks_on && rst_n))
     rd_block |=> !rd_en);
 
-  access_to_buffered_cell: assert property (@(posedge clk) disable iff (!rst_n)
+  access_to_buffered_cell: assert property (@(posedge clk) disable iff (!(checks_on && rst_n))
     !((rd_en || rd_link_en || rd_free) && buffer_hit));
 
 endmodule

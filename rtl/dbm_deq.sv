@@ -447,16 +447,30 @@ module dbm_deq
 
   assign eg_meta = egress_fields;
 
+  // Assertions wait for a reset of two cycles or more, because a random start can give one unit
+  // a single reset cycle that its neighbours miss.
+  /* verilator lint_off PROCASSINIT */
+  bit reset_last_cycle = 1'b0;
+  bit checks_on = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    reset_last_cycle <= !rst_n;
+    if (!rst_n && reset_last_cycle) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // While a packet is read with its address queue empty, the next address is the link that
   // returns in this cycle. The request register holds back the pop while a packet waits in the
   // next-packet register, so a response never finds it occupied.
-  assert property (@(posedge clk) disable iff (!rst_n) (active_valid && !active_fill[0]) |-> link_present);
-  assert property (@(posedge clk) disable iff (!rst_n) link_present |-> (active_valid && !finished));
-  assert property (@(posedge clk) disable iff (!rst_n) !(link_present && active_fill[2]));
-  assert property (@(posedge clk) disable iff (!rst_n) pop_resp_valid |-> !pending_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) pending_valid |-> active_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) taken |-> (current_valid && fill[0]));
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0({head_bank, link_bank}));
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(grant) && ((grant & ~(head_bank | link_bank)) == '0));
+  assert property (@(posedge clk) disable iff (!(checks_on && rst_n)) (active_valid && !active_fill[0]) |-> link_present);
+  assert property (@(posedge clk) disable iff (!(checks_on && rst_n)) link_present |-> (active_valid && !finished));
+  assert property (@(posedge clk) disable iff (!(checks_on && rst_n)) !(link_present && active_fill[2]));
+  assert property (@(posedge clk) disable iff (!(checks_on && rst_n)) pop_resp_valid |-> !pending_valid);
+  assert property (@(posedge clk) disable iff (!(checks_on && rst_n)) pending_valid |-> active_valid);
+  assert property (@(posedge clk) disable iff (!(checks_on && rst_n)) taken |-> (current_valid && fill[0]));
+  assert property (@(posedge clk) disable iff (!(checks_on && rst_n)) $onehot0({head_bank, link_bank}));
+  assert property (@(posedge clk) disable iff (!(checks_on && rst_n)) $onehot0(grant) && ((grant & ~(head_bank | link_bank)) == '0));
 
 endmodule

@@ -491,25 +491,39 @@ module dbm_qmgr
     );
   end
 
+  // Assertions wait for a reset of two cycles or more, because a random start can give one unit
+  // a single reset cycle that its neighbours miss.
+  /* verilator lint_off PROCASSINIT */
+  bit reset_last_cycle = 1'b0;
+  bit checks_on = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    reset_last_cycle <= !rst_n;
+    if (!rst_n && reset_last_cycle) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // invariants
   for (genvar s = 0; s < NUM_SOURCES; s++) begin : g_check
-    link_register_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+    link_register_overflow: assert property (@(posedge clk) disable iff (!(checks_on && rst_n))
       link_load[s] |-> (!link_valid[s] || link_drain[s]));
-    append_class_mismatch: assert property (@(posedge clk) disable iff (!rst_n)
+    append_class_mismatch: assert property (@(posedge clk) disable iff (!(checks_on && rst_n))
       (app_valid[s] && app_ready[s]) |-> (app_desc[s].cls == app_qid[s][2:0] && app_desc[s].next == '0));
   end
 
   for (genvar k = 0; k < NUM_SRAMS; k++) begin : g_check_sram
     // a new descriptor never meets a tail-link write, and no refill reads a word written now
-    write_port_conflict: assert property (@(posedge clk) disable iff (!rst_n)
+    write_port_conflict: assert property (@(posedge clk) disable iff (!(checks_on && rst_n))
       !(link_here[k] && desc_here[k]));
-    refill_meets_new_descriptor: assert property (@(posedge clk) disable iff (!rst_n)
+    refill_meets_new_descriptor: assert property (@(posedge clk) disable iff (!(checks_on && rst_n))
       !(read_enable[k] && desc_here[k] && group_read_addr[k / 4] == write_addr[k]));
   end
 
-  engine0_wrong_port: assert property (@(posedge clk) disable iff (!rst_n)
+  engine0_wrong_port: assert property (@(posedge clk) disable iff (!(checks_on && rst_n))
     pop_valid[0] |-> !pop_qid[0][3]);
-  engine1_wrong_port: assert property (@(posedge clk) disable iff (!rst_n)
+  engine1_wrong_port: assert property (@(posedge clk) disable iff (!(checks_on && rst_n))
     pop_valid[1] |-> pop_qid[1][3]);
 
 endmodule

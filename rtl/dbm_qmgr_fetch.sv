@@ -97,8 +97,22 @@ module dbm_qmgr_fetch
     end
   end
 
+  // Assertions wait for a reset of two cycles or more, because a random start can give one unit
+  // a single reset cycle that its neighbours miss.
+  /* verilator lint_off PROCASSINIT */
+  bit reset_last_cycle = 1'b0;
+  bit checks_on = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    reset_last_cycle <= !rst_n;
+    if (!rst_n && reset_last_cycle) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // a waiting link write per word at most
-  one_link_per_word: assert property (@(posedge clk) disable iff (!rst_n)
+  one_link_per_word: assert property (@(posedge clk) disable iff (!(checks_on && rst_n))
     (link_hit & (link_hit - NUM_WRITERS'(1))) == '0);
 
 endmodule

@@ -366,38 +366,52 @@ module dbm_qmgr_queue
     assign cached_body[i] = body_q;
   end
 
+  // Assertions wait for a reset of two cycles or more, because a random start can give one unit
+  // a single reset cycle that its neighbours miss.
+  /* verilator lint_off PROCASSINIT */
+  bit reset_last_cycle = 1'b0;
+  bit checks_on = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    reset_last_cycle <= !rst_n;
+    if (!rst_n && reset_last_cycle) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // invariants
-  pop_of_invalid_head: assert property (@(posedge clk) disable iff (!rst_n)
+  pop_of_invalid_head: assert property (@(posedge clk) disable iff (!(checks_on && rst_n))
     pop |-> head_is_valid);
-  taken_without_offer: assert property (@(posedge clk) disable iff (!rst_n)
+  taken_without_offer: assert property (@(posedge clk) disable iff (!(checks_on && rst_n))
     app_valid |-> app_offer);
-  refill_without_request: assert property (@(posedge clk) disable iff (!rst_n)
+  refill_without_request: assert property (@(posedge clk) disable iff (!(checks_on && rst_n))
     (|(fetch_grant & ~request)) == 1'b0);
-  request_of_pending: assert property (@(posedge clk) disable iff (!rst_n)
+  request_of_pending: assert property (@(posedge clk) disable iff (!(checks_on && rst_n))
     request == ({2{head_pending | follow_pending}} & {fetch_addr[ADDR_BITS-1], !fetch_addr[ADDR_BITS-1]}));
-  two_refills: assert property (@(posedge clk) disable iff (!rst_n)
+  two_refills: assert property (@(posedge clk) disable iff (!(checks_on && rst_n))
     !((head_pending | head_landing) & (follow_pending | follow_landing)));
-  head_state_conflict: assert property (@(posedge clk) disable iff (!rst_n)
+  head_state_conflict: assert property (@(posedge clk) disable iff (!(checks_on && rst_n))
     $countones({head_is_valid, head_pending, head_landing}) <= 1);
-  follow_state_conflict: assert property (@(posedge clk) disable iff (!rst_n)
+  follow_state_conflict: assert property (@(posedge clk) disable iff (!(checks_on && rst_n))
     $countones({follow_valid, follow_pending, follow_landing}) <= 1);
-  refill_of_other_class: assert property (@(posedge clk) disable iff (!rst_n)
+  refill_of_other_class: assert property (@(posedge clk) disable iff (!(checks_on && rst_n))
     landing |-> refill.cls == CLASS);
-  append_of_other_class: assert property (@(posedge clk) disable iff (!rst_n)
+  append_of_other_class: assert property (@(posedge clk) disable iff (!(checks_on && rst_n))
     app_valid |-> (app_desc.cls == CLASS && app_desc.next == '0));
-  append_of_queued_cell: assert property (@(posedge clk) disable iff (!rst_n)
+  append_of_queued_cell: assert property (@(posedge clk) disable iff (!(checks_on && rst_n))
     app_valid |-> (empty || (app_head != tail_addr && app_head != head_pointer)));
-  head_missing: assert property (@(posedge clk) disable iff (!rst_n)
+  head_missing: assert property (@(posedge clk) disable iff (!(checks_on && rst_n))
     nonempty_reg == (head_is_valid | head_pending | head_landing));
-  follow_missing: assert property (@(posedge clk) disable iff (!rst_n)
+  follow_missing: assert property (@(posedge clk) disable iff (!(checks_on && rst_n))
     (several && head_is_valid) |-> follow_in_use);
-  follow_without_head: assert property (@(posedge clk) disable iff (!rst_n)
+  follow_without_head: assert property (@(posedge clk) disable iff (!(checks_on && rst_n))
     follow_in_use |-> several);
-  fill_meets_landing: assert property (@(posedge clk) disable iff (!rst_n)
+  fill_meets_landing: assert property (@(posedge clk) disable iff (!(checks_on && rst_n))
     landing |-> !((fill_head | fill_follow) & app_offer));
-  one_of_none: assert property (@(posedge clk) disable iff (!rst_n)
+  one_of_none: assert property (@(posedge clk) disable iff (!(checks_on && rst_n))
     only_one |-> nonempty_reg);
-  length_one_flag: assert property (@(posedge clk) disable iff (!rst_n)
+  length_one_flag: assert property (@(posedge clk) disable iff (!(checks_on && rst_n))
     nonempty_reg |-> (only_one == (head_pointer == tail_addr)));
 
 endmodule

@@ -107,8 +107,22 @@ module dbm_rd_arb
     rd_index <= index_next;
   end
 
+  // Assertions wait for a reset of two cycles or more, because a random start can give one unit
+  // a single reset cycle that its neighbours miss.
+  /* verilator lint_off PROCASSINIT */
+  bit reset_last_cycle = 1'b0;
+  bit checks_on = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    reset_last_cycle <= !rst_n;
+    if (!rst_n && reset_last_cycle) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // one bank a request, and an engine's two parts never both ask
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!(checks_on && rst_n))
                    $onehot0({req0_head_bank, req0_link_bank}) && $onehot0({req1_head_bank, req1_link_bank}));
 
 endmodule

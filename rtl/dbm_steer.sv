@@ -559,9 +559,23 @@ module dbm_steer
   assign lk1_link = {wr1_bank, wr1_index};
   assign lk1_tag  = wr1_tag;
 
+  // Assertions wait for a reset of two cycles or more, because a random start can give one unit
+  // a single reset cycle that its neighbours miss.
+  /* verilator lint_off PROCASSINIT */
+  bit reset_last_cycle = 1'b0;
+  bit checks_on = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    reset_last_cycle <= !rst_n;
+    if (!rst_n && reset_last_cycle) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // a credited cell always finds a bank
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_on && rst_n) begin
       assert (!(keep[0] && !found[0])) else $error("port 0 cell admitted with no bank room");
       assert (!(keep[1] && !found[1])) else $error("port 1 cell admitted with no bank room");
     end

@@ -305,19 +305,33 @@ module dbm_trim
   assign trim_rel_in_port = in_port;
   assign trim_rel_cls = cls;
 
+  // Assertions wait for a reset of two cycles or more, because a random start can give one unit
+  // a single reset cycle that its neighbours miss.
+  /* verilator lint_off PROCASSINIT */
+  bit reset_last_cycle = 1'b0;
+  bit checks_on = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    reset_last_cycle <= !rst_n;
+    if (!rst_n && reset_last_cycle) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // invariants
-  response_without_pop: assert property (@(posedge clk) disable iff (!rst_n)
+  response_without_pop: assert property (@(posedge clk) disable iff (!(checks_on && rst_n))
     pop_resp_valid |-> state == RESPONSE);
-  response_missing: assert property (@(posedge clk) disable iff (!rst_n)
+  response_missing: assert property (@(posedge clk) disable iff (!(checks_on && rst_n))
     state == RESPONSE |-> pop_resp_valid);
-  response_with_next: assert property (@(posedge clk) disable iff (!rst_n)
+  response_with_next: assert property (@(posedge clk) disable iff (!(checks_on && rst_n))
     pop_resp_valid |-> pop_resp_desc.next == '0);
-  link_fifo_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  link_fifo_overflow: assert property (@(posedge clk) disable iff (!(checks_on && rst_n))
     !(push && fifo_count == 2'd3 && !issue));
-  link_lost: assert property (@(posedge clk) disable iff (!rst_n)
+  link_lost: assert property (@(posedge clk) disable iff (!(checks_on && rst_n))
     push |-> state == FREE);
   // a lossless class queue holds lossless packets unless the mask changed under traffic
-  trimmed_lossy_packet: assert property (@(posedge clk) disable iff (!rst_n)
+  trimmed_lossy_packet: assert property (@(posedge clk) disable iff (!(checks_on && rst_n))
     (state == RESPONSE && !pop_resp_empty) |-> (pop_resp_desc.lossless && !pop_resp_desc.trimmed));
 
 endmodule

@@ -273,10 +273,24 @@ module dbm_wr_track
     app_desc.arrival    = app_meta[TIME_BITS-1:0];
   end
 
+  // Assertions wait for a reset of two cycles or more, because a random start can give one unit
+  // a single reset cycle that its neighbours miss.
+  /* verilator lint_off PROCASSINIT */
+  bit reset_last_cycle = 1'b0;
+  bit checks_on = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    reset_last_cycle <= !rst_n;
+    if (!rst_n && reset_last_cycle) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // The credit gate keeps a slot free for every credit that is out, so a first cell always
   // finds one, and the write counts stay within their width.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_on && rst_n) begin
       assert (!(alloc && (used == (TAG_BITS + 1)'(SLOTS)))) else $error("write tracker table full at a first cell");
       assert (!(alloc && open)) else $error("write tracker packet opened inside an open packet");
       for (int s = 0; s < SLOTS; s++) begin
