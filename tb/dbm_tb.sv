@@ -265,14 +265,16 @@ module dbm_tb;
     end
   end
 
-  // fabric clock, asynchronous, 400 MHz
+  // Fabric clock, asynchronous, 400 MHz. It runs 0.8% slow, so its phase against clk drifts by a
+  // core period in about 40 of its cycles. The crossing is then seen at every phase, including a
+  // request that takes three core cycles to cross while the fabric side has moved on.
   initial begin
     hclk = 1'b0;
     #0.37;
     forever begin
-      #1.25;
+      #1.26;
       hclk = 1'b1;
-      #1.25;
+      #1.26;
       hclk = 1'b0;
     end
   end
@@ -621,6 +623,11 @@ module dbm_tb;
     qid   = 3'(s.request_qid);
   endfunction
 
+  // A lossless queue that is paused, or was until recently, may have just lost its head to trim.
+  function automatic bit trim_may_pop(int port, int cls);
+    return trim_run && cfg_lossless_mask[cls] && (pause_drive[port][cls] || cyc < pause_fall_cycle[port][cls] + 16);
+  endfunction
+
   function automatic bit egress_busy(int port);
     return (sched[port].open_count() > 0) || (egress_packet[port] != null);
   endfunction
@@ -681,7 +688,7 @@ module dbm_tb;
         record.cycle = cyc;
         // the latency bound holds whenever the engine has no earlier packet to send; after a
         // trim pop the pop may also wait for a head-cache refill
-        record.quiet = !egress_busy(port) && !trim_run;
+        record.quiet = !egress_busy(port) && !trim_may_pop(port, s.request_qid);
         record.state = REQ_OPEN;
         s.records.push_back(record);
         s.outstanding[record.qid]++;
@@ -1687,7 +1694,7 @@ module dbm_tb;
     logic [31:0] rw_mask[8];
     logic [31:0] rw_default[8];
     logic [11:0] ro_address[8];
-    logic [11:0] unmapped[12];
+    logic [11:0] unmapped[24];
     int          response;
     int          waits;
     logic [31:0] rdata;
@@ -1700,8 +1707,10 @@ module dbm_tb;
     rw_default = '{32'h0000000f, 32'd384, 32'd384, 32'd128, 32'd40, 32'd24, 32'h00000171, 32'd1000};
     ro_address = '{REG_ID, REG_STATUS, REG_LOSSLESS_OCC, REG_LOSSY_OCC, REG_SHARED_OCC, REG_DROP_COUNT,
                    REG_NOCREDIT_COUNT, REG_TRIM_COUNT};
-    unmapped   = '{12'h008, 12'h00c, 12'h028, 12'h02c, 12'h038, 12'h03c, 12'h04c, 12'h05c, 12'h060, 12'h100,
-                   12'h800, 12'hffc};
+    // every address bit set on its own, and registers seen through each high bit
+    unmapped   = '{12'h008, 12'h00c, 12'h028, 12'h02c, 12'h038, 12'h03c, 12'h04c, 12'h05c, 12'h060, 12'h080,
+                   12'h100, 12'h200, 12'h400, 12'h800, 12'hffc, 12'h0fc, 12'h0b0, 12'h094, 12'h158, 12'h134,
+                   12'h220, 12'h244, 12'h404, 12'h810};
 
     // reset values
     expect_reset_values("reset value");
@@ -1719,6 +1728,18 @@ module dbm_tb;
       reg_write(rw_address[index], rw_default[index]);
     end
     expect_reset_values("restored");
+
+    // distinct values in all writable registers at once, so that no two share storage
+    for (int index = 0; index < 8; index++) begin
+      reg_write(rw_address[index], (32'(index) * 32'h00000925 + 32'h00000113) & rw_mask[index]);
+    end
+    for (int index = 0; index < 8; index++) begin
+      reg_expect(rw_address[index], (32'(index) * 32'h00000925 + 32'h00000113) & rw_mask[index], "distinct values");
+    end
+    for (int index = 0; index < 8; index++) begin
+      reg_write(rw_address[index], rw_default[index]);
+    end
+    expect_reset_values("restored after distinct values");
 
     // writes to read-only registers are refused and change nothing
     for (int index = 0; index < 8; index++) begin
@@ -2031,6 +2052,242 @@ module dbm_tb;
     fail($sformatf("egress %0d queue %0d never answered empty", port, cls));
   endtask
 
+  // every request of both schedulers answered and every packet gone
+  task automatic wait_answered(int limit);
+    int waited;
+    waited = 0;
+    while (waited < limit && (sched[0].directed.size() > 0 || sched[0].request_valid || sched[0].open_count() > 0
+                              || sched[1].directed.size() > 0 || sched[1].request_valid
+                              || sched[1].open_count() > 0 || egress_packet[0] != null
+                              || egress_packet[1] != null)) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("requests still open after %0d cycles", limit));
+    end
+  endtask
+
+  // cycles until every listed queue is empty, or -1 past the limit
+  task automatic wait_status_clear(logic [15:0] queues, int limit, output int waited);
+    waited = 0;
+    while ((sch_qstat_nonempty & queues) != '0 && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if ((sch_qstat_nonempty & queues) != '0) begin
+      waited = -1;
+    end
+  endtask
+
+  // A pause that falls before the timeout clears the timer, so a pause that keeps dropping for a
+  // cycle never trims, whatever its rhythm.
+  task automatic trim_pause_flicker(int timeout);
+    tb_packet pkt;
+    int       trims_before;
+    reg_write(REG_TRIM_TIMEOUT, 32'(timeout));
+    for (int port = 0; port < 2; port++) begin
+      for (int cls = 0; cls < 7; cls++) begin
+        pkt = new_packet((port + cls) % 2, port, cls, 1'b1, 64 + 64 * ((port + cls) % 2), 1'b1);
+        queue_packet(pkt);
+      end
+    end
+    wait_sent(300);
+    wait_cycles(40);
+    trims_before = trims_seen;
+    for (int port = 0; port < 2; port++) begin
+      sched[port].mode    = SCHED_EAGER;
+      sched[port].classes = 8'h80;
+    end
+    for (int period = 2; period <= 5; period++) begin
+      for (int cycle = 0; cycle < 60; cycle++) begin
+        pause_drive[0] = (cycle % period == period - 1) ? 8'h00 : 8'h7f;
+        pause_drive[1] = (cycle % period == 0) ? 8'h00 : 8'h7f;
+        wait_cycles(1);
+      end
+    end
+    pause_drive[0] = '0;
+    pause_drive[1] = '0;
+    wait_cycles(40);
+    if (sch_qstat_nonempty != 16'h7f7f || trims_seen != trims_before) begin
+      fail($sformatf("a pause that kept dropping trimmed: status %h, %0d packets trimmed", sch_qstat_nonempty,
+                     trims_seen - trims_before));
+    end
+    drain(600, 1'b1);
+    account($sformatf("flickering pause, timeout %0d", timeout));
+  endtask
+
+  // One packet in each of the fourteen lossless queues, all paused in one cycle. The timer check
+  // in every cycle catches a queue trimmed before its timeout.
+  task automatic trim_every_queue(int timeout);
+    tb_packet pkt;
+    int       waited;
+    int       trims_before;
+    reg_write(REG_TRIM_TIMEOUT, 32'(timeout));
+    for (int port = 0; port < 2; port++) begin
+      for (int cls = 0; cls < 7; cls++) begin
+        pkt = new_packet((port + cls) % 2, port, cls, 1'b1, 84 + 64 * ((port + cls) % 3), 1'b1);
+        pkt.scramble_header();
+        queue_packet(pkt);
+      end
+    end
+    wait_sent(300);
+    wait_cycles(40);
+    if (sch_qstat_nonempty != 16'h7f7f) begin
+      fail($sformatf("queue status %h with a packet in every lossless queue", sch_qstat_nonempty));
+    end
+    trims_before = trims_seen;
+    for (int port = 0; port < 2; port++) begin
+      sched[port].mode    = SCHED_EAGER;
+      sched[port].classes = 8'h80;
+      pause_drive[port]   = 8'h7f;
+    end
+    wait_status_clear(16'h7f7f, timeout + 300, waited);
+    if (waited < 0) begin
+      fail($sformatf("lossless queues %h still hold packets %0d cycles into a pause with timeout %0d",
+                     sch_qstat_nonempty & 16'h7f7f, timeout + 300, timeout));
+    end
+    pause_drive[0] = '0;
+    pause_drive[1] = '0;
+    drain(800, 1'b1);
+    if (trims_seen - trims_before != 14) begin
+      fail($sformatf("%0d of 14 paused queues trimmed with timeout %0d", trims_seen - trims_before, timeout));
+    end
+    account($sformatf("every lossless queue trimmed, timeout %0d", timeout));
+  endtask
+
+  // A lone paused queue is trimmed once its timer reaches the timeout, and with nothing else
+  // to do the trim unit takes it at once. The bench allows TRIM_LATE cycles from the timeout to
+  // the fall of the queue's status, which the specification does not bound.
+  localparam int TRIM_LATE = 12;
+
+  task automatic trim_on_time(int port, int cls, int timeout);
+    tb_packet pkt;
+    int       waited;
+    int       taken;
+    reg_write(REG_TRIM_TIMEOUT, 32'(timeout));
+    pkt = new_packet(1 - port, port, cls, 1'b1, 100, 1'b1);
+    pkt.scramble_header();
+    queue_packet(pkt);
+    wait_sent(100);
+    wait_cycles(40);
+    sched[port].mode    = SCHED_EAGER;
+    sched[port].classes = 8'h80;
+    pause_set(port, cls, 1'b1);
+    wait_status_clear(16'(1) << (8 * port + cls), timeout + 100, waited);
+    taken = cyc - pause_rise_cycle[port][cls];
+    $display("trim: queue %0d of egress %0d with timeout %0d emptied %0d cycles into its pause", cls, port,
+             timeout, taken);
+    if (waited < 0 || taken > timeout + TRIM_LATE) begin
+      fail($sformatf("queue %0d of egress %0d, timeout %0d: not trimmed within %0d cycles of its pause", cls,
+                     port, timeout, timeout + TRIM_LATE));
+    end
+    pause_set(port, cls, 1'b0);
+    drain(400, 1'b1);
+    account($sformatf("trim on time, timeout %0d", timeout));
+  endtask
+
+  // Trim takes a queue only in a cycle in which the engine of its port asks for no pop, so an
+  // engine that takes a request every second cycle still leaves it every other cycle. Both
+  // phases of the pause against the request stream are tried.
+  task automatic trim_beside_engine(int port, int phase);
+    tb_packet pkt;
+    int       start;
+    int       waited;
+    reg_write(REG_TRIM_TIMEOUT, 32'd10);
+    for (int index = 0; index < 64; index++) begin
+      pkt = new_packet(index % 2, port, 5, 1'b0, 64, 1'b1);
+      queue_packet(pkt);
+    end
+    for (int index = 0; index < 4; index++) begin
+      pkt = new_packet(index % 2, port, 1, 1'b1, 64 + 50 * index, 1'b1);
+      queue_packet(pkt);
+    end
+    // appends to one queue are taken one a cycle, and each port's in arrival order
+    wait_sent(300);
+    wait_status(8 * port + 1, 1'b1, 200);
+    wait_cycles(10);
+    sched[port].mode = SCHED_DIRECTED;
+    for (int index = 0; index < 64; index++) begin
+      sched[port].directed.push_back(5);
+    end
+    wait_cycles(6 + phase);
+    pause_set(port, 1, 1'b1);
+    wait_cycles(1);
+    start = cyc;
+    wait_status_clear(16'(1) << (8 * port + 1), 80, waited);
+    if (waited < 0) begin
+      fail($sformatf("egress %0d: paused queue 1 not trimmed in %0d cycles while the engine took requests",
+                     port, cyc - start));
+    end
+    if (sched[port].directed.size() == 0) begin
+      fail($sformatf("egress %0d: the request stream ended before the trims", port));
+    end
+    pause_set(port, 1, 1'b0);
+    wait_answered(400);
+    drain(600, 1'b1);
+    account($sformatf("trim beside a busy engine, egress %0d phase %0d", port, phase));
+  endtask
+
+  // Trimmed IPv4 packets of both egress ports, so from all four banks, with random TOS, total
+  // length and checksum, sent out under each of the 64 trim codepoints. Packets held in every
+  // other queue meanwhile must not be touched by the trim unit.
+  task automatic trim_rewrite_sweep();
+    tb_packet pkt;
+    int       waited;
+    int       trims_before;
+    reg_write(REG_TRIM_TIMEOUT, 32'd0);
+    reg_write(REG_TRIM_CTRL, 32'h00002e71);
+    mac[0].honor_xoff = 1'b1;
+    mac[1].honor_xoff = 1'b1;
+    sched[0].mode = SCHED_IDLE;
+    sched[1].mode = SCHED_IDLE;
+    pause_set(0, 1, 1'b1);
+    pause_set(1, 2, 1'b1);
+    for (int index = 0; index < 128; index++) begin
+      for (int port = 0; port < 2; port++) begin
+        pkt = new_packet((index + port) % 2, port, port == 0 ? 1 : 2, 1'b1, 64 + $urandom % 150, 1'b1);
+        pkt.scramble_header();
+        queue_packet(pkt);
+      end
+      // packets in every other queue, which stay there until the end
+      if (index % 32 == 3) begin
+        for (int port = 0; port < 2; port++) begin
+          for (int cls = 0; cls < 7; cls++) begin
+            if (cls != (port == 0 ? 1 : 2)) begin
+              pkt = new_packet((index + cls) % 2, port, cls, 1'b1, 64 + 40 * (cls % 3), 1'b1);
+              queue_packet(pkt);
+            end
+          end
+        end
+      end
+    end
+    wait_sent(3000);
+    wait_status_clear(16'h0402, 600, waited);
+    if (waited < 0) begin
+      fail("paused queues with timeout 0 not emptied by trim");
+    end
+    pause_set(0, 1, 1'b0);
+    pause_set(1, 2, 1'b0);
+    wait_cycles(20);
+    trims_before = trims_seen;
+    for (int dscp = 0; dscp < 64; dscp++) begin
+      reg_write(REG_TRIM_CTRL, 32'h00000071 | (32'(dscp) << 8));
+      for (int port = 0; port < 2; port++) begin
+        sched[port].mode = SCHED_DIRECTED;
+        sched[port].directed.push_back(7);
+        sched[port].directed.push_back(7);
+      end
+      wait_answered(200);
+    end
+    if (trims_seen - trims_before != 256) begin
+      fail($sformatf("%0d trimmed packets left under the 64 codepoints, expected 256", trims_seen - trims_before));
+    end
+    reg_write(REG_TRIM_CTRL, 32'h00002e71);
+    drain(1500, 1'b1);
+    account("trim codepoints in every bank");
+  endtask
+
   task automatic run_trim();
     tb_packet pkt;
     bit       empty;
@@ -2142,6 +2399,25 @@ module dbm_tb;
     end
     drain(600, 1'b1);
     account("requests around the timeout");
+
+    // timeouts on every lossless queue, then on lone queues
+    reg_write(REG_LOSSLESS_MASK, 32'h0000007f);
+    trim_every_queue(25);
+    trim_every_queue(0);
+    trim_pause_flicker(25);
+    reg_write(REG_LOSSLESS_MASK, 32'h0000000f);
+    trim_on_time(0, 3, 0);
+    trim_on_time(1, 0, 1);
+    trim_on_time(0, 2, 2);
+    trim_on_time(1, 3, 40);
+
+    // trim while the engine of the same port is busy
+    for (int port = 0; port < 2; port++) begin
+      trim_beside_engine(port, 0);
+      trim_beside_engine(port, 1);
+    end
+
+    trim_rewrite_sweep();
   endtask
 
   // queues
@@ -2243,6 +2519,179 @@ module dbm_tb;
     end
     drain(300, 1'b1);
     account("one queue at full rate");
+
+    queue_append_sweep();
+  endtask
+
+  // requests for one class on both egress ports until each is answered empty
+  task automatic flush_class(int cls);
+    bit done[2];
+    int empties_before[2];
+    done[0] = 1'b0;
+    done[1] = 1'b0;
+    for (int attempt = 0; attempt < 40 && !(done[0] && done[1]); attempt++) begin
+      for (int port = 0; port < 2; port++) begin
+        if (!done[port]) begin
+          empties_before[port] = sched[port].empties;
+          sched[port].mode = SCHED_DIRECTED;
+          sched[port].directed.push_back(cls);
+        end
+      end
+      wait_answered(200);
+      for (int port = 0; port < 2; port++) begin
+        if (sched[port].empties > empties_before[port]) begin
+          done[port] = 1'b1;
+        end
+      end
+    end
+    if (!(done[0] && done[1])) begin
+      fail($sformatf("queues of class %0d never answered empty", cls));
+    end
+  endtask
+
+  // Both ingress ports send single cells to the queues of one class, both to the same queue in
+  // the same cycle, while both engines ask for that class at their full rate. Lossless classes
+  // are paused with timeout 0, so trim pops in the cycles between the engine's pops, and the trim
+  // class gets trim appends besides. The queues stay a few packets long.
+  task automatic queue_stream(int cls);
+    tb_packet pkt;
+    int       pause_class;
+    int       waited;
+    pause_class = (cls == 7) ? 1 : cls;
+    for (int port = 0; port < 2; port++) begin
+      mac[port].honor_xoff = 1'b0;
+      sched[port].mode     = SCHED_DIRECTED;
+      pause_set(port, pause_class, 1'b1);
+    end
+    // two cycles to one egress port and two to the other, in four cycles of nine, which the
+    // pops can just keep up with
+    for (int cycle = 0; cycle < 160; cycle++) begin
+      for (int port = 0; port < 2; port++) begin
+        if (cycle % 9 < 4) begin
+          pkt = new_packet(port, (cycle / 2) % 2, (cls == 7 && cycle % 18 == 1) ? pause_class : cls, 1'b1,
+                           64, 1'b1);
+          queue_packet(pkt);
+        end
+        if (sched[port].directed.size() < 2 && cycle < 150) begin
+          sched[port].directed.push_back(cls);
+        end
+      end
+      wait_cycles(1);
+    end
+    wait_answered(400);
+    wait_status_clear(16'h0101 << pause_class, 200, waited);
+    if (waited < 0) begin
+      fail($sformatf("paused queues of class %0d with timeout 0 not trimmed", pause_class));
+    end
+    pause_set(0, pause_class, 1'b0);
+    pause_set(1, pause_class, 1'b0);
+    wait_cycles(24);
+    flush_class(cls);
+    flush_class(7);
+    if ((sch_qstat_nonempty & ((16'h0101 << cls) | (16'h0101 << pause_class) | 16'h8080)) != '0) begin
+      fail($sformatf("queue status %h after streams into class %0d", sch_qstat_nonempty, cls));
+    end
+  endtask
+
+  // Appends from both ingress ports to a queue of one to four packets that both engines drain
+  // at their full rate, swept over the cycle of the appends. One step is the case of a queue of
+  // A, B and C in which A and B are popped and D is appended in the cycle that C's refilled
+  // descriptor lands. Lossless classes are also paused with timeout 0, so trim pops the queue in
+  // the cycles between the engine's pops, and the trim class gets trim appends besides.
+  localparam int SWEEP_FIRST = -4;
+  localparam int SWEEP_LAST  = 8;
+  localparam int TRIM_LEAD   = 2;
+
+  task automatic queue_append_sweep();
+    tb_packet pkt;
+    int       base;
+    int       arrive;
+    int       pause_at;
+    int       pause_class;
+    int       waited;
+    int       requests;
+    trim_run = 1'b1;
+    reg_write(REG_LOSSLESS_MASK, 32'h0000007f);
+    reg_write(REG_TRIM_TIMEOUT, 32'd0);
+    reg_write(REG_TRIM_CTRL, 32'h00002e71);
+    for (int cls = 0; cls < 8; cls++) begin
+      queue_stream(cls);
+    end
+    for (int cls = 0; cls < 8; cls++) begin
+      pause_class = (cls == 7) ? 1 : cls;
+      for (int length = 1; length <= 4; length++) begin
+        for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset += (length < 3) ? 2 : 1) begin
+          if (verbose) begin
+            $display("%0d: append sweep, class %0d, %0d packets, offset %0d", cyc, cls, length, offset);
+          end
+          for (int index = 0; index < length; index++) begin
+            for (int port = 0; port < 2; port++) begin
+              pkt = new_packet((index + port) % 2, port, cls, 1'b1, 64, 1'b1);
+              queue_packet(pkt);
+            end
+          end
+          if (cls == 7) begin
+            for (int port = 0; port < 2; port++) begin
+              pkt = new_packet(port, port, pause_class, 1'b1, 64, 1'b1);
+              queue_packet(pkt);
+            end
+          end
+          wait_sent(100);
+          wait_cycles(14 + 2 * length);
+
+          // D and E from both ingress ports to egress 0's queue, F and G a cycle later to egress 1's
+          base     = cyc + 12;
+          arrive   = base + offset;
+          // the trim class gets its trim appends beside D and E, and the other classes are
+          // paused one to four cycles ahead of the engine's first request
+          pause_at = (cls == 7) ? arrive - TRIM_LEAD : base - 1 - (offset + 4) % 4;
+          requests = length + 2 + ((cls == 7) ? 1 : 0);
+          for (int port = 0; port < 2; port++) begin
+            mac[port].hold_until = arrive - 1;
+            pkt = new_packet(port, 0, cls, 1'b1, 64, 1'b1);
+            queue_packet(pkt);
+            pkt = new_packet(port, 1, cls, 1'b1, 64, 1'b1);
+            queue_packet(pkt);
+          end
+          while (cyc + 1 <= base || cyc + 1 <= pause_at) begin
+            if (cyc + 1 == base) begin
+              for (int port = 0; port < 2; port++) begin
+                sched[port].mode = SCHED_DIRECTED;
+                for (int index = 0; index < requests; index++) begin
+                  sched[port].directed.push_back(cls);
+                end
+              end
+            end
+            if (cyc + 1 == pause_at) begin
+              pause_set(0, pause_class, 1'b1);
+              pause_set(1, pause_class, 1'b1);
+            end
+            wait_cycles(1);
+          end
+          wait_answered(400);
+          wait_status_clear(16'h0101 << pause_class, 100, waited);
+          if (waited < 0) begin
+            fail($sformatf("paused queues of class %0d with timeout 0 not trimmed (offset %0d)", pause_class,
+                           offset));
+          end
+          pause_set(0, pause_class, 1'b0);
+          pause_set(1, pause_class, 1'b0);
+          wait_cycles(24);
+          flush_class(cls);
+          if (cls != 7) begin
+            flush_class(7);
+          end
+          if (sch_qstat_nonempty != '0) begin
+            fail($sformatf("queue status %h after a step of the append sweep (class %0d, %0d packets, offset %0d)",
+                           sch_qstat_nonempty, cls, length, offset));
+          end
+        end
+      end
+    end
+    reg_write(REG_LOSSLESS_MASK, 32'h0000000f);
+    trim_run = 1'b0;
+    drain(600, 1'b1);
+    account("appends swept against full-rate pops");
   endtask
 
   // bank conflicts and full banks
@@ -2264,6 +2713,34 @@ module dbm_tb;
         pulses = mac[0].credit_pulses + mac[1].credit_pulses;
       end
     end
+  endtask
+
+  // Both ingress ports write into one egress port's home banks while that port reads them at
+  // its full rate, so the pair stays almost full: its banks have few free indices left, and
+  // their write buffers fill behind the reads. Steering must still find every cell a bank with
+  // an index and an entry, and no cell may be lost or written twice.
+  task automatic home_pair_nearly_full(int destination);
+    tb_packet pkt;
+    for (int port = 0; port < 2; port++) begin
+      mac[port].honor_xoff = 1'b0;
+      sched[port].mode     = SCHED_IDLE;
+    end
+    for (int index = 0; index < 120; index++) begin
+      pkt = send_packet(index % 2, destination, index % 4, 64 * (1 + index % 7));
+    end
+    wait_sent(1500);
+    sched[destination].mode    = SCHED_EAGER;
+    sched[destination].classes = 8'h0f;
+    for (int cycle = 0; cycle < 500; cycle++) begin
+      wait_cycles(1);
+      for (int port = 0; port < 2; port++) begin
+        if (mac[port].fifo.size() < 2) begin
+          pkt = send_packet(port, destination, $urandom % 4, ($urandom % 3 == 0) ? 64 : 64 * (2 + $urandom % 6));
+        end
+      end
+    end
+    drain(4000, 1'b1);
+    account($sformatf("home banks of egress %0d nearly full", destination));
   endtask
 
   task automatic run_conflict();
@@ -2356,6 +2833,9 @@ module dbm_tb;
     wait_cycles(20);
     drain(4000, 1'b1);
     account("full buffer");
+
+    home_pair_nearly_full(1);
+    home_pair_nearly_full(0);
   endtask
 
   // resets
@@ -2711,7 +3191,7 @@ module dbm_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
-    max_cycles = 20000;
+    max_cycles = 60000;
     $display("run %s, clock period %0.3f ns", test_name, period_ns);
     main();
     finish_run();

@@ -52,23 +52,40 @@ package dbm_tb_pkg;
     return ~sum[15:0];
   endfunction
 
-  // cell 0 of a trimmed IPv4 packet as it must leave the bank
+  // ones' complement sum with end-around carry
+  function automatic logic [15:0] ones_add(logic [15:0] a, logic [15:0] b);
+    logic [16:0] sum;
+    sum = {1'b0, a} + {1'b0, b};
+    return sum[15:0] + 16'(sum[16]);
+  endfunction
+
+  // Cell 0 of a trimmed IPv4 packet as it must leave the bank. The checksum follows the update
+  // rule HC' = ~(~HC + ~m + m') for the TOS word and the total length word, so a header whose
+  // checksum was not valid to begin with is still predicted exactly.
   function automatic logic [511:0] trimmed_cell(logic [511:0] value_cell, bit ipv4, logic [5:0] dscp);
     logic [511:0] result;
-    logic [15:0]  total_length;
-    logic [15:0]  checksum;
+    logic [15:0]  old_word;
+    logic [15:0]  new_word;
+    logic [15:0]  old_length;
+    logic [15:0]  new_length;
+    logic [15:0]  sum;
     result = value_cell;
     if (ipv4) begin
-      result = set_byte(result, 15, {dscp, value_cell[8*15 +: 2]});
-      total_length = {cell_byte(value_cell, 16), cell_byte(value_cell, 17)};
-      if (total_length > 16'd50) begin
-        total_length = 16'd50;
-      end
-      result = set_byte(result, 16, total_length[15:8]);
-      result = set_byte(result, 17, total_length[7:0]);
-      checksum = ipv4_checksum(result);
-      result = set_byte(result, 24, checksum[15:8]);
-      result = set_byte(result, 25, checksum[7:0]);
+      old_word   = {cell_byte(value_cell, 14), cell_byte(value_cell, 15)};
+      new_word   = {cell_byte(value_cell, 14), dscp, value_cell[8*15 +: 2]};
+      old_length = {cell_byte(value_cell, 16), cell_byte(value_cell, 17)};
+      new_length = (old_length > 16'd50) ? 16'd50 : old_length;
+      sum = ~{cell_byte(value_cell, 24), cell_byte(value_cell, 25)};
+      sum = ones_add(sum, ~old_word);
+      sum = ones_add(sum, new_word);
+      sum = ones_add(sum, ~old_length);
+      sum = ones_add(sum, new_length);
+      sum = ~sum;
+      result = set_byte(result, 15, new_word[7:0]);
+      result = set_byte(result, 16, new_length[15:8]);
+      result = set_byte(result, 17, new_length[7:0]);
+      result = set_byte(result, 24, sum[15:8]);
+      result = set_byte(result, 25, sum[7:0]);
     end
     return result;
   endfunction
@@ -184,6 +201,27 @@ package dbm_tb_pkg;
         value_cell = set_byte(value_cell, 12, 8'h88);
         value_cell = set_byte(value_cell, 13, 8'hb5);
       end
+      cells[0] = value_cell;
+    endfunction
+
+    // Random TOS, total length and checksum in an IPv4 header. The block checks none of them,
+    // and the rewrite must still follow its rule. A checksum of 0xFFFF is avoided because its
+    // complement is the one zero whose sum keeps the other representation.
+    function void scramble_header();
+      logic [511:0] value_cell;
+      logic [15:0]  total_length;
+      logic [15:0]  checksum;
+      if (!ipv4) begin
+        return;
+      end
+      value_cell = cells[0];
+      total_length = ($urandom % 5 == 0) ? 16'($urandom % 51) : 16'($urandom);
+      checksum = 16'($urandom % 16'hffff);
+      value_cell = set_byte(value_cell, 15, 8'($urandom));
+      value_cell = set_byte(value_cell, 16, total_length[15:8]);
+      value_cell = set_byte(value_cell, 17, total_length[7:0]);
+      value_cell = set_byte(value_cell, 24, checksum[15:8]);
+      value_cell = set_byte(value_cell, 25, checksum[7:0]);
       cells[0] = value_cell;
     endfunction
 
