@@ -1,0 +1,144 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) for setup
+and at the fast corner for hold, with 5% OCV and 25 ps and 8 ps of uncertainty. Area is the
+standard-cell area without taps. A dash means the stage or figure was not reached.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 12 10 14 9 9 9 9 8 14
+
+   * - Run
+     - Level, depth
+     - Stage
+     - Commit or state
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells, area
+   * - r01
+     - bank, 4
+     - placed
+     - 4ee333b
+     - -86.3
+     - -1.26
+     - -
+     - -
+     - -
+     - 13,420, 2,257 um2
+   * - r02
+     - top, 4
+     - placed
+     - e6c271c
+     - -155
+     - -16.1
+     - -
+     - -
+     - -
+     - 66,669 (49,949 synthesized)
+   * - r03
+     - top, 4
+     - bench
+     - b15f56f
+     - -
+     - -
+     - -
+     - -
+     - -
+     - writes 1.882 a cycle
+   * - r04
+     - bank, 4
+     - final
+     - cff519b
+     - +20.9
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 16,107, 6.0% hold buffers
+   * - r04
+     - top, 4
+     - global route
+     - cff519b
+     - -438.9
+     - -327
+     - -159.3
+     - 8,079 over margin
+     - -
+     - 59,301
+   * - r05
+     - top, 6
+     - bench
+     - 1221959
+     - -
+     - -
+     - -
+     - -
+     - -
+     - writes 1.960, reads 1.955
+   * - r06
+     - bank, 6
+     - final
+     - f06d09a
+     - +40.4
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 17,580, 2,984 um2
+   * - r06
+     - top, 6
+     - placed
+     - f06d09a
+     - +31.2
+     - 0
+     - -
+     - -
+     - -
+     - 53,005, 8,098 um2 (35,530 synthesized)
+   * - r07
+     - top, 6
+     - mutants
+     - 1221959
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 22 of 30 and 15 of 20 caught
+   * - r08
+     - top, 6
+     - final
+     - fd1fdc0
+     - -298.8
+     - -26.6
+     - +9.2
+     - none short
+     - 0
+     - 73,077, hold buffers 7.2%
+   * - r09
+     - top, 6
+     - mutants
+     - 9a44881
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 26 of 30 and 19 of 20 caught
+   * - r10
+     - bank, 6
+     - whole sign-off
+     - 9a44881
+     - +43.9
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 13,900 synthesized, 2,984 um2; IR 1.52%
+
+Each run that decided something has a record in this folder, in the file whose name begins with
+the run's id.
