@@ -10,8 +10,8 @@ ci-model:
 
 # A run of signoff empties its folder, so each gets its own.
 ci-bench:
-	signoff run signoff/dbm_bank.toml --only lock,design,bench,mutants --out build/signoff/ci_bank
-	signoff run signoff/dbm_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top
+	signoff run signoff/dbm_bank.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_bank
+	signoff run signoff/dbm_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_top
 
 # The bank is judged on its placed layout, the top on its synthesized netlist.
 ci-early: build/dbm_bank/def/3_place.def build/dbm_top/synth/netlist.v bank-views
