@@ -1,13 +1,15 @@
-# Flat timing of the top with its four banks, one corner a session
+# Flat timing of the top with its four banks, one corner and mode a session
 # The top's and the bank's final netlists are linked into one design, each bank reads the bank's
-# extracted parasitics under its own instance path, and the top's functional constraints are read
-# with the clock tree built. The slow corner gives setup, the fast corner hold, and each gives
-# the insertion and skew of clk over every flop and SRAM clock pin of both levels.
+# extracted parasitics under its own instance path, and the top's constraints of the mode are read
+# with the clock tree built. The slow corner gives setup, the fast corner hold, and in the
+# functional mode each gives the insertion and skew of clk over every flop and SRAM clock pin of
+# both levels.
 #   FLAT_CORNER        slow or fast
+#   FLAT_MODE          func or shift
 #   FLAT_LIBS          the corner's Liberty files (cells and SRAMs, not the bank's own views)
 #   FLAT_TOP_NETLIST   FLAT_TOP_SPEF     the routed top
 #   FLAT_BANK_NETLIST  FLAT_BANK_SPEF    the routed bank
-#   FLAT_SDC           the top's functional constraints
+#   FLAT_SDC           the top's constraints of that mode
 #   FLAT_REPORT        where the paths go; the figures are appended to FLAT_SUMMARY
 
 proc fail {message} {
@@ -18,6 +20,10 @@ proc fail {message} {
 set corner $::env(FLAT_CORNER)
 if {$corner ni {slow fast}} {
   fail "unknown corner '$corner'"
+}
+set mode $::env(FLAT_MODE)
+if {$mode ni {func shift}} {
+  fail "unknown mode '$mode'"
 }
 foreach name {FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_BANK_NETLIST FLAT_BANK_SPEF FLAT_SDC} {
   if {![info exists ::env($name)] || ![file readable $::env($name)] || [file size $::env($name)] == 0} {
@@ -127,9 +133,9 @@ if {![dict exists $by_level all] || [llength [dict get $by_level all]] < 1000} {
 }
 
 set lines {}
-lappend lines [format "%s %s: worst slack %.1f ps, total negative slack %.1f ps" $corner $kind \
+lappend lines [format "%s %s %s: worst slack %.1f ps, total negative slack %.1f ps" $mode $corner $kind \
   $worst_slack $total_slack]
-foreach level [concat all top $banks] {
+foreach level [expr {$mode eq "func" ? [concat all top $banks] : {}}] {
   set values [dict get $by_level $level]
   set low [tcl::mathfunc::min {*}$values]
   set high [tcl::mathfunc::max {*}$values]

@@ -26,17 +26,18 @@ targets-fault: build/dbm_bank/def/3_place.def flow/check_targets.tcl
 	  grep FAIL build/dbm_bank/fault/targets.txt; echo "targets-fault: the turned SRAM was caught"; \
 	fi
 
-# Flat timing of the routed top with its four banks on extracted parasitics, one corner a run
+# Flat timing of the routed top with its four banks on extracted parasitics, one corner and mode
+# a run
 .PHONY: flat-timing
 flat_libs = $(filter-out %/dbm_bank_slow.lib %/dbm_bank_fast.lib,$(sort \
   $(call orfs_variable,dbm_bank,$(1)) $(call orfs_variable,dbm_top,$(1))))
 
-# $(call flat_corner,CORNER,LIB_VARIABLE)
-flat_corner = FLAT_CORNER=$(1) FLAT_LIBS='$(call flat_libs,$(2))' \
+# $(call flat_corner,CORNER,LIB_VARIABLE,MODE)
+flat_corner = FLAT_CORNER=$(1) FLAT_MODE=$(3) FLAT_LIBS='$(call flat_libs,$(2))' \
   FLAT_TOP_NETLIST=$(call RESULTS,dbm_top)/6_final.v FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
   FLAT_BANK_NETLIST=$(call RESULTS,dbm_bank)/6_final.v FLAT_BANK_SPEF=$(FLAT_BANK_SPEF) \
-  FLAT_SDC=constraints/dbm_top_func.sdc FLAT_REPORT=build/flat/$(1).rpt FLAT_SUMMARY=build/flat/summary.txt \
-  sta -no_init -exit flow/flat_timing.tcl > build/flat/$(1).log 2>&1 || { tail -5 build/flat/$(1).log; exit 1; }
+  FLAT_SDC=constraints/dbm_top_$(3).sdc FLAT_REPORT=build/flat/$(3)_$(1).rpt FLAT_SUMMARY=build/flat/summary.txt \
+  $(call layout_script,flow/flat_timing.tcl) > build/flat/$(3)_$(1).log 2>&1 || { tail -5 build/flat/$(3)_$(1).log; exit 1; }
 
 # Extraction writes one SPEF a level, which serves both corners.
 FLAT_TOP_SPEF ?= $(call RESULTS,dbm_top)/6_final.spef
@@ -44,6 +45,8 @@ FLAT_BANK_SPEF ?= $(call RESULTS,dbm_bank)/6_final.spef
 
 flat-timing: flow/flat_timing.tcl
 	@rm -rf build/flat && mkdir -p build/flat
-	@$(call flat_corner,slow,SLOW_LIB_FILES)
-	@$(call flat_corner,fast,FAST_LIB_FILES)
+	@$(call flat_corner,slow,SLOW_LIB_FILES,func)
+	@$(call flat_corner,fast,FAST_LIB_FILES,func)
+	@$(call flat_corner,slow,SLOW_LIB_FILES,shift)
+	@$(call flat_corner,fast,FAST_LIB_FILES,shift)
 	@cat build/flat/summary.txt
