@@ -124,3 +124,11 @@ endef
 
 space := $(empty) $(empty)
 comma := ,
+
+# The simulator, in four states from X without timing, with the kit's cell models as a library:
+# $(call simulate,TOP,DEFINES,FILES,PLUSARGS,LOG). It exits non-zero on an error or a failed
+# assertion. A file given among FILES takes the place of the library's cell of the same name.
+SIMULATOR := poppy
+simulate = $(SIMULATOR) sim -nospecify --threads $(THREADS) --build-threads $(THREADS) \
+  $(foreach name,$(2),-D$(name)) $(foreach model,$(SIM_CELL_MODELS),-v $(model)) \
+  --top $(1) $(3) $(4) > $(5) 2>&1
