@@ -15,6 +15,7 @@ export PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
 
 include model/model.mk
 include flow/targets.mk
+include flow/checks.mk
 include ci.mk
 .DELETE_ON_ERROR:
 .SECONDARY:
