@@ -327,31 +327,33 @@ Specification, section Resets, lists what every port does during each reset.
 Floorplan
 =========
 
-The outline is an L in a bounding box of 590 by 272 um. The egress scheduler of this pipe fills a
-notch about 295 um wide and 40 um deep in the northeast quarter. The floorplan follows the data
-flow. Writes come in at the west edge and run east along a north strip, each bank takes its writes
-and commands on its north edge and gives read data on its south edge, and read data runs along a
-south strip to the egress pins on the south edge.
+The outline is an L in a bounding box of 597.24 by 276.48 um, 152,271 um2 in all. The egress
+scheduler of this pipe fills a notch 297.54 um wide and 43.2 um deep in the northeast quarter. The
+floorplan follows the data flow. Writes come in at the west edge and run east along a north strip,
+each bank takes its writes and commands on its north edge and gives read data on its south edge,
+and read data runs along a south strip to the egress pins on the south edge.
 
 .. code-block:: text
 
-     272 +------------------------------+
-         | core band (40 um)            |   notch (egress scheduler)
-     232 +------------------------------+-----------------------------+
-     ig  | north strip (56 um)                                        |
-     176 +-------------+-+-------------+-+-------------+-+-------------+
+  276.48 +------------------------------+
+         | core band (43.2 um)          |   notch (egress scheduler)
+  233.28 +------------------------------+-----------------------------+
+     ig  | north strip (56.16 um)                                     |
+  177.12 +-------------+-+-------------+-+-------------+-+-------------+
          |    bank 0   | |    bank 1   | |    bank 2   | |    bank 3   |
-         |  135 x 135  | |             | |             | |             |
-      41 +-------------+-+-------------+-+-------------+-+-------------+
-         | south strip (41 um)                                        |
+         | 133.92 sq.  | |             | |             | |             |
+   43.20 +-------------+-+-------------+-+-------------+-+-------------+
+         | south strip (41.04 um)                                     |
        0 +------------------------------------------------------------+
                 eg0                              eg1
-         0                            295                           590
+         0                          299.70                        597.24
 
-From south to north the heights are the south strip (41 um), the banks (135 um), the north strip
-(56 um) and the core band (40 um), 272 um in all. Across, four banks of 135 um with three channels
-of 12 um take 576 um, and about 7 um at each end between the outer banks and the outline keeps the
-top's rows and power connections, which gives 590 um.
+From south to north the heights are a 1.08 um margin, the south strip (41.04 um), the banks
+(133.92 um), the north strip (56.16 um) and the core band (43.2 um), with another 1.08 um margin
+inside the outline. Across, four banks of 133.92 um stand between five channels of 11.88 um (one at
+each end and three between banks), inside 1.08 um margins, which gives 597.24 um. The bank's square
+comes from its synthesized netlist at 53% utilization, and the layout scripts derive the outline
+from the bank's abstract, so these figures follow the bank.
 
 Banks
 -----
@@ -383,7 +385,9 @@ runs in the channels and over the banks on M7.
 
 The core band lies above the north strip in the west leg, on the north edge next to the PFC and AHB
 pins. It holds the descriptor SRAMs, the queue manager, admission, trim and the AHB registers. Its
-40 um take the descriptor SRAMs standing upright (33.6 um) with a row of cells along them. The
+43.2 um take the descriptor SRAMs standing upright (33.6 um) against the north edge, and keep
+8.5 um of rows under them open on every layer, so the queue manager can cross the band on M2 and
+M4 along its whole length. The
 dequeue engines sit at its east end, next to the notch's inner corner where the scheduler pins are.
 
 Pins
@@ -424,8 +428,11 @@ Power grid
 
 Each bank has cell rails on M1 and M2 and straps on M5 and M6, and its M6 straps are its supply
 pins. The top adds the same rails and straps in its own areas, a mesh on M8 and M9 over the whole
-outline, and via stacks through M7 onto the banks' M6 straps. M7 carries no power except those
-stacks, so the top's signals keep it. The mesh is fed on M9 at the chip's bump sites.
+outline, and M7 straps every 10.8 um, which join the banks' M6 straps where they cross them and
+leave the top's signals most of M7. The mesh is fed on M9 at the chip's bump sites. We take them as
+a 43.2 um array with supply and ground bumps alternating like a chessboard, so each rail has a
+bump every 61 um along the diagonals, and each bump's 16 um pad stands on an M9 strap of its own
+net. The sign-off configuration of the top feeds each pad at three points on that strap.
 
 The requirement allows 3% static IR drop per rail. Because a bank's drop adds to the top's, we
 share it out as 1.0% inside a bank and 2.0% from the bumps to the bank pins and the top's cells. At
@@ -679,7 +686,8 @@ utilization (cells and macros over the core) a bank needs 9,500 / 0.53 = 17,900 
 square of 134 um. We plan 135 x 135 um, which also gives four slices of 34 um for the four SRAMs.
 The bank came out much smaller than the estimate (see Sizing), so the layout scripts size its square
 from the synthesized netlist at 53% and derive the outline from it. At depth 4 that gave a bank of
-128.52 um and an outline of 570.24 by 259.2 um. The layout at depth 6 has not been run yet.
+128.52 um and an outline of 570.24 by 259.2 um. At depth 6 the bank is 133.92 um square and the
+outline 597.24 by 276.48 um.
 
 
 Sizing
