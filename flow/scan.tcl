@@ -113,16 +113,6 @@ proc scan_output_pin {port} {
   return $bterm
 }
 
-# The input pin of a block instance that a scan-in port feeds, such as a partition's scan input
-proc scan_block_load {port} {
-  foreach iterm [[scan_input_net $port] getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      return $iterm
-    }
-  }
-  utl::error FLW 904 "Scan input $port feeds no block instance."
-}
-
 # A net left with a tie cell as its only pin goes, with the tie cell.
 proc scan_remove_tie {net} {
   if {$net == "NULL" || [$net getBTermCount] > 0 || [$net getITermCount] != 1} {
@@ -135,15 +125,31 @@ proc scan_remove_tie {net} {
   }
 }
 
-# Stitches one chain: the scan-in port feeds the first flop, each flop's output feeds the next
-# scan input, and the last output drives the chain's end, which is a scan-out port (tied low in
-# the RTL) or a block's scan input (as an iterm).
+# The net that a block instance's scan output drives towards a scan-out port, such as the last
+# partition's scan output in a chain that the RTL joins from scan_in to scan_out
+proc scan_block_output {port} {
+  set pin [scan_output_pin $port]
+  set net [$pin getNet]
+  set driver [$net getFirstOutput]
+  if {$driver == "NULL" || ![[[$driver getInst] getMaster] isBlock]} {
+    utl::error FLW 905 "Scan output $port is not driven by a block instance."
+  }
+  return $net
+}
+
+# Stitches one chain: the chain's start (a scan-in port, or a net as an odb object) feeds the
+# first flop, each flop's output feeds the next scan input, and the last output drives the
+# chain's end, which is a scan-out port or a block's scan input (as an iterm).
 proc stitch_scan_chain {scan_in chain_end flops} {
   regexp {_([A-Z]+)$} [[[lindex $flops 0] getMaster] getName] -> vt
-  set net [scan_input_net $scan_in]
-  if {$net == [[[ord::get_db_block] findBTerm $scan_in] getNet]} {
-    scan_port_buffer $scan_in $vt
+  if {[string match *dbNet* $scan_in]} {
+    set net $scan_in
+  } else {
     set net [scan_input_net $scan_in]
+    if {$net == [[[ord::get_db_block] findBTerm $scan_in] getNet]} {
+      scan_port_buffer $scan_in $vt
+      set net [scan_input_net $scan_in]
+    }
   }
   foreach inst $flops {
     scan_connect [$inst findITerm SI] $net
