@@ -30,6 +30,7 @@
     "rtl/dbm_sync.sv",
     "rtl/dbm_top.sv",
     "rtl/dbm_trim.sv",
+    "rtl/dbm_wr_stage.sv",
     "rtl/dbm_wr_track.sv"
   ],
   "inc": [],

@@ -27,11 +27,14 @@ are in tb/unit. A row says so where its test or run does not exist or has not be
        registers). At depth 2 a port holds 4 credits and carries at most 0.8 cells a cycle, 1.6
        writes a cycle for both.
      - misses the 1.96 target
-     - The credit loop is held to 5 cycles and the throughput model is closed-loop with the loop
-       in. Depths 2 and 3 are ruled out (1.333 and 1.800 writes a cycle), and depth 6 gives each
-       port 12 credits.
-     - throughput model (1.960 at depth 6), bench run workload (1.960 writes a cycle, lone-cell
-       credit return 5 cycles). No run record of the loop yet.
+     - The credit loop is held to 5 cycles through banks 0 and 1, and to 6 through banks 2 and 3,
+       which take their writes through the write stage. The throughput model is closed-loop with
+       the loop in. Depths 2 and 3 are ruled out (1.333 and 1.800 writes a cycle), and depth 6 gives
+       each port 12 credits.
+     - throughput model (1.960 at depth 6, also with the far banks' longer loop), bench run
+       workload (1.960 writes a cycle, lone-cell credit return 5 cycles through bank 0 or 1),
+       ingress unit bench (loop of 5 cycles through banks 0 and 1, 6 through banks 2 and 3). No run
+       record of the loop yet.
    * - O2
      - With random destinations about 5% of cells spill into the other bank pair, and half of
        their reads meet the other port's read. An egress port at line rate has 2% slack, so reads
@@ -39,7 +42,7 @@ are in tb/unit. A row says so where its test or run does not exist or has not be
      - misses the target under random traffic
      - The workload is defined with evenly spread destinations, where depth 6 gives 1.96. The
        shortfall with random destinations is stated as a limitation (Design Specification, Sizing).
-     - bench runs workload and random (random 1.960 writes and 1.904 reads a cycle while the
+     - bench runs workload and random (random 1.960 writes and 1.894 reads a cycle while the
        buffer fills), throughput model (1.891 at depth 6)
    * - O3
      - A one-cell packet waits 18 to 28 cycles behind reads in bank 0, while the scheduler can ask
@@ -204,3 +207,16 @@ fix changed the specification.
      - Two plain flops follow each synchronizer, so its assertion is synchronous as well as its
        release.
      - bench runs core_reset and fabric_reset, sign-off crossing check (not run yet)
+
+
+Changes not yet reviewed
+========================
+
+The write stage for banks 2 and 3 (Design Specification, Strips and core band) changed the
+architecture after both reviews, because the routed top missed setup on the write buses to bank 3.
+It lengthens the credit loop through banks 2 and 3 to 6 cycles and delays their write-done and
+link-done strobes by a cycle. It has not been reviewed yet. What covers it so far is the bench with
+all its runs, the ingress unit bench's loop count of 5, 5, 6 and 6 cycles for banks 0 to 3, the
+throughput model's rows with the longer loop, and the assertions that no two cells on their way to
+one bank hold one index and that steering never counts more cells on their way than a bank has
+empty entries and queued indices.

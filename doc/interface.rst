@@ -210,8 +210,8 @@ table has min(16, 2 x ``WB_DEPTH`` + 4) = 16 slots, and a packet keeps its slot 
 on to its queue, so credits can pause while many short packets wait to be appended. The credits of
 the two ports are independent, and either port may get a credit in consecutive cycles.
 
-The credit loop takes 5 cycles from the SRAM write that frees an entry to the capture of a new cell
-into it.
+The credit loop takes 5 cycles from the SRAM write that frees an entry in bank 0 or 1 to the capture
+of a new cell into it, and 6 cycles for bank 2 or 3, whose write buses pass one more register.
 
 .. list-table::
    :header-rows: 1
@@ -229,7 +229,9 @@ into it.
    * - t+4
      - steering picks a bank and an index, and the steering register loads
    * - t+5
-     - ``wr<p>_en`` is at the bank, which captures the cell into entry E
+     - ``wr<p>_en`` is at bank 0 or 1, which captures the cell into entry E
+   * - t+6
+     - ``wr<p>_en`` is at bank 2 or 3, which captures the cell into entry E
 
 After a core reset no credit comes until every bank has filled its queue of free indices (STATUS
 bit 0). The first credits come within 16 cycles of ``rst_n`` rising.
@@ -889,8 +891,9 @@ Allocation
 
 ``alloc_index`` shows up to six free indices. At the end of every cycle the bank removes as many
 entries from the front as it got cells (``wr0_en`` plus ``wr1_en``), and port 0's cell takes the
-first. The top's write register is one cycle ahead of that removal, so the top skips the entries it
-used in the previous cycle. The bank refills at least one entry a cycle from its bitmap while free
+first. The top's write register is one cycle ahead of that removal for banks 0 and 1 and two cycles
+ahead for banks 2 and 3, so the top skips the entries of the cells that it has sent and the bank
+has not yet taken. The bank refills at least one entry a cycle from its bitmap while free
 cells remain. A cell freed in cycle t counts in ``alloc_free`` from t+2, may enter the queue from
 t+2, and enters it by t+3 if the queue has room. After reset ``wr_done``, ``lk_done`` and
 ``rd_block`` are low, ``wb_free`` is 6, ``alloc_count`` is 0 and ``alloc_free`` is 256, and the queue

@@ -352,10 +352,13 @@ priority when both engines want one bank.
 The credit loop is counted from the cycle t in which a bank writes a cell and frees its entry. With
 a 5-cycle loop the credit is at the MAC in t+2, the cell is sent in t+2 and captured into the entry
 in t+4, so the entry is written again at t+5 at the earliest. The 6-cycle loop adds one cycle at
-the MAC, as when the MAC sends only in the cycle after it sees the credit.
+the MAC, as when the MAC sends only in the cycle after it sees the credit. The RTL's loop is that
+one, and its write stage puts one more register between steering and banks 2 and 3. The rows with
+the loop 6/7 run the 6-cycle loop with that stage (``far_stage``), so cells for banks 2 and 3 are
+captured a cycle later and steering counts them as on their way for two cycles.
 
 The table below is the output of ``make throughput`` (seed 1, six pre-allocated indices a bank,
-50,000 cycles of warm-up, then a window of 150,000 cycles, 36 s on two processes). Figures are
+50,000 cycles of warm-up, then a window of 150,000 cycles, on two processes). Figures are
 writes per cycle, and reads equal writes within 0.001 in every case.
 
 .. list-table::
@@ -382,6 +385,13 @@ writes per cycle, and reads equal writes within 0.001 in every case.
      - 1.960
      - 1.960
      - 1.960
+   * - even
+     - 6/7
+     - 1.143
+     - 1.551
+     - 1.839
+     - 1.960
+     - 1.960
    * - random
      - 5
      - 1.382
@@ -396,6 +406,13 @@ writes per cycle, and reads equal writes within 0.001 in every case.
      - 1.822
      - 1.922
      - 1.910
+   * - random
+     - 6/7
+     - 1.136
+     - 1.542
+     - 1.782
+     - 1.906
+     - 1.912
 
 ``WB_DEPTH`` is 6, the depth that brings the bank nearest its cell estimate (see Sizing in the
 Deming-BM Design Specification), and it holds 1.96 writes a cycle with evenly spread destinations,
@@ -405,6 +422,13 @@ with a 5-cycle loop), because their credits cover too little of the loop. Agains
 free cells, the index queue changes none of the even figures and moves the random ones at depths 5
 and 6 by 0.007 at most, because a bank that takes two cells in a cycle gets only one index back a
 cycle.
+
+With the write stage depth 6 still gives 1.960 writes a cycle, and depth 5 as well, while depth 4
+falls to 1.839 because its credits no longer cover the longer loop. At depth 6 the reads come to
+1.959 and the buffer grows to 351 cells by the end of the window, against 34 without the stage.
+Writes to banks 2 and 3 wait longer behind reads (4.9 cycles on average against 2.7, and 0.7% of
+the reads are held back for a starving write), because the model's steering prefers the bank that
+is not read in the current cycle, and a far cell reaches its bank a cycle later than the others.
 
 With random destinations no depth reaches 1.96, and depth 6 gives 1.891 with a 5-cycle loop and
 1.910 with a 6-cycle loop. A burst of packets for one egress port fills its home banks' buffers, 4

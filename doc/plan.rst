@@ -41,10 +41,12 @@ in-order read ports meet on one of four banks a quarter of the time, which we es
 1.78 reads a cycle whatever the buffer depth.
 
 The cell index comes from a short queue of six free indices (``ALLOC_DEPTH``) that each bank refills
-from its free-cell bitmap, one index a cycle. The cell waits in the bank's write buffer and is
-written to the cell SRAMs in a cycle when the bank is not read. A write that has waited 16 cycles
-takes its bank ahead of a read, so no entry starves. Each bank returns a write-done strobe for every
-cell and link it writes.
+from its free-cell bitmap, one index a cycle. The steering registers drive the write and link-write
+buses into banks 0 and 1 directly. Banks 2 and 3 take them from the write stage halfway along the
+north strip, a cycle later, so a cell for bank 2 or 3 reaches its bank two cycles after steering. The cell waits in
+the bank's write buffer and is written to the cell SRAMs in a cycle when the bank is not read. A
+write that has waited 16 cycles takes its bank ahead of a read, so no entry starves. Each bank
+returns a write-done strobe for every cell and link it writes.
 
 A packet is appended to its queue only when all its cells and links are written, and only after
 every older packet of the same ingress port has been appended. The first rule means a read never
@@ -69,8 +71,26 @@ leaves a write buffer for the SRAM, or at once when admission drops the cell.
 
 The credit loop runs from the SRAM write that frees an entry through the write-done strobe, the
 credit register, the MAC, the ingress register and the steering register to the bank capture that
-fills the entry again. It takes 5 cycles, the most we allow, and the Interface Specification gives
-its cycle-by-cycle timing. The loop and the depth together set the throughput (see Sizing below).
+fills the entry again. It takes 5 cycles through banks 0 and 1 and 6 through banks 2 and 3, whose
+cells also pass the write stage, and the Interface Specification gives its cycle-by-cycle timing.
+The plan allowed 5 cycles. We gave the far banks one more because the write buses missed setup by
+about 300 ps on their way to bank 3 in the routed top (see Floorplan), and at our depth the longer
+loop still gives 1.96 writes a cycle (see Sizing below).
+
+A bank's status shows a cell only from the cycle after its capture, so steering counts a cell as
+on its way until then. That is one cycle for banks 0 and 1 and two for banks 2 and 3, the write
+register and then the stage. Steering keeps its own copy of the stage's enables for this. For a far
+bank the candidate index of a new cell skips the indices of every cell on its way, the room and
+fill counts subtract them, and the credit count subtracts the cells in the stage as well as those in
+the write registers. A far bank can thus have four cells on their way and two more being steered,
+six in all, which its six queued indices just cover. Steering counts every cell in the stage, so
+a credit still stands for an entry with room and an index.
+
+Because a far bank takes a new cell a cycle later, it also writes one more buffered cell to its
+SRAMs before then. Its write in the cycle of the status is known exactly, since a bank writes
+whenever it holds a cell and is not read, so steering counts that entry as room of a far bank.
+Without it the far banks look full a cycle longer than the others, and steering spills more of
+their cells into the other pair, where they cost reads.
 
 Links
 -----
@@ -198,6 +218,9 @@ Units and memories
    * - ``dbm_regs``
      - AHB-Lite slave, clock-domain crossing, configuration registers and counters
      - core band, beside the AHB pins
+   * - ``dbm_wr_stage``
+     - write stage, both write buses and both link-write buses registered again for banks 2 and 3
+     - north strip, above the channel between banks 1 and 2
    * - ``dbm_top``
      - reset synchronizers, a reset register and a trim codepoint register for each bank, the
        units above
@@ -372,9 +395,24 @@ Strips and core band
 The north strip runs above all four banks, from the ingress registers at the west end to bank 3.
 It carries both write buses, the link writes, the read commands and the bank status back to
 steering, and under the notch it is the only way to banks 2 and 3. The dequeue issue registers sit
-in it beside each bank's read-command pins. The south strip runs below the banks and holds the
-egress muxes and egress registers. Each half of the south strip first picks between its own two
-banks, so only two 512-bit words cross between the halves.
+in it beside each bank's read-command pins.
+
+The write stage sits in the north strip above the channel between banks 1 and 2. The steering
+registers drive both buses east to banks 0 and 1 and the stage, and the stage drives them on to
+banks 2 and 3, so no write bus runs more than about 300 um and every cut of the strip carries one
+set of buses. Without the stage each 512-bit bus ran 450 to 520 um to bank 3, and the routed nets
+detoured and missed setup by about 300 ps. A second copy of the buses from the west end would have
+doubled the wires in the west half of the strip, whose height is set for one set. The link writes
+pass the stage too, because flat timing of the same layout had them 62 to 146 ps short at bank 3. A
+link only has to be written before the bank's own link-done strobe, which then comes a cycle later
+and delays the packet's append by as much. The flops of the kit have an inverted
+output alone, and a third register between the ingress pins and a bank cannot keep the polarity of
+the data without an inverter. The stage's registers therefore take each bus as it comes, and one
+inverter a bit follows each of them and drives the east half of the bus.
+
+The south strip runs below the banks and holds the egress muxes and egress registers. Each half of
+the south strip first picks between its own two banks, so only two 512-bit words cross between the
+halves.
 
 The strips lie between the banks and the outline, so they are not channels, and their height comes
 from their track count (see Budgets). The gaps between banks are channels of 12 um at most. Over a
@@ -594,8 +632,8 @@ Bank port budgets
 
 The bank has one set of port budgets for all four placements. Each figure is the part of a
 crossing stage that lies outside the bank, counted from the mean clock arrival at the bank's port
-registers, and is taken at the far bank (bank 3), where the write buses have come about 450 um along
-the north strip. What is left inside follows the same rule as for the top's ports.
+registers, and is taken at the far bank (bank 3), where the write and link-write buses have come
+about 300 um along the north strip from the write stage. What is left inside follows the same rule as for the top's ports.
 
 .. list-table::
    :header-rows: 1
@@ -607,7 +645,8 @@ the north strip. What is left inside follows the same rule as for the top's port
    * - ``wr0_*``, ``wr1_*``, ``lk0_*``, ``lk1_*``
      - 0.35
      - 0.40
-     - steering registers at the west end, about 450 um of north strip to bank 3
+     - steering registers at the west end for banks 0 and 1, and the write stage for banks 2 and
+       3, at most about 300 um of north strip
    * - ``rd_en``, ``rd_link_en``, ``rd_index``, ``rd_free``, ``rd_rewrite``
      - 0.30
      - 0.43 to the SRAM address pins
@@ -739,17 +778,20 @@ testbench's workload run under the sign-off command.
 No depth comes near the 23,000-cell estimate, and depth 6 comes nearest. The model reaches 1.96 from
 depth 4 on, but the workload run at depth 4 gave only 1.882, because under load the banks are busy
 with reads, the write buffers drain late and 8 credits a port do not cover the wait. Its MACs waited
-for a credit in 118 of 2,000 cycles a port. At depth 6 they never wait, they hold 4.2 of their 12
-credits on average, and the run shows 1.960 writes and 1.955 reads a cycle.
+for a credit in 118 of 2,000 cycles a port. At depth 6 they never wait, they hold 4.0 and 3.5 of
+their 12 credits on average, and the run shows 1.960 writes and 1.958 reads a cycle.
 
 Our 5-cycle credit loop ends with the capture that fills the freed entry. The throughput model
 counts on to the entry's next SRAM write and calls the same loop 6 cycles. Both of its loop lengths
-give 1.960 at depth 6 (Deming-BM Protocol Models, section Throughput model).
+give 1.960 at depth 6 (Deming-BM Protocol Models, section Throughput model). The write stage makes
+the loop through banks 2 and 3 one cycle longer, 7 in the model's count, and depth 6 still gives
+1.960 writes a cycle with evenly spread destinations and 1.912 with random ones.
 
 With random destinations no depth reaches 1.96. The model gives 1.891 writes a cycle at depth 6
 (1.910 with its 6-cycle loop). The testbench's random run still writes 1.960 a cycle over its
-window but reads only 1.904, and the buffer grows from 103 to 215 cells meanwhile, so the writes
-would fall once the buffer fills. Cells that spill into the other bank pair meet the other engine's
+window but reads only 1.894, and the buffer grows from 105 to 237 cells meanwhile, so the writes
+would fall once the buffer fills. The reads move by about 0.01 with the seed of the run (1.894 to
+1.919 over nine seeds, 1.906 on average). Cells that spill into the other bank pair meet the other engine's
 reads, and an egress port at line rate cannot make up the read slots it loses. We state this as a
 limitation of the block and do not tune it away.
 

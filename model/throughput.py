@@ -45,8 +45,11 @@ class Packet:
 
 
 def run(depth, loop, pattern, cells=2, warmup=50000, window=150000, seed=1,
-        alloc_depth=ALLOC_DEPTH):
-    """Run one case and return its figures over the measured window."""
+        alloc_depth=ALLOC_DEPTH, far_stage=False):
+    """Run one case and return its figures over the measured window.
+
+    With far_stage, cells for banks 2 and 3 pass one more register on their
+    way from steering to the bank, so their credit loop is a cycle longer."""
     rng = random.Random(seed)
 
     # ingress side
@@ -58,6 +61,7 @@ def run(depth, loop, pattern, cells=2, warmup=50000, window=150000, seed=1,
     claims = [0, 0]
     ingress_reg = [None, None]
     write_regs = []
+    stage_regs = []
     open_packets = [collections.deque(), collections.deque()]
     credit_priority = 0
 
@@ -169,15 +173,19 @@ def run(depth, loop, pattern, cells=2, warmup=50000, window=150000, seed=1,
             if entry[2] is not None:
                 entry[2][1] = cycle + LINK_LATENCY
 
-        # bank capture
+        # bank capture, the far banks' cells from the stage
         captured_now = [0] * NUM_BANKS
-        for b, packet in write_regs:
+        arriving = stage_regs + [(b, packet) for b, packet in write_regs if not (far_stage and b >= 2)]
+        stage_regs = [(b, packet) for b, packet in write_regs if far_stage and b >= 2]
+        for b, packet in arriving:
             buffers[b].append((cycle, packet))
             captured_now[b] += 1
         write_regs = []
 
         # steering sees the registered fill plus the cells on their way
         in_flight = list(captured_now)
+        for b, _ in stage_regs:
+            in_flight[b] += 1
         port_regs = [0, 0]
         for port in range(2):
             packet = ingress_reg[port]
@@ -258,6 +266,7 @@ def run(depth, loop, pattern, cells=2, warmup=50000, window=150000, seed=1,
     return {
         "depth": depth,
         "loop": loop,
+        "far_stage": far_stage,
         "pattern": pattern,
         "writes": writes / window,
         "reads": reads / window,
@@ -284,9 +293,12 @@ def main():
     parser.add_argument("--jobs", type=int, default=2)
     args = parser.parse_args()
 
-    cases = [(depth, loop, pattern, args.cells, args.warmup, args.window, args.seed, args.alloc_depth)
+    # The RTL's loop is the 6-cycle one here, and its write stage for banks 2 and 3 makes theirs 7.
+    loops = ((5, False), (6, False), (6, True))
+    cases = [(depth, loop, pattern, args.cells, args.warmup, args.window, args.seed, args.alloc_depth,
+              far_stage)
              for pattern in ("even", "random")
-             for loop in (5, 6)
+             for loop, far_stage in loops
              for depth in range(2, 7)]
     with Pool(args.jobs) as pool:
         results = pool.starmap(run, cases)
@@ -299,7 +311,8 @@ def main():
               "spilled", "mean wait", "worst wait", "fill at end")
     print("  ".join(f"{h:>12}" for h in header))
     for r in results:
-        row = (r["pattern"], r["loop"], r["depth"], f"{r['writes']:.3f}", f"{r['reads']:.3f}",
+        loop = f"{r['loop']}/{r['loop'] + 1}" if r["far_stage"] else r["loop"]
+        row = (r["pattern"], loop, r["depth"], f"{r['writes']:.3f}", f"{r['reads']:.3f}",
                f"{100 * r['spill']:.1f}%", f"{r['mean_wait']:.2f}", r["worst_wait"], r["fill_end"])
         print("  ".join(f"{v:>12}" for v in row))
 

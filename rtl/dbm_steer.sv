@@ -2,6 +2,8 @@
 // egress port with room and a free index, else to the other pair, and takes the next index of
 // that bank's queue. A credit stands for an entry that some bank can still take, and the margin
 // is counted from bank status registered here, so only this cycle's drain strobes enter it late.
+// A cell counts as on its way until its bank's status shows it, for a cycle more in banks 2 and 3
+// behind the write stage.
 module dbm_steer
   import dbm_pkg::NUM_BANKS,
          dbm_pkg::ALLOC_DEPTH,
@@ -87,6 +89,8 @@ module dbm_steer
   localparam int FLAG_LOW = -9;
   localparam int FLAGS    = 14;
 
+  localparam int FIRST_FAR = 2;
+
   // cells of each bank in the write registers
   logic [NUM_BANKS-1:0][1:0] inflight;
 
@@ -96,10 +100,45 @@ module dbm_steer
     end
   end
 
+  // cells of the far banks in the write stage
+  // This copy of the stage's enables sits here beside the status registers that it corrects, and
+  // synthesis keeps it under the register policy although it equals the stage's own.
+  logic [NUM_BANKS-1:FIRST_FAR] staged0_q;
+  logic [NUM_BANKS-1:FIRST_FAR] staged1_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      staged0_q <= '0;
+      staged1_q <= '0;
+    end else begin
+      staged0_q <= wr0_en[NUM_BANKS-1:FIRST_FAR];
+      staged1_q <= wr1_en[NUM_BANKS-1:FIRST_FAR];
+    end
+  end
+
+  // unseen: cells that the bank's status does not show yet, in the write registers and the stage
+  // arriving: cells at the bank's pins now, which it captures at the end of this cycle
+  logic [NUM_BANKS-1:0][1:0] staged;
+  logic [NUM_BANKS-1:0][2:0] unseen;
+  logic [NUM_BANKS-1:0][1:0] arriving;
+
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (b >= FIRST_FAR) begin
+        staged[b]   = {1'b0, staged0_q[b]} + {1'b0, staged1_q[b]};
+        arriving[b] = staged[b];
+      end else begin
+        staged[b]   = 2'd0;
+        arriving[b] = inflight[b];
+      end
+      unseen[b] = 3'(inflight[b]) + 3'(staged[b]);
+    end
+  end
+
   // bank status registers
-  // room_q[b][k]: bank b can take k more cells after the ones now in the write registers,
-  // counting both empty buffer entries and queued free indices. These registers are reloaded
-  // every cycle and no credit is given before the banks are primed, so they need no reset.
+  // room_q[b][k]: bank b can take k more cells after the ones now in the write registers and the
+  // stage, counting both empty buffer entries and queued free indices. These registers are
+  // reloaded every cycle and no credit is given before the banks are primed, so they need no reset.
   logic [NUM_BANKS-1:0][4:1]                  room_q;
   logic [NUM_BANKS-1:0][2:0]                  level_q;
   logic [NUM_BANKS-1:0][3:0][INDEX_BITS-1:0]  cand_q;
@@ -113,7 +152,9 @@ module dbm_steer
   // Index reach for the credit count: the bank adds one index at the end of every cycle that its
   // queue starts below ALLOC_DEPTH while its bitmap holds a free cell. With eight or more free
   // cells that holds for this cycle and the next, so reach counts those two refills on top of
-  // the queue, and the credit count two cycles on may rely on them.
+  // the queue, and the credit count two cycles on may rely on them. The second refill follows
+  // from the pops at the end of this cycle, which are the cells at the bank's pins, so for the
+  // far banks the cells in the stage and not those in the write registers.
   // The values with and without refills are formed from alloc_count and wb_free, and the
   // free-cell count, which comes last over the longest wire, only selects between them.
   logic [NUM_BANKS-1:0]      plenty;
@@ -129,7 +170,7 @@ module dbm_steer
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       plenty[b]      = |alloc_free[b][8:3];
-      refills[b]     = 2'(alloc_count[b] < 3'(ALLOC_DEPTH)) + 2'((alloc_count[b] < 3'(ALLOC_DEPTH - 1)) | (inflight[b] != '0));
+      refills[b]     = 2'(alloc_count[b] < 3'(ALLOC_DEPTH)) + 2'((alloc_count[b] < 3'(ALLOC_DEPTH - 1)) | (arriving[b] != '0));
       reach[b]       = alloc_count[b] + 3'(refills[b]);
       usable_lean[b] = (wb_free[b] < alloc_count[b]) ? wb_free[b] : alloc_count[b];
       usable_rich[b] = (wb_free[b] < reach[b]) ? wb_free[b] : reach[b];
@@ -140,12 +181,24 @@ module dbm_steer
     end
   end
 
+  // A far bank captures a new cell a cycle later than the others, so it also drains a cycle more
+  // before that. The drain of this cycle is known exactly, because a bank writes whenever it holds
+  // a cell and is not read, so its room counts it. Without it the far banks look full a cycle
+  // longer and steering spills more of their cells into the other pair.
+  logic [NUM_BANKS-1:0] drain_now;
+
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      drain_now[b] = (b >= FIRST_FAR) && (wb_free[b] != 3'(WB_DEPTH)) && !read_busy[b];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       for (int k = 1; k <= 4; k++) begin
-        room_q[b][k] <= ({1'b0, wb_free[b]} >= 4'(k) + 4'(inflight[b])) && ({1'b0, alloc_count[b]} >= 4'(k) + 4'(inflight[b]));
+        room_q[b][k] <= ({1'b0, wb_free[b]} + 4'(drain_now[b]) >= 4'(k) + 4'(unseen[b])) && ({1'b0, alloc_count[b]} >= 4'(k) + 4'(unseen[b]));
       end
-      level_q[b]      <= wb_free[b] - 3'(inflight[b]);
+      level_q[b]      <= wb_free[b] - unseen[b];
       busy_q[b]       <= read_busy[b];
       usable_q[b]     <= plenty[b] ? usable_rich[b] : usable_lean[b];
       gap1_q[b]       <= plenty[b] ? gap1_rich[b] : gap1_lean[b];
@@ -155,8 +208,9 @@ module dbm_steer
     end
   end
 
-  // The bank pops the indices that the write registers use at the end of this cycle, so the
-  // candidates skip those entries. The queue is padded so that no offset reads past its end.
+  // A bank pops the indices of the cells at its pins at the end of this cycle, and a far bank
+  // those of the write registers a cycle later, so the candidates skip every unseen cell. The
+  // queue is padded so that no offset reads past its end.
   logic [NUM_BANKS-1:0][ALLOC_DEPTH+4-1:0][INDEX_BITS-1:0] queue_padded;
 
   always_comb begin
@@ -168,7 +222,7 @@ module dbm_steer
   always_ff @(posedge clk) begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       for (int k = 0; k < 4; k++) begin
-        cand_q[b][k] <= queue_padded[b][int'(inflight[b]) + k];
+        cand_q[b][k] <= queue_padded[b][int'(unseen[b]) + k];
       end
     end
   end
@@ -226,7 +280,8 @@ module dbm_steer
   end
 
   // Margin for the next cycle without its late terms:
-  // usable entries two cycles back, less the credits and cells counted since then.
+  // usable entries two cycles back, less the credits and cells counted since then. The cells
+  // counted include those in the stage, which the far banks' status did not show either.
   logic signed [7:0] margin_base;
 
   always_comb begin
@@ -252,7 +307,7 @@ module dbm_steer
   // recomputed every cycle from the state above, and read only once primed
   always_ff @(posedge clk) begin
     dropped   <= cons & ~place;
-    committed <= 6'(|wr0_en) + 6'(|wr1_en) + 6'(owed[0]) + 6'(owed[1]) + 6'(credit[0]) + 6'(credit[1]);
+    committed <= 6'(|wr0_en) + 6'(|wr1_en) + 6'(|staged0_q) + 6'(|staged1_q) + 6'(owed[0]) + 6'(owed[1]) + 6'(credit[0]) + 6'(credit[1]);
     for (int i = 0; i < FLAGS; i++) begin
       margin_flag[i] <= margin_base >= 8'(FLAG_LOW + i);
     end
@@ -578,6 +633,16 @@ module dbm_steer
     if (checks_on && rst_n) begin
       assert (!(keep[0] && !found[0])) else $error("port 0 cell admitted with no bank room");
       assert (!(keep[1] && !found[1])) else $error("port 1 cell admitted with no bank room");
+    end
+  end
+
+  // every cell on its way has an empty entry and a queued index in its bank
+  always_ff @(posedge clk) begin
+    if (checks_on && rst_n) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        assert ({1'b0, unseen[b]} <= {1'b0, wb_free[b]}) else $error("bank %0d has %0d cells on their way and %0d empty entries", b, unseen[b], wb_free[b]);
+        assert ({1'b0, unseen[b]} <= {1'b0, alloc_count[b]}) else $error("bank %0d has %0d cells on their way and %0d queued indices", b, unseen[b], alloc_count[b]);
+      end
     end
   end
 

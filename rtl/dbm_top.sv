@@ -114,6 +114,24 @@ module dbm_top
   logic [TAG_BITS-1:0]   wr1_tag;
   logic [CELL_BITS-1:0]  wr1_data;
 
+  // write buses of the far banks 2 and 3, a cycle later from the stage
+  logic [1:0]            far_wr0_en;
+  logic [INDEX_BITS-1:0] far_wr0_index;
+  logic [TAG_BITS-1:0]   far_wr0_tag;
+  logic [CELL_BITS-1:0]  far_wr0_data;
+  logic [1:0]            far_wr1_en;
+  logic [INDEX_BITS-1:0] far_wr1_index;
+  logic [TAG_BITS-1:0]   far_wr1_tag;
+  logic [CELL_BITS-1:0]  far_wr1_data;
+  logic [1:0]            far_lk0_en;
+  logic [INDEX_BITS-1:0] far_lk0_index;
+  logic [ADDR_BITS-1:0]  far_lk0_link;
+  logic [TAG_BITS-1:0]   far_lk0_tag;
+  logic [1:0]            far_lk1_en;
+  logic [INDEX_BITS-1:0] far_lk1_index;
+  logic [ADDR_BITS-1:0]  far_lk1_link;
+  logic [TAG_BITS-1:0]   far_lk1_tag;
+
   // link writes
   logic [NUM_BANKS-1:0]  lk0_en;
   logic [INDEX_BITS-1:0] lk0_index;
@@ -393,6 +411,44 @@ module dbm_top
     .cfg_trim_timeout   (cfg_trim_timeout)
   );
 
+  // write stage for the far banks
+  dbm_wr_stage u_wr_stage (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .in0_en       (wr0_en[3:2]),
+    .in0_index    (wr0_index),
+    .in0_tag      (wr0_tag),
+    .in0_data     (wr0_data),
+    .in1_en       (wr1_en[3:2]),
+    .in1_index    (wr1_index),
+    .in1_tag      (wr1_tag),
+    .in1_data     (wr1_data),
+    .in_lk0_en    (lk0_en[3:2]),
+    .in_lk0_index (lk0_index),
+    .in_lk0_link  (lk0_link),
+    .in_lk0_tag   (lk0_tag),
+    .in_lk1_en    (lk1_en[3:2]),
+    .in_lk1_index (lk1_index),
+    .in_lk1_link  (lk1_link),
+    .in_lk1_tag   (lk1_tag),
+    .wr0_en       (far_wr0_en),
+    .wr0_index    (far_wr0_index),
+    .wr0_tag      (far_wr0_tag),
+    .wr0_data     (far_wr0_data),
+    .wr1_en       (far_wr1_en),
+    .wr1_index    (far_wr1_index),
+    .wr1_tag      (far_wr1_tag),
+    .wr1_data     (far_wr1_data),
+    .lk0_en       (far_lk0_en),
+    .lk0_index    (far_lk0_index),
+    .lk0_link     (far_lk0_link),
+    .lk0_tag      (far_lk0_tag),
+    .lk1_en       (far_lk1_en),
+    .lk1_index    (far_lk1_index),
+    .lk1_link     (far_lk1_link),
+    .lk1_tag      (far_lk1_tag)
+  );
+
   // bank partitions
   logic [NUM_BANKS-1:0]      bank_rst_n;
   logic [NUM_BANKS-1:0][5:0] bank_trim_dscp;
@@ -500,27 +556,27 @@ module dbm_top
     .scan_in       (bank_scan[2]),
     .scan_out      (bank_scan[3]),
     .cfg_trim_dscp (bank_trim_dscp[2]),
-    .wr0_en        (wr0_en[2]),
-    .wr0_index     (wr0_index),
-    .wr0_tag       (wr0_tag),
-    .wr0_data      (wr0_data),
-    .wr1_en        (wr1_en[2]),
-    .wr1_index     (wr1_index),
-    .wr1_tag       (wr1_tag),
-    .wr1_data      (wr1_data),
+    .wr0_en        (far_wr0_en[0]),
+    .wr0_index     (far_wr0_index),
+    .wr0_tag       (far_wr0_tag),
+    .wr0_data      (far_wr0_data),
+    .wr1_en        (far_wr1_en[0]),
+    .wr1_index     (far_wr1_index),
+    .wr1_tag       (far_wr1_tag),
+    .wr1_data      (far_wr1_data),
     .wr_done       (wr_done[2]),
     .wr_done_port  (wr_done_port[2]),
     .wr_done_tag   (wr_done_tag[2]),
     .wb_free       (wb_free[2]),
     .rd_block      (rd_block[2]),
-    .lk0_en        (lk0_en[2]),
-    .lk0_index     (lk0_index),
-    .lk0_link      (lk0_link),
-    .lk0_tag       (lk0_tag),
-    .lk1_en        (lk1_en[2]),
-    .lk1_index     (lk1_index),
-    .lk1_link      (lk1_link),
-    .lk1_tag       (lk1_tag),
+    .lk0_en        (far_lk0_en[0]),
+    .lk0_index     (far_lk0_index),
+    .lk0_link      (far_lk0_link),
+    .lk0_tag       (far_lk0_tag),
+    .lk1_en        (far_lk1_en[0]),
+    .lk1_index     (far_lk1_index),
+    .lk1_link      (far_lk1_link),
+    .lk1_tag       (far_lk1_tag),
     .lk_done       (lk_done[2]),
     .lk_done_port  (lk_done_port[2]),
     .lk_done_tag   (lk_done_tag[2]),
@@ -543,27 +599,27 @@ module dbm_top
     .scan_in       (bank_scan[3]),
     .scan_out      (bank_scan[4]),
     .cfg_trim_dscp (bank_trim_dscp[3]),
-    .wr0_en        (wr0_en[3]),
-    .wr0_index     (wr0_index),
-    .wr0_tag       (wr0_tag),
-    .wr0_data      (wr0_data),
-    .wr1_en        (wr1_en[3]),
-    .wr1_index     (wr1_index),
-    .wr1_tag       (wr1_tag),
-    .wr1_data      (wr1_data),
+    .wr0_en        (far_wr0_en[1]),
+    .wr0_index     (far_wr0_index),
+    .wr0_tag       (far_wr0_tag),
+    .wr0_data      (far_wr0_data),
+    .wr1_en        (far_wr1_en[1]),
+    .wr1_index     (far_wr1_index),
+    .wr1_tag       (far_wr1_tag),
+    .wr1_data      (far_wr1_data),
     .wr_done       (wr_done[3]),
     .wr_done_port  (wr_done_port[3]),
     .wr_done_tag   (wr_done_tag[3]),
     .wb_free       (wb_free[3]),
     .rd_block      (rd_block[3]),
-    .lk0_en        (lk0_en[3]),
-    .lk0_index     (lk0_index),
-    .lk0_link      (lk0_link),
-    .lk0_tag       (lk0_tag),
-    .lk1_en        (lk1_en[3]),
-    .lk1_index     (lk1_index),
-    .lk1_link      (lk1_link),
-    .lk1_tag       (lk1_tag),
+    .lk0_en        (far_lk0_en[1]),
+    .lk0_index     (far_lk0_index),
+    .lk0_link      (far_lk0_link),
+    .lk0_tag       (far_lk0_tag),
+    .lk1_en        (far_lk1_en[1]),
+    .lk1_index     (far_lk1_index),
+    .lk1_link      (far_lk1_link),
+    .lk1_tag       (far_lk1_tag),
     .lk_done       (lk_done[3]),
     .lk_done_port  (lk_done_port[3]),
     .lk_done_tag   (lk_done_tag[3]),

@@ -245,6 +245,12 @@ module dbm_ingress_tb;
   int                   lq_n      [4];
   logic                 bank_rst_n;
   int                   captures;
+
+  // write stage of the far banks 2 and 3, as at the top
+  logic [3:0]           stage_en    [2];
+  logic [7:0]           stage_index [2];
+  logic [3:0]           stage_tag   [2];
+  logic [CELL_BITS-1:0] stage_data  [2];
   int                   capture_cycle;
   int                   free_req_n [4];
   logic [7:0]           free_req   [4][64];
@@ -294,7 +300,11 @@ module dbm_ingress_tb;
     int         tries;
 
     reading = read_busy[b];
-    n_wr    = int'(wr0_en[b]) + int'(wr1_en[b]);
+    if (b >= 2) begin
+      n_wr = int'(stage_en[0][b]) + int'(stage_en[1][b]);
+    end else begin
+      n_wr = int'(wr0_en[b]) + int'(wr1_en[b]);
+    end
 
     // captures may use only the entries that wb_free showed in this cycle
     if (wb_n[b] + n_wr > WBD) begin
@@ -346,6 +356,12 @@ module dbm_ingress_tb;
       windex = (p == 0) ? wr0_index : wr1_index;
       wtag   = (p == 0) ? wr0_tag : wr1_tag;
       wdata  = (p == 0) ? wr0_data : wr1_data;
+      if (b >= 2) begin
+        en     = stage_en[p][b];
+        windex = stage_index[p];
+        wtag   = stage_tag[p];
+        wdata  = stage_data[p];
+      end
       if (en) begin
         if (bq_n[b] == 0 || windex != bq[b][0]) begin
           fail($sformatf("bank %0d port %0d wrote index %0d, queue head %0d", b, p, windex, bq[b][0]));
@@ -469,7 +485,9 @@ module dbm_ingress_tb;
     lk_done[b]      <= lk_v;
     lk_done_port[b] <= lk_p;
     lk_done_tag[b]  <= lk_t;
-    read_busy[b]    <= ($urandom_range(99) < read_rate);
+    // A bank keeps a buffered cell only in a cycle with a read, and steering relies on that for the
+    // far banks, so a bank whose drains are held shows a read in every cycle.
+    read_busy[b]    <= hold_drains || ($urandom_range(99) < read_rate);
   endtask
 
   // MACs
@@ -1081,6 +1099,16 @@ module dbm_ingress_tb;
     end
     bank_rst_n <= rst_n;
 
+    // the stage loads every cycle, and its enables follow the core reset
+    stage_en[0]    = rst_n ? {wr0_en[3:2], 2'b00} : 4'b0000;
+    stage_en[1]    = rst_n ? {wr1_en[3:2], 2'b00} : 4'b0000;
+    stage_index[0] = wr0_index;
+    stage_index[1] = wr1_index;
+    stage_tag[0]   = wr0_tag;
+    stage_tag[1]   = wr1_tag;
+    stage_data[0]  = wr0_data;
+    stage_data[1]  = wr1_data;
+
     // credits only once every bank has primed, and within each port's share
     if (!rst_n) begin
       seen_all_full = 1'b0;
@@ -1389,9 +1417,10 @@ module dbm_ingress_tb;
         while (captures == loop_captures && cycle < loop_start + 20) begin
           @(posedge clk);
         end
+        // banks 2 and 3 capture a cycle later, behind the write stage
         loop_cycles = capture_cycle - loop_start;
         $display("FIGURE credit_loop_cycles_bank%0d %0d", b, loop_cycles);
-        if (loop_cycles != 5) begin
+        if (loop_cycles != ((b >= 2) ? 6 : 5)) begin
           fail($sformatf("credit loop of %0d cycles through bank %0d", loop_cycles, b));
         end
         repeat (10) @(posedge clk);
