@@ -267,14 +267,18 @@ module dbm_tb;
 
   // Fabric clock, asynchronous, 400 MHz. It runs 0.8% slow, so its phase against clk drifts by a
   // core period in about 40 of its cycles. The crossing is then seen at every phase, including a
-  // request that takes three core cycles to cross while the fabric side has moved on.
+  // request that takes three core cycles to cross while the fabric side has moved on. The regs run
+  // takes it 0.8% fast instead, so the core can take a request more than one fabric cycle after
+  // the slave raised it, and the slave must still hold the access unchanged.
+  real hclk_half;
+
   initial begin
     hclk = 1'b0;
     #0.37;
     forever begin
-      #1.26;
+      #(hclk_half);
       hclk = 1'b1;
-      #1.26;
+      #(hclk_half);
       hclk = 1'b0;
     end
   end
@@ -2521,6 +2525,7 @@ module dbm_tb;
     account("one queue at full rate");
 
     queue_append_sweep();
+    queue_shared_refills();
   endtask
 
   // requests for one class on both egress ports until each is answered empty
@@ -2692,6 +2697,88 @@ module dbm_tb;
     trim_run = 1'b0;
     drain(600, 1'b1);
     account("appends swept against full-rate pops");
+  endtask
+
+  // A queue that nobody asks for fills egress 1's home banks, so the next packets of egress 1 are
+  // placed in banks 0 and 1 and their descriptors share the descriptor SRAMs of egress 0. Both
+  // engines then drain one queue each at their full rate while both ingress ports keep appending
+  // to them, and trim pops the other paused lossless queues of egress 0 in between. The refill
+  // reads of both ports and of trim meet on the same SRAMs, so a drained queue's next head can
+  // still be on its way when the next packet is appended behind it.
+  localparam int FILL_PACKETS = 64;
+  localparam int SHARED_STEPS = 240;
+
+  task automatic queue_shared_refills();
+    tb_packet pkt;
+    int       choice;
+    int       other;
+    trim_run = 1'b1;
+    reg_write(REG_LOSSLESS_MASK, 32'h0000007f);
+    reg_write(REG_TRIM_TIMEOUT, 32'd0);
+    for (int port = 0; port < 2; port++) begin
+      mac[port].honor_xoff = 1'b0;
+      sched[port].mode     = SCHED_DIRECTED;
+    end
+
+    // eight-cell packets of queue (1, 5) fill banks 2 and 3
+    for (int index = 0; index < FILL_PACKETS; index++) begin
+      pkt = new_packet(index % 2, 1, 5, 1'b1, 512, 1'b1);
+      queue_packet(pkt);
+    end
+    wait_sent(2000);
+    wait_cycles(40);
+
+    for (int cls = 0; cls < 5; cls++) begin
+      for (int other_cls = 0; other_cls < 5; other_cls++) begin
+        if (other_cls != cls) begin
+          pause_set(0, other_cls, 1'b1);
+        end
+      end
+      for (int index = 0; index < 8; index++) begin
+        pkt = new_packet(index % 2, 0, cls, 1'b1, 64, 1'b1);
+        queue_packet(pkt);
+        pkt = new_packet(index % 2, 1, 6, 1'b1, 64, 1'b1);
+        queue_packet(pkt);
+      end
+      wait_sent(200);
+      for (int cycle = 0; cycle < SHARED_STEPS; cycle++) begin
+        for (int port = 0; port < 2; port++) begin
+          if (mac[port].fifo.size() < 2) begin
+            choice = (cycle + port) % 3;
+            if (choice == 0) begin
+              pkt = new_packet(port, 0, cls, 1'b1, 64, 1'b1);
+            end else if (choice == 1) begin
+              pkt = new_packet(port, 1, 6, 1'b1, 64, 1'b1);
+            end else begin
+              other = (cls + 1 + $urandom % 4) % 5;
+              pkt = new_packet(port, 0, other, 1'b1, 64 * (1 + $urandom % 2), 1'b1);
+            end
+            queue_packet(pkt);
+          end
+        end
+        if (sched[0].directed.size() < 2) begin
+          sched[0].directed.push_back(cls);
+        end
+        if (sched[1].directed.size() < 2) begin
+          sched[1].directed.push_back(6);
+        end
+        wait_cycles(1);
+      end
+      wait_sent(200);
+      wait_answered(400);
+      for (int other_cls = 0; other_cls < 5; other_cls++) begin
+        pause_set(0, other_cls, 1'b0);
+      end
+      wait_cycles(24);
+      flush_class(cls);
+      flush_class(6);
+      flush_class(7);
+    end
+
+    reg_write(REG_LOSSLESS_MASK, 32'h0000000f);
+    trim_run = 1'b0;
+    drain(2000, 1'b1);
+    account("refills of both ports on shared descriptor SRAMs");
   endtask
 
   // bank conflicts and full banks
@@ -3191,6 +3278,7 @@ module dbm_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
+    hclk_half = (test_name == "regs") ? 1.24 : 1.26;
     max_cycles = 60000;
     $display("run %s, clock period %0.3f ns", test_name, period_ns);
     main();
