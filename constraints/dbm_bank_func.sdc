@@ -20,8 +20,8 @@ set core [at_mean_arrival clk]
 set earliest 25
 
 # write buses and link writes
-# The top's steering registers reach bank 3 over about 450 um of the north strip, which
-# takes 350 ps of the period before the bank's capture.
+# The top's steering registers, or for banks 2 and 3 its write stage, reach the bank over at most
+# about 300 um of the north strip, which takes 350 ps of the period before the bank's capture.
 set write_in [get_ports {wr0_* wr1_* lk0_* lk1_*}]
 set_input_delay {*}$core -max 350 $write_in
 set_input_delay {*}$core -min $earliest $write_in

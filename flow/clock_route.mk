@@ -38,6 +38,10 @@ export TNS_END_PERCENT = 100
 SKIP_INCREMENTAL_REPAIR_dbm_bank = 0
 SKIP_INCREMENTAL_REPAIR_dbm_top = 1
 export SKIP_INCREMENTAL_REPAIR = $(SKIP_INCREMENTAL_REPAIR_$(DESIGN_NAME))
-export GRT_HOLD_SLACK_MARGIN = 4
+# The bank's hold is repaired 10 ps past zero on its global routes as well, so that its paths keep
+# a margin when the top is timed flat. With 4 ps its hold ended at +4.0 ps once routed.
+GRT_HOLD_SLACK_MARGIN_dbm_bank = 10
+GRT_HOLD_SLACK_MARGIN_dbm_top = 4
+export GRT_HOLD_SLACK_MARGIN = $(GRT_HOLD_SLACK_MARGIN_$(DESIGN_NAME))
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../grt_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../report_grt.tcl

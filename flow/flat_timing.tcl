@@ -103,6 +103,24 @@ if {[file size $::env(FLAT_REPORT)] == 0} {
   fail "the path report is empty"
 }
 
+# The link loop of review finding B5: a read command from a dequeue engine's issue register into
+# a bank, whose SRAM read address is not registered, and the returned link back to the issue
+# register. Each half is reported with its worst path through the bank pins.
+set loop_lines {}
+foreach {label pattern} {"read command into the banks" "u_bank*/rd_index*" "link back from the banks" "u_bank*/rd_link*"} {
+  set pins [get_pins $pattern]
+  if {[llength $pins] == 0} {
+    fail "no pins match $pattern"
+  }
+  set path [lindex [find_timing_paths -through $pins -path_delay $check -group_path_count 1] 0]
+  if {$path eq ""} {
+    fail "no $kind path through $pattern"
+  }
+  set slack [expr {[get_property $path slack]}]
+  lappend loop_lines [format "%s %s %s: link loop, %s: worst slack %.1f ps, %s to %s" $mode $corner $kind \
+    $label $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
 # clock insertion and skew of clk over every flop and SRAM clock pin
 set sinks [all_registers -clock clk -clock_pins]
 foreach sram [get_cells -hierarchical -filter "ref_name =~ fake*"] {
@@ -135,6 +153,9 @@ if {![dict exists $by_level all] || [llength [dict get $by_level all]] < 1000} {
 set lines {}
 lappend lines [format "%s %s %s: worst slack %.1f ps, total negative slack %.1f ps" $mode $corner $kind \
   $worst_slack $total_slack]
+if {$mode eq "func"} {
+  lappend lines {*}$loop_lines
+}
 foreach level [expr {$mode eq "func" ? [concat all top $banks] : {}}] {
   set values [dict get $by_level $level]
   set low [tcl::mathfunc::min {*}$values]

@@ -9,8 +9,8 @@ estimate_parasitics -placement
 # scan enable
 # The constraints hold scan_en and test_mode at 0, and design repair leaves the nets of such
 # ports as they are, so at the top the scan enable reached some flops at 0.54 ns of slew against
-# 0.32 once routed. Those nets are buffered here, with a margin for their routes.
-repair_design -case_ports -slew_margin 30
+# 0.32 once routed. Those nets are buffered here, with half the limit kept for their routes.
+repair_design -case_ports -slew_margin 50
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

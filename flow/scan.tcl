@@ -113,28 +113,47 @@ proc scan_output_pin {port} {
   return $bterm
 }
 
-# A net left with a tie cell as its only pin goes, with the tie cell.
-proc scan_remove_tie {net} {
-  if {$net == "NULL" || [$net getBTermCount] > 0 || [$net getITermCount] != 1} {
-    return
+# The net that a block instance's scan output drives towards a scan-out port, such as the last
+# partition's scan output in a chain that the RTL joins from scan_in to scan_out. Placement may
+# have put repeaters on the way to the port, and the walk steps back through them.
+proc scan_block_output {port} {
+  set net [[scan_output_pin $port] getNet]
+  for {set hops 0} {$hops < 64} {incr hops} {
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} {
+      return $net
+    }
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
   }
-  set driver [[lindex [$net getITerms] 0] getInst]
-  if {[string match TIE* [[$driver getMaster] getName]]} {
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-  }
+  utl::error FLW 905 "Scan output $port is not driven by a block instance."
 }
 
-# The net that a block instance's scan output drives towards a scan-out port, such as the last
-# partition's scan output in a chain that the RTL joins from scan_in to scan_out
-proc scan_block_output {port} {
-  set pin [scan_output_pin $port]
-  set net [$pin getNet]
-  set driver [$net getFirstOutput]
-  if {$driver == "NULL" || ![[[$driver getInst] getMaster] isBlock]} {
-    utl::error FLW 905 "Scan output $port is not driven by a block instance."
+# A net left without loads goes with its driver, if that is a tie cell or a buffer, and a buffer's
+# input net is then looked at in the same way, so repeaters towards a rewired port go too.
+proc scan_remove_unloaded {net} {
+  while {$net != "NULL" && [$net getBTermCount] == 0 && [$net getITermCount] == 1} {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match TIE* $master]} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      return
+    }
+    if {![string match BUF* $master]} {
+      return
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
   }
-  return $net
 }
 
 # Stitches one chain: the chain's start (a scan-in port, or a net as an odb object) feeds the
@@ -164,7 +183,7 @@ proc stitch_scan_chain {scan_in chain_end flops} {
   set old_net [$end_pin getNet]
   $end_pin disconnect
   $end_pin connect $net
-  scan_remove_tie $old_net
+  scan_remove_unloaded $old_net
   if {[string match *dbBTerm* $end_pin]} {
     scan_port_buffer $chain_end $vt
   }

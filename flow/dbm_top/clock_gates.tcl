@@ -112,3 +112,9 @@ utl::info FLW 941 "$copies clock gate copies added for registers spread over $::
 
 global_connect
 detailed_placement
+
+# The copies take their gate's scan enable, whose net design repair leaves alone under case
+# analysis, so its buffers are repaired again here. Left as they were, the routed enable reached
+# the copies at up to 1.15 ns of slew against 0.32.
+repair_design -case_ports -slew_margin 50
+detailed_placement

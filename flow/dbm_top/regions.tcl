@@ -1,4 +1,4 @@
-# Placement regions in the north strip for the registers copied once per bank
+# Placement regions in the north strip, and soft blockages over the channels beside the banks
 # Each bank's reset and trim codepoint registers stand over its own control pins, found from the
 # bank pins that they drive. Other cells may share the regions, and everything else is placed
 # freely. The write-data registers are left where placement puts them, next to the ingress
@@ -89,3 +89,35 @@ foreach bank $banks {
     [expr {$center - $half_width}] $strip_bottom [expr {$center + $half_width}] \
     [expr {$strip_bottom + round(6 * $dbu)}]
 }
+
+# write stage, over the channel between banks 1 and 2
+# Placed freely, the stage's registers spread along 290 um of the strip, and there the steering
+# registers' buses to the stage and the stage's buses to banks 2 and 3 ran side by side. Held over
+# the channel, each bus changes there. The region keeps the lower 20 um of the strip free, where
+# the banks' pin rows and the channel's mouth are: held down to the banks' edge, the stage left
+# 447 of the router's 535 faults there.
+set west_bank [[lindex $banks 1] getBBox]
+set east_bank [[lindex $banks 2] getBBox]
+set middle [expr {([$west_bank xMax] + [$east_bank xMin]) / 2}]
+set stage_half [expr {round(40 * $dbu)}]
+set stage_bottom [expr {$strip_bottom + round(20 * $dbu)}]
+set stage_top [expr {$strip_bottom + round(50 * $dbu)}]
+set stage {}
+foreach inst [$block getInsts] {
+  if {[string match u_wr_stage.* [$inst getName]]} {
+    lappend stage $inst
+  }
+}
+place_in_region write_stage $stage [expr {$middle - $stage_half}] $stage_bottom \
+  [expr {$middle + $stage_half}] $stage_top
+
+# channel west of bank 0
+# With the write stage in, global placement put the ingress and steering registers down the
+# 11.88 um channel west of bank 0, their median 67 um below the north strip, and their wires then
+# overflowed that channel. A soft blockage keeps global placement out of it, and repair may still
+# put buffers there. The channels between banks stay open, because with all of them blocked the
+# read-data logic crowded into the middle of the south strip and global route overflowed there.
+set bank0 [[lindex $banks 0] getBBox]
+set blockage [odb::dbBlockage_create $block [[$block getCoreArea] xMin] [$bank0 yMin] [$bank0 xMin] \
+  [$bank0 yMax]]
+$blockage setSoft
