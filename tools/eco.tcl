@@ -1,0 +1,41 @@
+# ECO on the routed top: setup and hold repaired on extracted parasitics, in laypnr
+# Run by ORFS's run target in the flow variant of the ECO, whose results folder holds a copy of
+# the routed database and its constraints as 6_eco_start.odb and .sdc. The repaired database is
+# written as that variant's fill stage, from which the flow's final report and GDS merge go on.
+# Only cells on failing paths change, and only the nets that they touch are routed again.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_eco_start.odb 6_eco_start.sdc
+set_propagated_clock [all_clocks]
+
+set extract [list -ext_model_file $::env(RCX_RULES)]
+proc eco_figures {} {
+  return [format "setup worst %.1f ps, total %.1f ps, hold worst %.1f ps" [worst_slack -max] \
+    [total_negative_slack -max] [worst_slack -min]]
+}
+extract_parasitics {*}$extract
+set before [eco_figures]
+
+# The tree first: a gated branch of 13 tracker registers was clocked at 590 to 596 ps, 60 ps after
+# every other register of the top, which set the flat skew at 162 ps against 100. The tree is
+# evened out to the 30 ps that it was built for, and timing is repaired behind it.
+repair_clock_tree -max_skew 30 -extract_args $extract
+
+# Hold keeps the flow's 4 ps on the routes, and setup aims at zero.
+repair_routed_timing -rounds 3 -setup_margin 0 -hold_margin 4 -extract_args $extract
+
+# The repair keeps a round whose route left faults when its timing gains (434 opens once), so
+# the router mends what is left before the database is written.
+set markers [finish_route]
+
+extract_parasitics {*}$extract
+set after [eco_figures]
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+set report [open $::env(REPORTS_DIR)/eco.rpt w]
+puts $report "before $before"
+puts $report "after  $after"
+puts $report "router markers left $markers"
+close $report
+puts "ECO before: $before"
+puts "ECO after:  $after"
+puts "ECO router markers left: $markers"
