@@ -6,6 +6,7 @@ export FLOW_HOME
 
 include flow/common.mk
 include tools/flow.mk
+include tools/eco.mk
 
 # for the layout scripts that run outside the flow
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
@@ -19,7 +20,7 @@ include flow/checks.mk
 include ci.mk
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: FORCE synth floorplan place cts grt route final bank-synth bank-floorplan bank-place bank-cts \
+.PHONY: FORCE synth floorplan place cts grt route final top-eco bank-synth bank-floorplan bank-place bank-cts \
   bank-grt bank-route bank-final bank-views bank-equivalence top-synth top-floorplan top-place top-cts \
   top-grt top-route top-final
 
@@ -84,7 +85,7 @@ place: bank-place top-place
 cts: bank-cts top-cts
 grt: bank-grt top-grt
 route: bank-route top-route
-final: bank-final top-final
+final: bank-final top-final top-eco
 
 # Each stage depends on a stamp that holds the hashes of its inputs. A stamp is rewritten only
 # when a hash changes, so a stage runs again for new content and never for a new date alone.
@@ -221,6 +222,9 @@ build/%_grt.png: $$(@D)/def/5_1_grt.def flow/picture.tcl
 build/%_final.png: $$(@D)/def/6_final.def flow/picture.tcl
 	$(call picture,$(notdir $(@D)),$<,$@)
 
+build/%_eco.png: $$(@D)/def/7_eco.def flow/picture.tcl
+	$(call picture,$(notdir $(@D)),$<,$@)
+
 FORCE:
 
 # equivalence of the placed netlist with the RTL
@@ -231,3 +235,26 @@ build/%/equivalence/verdict.txt: build/%/stamps/equivalence.sha
 	$(call prove_equivalence,$*,$(call RESULTS,$*)/3_place.odb)
 
 bank-equivalence: build/dbm_bank/equivalence/verdict.txt
+
+# ECO of the routed top
+# The last setup and hold misses are repaired on the routed database, in a flow variant of its
+# own that starts from a copy of the final stage, so the routed top stays as the flow left it. The
+# flow's final report, extraction and GDS merge then run on the repaired database.
+ECO_RESULTS = build/dbm_top/results/asap7/dbm_top/eco
+ECO_FILES = tools/eco.mk flow/common.mk flow/clock_route.mk flow/finish.mk flow/dbm_top/config.mk flow/report_timing.tcl \
+  flow/report_clock.tcl flow/report_final.tcl $(ECO_SCRIPT) $(BLOCK_GDS_dbm_top)
+
+build/dbm_top/stamps/eco.sha: build/dbm_top/def/6_final.def $(ECO_FILES) FORCE
+	$(update_stamp)
+
+build/dbm_top/def/7_eco.def: build/dbm_top/stamps/eco.sha
+	rm -rf $(ECO_RESULTS) build/dbm_top/logs/asap7/dbm_top/eco build/dbm_top/reports/asap7/dbm_top/eco
+	mkdir -p $(ECO_RESULTS)
+	cp $(call RESULTS,dbm_top)/6_final.odb $(ECO_RESULTS)/6_eco_start.odb
+	for name in 6_eco_start 6_1_fill 5_route; do cp $(call RESULTS,dbm_top)/6_final.sdc $(ECO_RESULTS)/$$name.sdc; done
+	$(call eco,dbm_top)
+	$(call orfs,dbm_top) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	cp $(ECO_RESULTS)/6_final.def $@
+	cp build/dbm_top/reports/asap7/dbm_top/eco/6_final_timing.rpt build/dbm_top/eco_timing.rpt
+
+top-eco: build/dbm_top/def/7_eco.def build/dbm_top/dbm_top_eco.png

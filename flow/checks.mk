@@ -23,7 +23,7 @@ SIM_MODELS = tb/cells/ICGx1_ASAP7_75t_R.v tb/macros/fakeram_256x128.v tb/macros/
   tb/macros/fakeregfile_128x64.v
 
 BANK_NETLIST ?= $(call RESULTS,dbm_bank)/6_final.v
-TOP_NETLIST ?= $(call RESULTS,dbm_top)/6_final.v
+TOP_NETLIST ?= $(ECO_RESULTS)/6_final.v
 
 # scan shift
 # The chains' lengths and inversions come from CHAIN_NETLISTS, and the simulation runs on
@@ -105,7 +105,7 @@ targets-final:
 	@rm -rf build/final && mkdir -p build/final
 	@$(call targets_final,dbm_bank,$(call RESULTS,dbm_bank)/6_final.def,build/final/dbm_bank.txt); \
 	  status=$$?; cat build/final/dbm_bank.txt; \
-	  $(call targets_final,dbm_top,$(call RESULTS,dbm_top)/6_final.def,build/final/dbm_top.txt) || status=1; \
+	  $(call targets_final,dbm_top,$(ECO_RESULTS)/6_final.def,build/final/dbm_top.txt) || status=1; \
 	  cat build/final/dbm_top.txt; \
 	  if [ $$status -ne 0 ]; then echo "final targets failed: build/final"; exit 1; fi
 	@echo "final targets passed"

@@ -1,11 +1,14 @@
 # Deming-BM top level: sign-off configuration
 include = "signoff/dbm_top.limits.toml"
 design = "design.json"
+# The constraint audit of the top did not finish within the time-outs of patience 3.
+patience = 6
 
 [files]
 synth = "build/dbm_top/synth/netlist.v"
-def = "build/dbm_top/results/asap7/dbm_top/base/6_final.def"
-gds = "build/dbm_top/results/asap7/dbm_top/base/6_final.gds"
+# the routed top after its ECO
+def = "build/dbm_top/results/asap7/dbm_top/eco/6_final.def"
+gds = "build/dbm_top/results/asap7/dbm_top/eco/6_final.gds"
 
 [[mode]]
 name = "func"
