@@ -123,22 +123,23 @@ are in tb/unit. A row says so where its test or run does not exist or has not be
      - Not taken, because port budgets count from the mean clock arrival at the port registers, so
        insertion cancels. What stands is that each port's registers stay within about 30 ps of their
        mean, on one balanced branch.
-     - sign-off clock and constraint checks at each level, not run yet
+     - sign-off clock and constraint checks: pass at the bank (run r18); at the top the
+       constraint audit did not finish in run r12, and run r19 has them
    * - B2
      - One strip of 55 um gives 2,005 tracks on M4 and M6 for 2,150 wires.
      - blocks the floorplan
      - Write buses run along a north strip and read data along a south strip, each sized at 70% of
        its tracks, and the outline grows to about 590 by 270 um.
-     - congestion and overflow of the top's global route, with its run record. The top has not
-       been routed yet.
+     - congestion and overflow of the top's global route (runs r04, r08, r13 to r17); the top of
+       run r17 routes with 4,865 tracks of overflow on global route and no edge short of tracks
    * - B3
      - The 16.72 x 84 um cell SRAM has all its pins on one 84 um side. Turned to face a bus it is
        84 um wide, and four need 336 um in a 135 um bank.
      - breaks the bank floorplan
      - The SRAMs stand upright in four 34 um slices, each pin column facing the logic of its slice,
        and read data leaves from the lowest pins to the south edge.
-     - bank floorplan script and its routed layout at depth 4, the floorplan and scan target check
-       in CI (passes on the placed bank). The bank at depth 6 has not been laid out yet.
+     - bank floorplan script and its routed layout at depth 6 (runs r06, r18), the floorplan and
+       scan target check in CI (passes on the placed bank)
    * - B4
      - The credit loop counted from its stages is at least 5 cycles with no wait. This is O1 again.
      - misses the 1.96 target
@@ -151,7 +152,8 @@ are in tb/unit. A row says so where its test or run does not exist or has not be
      - costs margin on the loop that gives one cell a cycle
      - Crossing stages are budgeted separately, and the dequeue issue registers sit in the north
        strip beside the banks' read-command pins.
-     - flat timing of the link loop with extracted parasitics at SS, by path group, not run yet
+     - flat timing of the link loop with extracted parasitics at SS (make flat-timing): read command
+       +11.9 ps and link back +8.4 ps after the top's ECO (run r18)
 
 
 Second review
@@ -206,7 +208,8 @@ fix changed the specification.
      - breaks function, rarely
      - Two plain flops follow each synchronizer, so its assertion is synchronous as well as its
        release.
-     - bench runs core_reset and fabric_reset, sign-off crossing check (not run yet)
+     - bench runs core_reset and fabric_reset, sign-off crossing check (passes at both levels,
+       runs r12 and r18)
 
 
 Changes not yet reviewed

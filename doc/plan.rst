@@ -378,6 +378,10 @@ each end and three between banks), inside 1.08 um margins, which gives 597.24 um
 comes from its synthesized netlist at 53% utilization, and the layout scripts derive the outline
 from the bank's abstract, so these figures follow the bank.
 
+The RTL is frozen as of its last change, the write stage for banks 2 and 3, with the outline
+above: a bounding box of 597.24 by 276.48 um, 152,271 um2 inside the L, and a bank of 133.92 um
+square. A later change of the RTL needs a reason from a report, a review or a failing test.
+
 Banks
 -----
 

@@ -139,6 +139,96 @@ standard-cell area without taps. A dash means the stage or figure was not reache
      - 0
      - 0
      - 13,900 synthesized, 2,984 um2; IR 1.52%
+   * - r11
+     - bank, 6
+     - final
+     - 7c5c642
+     - +25.2
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 17,947, 3,018 um2; IR 0.745%
+   * - r12
+     - top, 6
+     - whole sign-off, stopped in DRC
+     - 09b3a34
+     - -307.9
+     - -
+     - -
+     - -
+     - -
+     - layout of r08
+   * - r13
+     - top, 6
+     - global route, stopped
+     - 87109e5
+     - -403.5
+     - -33.2
+     - -81.9
+     - 1,120 edges short
+     - -
+     - 92,820
+   * - r14
+     - top, 6
+     - global route failed
+     - 87109e5
+     - -
+     - -
+     - -
+     - 206% at the west channel
+     - -
+     - -
+   * - r15
+     - top, 6
+     - global route, stopped
+     - 87109e5
+     - -
+     - -
+     - -
+     - 16,949 tracks
+     - -
+     - -
+   * - r16
+     - top, 6
+     - detailed route failed
+     - 87109e5
+     - -229.5
+     - -100.5
+     - -73.7
+     - 6,665 tracks
+     - 535
+     - -
+   * - r17
+     - top, 6
+     - final
+     - 4e9dfca
+     - -11.0
+     - -0.02
+     - +8.9
+     - 4,865 tracks, no edge short
+     - 1
+     - 73,920, hold buffers 5.2%
+   * - r18
+     - bank, 6
+     - whole sign-off, PASS
+     - ffe9aed
+     - +22.5
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 18,356, 3,051 um2
+   * - r18
+     - top, 6
+     - ECO, flat
+     - ffe9aed
+     - +0.1 (flat -4.3)
+     - 0 (flat -0.005)
+     - +8.9 (flat +7.6)
+     - -
+     - 0
+     - 76,574, hold buffers 5.3%
 
 Each run that decided something has a record in this folder, in the file whose name begins with
-the run's id.
+the run's id (r14 to r16 share one).
