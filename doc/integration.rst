@@ -168,9 +168,11 @@ the reset pins do. The chain lengths are known once the chains are stitched afte
 Power
 =====
 
-The block has one supply and one ground. Its M8 and M9 mesh is fed from the chip's bumps on M9. The
-block keeps its static IR drop within 2.0% from the bumps to its partitions and 1.0% inside each
-partition, out of the 3% that the rail allows. The SRAM macros alone draw 86 mW. The total comes
+The block has one supply and one ground. Its M8 and M9 mesh is fed from the chip's bumps on M9,
+which the block expects on a 43.2 um array with supply and ground bumps alternating, each bump over
+an M9 strap of its own net (the Design Specification, Power grid, gives the grid). The block keeps
+its static IR drop within 2.0% from the bumps to its partitions and 1.0% inside each partition,
+out of the 3% that the rail allows. The SRAM macros alone draw 86 mW. The total comes
 from the sustained workload's activity and is given with the hand-off.
 
 
