@@ -777,6 +777,7 @@ module dbm_tb;
                        pkt.name(), qid, port, record.qid));
       end
       sched[port].guard[qid] = cyc + 3;
+      record.first_cell      = cyc;
       if (record.quiet) begin
         latency_checked++;
         if (cyc - record.cycle > latency_max) begin
@@ -2525,7 +2526,8 @@ module dbm_tb;
     account("one queue at full rate");
 
     queue_append_sweep();
-    queue_shared_refills();
+    queue_shared_refills(0, 0, 5, 5);
+    queue_shared_refills(1, 5, 6, 4);
   endtask
 
   // requests for one class on both egress ports until each is answered empty
@@ -2699,19 +2701,23 @@ module dbm_tb;
     account("appends swept against full-rate pops");
   endtask
 
-  // A queue that nobody asks for fills egress 1's home banks, so the next packets of egress 1 are
-  // placed in banks 0 and 1 and their descriptors share the descriptor SRAMs of egress 0. Both
-  // engines then drain one queue each at their full rate while both ingress ports keep appending
-  // to them, and trim pops the other paused lossless queues of egress 0 in between. The refill
-  // reads of both ports and of trim meet on the same SRAMs, so a drained queue's next head can
-  // still be on its way when the next packet is appended behind it.
+  // A queue that nobody asks for fills the other egress port's home banks, so the next packets of
+  // that port are placed in the banks of the drained one and their descriptors share its
+  // descriptor SRAMs. Both engines then drain one queue each at their full rate while both
+  // ingress ports keep appending to them, and trim pops the other paused lossless queues of the
+  // drained port in between. The refill reads of both ports and of trim meet on the same SRAMs,
+  // so a drained queue's next head can still be on its way when the next packet is appended
+  // behind it. The drained port's classes from first up to classes - 1 take turns, and the
+  // filling queue's class lies outside them.
   localparam int FILL_PACKETS = 64;
   localparam int SHARED_STEPS = 240;
 
-  task automatic queue_shared_refills();
+  task automatic queue_shared_refills(int drained, int first, int classes, int fill_class);
     tb_packet pkt;
     int       choice;
     int       other;
+    int       filled;
+    filled   = 1 - drained;
     trim_run = 1'b1;
     reg_write(REG_LOSSLESS_MASK, 32'h0000007f);
     reg_write(REG_TRIM_TIMEOUT, 32'd0);
@@ -2720,24 +2726,24 @@ module dbm_tb;
       sched[port].mode     = SCHED_DIRECTED;
     end
 
-    // eight-cell packets of queue (1, 5) fill banks 2 and 3
+    // eight-cell packets of one queue fill the other port's home banks
     for (int index = 0; index < FILL_PACKETS; index++) begin
-      pkt = new_packet(index % 2, 1, 5, 1'b1, 512, 1'b1);
+      pkt = new_packet(index % 2, filled, fill_class, 1'b1, 512, 1'b1);
       queue_packet(pkt);
     end
     wait_sent(2000);
     wait_cycles(40);
 
-    for (int cls = 0; cls < 5; cls++) begin
-      for (int other_cls = 0; other_cls < 5; other_cls++) begin
+    for (int cls = first; cls < classes; cls++) begin
+      for (int other_cls = 0; other_cls < classes; other_cls++) begin
         if (other_cls != cls) begin
-          pause_set(0, other_cls, 1'b1);
+          pause_set(drained, other_cls, 1'b1);
         end
       end
       for (int index = 0; index < 8; index++) begin
-        pkt = new_packet(index % 2, 0, cls, 1'b1, 64, 1'b1);
+        pkt = new_packet(index % 2, drained, cls, 1'b1, 64, 1'b1);
         queue_packet(pkt);
-        pkt = new_packet(index % 2, 1, 6, 1'b1, 64, 1'b1);
+        pkt = new_packet(index % 2, filled, 6, 1'b1, 64, 1'b1);
         queue_packet(pkt);
       end
       wait_sent(200);
@@ -2746,28 +2752,28 @@ module dbm_tb;
           if (mac[port].fifo.size() < 2) begin
             choice = (cycle + port) % 3;
             if (choice == 0) begin
-              pkt = new_packet(port, 0, cls, 1'b1, 64, 1'b1);
+              pkt = new_packet(port, drained, cls, 1'b1, 64, 1'b1);
             end else if (choice == 1) begin
-              pkt = new_packet(port, 1, 6, 1'b1, 64, 1'b1);
+              pkt = new_packet(port, filled, 6, 1'b1, 64, 1'b1);
             end else begin
-              other = (cls + 1 + $urandom % 4) % 5;
-              pkt = new_packet(port, 0, other, 1'b1, 64 * (1 + $urandom % 2), 1'b1);
+              other = (cls + 1 + $urandom % (classes - 1)) % classes;
+              pkt = new_packet(port, drained, other, 1'b1, 64 * (1 + $urandom % 2), 1'b1);
             end
             queue_packet(pkt);
           end
         end
-        if (sched[0].directed.size() < 2) begin
-          sched[0].directed.push_back(cls);
+        if (sched[drained].directed.size() < 2) begin
+          sched[drained].directed.push_back(cls);
         end
-        if (sched[1].directed.size() < 2) begin
-          sched[1].directed.push_back(6);
+        if (sched[filled].directed.size() < 2) begin
+          sched[filled].directed.push_back(6);
         end
         wait_cycles(1);
       end
       wait_sent(200);
       wait_answered(400);
-      for (int other_cls = 0; other_cls < 5; other_cls++) begin
-        pause_set(0, other_cls, 1'b0);
+      for (int other_cls = 0; other_cls < classes; other_cls++) begin
+        pause_set(drained, other_cls, 1'b0);
       end
       wait_cycles(24);
       flush_class(cls);
@@ -2778,7 +2784,7 @@ module dbm_tb;
     reg_write(REG_LOSSLESS_MASK, 32'h0000000f);
     trim_run = 1'b0;
     drain(2000, 1'b1);
-    account("refills of both ports on shared descriptor SRAMs");
+    account($sformatf("refills of both ports on the descriptor SRAMs of egress %0d", drained));
   endtask
 
   // bank conflicts and full banks
@@ -2923,6 +2929,93 @@ module dbm_tb;
 
     home_pair_nearly_full(1);
     home_pair_nearly_full(0);
+    read_meetings_alternate();
+  endtask
+
+  // A queue that nobody asks for fills egress 0's home banks, so the next packets of both egress
+  // ports are placed in banks 2 and 3. Both engines then ask for a one-cell packet in the same
+  // cycle, pair after pair, with no write waiting. Two cells in one bank meet there, and the
+  // losing engine's cell leaves a cycle late. The loser alternates at each bank, so over any
+  // stretch neither engine loses more than four meetings more than the other.
+  localparam int MEETING_FILL  = 66;
+  localparam int MEETING_PAIRS = 64;
+
+  task automatic read_meetings_alternate();
+    tb_packet  pkt;
+    tb_request record[2];
+    int        lost[2];
+    int        latency[2];
+    int        meetings;
+    int        waited;
+    for (int port = 0; port < 2; port++) begin
+      mac[port].honor_xoff = 1'b0;
+      sched[port].mode     = SCHED_IDLE;
+    end
+    for (int index = 0; index < MEETING_FILL; index++) begin
+      pkt = send_packet(index % 2, 0, 0, 512);
+    end
+    wait_sent(2000);
+    for (int index = 0; index < MEETING_PAIRS; index++) begin
+      pkt = send_packet($urandom % 2, 0, 1, 64);
+      pkt = send_packet($urandom % 2, 1, 1, 64);
+    end
+    wait_sent(800);
+    wait_cycles(60);
+
+    // pairs of requests in one cycle
+    lost[0]  = 0;
+    lost[1]  = 0;
+    meetings = 0;
+    for (int pair = 0; pair < MEETING_PAIRS; pair++) begin
+      for (int port = 0; port < 2; port++) begin
+        sched[port].mode = SCHED_DIRECTED;
+        sched[port].directed.push_back(1);
+      end
+      waited = 0;
+      while ((sched[0].directed.size() > 0 || sched[0].request_valid || sched[1].directed.size() > 0
+              || sched[1].request_valid) && waited < 20) begin
+        wait_cycles(1);
+        waited++;
+      end
+      for (int port = 0; port < 2; port++) begin
+        record[port] = null;
+        if (sched[port].records.size() > 0) begin
+          record[port] = sched[port].records[sched[port].records.size() - 1];
+        end
+      end
+      wait_cycles(14);
+      if (record[0] == null || record[1] == null) begin
+        fail($sformatf("read meetings: requests of pair %0d not taken", pair));
+        break;
+      end
+      if (record[0].cycle != record[1].cycle || record[0].first_cell < 0 || record[1].first_cell < 0) begin
+        fail($sformatf("read meetings: pair %0d not taken together or not answered (cycles %0d and %0d)", pair,
+                       record[0].cycle, record[1].cycle));
+        break;
+      end
+      for (int port = 0; port < 2; port++) begin
+        latency[port] = record[port].first_cell - record[port].cycle;
+      end
+      if (latency[0] == 7 && latency[1] == 8) begin
+        lost[1]++;
+        meetings++;
+      end else if (latency[0] == 8 && latency[1] == 7) begin
+        lost[0]++;
+        meetings++;
+      end else if (latency[0] != 7 || latency[1] != 7) begin
+        fail($sformatf("read meetings: pair %0d left after %0d and %0d cycles, expected 7 or one 8", pair,
+                       latency[0], latency[1]));
+      end
+      if (lost[0] > lost[1] + NUM_BANKS || lost[1] > lost[0] + NUM_BANKS) begin
+        fail($sformatf("read meetings: egress 0 lost %0d and egress 1 lost %0d of %0d, so a bank did not alternate",
+                       lost[0], lost[1], meetings));
+        break;
+      end
+    end
+    $display("conflict: %0d read meetings in %0d pairs, lost by egress 0 %0d and egress 1 %0d times", meetings,
+             MEETING_PAIRS, lost[0], lost[1]);
+    drain(3000, 1'b1);
+    account("read meetings on a bank");
   endtask
 
   // resets

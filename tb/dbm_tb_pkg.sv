@@ -380,6 +380,7 @@ package dbm_tb_pkg;
     int cycle;
     bit quiet;
     int state;
+    int first_cell = -1;
   endclass
 
   // Egress scheduler of one port. Packets answer the requests of a port in request order.
