@@ -68,6 +68,26 @@ control output after reset. Each fault target failed as it must. The final targe
 items, flat setup (-4.3 ps) and the flat clock (insertion up to 597.0 ps against 595, skew 163.6 ps
 against 100). Without its 20 latest pins the top's tree ends at 530 ps: 13 registers of one
 tracker slot (u_ingress.u_track0.g_slot[3].first_q) are clocked at 590 to 597 ps and 7 of
-another at 540 to 546 ps. Their branch has not been traced yet. A likely cause is the clock-gate
-copies, which are made only for a 40 um square that holds six or more of a gate's registers, so
-the registers in other squares stay on the original gate and its net spreads.
+another at 540 to 546 ps. The first branch's clock gate stands in the channel between banks 0 and
+1, at (156.2, 152.8) um, 25 um below the north strip, and the tree builder put four buffer levels
+under it for its few registers, some of which placement had also put into that channel. Keeping
+the clock gates and the trackers' registers out of the channels, or building that branch as one
+net, is the next fix.
+
+Mutants and coverage at the top
+-------------------------------
+
+The CI run on commit 1574d48 (20 minutes from a clean clone with an empty HOME) caught 26 of 30
+mutants of all logic (86.7%) and 19 of 20 of control logic (95.0%) at the top, with lines covered
+at 99.4% and branches at 98.6%. The survivors::
+
+    dbm_bank_alloc.sv:55   one term of group_several stuck at 0 (bank 0)
+    dbm_rf_64x64.sv:13     the link store's write clock inverted (bank 2)
+    dbm_rd_arb.sv:98       open[3] inverted in the priority of two reads for bank 3
+    dbm_steer.sv:178       a bit of reach stuck at 1 in the room compare
+    dbm_qmgr_queue.sv:191  app_offer inverted where an append meets a refill (queue 13), control
+
+The first, second and fourth were studied after run r09: each changes only what the
+specification leaves free or what the ports do not show. The other two are new with the write
+stage and still need tests. At the bank the mutant check passed at 100% with the bank's own bench;
+the top's bench alone, which is what counts at a release, catches 36.7%.

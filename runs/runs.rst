@@ -229,6 +229,26 @@ standard-cell area without taps. A dash means the stage or figure was not reache
      - -
      - 0
      - 76,574, hold buffers 5.3%
+   * - r19
+     - top, 6
+     - whole sign-off
+     - ffe9aed
+     - slack passes
+     - -
+     - -
+     - -
+     - 0
+     - layout of r18
+   * - r20
+     - top, 6
+     - ECO variants, not landed
+     - ffe9aed
+     - +1.7
+     - 0
+     - +8.9
+     - -
+     - 0
+     - 209 pins over slew
 
 Each run that decided something has a record in this folder, in the file whose name begins with
 the run's id (r14 to r16 share one).

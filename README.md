@@ -1,0 +1,140 @@
+# Deming-BM
+
+Deming-BM is the shared packet buffer of one 800G pipe of a 51.2 Tb/s switch, in ASAP7 at 1.2 GHz.
+Two ingress ports write 64-byte cells, two egress ports read them back on the egress scheduler's
+requests, and a queue manager keeps 16 packet lists (2 egress ports by 8 classes) over 1,024 cells.
+Admission charges RoCE classes to a lossless pool with PFC headroom and Ultra Ethernet classes to a
+lossy pool, with a shared pool lent between them, and the trim unit cuts lossless packets that stay
+paused past a timeout down to their first cell. The top level `dbm_top` holds four instances of one
+hardened bank partition `dbm_bank`, 28 SRAM macros in all. The specification is
+[doc/plan.rst](doc/plan.rst), and the ports and registers are in
+[doc/interface.rst](doc/interface.rst).
+
+![The routed top after its ECO: the L outline with the scheduler's notch at the northeast, four
+banks across the middle, the write stage in the north strip over the middle channel, the core band
+with the descriptor SRAMs in the west leg](doc/images/dbm_top_routed.png)
+
+The routed top after its ECO (run r18). The routed bank is in
+[doc/images/dbm_bank_routed.png](doc/images/dbm_bank_routed.png).
+
+## Status
+
+**Not signed off.** The bank partition passes the whole sign-off (`SIGNOFF PASS`, run r18). The
+top is routed to GDS with its ECO, meets setup (+0.1 ps) and hold (+8.9 ps) in its own final
+report, and misses flat setup by 4.3 ps and the flat clock insertion and skew targets. The top's
+whole sign-off run (r19) passes 23 checks, slack among them, fails electrical on 220 pins over the
+slew limit, and cannot run power and IR with the locked macro powers; its DRC had not finished
+when this landed.
+The RTL is frozen (see below). Every open item is in [signoff/pending](signoff/pending). The
+figures come from commit ffe9aed, whose build inputs the later commits leave unchanged but for the
+bench; the runs are in [runs/runs.rst](runs/runs.rst).
+
+| Target (specification) | Limit | Bank `dbm_bank` | Top `dbm_top` | Run |
+|---|---|---|---|---|
+| Setup at SS 0.63 V 100 C, 5% OCV, 25 ps | 0 ps slack at 0.833 ns | +22.5 ps (sign-off) | +0.1 ps (final report); flat -4.3 ps, 2 endpoints | r18 |
+| Hold at FF, 8 ps | 0 ps slack | +7.3 ps (sign-off) | +8.9 ps; flat +7.6 ps | r18 |
+| Shift mode, flat, setup / hold | 0 ps slack at 10 ns | | +145.0 ps / +7.6 ps | r18 |
+| Link loop, flat, read command / link back | 0 ps slack | | +11.9 ps / +8.4 ps | r18 |
+| Sustained workload, writes per cycle | 1.96 | | 1.960 (reads 1.958) | r18 |
+| Random destinations, writes per cycle | stated, not a target | | 1.960 (reads 1.894) | r18 |
+| Dequeue latency without bank conflict | 8 cycles | | 7 cycles, assertion in the bench | r18 |
+| Cells, synthesized | 1.5 x 46,000 and 1.5 x 30,000 | 13,900 | 37,921 (banks and SRAMs as boxes) | r18 |
+| Partition utilization | 53% | 51.7% | | r18 |
+| Top channels | 12 um | | 11.86 to 11.90 um | r18 |
+| Routing layers | bank M6, top M7, power M8-M9 | M6 | M7, mesh M8-M9 | r18 |
+| SLVT share of cells | 35% | 4.5% | 20.8% (flat 12.8%) | r18 |
+| Hold buffers, share of cell area | 10% | 3.6% | 5.3% (flat 4.4%) | r18 |
+| Clock insertion, flat | 595 ps | | 433.4 to 597.0 ps (**miss**) | r18 |
+| Clock skew, flat over top and banks | 100 ps | | 163.6 ps (**miss**) | r18 |
+| Static IR drop (1.0% bank, 2.0% top) | 3% per rail | 0.745% | not run (see pending) | r18 |
+| Mutants caught (all / control) | 85% / 70% | 100% / 100% (the top's bench alone: 36.7% / 70.0%) | 86.7% / 95.0%; 90.0% / 95.0% with the bench of commit 063f903 | r18 |
+| Coverage by the bench (lines / branches) | 90% / 90% | 100% / 100% (the top's bench alone: 97.0% / 92.0%) | 99.4% / 98.6% | r18 |
+| Outline (bounding box of the L) | | 133.92 x 133.92 um | 597.24 x 276.48 um, 152,271 um2 | r17 |
+
+
+Closed: the specification, the interface, the review table, the protocol models, the reference
+and throughput models, the RTL of every unit with the write stage for the far banks, the bench
+with all eleven runs, the write-buffer depth (6), both levels routed to GDS with 0 router faults,
+the bank's whole sign-off, the top's ECO stage, flat timing in both modes with the clock report,
+the scan shift simulation through every chain, the four-state reset run, and coverage in CI.
+
+Open: flat setup of the top (-4.3 ps), the flat clock insertion (597.0 ps) and skew (163.6 ps),
+the top's slew limits after its ECO (mostly scan-enable pins), the top's IR drop, which the sign-off
+command does not run with the locked macro powers, and whatever else the top's whole sign-off run
+lists in [signoff/pending](signoff/pending). The architecture change of the write stage has not
+been reviewed yet ([doc/design_review.rst](doc/design_review.rst)).
+
+Known weaknesses: four mutants survive at the top (runs r09 and r18 list them; the read arbiter's
+is caught since commit 063f903). With seed 4 the bench's conflict run fails its newest step, as
+the pending list says; the sign-off runs seed 1. At a release the
+bank's mutants count the top's bench alone, which catches 36.7% of them, because the bank's own
+bench counts only outside a release. The assertion gating on a reset of two cycles is written out
+in each module that has assertions.
+
+## RTL freeze
+
+The RTL is frozen as of commit 4a025cd, its last change, with the outline of the top at 597.24 by
+276.48 um (152,271 um2 inside the L) and the bank at 133.92 um square. A later RTL change needs a reason from a
+report, a review or a failing test, and is recorded in [runs/](runs/runs.rst).
+
+## Building and testing
+
+The test command, which CI runs:
+
+    make ci
+
+It runs the reference model's tests, the sign-off command's `lock`, `design`, `bench`, `mutants`
+and `coverage` checks at both levels, the bank's flow through placement with its equivalence check
+and its floorplan and scan target check (and a broken copy that must fail it), and the sign-off
+command's early checks on the placed bank and the synthesized top. Other targets:
+
+| Target | What it does |
+|---|---|
+| `make signoff` | both levels from a clean build to GDS with the top's ECO, the whole sign-off of the bank and then of the top, flat timing and the project's own checks |
+| `make place`, `make final` | both levels to placement, or to GDS with the top's ECO (`bank-final`, `top-final`, `top-eco` for one) |
+| `make bank-views` | the bank's LEF and slow, fast and typical Liberty, one corner a session |
+| `make flat-timing` | the top with its four banks on extracted parasitics, both corners and modes, with the flat clock report and the link loop |
+| `make signoff-checks` | flat timing, scan shift (`scan-shift`), the four-state reset run (`xcheck`), the final targets (`targets-final`) and their fault targets (`checks-fault`) |
+| `make bank-equivalence` | equivalence of the placed bank against its RTL |
+| `make bank-targets`, `make top-targets` | floorplan and scan targets of a placed level |
+| `make model` | both Murphi models and their broken variants (needs Debian's `rumur`; not in CI) |
+| `make model-test`, `make throughput` | the reference model's tests, the closed-loop throughput model |
+
+Everything is rebuilt from the committed files into `build/`. A stage runs again when the content
+of its inputs changes.
+
+### The project's own checks
+
+Each has a fault target that plants a fault in a copy and fails if the check still passes.
+
+| Target | What it checks | Fault target |
+|---|---|---|
+| `scan-shift` | Each chain of the final netlists is traced from its `scan_out` back to its `scan_in`, which gives its length and inversion and shows that every scan flop is on a chain. The simulator then shifts a random pattern longer than the chain from X in mode `shift`, and each `scan_out` must give it back with the chain's inversion. The top's clk chains run through its four banks. | `scan-fault`: one link of a bank chain tied low |
+| `xcheck` | The top with its four banks, final netlists, from X. Both resets are held for 40 `clk` cycles and released, the inputs stay idle, and every control output (`ig*_credit`, `eg*_valid`, `sch*_deq_ready`, `sch*_deq_empty`, `sch_qstat_nonempty`, `pfc_xoff*`, `ahb_hreadyout`, `ahb_hresp`) must be 0 or 1 from the 12th `clk` and 6th `hclk` edge on. Data outputs are only counted. | `xcheck-fault`: egress 0's request register loses its reset |
+| `targets-final` | On the final layouts: the bank's utilization within 2 points of 53%, channels at most 12 um, SLVT at most 35% and hold buffers under 10% of each level and flat, and from flat timing the clock insertion (595 ps) and skew (100 ps) over every flop and SRAM clock pin at the slow corner, and no negative slack in either mode. | `targets-final-fault`: every cell of the bank turned SLVT |
+
+The bank's utilization may lie 2 points off its target because the die is sized before layout,
+from the synthesized netlist, in steps of 1.08 um. The dequeue latency of at most 8 cycles is
+checked by the bench itself on every request that finds its engine idle.
+
+## Tools
+
+The project needs the installed `signoff` command, which is its sign-off: only `SIGNOFF PASS` at
+both levels signs the design off. It also needs OpenROAD-flow-scripts with the ASAP7 platform in
+`$FLOW_HOME`, OpenROAD, KLayout, Verilator and Python 3 with pytest. The team's own synthesis,
+place-and-route, simulation and equivalence tools, their versions and the step each one runs are
+described in [tools/README.rst](tools/README.rst).
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; `dbm_pkg.sv` holds the sizes and formats |
+| `tb/` | the top-level bench (`dbm_tb.sv`), the scan shift and four-state benches, unit benches in `tb/unit/`, macro and cell models |
+| `model/` | Murphi models, the Python reference model and its tests, the throughput model |
+| `constraints/` | SDC of each level in modes `func` and `shift` |
+| `flow/` | floorplan, power grid, pins, scan, placement, clock tree, route, flat timing and target scripts and settings |
+| `tools/` | the tool command lines, the synthesis script and the ECO hook |
+| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `doc/` | specification, interface, integration notes, review table, models |
+| `runs/` | the table of runs, a record of each run that decided something, and the sign-off figures |
