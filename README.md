@@ -47,7 +47,7 @@ bench; the runs are in [runs/runs.rst](runs/runs.rst).
 | Clock insertion, flat | 595 ps | | 433.4 to 597.0 ps (**miss**) | r18 |
 | Clock skew, flat over top and banks | 100 ps | | 163.6 ps (**miss**) | r18 |
 | Static IR drop (1.0% bank, 2.0% top) | 3% per rail | 0.745% | not run (see pending) | r18 |
-| Mutants caught (all / control) | 85% / 70% | 100% / 100% (the top's bench alone: 36.7% / 70.0%) | 86.7% / 95.0%; 90.0% / 95.0% with the bench of commit 063f903 | r18 |
+| Mutants caught (all / control) | 85% / 70% | 100% / 100% (the top's bench alone: 36.7% / 70.0%) | 90.0% / 95.0% (CI on commit 158d74e; 86.7% / 95.0% before commit 063f903) | CI |
 | Coverage by the bench (lines / branches) | 90% / 90% | 100% / 100% (the top's bench alone: 97.0% / 92.0%) | 99.4% / 98.6% | r18 |
 | Outline (bounding box of the L) | | 133.92 x 133.92 um | 597.24 x 276.48 um, 152,271 um2 | r17 |
 
@@ -82,6 +82,8 @@ report, a review or a failing test, and is recorded in [runs/](runs/runs.rst).
 The test command, which CI runs:
 
     make ci
+
+From a clean clone with an empty HOME it passed on commit 158d74e in 19 minutes.
 
 It runs the reference model's tests, the sign-off command's `lock`, `design`, `bench`, `mutants`
 and `coverage` checks at both levels, the bank's flow through placement with its equivalence check
