@@ -231,7 +231,7 @@ standard-cell area without taps. A dash means the stage or figure was not reache
      - 76,574, hold buffers 5.3%
    * - r19
      - top, 6
-     - whole sign-off
+     - whole sign-off, DRC unfinished
      - ffe9aed
      - slack passes
      - -
