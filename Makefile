@@ -241,8 +241,7 @@ bank-equivalence: build/dbm_bank/equivalence/verdict.txt
 # own that starts from a copy of the final stage, so the routed top stays as the flow left it. The
 # flow's final report, extraction and GDS merge then run on the repaired database.
 ECO_RESULTS = build/dbm_top/results/asap7/dbm_top/eco
-ECO_FILES = tools/eco.mk flow/common.mk flow/clock_route.mk flow/finish.mk flow/dbm_top/config.mk flow/report_timing.tcl \
-  flow/report_clock.tcl flow/report_final.tcl $(ECO_SCRIPT) $(BLOCK_GDS_dbm_top)
+ECO_FILES = tools/eco.mk $(ECO_SCRIPT) $(call FINAL_FILES,dbm_top)
 
 build/dbm_top/stamps/eco.sha: build/dbm_top/def/6_final.def $(ECO_FILES) FORCE
 	$(update_stamp)
