@@ -7,6 +7,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_start.odb 6_eco_start.sdc
 set_propagated_clock [all_clocks]
 
+# The flow's load_design bars no cell, and without the list the repair sized 950 repeaters down
+# to HB1xp67, whose routed nets then broke the slew limit (run r19).
+set_dont_use $::env(DONT_USE_CELLS)
+
 set extract [list -ext_model_file $::env(RCX_RULES)]
 proc eco_figures {} {
   return [format "setup worst %.1f ps, total %.1f ps, hold worst %.1f ps" [worst_slack -max] \
@@ -21,7 +25,9 @@ set before [eco_figures]
 repair_clock_tree -max_skew 30 -extract_args $extract
 
 # Hold keeps the flow's 4 ps on the routes, and setup aims at zero.
-repair_routed_timing -rounds 3 -setup_margin 0 -hold_margin 4 -extract_args $extract
+# Design repair covers the scan enable too, which the constraints hold at 0.
+repair_routed_timing -rounds 3 -setup_margin 0 -hold_margin 4 -extract_args $extract \
+  -design_args {-case_ports -slew_margin 10}
 
 # The repair keeps a round whose route left faults when its timing gains (434 opens once), so
 # the router mends what is left before the database is written.
