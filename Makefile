@@ -50,14 +50,17 @@ FLOORPLAN_FILES = flow/common.mk flow/wire_rc.tcl flow/dont_use.tcl flow/scan.tc
   flow/$(1)/macros.tcl flow/$(1)/pdn.tcl flow/$(1)/pins.tcl flow/$(1)/scan_swap.tcl build/$(1)/die.mk
 PLACE_FILES = flow/common.mk flow/scan.tcl flow/$(1)/config.mk flow/$(1)/scan_stitch.tcl \
   $(wildcard flow/$(1)/regions.tcl)
-REPAIR_FILES = flow/common.mk flow/$(1)/config.mk flow/place_repair.tcl flow/report_timing.tcl
+REPAIR_FILES = flow/common.mk flow/$(1)/config.mk flow/place_repair.tcl $(wildcard flow/$(1)/place_repair.tcl) \
+  flow/report_timing.tcl
 CTS_FILES = flow/common.mk flow/clock_route.mk flow/$(1)/config.mk $(wildcard flow/cts_*.tcl) \
   $(wildcard flow/$(1)/clock_gates.tcl) \
   flow/report_timing.tcl
 GRT_FILES = flow/common.mk flow/clock_route.mk flow/$(1)/config.mk flow/report_timing.tcl flow/grt_prepare.tcl \
   $(wildcard flow/$(1)/grt_repair.tcl flow/$(1)/grt_channels.tcl) \
   flow/report_grt.tcl
-ROUTE_FILES = flow/common.mk flow/clock_route.mk flow/finish.mk flow/$(1)/config.mk
+# the top's detailed route also mends what the router leaves
+ROUTE_HOOK_dbm_top = tools/route_finish.tcl
+ROUTE_FILES = flow/common.mk flow/clock_route.mk flow/finish.mk flow/$(1)/config.mk $(ROUTE_HOOK_$(1))
 # the routed bank, whose GDS the top's takes in
 BLOCK_GDS_dbm_top = build/dbm_bank/def/6_final.def build/dbm_bank/results/asap7/dbm_bank/base/6_final.gds
 FINAL_FILES = flow/common.mk flow/clock_route.mk flow/finish.mk flow/$(1)/config.mk flow/report_timing.tcl \

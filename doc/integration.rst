@@ -169,8 +169,9 @@ Power
 =====
 
 The block has one supply and one ground. Its M8 and M9 mesh is fed from the chip's bumps on M9,
-which the block expects on a 43.2 um array with supply and ground bumps alternating, each bump over
-an M9 strap of its own net (the Design Specification, Power grid, gives the grid). The block keeps
+which the block expects on a 43.2 um array with supply and ground bumps alternating, the rows at
+multiples of 43.2 um from the block's south edge, each bump's 16 um pad centred on an M9 strap of its
+own net (the Design Specification, Power grid, gives the grid). The block keeps
 its static IR drop within 2.0% from the bumps to its partitions and 1.0% inside each partition,
 out of the 3% that the rail allows. The SRAM macros alone draw 86 mW. The total comes
 from the sustained workload's activity and is given with the hand-off.

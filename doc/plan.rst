@@ -469,12 +469,19 @@ Power grid
 ==========
 
 Each bank has cell rails on M1 and M2 and straps on M5 and M6, and its M6 straps are its supply
-pins. The top adds the same rails and straps in its own areas, a mesh on M8 and M9 over the whole
-outline, and M7 straps every 10.8 um, which join the banks' M6 straps where they cross them and
-leave the top's signals most of M7. The mesh is fed on M9 at the chip's bump sites. We take them as
-a 43.2 um array with supply and ground bumps alternating like a chessboard, so each rail has a
-bump every 61 um along the diagonals, and each bump's 16 um pad stands on an M9 strap of its own
-net. The sign-off configuration of the top feeds each pad at three points on that strap.
+pins. The top adds the same rails and straps in its own areas, M7 straps every 10.8 um, which join
+the banks' M6 straps where they cross them and leave the top's signals most of M7, and a mesh on M8
+and M9 over the whole outline. M8 and M9 carry no signals, so the mesh has a supply and a ground
+strap of 1.6 um every 5.4 um on each (the kit allows 2 um at most). Each descriptor SRAM has its own
+grid, because its 8.4 um width is crossed by only one of the core's M5 straps of each net: M5 straps
+every 1.08 um on its M4 supply pins, and M6 and M7 straps every 2.7 um up to the mesh.
+
+The mesh is fed on M9 at the chip's bump sites. We take them as a 43.2 um array with supply and
+ground bumps alternating like a chessboard, so each rail has a bump every 61 um along the
+diagonals. The block sits with the array's rows at multiples of 43.2 um from its south edge, so
+that a row falls over the descriptor SRAMs at 259.2 um. Each bump's 16 um pad is centred on an M9
+strap of its own net and joins the three straps of that net under it. The sign-off configuration of
+the top feeds each of those straps at three points, 6 um apart.
 
 The requirement allows 3% static IR drop per rail. Because a bank's drop adds to the top's, we
 share it out as 1.0% inside a bank and 2.0% from the bumps to the bank pins and the top's cells. At

@@ -2,8 +2,10 @@
 """Print the [power] sources of the top's sign-off configuration: the chip's bump sites on M9.
 
 The bumps stand on a 43.2 um array, supply and ground alternating like a chessboard, so that each
-rail has a bump every 61 um along the diagonals. Each bump sits over an M9 strap of its own net,
-and its 16 um pad joins that strap at three points, 6 um apart.
+rail has a bump every 61 um along the diagonals. The block sits on the chip with the array's rows
+at multiples of 43.2 um from its south edge and its columns from the first supply strap. Each bump
+is centred on the M9 strap of its own net nearest to its site, and its 16 um pad joins every strap
+of that net under it at three points, 6 um apart.
 
 Usage: bump_sites.py FLOORPLAN.def > sources.toml
 """
@@ -12,6 +14,7 @@ import sys
 
 PITCH = 43.2
 PAD_POINTS = (-6.0, 0.0, 6.0)
+PAD_HALF = 8.0
 
 
 def stripes(text, net, units):
@@ -35,20 +38,28 @@ def main():
     text = open(sys.argv[1]).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     nets = {"VDD": stripes(text, "VDD", units), "VSS": stripes(text, "VSS", units)}
-    columns = sorted({x for x, _, _ in nets["VDD"]})
+    first = min(x for x, _, _ in nets["VDD"])
+    width = max(x for x, _, _ in nets["VDD"] + nets["VSS"])
     points = {"VDD": [], "VSS": []}
-    for column, x_vdd in enumerate(columns[::2]):
+    for column in range(int((width - first) / PITCH) + 1):
+        site = first + column * PITCH
         for row in range(1, 8):
-            y = round(row * PITCH - PITCH / 2, 3)
+            y = round(row * PITCH, 3)
             net = "VDD" if (column + row) % 2 == 0 else "VSS"
-            # the strap of the bump's own net nearest to the array point
-            x = min((abs(sx - x_vdd), sx) for sx, _, _ in nets[net])[1]
-            spans = [(low, high) for sx, low, high in nets[net] if sx == x]
-            if not any(low <= y <= high for low, high in spans):
+            # the straps of the bump's own net that reach its row
+            below = sorted({sx for sx, low, high in nets[net] if low <= y <= high})
+            if not below:
                 continue
-            for offset in PAD_POINTS:
-                if any(low <= y + offset <= high for low, high in spans):
-                    points[net].append((x, round(y + offset, 3)))
+            centre = min(below, key=lambda sx: abs(sx - site))
+            if abs(centre - site) > PITCH / 4:
+                continue
+            for x in below:
+                if abs(x - centre) > PAD_HALF:
+                    continue
+                spans = [(low, high) for sx, low, high in nets[net] if sx == x]
+                for offset in PAD_POINTS:
+                    if any(low <= y + offset <= high for low, high in spans):
+                        points[net].append((x, round(y + offset, 3)))
     for net in ("VDD", "VSS"):
         rows = ", ".join(f'["M9", {x:.3f}, {y:.3f}]' for x, y in points[net])
         print(f"sources.{net} = [{rows}]")

@@ -100,8 +100,9 @@ from = ["u_regs.u_file.ack_error", "u_regs.u_file.ack_rdata*"]
 reason = "acknowledge fields, held while the acknowledge is high and read only behind its synchronizer"
 
 # The chip's bump sites on M9 (specification, Power grid), as flow/bump_sites.py prints them
-# from the floorplan: a 43.2 um array, supply and ground alternating, three points a pad.
+# from the floorplan: a 43.2 um array, supply and ground alternating, three points on each strap
+# of the pad's own net under its 16 um pad.
 [power]
 
-sources.VDD = [["M9", 7.680, 58.800], ["M9", 7.680, 64.800], ["M9", 7.680, 70.800], ["M9", 7.680, 145.200], ["M9", 7.680, 151.200], ["M9", 7.680, 157.200], ["M9", 7.680, 231.600], ["M9", 7.680, 237.600], ["M9", 7.680, 243.600], ["M9", 50.880, 15.600], ["M9", 50.880, 21.600], ["M9", 50.880, 27.600], ["M9", 50.880, 102.000], ["M9", 50.880, 108.000], ["M9", 50.880, 114.000], ["M9", 50.880, 188.400], ["M9", 50.880, 194.400], ["M9", 50.880, 200.400], ["M9", 94.080, 58.800], ["M9", 94.080, 64.800], ["M9", 94.080, 70.800], ["M9", 94.080, 145.200], ["M9", 94.080, 151.200], ["M9", 94.080, 157.200], ["M9", 94.080, 231.600], ["M9", 94.080, 237.600], ["M9", 94.080, 243.600], ["M9", 137.280, 15.600], ["M9", 137.280, 21.600], ["M9", 137.280, 27.600], ["M9", 137.280, 102.000], ["M9", 137.280, 108.000], ["M9", 137.280, 114.000], ["M9", 137.280, 188.400], ["M9", 137.280, 194.400], ["M9", 137.280, 200.400], ["M9", 180.480, 58.800], ["M9", 180.480, 64.800], ["M9", 180.480, 70.800], ["M9", 180.480, 145.200], ["M9", 180.480, 151.200], ["M9", 180.480, 157.200], ["M9", 180.480, 231.600], ["M9", 180.480, 237.600], ["M9", 180.480, 243.600], ["M9", 223.680, 15.600], ["M9", 223.680, 21.600], ["M9", 223.680, 27.600], ["M9", 223.680, 102.000], ["M9", 223.680, 108.000], ["M9", 223.680, 114.000], ["M9", 223.680, 188.400], ["M9", 223.680, 194.400], ["M9", 223.680, 200.400], ["M9", 266.880, 58.800], ["M9", 266.880, 64.800], ["M9", 266.880, 70.800], ["M9", 266.880, 145.200], ["M9", 266.880, 151.200], ["M9", 266.880, 157.200], ["M9", 266.880, 231.600], ["M9", 266.880, 237.600], ["M9", 266.880, 243.600], ["M9", 310.080, 15.600], ["M9", 310.080, 21.600], ["M9", 310.080, 27.600], ["M9", 310.080, 102.000], ["M9", 310.080, 108.000], ["M9", 310.080, 114.000], ["M9", 310.080, 188.400], ["M9", 310.080, 194.400], ["M9", 310.080, 200.400], ["M9", 353.280, 58.800], ["M9", 353.280, 64.800], ["M9", 353.280, 70.800], ["M9", 353.280, 145.200], ["M9", 353.280, 151.200], ["M9", 353.280, 157.200], ["M9", 396.480, 15.600], ["M9", 396.480, 21.600], ["M9", 396.480, 27.600], ["M9", 396.480, 102.000], ["M9", 396.480, 108.000], ["M9", 396.480, 114.000], ["M9", 396.480, 188.400], ["M9", 396.480, 194.400], ["M9", 396.480, 200.400], ["M9", 439.680, 58.800], ["M9", 439.680, 64.800], ["M9", 439.680, 70.800], ["M9", 439.680, 145.200], ["M9", 439.680, 151.200], ["M9", 439.680, 157.200], ["M9", 482.880, 15.600], ["M9", 482.880, 21.600], ["M9", 482.880, 27.600], ["M9", 482.880, 102.000], ["M9", 482.880, 108.000], ["M9", 482.880, 114.000], ["M9", 482.880, 188.400], ["M9", 482.880, 194.400], ["M9", 482.880, 200.400], ["M9", 526.080, 58.800], ["M9", 526.080, 64.800], ["M9", 526.080, 70.800], ["M9", 526.080, 145.200], ["M9", 526.080, 151.200], ["M9", 526.080, 157.200], ["M9", 569.280, 15.600], ["M9", 569.280, 21.600], ["M9", 569.280, 27.600], ["M9", 569.280, 102.000], ["M9", 569.280, 108.000], ["M9", 569.280, 114.000], ["M9", 569.280, 188.400], ["M9", 569.280, 194.400], ["M9", 569.280, 200.400]]
-sources.VSS = [["M9", 5.080, 15.600], ["M9", 5.080, 21.600], ["M9", 5.080, 27.600], ["M9", 5.080, 102.000], ["M9", 5.080, 108.000], ["M9", 5.080, 114.000], ["M9", 5.080, 188.400], ["M9", 5.080, 194.400], ["M9", 5.080, 200.400], ["M9", 48.280, 58.800], ["M9", 48.280, 64.800], ["M9", 48.280, 70.800], ["M9", 48.280, 145.200], ["M9", 48.280, 151.200], ["M9", 48.280, 157.200], ["M9", 48.280, 231.600], ["M9", 48.280, 237.600], ["M9", 48.280, 243.600], ["M9", 91.480, 15.600], ["M9", 91.480, 21.600], ["M9", 91.480, 27.600], ["M9", 91.480, 102.000], ["M9", 91.480, 108.000], ["M9", 91.480, 114.000], ["M9", 91.480, 188.400], ["M9", 91.480, 194.400], ["M9", 91.480, 200.400], ["M9", 134.680, 58.800], ["M9", 134.680, 64.800], ["M9", 134.680, 70.800], ["M9", 134.680, 145.200], ["M9", 134.680, 151.200], ["M9", 134.680, 157.200], ["M9", 134.680, 231.600], ["M9", 134.680, 237.600], ["M9", 134.680, 243.600], ["M9", 177.880, 15.600], ["M9", 177.880, 21.600], ["M9", 177.880, 27.600], ["M9", 177.880, 102.000], ["M9", 177.880, 108.000], ["M9", 177.880, 114.000], ["M9", 177.880, 188.400], ["M9", 177.880, 194.400], ["M9", 177.880, 200.400], ["M9", 221.080, 58.800], ["M9", 221.080, 64.800], ["M9", 221.080, 70.800], ["M9", 221.080, 145.200], ["M9", 221.080, 151.200], ["M9", 221.080, 157.200], ["M9", 221.080, 231.600], ["M9", 221.080, 237.600], ["M9", 221.080, 243.600], ["M9", 264.280, 15.600], ["M9", 264.280, 21.600], ["M9", 264.280, 27.600], ["M9", 264.280, 102.000], ["M9", 264.280, 108.000], ["M9", 264.280, 114.000], ["M9", 264.280, 188.400], ["M9", 264.280, 194.400], ["M9", 264.280, 200.400], ["M9", 307.480, 58.800], ["M9", 307.480, 64.800], ["M9", 307.480, 70.800], ["M9", 307.480, 145.200], ["M9", 307.480, 151.200], ["M9", 307.480, 157.200], ["M9", 350.680, 15.600], ["M9", 350.680, 21.600], ["M9", 350.680, 27.600], ["M9", 350.680, 102.000], ["M9", 350.680, 108.000], ["M9", 350.680, 114.000], ["M9", 350.680, 188.400], ["M9", 350.680, 194.400], ["M9", 350.680, 200.400], ["M9", 393.880, 58.800], ["M9", 393.880, 64.800], ["M9", 393.880, 70.800], ["M9", 393.880, 145.200], ["M9", 393.880, 151.200], ["M9", 393.880, 157.200], ["M9", 437.080, 15.600], ["M9", 437.080, 21.600], ["M9", 437.080, 27.600], ["M9", 437.080, 102.000], ["M9", 437.080, 108.000], ["M9", 437.080, 114.000], ["M9", 437.080, 188.400], ["M9", 437.080, 194.400], ["M9", 437.080, 200.400], ["M9", 480.280, 58.800], ["M9", 480.280, 64.800], ["M9", 480.280, 70.800], ["M9", 480.280, 145.200], ["M9", 480.280, 151.200], ["M9", 480.280, 157.200], ["M9", 523.480, 15.600], ["M9", 523.480, 21.600], ["M9", 523.480, 27.600], ["M9", 523.480, 102.000], ["M9", 523.480, 108.000], ["M9", 523.480, 114.000], ["M9", 523.480, 188.400], ["M9", 523.480, 194.400], ["M9", 523.480, 200.400], ["M9", 566.680, 58.800], ["M9", 566.680, 64.800], ["M9", 566.680, 70.800], ["M9", 566.680, 145.200], ["M9", 566.680, 151.200], ["M9", 566.680, 157.200]]
+sources.VDD = [["M9", 7.780, 80.400], ["M9", 7.780, 86.400], ["M9", 7.780, 92.400], ["M9", 13.180, 80.400], ["M9", 13.180, 86.400], ["M9", 13.180, 92.400], ["M9", 7.780, 166.800], ["M9", 7.780, 172.800], ["M9", 7.780, 178.800], ["M9", 13.180, 166.800], ["M9", 13.180, 172.800], ["M9", 13.180, 178.800], ["M9", 7.780, 253.200], ["M9", 7.780, 259.200], ["M9", 7.780, 265.200], ["M9", 13.180, 253.200], ["M9", 13.180, 259.200], ["M9", 13.180, 265.200], ["M9", 45.580, 37.200], ["M9", 45.580, 43.200], ["M9", 45.580, 49.200], ["M9", 50.980, 37.200], ["M9", 50.980, 43.200], ["M9", 50.980, 49.200], ["M9", 56.380, 37.200], ["M9", 56.380, 43.200], ["M9", 56.380, 49.200], ["M9", 45.580, 123.600], ["M9", 45.580, 129.600], ["M9", 45.580, 135.600], ["M9", 50.980, 123.600], ["M9", 50.980, 129.600], ["M9", 50.980, 135.600], ["M9", 56.380, 123.600], ["M9", 56.380, 129.600], ["M9", 56.380, 135.600], ["M9", 45.580, 210.000], ["M9", 45.580, 216.000], ["M9", 45.580, 222.000], ["M9", 50.980, 210.000], ["M9", 50.980, 216.000], ["M9", 50.980, 222.000], ["M9", 56.380, 210.000], ["M9", 56.380, 216.000], ["M9", 56.380, 222.000], ["M9", 88.780, 80.400], ["M9", 88.780, 86.400], ["M9", 88.780, 92.400], ["M9", 94.180, 80.400], ["M9", 94.180, 86.400], ["M9", 94.180, 92.400], ["M9", 99.580, 80.400], ["M9", 99.580, 86.400], ["M9", 99.580, 92.400], ["M9", 88.780, 166.800], ["M9", 88.780, 172.800], ["M9", 88.780, 178.800], ["M9", 94.180, 166.800], ["M9", 94.180, 172.800], ["M9", 94.180, 178.800], ["M9", 99.580, 166.800], ["M9", 99.580, 172.800], ["M9", 99.580, 178.800], ["M9", 88.780, 253.200], ["M9", 88.780, 259.200], ["M9", 88.780, 265.200], ["M9", 94.180, 253.200], ["M9", 94.180, 259.200], ["M9", 94.180, 265.200], ["M9", 99.580, 253.200], ["M9", 99.580, 259.200], ["M9", 99.580, 265.200], ["M9", 131.980, 37.200], ["M9", 131.980, 43.200], ["M9", 131.980, 49.200], ["M9", 137.380, 37.200], ["M9", 137.380, 43.200], ["M9", 137.380, 49.200], ["M9", 142.780, 37.200], ["M9", 142.780, 43.200], ["M9", 142.780, 49.200], ["M9", 131.980, 123.600], ["M9", 131.980, 129.600], ["M9", 131.980, 135.600], ["M9", 137.380, 123.600], ["M9", 137.380, 129.600], ["M9", 137.380, 135.600], ["M9", 142.780, 123.600], ["M9", 142.780, 129.600], ["M9", 142.780, 135.600], ["M9", 131.980, 210.000], ["M9", 131.980, 216.000], ["M9", 131.980, 222.000], ["M9", 137.380, 210.000], ["M9", 137.380, 216.000], ["M9", 137.380, 222.000], ["M9", 142.780, 210.000], ["M9", 142.780, 216.000], ["M9", 142.780, 222.000], ["M9", 175.180, 80.400], ["M9", 175.180, 86.400], ["M9", 175.180, 92.400], ["M9", 180.580, 80.400], ["M9", 180.580, 86.400], ["M9", 180.580, 92.400], ["M9", 185.980, 80.400], ["M9", 185.980, 86.400], ["M9", 185.980, 92.400], ["M9", 175.180, 166.800], ["M9", 175.180, 172.800], ["M9", 175.180, 178.800], ["M9", 180.580, 166.800], ["M9", 180.580, 172.800], ["M9", 180.580, 178.800], ["M9", 185.980, 166.800], ["M9", 185.980, 172.800], ["M9", 185.980, 178.800], ["M9", 175.180, 253.200], ["M9", 175.180, 259.200], ["M9", 175.180, 265.200], ["M9", 180.580, 253.200], ["M9", 180.580, 259.200], ["M9", 180.580, 265.200], ["M9", 185.980, 253.200], ["M9", 185.980, 259.200], ["M9", 185.980, 265.200], ["M9", 218.380, 37.200], ["M9", 218.380, 43.200], ["M9", 218.380, 49.200], ["M9", 223.780, 37.200], ["M9", 223.780, 43.200], ["M9", 223.780, 49.200], ["M9", 229.180, 37.200], ["M9", 229.180, 43.200], ["M9", 229.180, 49.200], ["M9", 218.380, 123.600], ["M9", 218.380, 129.600], ["M9", 218.380, 135.600], ["M9", 223.780, 123.600], ["M9", 223.780, 129.600], ["M9", 223.780, 135.600], ["M9", 229.180, 123.600], ["M9", 229.180, 129.600], ["M9", 229.180, 135.600], ["M9", 218.380, 210.000], ["M9", 218.380, 216.000], ["M9", 218.380, 222.000], ["M9", 223.780, 210.000], ["M9", 223.780, 216.000], ["M9", 223.780, 222.000], ["M9", 229.180, 210.000], ["M9", 229.180, 216.000], ["M9", 229.180, 222.000], ["M9", 261.580, 80.400], ["M9", 261.580, 86.400], ["M9", 261.580, 92.400], ["M9", 266.980, 80.400], ["M9", 266.980, 86.400], ["M9", 266.980, 92.400], ["M9", 272.380, 80.400], ["M9", 272.380, 86.400], ["M9", 272.380, 92.400], ["M9", 261.580, 166.800], ["M9", 261.580, 172.800], ["M9", 261.580, 178.800], ["M9", 266.980, 166.800], ["M9", 266.980, 172.800], ["M9", 266.980, 178.800], ["M9", 272.380, 166.800], ["M9", 272.380, 172.800], ["M9", 272.380, 178.800], ["M9", 261.580, 253.200], ["M9", 261.580, 259.200], ["M9", 261.580, 265.200], ["M9", 266.980, 253.200], ["M9", 266.980, 259.200], ["M9", 266.980, 265.200], ["M9", 272.380, 253.200], ["M9", 272.380, 259.200], ["M9", 272.380, 265.200], ["M9", 304.780, 37.200], ["M9", 304.780, 43.200], ["M9", 304.780, 49.200], ["M9", 310.180, 37.200], ["M9", 310.180, 43.200], ["M9", 310.180, 49.200], ["M9", 315.580, 37.200], ["M9", 315.580, 43.200], ["M9", 315.580, 49.200], ["M9", 304.780, 123.600], ["M9", 304.780, 129.600], ["M9", 304.780, 135.600], ["M9", 310.180, 123.600], ["M9", 310.180, 129.600], ["M9", 310.180, 135.600], ["M9", 315.580, 123.600], ["M9", 315.580, 129.600], ["M9", 315.580, 135.600], ["M9", 304.780, 210.000], ["M9", 304.780, 216.000], ["M9", 304.780, 222.000], ["M9", 310.180, 210.000], ["M9", 310.180, 216.000], ["M9", 310.180, 222.000], ["M9", 315.580, 210.000], ["M9", 315.580, 216.000], ["M9", 315.580, 222.000], ["M9", 347.980, 80.400], ["M9", 347.980, 86.400], ["M9", 347.980, 92.400], ["M9", 353.380, 80.400], ["M9", 353.380, 86.400], ["M9", 353.380, 92.400], ["M9", 358.780, 80.400], ["M9", 358.780, 86.400], ["M9", 358.780, 92.400], ["M9", 347.980, 166.800], ["M9", 347.980, 172.800], ["M9", 347.980, 178.800], ["M9", 353.380, 166.800], ["M9", 353.380, 172.800], ["M9", 353.380, 178.800], ["M9", 358.780, 166.800], ["M9", 358.780, 172.800], ["M9", 358.780, 178.800], ["M9", 391.180, 37.200], ["M9", 391.180, 43.200], ["M9", 391.180, 49.200], ["M9", 396.580, 37.200], ["M9", 396.580, 43.200], ["M9", 396.580, 49.200], ["M9", 401.980, 37.200], ["M9", 401.980, 43.200], ["M9", 401.980, 49.200], ["M9", 391.180, 123.600], ["M9", 391.180, 129.600], ["M9", 391.180, 135.600], ["M9", 396.580, 123.600], ["M9", 396.580, 129.600], ["M9", 396.580, 135.600], ["M9", 401.980, 123.600], ["M9", 401.980, 129.600], ["M9", 401.980, 135.600], ["M9", 391.180, 210.000], ["M9", 391.180, 216.000], ["M9", 391.180, 222.000], ["M9", 396.580, 210.000], ["M9", 396.580, 216.000], ["M9", 396.580, 222.000], ["M9", 401.980, 210.000], ["M9", 401.980, 216.000], ["M9", 401.980, 222.000], ["M9", 434.380, 80.400], ["M9", 434.380, 86.400], ["M9", 434.380, 92.400], ["M9", 439.780, 80.400], ["M9", 439.780, 86.400], ["M9", 439.780, 92.400], ["M9", 445.180, 80.400], ["M9", 445.180, 86.400], ["M9", 445.180, 92.400], ["M9", 434.380, 166.800], ["M9", 434.380, 172.800], ["M9", 434.380, 178.800], ["M9", 439.780, 166.800], ["M9", 439.780, 172.800], ["M9", 439.780, 178.800], ["M9", 445.180, 166.800], ["M9", 445.180, 172.800], ["M9", 445.180, 178.800], ["M9", 477.580, 37.200], ["M9", 477.580, 43.200], ["M9", 477.580, 49.200], ["M9", 482.980, 37.200], ["M9", 482.980, 43.200], ["M9", 482.980, 49.200], ["M9", 488.380, 37.200], ["M9", 488.380, 43.200], ["M9", 488.380, 49.200], ["M9", 477.580, 123.600], ["M9", 477.580, 129.600], ["M9", 477.580, 135.600], ["M9", 482.980, 123.600], ["M9", 482.980, 129.600], ["M9", 482.980, 135.600], ["M9", 488.380, 123.600], ["M9", 488.380, 129.600], ["M9", 488.380, 135.600], ["M9", 477.580, 210.000], ["M9", 477.580, 216.000], ["M9", 477.580, 222.000], ["M9", 482.980, 210.000], ["M9", 482.980, 216.000], ["M9", 482.980, 222.000], ["M9", 488.380, 210.000], ["M9", 488.380, 216.000], ["M9", 488.380, 222.000], ["M9", 520.780, 80.400], ["M9", 520.780, 86.400], ["M9", 520.780, 92.400], ["M9", 526.180, 80.400], ["M9", 526.180, 86.400], ["M9", 526.180, 92.400], ["M9", 531.580, 80.400], ["M9", 531.580, 86.400], ["M9", 531.580, 92.400], ["M9", 520.780, 166.800], ["M9", 520.780, 172.800], ["M9", 520.780, 178.800], ["M9", 526.180, 166.800], ["M9", 526.180, 172.800], ["M9", 526.180, 178.800], ["M9", 531.580, 166.800], ["M9", 531.580, 172.800], ["M9", 531.580, 178.800], ["M9", 563.980, 37.200], ["M9", 563.980, 43.200], ["M9", 563.980, 49.200], ["M9", 569.380, 37.200], ["M9", 569.380, 43.200], ["M9", 569.380, 49.200], ["M9", 574.780, 37.200], ["M9", 574.780, 43.200], ["M9", 574.780, 49.200], ["M9", 563.980, 123.600], ["M9", 563.980, 129.600], ["M9", 563.980, 135.600], ["M9", 569.380, 123.600], ["M9", 569.380, 129.600], ["M9", 569.380, 135.600], ["M9", 574.780, 123.600], ["M9", 574.780, 129.600], ["M9", 574.780, 135.600], ["M9", 563.980, 210.000], ["M9", 563.980, 216.000], ["M9", 563.980, 222.000], ["M9", 569.380, 210.000], ["M9", 569.380, 216.000], ["M9", 569.380, 222.000], ["M9", 574.780, 210.000], ["M9", 574.780, 216.000], ["M9", 574.780, 222.000]]
+sources.VSS = [["M9", 5.080, 37.200], ["M9", 5.080, 43.200], ["M9", 5.080, 49.200], ["M9", 10.480, 37.200], ["M9", 10.480, 43.200], ["M9", 10.480, 49.200], ["M9", 5.080, 123.600], ["M9", 5.080, 129.600], ["M9", 5.080, 135.600], ["M9", 10.480, 123.600], ["M9", 10.480, 129.600], ["M9", 10.480, 135.600], ["M9", 5.080, 210.000], ["M9", 5.080, 216.000], ["M9", 5.080, 222.000], ["M9", 10.480, 210.000], ["M9", 10.480, 216.000], ["M9", 10.480, 222.000], ["M9", 48.280, 80.400], ["M9", 48.280, 86.400], ["M9", 48.280, 92.400], ["M9", 53.680, 80.400], ["M9", 53.680, 86.400], ["M9", 53.680, 92.400], ["M9", 59.080, 80.400], ["M9", 59.080, 86.400], ["M9", 59.080, 92.400], ["M9", 48.280, 166.800], ["M9", 48.280, 172.800], ["M9", 48.280, 178.800], ["M9", 53.680, 166.800], ["M9", 53.680, 172.800], ["M9", 53.680, 178.800], ["M9", 59.080, 166.800], ["M9", 59.080, 172.800], ["M9", 59.080, 178.800], ["M9", 48.280, 253.200], ["M9", 48.280, 259.200], ["M9", 48.280, 265.200], ["M9", 53.680, 253.200], ["M9", 53.680, 259.200], ["M9", 53.680, 265.200], ["M9", 59.080, 253.200], ["M9", 59.080, 259.200], ["M9", 59.080, 265.200], ["M9", 91.480, 37.200], ["M9", 91.480, 43.200], ["M9", 91.480, 49.200], ["M9", 96.880, 37.200], ["M9", 96.880, 43.200], ["M9", 96.880, 49.200], ["M9", 102.280, 37.200], ["M9", 102.280, 43.200], ["M9", 102.280, 49.200], ["M9", 91.480, 123.600], ["M9", 91.480, 129.600], ["M9", 91.480, 135.600], ["M9", 96.880, 123.600], ["M9", 96.880, 129.600], ["M9", 96.880, 135.600], ["M9", 102.280, 123.600], ["M9", 102.280, 129.600], ["M9", 102.280, 135.600], ["M9", 91.480, 210.000], ["M9", 91.480, 216.000], ["M9", 91.480, 222.000], ["M9", 96.880, 210.000], ["M9", 96.880, 216.000], ["M9", 96.880, 222.000], ["M9", 102.280, 210.000], ["M9", 102.280, 216.000], ["M9", 102.280, 222.000], ["M9", 134.680, 80.400], ["M9", 134.680, 86.400], ["M9", 134.680, 92.400], ["M9", 140.080, 80.400], ["M9", 140.080, 86.400], ["M9", 140.080, 92.400], ["M9", 145.480, 80.400], ["M9", 145.480, 86.400], ["M9", 145.480, 92.400], ["M9", 134.680, 166.800], ["M9", 134.680, 172.800], ["M9", 134.680, 178.800], ["M9", 140.080, 166.800], ["M9", 140.080, 172.800], ["M9", 140.080, 178.800], ["M9", 145.480, 166.800], ["M9", 145.480, 172.800], ["M9", 145.480, 178.800], ["M9", 134.680, 253.200], ["M9", 134.680, 259.200], ["M9", 134.680, 265.200], ["M9", 140.080, 253.200], ["M9", 140.080, 259.200], ["M9", 140.080, 265.200], ["M9", 145.480, 253.200], ["M9", 145.480, 259.200], ["M9", 145.480, 265.200], ["M9", 177.880, 37.200], ["M9", 177.880, 43.200], ["M9", 177.880, 49.200], ["M9", 183.280, 37.200], ["M9", 183.280, 43.200], ["M9", 183.280, 49.200], ["M9", 188.680, 37.200], ["M9", 188.680, 43.200], ["M9", 188.680, 49.200], ["M9", 177.880, 123.600], ["M9", 177.880, 129.600], ["M9", 177.880, 135.600], ["M9", 183.280, 123.600], ["M9", 183.280, 129.600], ["M9", 183.280, 135.600], ["M9", 188.680, 123.600], ["M9", 188.680, 129.600], ["M9", 188.680, 135.600], ["M9", 177.880, 210.000], ["M9", 177.880, 216.000], ["M9", 177.880, 222.000], ["M9", 183.280, 210.000], ["M9", 183.280, 216.000], ["M9", 183.280, 222.000], ["M9", 188.680, 210.000], ["M9", 188.680, 216.000], ["M9", 188.680, 222.000], ["M9", 215.680, 80.400], ["M9", 215.680, 86.400], ["M9", 215.680, 92.400], ["M9", 221.080, 80.400], ["M9", 221.080, 86.400], ["M9", 221.080, 92.400], ["M9", 226.480, 80.400], ["M9", 226.480, 86.400], ["M9", 226.480, 92.400], ["M9", 215.680, 166.800], ["M9", 215.680, 172.800], ["M9", 215.680, 178.800], ["M9", 221.080, 166.800], ["M9", 221.080, 172.800], ["M9", 221.080, 178.800], ["M9", 226.480, 166.800], ["M9", 226.480, 172.800], ["M9", 226.480, 178.800], ["M9", 215.680, 253.200], ["M9", 215.680, 259.200], ["M9", 215.680, 265.200], ["M9", 221.080, 253.200], ["M9", 221.080, 259.200], ["M9", 221.080, 265.200], ["M9", 226.480, 253.200], ["M9", 226.480, 259.200], ["M9", 226.480, 265.200], ["M9", 264.280, 37.200], ["M9", 264.280, 43.200], ["M9", 264.280, 49.200], ["M9", 269.680, 37.200], ["M9", 269.680, 43.200], ["M9", 269.680, 49.200], ["M9", 275.080, 37.200], ["M9", 275.080, 43.200], ["M9", 275.080, 49.200], ["M9", 264.280, 123.600], ["M9", 264.280, 129.600], ["M9", 264.280, 135.600], ["M9", 269.680, 123.600], ["M9", 269.680, 129.600], ["M9", 269.680, 135.600], ["M9", 275.080, 123.600], ["M9", 275.080, 129.600], ["M9", 275.080, 135.600], ["M9", 264.280, 210.000], ["M9", 264.280, 216.000], ["M9", 264.280, 222.000], ["M9", 269.680, 210.000], ["M9", 269.680, 216.000], ["M9", 269.680, 222.000], ["M9", 275.080, 210.000], ["M9", 275.080, 216.000], ["M9", 275.080, 222.000], ["M9", 302.080, 80.400], ["M9", 302.080, 86.400], ["M9", 302.080, 92.400], ["M9", 307.480, 80.400], ["M9", 307.480, 86.400], ["M9", 307.480, 92.400], ["M9", 312.880, 80.400], ["M9", 312.880, 86.400], ["M9", 312.880, 92.400], ["M9", 302.080, 166.800], ["M9", 302.080, 172.800], ["M9", 302.080, 178.800], ["M9", 307.480, 166.800], ["M9", 307.480, 172.800], ["M9", 307.480, 178.800], ["M9", 312.880, 166.800], ["M9", 312.880, 172.800], ["M9", 312.880, 178.800], ["M9", 345.280, 37.200], ["M9", 345.280, 43.200], ["M9", 345.280, 49.200], ["M9", 350.680, 37.200], ["M9", 350.680, 43.200], ["M9", 350.680, 49.200], ["M9", 356.080, 37.200], ["M9", 356.080, 43.200], ["M9", 356.080, 49.200], ["M9", 345.280, 123.600], ["M9", 345.280, 129.600], ["M9", 345.280, 135.600], ["M9", 350.680, 123.600], ["M9", 350.680, 129.600], ["M9", 350.680, 135.600], ["M9", 356.080, 123.600], ["M9", 356.080, 129.600], ["M9", 356.080, 135.600], ["M9", 345.280, 210.000], ["M9", 345.280, 216.000], ["M9", 345.280, 222.000], ["M9", 350.680, 210.000], ["M9", 350.680, 216.000], ["M9", 350.680, 222.000], ["M9", 356.080, 210.000], ["M9", 356.080, 216.000], ["M9", 356.080, 222.000], ["M9", 388.480, 80.400], ["M9", 388.480, 86.400], ["M9", 388.480, 92.400], ["M9", 393.880, 80.400], ["M9", 393.880, 86.400], ["M9", 393.880, 92.400], ["M9", 399.280, 80.400], ["M9", 399.280, 86.400], ["M9", 399.280, 92.400], ["M9", 388.480, 166.800], ["M9", 388.480, 172.800], ["M9", 388.480, 178.800], ["M9", 393.880, 166.800], ["M9", 393.880, 172.800], ["M9", 393.880, 178.800], ["M9", 399.280, 166.800], ["M9", 399.280, 172.800], ["M9", 399.280, 178.800], ["M9", 431.680, 37.200], ["M9", 431.680, 43.200], ["M9", 431.680, 49.200], ["M9", 437.080, 37.200], ["M9", 437.080, 43.200], ["M9", 437.080, 49.200], ["M9", 442.480, 37.200], ["M9", 442.480, 43.200], ["M9", 442.480, 49.200], ["M9", 431.680, 123.600], ["M9", 431.680, 129.600], ["M9", 431.680, 135.600], ["M9", 437.080, 123.600], ["M9", 437.080, 129.600], ["M9", 437.080, 135.600], ["M9", 442.480, 123.600], ["M9", 442.480, 129.600], ["M9", 442.480, 135.600], ["M9", 431.680, 210.000], ["M9", 431.680, 216.000], ["M9", 431.680, 222.000], ["M9", 437.080, 210.000], ["M9", 437.080, 216.000], ["M9", 437.080, 222.000], ["M9", 442.480, 210.000], ["M9", 442.480, 216.000], ["M9", 442.480, 222.000], ["M9", 480.280, 80.400], ["M9", 480.280, 86.400], ["M9", 480.280, 92.400], ["M9", 485.680, 80.400], ["M9", 485.680, 86.400], ["M9", 485.680, 92.400], ["M9", 491.080, 80.400], ["M9", 491.080, 86.400], ["M9", 491.080, 92.400], ["M9", 480.280, 166.800], ["M9", 480.280, 172.800], ["M9", 480.280, 178.800], ["M9", 485.680, 166.800], ["M9", 485.680, 172.800], ["M9", 485.680, 178.800], ["M9", 491.080, 166.800], ["M9", 491.080, 172.800], ["M9", 491.080, 178.800], ["M9", 523.480, 37.200], ["M9", 523.480, 43.200], ["M9", 523.480, 49.200], ["M9", 528.880, 37.200], ["M9", 528.880, 43.200], ["M9", 528.880, 49.200], ["M9", 534.280, 37.200], ["M9", 534.280, 43.200], ["M9", 534.280, 49.200], ["M9", 523.480, 123.600], ["M9", 523.480, 129.600], ["M9", 523.480, 135.600], ["M9", 528.880, 123.600], ["M9", 528.880, 129.600], ["M9", 528.880, 135.600], ["M9", 534.280, 123.600], ["M9", 534.280, 129.600], ["M9", 534.280, 135.600], ["M9", 523.480, 210.000], ["M9", 523.480, 216.000], ["M9", 523.480, 222.000], ["M9", 528.880, 210.000], ["M9", 528.880, 216.000], ["M9", 528.880, 222.000], ["M9", 534.280, 210.000], ["M9", 534.280, 216.000], ["M9", 534.280, 222.000], ["M9", 561.280, 80.400], ["M9", 561.280, 86.400], ["M9", 561.280, 92.400], ["M9", 566.680, 80.400], ["M9", 566.680, 86.400], ["M9", 566.680, 92.400], ["M9", 572.080, 80.400], ["M9", 572.080, 86.400], ["M9", 572.080, 92.400], ["M9", 561.280, 166.800], ["M9", 561.280, 172.800], ["M9", 561.280, 178.800], ["M9", 566.680, 166.800], ["M9", 566.680, 172.800], ["M9", 566.680, 178.800], ["M9", 572.080, 166.800], ["M9", 572.080, 172.800], ["M9", 572.080, 178.800]]

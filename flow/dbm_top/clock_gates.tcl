@@ -5,7 +5,13 @@
 # whose registers spread wider than the limit is copied once for each square of the limit that
 # holds a share of them. A copy has the gate's clock, enable and test inputs and drives the
 # registers of its own square, so the tree builder grows a short subtree behind each.
+# A share of fewer than six registers joins a larger one in a neighbouring square, and keeps a
+# copy of its own where there is none. Joined to the nearest larger share however far, a few
+# tracker registers in the south strip hung on one subtree with the gate's registers in the
+# north strip, 150 um away, and were clocked at up to 597 ps against 460 to 510 for the rest.
+# With a copy for every square, 318 of them, the tree grew five levels deeper everywhere.
 
+source [file join [file dirname [info script]] .. dont_use.tcl]
 source [file join [file dirname [info script]] .. cts_prepare.tcl]
 
 set block [ord::get_db_block]
@@ -45,11 +51,9 @@ foreach gate $gates {
     continue
   }
 
-  # Shares under the least size join the nearest larger one.
+  # Small shares join the nearest larger one in a neighbouring square.
   set large [dict filter $squares script {key pins} {expr {[llength $pins] >= $least_share}}]
-  if {[dict size $large] < 2} {
-    continue
-  }
+  set joined $large
   dict for {key pins} $squares {
     if {[dict exists $large $key]} {
       continue
@@ -60,12 +64,20 @@ foreach gate $gates {
     foreach other [dict keys $large] {
       lassign $other other_column other_row
       set distance [expr {abs($other_column - $column) + abs($other_row - $row)}]
-      if {$distance < $best} {
+      if {$distance < $best && abs($other_column - $column) <= 1 && abs($other_row - $row) <= 1} {
         set best $distance
         set nearest $other
       }
     }
-    dict lappend large $nearest {*}$pins
+    if {$nearest eq ""} {
+      dict lappend joined $key {*}$pins
+    } else {
+      dict lappend joined $nearest {*}$pins
+    }
+  }
+  set large $joined
+  if {[dict size $large] < 2} {
+    continue
   }
 
   # The gate keeps its largest share, and a copy at the middle of each other share drives it.

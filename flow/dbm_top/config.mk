@@ -39,11 +39,12 @@ export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 # 0.3 halved the global route's overflow.
 export PLACE_DENSITY = 0.30
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/regions.tcl
-export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/../place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/place_repair.tcl
 
 # clock tree, routing and finishing
 include $(dir $(DESIGN_CONFIG))../clock_route.mk
 include $(dir $(DESIGN_CONFIG))../finish.mk
+export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/../../tools/route_finish.tcl
 
 # Clock gates whose registers spread wider than this many um are copied by region before the
 # tree is built (clock_gates.tcl, which also runs cts_prepare.tcl).
@@ -53,7 +54,10 @@ export PRE_CTS_TCL = $(DESIGN_DIR)/clock_gates.tcl
 # The top's tree is built of SLVT buffers. In LVT its registers were clocked at 550 to 590 ps
 # behind the tree and 580 to 640 ps on the global routes, over the 595 ps that the flat tree may
 # take; SLVT took 80 ps off at the same skew. The banks' own trees stay LVT.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -distance_between_buffers 60 \
+# With a buffer every 60 um of trunk the registers were clocked at up to 573 ps before routing,
+# and with 90 um at 479 ps. A tree built for skew alone came at 433 ps, but it clocked the ingress
+# registers late against the mean, and 15,000 hold buffers went onto the ingress inputs.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -distance_between_buffers 90 \
   -buf_list {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL} -root_buf BUFx12_ASAP7_75t_SL
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/grt_repair.tcl
 # A second round of setup repair on the global routes lost ground (-288 to -343 ps), so one.

@@ -12,11 +12,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+# M5 straps every 2.7 um would take the top rows of the north strip from 16.8 to 12.5 mV of drop,
+# but between the descriptor SRAMs they left too few tracks for the SRAMs' pins, and the router
+# shorted a signal to an SRAM's supply pin there.
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
+# The mesh takes 59% of M8 and M9, which carry no signals. At a 21.6 um pitch the static drop
+# reached 9.6% of the supply, against the top's 2.0%. The kit allows straps of 2 um at most,
+# so the pitch is cut rather than the straps widened.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -31,7 +37,24 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name banks -macro -cells dbm_bank -voltage_domains CORE
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# descriptor SRAMs: their M4 supply pins join the M5 straps that cross them
-define_pdn_grid -name srams -macro -cells fakeregfile_128x64 -voltage_domains CORE \
-  -halo {1.08 1.08 1.08 1.08}
-add_pdn_connect -grid srams -layers {M4 M5}
+# descriptor SRAMs
+# Each draws about 8.6 mW through a footprint of 8.4 x 33.6 um, which the core's straps crossed
+# with one M5 strap and at most one M7 strap a net, so the SRAMs saw the worst drop of the top.
+# Their M4 supply pins join M5 straps every 1.08 um, and M6 and M7 straps every 2.7 um take the
+# current up to the mesh. The router reaches the SRAMs' pins over the first 3 um of the macro on
+# M5, so the M5 straps keep to the side away from the pins: with a strap 0.6 um from the pins it
+# shorted a signal to an SRAM's supply pin there. Pins face west on unflipped SRAMs and east on
+# flipped ones, so each kind has a grid of its own. The core's straps keep 1.08 um off the pin
+# edges.
+foreach {grid orient offset} {srams_west R0 4.68 srams_east MY 1.28} {
+  define_pdn_grid -name $grid -macro -cells fakeregfile_128x64 -orient $orient -voltage_domains CORE \
+    -halo {1.08 0 1.08 0}
+  add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset $offset \
+    -number_of_straps 4
+  add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+  add_pdn_stripe -grid $grid -layer M7 -width 0.544 -spacing 0.256 -pitch 2.7 -offset 1.38
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  add_pdn_connect -grid $grid -layers {M5 M6}
+  add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch {0.34 0.08}
+  add_pdn_connect -grid $grid -layers {M7 M8}
+}
