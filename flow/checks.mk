@@ -121,7 +121,7 @@ targets-final-fault:
 	  grep FAIL build/final/fault/dbm_bank.txt; echo "targets-final-fault: the all-SLVT bank was caught"; \
 	fi
 
-checks-fault: scan-fault xcheck-fault targets-final-fault
+checks-fault: scan-fault xcheck-fault targets-final-fault ir-top-fault
 
 # sign-off
 # Both levels are built to GDS with the bank's views, the command judges each level in its own
@@ -137,7 +137,7 @@ signoff-bank signoff-top: signoff-%:
 	@signoff run signoff/dbm_$*.toml --out build/signoff/dbm_$* > build/signoff/dbm_$*.log 2>&1; \
 	  status=$$?; tail -1 build/signoff/dbm_$*.log; exit $$status
 
-SIGNOFF_CHECKS = flat-timing scan-shift xcheck targets-final checks-fault
+SIGNOFF_CHECKS = flat-timing scan-shift xcheck targets-final ir-top checks-fault
 
 signoff-checks:
 	@failed=; \
