@@ -9,9 +9,10 @@ each one. Ordinary operation is O1 to O5, limits, errors and mode changes are L1
 are B1 to B5.
 
 Bench runs are those of the top testbench (Deming-BM Design Specification, section Verification),
-and every one named here passes under the sign-off command at ``WB_DEPTH`` 6. The Murphi models and
-their broken variants are described in the Deming-BM Protocol Models document, and the unit benches
-are in tb/unit. A row says so where its test or run does not exist or has not been run yet.
+and every one named here passes under the sign-off command at ``WB_DEPTH`` 6, which runs them
+with seed 1. The Murphi models and their broken variants are described in the Deming-BM Protocol
+Models document, and the unit benches are in tb/unit. A row says so where its test or run does
+not exist or has not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -212,14 +213,100 @@ fix changed the specification.
        runs r12 and r18)
 
 
-Changes not yet reviewed
-========================
+Review of the write stage
+=========================
 
 The write stage for banks 2 and 3 (Design Specification, Strips and core band) changed the
 architecture after both reviews, because the routed top missed setup on the write buses to bank 3.
-It lengthens the credit loop through banks 2 and 3 to 6 cycles and delays their write-done and
-link-done strobes by a cycle. It has not been reviewed yet. What covers it so far is the bench with
-all its runs, the ingress unit bench's loop count of 5, 5, 6 and 6 cycles for banks 0 to 3, the
-throughput model's rows with the longer loop, and the assertions that no two cells on their way to
-one bank hold one index and that steering never counts more cells on their way than a bank has
-empty entries and queued indices.
+It registers both write buses and both link-write buses again for the far banks, so their cells
+and links reach the bank a cycle later, their credit loop becomes 6 cycles and their write-done
+and link-done strobes come a cycle later. Steering counts a far bank's cells as on their way for
+two cycles and counts the known write of the status cycle as room.
+
+The review read ``dbm_wr_stage``, its use in ``dbm_top``, and every line of the change in
+``dbm_steer`` (the copy of the stage's enables, the cells on their way, the candidate index, room,
+refill reach, the known write and the credit count), against the Design Specification (Cell flow,
+Credits, Links, Read, Floorplan, Clocks, resets and modes) and the Interface Specification
+(Credits, Scheduler, Bank partition, Where requests meet). It also read the parts of the bank and
+the write tracker that the stage's timing reaches (write buffer, index queue, link queue, the
+tracker's write counts). The bench ran under the sign-off command with all eleven runs passing
+(1.960 writes and 1.958 reads a cycle, 1.960 and 1.894 with random destinations), and the conflict
+run was also simulated with seed 4 and a probe on the steering state.
+The change's own assertions (no two cells on their way to one bank hold one index, and steering
+never counts more cells on their way than a bank has empty entries and queued indices) hold in
+every run, but they have not yet been seen to fail on a bad input.
+
+The stage itself holds up. Both buses and both link buses pass one register together, so a far
+bank gets its writes and links in the same relative order as a near bank, one cycle later. The
+stage has no stall and a bank never refuses a cell, so nothing is lost or doubled in it. The
+tracker counts a write when it enters the write register, before the stage, so a packet cannot be
+appended while one of its writes is still in the stage. The stage's enables and steering's copy
+of them are cleared by the core reset, the banks one edge later, and no credit comes before every
+bank is primed. Steering skips, for a far bank, exactly the indices that the bank will pop before
+the new cell arrives (the stage's cells, then those of the write registers), and the credit count
+holds the stage's cells. The known write of the status cycle is exact, because ``read_busy`` is
+the issue register that drives the bank's ``rd_en`` and the bank writes in every cycle that it
+holds a cell without ``rd_en``. The read path, the dequeue latency of 7 cycles (8 with one bank
+conflict), the read arbiter and ``rd_block`` are not touched by the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 11 27 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - W1
+     - Banks 0 and 1 are full and nothing is read. Ingress port 1 has sent its last packet and
+       draws credits while port 0 waits for a free slot in its in-order table. Port 1 then holds
+       12 credits, the usable entries are the 6 and 6 of banks 2 and 3, the margin is 0, and port 0
+       gets no credit until port 1 sends or a full bank is read, although banks 2 and 3 hold about
+       370 free cells. Port 1's credits came while the room was already down to 12, and an idle
+       port's 12 credits taken earlier block the other port the same way once two banks fill.
+       The credit rule of ``dbm_steer`` predates the stage and the stage does not change the usable
+       count.
+     - stalls a port for as long as the full banks are not read
+     - The Interface Specification (Credits) allows it, since a credit is given only while the
+       usable entries exceed the credits outstanding on both ports together, and a port may hold
+       12. The conflict run's step assumed a credit within 800 cycles, which the specification does
+       not promise. The step now checks that a stall is one that the rule allows (the credits held
+       are at least the fewest usable entries that the buffered cells leave) and then reads one
+       fill packet to let the waiting cells in. A change of the credit rule that keeps entries back
+       for the other port was tried in simulation (conflict passes with seeds 1 to 4) and is not in
+       the design.
+     - bench run conflict, seeds 1 to 8 in simulation outside the sign-off command; the sign-off
+       command runs seed 1. The new stall check has not yet been seen to fail on a bad input.
+   * - W2
+     - The Interface Specification (Credits) said that the credits of the two ports are
+       independent. They share the usable entries, so one port's credits can keep the other from
+       any (W1).
+     - the text was wrong
+     - The section now says that each port's credits are counted on their own but draw on the same
+       usable entries, with the case of W1 as its example.
+     - the conflict run's stall check (W1)
+   * - W3
+     - The Interface Specification (Writes) says that the top sends two cells to one bank only when
+       ``wb_free`` is at least 2 after the cells on their way. For a far bank steering also counts
+       the bank's known write of the status cycle, so it can send two cells with ``wb_free``
+       showing one entry after them. The bank has taken the second entry free by the time the
+       cells arrive.
+     - none in function, the text was wrong
+     - The Interface Specification (Writes) now counts the known write of a far bank.
+     - the bank's write-buffer overflow assertion, which holds in all bench runs
+   * - W4
+     - The stage's 1,092 data, index, tag and link registers load in every cycle with no clock
+       gate, and one inverter a bit follows each of them, also for the cells of banks 0 and 1,
+       which the stage never delivers.
+     - costs power
+     - Gating each bus's registers on its far enables, with ``scan_en`` as test enable, would keep
+       them still for cells of the near banks. The steering registers load in every cycle as well,
+       so the change is not needed for function.
+     - no test yet (the power figure of the top is not run)
+
+Not read: the layout of the stage (placement over the middle channel and its inverters), the
+throughput model's rows with the longer loop, the ingress unit bench's loop counts, and the scan
+chains through the stage's flops. Why port 0's in-order table stayed full for about 120 cycles of
+one-cell packets before the stall in W1 was not read either. It lies in the appends of the queue
+manager, outside the change.

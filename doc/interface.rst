@@ -207,8 +207,12 @@ A bank's usable entries are the smaller of its empty entries and its unreserved 
 the block sums them over the four banks. When the banks run out of free cells the credits stop and
 no cell is lost. A port also needs a free slot in its in-order table for every credit it holds. The
 table has min(16, 2 x ``WB_DEPTH`` + 4) = 16 slots, and a packet keeps its slot until it is passed
-on to its queue, so credits can pause while many short packets wait to be appended. The credits of
-the two ports are independent, and either port may get a credit in consecutive cycles.
+on to its queue, so credits can pause while many short packets wait to be appended. Each port's
+credits are counted on their own, and either port may get a credit in consecutive cycles, but both
+ports draw on the same usable entries. A port that holds credits and sends nothing can therefore
+keep the other port from getting any once the banks are nearly full: with banks 0 and 1 out of free
+cells, the usable entries are the 6 and 6 of banks 2 and 3, and a port that holds 12 credits leaves
+none for the other until cells are read.
 
 The credit loop takes 5 cycles from the SRAM write that frees an entry in bank 0 or 1 to the capture
 of a new cell into it, and 6 cycles for bank 2 or 3, whose write buses pass one more register.
@@ -873,7 +877,9 @@ Writes
 
 A cell with ``wr<n>_en`` high in cycle t goes into an empty buffer entry at the end of t. Both
 buses may bring a cell in one cycle, and the top does so only when ``wb_free`` is at least 2 after
-the cells already on their way. In a cycle without ``rd_en`` the bank writes its oldest buffered
+the cells already on their way. For bank 2 or 3 the top also counts the SRAM write that the bank
+makes in the cycle of that ``wb_free`` (a cycle without ``rd_en`` while a cell is buffered), since
+that entry is empty again before its cells arrive. In a cycle without ``rd_en`` the bank writes its oldest buffered
 cell to the SRAMs. If that write happens in cycle w, ``wr_done`` with the cell's port and tag is
 high in w+1 and ``wb_free`` counts the entry again from w+1.
 

@@ -2526,8 +2526,9 @@ module dbm_tb;
     account("one queue at full rate");
 
     queue_append_sweep();
-    queue_shared_refills(0, 0, 5, 5);
-    queue_shared_refills(1, 5, 6, 4);
+    queue_shared_refills(0, 0, 5, 5, 3);
+    queue_shared_refills(1, 5, 6, 4, 3);
+    queue_shared_refills(1, 5, 6, 4, 5);
   endtask
 
   // requests for one class on both egress ports until each is answered empty
@@ -2708,11 +2709,13 @@ module dbm_tb;
   // drained port in between. The refill reads of both ports and of trim meet on the same SRAMs,
   // so a drained queue's next head can still be on its way when the next packet is appended
   // behind it. The drained port's classes from first up to classes - 1 take turns, and the
-  // filling queue's class lies outside them.
+  // filling queue's class lies outside them. Each ingress port offers the drained queue a packet
+  // every spacing cycles, so a wider spacing keeps that queue at one to three packets, where a
+  // pop meets both an append and the refill of a cached tail.
   localparam int FILL_PACKETS = 64;
   localparam int SHARED_STEPS = 240;
 
-  task automatic queue_shared_refills(int drained, int first, int classes, int fill_class);
+  task automatic queue_shared_refills(int drained, int first, int classes, int fill_class, int spacing);
     tb_packet pkt;
     int       choice;
     int       other;
@@ -2750,10 +2753,10 @@ module dbm_tb;
       for (int cycle = 0; cycle < SHARED_STEPS; cycle++) begin
         for (int port = 0; port < 2; port++) begin
           if (mac[port].fifo.size() < 2) begin
-            choice = (cycle + port) % 3;
+            choice = (cycle + port) % spacing;
             if (choice == 0) begin
               pkt = new_packet(port, drained, cls, 1'b1, 64, 1'b1);
-            end else if (choice == 1) begin
+            end else if (choice % 2 == 1) begin
               pkt = new_packet(port, filled, 6, 1'b1, 64, 1'b1);
             end else begin
               other = (cls + 1 + $urandom % (classes - 1)) % classes;
@@ -2805,6 +2808,84 @@ module dbm_tb;
         quiet  = 0;
         pulses = mac[0].credit_pulses + mac[1].credit_pulses;
       end
+    end
+  endtask
+
+  // The fewest usable entries that the buffer can offer once nothing has been read or sent for a
+  // while. Every write buffer is then empty and every index queue as full as its free cells
+  // allow, and the count is lowest when the free cells sit in as few banks as possible.
+  function automatic int usable_floor(int buffered);
+    int free_cells;
+    int in_bank;
+    int entries;
+    free_cells = NUM_BANKS * (1 << INDEX_BITS) - buffered;
+    entries    = 0;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      in_bank = (free_cells > (1 << INDEX_BITS)) ? (1 << INDEX_BITS) : free_cells;
+      if (in_bank > 0) begin
+        entries += (in_bank < ALLOC_DEPTH) ? in_bank : ALLOC_DEPTH;
+      end
+      free_cells -= in_bank;
+    end
+    return (entries < NUM_BANKS * WB_DEPTH) ? entries : NUM_BANKS * WB_DEPTH;
+  endfunction
+
+  // Sends what the MACs hold while nothing is read. Once two banks are out of indices the buffer
+  // may offer no more usable entries than one port's share of credits, and a port with nothing
+  // left to send keeps the credits it has, so the other port can wait until cells are read. Such
+  // a stall is allowed only while the credits held cover every usable entry. It is then ended by
+  // reading one packet of the release queue, whose cells lie in the full banks.
+  task automatic send_or_release(int limit, int release_port, int release_class, string what);
+    bit       empty;
+    tb_packet pkt;
+    int       quiet;
+    int       waited;
+    int       pulses;
+    int       cells;
+    int       held;
+    int       buffered;
+    int       releases;
+    quiet    = 0;
+    waited   = 0;
+    releases = 0;
+    pulses   = mac[0].credit_pulses + mac[1].credit_pulses;
+    cells    = cells_in_total;
+    while ((mac[0].fifo.size() > 0 || mac[1].fifo.size() > 0) && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+      if (mac[0].credit_pulses + mac[1].credit_pulses != pulses || cells_in_total != cells) begin
+        quiet  = 0;
+        pulses = mac[0].credit_pulses + mac[1].credit_pulses;
+        cells  = cells_in_total;
+      end else begin
+        quiet++;
+      end
+      if (quiet >= 60) begin
+        held     = mac[0].credits + mac[1].credits;
+        buffered = cells_in_total - cells_out_total;
+        $display("%s: credits stopped at cycle %0d with %0d cells buffered, MACs holding %0d and %0d credits",
+                 what, cyc, buffered, mac[0].credits, mac[1].credits);
+        if (held < usable_floor(buffered)) begin
+          fail($sformatf("%s: no credit for 60 cycles with %0d cells buffered, %0d credits held and %0d or more entries usable",
+                         what, buffered, held, usable_floor(buffered)));
+        end
+        directed_request(release_port, release_class, empty, pkt);
+        sched[release_port].mode = SCHED_IDLE;
+        if (empty) begin
+          fail($sformatf("%s: the release queue was empty", what));
+        end
+        releases++;
+        quiet  = 0;
+        pulses = mac[0].credit_pulses + mac[1].credit_pulses;
+        cells  = cells_in_total;
+      end
+    end
+    if (waited >= limit) begin
+      fail($sformatf("%s: ingress queues not sent after %0d cycles (%0d and %0d packets left)", what, limit,
+                     mac[0].fifo.size(), mac[1].fifo.size()));
+    end
+    if (releases > 0) begin
+      $display("%s: %0d packets read to let the rest in", what, releases);
     end
   endtask
 
@@ -2897,6 +2978,38 @@ module dbm_tb;
     drain(3000, 1'b1);
     account("two banks full");
 
+    // the same with egress 0 paused, so that banks 2 and 3 take every cell while both engines
+    // read them, and their index queues run low behind writes of both ports
+    sched[0].mode = SCHED_IDLE;
+    sched[1].mode = SCHED_IDLE;
+    for (int index = 0; index < 28; index++) begin
+      pkt = send_packet(index % 2, 0, 0, 1280);
+    end
+    send_or_release(2000, 0, 0, "two near banks full, filling");
+    for (int index = 0; index < 10; index++) begin
+      pkt = send_packet(index % 2, 0, 1, 1280);
+    end
+    send_or_release(2000, 0, 0, "two near banks full, spilling");
+    wait_cycles(40);
+    sched[0].mode    = SCHED_EAGER;
+    sched[0].classes = 8'h02;
+    sched[1].mode    = SCHED_EAGER;
+    sched[1].classes = 8'hff;
+    for (int cycle = 0; cycle < 400; cycle++) begin
+      wait_cycles(1);
+      for (int port = 0; port < 2; port++) begin
+        if (mac[port].fifo.size() < 2) begin
+          if ($urandom % 3 == 0) begin
+            pkt = send_packet(port, 1, 3, 64);
+          end else begin
+            pkt = send_packet(port, 1, 2, 320 + 64 * ($urandom % 8));
+          end
+        end
+      end
+    end
+    drain(3000, 1'b1);
+    account("two near banks full");
+
     // every cell index in use: credits stop, and a cell sent without one is dropped
     reg_write(REG_LOSSLESS_LIMIT, 32'd1000);
     reg_write(REG_LOSSY_LIMIT, 32'd8);
@@ -2915,8 +3028,9 @@ module dbm_tb;
     if (held > 1024) begin
       fail($sformatf("buffer took %0d cells, more than its 1024", held));
     end
-    if (held < 1024 - 8 * WB_DEPTH) begin
-      fail($sformatf("buffer stopped at %0d cells with indices free", held));
+    if (mac[0].credits + mac[1].credits < usable_floor(held)) begin
+      fail($sformatf("buffer stopped at %0d cells with indices free and the MACs holding %0d and %0d credits", held,
+                     mac[0].credits, mac[1].credits));
     end
     if (mac[0].credits != 0) begin
       fail($sformatf("ingress 0 still holds %0d credits with the buffer full", mac[0].credits));
@@ -2954,12 +3068,12 @@ module dbm_tb;
     for (int index = 0; index < MEETING_FILL; index++) begin
       pkt = send_packet(index % 2, 0, 0, 512);
     end
-    wait_sent(2000);
+    send_or_release(2000, 0, 0, "read meetings, filling");
     for (int index = 0; index < MEETING_PAIRS; index++) begin
       pkt = send_packet($urandom % 2, 0, 1, 64);
       pkt = send_packet($urandom % 2, 1, 1, 64);
     end
-    wait_sent(800);
+    send_or_release(2000, 0, 0, "read meetings");
     wait_cycles(60);
 
     // pairs of requests in one cycle
