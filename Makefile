@@ -226,6 +226,13 @@ build/%_grt.png: $$(@D)/def/5_1_grt.def flow/picture.tcl
 build/%_final.png: $$(@D)/def/6_final.def flow/picture.tcl
 	$(call picture,$(notdir $(@D)),$<,$@)
 
+# The README's pictures are these, cut down to 900 (top) and 420 (bank) pixels wide in 256 colours
+# by ImageMagick.
+.PHONY: doc-images
+doc-images: build/dbm_top/dbm_top_eco.png build/dbm_bank/dbm_bank_final.png
+	convert build/dbm_top/dbm_top_eco.png -resize 900x -colors 256 doc/images/dbm_top_routed.png
+	convert build/dbm_bank/dbm_bank_final.png -resize 420x -colors 256 doc/images/dbm_bank_routed.png
+
 build/%_eco.png: $$(@D)/def/7_eco.def flow/picture.tcl
 	$(call picture,$(notdir $(@D)),$<,$@)
 
