@@ -277,7 +277,11 @@ conflict), the read arbiter and ``rd_block`` are not touched by the change.
        for the other port was tried in simulation (conflict passes with seeds 1 to 4) and is not in
        the design.
      - bench run conflict, seeds 1 to 8 in simulation outside the sign-off command; the sign-off
-       command runs seed 1. The new stall check has not yet been seen to fail on a bad input.
+       command runs seed 1. The stall check was seen to fail on two bad inputs in scratch copies:
+       a floor of usable entries one too high (``no credit for 60 cycles with 655 cells buffered, 12
+       credits held and 13 or more entries usable`` at cycle 11787, seed 1) and a steering fault
+       that withholds port 0's credits while port 1 holds 6 (among ten errors, the first an
+       earlier credit check). The real RTL passes the same runs with seeds 1, 2 and 4.
    * - W2
      - The Interface Specification (Credits) said that the credits of the two ports are
        independent. They share the usable entries, so one port's credits can keep the other from

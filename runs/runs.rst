@@ -249,6 +249,26 @@ standard-cell area without taps. A dash means the stage or figure was not reache
      - -
      - 0
      - 209 pins over slew
+   * - r21
+     - top, 6
+     - whole sign-off to the end
+     - 6cb69bb
+     - slack passes
+     - -
+     - -
+     - -
+     - 0 (drc passes)
+     - layout of r18
+   * - r22
+     - top, 6
+     - ECO, flat, own checks
+     - 55ab634
+     - +0.3 (flat +1.0)
+     - 0 (flat 0)
+     - +8.7 (flat +7.6)
+     - 6,107 tracks at global route
+     - 0 after the ECO
+     - 83,207, hold buffers 9.55%
 
 Each run that decided something has a record in this folder, in the file whose name begins with
 the run's id (r14 to r16 share one).
