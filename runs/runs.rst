@@ -269,6 +269,16 @@ standard-cell area without taps. A dash means the stage or figure was not reache
      - 6,107 tracks at global route
      - 0 after the ECO
      - 83,207, hold buffers 9.55%
+   * - r23
+     - top, 6
+     - whole sign-off to the end
+     - a599c85
+     - +4.4
+     - 0
+     - +8.6
+     - -
+     - 0 (drc passes)
+     - layout of r22; 102 pins over slew
 
 Each run that decided something has a record in this folder, in the file whose name begins with
 the run's id (r14 to r16 share one).

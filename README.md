@@ -14,68 +14,75 @@ hardened bank partition `dbm_bank`, 28 SRAM macros in all. The specification is
 banks across the middle, the write stage in the north strip over the middle channel, the core band
 with the descriptor SRAMs in the west leg](doc/images/dbm_top_routed.png)
 
-The routed top after its ECO (run r18). The routed bank is in
+The routed top after its ECO (run r22). The routed bank is in
 [doc/images/dbm_bank_routed.png](doc/images/dbm_bank_routed.png).
 
 ## Status
 
 **Not signed off.** The bank partition passes the whole sign-off (`SIGNOFF PASS`, run r18). The
-top is routed to GDS with its ECO, meets setup (+0.1 ps) and hold (+8.9 ps) in its own final
-report, and misses flat setup by 4.3 ps and the flat clock insertion and skew targets. The top's
-whole sign-off run (r19) passes 23 checks, slack among them, fails electrical on 220 pins over the
-slew limit, and cannot run power and IR with the locked macro powers; its DRC had not finished
-when this landed.
-The RTL is frozen (see below). Every open item is in [signoff/pending](signoff/pending). The
-figures come from commit ffe9aed, whose build inputs the later commits leave unchanged but for the
-bench; the runs are in [runs/runs.rst](runs/runs.rst).
+top is routed to GDS with its ECO and meets setup (+0.3 ps) and hold (+8.7 ps) in its own final
+report and flat across its four banks (+1.0 ps, +7.6 ps), with the flat clock within its insertion
+and skew targets (run r22). Its whole sign-off run r23 ends `SIGNOFF OPEN`: 26 checks pass (slack
+with +4.4 ps of setup and +8.6 ps of hold, DRC and LVS among them), electrical misses the slew
+limit at 102 pins, and power and IR cannot run with the locked macro powers. The project's own
+check of the top's static drop stands in for those two: VDD passes at 1.91% and VSS misses at
+2.43% against the top's 2.0%. The RTL is frozen (see below). Every open item is in
+[signoff/pending](signoff/pending). The top's figures come from commit 55ab634 (run r22) and its sign-off
+run r23 on commit a599c85, which adds the bench's change, and the bank's from commit
+ffe9aed (run r18), whose bank the later commits leave unchanged. The runs are in
+[runs/runs.rst](runs/runs.rst).
 
 | Target (specification) | Limit | Bank `dbm_bank` | Top `dbm_top` | Run |
 |---|---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 25 ps | 0 ps slack at 0.833 ns | +22.5 ps (sign-off) | +0.1 ps (final report); flat -4.3 ps, 2 endpoints | r18 |
-| Hold at FF, 8 ps | 0 ps slack | +7.3 ps (sign-off) | +8.9 ps; flat +7.6 ps | r18 |
-| Shift mode, flat, setup / hold | 0 ps slack at 10 ns | | +145.0 ps / +7.6 ps | r18 |
-| Link loop, flat, read command / link back | 0 ps slack | | +11.9 ps / +8.4 ps | r18 |
-| Sustained workload, writes per cycle | 1.96 | | 1.960 (reads 1.958) | r18 |
-| Random destinations, writes per cycle | stated, not a target | | 1.960 (reads 1.894) | r18 |
-| Dequeue latency without bank conflict | 8 cycles | | 7 cycles, assertion in the bench | r18 |
-| Cells, synthesized | 1.5 x 46,000 and 1.5 x 30,000 | 13,900 | 37,921 (banks and SRAMs as boxes) | r18 |
+| Setup at SS 0.63 V 100 C, 5% OCV, 25 ps | 0 ps slack at 0.833 ns | +22.5 ps (sign-off) | +4.4 ps (sign-off); flat +1.0 ps | r18, r22, r23 |
+| Hold at FF, 8 ps | 0 ps slack | +7.3 ps (sign-off) | +8.6 ps (sign-off); flat +7.6 ps | r18, r22, r23 |
+| Shift mode, flat, setup / hold | 0 ps slack at 10 ns | | +130.1 ps / +7.6 ps | r22 |
+| Link loop, flat, read command / link back | 0 ps slack | | +18.4 ps / +10.6 ps | r22 |
+| Sustained workload, writes per cycle | 1.96 | | 1.960 (reads 1.958) | r23 |
+| Random destinations, writes per cycle | stated, not a target | | 1.960 (reads 1.894) | r23 |
+| Dequeue latency without bank conflict | 8 cycles | | 7 cycles, assertion in the bench | r23 |
+| Cells, synthesized | 1.5 x 46,000 and 1.5 x 30,000 | 13,900 | 37,921 (banks and SRAMs as boxes) | r22 |
 | Partition utilization | 53% | 51.7% | | r18 |
-| Top channels | 12 um | | 11.86 to 11.90 um | r18 |
-| Routing layers | bank M6, top M7, power M8-M9 | M6 | M7, mesh M8-M9 | r18 |
-| SLVT share of cells | 35% | 4.5% | 20.8% (flat 12.8%) | r18 |
-| Hold buffers, share of cell area | 10% | 3.6% | 5.3% (flat 4.4%) | r18 |
-| Clock insertion, flat | 595 ps | | 433.4 to 597.0 ps (**miss**) | r18 |
-| Clock skew, flat over top and banks | 100 ps | | 163.6 ps (**miss**) | r18 |
-| Static IR drop (1.0% bank, 2.0% top) | 3% per rail | 0.745% | not run (see pending) | r18 |
-| Mutants caught (all / control) | 85% / 70% | 100% / 100% (the top's bench alone: 36.7% / 70.0%) | 90.0% / 95.0% (CI on commit 158d74e; 86.7% / 95.0% before commit 063f903) | CI |
-| Coverage by the bench (lines / branches) | 90% / 90% | 100% / 100% (the top's bench alone: 97.0% / 92.0%) | 99.4% / 98.6% | r18 |
+| Top channels | 12 um | | 11.86 to 11.90 um | r22 |
+| Routing layers | bank M6, top M7, power M8-M9 | M6 | M7, mesh M8-M9 | r22 |
+| SLVT share of cells | 35% | 4.5% | 17.8% (flat 11.6%) | r22 |
+| Hold buffers, share of cell area | 10% | 3.6% | 9.55% (flat 6.48%) | r22 |
+| Clock insertion, flat | 595 ps | | 395.3 to 487.0 ps | r22 |
+| Clock skew, flat over top and banks | 100 ps | | 91.7 ps | r22 |
+| Slew at SS | 0.32 ns | passes (sign-off) | 102 pins over, worst 0.398 ns (**miss**) | r23 |
+| Static IR drop (1.0% bank, 2.0% top) | 3% per rail | 0.745% (sign-off) | own check: VDD 1.91%, VSS 2.43% (**miss**) | r18, r22 |
+| Mutants caught (all / control) | 85% / 70% | 100% / 100% (the top's bench alone: 36.7% / 70.0%) | 90.0% / 95.0% | r18, r23 |
+| Coverage by the bench (lines / branches) | 90% / 90% | 100% / 100% (the top's bench alone: 97.0% / 92.0%) | 99.4% / 98.6% | r18, r23 |
 | Outline (bounding box of the L) | | 133.92 x 133.92 um | 597.24 x 276.48 um, 152,271 um2 | r17 |
 
+Closed: the specification, the interface, the review table with the review of the write stage,
+the protocol models, the reference and throughput models, the RTL of every unit, the bench with
+all eleven runs, the write-buffer depth (6), both levels routed to GDS with 0 router faults, the
+bank's whole sign-off, the top's ECO stage, flat timing in both modes with the clock report and
+its targets, the scan shift simulation through every chain, the four-state reset run, coverage in
+CI, and the top's whole sign-off run to its end (r21 on the layout of r18, r23 on that of r22).
 
-Closed: the specification, the interface, the review table, the protocol models, the reference
-and throughput models, the RTL of every unit with the write stage for the far banks, the bench
-with all eleven runs, the write-buffer depth (6), both levels routed to GDS with 0 router faults,
-the bank's whole sign-off, the top's ECO stage, flat timing in both modes with the clock report,
-the scan shift simulation through every chain, the four-state reset run, and coverage in CI.
+Open: the top's slew limit at 102 pins after its ECO, most of them scan-enable pins, the top's VSS
+drop in its own check (2.43%), the sign-off command's power and IR checks of the top (stopped by
+the locked macro powers), and whatever else [signoff/pending](signoff/pending) lists.
 
-Open: flat setup of the top (-4.3 ps), the flat clock insertion (597.0 ps) and skew (163.6 ps),
-the top's slew limits after its ECO (mostly scan-enable pins), the top's IR drop, which the sign-off
-command does not run with the locked macro powers, and whatever else the top's whole sign-off run
-lists in [signoff/pending](signoff/pending). The architecture change of the write stage has not
-been reviewed yet ([doc/design_review.rst](doc/design_review.rst)).
-
-Known weaknesses: four mutants survive at the top (runs r09 and r18 list them; the read arbiter's
-is caught since commit 063f903). With seed 4 the bench's conflict run fails its newest step, as
-the pending list says; the sign-off runs seed 1. At a release the
+Known weaknesses: four mutants survive at the top (runs r09, r18 and r23 list them). Two of them
+(the free-index search's term and the link store's write clock) change nothing that the ports
+show under the specification, and the bench's new steps for the other two (the room compare of
+bank 3 and an append that meets a refill of queue 13) do not catch them yet. At a release the
 bank's mutants count the top's bench alone, which catches 36.7% of them, because the bank's own
-bench counts only outside a release. The assertion gating on a reset of two cycles is written out
-in each module that has assertions.
+bench counts only outside a release. The top's hold buffers stand at 9.55% of its cell area,
+close to the 10% limit. The bank's placement repair still runs without the platform's dont-use list (918 HB1xp67
+cells in its signed-off layout); its limits pass and it is kept as signed off. The assertion gating
+on a reset of two cycles is written out in each module that has assertions.
 
 ## RTL freeze
 
 The RTL is frozen as of commit 4a025cd, its last change, with the outline of the top at 597.24 by
-276.48 um (152,271 um2 inside the L) and the bank at 133.92 um square. A later RTL change needs a reason from a
-report, a review or a failing test, and is recorded in [runs/](runs/runs.rst).
+276.48 um (152,271 um2 inside the L) and the bank at 133.92 um square. A later RTL change needs a
+reason from a report, a review or a failing test, and is recorded in [runs/](runs/runs.rst). The
+bench's seed-4 failure of the conflict run was the bench's own assumption, so it changed no RTL
+(the review of the write stage, W1 and W2).
 
 ## Building and testing
 
@@ -83,7 +90,7 @@ The test command, which CI runs:
 
     make ci
 
-From a clean clone with an empty HOME it passed on commit 158d74e in 19 minutes.
+From a clean clone with an empty HOME it passed on commit a599c85 in 20 minutes.
 
 It runs the reference model's tests, the sign-off command's `lock`, `design`, `bench`, `mutants`
 and `coverage` checks at both levels, the bank's flow through placement with its equivalence check
@@ -96,7 +103,7 @@ command's early checks on the placed bank and the synthesized top. Other targets
 | `make place`, `make final` | both levels to placement, or to GDS with the top's ECO (`bank-final`, `top-final`, `top-eco` for one) |
 | `make bank-views` | the bank's LEF and slow, fast and typical Liberty, one corner a session |
 | `make flat-timing` | the top with its four banks on extracted parasitics, both corners and modes, with the flat clock report and the link loop |
-| `make signoff-checks` | flat timing, scan shift (`scan-shift`), the four-state reset run (`xcheck`), the final targets (`targets-final`) and their fault targets (`checks-fault`) |
+| `make signoff-checks` | flat timing, scan shift (`scan-shift`), the four-state reset run (`xcheck`), the final targets (`targets-final`), the top's IR drop (`ir-top`) and their fault targets (`checks-fault`) |
 | `make bank-equivalence` | equivalence of the placed bank against its RTL |
 | `make bank-targets`, `make top-targets` | floorplan and scan targets of a placed level |
 | `make model` | both Murphi models and their broken variants (needs Debian's `rumur`; not in CI) |
@@ -114,6 +121,7 @@ Each has a fault target that plants a fault in a copy and fails if the check sti
 | `scan-shift` | Each chain of the final netlists is traced from its `scan_out` back to its `scan_in`, which gives its length and inversion and shows that every scan flop is on a chain. The simulator then shifts a random pattern longer than the chain from X in mode `shift`, and each `scan_out` must give it back with the chain's inversion. The top's clk chains run through its four banks. | `scan-fault`: one link of a bank chain tied low |
 | `xcheck` | The top with its four banks, final netlists, from X. Both resets are held for 40 `clk` cycles and released, the inputs stay idle, and every control output (`ig*_credit`, `eg*_valid`, `sch*_deq_ready`, `sch*_deq_empty`, `sch_qstat_nonempty`, `pfc_xoff*`, `ahb_hreadyout`, `ahb_hresp`) must be 0 or 1 from the 12th `clk` and 6th `hclk` edge on. Data outputs are only counted. | `xcheck-fault`: egress 0's request register loses its reset |
 | `targets-final` | On the final layouts: the bank's utilization within 2 points of 53%, channels at most 12 um, SLVT at most 35% and hold buffers under 10% of each level and flat, and from flat timing the clock insertion (595 ps) and skew (100 ps) over every flop and SRAM clock pin at the slow corner, and no negative slack in either mode. | `targets-final-fault`: every cell of the bank turned SLVT |
+| `ir-top` | Static IR drop of the routed top after its ECO at the typical corner, standing in for the sign-off command's power and IR checks, which stop on the locked macro powers. Each bank draws its own sign-off power, each descriptor SRAM its Liberty power plus the locked 2.0 mW, every other net switches at 0.49 a cycle (the random payload's rate), and the mesh is fed at the bump sites of the sign-off configuration. Each net's worst drop must stay within the top's 2.0%. It leaves out the banks' own drop, which their sign-off judges, dynamic drop and current density. | `ir-top-fault`: one source a net, and the banks at twenty times their power |
 
 The bank's utilization may lie 2 points off its target because the die is sized before layout,
 from the synthesized netlist, in steps of 1.08 um. The dequeue latency of at most 8 cycles is
@@ -123,7 +131,8 @@ checked by the bench itself on every request that finds its engine idle.
 
 The project needs the installed `signoff` command, which is its sign-off: only `SIGNOFF PASS` at
 both levels signs the design off. It also needs OpenROAD-flow-scripts with the ASAP7 platform in
-`$FLOW_HOME`, OpenROAD, KLayout, Verilator and Python 3 with pytest. The team's own synthesis,
+`$FLOW_HOME`, OpenROAD, KLayout, Verilator, Python 3 with pytest, and ImageMagick for the README's
+pictures (`make doc-images`). The team's own synthesis,
 place-and-route, simulation and equivalence tools, their versions and the step each one runs are
 described in [tools/README.rst](tools/README.rst).
 
