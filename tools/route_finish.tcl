@@ -11,8 +11,10 @@ if {$markers > 0} {
   set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
   set nets {}
   foreach line [split [read $report] \n] {
+    # The report's net names keep their backslashes, which a Tcl list would strip, so the
+    # sources are split on white space.
     if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
-      foreach source $sources {
+      foreach source [regexp -all -inline {\S+} $sources] {
         if {[regexp {^net:(.+)$} $source -> name]} {
           dict set nets $name 1
         }
@@ -23,7 +25,11 @@ if {$markers > 0} {
   set destroyed 0
   foreach name [dict keys $nets] {
     set net [$block findNet $name]
-    if {$net == "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    if {$net == "NULL"} {
+      utl::warn FLW 962 "The router's report names net $name, which the database does not hold."
+      continue
+    }
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
       continue
     }
     set wire [$net getWire]
