@@ -47,8 +47,8 @@ commit a599c85 with ``signoff run signoff/dbm_top.toml -j 8 --record`` and patie
      - lock, size, design, structure, crossings, equiv, parasitics, corners, gatesim, rtl,
        exceptions, constrained, sdc, levels, goals
 
-One more ECO variant was tried on the same routed layout in a copy of the build, and not landed:
-design repair with 30% slew margins and the ECO's extra rounds. It ended as the landed one did,
+One more ECO variant (run r24) was tried on the same routed layout in a copy of the build, and not
+landed: design repair with 30% slew margins and the ECO's extra rounds. It ended as the landed one did,
 with 65 pins at or over a limit, because every round after the second lost setup and was undone.
 The scan enable's nets are buffered on estimated wires with half the limit in hand, and the routed
 nets in the queue manager and the ingress come out over it; buffering them again on the global

@@ -279,6 +279,16 @@ standard-cell area without taps. A dash means the stage or figure was not reache
      - -
      - 0 (drc passes)
      - layout of r22; 102 pins over slew
+   * - r24
+     - top, 6
+     - ECO variant, not landed
+     - a599c85 and the variant
+     - +0.3
+     - 0
+     - +8.7
+     - -
+     - 0
+     - 65 pins at or over a limit, as landed
 
 Each run that decided something has a record in this folder, in the file whose name begins with
-the run's id (r14 to r16 share one).
+the run's id (r14 to r16 share one, and r24 is described in the record of r23).

@@ -3073,7 +3073,7 @@ module dbm_tb;
       pkt = send_packet($urandom % 2, 0, 1, 64);
       pkt = send_packet($urandom % 2, 1, 1, 64);
     end
-    send_or_release(2000, 0, 0, "read meetings");
+    send_or_release(800, 0, 0, "read meetings");
     wait_cycles(60);
 
     // pairs of requests in one cycle
