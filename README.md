@@ -29,8 +29,10 @@ check of the top's static drop stands in for those two: VDD passes at 1.91% and 
 2.43% against the top's 2.0%. The RTL is frozen (see below). Every open item is in
 [signoff/pending](signoff/pending). The top's figures come from commit 55ab634 (run r22) and its sign-off
 run r23 on commit a599c85, which adds the bench's change, and the bank's from commit
-ffe9aed (run r18), whose bank the later commits leave unchanged. The runs are in
-[runs/runs.rst](runs/runs.rst).
+ffe9aed (run r18), whose bank the later commits leave unchanged. Two commits after a599c85 mend
+the route hook's reading of escaped net names (the top rebuilt from its route stage gave the same
+routed layout) and give a bench step back its limit of 800 cycles (the bench passes). The runs are
+in [runs/runs.rst](runs/runs.rst).
 
 | Target (specification) | Limit | Bank `dbm_bank` | Top `dbm_top` | Run |
 |---|---|---|---|---|
@@ -90,7 +92,7 @@ The test command, which CI runs:
 
     make ci
 
-From a clean clone with an empty HOME it passed on commit a599c85 in 20 minutes.
+From a clean clone with an empty HOME it passed on commit 1e251aa in 18 minutes.
 
 It runs the reference model's tests, the sign-off command's `lock`, `design`, `bench`, `mutants`
 and `coverage` checks at both levels, the bank's flow through placement with its equivalence check
