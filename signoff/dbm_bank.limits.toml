@@ -28,3 +28,7 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram_256x128 = 4.0
 macro_mw.fakeregfile_64x64 = 1.5
+
+[[goal]]
+figure = "die_area_um2"             # outline at RTL freeze: 133.92 um square, 53% utilization
+max = 17940

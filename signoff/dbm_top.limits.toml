@@ -62,10 +62,14 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [power]
-macro_mw.fakeram_256x128 = 4.0
+# The bank partitions' 256x128 and 64x64 SRAMs count in each bank's own run (4.0 and 1.5 mW
+# there), which the top takes as the partition's power.
 macro_mw.fakeregfile_128x64 = 2.0
-macro_mw.fakeregfile_64x64 = 1.5
 
 [[goal]]
 figure = "bench_writes_per_cycle"   # FIGURE writes_per_cycle from the sustained workload
 min = 1.96
+
+[[goal]]
+figure = "die_area_um2"             # outline at RTL freeze: 597.24 x 276.48 um bounding box of the L
+max = 165130
