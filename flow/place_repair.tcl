@@ -1,5 +1,10 @@
 # Setup repair on the detailed placement, with ideal clocks
 # Hold is left to the repair behind the clock tree, since it depends on the tree's skew.
+
+# The detailed placement stage sets no dont-use list, so without this its repair took the weak
+# HB1xp67 for repeaters (918 in the bank, about 1,700 at the top).
+source [file join [file dirname [info script]] dont_use.tcl]
+
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -verbose
 detailed_placement

@@ -39,7 +39,7 @@ export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 # 0.3 halved the global route's overflow.
 export PLACE_DENSITY = 0.30
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/regions.tcl
-export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/../place_repair.tcl
 
 # clock tree, routing and finishing
 include $(dir $(DESIGN_CONFIG))../clock_route.mk
