@@ -2,8 +2,9 @@
 # orientation, scan chains and routing layers. Run by OpenROAD on the placed DEF.
 #   TARGET_LEVEL  dbm_bank or dbm_top
 #   TARGET_LEFS   technology LEF first, then cell and macro LEFs
-#   TARGET_DEF    the placed DEF
+#   TARGET_DEF    the placed DEF, or the routed one with TARGET_STAGE=routed
 #   TARGET_CONFIG the level's flow settings (config.mk)
+#   TARGET_BARRED the dont-use list of the flow
 #   TARGET_REPORT where the findings go
 
 foreach lef $::env(TARGET_LEFS) {
@@ -13,6 +14,7 @@ read_def $::env(TARGET_DEF)
 set block [ord::get_db_block]
 set level $::env(TARGET_LEVEL)
 set unit [$block getDefUnits]
+set stage [expr {[info exists ::env(TARGET_STAGE)] ? $::env(TARGET_STAGE) : "placed"}]
 set findings {}
 set passed {}
 
@@ -42,13 +44,40 @@ foreach inst [concat $cells $macros] {
   set master [$inst getMaster]
   set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-if {$level eq "dbm_bank"} {
+if {$level eq "dbm_bank" && $stage eq "placed"} {
   set utilization [expr {100.0 * $used / $core_area}]
   if {$utilization < 50.0 || $utilization > 56.0} {
     lappend findings [format "utilization %.1f%% is not within 50 to 56%% (target 53%%)" $utilization]
   } else {
     lappend passed [format "utilization %.1f%%" $utilization]
   }
+}
+
+# barred cells
+# No stage may add or size a cell onto the dont-use list. Scan flops and clock gates are on it
+# only to keep them from synthesis and repair: the scan swap and the clock gate wrapper place
+# them on purpose. Fill, taps and end caps are not logic and are left out.
+set barred 0
+foreach cell $cells {
+  set master [$cell getMaster]
+  set name [$master getName]
+  if {[$master getType] ne "CORE" || [string match SDF* $name] || [string match ICG* $name]} {
+    continue
+  }
+  foreach pattern $::env(TARGET_BARRED) {
+    if {[string match $pattern $name]} {
+      incr barred
+      if {$barred <= 5} {
+        lappend findings "cell [$cell getName] is a barred $name"
+      }
+      break
+    }
+  }
+}
+if {$barred == 0} {
+  lappend passed "no barred cell"
+} else {
+  lappend findings "$barred barred cells"
 }
 
 # keep-outs

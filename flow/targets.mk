@@ -4,17 +4,40 @@
 
 target_lefs = $(foreach name,TECH_LEF SC_LEF ADDITIONAL_LEFS,$(call orfs_variable,$(1),$(name)))
 
-# $(call check_targets,LEVEL,DEF,REPORT)
+# $(call check_targets,LEVEL,DEF,REPORT[,STAGE])
 check_targets = TARGET_LEVEL=$(1) TARGET_LEFS='$(call target_lefs,$(1))' TARGET_DEF=$(2) \
-  TARGET_CONFIG=flow/$(1)/config.mk TARGET_REPORT=$(3) \
-  $(VIEWER) -no_init -exit flow/check_targets.tcl > $(3:.txt=.log) 2>&1
+  TARGET_CONFIG=flow/$(1)/config.mk TARGET_BARRED='$(DONT_USE_CELLS)' TARGET_REPORT=$(3) \
+  TARGET_STAGE=$(or $(4),placed) $(VIEWER) -no_init -exit flow/check_targets.tcl > $(3:.txt=.log) 2>&1
 
-build/%/targets.txt: build/%/def/3_place.def flow/check_targets.tcl flow/$$*/config.mk
+build/%/targets.txt: build/%/def/3_place.def flow/check_targets.tcl flow/$$*/config.mk flow/common.mk
 	$(call check_targets,$*,$<,$@) || { cat $@; exit 1; }
 	cat $@
 
 bank-targets: build/dbm_bank/targets.txt
 top-targets: build/dbm_top/targets.txt
+
+# The same targets on the final layouts, the top's after its ECO, but for the bank's utilization,
+# which the floorplan sets
+ROUTED_DEF_dbm_bank = build/dbm_bank/def/6_final.def
+ROUTED_DEF_dbm_top = build/dbm_top/def/7_eco.def
+
+build/%/targets_routed.txt: $$(ROUTED_DEF_$$*) flow/check_targets.tcl flow/$$*/config.mk flow/common.mk
+	$(call check_targets,$*,$<,$@,routed) || { cat $@; exit 1; }
+	cat $@
+
+.PHONY: routed-targets barred-fault
+routed-targets: build/dbm_bank/targets_routed.txt build/dbm_top/targets_routed.txt
+
+# One repeater of the placed bank made a barred HB1xp67 must fail the check.
+barred-fault: build/dbm_bank/def/3_place.def flow/check_targets.tcl
+	@mkdir -p build/dbm_bank/fault
+	awk '!done && sub(/ BUFx2_ASAP7_75t_R \+/, " HB1xp67_ASAP7_75t_R +") {done = 1} {print} \
+	  END {exit !done}' $< > build/dbm_bank/fault/barred.def
+	@if $(call check_targets,dbm_bank,build/dbm_bank/fault/barred.def,build/dbm_bank/fault/barred.txt); then \
+	  echo "FAIL barred-fault: a barred cell passed the floorplan check"; exit 1; \
+	else \
+	  grep FAIL build/dbm_bank/fault/barred.txt; echo "barred-fault: the barred cell was caught"; \
+	fi
 
 # One SRAM turned to face away from its slice must fail the check.
 targets-fault: build/dbm_bank/def/3_place.def flow/check_targets.tcl
