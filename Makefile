@@ -17,7 +17,6 @@ export PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
 include model/model.mk
 include flow/targets.mk
 include flow/checks.mk
-include flow/ir.mk
 include ci.mk
 .DELETE_ON_ERROR:
 .SECONDARY:

@@ -121,7 +121,7 @@ targets-final-fault:
 	  grep FAIL build/final/fault/dbm_bank.txt; echo "targets-final-fault: the all-SLVT bank was caught"; \
 	fi
 
-checks-fault: scan-fault xcheck-fault targets-final-fault ir-top-fault
+checks-fault: scan-fault xcheck-fault targets-final-fault barred-fault
 
 # sign-off
 # Both levels are built to GDS with the bank's views, the command judges each level in its own
@@ -130,14 +130,16 @@ checks-fault: scan-fault xcheck-fault targets-final-fault ir-top-fault
 signoff-build:
 	$(MAKE) --no-print-directory final bank-views
 
-# The command's output goes beside its folder, which each run empties.
+# The command's output goes beside its folder, which each run empties. Each run writes its
+# figures into runs/signoff.csv.
+SIGNOFF_CORES ?= 8
 signoff-bank signoff-top: signoff-%:
 	@mkdir -p build/signoff
-	@echo "signoff run signoff/dbm_$*.toml --out build/signoff/dbm_$*"
-	@signoff run signoff/dbm_$*.toml --out build/signoff/dbm_$* > build/signoff/dbm_$*.log 2>&1; \
+	@echo "signoff run signoff/dbm_$*.toml -j $(SIGNOFF_CORES) --record --out build/signoff/dbm_$*"
+	@signoff run signoff/dbm_$*.toml -j $(SIGNOFF_CORES) --record --out build/signoff/dbm_$* > build/signoff/dbm_$*.log 2>&1; \
 	  status=$$?; tail -1 build/signoff/dbm_$*.log; exit $$status
 
-SIGNOFF_CHECKS = flat-timing scan-shift xcheck targets-final ir-top checks-fault
+SIGNOFF_CHECKS = flat-timing scan-shift xcheck targets-final routed-targets checks-fault
 
 signoff-checks:
 	@failed=; \
