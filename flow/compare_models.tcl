@@ -1,0 +1,50 @@
+# Liberty models against flat timing, port group by port group: setup at SS, hold at FF
+# usage: tclsh compare_models.tcl TABLE SLACK_FILES...
+# A positive difference is a model more optimistic than flat timing.
+
+lassign $argv table
+set rows {}
+foreach file [lrange $argv 1 end] {
+  set in [open $file]
+  foreach line [split [read $in] \n] {
+    if {$line eq ""} {
+      continue
+    }
+    lassign $line level setup corner group direction slack sram
+    set side [expr {$setup eq "flat" ? "flat" : "model"}]
+    dict set rows [list $level $group $direction] $corner $side $slack
+    if {$sram} {
+      dict set rows [list $level $group $direction] estimate 1
+    }
+  }
+  close $in
+}
+
+set out [open $table w]
+set missing 0
+puts $out [format "%-8s %-36s %-4s | %9s %9s %7s | %9s %9s %7s | %s" level "port group" dir \
+  "SS flat" "SS model" diff "FF flat" "FF model" diff note]
+dict for {key sides} $rows {
+  lassign $key level group direction
+  set cells {}
+  foreach corner {slow fast} {
+    foreach side {flat model} {
+      if {![dict exists $sides $corner $side]} {
+        puts stderr "models: no $corner $side figure for $level $group"
+        incr missing
+        lappend cells -
+      } else {
+        lappend cells [dict get $sides $corner $side]
+      }
+    }
+    lassign [lrange $cells end-1 end] flat model
+    lappend cells [expr {[string is double -strict $flat] && [string is double -strict $model] ? \
+      [format %+.1f [expr {$model - $flat}]] : "-"}]
+  }
+  set note [expr {[dict exists $sides estimate] ? "estimate (typical-only SRAM view)" : ""}]
+  puts $out [format "%-8s %-36s %-4s | %9s %9s %7s | %9s %9s %7s | %s" $level $group $direction {*}$cells $note]
+}
+close $out
+if {$missing || [dict size $rows] == 0} {
+  exit 1
+}
