@@ -13,6 +13,19 @@ proc judge {ok view message} {
   }
 }
 
+# A view that is missing, empty or unreadable fails on its own line.
+proc read_view {file command tool} {
+  if {![file readable $file] || [file size $file] == 0} {
+    judge 0 $file "missing or empty"
+    return 0
+  }
+  if {[catch {$command $file} message]} {
+    judge 0 $file "$tool could not read it: $message"
+    return 0
+  }
+  return 1
+}
+
 proc microns {value} {
   return [expr {$value / 1000.0}]
 }
@@ -23,12 +36,7 @@ foreach lef $::env(VIEWS_KIT_LEFS) {
 }
 set db [ord::get_db]
 foreach {level lef} [list dbm_bank $::env(VIEWS_BANK_LEF) dbm_top $::env(VIEWS_TOP_LEF)] {
-  if {![file readable $lef] || [file size $lef] == 0} {
-    judge 0 $lef "missing or empty"
-    continue
-  }
-  if {[catch {read_lef $lef} message]} {
-    judge 0 $lef "the router could not read it: $message"
+  if {![read_view $lef read_lef "the router"]} {
     continue
   }
   set master [$db findMaster $level]
@@ -59,13 +67,15 @@ set expected_edges {
 set supply_layers {dbm_bank {M6} dbm_top {M8 M9}}
 set obstructed_layers {dbm_bank {M1 M2 M3 M4 M5 M6} dbm_top {M1 M2 M3 M4 M5 M6 M7 M8 M9}}
 
-proc outline_edges {points} {
+proc bounds {points} {
   set xs [lmap point $points {lindex $point 0}]
   set ys [lmap point $points {lindex $point 1}]
-  set left [tcl::mathfunc::min {*}$xs]
-  set right [tcl::mathfunc::max {*}$xs]
-  set bottom [tcl::mathfunc::min {*}$ys]
-  set top [tcl::mathfunc::max {*}$ys]
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] \
+    [tcl::mathfunc::max {*}$ys]]
+}
+
+proc outline_edges {points} {
+  lassign [bounds $points] left bottom right top
   set edges {}
   foreach from $points to [concat [lrange $points 1 end] [list [lindex $points 0]]] {
     lassign $from x0 y0
@@ -128,12 +138,7 @@ dict for {level master} $masters {
   set view "$level LEF"
   set points [dict get $outlines $level]
   set edges [outline_edges $points]
-  set xs [lmap point $points {lindex $point 0}]
-  set ys [lmap point $points {lindex $point 1}]
-  set left [tcl::mathfunc::min {*}$xs]
-  set right [tcl::mathfunc::max {*}$xs]
-  set bottom [tcl::mathfunc::min {*}$ys]
-  set top [tcl::mathfunc::max {*}$ys]
+  lassign [bounds $points] left bottom right top
   set width [expr {$right - $left}]
   set height [expr {$top - $bottom}]
   judge [expr {[$master getType] eq "BLOCK" && [$master getWidth] == $width && [$master getHeight] == $height}] \
@@ -240,12 +245,7 @@ judge [expr {[llength $banks] == 4 && [lsort -unique $connected] eq $pins}] "dbm
 
 # Liberty models: one cell each, with exactly the LEF's signal pins
 foreach lib $::env(VIEWS_LIBERTY) {
-  if {![file readable $lib] || [file size $lib] == 0} {
-    judge 0 $lib "missing or empty"
-    continue
-  }
-  if {[catch {read_liberty $lib} message]} {
-    judge 0 $lib "the timer could not read it: $message"
+  if {![read_view $lib read_liberty "the timer"]} {
     continue
   }
   set name [file rootname [file tail $lib]]

@@ -146,6 +146,12 @@ views-fault:
 	  echo "views-fault: the truncated LEF was caught"; \
 	fi
 
+# The integration notes' picture of the outline, from the views' LEF and the routed DEF
+.PHONY: doc-outline
+doc-outline:
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/outline_figure.py $(views_tech_lef) $(VIEWS)/dbm_top/dbm_top.lef \
+	  $(VIEWS_TOP_RESULTS)/6_final.def doc/images/dbm_top_outline.png
+
 # the read-back alone, of VIEWS_READBACK
 .PHONY: views-readback
 VIEWS_READBACK ?= $(VIEWS)
