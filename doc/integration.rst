@@ -3,47 +3,188 @@ Deming-BM Integration Notes
 =============================
 
 Deming-BM is the packet buffer of one 800G pipe, between two ingress MACs, two egress MACs, the
-pipe's egress scheduler and the AHB-Lite register fabric. The surrounding logic owes it a few
-things that the ports alone cannot enforce, and they are collected here. Every cycle-level rule is
-in the Deming-BM Interface Specification.
+pipe's egress scheduler and the AHB-Lite register fabric. It is handed over as one hardened block
+``dbm_top``, which holds four copies of the bank partition ``dbm_bank``. The surrounding logic owes
+it a few things that the ports alone cannot enforce, and they are collected here. Every cycle-level
+rule is in the Deming-BM Interface Specification.
+
+Figures that come from the layout (slack, insertion, IR drop, slew) are those of the routed top of
+run r22 after its ECO, with the bank of run r18 in it, and they carry their run. They will change
+with the closure runs and are refreshed from the same make targets.
 
 
-Placement and pins
-==================
+What the chip must provide
+==========================
 
-The block is an L in a bounding box of about 590 by 272 um. The pipe's egress scheduler fills the
-notch in the northeast quarter, about 295 um wide and 40 um deep.
+Every number that the chip has to meet stands in this table once. The sections below explain
+them.
 
 .. list-table::
    :header-rows: 1
+   :widths: 34 40 26
+
+   * - Item
+     - Requirement
+     - Source
+   * - ``clk``
+     - 0.833 ns (1.2 GHz), uncertainty 25 ps setup and 8 ps hold
+     - specification
+   * - ``hclk``
+     - 2.5 ns (400 MHz), asynchronous to ``clk``, same uncertainty
+     - specification
+   * - both clocks in mode ``shift``
+     - 10 ns (100 MHz)
+     - specification
+   * - external delay of each port, each way
+     - the budgets of the table in Port budgets, counted from the block's mean clock arrival at
+       its port registers, hold budget 0
+     - specification
+   * - skew between the chip's registers on a port path and the block's port registers
+     - within the clock uncertainty above, after the block's insertion is allowed for
+     - port budgets
+   * - driver of every input, load on every output
+     - ``BUFx4_ASAP7_75t_R``, 2 fF, as the budgets were closed with
+     - sign-off configuration
+   * - both clocks during their reset
+     - running while the reset pin is low
+     - Interface Specification, Resets
+   * - ingress MACs' credit counters
+     - cleared by the same core reset as the block
+     - specification
+   * - supply bumps
+     - on M9 at the sites of the Power section, 16 um pads, supply and ground alternating
+     - specification, Power grid
+   * - supply at the bumps
+     - nominal, because the block's 3% per rail counts from the bumps (2.0% top, 1.0% banks)
+     - specification
+   * - chip wiring over the block
+     - none on any layer inside the L, and only from outside its edges to the pins
+     - layout
+
+
+Outline and pins
+================
+
+The block is an L in a bounding box of 597.24 by 276.48 um, 152,271 um2 inside the outline. The
+pipe's egress scheduler fills the notch in the northeast quarter, 297.54 um wide and 43.2 um deep,
+from x = 299.70 um and y = 233.28 um to the box's corner. The four banks sit in a row across the
+middle, between a south strip and a north strip of top logic, and the core band with the
+descriptor SRAMs lies above the north strip in the west leg.
+
+.. figure:: images/dbm_top_outline.png
+   :width: 100%
+
+   The outline with the notch, the four banks, and each group of pins where it lies. Drawn by
+   ``make doc-outline`` (flow/outline_figure.py) from the hand-off LEF and the routed DEF of
+   run r22.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 10 20
 
    * - Edge
+     - Ports
      - Pins
-   * - west, upper part
-     - ingress ports ``ig0_*`` and ``ig1_*``
-   * - south
-     - egress port ``eg0_*`` in the west half, ``eg1_*`` in the east half
-   * - notch, inner edges near the inner corner
-     - ``clk``, ``rst_n``, ``sch0_*``, ``sch1_*``, ``sch_qstat_nonempty``
+     - Layers
+   * - west, beside the north strip
+     - ``ig0_*``, ``ig1_*``
+     - 1,156
+     - M4, M6
+   * - south, each port under its home banks
+     - ``eg0_*`` (west half), ``eg1_*`` (east half)
+     - 1,154
+     - M5
+   * - notch, south edge, from 2 um east of the inner corner
+     - ``clk``, ``rst_n``, ``sch0_*``, ``sch1_*``
+     - 14
+     - M5
+   * - notch, west edge, from 2 um north of the inner corner
+     - ``sch_qstat_nonempty[15:0]``
+     - 16
+     - M4
    * - north edge of the west leg
      - ``pfc_*``, ``ahb_*``, ``hclk``, ``hresetn``, ``scan_en``, ``test_mode``, ``scan_in``,
        ``scan_out``
+     - 140
+     - M5, M7
+   * - whole outline
+     - ``VDD``, ``VSS``
+     - 2
+     - M8, M9
 
-The block uses every metal layer, with signals up to M7 and its power mesh on M8 and M9, so chip
-wiring must go around it.
+The notch pins stop 0.3 um inside the outline, four tracks apart. The block's own router treated
+the notch as an obstruction, and a pin that reached the edge broke end-of-line spacing against it.
+The LEF therefore leaves each notch pin a window through the obstruction of its layer, from the pin
+to the edge and one pin width to either side, and the chip's wire must come in through it. Every
+other pin touches its edge.
 
 
-Clocks and resets
-=================
+Clocks
+======
 
-``clk`` (1.2 GHz) enters at the notch's inner corner and ``hclk`` (400 MHz, asynchronous to
-``clk``) on the north edge next to the AHB pins. In scan shift both run at 100 MHz.
+``clk`` enters at the notch's inner corner and ``hclk`` on the north edge next to the AHB pins.
+Inside, a trunk runs along the north strip to the middle of each bank's north edge, and every flop
+and SRAM clock pin of the top and the four banks is reached within 595 ps, with at most 100 ps of
+skew between them (specification). The chip's tree sees the block as one sink with this insertion.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ``clk``, flat over the top and the four banks (run r22)
+     - SS
+     - FF
+     - Limit
+   * - insertion, 31,220 flop and SRAM clock pins
+     - 395.3 to 487.0 ps
+     - 235.9 to 302.9 ps
+     - 595 ps
+   * - skew
+     - 91.7 ps
+     - 67.1 ps
+     - 100 ps
+   * - reference arrival of the port budgets, early and late
+     - 392.1 and 448.9 ps
+     - 239.4 and 272.8 ps
+     -
+   * - clock tree path of the top's Liberty model, early and late (0 to 308 ps slew at the pin)
+     - 337 to 367 and 435 to 463 ps
+     -
+     -
+
+The port budgets count from the mean clock arrival at the block's port registers, the reference
+arrival above, not from the ``clk`` pin. A chip register that talks to a port must therefore be
+clocked about that much after the ``clk`` pin, which is what a tree that balances the block's
+Liberty clock tree path to the chip's other sinks gives. Any skew left between that register and
+the block's reference comes out of the clock uncertainty, and beyond it out of the budget. The
+reference arrival of ``hclk`` is 89.1 and 101.7 ps at SS, early and late (run r22).
+
+
+Resets
+======
 
 ``rst_n`` and ``hresetn`` are asynchronous and active low. Inside, each goes through a synchronizer
 whose assertion is also synchronous. The logic is in reset from the third clock edge after the pin
-falls to the fourth after it rises, one edge later when the pin changes close to an edge. Both
-clocks must run while their reset is applied, or the reset is not seen. A ``rst_n`` pulse shorter
-than a cycle still resets the whole core.
+falls to the fourth after it rises, one edge later when the pin changes close to an edge, and the
+banks one ``clk`` edge later again. Both clocks must run while their reset is applied, or the reset
+is not seen. A ``rst_n`` pulse shorter than a cycle still resets the whole core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 34 34
+
+   * - Domain
+     - Pin
+     - Reset alone clears
+     - Left running
+   * - core (``clk``)
+     - ``rst_n``
+     - buffer, queues, pools, trim timers, registers and counters, the banks
+     - the core half of the AHB crossing, which answers ERROR during the reset
+   * - fabric (``hclk``)
+     - ``hresetn``
+     - the AHB slave and both halves of its crossing
+     - traffic, configuration and counters
 
 A core reset clears the whole buffer. Three neighbours must be reset with it, because the block
 forgets what it owed them.
@@ -58,6 +199,55 @@ forgets what it owed them.
 
 A fabric reset touches only the AHB slave and its crossing. Traffic and configuration carry on.
 
+
+Port budgets
+============
+
+Each external delay is the part of the cycle that the chip may use outside the block, counted from
+the reference arrival of the port's clock. The hold budget of every port is 0, so a chip register
+may change a block input at once after the clock. Every input is timed from a ``BUFx4_ASAP7_75t_R``
+and every output into 2 fF, as the sign-off configuration of the top sets them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 18 36
+
+   * - Ports
+     - Clock
+     - External delay, ``func``
+     - Inside the block
+   * - ``ig*`` inputs and ``ig*_credit``
+     - ``clk``
+     - 0.375 ns
+     - input register at the pins, credit straight from its register
+   * - ``eg*``
+     - ``clk``
+     - 0.333 ns
+     - straight from the egress register
+   * - ``sch*`` and ``sch_qstat_nonempty``
+     - ``clk``
+     - 0.300 ns
+     - request register at the notch corner, answers from registers
+   * - ``pfc_pause*``, ``pfc_xoff*``
+     - ``clk``
+     - 0.458 ns
+     - registers near the pins
+   * - ``ahb_*``
+     - ``hclk``
+     - 1.25 ns
+     - short logic
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``; ``scan_in[8]``, ``scan_out[8]``
+     - ``clk``; ``hclk``
+     - 0.300 ns; 1.25 ns, idle in ``func``
+     - first and last flop of a chain
+   * - ``rst_n``, ``hresetn``
+     - none
+     - one ``clk`` period to the synchronizer, no hold check
+     - reset synchronizers
+
+In mode ``shift`` every port keeps 2.0 ns each way on its clock. Flat timing with the extracted
+parasitics of both levels (run r22) has +1.0 ps of setup at SS and +7.6 ps of hold at FF in mode
+``func``, and +130.1 ps and +7.6 ps in ``shift``.
 
 Ingress MACs
 ============
@@ -159,60 +349,360 @@ Test
      - 1
      - both 100 MHz
 
-``scan_in[7:0]`` and ``scan_out[7:0]`` are eight ``clk`` chains that run through the top and the
-four banks in turn. ``scan_in[8]`` and ``scan_out[8]`` are one ``hclk`` chain. ``test_mode`` holds
-every internal reset released and ``scan_en`` opens every clock gate, so the chains shift whatever
-the reset pins do. The chain lengths are known once the chains are stitched after placement.
+``test_mode`` holds every internal reset released and ``scan_en`` opens every clock gate, so the
+chains shift whatever the reset pins do. Each bank holds 8 chain segments of 596 or 597 flops, and
+the top's 8 ``clk`` chains run through its own flops and the four banks in turn. Every scan flop is
+``SDFH``, whose output is inverted, so a chain gives its pattern back inverted or not, as listed.
+The lengths below come from the scan shift run on the final netlists of run r22, which shifts a
+pattern through every chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Ports
+     - Clock
+     - Scan flops
+     - Output against input
+   * - 0, 1, 4, 6
+     - ``scan_in[n]`` to ``scan_out[n]``
+     - ``clk``
+     - 3,891 each
+     - inverted
+   * - 2, 5
+     - ``scan_in[n]`` to ``scan_out[n]``
+     - ``clk``
+     - 3,895 each
+     - inverted
+   * - 3
+     - ``scan_in[3]`` to ``scan_out[3]``
+     - ``clk``
+     - 3,892
+     - not inverted
+   * - 7
+     - ``scan_in[7]`` to ``scan_out[7]``
+     - ``clk``
+     - 3,896
+     - not inverted
+   * - 8
+     - ``scan_in[8]`` to ``scan_out[8]``
+     - ``hclk``
+     - 67
+     - inverted
+
+``scan_en`` enters on the north edge and reaches 12,125 scan flops and 392 clock gates of the top
+through a buffer tree of 787 buffers, up to 28 deep, and the ``scan_en`` pin of each bank, which
+buffers its own (run r22). Both modes hold ``scan_en`` and ``test_mode`` constant, so the tester
+must set them before the first shift edge and keep them for the whole shift. The enable's slew is
+still over the 0.32 ns limit at most of the 102 pins that the top's sign-off run r23 lists.
 
 
 Power
 =====
 
-The block has one supply and one ground. Its M8 and M9 mesh is fed from the chip's bumps on M9,
-which the block expects on a 43.2 um array with supply and ground bumps alternating, the rows at
-multiples of 43.2 um from the block's south edge, each bump's 16 um pad centred on an M9 strap of its
-own net (the Design Specification, Power grid, gives the grid). The block keeps
-its static IR drop within 2.0% from the bumps to its partitions and 1.0% inside each partition,
-out of the 3% that the rail allows. The SRAM macros alone draw 86 mW. The total comes
-from the sustained workload's activity and is given with the hand-off.
+The block has one supply and one ground, ``VDD`` and ``VSS``. Its mesh on M8 and M9 has a supply
+and a ground strap of 1.6 um every 5.4 um on each layer over the whole outline, and the LEF gives
+both layers as the supply pins. The mesh is fed from the chip's bumps on M9, which the block
+expects on a 43.2 um array with supply and ground bumps alternating like a chessboard, the rows at
+multiples of 43.2 um from the block's south edge, so that a row falls over the descriptor SRAMs at
+259.2 um. Each bump's 16 um pad is centred on an M9 strap of its own net and joins the three straps
+of that net under it (the Design Specification, Power grid, gives the grid, and the sign-off
+configuration of the top lists every feed point).
 
-
-Hand-off
-========
-
-The repository's Makefile builds every view from a clean checkout. The timing views cover the
-slow (SS, 0.63 V, 100 C), typical (TT, 0.70 V, 25 C) and fast (FF, 0.77 V, 0 C) corners. The
-kit's SRAM views are typical only and are derated by 10%, so any figure that depends on an SRAM's
-timing is an estimate.
+The specification allows 3% static IR drop per rail. Because a bank's drop adds to the top's, the
+block shares it out between its two levels, counted from the bumps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 38 38
+   :widths: 34 16 14 36
+
+   * - Part
+     - Share of 3%
+     - At TT 0.70 V
+     - Worst static drop
+   * - bumps to bank pins and top cells
+     - 2.0%
+     - 14 mV
+     - VDD 1.91%, VSS 2.43% (project's own check, run r22, a miss)
+   * - inside each bank
+     - 1.0%
+     - 7 mV
+     - 0.745% (sign-off, run r18)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Power each
+     - Count
+     - Total
+   * - ``fakeram_256x128`` (cell data)
+     - 4 mW
+     - 16
+     - 64 mW
+   * - ``fakeregfile_64x64`` (link store)
+     - 1.5 mW
+     - 4
+     - 6 mW
+   * - ``fakeregfile_128x64`` (descriptors)
+     - 2 mW
+     - 8
+     - 16 mW
+
+The SRAM macros alone draw 86 mW. Each bank draws 45.3 mW in all in its sign-off run (r18), with
+the sustained workload's activity. The sign-off command's power check of the top stops on the
+locked macro powers, and the project's check of the top's drop takes the top's logic at 0.49 toggles a
+cycle.
+
+
+Keep-outs
+=========
+
+The block obstructs every layer inside the L, from the wells and implants to M9 and the pad
+layer, because its signals use M1 to M7 and its mesh M8 and M9. Chip wiring must stay off the L and
+reach each pin from outside its edge, on the pin's own layer, through the windows at the notch
+pins. The notch itself is left free for the scheduler, and the bump pads land on the block's M9
+straps at the sites above.
+
+
+Hand-off views
+==============
+
+``make views`` builds every view from the final layouts into ``build/views``, after bringing the
+bank's final layout and views, the top's ECO and flat timing up to date (``bank-final``,
+``bank-views``, ``top-eco``, ``flat-timing``), so it runs from a clean checkout. With
+``VIEWS_FROM=FOLDER`` it takes the layouts of another build folder as they stand, for example a
+saved run. Each view is read back once by the tool that takes it, and the target fails if a view is
+missing or cannot be read. ``make views-fault`` cuts the bank's LEF in half beside the other views
+and must see the read-back fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
 
    * - View
-     - Bank partition ``dbm_bank``
-     - Assembled top ``dbm_top``
+     - Bank ``dbm_bank``
+     - Top ``dbm_top``
+     - Read back by
    * - layout
-     - GDS
-     - GDS with the four banks merged in
+     - ``dbm_bank.gds``
+     - ``dbm_top.gds``, with the four banks' layout merged in
+     - KLayout: die area against the LEF, every pin label, the banks' cell against the bank's own
+       GDS, nothing in the notch
    * - abstract
-     - LEF
-     - LEF
+     - ``dbm_bank.lef``: pins, obstructions on M1 to M6, supply pins on M6
+     - ``dbm_top.lef``: pins by edge, the L on the OVERLAP layer and as obstructions, supply pins
+       on M8 and M9
+     - the router (each pin on its planned edge, supply layers, obstructions, the top's routed DEF
+       on the bank's abstract) and KLayout
    * - timing model
-     - Liberty at each corner
-     - Liberty at each corner
+     - ``dbm_bank_slow.lib``, ``_fast.lib``, ``_typical.lib`` (SS, FF, TT)
+     - ``dbm_top_slow.lib``, ``_fast.lib`` (SS, FF)
+     - the timer: pins against the LEF, and each model against flat timing (below)
    * - netlist
-     - Verilog
-     - Verilog
+     - ``dbm_bank.v``
+     - ``dbm_top.v``, with ``dbm_bank.v`` beside it
+     - flat timing, which must give the figures of the flat reports
    * - parasitics
-     - SPEF
-     - SPEF
+     - ``dbm_bank.spef``
+     - ``dbm_top.spef``
+     - flat timing, with the bank's file under each of the four instances
    * - constraints
-     - SDC for ``func`` and ``shift``
-     - SDC for ``func`` and ``shift``
+     - ``dbm_bank_func.sdc``, ``dbm_bank_shift.sdc``, ``dbm_common.sdc``
+     - ``dbm_top_func.sdc``, ``dbm_top_shift.sdc``, ``dbm_common.sdc``
+     - the timer, on the level's netlist
    * - reports
      -
-     - flat timing across both levels at each corner and mode, flat clock insertion and skew
+     - ``flat/``: setup at SS and hold at FF in both modes, ``clock.txt`` with the flat insertion
+       and skew over every flop and SRAM clock pin
+     -
 
-The top's timing model is made from its own layout with each bank as its Liberty view. Flat timing
-with the extracted parasitics of both levels is what sign-off holds the design to.
+Each model is written in a timer session of its own corner, from the constraints without their
+driving cell (``::dbm_for_views``), behind the built tree and on the level's extracted parasitics.
+The top's models take the bank's model of the same corner, and they describe mode ``func``.
+``build/views/manifest.txt`` lists every file with its checksum.
+
+Some things the views cannot give:
+
+* One SPEF a level serves every corner. The kit's extraction rules hold a single model, so there
+  is no separate extraction for SS, TT or FF.
+* The kit has no layout of its SRAMs. ``fakeram_256x128``, ``fakeregfile_64x64`` and
+  ``fakeregfile_128x64`` are empty cells in both GDS, and the chip must merge their layouts.
+* The SRAMs' views are typical only and are derated by 10%, so any timing through an SRAM is an
+  estimate.
+* The kit's technology LEF has its OVERLAP layer commented out. With that LEF the router warns and
+  drops the L on the OVERLAP layer, and the obstructions alone give the outline, which a placer
+  reads as the whole bounding box.
+* The constraints count the port budgets from the mean clock arrival through the sign-off
+  command's helper (``/opt/signoff/sdc.tcl``), which a chip flow must have at hand or replace.
+
+
+Model accuracy
+==============
+
+Each Liberty model was timed in place of its layout and set against flat timing with the extracted
+parasitics of both levels, port group by port group: setup at SS, hold at FF, and the worst path of
+each group. The bank's model stands at its four placements in the routed top (run r22) with the
+top's own parasitics, and the top's model stands alone with its ports driven and loaded as in the
+table of Port budgets. Because the top's budgets count from the reference arrival inside the block,
+the top's model is timed from its clock pin and moved by the reference arrivals of flat timing. The
+bank is that of run r18. A positive difference is a model more optimistic than flat timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 6 9 9 9 9 9 9
+
+   * - Level
+     - Port group
+     - Dir
+     - SS flat (ps)
+     - SS model
+     - Diff
+     - FF flat (ps)
+     - FF model
+     - Diff
+   * - bank
+     - write buses and link writes
+     - in
+     - 1.0
+     - 1.3
+     - +0.3
+     - 48.7
+     - 48.5
+     - -0.2
+   * - bank
+     - read commands
+     - in
+     - 16.0
+     - 16.4
+     - +0.4
+     - 76.6
+     - 76.2
+     - -0.4
+   * - bank
+     - reset and configuration
+     - in
+     - 113.7
+     - 113.9
+     - +0.2
+     - 86.9
+     - 86.8
+     - -0.1
+   * - bank
+     - returned link (estimate)
+     - out
+     - 10.6
+     - 9.7
+     - -0.9
+     - 80.2
+     - 79.7
+     - -0.5
+   * - bank
+     - read data
+     - out
+     - 113.9
+     - 113.4
+     - -0.5
+     - 32.5
+     - 32.6
+     - +0.1
+   * - bank
+     - status
+     - out
+     - 2.7
+     - 2.0
+     - -0.7
+     - 37.3
+     - 37.4
+     - +0.1
+   * - top
+     - ingress data
+     - in
+     - 19.6
+     - 20.7
+     - +1.1
+     - 25.9
+     - 16.3
+     - -9.6
+   * - top
+     - ingress credits
+     - out
+     - 2.4
+     - -10.8
+     - -13.2
+     - 183.9
+     - 167.6
+     - -16.3
+   * - top
+     - egress
+     - out
+     - 1.0
+     - -7.0
+     - -8.0
+     - 54.4
+     - 59.0
+     - +4.6
+   * - top
+     - scheduler requests
+     - in
+     - 161.1
+     - 163.7
+     - +2.6
+     - 22.9
+     - 13.0
+     - -9.9
+   * - top
+     - scheduler answers and queue status
+     - out
+     - 155.2
+     - 142.3
+     - -12.9
+     - 37.8
+     - 25.8
+     - -12.0
+   * - top
+     - PFC pause
+     - in
+     - 11.9
+     - 14.4
+     - +2.5
+     - 37.0
+     - 27.0
+     - -10.0
+   * - top
+     - PFC XOFF
+     - out
+     - 25.5
+     - 12.3
+     - -13.2
+     - 63.4
+     - 60.5
+     - -2.9
+   * - top
+     - AHB inputs
+     - in
+     - 681.1
+     - 681.4
+     - +0.3
+     - 20.3
+     - 19.1
+     - -1.2
+   * - top
+     - AHB outputs
+     - out
+     - 892.2
+     - 883.3
+     - -8.9
+     - 43.6
+     - 41.0
+     - -2.6
+
+The bank's model follows flat timing within 1 ps at every group, so the top's figures on it can be
+trusted as they stand. The returned link's hold path ends at a link store SRAM, whose view is
+typical only, so that row is an estimate. The top's model errs on the safe side by up to 16 ps,
+mostly on outputs and on hold. A model cannot know the clock path that its own registers share
+with the chip's reference, so it gives up the credit that flat timing takes for it. The one
+optimistic figure is the hold of the egress outputs, 4.6 ps above flat timing, so the chip should
+keep 5 ps of hold margin on the paths from ``eg*``. The setup figures of the top's model at the
+egress and credit outputs are negative only by this pessimism. Flat timing of the same paths
+passes.

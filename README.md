@@ -105,6 +105,7 @@ command's early checks on the placed bank and the synthesized top. Other targets
 | `make place`, `make final` | both levels to placement, or to GDS with the top's ECO (`bank-final`, `top-final`, `top-eco` for one) |
 | `make bank-views` | the bank's LEF and slow, fast and typical Liberty, one corner a session |
 | `make flat-timing` | the top with its four banks on extracted parasitics, both corners and modes, with the flat clock report and the link loop |
+| `make views` | every hand-off view of both levels from the final layouts into `build/views`, each read back by the tool that takes it, and the Liberty models against flat timing (`VIEWS_FROM=FOLDER` takes a saved build as it stands); `views-fault` must see a truncated LEF fail it, `doc-outline` draws the outline of the integration notes |
 | `make signoff-checks` | flat timing, scan shift (`scan-shift`), the four-state reset run (`xcheck`), the final targets (`targets-final`), the top's IR drop (`ir-top`) and their fault targets (`checks-fault`) |
 | `make bank-equivalence` | equivalence of the placed bank against its RTL |
 | `make bank-targets`, `make top-targets` | floorplan and scan targets of a placed level |
