@@ -121,6 +121,69 @@ foreach {label pattern} {"read command into the banks" "u_bank*/rd_index*" "link
     $label $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 
+# The worst endpoints by class of path, each endpoint once: ports, the link loop, SRAM reads and
+# writes, crossings between bank and top, and paths inside one level.
+proc path_class {path banks} {
+  set start [get_property $path startpoint]
+  set end [get_property $path endpoint]
+  set start_name [get_full_name $start]
+  set end_name [get_full_name $end]
+  if {[get_ports -quiet $start_name] ne ""} {
+    regexp {^([a-z]+)} $start_name -> prefix
+    return "input port $prefix"
+  }
+  if {[get_ports -quiet $end_name] ne ""} {
+    regexp {^([a-z]+)} $end_name -> prefix
+    return "output port $prefix"
+  }
+  if {[string match fake* [get_property [$start instance] ref_name]]} {
+    return "SRAM read"
+  }
+  if {[string match fake* [get_property [$end instance] ref_name]]} {
+    return "SRAM input"
+  }
+  set start_level top
+  set end_level top
+  foreach bank $banks {
+    if {[string match "$bank/*" $start_name]} {
+      set start_level bank
+    }
+    if {[string match "$bank/*" $end_name]} {
+      set end_level bank
+    }
+  }
+  # The bank's pins are hierarchical in the flat netlist, so the link loop is told by its registers.
+  if {$start_level ne $end_level && ([string match *u_arb.rd_* $start_name] || [string match *u_link.link_q* $start_name])} {
+    return "link loop"
+  }
+  if {$start_level ne $end_level} {
+    return "$start_level to $end_level"
+  }
+  return "inside $start_level"
+}
+
+set class_count [expr {[info exists ::env(FLAT_CLASS_PATHS)] ? $::env(FLAT_CLASS_PATHS) : 50}]
+set classes {}
+set class_lines [list "worst $class_count endpoints by class of path ($kind)"]
+set worst [lmap path [find_timing_paths -path_delay $check -group_path_count $class_count -endpoint_path_count 1] {
+  list [get_property $path slack] $path
+}]
+foreach entry [lrange [lsort -real -index 0 $worst] 0 [expr {$class_count - 1}]] {
+  lassign $entry slack path
+  set class [path_class $path $banks]
+  dict lappend classes $class $slack
+  lappend class_lines [format "  %7.1f ps  %-22s %s -> %s" $slack $class \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+dict for {class slacks} $classes {
+  lappend class_lines [format "%s %s %s: %-22s %3d of the worst %d, worst %.1f ps, mean %.1f ps" $mode $corner \
+    $kind $class [llength $slacks] $class_count [tcl::mathfunc::min {*}$slacks] \
+    [expr {[tcl::mathop::+ {*}$slacks] / [llength $slacks]}]]
+}
+set report [open $::env(FLAT_REPORT) a]
+puts $report [join $class_lines \n]
+close $report
+
 # clock insertion and skew of clk over every flop and SRAM clock pin
 set sinks [all_registers -clock clk -clock_pins]
 foreach sram [get_cells -hierarchical -filter "ref_name =~ fake*"] {
