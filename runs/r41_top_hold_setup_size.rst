@@ -171,7 +171,8 @@ What is left once only misses are padded has three causes at FF:
   need 44 ps.
 - Scan hops between flops of different leaf buffers. Even at no skew between their middles, the
   derate on the unshared part of the tree outgrows the 30 ps clock-to-output of the flop, so 502 of
-  1,552 scan hops with a skew of 0 to 5 ps need padding.
+  1,552 scan hops with a skew of 0 to 5 ps need padding. Every one of the 6,090 scan-hop buffers
+  sits on a hop between two leaf buffers, and no hop within one leaf has any.
 - The bank's outputs are not a cause. The abstract's early clock-to-output agrees with the flat
   timing within 1.7 ps (``alloc_index[41]`` of bank 2: 193.5 ps in the abstract, 193.9 ps flat).
 
