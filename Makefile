@@ -18,6 +18,7 @@ include model/model.mk
 include flow/targets.mk
 include flow/checks.mk
 include flow/ir.mk
+include flow/budgets.mk
 include ci.mk
 .DELETE_ON_ERROR:
 .SECONDARY:
