@@ -289,6 +289,16 @@ standard-cell area without taps. A dash means the stage or figure was not reache
      - -
      - 0
      - 65 pins at or over a limit, as landed
+   * - r40
+     - top and bank, 6
+     - port budgets
+     - 7a00e20 on the layouts of r22
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 26 of 56 budget rows break, worst -289.2 ps
 
 Each run that decided something has a record in this folder, in the file whose name begins with
 the run's id (r14 to r16 share one, and r24 is described in the record of r23).

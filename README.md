@@ -124,6 +124,7 @@ Each has a fault target that plants a fault in a copy and fails if the check sti
 | `xcheck` | The top with its four banks, final netlists, from X. Both resets are held for 40 `clk` cycles and released, the inputs stay idle, and every control output (`ig*_credit`, `eg*_valid`, `sch*_deq_ready`, `sch*_deq_empty`, `sch_qstat_nonempty`, `pfc_xoff*`, `ahb_hreadyout`, `ahb_hresp`) must be 0 or 1 from the 12th `clk` and 6th `hclk` edge on. Data outputs are only counted. | `xcheck-fault`: egress 0's request register loses its reset |
 | `targets-final` | On the final layouts: the bank's utilization within 2 points of 53%, channels at most 12 um, SLVT at most 35% and hold buffers under 10% of each level and flat, and from flat timing the clock insertion (595 ps) and skew (100 ps) over every flop and SRAM clock pin at the slow corner, and no negative slack in either mode. | `targets-final-fault`: every cell of the bank turned SLVT |
 | `ir-top` | Static IR drop of the routed top after its ECO at the typical corner, standing in for the sign-off command's power and IR checks, which stop on the locked macro powers. Each bank draws its own sign-off power, each descriptor SRAM its Liberty power plus the locked 2.0 mW, every other net switches at 0.49 a cycle (the random payload's rate), and the mesh is fed at the bump sites of the sign-off configuration. Each net's worst drop must stay within the top's 2.0%. It leaves out the banks' own drop, which their sign-off judges, dynamic drop and current density. | `ir-top-fault`: one source a net, and the banks at twenty times their power |
+| `budgets` | Every port group of the bank's sign-off configuration in mode `func`, at each of the four banks: the worst arrival (inputs) or required time (outputs) that the routed top gives at the bank's pins, counted from the mean clock arrival at that bank's registers as the sign-off counts its budgets, at SS against the window's upper end and at FF against its lower end. It times the top with the bank's views and flat with both levels' parasitics, and a row fails where either breaks the window. The report is build/budgets/report.txt. Driver and load of the groups and mode `shift` are not judged. | `budgets-fault`: the `rd_link` window's lower end raised to 0.2 ns |
 
 The bank's utilization may lie 2 points off its target because the die is sized before layout,
 from the synthesized netlist, in steps of 1.08 um. The dequeue latency of at most 8 cycles is
