@@ -19,6 +19,7 @@ include flow/targets.mk
 include flow/checks.mk
 include flow/views.mk
 include flow/census.mk
+include flow/budgets.mk
 include ci.mk
 .DELETE_ON_ERROR:
 .SECONDARY:
