@@ -10,6 +10,9 @@ VIEWER      := openroad
 # 4 threads a run, at most two runs side by side
 THREADS ?= 4
 
+# The flow's hold repair keeps no margin beyond its own at ends that meet hold (hold_repair.tcl).
+HOLD_REPAIR_TCL = tools/hold_repair.tcl
+
 # ORFS for one level: $(call orfs,LEVEL) TARGETS
 # The platform overwrites DONT_USE_CELLS, so the list of flow/common.mk goes on the command line.
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -17,7 +20,8 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(abspath build/$(1)) \
   OPENROAD_EXE=$(PLACE_ROUTE) \
   NUM_CORES=$(THREADS) \
-  DONT_USE_CELLS='$(DONT_USE_CELLS)'
+  DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+  HOLD_REPAIR_TCL=$(abspath $(HOLD_REPAIR_TCL))
 
 # one ORFS variable of a level, for synthesis to read the same libraries as layout
 orfs_variable = $(shell MAKEFLAGS= MAKELEVEL= $(call orfs,$(1)) print-$(2) | sed 's/^$(2): //')
