@@ -55,10 +55,11 @@ PLACE_FILES = flow/common.mk flow/scan.tcl flow/$(1)/config.mk flow/$(1)/scan_st
   $(wildcard flow/$(1)/regions.tcl)
 REPAIR_FILES = flow/common.mk flow/$(1)/config.mk flow/place_repair.tcl $(wildcard flow/$(1)/place_repair.tcl) \
   flow/report_timing.tcl
-CTS_FILES = flow/common.mk flow/clock_route.mk flow/$(1)/config.mk $(wildcard flow/cts_*.tcl) \
+CTS_FILES = flow/common.mk flow/clock_route.mk flow/$(1)/config.mk $(wildcard flow/cts_*.tcl) $(HOLD_REPAIR_TCL) \
   $(wildcard flow/$(1)/clock_gates.tcl) \
   flow/report_timing.tcl
 GRT_FILES = flow/common.mk flow/clock_route.mk flow/$(1)/config.mk flow/report_timing.tcl flow/grt_prepare.tcl \
+  $(HOLD_REPAIR_TCL) \
   $(wildcard flow/$(1)/grt_repair.tcl flow/$(1)/grt_channels.tcl) \
   flow/report_grt.tcl
 # the top's detailed route also mends what the router leaves

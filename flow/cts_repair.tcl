@@ -1,6 +1,9 @@
 # Behind the clock tree: SRAM clocks onto the tree, constraints read again, setup and hold repair
 source [file join [file dirname [info script]] cts_hang_macros.tcl]
 
+# Hold repair pads only the ends that miss its margin.
+source $::env(HOLD_REPAIR_TCL)
+
 # Port delays count from the mean clock arrival at the port registers once the tree is built.
 set ::clock_tree_built 1
 read_sdc $::env(DBM_CONSTRAINTS)

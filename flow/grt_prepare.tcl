@@ -1,5 +1,8 @@
 # Global route settings behind the clock tree
 
+# Hold repair pads only the ends that miss its margin.
+source $::env(HOLD_REPAIR_TCL)
+
 # Track use by layer
 # The platform keeps a quarter of every layer's tracks back. On M2 and M3 the cells' own pins and
 # wires need more than that, while M4 to M7 run mostly over open strips and channels, where
