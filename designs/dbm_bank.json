@@ -54,7 +54,17 @@
     "inc": [],
     "instance": "dut.u_bank0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random",
+      "+test=mixed",
+      "+test=lossless",
+      "+test=lossy",
+      "+test=trim",
+      "+test=conflict",
+      "+test=queue",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=regs"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,6 +1,8 @@
 name,figure,value
 dbm_bank,bench_credit_return_cycles,5
 dbm_bank,bench_cycles,2000
+dbm_bank,bench_random_reads_per_cycle,1.894
+dbm_bank,bench_random_writes_per_cycle,1.96
 dbm_bank,bench_reads_per_cycle,1.958
 dbm_bank,bench_window_end_ns,2293.7
 dbm_bank,bench_window_start_ns,627.7

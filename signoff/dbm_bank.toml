@@ -87,6 +87,10 @@ model = ["tb/macros/fakeregfile_64x64.v"]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.v"]
 
+# The bank's power comes from the top's workload run alone, not from the other runs of that bench.
+[power]
+workload = "test=workload"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
