@@ -289,6 +289,16 @@ standard-cell area without taps. A dash means the stage or figure was not reache
      - -
      - 0
      - 65 pins at or over a limit, as landed
+   * - r26
+     - bank, 6
+     - bench, mutants, coverage
+     - 1262cb7
+     - -
+     - -
+     - -
+     - -
+     - -
+     - at a release 28 of 30 and 19 of 20 mutants, coverage 100%
 
 Each run that decided something has a record in this folder, in the file whose name begins with
 the run's id (r14 to r16 share one, and r24 is described in the record of r23).

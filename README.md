@@ -53,8 +53,8 @@ in [runs/runs.rst](runs/runs.rst).
 | Clock skew, flat over top and banks | 100 ps | | 91.7 ps | r22 |
 | Slew at SS | 0.32 ns | passes (sign-off) | 102 pins over, worst 0.398 ns (**miss**) | r23 |
 | Static IR drop (1.0% bank, 2.0% top) | 3% per rail | 0.745% (sign-off) | own check: VDD 1.91%, VSS 2.43% (**miss**) | r18, r22 |
-| Mutants caught (all / control) | 85% / 70% | 100% / 100% (the top's bench alone: 36.7% / 70.0%) | 90.0% / 95.0% | r18, r23 |
-| Coverage by the bench (lines / branches) | 90% / 90% | 100% / 100% (the top's bench alone: 97.0% / 92.0%) | 99.4% / 98.6% | r18, r23 |
+| Mutants caught (all / control) | 85% / 70% | 100% / 100% (at a release: 93.3% / 95.0%) | 90.0% / 95.0% | r26, r23 |
+| Coverage by the bench (lines / branches) | 90% / 90% | 100% / 100% (at a release: 100% / 100%) | 99.4% / 98.6% | r26, r23 |
 | Outline (bounding box of the L) | | 133.92 x 133.92 um | 597.24 x 276.48 um, 152,271 um2 | r17 |
 
 Closed: the specification, the interface, the review table with the review of the write stage,
@@ -72,8 +72,9 @@ Known weaknesses: four mutants survive at the top (runs r09, r18 and r23 list th
 (the free-index search's term and the link store's write clock) change nothing that the ports
 show under the specification, and the bench's new steps for the other two (the room compare of
 bank 3 and an append that meets a refill of queue 13) do not catch them yet. At a release the
-bank's mutants count the top's bench alone, which catches 36.7% of them, because the bank's own
-bench counts only outside a release. The top's hold buffers stand at 9.55% of its cell area,
+bank's mutants count the top's bench alone, whose eleven runs catch 28 of 30 and 19 of 20 (run
+r26). The three that they miss, in the write buffer's slot reservation, are caught only by the
+bank's own bench, which counts outside a release. The top's hold buffers stand at 9.55% of its cell area,
 close to the 10% limit. The bank's placement repair still runs without the platform's dont-use list (918 HB1xp67
 cells in its signed-off layout); its limits pass and it is kept as signed off. The assertion gating
 on a reset of two cycles is written out in each module that has assertions.
