@@ -54,7 +54,8 @@ FLOORPLAN_FILES = flow/common.mk flow/wire_rc.tcl flow/dont_use.tcl flow/scan.tc
 PLACE_FILES = flow/common.mk flow/scan.tcl flow/$(1)/config.mk flow/$(1)/scan_stitch.tcl \
   $(wildcard flow/$(1)/regions.tcl)
 REPAIR_FILES = flow/common.mk flow/$(1)/config.mk flow/place_repair.tcl $(wildcard flow/$(1)/place_repair.tcl) \
-  flow/report_timing.tcl
+  flow/report_timing.tcl $(REPAIR_HOOKS_$(1))
+REPAIR_HOOKS_dbm_top = flow/scan_enable_tree.tcl
 CTS_FILES = flow/common.mk flow/clock_route.mk flow/$(1)/config.mk $(wildcard flow/cts_*.tcl) $(HOLD_REPAIR_TCL) \
   $(wildcard flow/$(1)/clock_gates.tcl) \
   flow/report_timing.tcl

@@ -24,6 +24,19 @@ proc inst_centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# The test enable of a copy comes from the scan-enable leaf of its own registers, which lies
+# near it, and not from the leaf of the gate it copies. The scan-enable tree is held against
+# changes, so each connection lifts the hold for its own step.
+proc enable_leaf {pins fallback} {
+  foreach iterm $pins {
+    set enable [[$iterm getInst] findITerm SE]
+    if {$enable ne "NULL" && [$enable getNet] ne "NULL"} {
+      return [$enable getNet]
+    }
+  }
+  return $fallback
+}
+
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -103,8 +116,14 @@ foreach gate $gates {
     set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_r$number"]
     foreach pin {CLK ENA SE} {
       set net [[$gate findITerm $pin] getNet]
+      if {$pin eq "SE"} {
+        set net [enable_leaf $pins $net]
+      }
       if {$net != "NULL"} {
+        set held [$net isDoNotTouch]
+        $net setDoNotTouch 0
         [$copy findITerm $pin] connect $net
+        $net setDoNotTouch $held
       }
     }
     set net [odb::dbNet_create $block "[$gated getName]_r$number"]

@@ -39,7 +39,15 @@ export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 # 0.3 halved the global route's overflow.
 export PLACE_DENSITY = 0.30
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/regions.tcl
-export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/../place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/place_repair.tcl
+
+# scan-enable tree (scan_enable_tree.tcl)
+# A leaf of 24 flops within 40 um loads its buffer with about 20 fF, and wires of 60 um between
+# the tree's buffers kept every enable pin under 0.16 ns of slew at SS on the global routes of
+# the layout of run r22, against the limit of 0.32 ns, with the router free to choose their layers.
+export SCAN_ENABLE_LEAF_LOADS = 24
+export SCAN_ENABLE_LEAF_SPAN = 40
+export SCAN_ENABLE_REACH = 60
 
 # clock tree, routing and finishing
 include $(dir $(DESIGN_CONFIG))../clock_route.mk
