@@ -90,6 +90,18 @@ foreach bank $banks {
     [expr {$strip_bottom + round(6 * $dbu)}]
 }
 
+# read command issue registers, over each bank's command pins just east of the middle of its
+# north edge
+# Placed freely, the registers of banks 0 and 3 stood 80 to 300 um from those pins, and the
+# commands reached the banks up to 270 ps later than the bank's budget allows (run r40).
+foreach bank $banks {
+  set box [$bank getBBox]
+  set center [expr {([$box xMin] + [$box xMax]) / 2}]
+  place_in_region "[$bank getName]_command" \
+    [registers_driving [list $bank] {rd_en rd_link_en rd_index* rd_free rd_rewrite}] \
+    $center $strip_bottom [expr {$center + 2 * $half_width}] [expr {$strip_bottom + round(6 * $dbu)}]
+}
+
 # write stage, over the channel between banks 1 and 2
 # Placed freely, the stage's registers spread along 290 um of the strip, and there the steering
 # registers' buses to the stage and the stage's buses to banks 2 and 3 ran side by side. Held over
