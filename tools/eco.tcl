@@ -24,9 +24,11 @@ set before [eco_figures]
 # evened out to the 30 ps that it was built for, and timing is repaired behind it.
 repair_clock_tree -max_skew 30 -extract_args $extract
 
-# Hold keeps the flow's 4 ps on the routes, and setup aims at zero.
+# Hold keeps the flow's 4 ps on the routes. Setup aims at 10 ps, because the sign-off command
+# measures port paths from its own mean register and read an input of the PFC pause 12 ps worse
+# than this repair did (run r26).
 # Design repair covers the scan enable too, which the constraints hold at 0.
-repair_routed_timing -rounds 3 -setup_margin 0 -hold_margin 4 -extract_args $extract \
+repair_routed_timing -rounds 3 -setup_margin 10 -hold_margin 4 -extract_args $extract \
   -design_args {-case_ports -slew_margin 10}
 
 # The repair keeps a round whose route left faults when its timing gains (434 opens once), so
