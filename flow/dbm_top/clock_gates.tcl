@@ -24,8 +24,9 @@ proc inst_centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# The test enable of a copy comes from the scan-enable leaf of its own registers, which lies
-# near it, and not from the leaf of the gate it copies. The scan-enable tree is held against
+# The test enable of a gate that moves, or of a copy, comes from the scan-enable leaf of its own
+# registers, which lies near it. Left on the leaf of the gate's old place, 13 moved gates of the
+# ingress broke the slew limit on their enable (run r26). The scan-enable tree is held against
 # changes, so each connection lifts the hold for its own step.
 proc enable_leaf {pins fallback} {
   foreach iterm $pins {
@@ -35,6 +36,20 @@ proc enable_leaf {pins fallback} {
     }
   }
   return $fallback
+}
+
+proc connect_held {iterm net} {
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    set held [$old isDoNotTouch]
+    $old setDoNotTouch 0
+    $iterm disconnect
+    $old setDoNotTouch $held
+  }
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $iterm connect $net
+  $net setDoNotTouch $held
 }
 
 set gates {}
@@ -110,6 +125,10 @@ foreach gate $gates {
     set y [expr {$sum_y / [llength $pins]}]
     if {$number == 0} {
       $gate setLocation $x $y
+      set enable [$gate findITerm SE]
+      if {[$enable getNet] ne "NULL"} {
+        connect_held $enable [enable_leaf $pins [$enable getNet]]
+      }
       incr number
       continue
     }
@@ -120,10 +139,7 @@ foreach gate $gates {
         set net [enable_leaf $pins $net]
       }
       if {$net != "NULL"} {
-        set held [$net isDoNotTouch]
-        $net setDoNotTouch 0
-        [$copy findITerm $pin] connect $net
-        $net setDoNotTouch $held
+        connect_held [$copy findITerm $pin] $net
       }
     }
     set net [odb::dbNet_create $block "[$gated getName]_r$number"]
