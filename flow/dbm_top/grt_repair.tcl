@@ -4,6 +4,8 @@
 # the top. Timing alone is repaired here, and only the nets that the repair touched are routed again.
 # Buffers that the repair adds are timed on estimated wires until they are routed, so setup is
 # repaired again on the new routes for as long as a round gains more than 5 ps. Hold comes last.
+source [file join [file dirname [info script]] bank_clocks.tcl]
+
 proc repair_round {args} {
   estimate_parasitics -global_routing
   global_route -start_incremental
