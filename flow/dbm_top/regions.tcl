@@ -93,13 +93,16 @@ foreach bank $banks {
 # read command issue registers, over each bank's command pins just east of the middle of its
 # north edge
 # Placed freely, the registers of banks 0 and 3 stood 80 to 300 um from those pins, and the
-# commands reached the banks up to 270 ps later than the bank's budget allows (run r40).
+# commands reached the banks up to 270 ps later than the bank's budget allows (run r40). Held
+# right above the pin row, beside the bank's clock pin, they crowded the tree's last wires to the
+# pin, which then ran four to ten times their length (run r26), so the region starts 8 um up.
 foreach bank $banks {
   set box [$bank getBBox]
   set center [expr {([$box xMin] + [$box xMax]) / 2}]
   place_in_region "[$bank getName]_command" \
     [registers_driving [list $bank] {rd_en rd_link_en rd_index* rd_free rd_rewrite}] \
-    $center $strip_bottom [expr {$center + 2 * $half_width}] [expr {$strip_bottom + round(6 * $dbu)}]
+    $center [expr {$strip_bottom + round(8 * $dbu)}] [expr {$center + 2 * $half_width}] \
+    [expr {$strip_bottom + round(14 * $dbu)}]
 }
 
 # write stage, over the channel between banks 1 and 2
