@@ -289,6 +289,36 @@ standard-cell area without taps. A dash means the stage or figure was not reache
      - -
      - 0
      - 65 pins at or over a limit, as landed
+   * - r25
+     - bank, 6
+     - routed
+     - 185e59e
+     - +32.0
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 19,606, 3,174 um2; no barred cell (2,677 in r18)
+   * - r26
+     - top, 6
+     - ECO
+     - 575586a before its last three commits (r26c)
+     - +0.5
+     - 0
+     - +9.7
+     - 50
+     - 0
+     - 79,369, 11,164 um2; sign-off setup -11.4 ps, 13 enable pins over slew, flat skew 117.9 ps
+   * - r27
+     - bank, 6
+     - sign-off, whole
+     - 185e59e
+     - +27.4
+     - 0
+     - +7.1
+     - -
+     - 0 (drc passes)
+     - layout of r25; 28 passed, record failed (cell area moved from 3,050.7 to 3,173.6 um2)
    * - r28
      - bank, 6
      - bench, mutants, coverage

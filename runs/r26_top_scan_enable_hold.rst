@@ -1,0 +1,91 @@
+r26: the top with a planned scan-enable tree and hold repair that pads only misses
+==================================================================================
+
+The routed top of run r22 missed the slew limit at 102 pins after its ECO, all of them on the scan
+enable. Read from the ECO database, its tree was the placer's and the design repair's: chains of
+BUFx2 to BUFx8 up to twelve deep, with single nets of 80 um and more and 20 to 30 loads each. The
+13 pins that are not scan-enable inputs are those chains' own buffers (``load_slew54317/A``,
+``rebuffer3089/Y`` and so on). The constraints hold ``scan_en`` at 0, so no stage after placement
+repaired those nets on routed wires, and the ECO's repair could not place enough buffers.
+
+The tree is now built by ``flow/scan_enable_tree.tcl`` after detailed placement and before the
+clock tree, and held against later repairs. It takes the 12,360 loads (scan flops, clock gates,
+the banks' pins), splits them north and south of the middle of the banks' row and then in halves
+to leaves of at most 24 loads within 40 um, keeps every buffer off the macros, puts a repeater on
+any wire longer than 60 um and feeds the south half up the nearest channel. Clock gate copies
+take the enable from their own registers' leaf. The design was tried at global route on the
+placement of r22 before the flow ran it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree (global routes of the r22 placement)
+     - Worst enable slew at SS
+   * - the placer's and the repair's (r22)
+     - 0.40 ns once routed
+   * - four children a node, centre placement, repeaters at 80 um
+     - 0.399 ns (a node on a bank, wires round it)
+   * - two children, split at the banks' edges
+     - 0.347 ns (nodes joining different channels across a bank)
+   * - two children, split at the middle of the row, south half up a channel
+     - 0.159 ns
+
+In the same run the stages repair hold only where it misses the margin (run r41 showed that about
+70% of the r22 hold buffers padded ends that met hold), and the read command issue registers are
+held over each bank's command pins (run r40).
+
+Three flows were run. In the first the tree's upper nets were routed on M5 to M7 (``set_net_routing``).
+Detailed routing then left two opens among the egress pins of the south strip, where those
+layers also take the pins ("more nets than tracks"), and a short in a channel, and the stage
+failed on unrouted nets. The second kept that layout and let the route hook reroute the nets of
+every cell beside a marker as well: markers went from 5 to 75, 655 and 19 in three rounds, so the
+hook went back to rerouting the markers' own nets. The third, r26c, leaves the tree's layers to
+the router and routed to 0 markers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r22
+     - r26c
+   * - scan-enable buffers
+     - 788
+     - 1,347
+   * - setup / hold at the clock tree
+     - +26.5 / +10.0 ps
+     - +24.6 / +10.0 ps
+   * - setup / hold on the global routes
+     - -91.0 / +9.3 ps
+     - -99.7 / +4.8 ps
+   * - router markers left
+     - 1
+     - 0
+   * - setup / hold after the ECO (own report)
+     - +0.3 / +8.7 ps
+     - +0.5 / +9.7 ps
+   * - hold buffers after the ECO
+     - 13,388 (9.6% of cell area)
+     - 9,847 (7.2%)
+   * - standard cells after the ECO
+     - 83,207 (11,375 um2)
+     - 79,369 (11,164 um2)
+   * - flat setup / hold, func
+     - +1.0 / +7.6 ps
+     - -14.4 / -1.2 ps
+   * - flat clock insertion, skew
+     - 395.3 to 487.0 ps, 91.7 ps
+     - 396.5 to 514.4 ps, 117.9 ps
+   * - flat link loop, read command / link back
+     - +18.4 / +10.6 ps
+     - +203.9 / +3.4 ps
+
+The ECO found 2 ends under its hold margin of 4 ps on extracted wires and added 2,171 hold buffers
+for them and for the ends close to that margin, which the global route's repair had left just at
+4 ps on estimated wires.
+
+Flat timing misses in ways the top's own report does not. Both worst paths are port paths, whose
+budget counts from the mean clock arrival over all registers when the four banks are in: an
+egress output misses hold by 1.2 ps against ``u_ingress.u_steer.cand_q[121]`` as the mean
+register, and ``pfc_pause1[4]`` into ``u_trim.pause[12]`` misses setup by 14.4 ps behind seven hold
+buffers. The clock skew grew because bank 2's clock pin is reached 40 ps after bank 3's (12 ps
+apart in r22) and the bank's own spread rose from 65.3 to 77.5 ps with its rebuild (run r25).
