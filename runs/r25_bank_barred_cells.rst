@@ -47,3 +47,20 @@ utilization 51.0% as placed, every chain of 596 or 597 flops.
 Setup gained 11 ps, because the barred sizes are slow. For the same reason the short paths got
 faster, and the clock tree's hold repair needed four times the buffers. The bank still keeps its
 hold buffers under the specification's 10%. The bank's whole sign-off on this layout is run r27.
+
+Its whole sign-off, run r27 (``signoff run signoff/dbm_bank.toml -j 4`` on commit 185e59e, 41
+minutes), passed every check but the record::
+
+    PASS  slack        36 of 36 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    FAIL  record       18 of 20 items passed
+            fail measured: 2 recorded figures were not measured: bench_random_reads_per_cycle, bench_random_writes_per_cycle
+            fail cell_area_um2: 3173.6, recorded as 3050.7 (within 61)
+    SIGNOFF FAIL dbm_bank (not signed off): 28 passed; failed: record
+
+Setup came to +27.4 ps, hold to +7.1 ps and power to 45.6 mW. The record fails because this
+run was not recorded: the cell area moved with the rebuild, and the two random-run figures come
+from the bench of run r28, which this run's configuration did not have yet. ``make signoff``
+records each level's figures, so the release run renews them.
