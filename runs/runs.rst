@@ -329,6 +329,16 @@ standard-cell area without taps. A dash means the stage or figure was not reache
      - -
      - -
      - at a release 28 of 30 and 19 of 20 mutants, coverage 100%
+   * - r29
+     - top, 6
+     - power and IR
+     - 377fec5 on the layout of r22
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 138 mW; static drop VDD 1.64%, VSS 1.77% (top's 2.0%)
    * - r40
      - top and bank, 6
      - port budgets
