@@ -107,7 +107,7 @@ command's early checks on the placed bank and the synthesized top. Other targets
 | `make bank-views` | the bank's LEF and slow, fast and typical Liberty, one corner a session |
 | `make flat-timing` | the top with its four banks on extracted parasitics, both corners and modes, with the flat clock report and the link loop |
 | `make views` | every hand-off view of both levels from the final layouts into `build/views`, each read back by the tool that takes it, and the Liberty models against flat timing (`VIEWS_FROM=FOLDER` takes a saved build as it stands); `views-fault` must see a truncated LEF fail it, `doc-outline` draws the outline of the integration notes |
-| `make signoff-checks` | flat timing, scan shift (`scan-shift`), the four-state reset run (`xcheck`), the final targets (`targets-final`), the top's IR drop (`ir-top`) and their fault targets (`checks-fault`) |
+| `make signoff-checks` | flat timing, scan shift (`scan-shift`), the four-state reset run (`xcheck`), the final targets (`targets-final`), the floorplan and scan targets of the routed layouts (`routed-targets`), the bank's budgets in its four placements (`budgets`) and their fault targets (`checks-fault`) |
 | `make bank-equivalence` | equivalence of the placed bank against its RTL |
 | `make bank-targets`, `make top-targets` | floorplan and scan targets of a placed level |
 | `make model` | both Murphi models and their broken variants (needs Debian's `rumur`; not in CI) |
@@ -125,7 +125,7 @@ Each has a fault target that plants a fault in a copy and fails if the check sti
 | `scan-shift` | Each chain of the final netlists is traced from its `scan_out` back to its `scan_in`, which gives its length and inversion and shows that every scan flop is on a chain. The simulator then shifts a random pattern longer than the chain from X in mode `shift`, and each `scan_out` must give it back with the chain's inversion. The top's clk chains run through its four banks. | `scan-fault`: one link of a bank chain tied low |
 | `xcheck` | The top with its four banks, final netlists, from X. Both resets are held for 40 `clk` cycles and released, the inputs stay idle, and every control output (`ig*_credit`, `eg*_valid`, `sch*_deq_ready`, `sch*_deq_empty`, `sch_qstat_nonempty`, `pfc_xoff*`, `ahb_hreadyout`, `ahb_hresp`) must be 0 or 1 from the 12th `clk` and 6th `hclk` edge on. Data outputs are only counted. | `xcheck-fault`: egress 0's request register loses its reset |
 | `targets-final` | On the final layouts: the bank's utilization within 2 points of 53%, channels at most 12 um, SLVT at most 35% and hold buffers under 10% of each level and flat, and from flat timing the clock insertion (595 ps) and skew (100 ps) over every flop and SRAM clock pin at the slow corner, and no negative slack in either mode. | `targets-final-fault`: every cell of the bank turned SLVT |
-| `ir-top` | Static IR drop of the routed top after its ECO at the typical corner, standing in for the sign-off command's power and IR checks, which stop on the locked macro powers. Each bank draws its own sign-off power, each descriptor SRAM its Liberty power plus the locked 2.0 mW, every other net switches at 0.49 a cycle (the random payload's rate), and the mesh is fed at the bump sites of the sign-off configuration. Each net's worst drop must stay within the top's 2.0%. It leaves out the banks' own drop, which their sign-off judges, dynamic drop and current density. | `ir-top-fault`: one source a net, and the banks at twenty times their power |
+| `bank-targets`, `top-targets`, `routed-targets` | The floorplan and scan targets of a placed level, and of both routed levels (the top's after its ECO): the bank's utilization as placed, no cell within a macro's halo, every pin on its edge, the SRAMs upright and facing their slices, the banks alike and the channels at most 12 um, every flop on a chain of one clock from its `scan_in` to its `scan_out`, the routing layers, and no cell of the platform's or the flow's dont-use list (scan flops and clock gates, which the flow places on purpose, aside). | `targets-fault`: one SRAM turned; `barred-fault`: one repeater made HB1xp67 |
 | `budgets` | Every port group of the bank's sign-off configuration in mode `func`, at each of the four banks: the worst arrival (inputs) or required time (outputs) that the routed top gives at the bank's pins, counted from the mean clock arrival at that bank's registers as the sign-off counts its budgets, at SS against the window's upper end and at FF against its lower end. It times the top with the bank's views and flat with both levels' parasitics, and a row fails where either breaks the window. The report is build/budgets/report.txt. Driver and load of the groups and mode `shift` are not judged. | `budgets-fault`: the `rd_link` window's lower end raised to 0.2 ns |
 
 The bank's utilization may lie 2 points off its target because the die is sized before layout,
