@@ -54,8 +54,8 @@ not exist or has not been run yet.
        written. A write that has waited 16 cycles takes its bank.
      - bench run conflict (short packets requested at once from a bank kept busy by reads) with
        the scoreboard's data check, the banks' assertions, message model variant 2, ingress unit
-       bench (no append before every write is done). The bank unit bench still models four queued
-       indices and fails at six.
+       bench (no append before every write is done), bank unit bench (all five of its runs pass
+       under the sign-off command, run r28).
    * - O4
      - Queue Q holds H and F, both in the head cache with F's next empty. P is appended by a masked
        write of F's next in the SRAM only. After H leaves, the cache still sees F as the tail, so P
@@ -308,7 +308,8 @@ conflict), the read arbiter and ``rd_block`` are not touched by the change.
      - Gating each bus's registers on its far enables, with ``scan_en`` as test enable, would keep
        them still for cells of the near banks. The steering registers load in every cycle as well,
        so the change is not needed for function.
-     - no test yet (the power figure of the top is not run)
+     - the top's power check through the sign-off command (138 mW with the workload's activity,
+       run r29); the gating was not tried, so its saving is not known
 
 Not read: the layout of the stage (placement over the middle channel and its inverters), the
 throughput model's rows with the longer loop, the ingress unit bench's loop counts, and the scan

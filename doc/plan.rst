@@ -815,6 +815,100 @@ reads, and an egress port at line rate cannot make up the read slots it loses. W
 limitation of the block and do not tune it away.
 
 
+Planned size against the layouts
+--------------------------------
+
+Our plan counted about 107,000 cells as placed, 23,000 a bank and 15,000 at the top. The routed
+layouts hold 4 x 19,606 + 75,717 = 154,141 standard cells without taps and fill (``make
+cell-census`` on the layouts of the release run, r30). The table splits them by kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Bank cells
+     - Bank um2
+     - Top cells
+     - Top um2
+   * - logic from synthesis
+     - 8,845
+     - 926.4
+     - 24,615
+     - 2,560.8
+   * - logic rebuilt by timing repair
+     - 505
+     - 56.5
+     - 1,522
+     - 162.7
+   * - flops
+     - 4,771
+     - 1,739.1
+     - 12,141
+     - 4,427.8
+   * - clock gates and their copies by region
+     - 32
+     - 8.4
+     - 418
+     - 109.7
+   * - clock buffers
+     - 260
+     - 50.4
+     - 1,276
+     - 208.4
+   * - scan-enable buffers
+     - 301
+     - 21.5
+     - 1,406
+     - 224.8
+   * - port buffers
+     - 1,711
+     - 125.5
+     - 1,660
+     - 130.0
+   * - setup repair buffers
+     - 520
+     - 48.6
+     - 12,810
+     - 1,339.8
+   * - slew, load and long-wire repeaters
+     - 6
+     - 0.4
+     - 8,500
+     - 820.5
+   * - hold buffers
+     - 2,655
+     - 196.8
+     - 11,369
+     - 941.0
+   * - all
+     - 19,606
+     - 3,173.6
+     - 75,717
+     - 10,925.6
+   * - taps and end caps (apart)
+     - 2,523
+     - 73.6
+     - 12,593
+     - 367.2
+
+A bank comes to 85% of its estimate. Its synthesis gave 13,489 cells at depth 6, because the
+estimate took more logic per flop than the design needs. Layout adds about 6,000: a buffer on
+nearly every one of its 1,731 pins, 2,655 hold buffers, and the clock, scan-enable and repair
+buffers. Its hold buffers doubled when the barred slow sizes left the repair (run r25).
+
+The top comes to five times its estimate. Its logic and flops are 38,000, 2.5 times the estimate,
+because it holds 12,141 flops where we counted the head cache's 2,000 and little else: the
+queues' slots, the ingress trackers, the write stage of 1,100 flops for the far banks and the
+egress registers are all at the top. Layout then adds 37,700 cells. Most of them serve the
+top-level wires: 12,810 setup buffers and 8,500 repeaters carry the 512-bit buses over up to
+600 um and round the notch. The 11,369 hold buffers pad the ports and the scan hops between leaf
+clusters, and the scan-enable tree takes 1,406. Cells that serve no function were looked for
+(run r41): no cell drives nothing, and after hold repair stopped padding ends that already met
+(run r26) 11 buffers stand in series beside another and 58 hold chains start beside another on 53
+nets. We neither pad the design nor cut its function to reach the planned figure, so the planned
+size of this block is the table above.
+
+
 Targets
 =======
 
