@@ -57,14 +57,17 @@ flat_libs = $(filter-out %/dbm_bank_slow.lib %/dbm_bank_fast.lib,$(sort \
 
 # $(call flat_corner,CORNER,LIB_VARIABLE,MODE)
 flat_corner = FLAT_CORNER=$(1) FLAT_MODE=$(3) FLAT_LIBS='$(call flat_libs,$(2))' \
-  FLAT_TOP_NETLIST=$(ECO_RESULTS)/6_final.v FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
-  FLAT_BANK_NETLIST=$(call RESULTS,dbm_bank)/6_final.v FLAT_BANK_SPEF=$(FLAT_BANK_SPEF) \
+  FLAT_TOP_NETLIST=$(FLAT_TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+  FLAT_BANK_NETLIST=$(FLAT_BANK_RESULTS)/6_final.v FLAT_BANK_SPEF=$(FLAT_BANK_SPEF) \
   FLAT_SDC=constraints/dbm_top_$(3).sdc FLAT_REPORT=build/flat/$(3)_$(1).rpt FLAT_SUMMARY=build/flat/summary.txt \
   $(call layout_script,flow/flat_timing.tcl) > build/flat/$(3)_$(1).log 2>&1 || { tail -5 build/flat/$(3)_$(1).log; exit 1; }
 
 # Extraction writes one SPEF a level, which serves both corners. The top is read after its ECO.
-FLAT_TOP_SPEF ?= $(ECO_RESULTS)/6_final.spef
-FLAT_BANK_SPEF ?= $(call RESULTS,dbm_bank)/6_final.spef
+# Override the results folders to time another build's layouts.
+FLAT_TOP_RESULTS ?= $(ECO_RESULTS)
+FLAT_BANK_RESULTS ?= $(call RESULTS,dbm_bank)
+FLAT_TOP_SPEF ?= $(FLAT_TOP_RESULTS)/6_final.spef
+FLAT_BANK_SPEF ?= $(FLAT_BANK_RESULTS)/6_final.spef
 
 flat-timing: flow/flat_timing.tcl
 	@rm -rf build/flat && mkdir -p build/flat

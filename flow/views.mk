@@ -4,19 +4,24 @@
 .NOTPARALLEL: views
 
 # The views come from this checkout's build, which make brings up to date first. VIEWS_FROM names
-# another build folder of the same layout instead, which is read as it stands.
+# another build folder of the same layout instead, which is read as it stands. A saved build
+# without flat reports gets them from its own layouts, timed into this checkout's build/flat.
 ifeq ($(VIEWS_FROM),)
 VIEWS_SOURCE = build
 VIEWS_LAYOUTS = bank-final bank-views top-eco flat-timing
 else
 VIEWS_SOURCE = $(VIEWS_FROM)
-VIEWS_LAYOUTS =
+VIEWS_LAYOUTS = $(if $(wildcard $(VIEWS_FROM)/flat/summary.txt),,flat-timing)
 endif
 VIEWS = build/views
 VIEWS_BANK_RESULTS = $(VIEWS_SOURCE)/dbm_bank/results/asap7/dbm_bank/base
 VIEWS_BANK_ABSTRACT = $(VIEWS_SOURCE)/dbm_bank/abstract
 VIEWS_TOP_RESULTS = $(VIEWS_SOURCE)/dbm_top/results/asap7/dbm_top/eco
-VIEWS_FLAT = $(VIEWS_SOURCE)/flat
+VIEWS_FLAT = $(if $(VIEWS_LAYOUTS),build,$(VIEWS_SOURCE))/flat
+ifneq ($(VIEWS_FROM),)
+FLAT_TOP_RESULTS = $(VIEWS_TOP_RESULTS)
+FLAT_BANK_RESULTS = $(VIEWS_BANK_RESULTS)
+endif
 
 # Each list asks the flow once, when first used: the kit's technology first, then every cell
 # and SRAM abstract of both levels, and each corner's cells and SRAMs.
