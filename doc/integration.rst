@@ -8,9 +8,10 @@ pipe's egress scheduler and the AHB-Lite register fabric. It is handed over as o
 it a few things that the ports alone cannot enforce, and they are collected here. Every cycle-level
 rule is in the Deming-BM Interface Specification.
 
-Figures that come from the layout (slack, insertion, IR drop, slew) are those of the routed top of
-run r22 after its ECO, with the bank of run r18 in it, and they carry their run. They will change
-with the closure runs and are refreshed from the same make targets.
+Figures that come from the layout (slack, insertion, IR drop, slew) are those of the release run
+r30, its routed bank and its routed top after the ECO, and they carry their run. Run r26e built the
+same layouts from the same flow, file for file, so a figure measured on r26e is given as r30's. The
+figures are refreshed from the same make targets whenever the layouts change.
 
 
 What the chip must provide
@@ -76,7 +77,7 @@ descriptor SRAMs lies above the north strip in the west leg.
 
    The outline with the notch, the four banks, and each group of pins where it lies. Drawn by
    ``make doc-outline`` (flow/outline_figure.py) from the hand-off LEF and the routed DEF of
-   run r22.
+   run r30.
 
 .. list-table::
    :header-rows: 1
@@ -123,41 +124,74 @@ Clocks
 ======
 
 ``clk`` enters at the notch's inner corner and ``hclk`` on the north edge next to the AHB pins.
-Inside, a trunk runs along the north strip to the middle of each bank's north edge, and every flop
-and SRAM clock pin of the top and the four banks is reached within 595 ps, with at most 100 ps of
-skew between them (specification). The chip's tree sees the block as one sink with this insertion.
+Inside, a trunk runs along the north strip to the middle of each bank's north edge. The
+specification asks for every flop and SRAM clock pin of the top and the four banks to be reached
+within 595 ps, with at most 100 ps of skew between them. The chip's tree sees the block as one sink
+with this insertion.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - ``clk``, flat over the top and the four banks (run r22)
+   * - ``clk``, flat over the top and the four banks (run r30)
      - SS
      - FF
      - Limit
    * - insertion, 31,220 flop and SRAM clock pins
-     - 395.3 to 487.0 ps
-     - 235.9 to 302.9 ps
+     - 471.0 to 592.5 ps
+     - 287.5 to 358.9 ps
      - 595 ps
    * - skew
-     - 91.7 ps
-     - 67.1 ps
+     - 121.5 ps, a miss
+     - 71.4 ps
      - 100 ps
+   * - the top's own 12,092 pins
+     - 525.2 to 572.1 ps
+     - 324.9 to 358.9 ps
+     -
+   * - each bank's 4,782 pins, spread
+     - 77.5 ps
+     - 46.8 ps
+     -
+   * - earliest pin of bank 0, 1, 2 and 3
+     - 510.9, 471.0, 513.6 and 515.0 ps
+     - 308.5, 287.5, 309.5 and 307.4 ps
+     -
    * - reference arrival of the port budgets, early and late
-     - 392.1 and 448.9 ps
-     - 239.4 and 272.8 ps
+     - 487.2 and 550.4 ps
+     - 298.8 and 339.9 ps
      -
-   * - clock tree path of the top's Liberty model, early and late (0 to 308 ps slew at the pin)
-     - 337 to 367 and 435 to 463 ps
+   * - clock tree path of the top's Liberty model, early and late (0 to 313 ps slew at the pin)
+     - 415 to 445 and 541 to 571 ps
      -
      -
+
+At SS the flat skew is 121.5 ps against the specification's 100 ps. This is a miss, and it stays
+on the sign-off's list of misses until it is closed. Each bank spreads its own pins over 77.5 ps,
+and the top reaches bank 1's clock pin about 40 ps before the other three, so bank 1 sets the early
+end and bank 3 the late one. The top evens out the four bank clock pins on its global routes
+(``flow/dbm_top/bank_clocks.tcl``). A bank reached more than 8 ps before the latest gets clock
+buffers in front of its pin, and the timing repair that follows mends the paths out of a delayed
+bank on the top's side. In r30 the pins came within 13 ps of each other on the global routes, but
+the router laid two nets of bank 1's branch shorter than the global routes had priced them, so
+once routed bank 1 was early again. The latest pin is 2.5 ps inside the 595 ps. Flat timing
+includes this skew and passes (Port budgets).
+
+The chip's tree ends at the single ``clk`` pin, so it cannot add to the skew among the block's own
+sinks, and the 121.5 ps stays as it is wherever the block is placed. The figures above take the pin
+driven by a ``BUFx4_ASAP7_75t_R``, as the constraints set it. A slower edge at the pin delays every
+sink by about the same amount, up to 30 ps more at 313 ps of slew (the model's clock tree path), so
+it leaves the skew much as it is but takes the latest pin past 595 ps. The chip's tree also adds its
+own delay up to the pin, which the 595 ps does not count, and any offset that it leaves between a
+chip register on a port path and the block's reference arrival. That offset comes out of the clock
+uncertainty, as described below.
 
 The port budgets count from the mean clock arrival at the block's port registers, the reference
 arrival above, not from the ``clk`` pin. A chip register that talks to a port must therefore be
 clocked about that much after the ``clk`` pin, which is what a tree that balances the block's
 Liberty clock tree path to the chip's other sinks gives. Any skew left between that register and
 the block's reference comes out of the clock uncertainty, and beyond it out of the budget. The
-reference arrival of ``hclk`` is 89.1 and 101.7 ps at SS, early and late (run r22).
+reference arrival of ``hclk`` is 116.1 and 132.0 ps at SS, early and late (run r30).
 
 
 Resets
@@ -246,8 +280,85 @@ and every output into 2 fF, as the sign-off configuration of the top sets them.
      - reset synchronizers
 
 In mode ``shift`` every port keeps 2.0 ns each way on its clock. Flat timing with the extracted
-parasitics of both levels (run r22) has +1.0 ps of setup at SS and +7.6 ps of hold at FF in mode
-``func``, and +130.1 ps and +7.6 ps in ``shift``.
+parasitics of both levels (run r30) has +10.3 ps of setup at SS and +7.6 ps of hold at FF in mode
+``func``, and +148.5 ps and +7.6 ps in ``shift``. The link loop between the issue registers and the
+banks keeps +226.1 ps of setup on the read command and +16.3 ps on the link back at SS.
+
+Bank port budgets
+-----------------
+
+The bank partition carries one set of port budgets, which must hold in all four placements (the
+windows stand in the bank's sign-off configuration). ``make budgets`` times the top at each bank,
+once with the bank's Liberty view and once flat, and sets what the top takes on each side of the
+bank's pins against those windows. On the layouts of r30 24 of its 56 rows break the budget, so
+the check fails and stays on the sign-off's list of misses. The read command group holds at every
+bank, with +15.9 to +77.5 ps of setup margin at SS and +3.8 to +34.1 ps of hold margin at FF,
+because its issue registers stand over the banks' command pins. The rows that break are these
+(margins with the bank's view, which flat timing matches within 11 ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 12 18 16
+
+   * - Group
+     - Window
+     - Check
+     - Banks that break
+     - Margin (ps)
+   * - write buses and link writes (``wr0_*``, ``wr1_*``, ``lk0_*``, ``lk1_*``), in
+     - 25 to 350 ps
+     - setup, SS
+     - 0, 1, 2, 3
+     - -95.9 to -286.0
+   * - write buses and link writes, in
+     - 25 to 350 ps
+     - hold, FF
+     - 0
+     - -15.3
+   * - returned link (``rd_link*``), out
+     - 0 to 550 ps
+     - setup, SS
+     - 0, 2, 3
+     - -0.7 to -85.8
+   * - read data (``rd_data*``), out
+     - 0 to 450 ps
+     - setup, SS
+     - 0, 2, 3
+     - -25.3 to -157.2
+   * - read data, out
+     - 0 to 450 ps
+     - hold, FF
+     - 1
+     - -12.9
+   * - status (``wr_done*``, ``wb_free*``, ``rd_block``, ``lk_done*``, ``alloc_*``), out
+     - 0 to 500 ps
+     - setup, SS
+     - 0, 2, 3
+     - -91.7 to -102.3
+   * - status, out
+     - 0 to 500 ps
+     - hold, FF
+     - 1
+     - -10.2
+   * - scan (``scan_in*``), in, mode ``func``
+     - 0 to 300 ps
+     - setup, SS
+     - 0, 1, 2, 3
+     - -116.9 to -295.0
+   * - scan (``scan_out*``), out, mode ``func``
+     - 0 to 300 ps
+     - setup, SS
+     - 0, 1, 2, 3
+     - -159.4 to -280.1
+
+A broken row is not a failing path, because flat timing of the same paths passes. It means that
+the top uses more of the cycle at that bank than the window leaves it, and the bank's inside makes
+up for it. The partition therefore closes in these four placements with this top, but not against
+its budgets alone. The top's repair times the banks through their extracted views, so it never
+shortens its side of a crossing to the window.
+The scan windows of mode ``func`` are not derived in the Deming-BM Design Specification, and the
+scan ports shift in mode ``shift`` only. The figures were taken on r26e's identical layouts
+(``make budgets``).
 
 Ingress MACs
 ============
@@ -353,8 +464,9 @@ Test
 chains shift whatever the reset pins do. Each bank holds 8 chain segments of 596 or 597 flops, and
 the top's 8 ``clk`` chains run through its own flops and the four banks in turn. Every scan flop is
 ``SDFH``, whose output is inverted, so a chain gives its pattern back inverted or not, as listed.
-The lengths below come from the scan shift run on the final netlists of run r22, which shifts a
-pattern through every chain.
+The lengths below come from the scan shift run on the final netlists of run r30 (``make
+scan-shift`` with ``BANK_NETLIST`` and ``TOP_NETLIST`` set to that run's), which traces every chain
+and then shifts a pattern through it.
 
 .. list-table::
    :header-rows: 1
@@ -390,11 +502,15 @@ pattern through every chain.
      - 67
      - inverted
 
-``scan_en`` enters on the north edge and reaches 12,125 scan flops and 392 clock gates of the top
-through a buffer tree of 787 buffers, up to 28 deep, and the ``scan_en`` pin of each bank, which
-buffers its own (run r22). Both modes hold ``scan_en`` and ``test_mode`` constant, so the tester
-must set them before the first shift edge and keep them for the whole shift. The enable's slew is
-still over the 0.32 ns limit at most of the 102 pins that the top's sign-off run r23 lists.
+``scan_en`` enters on the north edge and reaches 12,125 scan flops and 418 clock gates of the top,
+and the ``scan_en`` pin of each bank, which buffers its own. It does so through a planned tree of
+1,405 buffers, at most 21 deep, which ``flow/scan_enable_tree.tcl`` builds after detailed placement
+and holds against later repair (run r30). The tree splits the loads north and south of the middle of
+the banks' row, then in halves down to leaves of at most 24 loads within 40 um, and a load more than
+60 um from its driver gets a repeater half way. The ECO added no buffer to it. The top's sign-off
+electrical check, slew included, passes at SS, TT and FF in both modes on this layout (run r26e).
+Both modes hold ``scan_en`` and ``test_mode`` constant, so the tester must set them before the first
+shift edge and keep them for the whole shift.
 
 
 Power
@@ -423,11 +539,11 @@ block shares it out between its two levels, counted from the bumps.
    * - bumps to bank pins and top cells
      - 2.0%
      - 14 mV
-     - VDD 1.91%, VSS 2.43% (project's own check, run r22, a miss)
+     - VDD 1.64%, VSS 1.77% (sign-off command, run r29 on the layout of r22)
    * - inside each bank
      - 1.0%
      - 7 mV
-     - 0.745% (sign-off, run r18)
+     - VDD 0.745%, VSS 0.728% (sign-off, run r27 on the bank of r30)
 
 .. list-table::
    :header-rows: 1
@@ -449,10 +565,14 @@ block shares it out between its two levels, counted from the bumps.
      - 8
      - 16 mW
 
-The SRAM macros alone draw 86 mW. Each bank draws 45.3 mW in all in its sign-off run (r18), with
-the sustained workload's activity. The sign-off command's power check of the top stops on the
-locked macro powers, and the project's check of the top's drop takes the top's logic at 0.49 toggles a
-cycle.
+The SRAM macros alone draw 86 mW. Each bank draws 45.6 mW in all in its sign-off run r27, with the
+sustained workload's activity, on the same bank layout as r30. The top's drop is measured by the
+sign-off command itself, which runs power and static IR on the top in every sign-off run, with each
+net's activity taken from the workload. On the layout of r22 it gave 138 mW at TT (run r29), with
+the banks and descriptor SRAMs counted at their stated macro powers, so that figure is an estimate.
+Both rails of the top were then within their 2.0%, worst at the descriptor SRAMs at the two ends of
+the core band. The figures of r29 stand until the release run's power and IR checks of the top
+on the layout of r30 replace them.
 
 
 Keep-outs
@@ -472,7 +592,8 @@ Hand-off views
 bank's final layout and views, the top's ECO and flat timing up to date (``bank-final``,
 ``bank-views``, ``top-eco``, ``flat-timing``), so it runs from a clean checkout. With
 ``VIEWS_FROM=FOLDER`` it takes the layouts of another build folder as they stand, for example a
-saved run. Each view is read back once by the tool that takes it, and the target fails if a view is
+saved run, and where that folder holds no flat reports it times its layouts into ``build/flat``
+first. Each view is read back once by the tool that takes it, and the target fails if a view is
 missing or cannot be read. ``make views-fault`` cuts the bank's LEF in half beside the other views
 and must see the read-back fail.
 
@@ -542,11 +663,12 @@ Model accuracy
 
 Each Liberty model was timed in place of its layout and set against flat timing with the extracted
 parasitics of both levels, port group by port group: setup at SS, hold at FF, and the worst path of
-each group. The bank's model stands at its four placements in the routed top (run r22) with the
-top's own parasitics, and the top's model stands alone with its ports driven and loaded as in the
-table of Port budgets. Because the top's budgets count from the reference arrival inside the block,
-the top's model is timed from its clock pin and moved by the reference arrivals of flat timing. The
-bank is that of run r18. A positive difference is a model more optimistic than flat timing.
+each group. The bank's model stands at its four placements in the routed top with the top's own
+parasitics, and the top's model stands alone with its ports driven and loaded as in the table of
+Port budgets. Because the top's budgets count from the reference arrival inside the block, the
+top's model is timed from its clock pin and moved by the reference arrivals of flat timing. Both
+levels are those of run r30, and the table comes from ``make views`` on that run's build. A
+positive difference is a model more optimistic than flat timing.
 
 .. list-table::
    :header-rows: 1
@@ -564,145 +686,144 @@ bank is that of run r18. A positive difference is a model more optimistic than f
    * - bank
      - write buses and link writes
      - in
-     - 1.0
-     - 1.3
-     - +0.3
-     - 48.7
-     - 48.5
-     - -0.2
+     - 10.3
+     - 11.1
+     - +0.8
+     - 25.5
+     - 24.8
+     - -0.7
    * - bank
-     - read commands
+     - read commands (estimate)
      - in
-     - 16.0
-     - 16.4
-     - +0.4
-     - 76.6
-     - 76.2
-     - -0.4
+     - 92.2
+     - 93.0
+     - +0.8
+     - 33.6
+     - 32.8
+     - -0.8
    * - bank
      - reset and configuration
      - in
-     - 113.7
-     - 113.9
-     - +0.2
-     - 86.9
-     - 86.8
-     - -0.1
+     - 116.3
+     - 115.7
+     - -0.6
+     - 59.5
+     - 58.8
+     - -0.7
    * - bank
      - returned link (estimate)
      - out
-     - 10.6
-     - 9.7
-     - -0.9
-     - 80.2
-     - 79.7
-     - -0.5
+     - 16.3
+     - 14.9
+     - -1.4
+     - 33.6
+     - 32.8
+     - -0.8
    * - bank
      - read data
      - out
-     - 113.9
-     - 113.4
-     - -0.5
-     - 32.5
-     - 32.6
-     - +0.1
+     - 53.9
+     - 52.5
+     - -1.4
+     - 17.8
+     - 18.2
+     - +0.4
    * - bank
      - status
      - out
-     - 2.7
-     - 2.0
-     - -0.7
-     - 37.3
-     - 37.4
-     - +0.1
+     - 18.9
+     - 17.5
+     - -1.4
+     - 26.5
+     - 26.9
+     - +0.4
    * - top
      - ingress data
      - in
-     - 19.6
-     - 20.7
-     - +1.1
-     - 25.9
-     - 16.3
-     - -9.6
+     - 28.2
+     - 24.4
+     - -3.8
+     - 14.8
+     - 13.8
+     - -1.0
    * - top
      - ingress credits
      - out
-     - 2.4
-     - -10.8
-     - -13.2
-     - 183.9
-     - 167.6
-     - -16.3
+     - 33.7
+     - 29.4
+     - -4.3
+     - 136.8
+     - 132.4
+     - -4.4
    * - top
      - egress
      - out
-     - 1.0
-     - -7.0
-     - -8.0
-     - 54.4
-     - 59.0
-     - +4.6
+     - 19.9
+     - 15.8
+     - -4.1
+     - 43.6
+     - 39.1
+     - -4.5
    * - top
      - scheduler requests
      - in
-     - 161.1
-     - 163.7
-     - +2.6
-     - 22.9
-     - 13.0
-     - -9.9
+     - 120.5
+     - 117.1
+     - -3.4
+     - 16.2
+     - 14.8
+     - -1.4
    * - top
      - scheduler answers and queue status
      - out
-     - 155.2
-     - 142.3
-     - -12.9
-     - 37.8
-     - 25.8
-     - -12.0
+     - 19.8
+     - 15.7
+     - -4.1
+     - 67.4
+     - 59.6
+     - -7.8
    * - top
      - PFC pause
      - in
-     - 11.9
-     - 14.4
-     - +2.5
-     - 37.0
-     - 27.0
-     - -10.0
+     - 42.0
+     - 38.7
+     - -3.3
+     - 15.1
+     - 13.8
+     - -1.3
    * - top
      - PFC XOFF
      - out
-     - 25.5
-     - 12.3
-     - -13.2
-     - 63.4
-     - 60.5
-     - -2.9
+     - 17.6
+     - 13.8
+     - -3.8
+     - 59.0
+     - 54.5
+     - -4.5
    * - top
      - AHB inputs
      - in
-     - 681.1
-     - 681.4
-     - +0.3
-     - 20.3
-     - 19.1
-     - -1.2
+     - 732.6
+     - 732.5
+     - -0.1
+     - 17.6
+     - 16.9
+     - -0.7
    * - top
      - AHB outputs
      - out
-     - 892.2
-     - 883.3
-     - -8.9
-     - 43.6
-     - 41.0
-     - -2.6
+     - 858.1
+     - 841.0
+     - -17.1
+     - 53.5
+     - 49.7
+     - -3.8
 
-The bank's model follows flat timing within 1 ps at every group, so the top's figures on it can be
-trusted as they stand. The returned link's hold path ends at a link store SRAM, whose view is
-typical only, so that row is an estimate. The top's model errs on the safe side by up to 16 ps,
-mostly on outputs and on hold. A model cannot know the clock path that its own registers share
-with the chip's reference, so it gives up the credit that flat timing takes for it. The one
-optimistic figure is the hold of the egress outputs, 4.6 ps above flat timing, so the chip should
-keep 5 ps of hold margin on the paths from ``eg*``. The setup figures of the top's model at the
-egress and credit outputs are negative only by this pessimism. Flat timing of the same paths
-passes.
+The bank's model follows flat timing within 1.4 ps at every group. It is optimistic by at most
+0.8 ps (setup of the write buses and read commands), so the top's figures on it can be trusted as
+they stand. The hold path of both the read commands and the returned link at FF is the link loop
+into the link store SRAM, whose view is typical only, so those two rows are estimates. The top's
+model errs on the safe side at every group, by 0.1 to 17.1 ps, most at the AHB outputs at SS and the
+scheduler answers at FF. A model cannot know the clock path that its own registers share with the
+chip's reference, so it gives up the credit that flat timing takes for it. No group of the top's
+model is optimistic in r30, so the chip can time its port paths on the model as it stands.
