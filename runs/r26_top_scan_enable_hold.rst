@@ -57,7 +57,7 @@ gates. r26e is the flow of the release run.
    * - scan-enable buffers
      - 788
      - 1,347
-     - 1,406
+     - 1,405
    * - setup / hold at the clock tree
      - +26.5 / +10.0 ps
      - +24.6 / +10.0 ps
