@@ -256,7 +256,20 @@ bank-equivalence: build/dbm_bank/equivalence/verdict.txt
 # own that starts from a copy of the final stage, so the routed top stays as the flow left it. The
 # flow's final report, extraction and GDS merge then run on the repaired database.
 ECO_RESULTS = build/dbm_top/results/asap7/dbm_top/eco
-ECO_FILES = tools/eco.mk $(ECO_SCRIPT) $(call FINAL_FILES,dbm_top)
+ECO_FILES = tools/eco.mk $(ECO_SCRIPT) $(call FINAL_FILES,dbm_top) flow/dbm_top/bank_clocks_routed.tcl \
+  flow/dbm_top/bank_clock_figures.tcl
+
+# The banks' clock pins are evened out once more on the repaired top's extracted wires, where the
+# global routes' estimate of the top's tree misled the first evening-out (run r26).
+bank_clocks_routed = @mkdir -p build/dbm_top/bank_clocks && \
+  BANK_CLOCK_LIBS='$(call orfs_variable,dbm_top,SLOW_LIB_FILES)' BANK_CLOCK_DB=$(ECO_RESULTS)/6_1_fill.odb \
+  BANK_CLOCK_SDC=$(ECO_RESULTS)/6_1_fill.sdc BANK_CLOCK_OUT=build/dbm_top/bank_clocks \
+  BANK_CLOCK_RESULT=$(ECO_RESULTS)/6_1_fill.odb RCX_RULES=$(call orfs_variable,dbm_top,RCX_RULES) \
+  MIN_ROUTING_LAYER=$(call orfs_variable,dbm_top,MIN_ROUTING_LAYER) \
+  MAX_ROUTING_LAYER=$(call orfs_variable,dbm_top,MAX_ROUTING_LAYER) \
+  FILL_CELLS='$(call orfs_variable,dbm_top,FILL_CELLS)' \
+  $(call layout_script,flow/dbm_top/bank_clocks_routed.tcl) > build/dbm_top/bank_clocks/even.log 2>&1 || \
+  { tail -5 build/dbm_top/bank_clocks/even.log; exit 1; }; grep -h 'bank clocks: pins' build/dbm_top/bank_clocks/even.log
 
 build/dbm_top/stamps/eco.sha: build/dbm_top/def/6_final.def $(ECO_FILES) FORCE
 	$(update_stamp)
@@ -267,6 +280,7 @@ build/dbm_top/def/7_eco.def: build/dbm_top/stamps/eco.sha
 	cp $(call RESULTS,dbm_top)/6_final.odb $(ECO_RESULTS)/6_eco_start.odb
 	for name in 6_eco_start 6_1_fill 5_route; do cp $(call RESULTS,dbm_top)/6_final.sdc $(ECO_RESULTS)/$$name.sdc; done
 	$(call eco,dbm_top)
+	$(bank_clocks_routed)
 	$(call orfs,dbm_top) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 	cp $(ECO_RESULTS)/6_final.def $@
 	cp build/dbm_top/reports/asap7/dbm_top/eco/6_final_timing.rpt build/dbm_top/eco_timing.rpt

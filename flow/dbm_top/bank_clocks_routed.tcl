@@ -5,7 +5,8 @@
 # gets clock buffers in front of its pin, and only the nets that changed are routed again.
 #   BANK_CLOCK_LIBS  the corner's Liberty files, the bank's view among them
 #   BANK_CLOCK_DB    BANK_CLOCK_SDC  the routed top and its constraints
-#   BANK_CLOCK_OUT   folder for the evened-out top (odb, netlist, SPEF) and the unchanged netlist and SPEF
+#   BANK_CLOCK_OUT   folder for the netlists and SPEF before and after
+#   BANK_CLOCK_RESULT the evened-out top
 source [file join [file dirname [info script]] bank_clock_figures.tcl]
 
 proc step_done {label} {
@@ -132,6 +133,6 @@ puts [format "bank clocks: pins spread before %.1f ps, after %.1f ps" \
 puts "bank clocks: timing after\n[bank_path_figures max]"
 step_done "extraction and timing after"
 
-write_db $out/even.odb
+write_db $::env(BANK_CLOCK_RESULT)
 write_verilog -remove_cells $physical $out/even.v
 step_done "writing the evened-out top"
