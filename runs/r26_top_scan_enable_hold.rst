@@ -115,3 +115,16 @@ latest clock pin came to 592.5 ps against 595. The ECO's setup aim of 10 ps took
 four placements (``make budgets``: +15.9 to +77.5 ps at SS), where placed freely they broke it by
 up to 269 ps (run r40); 24 of 56 rows still break, all in the write buses, the returned links,
 read data, status and the scan ports.
+
+The routed top's evening-out that followed (run r26f, commit bd336f0) reads the four pins on
+the ECO'd top's extracted wires, where bank 1 was 42.2 ps early, puts a BUFx8 and a BUFx4 in front
+of its pin and routes only the three changed nets again. The pins came within 5.3 ps and every
+final target passes (``make targets-final``)::
+
+    pass flat clk at the slow corner: 31220 pins, insertion 510.9 to 592.5 ps, skew 81.6 ps (insertion at most 595 ps, skew at most 100 ps)
+    pass flat setup in mode func at the slow corner: worst slack 10.6 ps, total 0.0 ps
+    pass flat hold in mode func at the fast corner: worst slack 7.6 ps, total 0.0 ps
+
+The latest clock pin stays at 592.5 ps, 2.5 ps under the limit, because the evening-out on the
+global routes had already delayed banks 0, 2 and 3. That step could now go, which would give the
+insertion back, but it sets the routed layout, which the release run has signed off.
