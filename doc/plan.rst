@@ -819,7 +819,7 @@ Planned size against the layouts
 --------------------------------
 
 Our plan counted about 107,000 cells as placed, 23,000 a bank and 15,000 at the top. The routed
-layouts hold 4 x 19,606 + 75,717 = 154,141 standard cells without taps and fill (``make
+layouts hold 4 x 19,606 + 75,719 = 154,143 standard cells without taps and fill (``make
 cell-census`` on the layouts of the release run, r30). The table splits them by kind.
 
 .. list-table::
@@ -853,8 +853,8 @@ cell-census`` on the layouts of the release run, r30). The table splits them by 
    * - clock buffers
      - 260
      - 50.4
-     - 1,276
-     - 208.4
+     - 1,278
+     - 208.7
    * - scan-enable buffers
      - 301
      - 21.5
@@ -883,8 +883,8 @@ cell-census`` on the layouts of the release run, r30). The table splits them by 
    * - all
      - 19,606
      - 3,173.6
-     - 75,717
-     - 10,925.6
+     - 75,719
+     - 10,925.8
    * - taps and end caps (apart)
      - 2,523
      - 73.6
