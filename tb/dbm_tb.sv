@@ -158,6 +158,8 @@ module dbm_tb;
   int          cyc;
   int          hcyc;
   int          max_cycles;
+  int unsigned seed;
+  bit          seed_given;
 
   tb_mac       mac[2];
   tb_sched     sched[2];
@@ -1187,7 +1189,11 @@ module dbm_tb;
     status_before = sch_qstat_nonempty;
   endfunction
 
+  // The clock process makes random choices of its own, so it is seeded as well.
   always @(negedge clk) begin
+    if (seed_given && cyc == 0) begin
+      void'($urandom(seed + 1));
+    end
     drive_cycle();
     #(sample_delay);
     sample_cycle();
@@ -3482,12 +3488,19 @@ module dbm_tb;
     core_fall_cycle = 0;
 
     verbose = $test$plusargs("verbose");
+    seed_given = $value$plusargs("seed=%d", seed);
+    if (seed_given) begin
+      void'($urandom(seed));
+    end
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
     hclk_half = (test_name == "regs") ? 1.24 : 1.26;
     max_cycles = 60000;
     $display("run %s, clock period %0.3f ns", test_name, period_ns);
+    if (seed_given) begin
+      $display("run %s, seed %0d", test_name, seed);
+    end
     main();
     finish_run();
   end
