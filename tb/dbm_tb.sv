@@ -2532,6 +2532,7 @@ module dbm_tb;
     account("one queue at full rate");
 
     queue_append_sweep();
+    queue_meetings();
     queue_shared_refills(0, 0, 5, 5, 3);
     queue_shared_refills(1, 5, 6, 4, 3);
     queue_shared_refills(1, 5, 6, 4, 5);
@@ -2706,6 +2707,106 @@ module dbm_tb;
     trim_run = 1'b0;
     drain(600, 1'b1);
     account("appends swept against full-rate pops");
+  endtask
+
+  // A queue of A, B and C is paused with timeout 0, so trim pops A as soon as it can, and the
+  // engine asks for the queue so that B is popped in the next cycle, while the descriptor of C is
+  // still on its way. D is appended in that same cycle, so the tail that gets D's address is the
+  // one being fetched. The cycles come from two measurements at the status pins of an empty queue:
+  // from a cell at the ingress pins to its queue's status, and from the pause to trim emptying a
+  // queue of one. Three request and three append cycles around the computed ones take up the
+  // cycles that the pins do not show, and trim or the engine may take either of the first two
+  // pops.
+  localparam int MEET_LEAD = 12;
+
+  task automatic queue_pop_meets_append(int port, int cls);
+    tb_packet pkt;
+    int       qid;
+    int       waited;
+    int       to_status;
+    int       to_trim;
+    int       pause_at;
+    int       request_at;
+    int       append_at;
+    qid = port * 8 + cls;
+
+    // a cell from the ingress pins to the status of its empty queue
+    mac[0].hold_until = cyc + 2;
+    pkt = new_packet(0, port, cls, 1'b1, 64, 1'b1);
+    queue_packet(pkt);
+    wait_status(qid, 1'b1, 100);
+    to_status = cyc - pkt.sop_cycle;
+
+    // the pause to trim emptying that queue of one
+    pause_set(port, cls, 1'b1);
+    wait_cycles(1);
+    waited = 1;
+    while (sch_qstat_nonempty[qid] && waited < 100) begin
+      wait_cycles(1);
+      waited++;
+    end
+    to_trim = cyc - pause_rise_cycle[port][cls];
+    pause_set(port, cls, 1'b0);
+    wait_cycles(24);
+    flush_class(7);
+
+    for (int request_shift = -1; request_shift <= 1; request_shift++) begin
+      for (int append_shift = 0; append_shift <= 2; append_shift++) begin
+        for (int index = 0; index < 3; index++) begin
+          pkt = new_packet(index % 2, port, cls, 1'b1, 64, 1'b1);
+          queue_packet(pkt);
+        end
+        wait_sent(100);
+        wait_cycles(12);
+
+        // D's status would rise one cycle after the fall that the pause gives a queue of one
+        pause_at   = cyc + MEET_LEAD;
+        request_at = pause_at + to_trim - 1 + request_shift;
+        append_at  = pause_at + to_trim + append_shift - to_status;
+        mac[1].hold_until = append_at - 1;
+        pkt = new_packet(1, port, cls, 1'b1, 64, 1'b1);
+        queue_packet(pkt);
+        sched[port].mode = SCHED_DIRECTED;
+        while (cyc + 1 <= request_at + 4) begin
+          if (cyc + 1 == pause_at) begin
+            pause_set(port, cls, 1'b1);
+          end
+          if (cyc + 1 == request_at) begin
+            sched[port].directed.push_back(cls);
+          end
+          wait_cycles(1);
+        end
+        pause_set(port, cls, 1'b0);
+        wait_answered(200);
+        wait_cycles(16);
+        flush_class(cls);
+        flush_class(7);
+        if (sch_qstat_nonempty != '0) begin
+          fail($sformatf("queue status %h after a pop met an append (queue %0d, request %0d, append %0d)",
+                         sch_qstat_nonempty, qid, request_shift, append_shift));
+        end
+      end
+    end
+  endtask
+
+  // every lossless class of both egress ports, with the trim class kept apart
+  task automatic queue_meetings();
+    trim_run = 1'b1;
+    reg_write(REG_LOSSLESS_MASK, 32'h0000007f);
+    reg_write(REG_TRIM_TIMEOUT, 32'd0);
+    reg_write(REG_TRIM_CTRL, 32'h00002e71);
+    for (int port = 0; port < 2; port++) begin
+      mac[port].honor_xoff = 1'b0;
+    end
+    for (int port = 0; port < 2; port++) begin
+      for (int cls = 0; cls < 7; cls++) begin
+        queue_pop_meets_append(port, cls);
+      end
+    end
+    reg_write(REG_LOSSLESS_MASK, 32'h0000000f);
+    trim_run = 1'b0;
+    drain(600, 1'b1);
+    account("pops that meet an append and a refill");
   endtask
 
   // A queue that nobody asks for fills the other egress port's home banks, so the next packets of
@@ -3496,7 +3597,7 @@ module dbm_tb;
       test_name = "workload";
     end
     hclk_half = (test_name == "regs") ? 1.24 : 1.26;
-    max_cycles = 60000;
+    max_cycles = (test_name == "queue") ? 80000 : 60000;
     $display("run %s, clock period %0.3f ns", test_name, period_ns);
     if (seed_given) begin
       $display("run %s, seed %0d", test_name, seed);
