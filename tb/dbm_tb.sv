@@ -2608,6 +2608,21 @@ module dbm_tb;
     end
   endtask
 
+  // Lossless classes 0 to 6 with trim at timeout 0, for the queue steps that let trim pop
+  task automatic trim_queues_begin();
+    trim_run = 1'b1;
+    reg_write(REG_LOSSLESS_MASK, 32'h0000007f);
+    reg_write(REG_TRIM_TIMEOUT, 32'd0);
+    reg_write(REG_TRIM_CTRL, 32'h00002e71);
+  endtask
+
+  task automatic trim_queues_end(int limit, string what);
+    reg_write(REG_LOSSLESS_MASK, 32'h0000000f);
+    trim_run = 1'b0;
+    drain(limit, 1'b1);
+    account(what);
+  endtask
+
   // Appends from both ingress ports to a queue of one to four packets that both engines drain
   // at their full rate, swept over the cycle of the appends. One step is the case of a queue of
   // A, B and C in which A and B are popped and D is appended in the cycle that C's refilled
@@ -2625,10 +2640,7 @@ module dbm_tb;
     int       pause_class;
     int       waited;
     int       requests;
-    trim_run = 1'b1;
-    reg_write(REG_LOSSLESS_MASK, 32'h0000007f);
-    reg_write(REG_TRIM_TIMEOUT, 32'd0);
-    reg_write(REG_TRIM_CTRL, 32'h00002e71);
+    trim_queues_begin();
     for (int cls = 0; cls < 8; cls++) begin
       queue_stream(cls);
     end
@@ -2703,10 +2715,7 @@ module dbm_tb;
         end
       end
     end
-    reg_write(REG_LOSSLESS_MASK, 32'h0000000f);
-    trim_run = 1'b0;
-    drain(600, 1'b1);
-    account("appends swept against full-rate pops");
+    trim_queues_end(600, "appends swept against full-rate pops");
   endtask
 
   // A queue of A, B and C is paused with timeout 0, so trim pops A as soon as it can, and the
@@ -2791,22 +2800,14 @@ module dbm_tb;
 
   // every lossless class of both egress ports, with the trim class kept apart
   task automatic queue_meetings();
-    trim_run = 1'b1;
-    reg_write(REG_LOSSLESS_MASK, 32'h0000007f);
-    reg_write(REG_TRIM_TIMEOUT, 32'd0);
-    reg_write(REG_TRIM_CTRL, 32'h00002e71);
+    trim_queues_begin();
     for (int port = 0; port < 2; port++) begin
       mac[port].honor_xoff = 1'b0;
-    end
-    for (int port = 0; port < 2; port++) begin
       for (int cls = 0; cls < 7; cls++) begin
         queue_pop_meets_append(port, cls);
       end
     end
-    reg_write(REG_LOSSLESS_MASK, 32'h0000000f);
-    trim_run = 1'b0;
-    drain(600, 1'b1);
-    account("pops that meet an append and a refill");
+    trim_queues_end(600, "pops that meet an append and a refill");
   endtask
 
   // A queue that nobody asks for fills the other egress port's home banks, so the next packets of
@@ -2891,10 +2892,7 @@ module dbm_tb;
       flush_class(7);
     end
 
-    reg_write(REG_LOSSLESS_MASK, 32'h0000000f);
-    trim_run = 1'b0;
-    drain(2000, 1'b1);
-    account($sformatf("refills of both ports on the descriptor SRAMs of egress %0d", drained));
+    trim_queues_end(2000, $sformatf("refills of both ports on the descriptor SRAMs of egress %0d", drained));
   endtask
 
   // bank conflicts and full banks
