@@ -17,6 +17,7 @@ export PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
 include model/model.mk
 include flow/targets.mk
 include flow/checks.mk
+include tb/bench.mk
 include flow/ir.mk
 include ci.mk
 .DELETE_ON_ERROR:
