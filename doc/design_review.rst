@@ -278,7 +278,8 @@ conflict), the read arbiter and ``rd_block`` are not touched by the change.
        the design.
      - bench run conflict, seeds 1 to 8 in simulation outside the sign-off command with 2,000
        cycles for the meetings step; with that step's limit back at its 800 cycles, seed 1 under
-       the sign-off command (the seed that it runs), the others not yet. The stall check was seen to fail on two bad inputs in scratch copies:
+       the sign-off command (the seed that it runs), and seeds 1 to 8 of every run in the simulator
+       (run r25). The stall check was seen to fail on two bad inputs in scratch copies:
        a floor of usable entries one too high (``no credit for 60 cycles with 655 cells buffered, 12
        credits held and 13 or more entries usable`` at cycle 11787, seed 1) and a steering fault
        that withholds port 0's credits while port 1 holds 6 (among ten errors, the first an

@@ -289,6 +289,26 @@ standard-cell area without taps. A dash means the stage or figure was not reache
      - -
      - 0
      - 65 pins at or over a limit, as landed
+   * - r25
+     - top, 6
+     - bench, seeds 1 to 8
+     - c19821a
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 88 of 88 runs pass
+   * - r26
+     - top, 6
+     - bench, mutants, coverage
+     - bbb85e3
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 27 of 30 and 20 of 20 caught
 
 Each run that decided something has a record in this folder, in the file whose name begins with
 the run's id (r14 to r16 share one, and r24 is described in the record of r23).
