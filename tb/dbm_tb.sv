@@ -2755,6 +2755,9 @@ module dbm_tb;
       waited++;
     end
     to_trim = cyc - pause_rise_cycle[port][cls];
+    if (sch_qstat_nonempty[qid]) begin
+      fail($sformatf("paused queue %0d with timeout 0 not trimmed", qid));
+    end
     pause_set(port, cls, 1'b0);
     wait_cycles(24);
     flush_class(7);
@@ -2772,6 +2775,9 @@ module dbm_tb;
         pause_at   = cyc + MEET_LEAD;
         request_at = pause_at + to_trim - 1 + request_shift;
         append_at  = pause_at + to_trim + append_shift - to_status;
+        if (append_at <= cyc + 1) begin
+          fail($sformatf("queue %0d: D would have to leave the MAC %0d cycles ago", qid, cyc + 1 - append_at));
+        end
         mac[1].hold_until = append_at - 1;
         pkt = new_packet(1, port, cls, 1'b1, 64, 1'b1);
         queue_packet(pkt);
