@@ -2538,13 +2538,16 @@ module dbm_tb;
     queue_shared_refills(1, 5, 6, 4, 5);
   endtask
 
-  // requests for one class on both egress ports until each is answered empty
+  // Requests for one class on both egress ports until each is answered empty. A queue may hold a
+  // packet for every cell of the buffer, so the flush asks once more than that before it fails.
+  localparam int FLUSH_REQUESTS = NUM_BANKS * (1 << INDEX_BITS) + 1;
+
   task automatic flush_class(int cls);
     bit done[2];
     int empties_before[2];
     done[0] = 1'b0;
     done[1] = 1'b0;
-    for (int attempt = 0; attempt < 40 && !(done[0] && done[1]); attempt++) begin
+    for (int attempt = 0; attempt < FLUSH_REQUESTS && !(done[0] && done[1]); attempt++) begin
       for (int port = 0; port < 2; port++) begin
         if (!done[port]) begin
           empties_before[port] = sched[port].empties;
