@@ -11,7 +11,7 @@ line is ``BENCH PASS``, and the target fails if any run fails. It was seen to fa
 that the bench does not know (``FAIL nosuchrun seed 1``, ``1 of 2 runs failed``). With ``make -j 2``
 the 88 runs took 65 s, since each simulation uses about one and a half cores.
 
-The run was made on commit c19821a, which holds the frozen RTL and the bench with the step of pops
+The run was made on commit c3e2e4f, which holds the frozen RTL and the bench with the step of pops
 that meet an append (run r26). The read meetings step of the conflict run keeps its limit of 800
 cycles, the one that the seed-4 failure of the review of the write stage (W1) was about.
 
@@ -141,4 +141,19 @@ them than the other). The
 workload run gives 1.960 writes and 1.958 reads a cycle with every seed. With random destinations
 writes stay at 1.960 except with seed 6 (1.919), and reads lie between 1.889 and 1.935, which is
 stated and not a target. The queue run ends between cycles 58,076 and 58,605, within its watchdog
-of 80,000. No run failed, so there is no miss to list.
+of 80,000.
+
+The same 88 runs were also made in Verilator, the sign-off command's simulator, with the bench
+binary of the sign-off run and ``+seed=N``, which gives other random choices than the project's
+simulator. On commit a8955c0 the queue run with seed 3 failed once::
+
+    ERROR cycle 53355: queues of class 4 never answered empty
+
+After the step of refills shared by both ports, egress 0's class 4 still held 42 packets, all of
+which left in order and once. The flush that follows asked only 40 times before it failed, a limit
+of the bench's own that the specification does not give, since a queue may hold a packet for every
+cell. The flush now asks up to 1,025 times (commit c3e2e4f), which changes no cycle of a passing
+run, and all 88 runs then passed in Verilator as well. There the read meetings step met the stall
+of W1 with seeds 1, 3, 4, 6 and 7, every seed filled the buffer to 1,024 cells, and reads with
+random destinations lay between 1.902 and 1.923 a cycle. No run failed in the end and none points
+at the RTL, so there is no miss to list.

@@ -78,9 +78,8 @@ Figures
 -------
 
 Run with ``signoff run signoff/dbm_top.toml --only bench,mutants,coverage -j 3`` on commit
-bbb85e3, with the mutant draw of the earlier runs. The commit after it (9aa1a46) only moves the
-set-up and closing drain of the queue steps with trim into two tasks, and the queue run then ends in
-the same cycle as before.
+c3e2e4f, with the mutant draw of the earlier runs. The first run of the step (commit bbb85e3) gave
+the same figures and survivors.
 
 .. list-table::
    :header-rows: 1
@@ -98,11 +97,11 @@ the same cycle as before.
      - 20 of 20 (100%)
      - 99.4%, 98.6%
 
-The three survivors of all logic are the three above, and the mutant check took 979 s. The bench
-passed all eleven runs in 16 s together, with writes at 1.960 and reads at 1.958 a cycle in the
-workload run and 1.960 and 1.894 with random destinations.
+The three survivors of all logic are the three above, and the mutant check took 1,148 s. The bench
+passed all eleven runs in 17 to 24 s together, as loaded as the machine was, with writes at 1.960
+and reads at 1.958 a cycle in the workload run and 1.960 and 1.894 with random destinations.
 
 The bank's own check of bench, mutants and coverage, which also runs the top's bench, passed on
-commit c19821a with 30 of 30 and 20 of 20 mutants caught and all lines and branches covered. The
+commit c3e2e4f with 30 of 30 and 20 of 20 mutants caught and all lines and branches covered. The
 top's bench alone catches 36.7% and 70.0% of the bank's mutants and covers 97.0% of its lines and
 92.0% of its branches, as in run r18.

@@ -292,7 +292,7 @@ standard-cell area without taps. A dash means the stage or figure was not reache
    * - r25
      - top, 6
      - bench, seeds 1 to 8
-     - c19821a
+     - c3e2e4f
      - -
      - -
      - -
@@ -302,7 +302,7 @@ standard-cell area without taps. A dash means the stage or figure was not reache
    * - r26
      - top, 6
      - bench, mutants, coverage
-     - bbb85e3
+     - c3e2e4f
      - -
      - -
      - -
