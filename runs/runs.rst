@@ -339,6 +339,26 @@ standard-cell area without taps. A dash means the stage or figure was not reache
      - -
      - -
      - 138 mW; static drop VDD 1.64%, VSS 1.77% (top's 2.0%)
+   * - r31
+     - top, 6
+     - bench, seeds 1 to 8
+     - c3e2e4f
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 88 of 88 runs pass
+   * - r32
+     - top, 6
+     - bench, mutants, coverage
+     - c3e2e4f
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 27 of 30 and 20 of 20 caught
    * - r40
      - top and bank, 6
      - port budgets
@@ -349,6 +369,16 @@ standard-cell area without taps. A dash means the stage or figure was not reache
      - -
      - -
      - 26 of 56 budget rows break, worst -289.2 ps
+   * - r41
+     - top and bank, 6
+     - hold buffers, setup paths, cells by kind
+     - 8d6090e on the layouts of r22 and r18
+     - -
+     - -
+     - -
+     - -
+     - -
+     - about 9,900 of 13,388 hold buffers padded ends that met hold
 
 Each run that decided something has a record in this folder, in the file whose name begins with
 the run's id (r14 to r16 share one, and r24 is described in the record of r23).
