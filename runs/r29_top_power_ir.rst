@@ -31,8 +31,14 @@ signoff/dbm_top.toml --only lock,power,ir -j 4`` on commit 377fec5::
      - descriptor SRAM 7, east end of the core band (273.7, 258.2)
      - 17.0 mV, 2.43%
 
-Both rails pass the top's 2.0%, so the project's own IR check of the top, which stood in while the
-command could not run here, and its fault target are removed. The own check had every net switch
+Both rails passed the top's 2.0%, so the project's own IR check of the top, which stood in while
+the command could not run here, and its fault target were removed. This run, though, did not
+count the banks' power. The bank was being rebuilt in the same build (run r25), so the bank's
+sign-off run no longer matched the bank's GDS, and the command took the bank at what its Liberty
+view states, as its note says (``the power of dbm_bank, fakeregfile_128x64 is only what Liberty
+and power.macro_mw state``). The 138 mW are the top's own cells and SRAMs. The release run r30,
+with the bank's run in place (``each dbm_bank counts with the 45.6 mW of its own run``), puts the
+drop at the banks' pins over the limit. The own check had every net switch
 at 0.49 a cycle, while the command takes each net's activity from the workload run, so its drops
 were higher on both rails.
 
@@ -58,7 +64,7 @@ mean over the cell pins of the region):
      - 4.95 / 1.00
      - 5.35 / 0.94
 
-The two rails differ where the bumps stand, not in the grid. Every strap pattern of the top and of
+Without the banks, the two rails differed where the bumps stand, not in the grid. Every strap pattern of the top and of
 the SRAM grids has as many supply as ground straps. The bump array alternates the rails like a
 chessboard from a supply bump at the first column, and the core band spans seven columns under its
 top row at 259.2 um. That row gets supply bumps at columns 0, 2, 4 and 6 (x = 7.8, 88.8, 175.2
@@ -67,4 +73,4 @@ that leaves 38 supply bumps and 37 ground bumps, each fed at nine points, so the
 supply points and 333 ground points. The descriptor SRAM at the band's east end, the worst ground pin, lies 58 um
 from the nearest ground bump in its row but 12 um from a supply bump. Its worst supply pin is at
 the other end, where supply bumps stand at both columns 0 and 2 but 40 um away. No change to the
-grid was needed.
+grid was made on the strength of this run.

@@ -338,7 +338,7 @@ standard-cell area without taps. A dash means the stage or figure was not reache
      - -
      - -
      - -
-     - 138 mW; static drop VDD 1.64%, VSS 1.77% (top's 2.0%)
+     - 138 mW without the banks; static drop VDD 1.64%, VSS 1.77% (banks not counted)
    * - r31
      - top, 6
      - bench, seeds 1 to 8
