@@ -124,8 +124,8 @@ not exist or has not been run yet.
      - Not taken, because port budgets count from the mean clock arrival at the port registers, so
        insertion cancels. What stands is that each port's registers stay within about 30 ps of their
        mean, on one balanced branch.
-     - sign-off clock and constraint checks: pass at the bank (run r18); at the top the
-       constraint audit did not finish in run r12, and run r19 has them
+     - sign-off clock and constraint checks: pass at both levels in the release run r30 (port
+       registers within 21 ps of their mean at the bank)
    * - B2
      - One strip of 55 um gives 2,005 tracks on M4 and M6 for 2,150 wires.
      - blocks the floorplan
@@ -154,7 +154,8 @@ not exist or has not been run yet.
      - Crossing stages are budgeted separately, and the dequeue issue registers sit in the north
        strip beside the banks' read-command pins.
      - flat timing of the link loop with extracted parasitics at SS (make flat-timing): read command
-       +11.9 ps and link back +8.4 ps after the top's ECO (run r18)
+       +244.3 ps and link back +16.3 ps on the release layouts (run r30); the read command gained
+       when its issue registers were held over the banks' command pins (run r26)
 
 
 Second review
@@ -209,8 +210,8 @@ fix changed the specification.
      - breaks function, rarely
      - Two plain flops follow each synchronizer, so its assertion is synchronous as well as its
        release.
-     - bench runs core_reset and fabric_reset, sign-off crossing check (passes at both levels,
-       runs r12 and r18)
+     - bench runs core_reset and fabric_reset, sign-off crossing check (passes at both levels in
+       the release run r30)
 
 
 Review of the write stage

@@ -539,7 +539,8 @@ block shares it out between its two levels, counted from the bumps.
    * - bumps to bank pins and top cells
      - 2.0%
      - 14 mV
-     - VDD 1.64%, VSS 1.77% (sign-off command, run r29 on the layout of r22)
+     - VDD 2.26%, VSS 2.08% at the banks' supply pins (sign-off, release run r30, a miss); the
+       top's own cells 1.69% and 1.78%
    * - inside each bank
      - 1.0%
      - 7 mV
@@ -565,15 +566,17 @@ block shares it out between its two levels, counted from the bumps.
      - 8
      - 16 mW
 
-The SRAM macros alone draw 86 mW. Each bank draws 45.6 mW in all in its sign-off run r27, with the
-sustained workload's activity, on the same bank layout as r30. The top's drop is measured by the
-sign-off command itself, which runs power and static IR on the top in every sign-off run, with each
-net's activity taken from the workload. On the layout of r22 it gave 138 mW at TT (run r29), with
-the banks and descriptor SRAMs counted at their stated macro powers, so that figure is an estimate.
-Both rails of the top were then within their 2.0%, worst at the descriptor SRAMs at the two ends of
-the core band. The figures of r29 stand until the release run's power and IR checks of the top
-on the layout of r30 replace them.
-
+The SRAM macros alone draw 86 mW. Each bank draws 45.6 mW in all in its own sign-off run (r30),
+with the sustained workload's activity, and the top with its four banks 316 mW, of which about
+134 mW are the top's own cells and descriptor SRAMs. The sign-off command runs power and static IR
+on the top in every sign-off run, with each net's activity from the workload. In the release run
+the top's own cells keep within 2.0%, worst at the descriptor SRAMs at the two ends of the core
+band, but the drop at the banks' supply pins is over it: each bank's current reaches its M6 pin
+straps through the top's M7 straps, which cross a bank every 10.8 um. An earlier run (r29) showed
+both rails within 1.8% only because it did not count the banks' power. Denser M7 straps over the
+whole outline took too many of the south strip's tracks to route, so the next step is denser
+straps over the banks alone. The two levels' drops add to 3.00% on VDD and 2.81% on VSS
+against the specification's 3% per rail, so the chip's own grid has no share left to spend.
 
 Keep-outs
 =========
