@@ -339,6 +339,16 @@ standard-cell area without taps. A dash means the stage or figure was not reache
      - -
      - -
      - 138 mW without the banks; static drop VDD 1.64%, VSS 1.77% (banks not counted)
+   * - r30
+     - bank and top, 6
+     - release, whole sign-off of both
+     - 575586a, top's ECO and sign-off on bd336f0
+     - +15.5
+     - 0
+     - +9.4
+     - -
+     - 0 (drc passes)
+     - bank SIGNOFF PASS; top 28 passed, ir failed (VDD 2.26%, VSS 2.08%); 75,719 cells
    * - r31
      - top, 6
      - bench, seeds 1 to 8

@@ -14,70 +14,89 @@ hardened bank partition `dbm_bank`, 28 SRAM macros in all. The specification is
 banks across the middle, the write stage in the north strip over the middle channel, the core band
 with the descriptor SRAMs in the west leg](doc/images/dbm_top_routed.png)
 
-The routed top after its ECO (run r22). The routed bank is in
+The routed top after its ECO in the release run r30. The routed bank is in
 [doc/images/dbm_bank_routed.png](doc/images/dbm_bank_routed.png).
 
 ## Status
 
-**Not signed off.** The bank partition passes the whole sign-off (`SIGNOFF PASS`, run r18). The
-top is routed to GDS with its ECO and meets setup (+0.3 ps) and hold (+8.7 ps) in its own final
-report and flat across its four banks (+1.0 ps, +7.6 ps), with the flat clock within its insertion
-and skew targets (run r22). Its whole sign-off run r23 ends `SIGNOFF OPEN`: 26 checks pass (slack
-with +4.4 ps of setup and +8.6 ps of hold, DRC and LVS among them), electrical misses the slew
-limit at 102 pins, and power and IR cannot run with the locked macro powers. The project's own
-check of the top's static drop stands in for those two: VDD passes at 1.91% and VSS misses at
-2.43% against the top's 2.0%. The RTL is frozen (see below). Every open item is in
-[signoff/pending](signoff/pending). The top's figures come from commit 55ab634 (run r22) and its sign-off
-run r23 on commit a599c85, which adds the bench's change, and the bank's from commit
-ffe9aed (run r18), whose bank the later commits leave unchanged. Two commits after a599c85 mend
-the route hook's reading of escaped net names (the top rebuilt from its route stage gave the same
-routed layout) and give a bench step back its limit of 800 cycles (the bench passes). The runs are
-in [runs/runs.rst](runs/runs.rst).
+**Not signed off.** The release run r30 is `make signoff` from a clean clone: both levels built
+to GDS, the whole sign-off of each, flat timing and the project's checks. The bank passes its
+whole sign-off (`SIGNOFF PASS`). The top ends `SIGNOFF FAIL` on its static IR drop alone: with
+each bank drawing its 45.6 mW, the drop at the banks' supply pins is 2.26% on VDD and 2.08% on VSS
+against the top's 2.0%, while its own cells stay within it. Every other check of the top passes,
+among them setup and hold, the slew limit at every corner with the planned scan-enable tree,
+DRC and LVS. Flat across both levels setup, hold, the link loop and the clock targets pass (skew
+81.6 ps). The bank's budgets do not hold in all four placements (24 of 56 rows, `make budgets`).
+The figures come from commit bd336f0: the clone was made at 575586a, and before the top's sign-off
+began it was brought to bd336f0, whose ECO evens out the banks' clock pins on extracted wires, and
+the top's ECO was rebuilt (run r30 gives the details). The commits after bd336f0 change documents,
+records and the bench's new steps, which ran on their own (runs r31 and r32). Every open item is
+in [signoff/pending](signoff/pending), and the runs are in [runs/runs.rst](runs/runs.rst).
 
 | Target (specification) | Limit | Bank `dbm_bank` | Top `dbm_top` | Run |
 |---|---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 25 ps | 0 ps slack at 0.833 ns | +22.5 ps (sign-off) | +4.4 ps (sign-off); flat +1.0 ps | r18, r22, r23 |
-| Hold at FF, 8 ps | 0 ps slack | +7.3 ps (sign-off) | +8.6 ps (sign-off); flat +7.6 ps | r18, r22, r23 |
-| Shift mode, flat, setup / hold | 0 ps slack at 10 ns | | +130.1 ps / +7.6 ps | r22 |
-| Link loop, flat, read command / link back | 0 ps slack | | +18.4 ps / +10.6 ps | r22 |
-| Sustained workload, writes per cycle | 1.96 | | 1.960 (reads 1.958) | r23 |
-| Random destinations, writes per cycle | stated, not a target | | 1.960 (reads 1.894) | r23 |
-| Dequeue latency without bank conflict | 8 cycles | | 7 cycles, assertion in the bench | r23 |
-| Cells, synthesized | 1.5 x 46,000 and 1.5 x 30,000 | 13,900 | 37,921 (banks and SRAMs as boxes) | r22 |
-| Partition utilization | 53% | 51.7% | | r18 |
-| Top channels | 12 um | | 11.86 to 11.90 um | r22 |
-| Routing layers | bank M6, top M7, power M8-M9 | M6 | M7, mesh M8-M9 | r22 |
-| SLVT share of cells | 35% | 4.5% | 17.8% (flat 11.6%) | r22 |
-| Hold buffers, share of cell area | 10% | 3.6% | 9.55% (flat 6.48%) | r22 |
-| Clock insertion, flat | 595 ps | | 395.3 to 487.0 ps | r22 |
-| Clock skew, flat over top and banks | 100 ps | | 91.7 ps | r22 |
-| Slew at SS | 0.32 ns | passes (sign-off) | 102 pins over, worst 0.398 ns (**miss**) | r23 |
-| Static IR drop (1.0% bank, 2.0% top) | 3% per rail | 0.745% (sign-off) | own check: VDD 1.91%, VSS 2.43% (**miss**) | r18, r22 |
-| Mutants caught (all / control) | 85% / 70% | 100% / 100% (at a release: 93.3% / 95.0%) | 90.0% / 95.0% | r28, r23 |
-| Coverage by the bench (lines / branches) | 90% / 90% | 100% / 100% (at a release: 100% / 100%) | 99.4% / 98.6% | r28, r23 |
-| Outline (bounding box of the L) | | 133.92 x 133.92 um | 597.24 x 276.48 um, 152,271 um2 | r17 |
+| Setup at SS 0.63 V 100 C, 5% OCV, 25 ps | 0 ps slack at 0.833 ns | +27.4 ps (sign-off) | +15.5 ps (sign-off); flat +10.6 ps | r30 |
+| Hold at FF, 8 ps | 0 ps slack | +7.1 ps (sign-off) | +9.4 ps (sign-off); flat +7.6 ps | r30 |
+| Shift mode, flat, setup / hold | 0 ps slack at 10 ns | | +148.5 ps / +7.6 ps | r30 |
+| Link loop, flat, read command / link back | 0 ps slack | | +244.3 ps / +16.3 ps | r30 |
+| Sustained workload, writes per cycle | 1.96 | | 1.960 (reads 1.958) | r30 |
+| Random destinations, writes per cycle | stated, not a target | | 1.960 (reads 1.894) | r30 |
+| Dequeue latency without bank conflict | 8 cycles | | 7 cycles, assertion in the bench | r30 |
+| Bench runs with seeds 1 to 8 | every run passes | | 88 of 88 | r31 |
+| Cells as placed (Design Specification, Sizing) | planned 23,000 a bank, 15,000 top | 19,606 | 75,719 (154,143 flat) | r30 |
+| Partition utilization | 53% | 51.0% | | r30 |
+| Outline (locked goal) | bank 17,940 um2, top 165,130 um2 | 17,935 um2 (133.92 um square) | 165,120 um2 (597.24 x 276.48 um bounding box of the L) | r30 |
+| Top channels | 12 um | | 11.86 to 11.90 um | r30 |
+| Routing layers | bank M6, top M7, power M8-M9 | M6 | M7, mesh M8-M9 | r30 |
+| SLVT share of cells | 35% | 6.1% | 14.0% (flat 10.0%) | r30 |
+| Hold buffers, share of cell area | 10% | 6.20% | 8.61% (flat 7.32%) | r30 |
+| Clock insertion, flat | 595 ps | | 510.9 to 592.5 ps | r30 |
+| Clock skew, flat over top and banks | 100 ps | | 81.6 ps | r30 |
+| Slew at SS, TT and FF | 0.32 ns | 0 pins over | 0 pins over (worst 0.263 ns at SS) | r30 |
+| Static IR drop (1.0% bank, 2.0% top) | 3% per rail | VDD 0.745%, VSS 0.728% (sign-off) | VDD 2.26%, VSS 2.08% at the banks' pins (**miss**) | r30 |
+| Power, sustained workload at TT | | 45.6 mW | 315.8 mW with its four banks | r30 |
+| Mutants caught (all / control) | 85% / 70% | 100% / 100% (at a release: 93.3% / 95.0%) | 90.0% / 95.0% (with the newest bench step: 90.0% / 100%) | r30, r32 |
+| Coverage by the bench (lines / branches) | 90% / 90% | 100% / 100% (at a release: 100% / 100%) | 99.4% / 98.6% | r30 |
+| Bank budgets in all four placements | every group holds | 24 of 56 rows break, worst -261.6 ps (**miss**) | | r30 |
 
 Closed: the specification, the interface, the review table with the review of the write stage,
 the protocol models, the reference and throughput models, the RTL of every unit, the bench with
-all eleven runs, the write-buffer depth (6), both levels routed to GDS with 0 router faults, the
-bank's whole sign-off, the top's ECO stage, flat timing in both modes with the clock report and
-its targets, the scan shift simulation through every chain, the four-state reset run, coverage in
-CI, and the top's whole sign-off run to its end (r21 on the layout of r18, r23 on that of r22).
+all eleven runs and seeds 1 to 8, the write-buffer depth (6), both levels routed to GDS with 0
+router faults, the bank's whole sign-off, the top's ECO stage, the planned scan-enable tree and the
+slew limit, hold repair that pads only misses (hold buffers from 9.55% to 8.61% of the top's cell
+area), the dont-use list in every stage with its check, the sign-off command's power and IR checks
+at both levels, flat timing in both modes with the clock report and its targets, the scan shift
+simulation through every chain, the four-state reset run, the hand-off views (`make views`), and
+coverage and mutants in CI.
 
-Open: the top's slew limit at 102 pins after its ECO, most of them scan-enable pins, the top's VSS
-drop in its own check (2.43%), the sign-off command's power and IR checks of the top (stopped by
-the locked macro powers), and whatever else [signoff/pending](signoff/pending) lists.
+Open: the top's static IR drop at the banks' pins, the bank's budgets in its four placements, and
+whatever else [signoff/pending](signoff/pending) lists.
 
-Known weaknesses: four mutants survive at the top (runs r09, r18 and r23 list them). Two of them
-(the free-index search's term and the link store's write clock) change nothing that the ports
-show under the specification, and the bench's new steps for the other two (the room compare of
-bank 3 and an append that meets a refill of queue 13) do not catch them yet. At a release the
-bank's mutants count the top's bench alone, whose eleven runs catch 28 of 30 and 19 of 20 (run
-r28). The three that they miss, in the write buffer's slot reservation, are caught only by the
-bank's own bench, which counts outside a release. The top's hold buffers stand at 9.55% of its cell area,
-close to the 10% limit. The bank's placement repair still runs without the platform's dont-use list (918 HB1xp67
-cells in its signed-off layout); its limits pass and it is kept as signed off. The assertion gating
-on a reset of two cycles is written out in each module that has assertions.
+Known weaknesses: three mutants survive at the top (run r32), and none can be seen at the ports
+as the Interface Specification gives them. The room compare of bank 3 (`dbm_steer.sv:178`, bit 1
+of the index reach stuck at 1 in `gap1_rich`) differs only when bank 3 has eight or more free
+cells, two or three queued indices and at least two more empty buffer entries than queued
+indices, a state that never occurs once the banks are primed. The link store written on the
+falling edge (`dbm_rf_64x64.sv:13`) stores the same word half a cycle early, because its enable,
+address, data and mask all come from registers, and the word is never read in that cycle. A pair
+term of bank 0's free-index search (`dbm_bank_alloc.sv:55`) gives another free index or the same
+one a cycle later, which the specification leaves free. At a release the bank's mutants count the
+top's bench alone, whose eleven runs catch 28 of 30 and 19 of 20 (run r28); the three they miss,
+in the write buffer's slot reservation, are caught only by the bank's own bench. The release
+run's top was signed off with the bench before its step of pops that meet an append (19 of 20
+control mutants); that step catches the fourth (run r32). The evening-out of the banks' clock pins
+on the global routes delays three banks that the routed step then matches, so the latest clock
+pin stands at 592.5 ps against 595. The assertion gating on a reset of two cycles is written out
+in each module that has assertions.
+
+## Release 1.0
+
+Release 1.0 is the state of the release run r30: the layouts of commit 575586a with the top's ECO
+of commit bd336f0, tagged `v1.0` on the commit that lands its records. It is handed to chip
+integration with the views that `make views` builds from a clean checkout, as the
+[integration notes](doc/integration.rst) describe. It is not signed off: the top misses its static
+IR drop at the banks' pins, and the bank's budgets do not hold in all four placements. Both are
+in [signoff/pending](signoff/pending) with their figures, causes and next steps.
 
 ## RTL freeze
 
@@ -93,12 +112,14 @@ The test command, which CI runs:
 
     make ci
 
-From a clean clone with an empty HOME it passed on commit 1e251aa in 18 minutes.
+From a clean clone with an empty HOME it passed on commit a63e252 in 24 minutes, on a machine
+that was also running the release run's sign-off of the top on 8 cores.
 
 It runs the reference model's tests, the sign-off command's `lock`, `design`, `bench`, `mutants`
 and `coverage` checks at both levels, the bank's flow through placement with its equivalence check
-and its floorplan and scan target check (and a broken copy that must fail it), and the sign-off
-command's early checks on the placed bank and the synthesized top. Other targets:
+and its floorplan and scan target check (and two broken copies that must fail it, a turned SRAM
+and a barred cell), and the sign-off command's early checks on the placed bank and the synthesized
+top. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -109,6 +130,8 @@ command's early checks on the placed bank and the synthesized top. Other targets
 | `make views` | every hand-off view of both levels from the final layouts into `build/views`, each read back by the tool that takes it, and the Liberty models against flat timing (`VIEWS_FROM=FOLDER` takes a saved build as it stands); `views-fault` must see a truncated LEF fail it, `doc-outline` draws the outline of the integration notes |
 | `make signoff-checks` | flat timing, scan shift (`scan-shift`), the four-state reset run (`xcheck`), the final targets (`targets-final`), the floorplan and scan targets of the routed layouts (`routed-targets`), the bank's budgets in its four placements (`budgets`) and their fault targets (`checks-fault`) |
 | `make bank-equivalence` | equivalence of the placed bank against its RTL |
+| `make bench-seeds` | every run of the top's bench with seeds 1 to 8 (the bench takes `+seed=N`) in the simulator, one pass or fail line a run and seed |
+| `make cell-census`, `make hold-groups` | the cells of both final layouts by kind, and the top's hold buffers by the path that each one pads |
 | `make bank-targets`, `make top-targets` | floorplan and scan targets of a placed level |
 | `make model` | both Murphi models and their broken variants (needs Debian's `rumur`; not in CI) |
 | `make model-test`, `make throughput` | the reference model's tests, the closed-loop throughput model |
