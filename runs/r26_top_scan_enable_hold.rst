@@ -34,7 +34,7 @@ In the same run the stages repair hold only where it misses the margin (run r41 
 70% of the r22 hold buffers padded ends that met hold), and the read command issue registers are
 held over each bank's command pins (run r40).
 
-Five flows were run. In the first the tree's upper nets were routed on M5 to M7 (``set_net_routing``).
+Five flows were run. In the first the router was held to M5 to M7 for the tree's upper nets.
 Detailed routing then left two opens among the egress pins of the south strip, where those
 layers also take the pins ("more nets than tracks"), and a short in a channel, and the stage
 failed on unrouted nets. The second kept that layout and let the route hook reroute the nets of
