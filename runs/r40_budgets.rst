@@ -21,12 +21,13 @@ the top) and within 10.4 ps at FF (``rd_link`` of bank 2). The flat figure is th
 a row fails when either breaks.
 
 The run was made on commit 7a00e20 against the layouts of run r22 (the top after its ECO and the
-bank of run r18), at 2 threads, in 1 minute 19 seconds::
+bank of run r18), kept in a saved copy of that build (SAVED below), at 2 threads, in 1 minute 19
+seconds::
 
     make budgets THREADS=2 \
-      BUDGET_TOP_RESULTS=/var/cache/deming-bm/snap_r22/dbm_top/results/asap7/dbm_top/eco \
-      BUDGET_BANK_RESULTS=/var/cache/deming-bm/snap_r22/dbm_bank/results/asap7/dbm_bank/base \
-      BUDGET_BANK_VIEWS=/var/cache/deming-bm/snap_r22/dbm_bank/abstract
+      BUDGET_TOP_RESULTS=SAVED/dbm_top/results/asap7/dbm_top/eco \
+      BUDGET_BANK_RESULTS=SAVED/dbm_bank/results/asap7/dbm_bank/base \
+      BUDGET_BANK_VIEWS=SAVED/dbm_bank/abstract
 
     budgets: FAIL, 26 of 56 rows break their budget, worst -289.2 ps (group 6 scan_in* output
     setup at u_bank2, SS)
