@@ -62,7 +62,8 @@ CTS_FILES = flow/common.mk flow/clock_route.mk flow/$(1)/config.mk $(wildcard fl
   flow/report_timing.tcl
 GRT_FILES = flow/common.mk flow/clock_route.mk flow/$(1)/config.mk flow/report_timing.tcl flow/grt_prepare.tcl \
   $(HOLD_REPAIR_TCL) \
-  $(wildcard flow/$(1)/grt_repair.tcl flow/$(1)/grt_channels.tcl flow/$(1)/bank_clocks.tcl) \
+  $(wildcard flow/$(1)/grt_repair.tcl flow/$(1)/grt_channels.tcl flow/$(1)/bank_clocks.tcl \
+  flow/$(1)/bank_clock_figures.tcl) \
   flow/report_grt.tcl
 # the top's detailed route also mends what the router leaves
 ROUTE_HOOK_dbm_top = tools/route_finish.tcl

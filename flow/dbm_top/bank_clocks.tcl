@@ -3,28 +3,19 @@
 # estimated wires. Routed, its last wires beside the banks' pin rows came out two to ten times
 # their length, and the pins were reached up to 52 ps apart at SS, which took the flat clock skew
 # over the top and the banks to 118 ps against 100 (run r26). Each early bank gets clock buffers in
-# front of its pin until it is within 8 ps of the latest. Timing is repaired
-# behind this, so the paths out of a delayed bank are mended on the top's side.
+# front of its pin until it is within 8 ps of the latest. Timing is repaired behind this, so the
+# paths out of a delayed bank are mended on the top's side.
+source [file join [file dirname [info script]] bank_clock_figures.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set delay_cell BUFx4_ASAP7_75t_SL
 set tolerance 8.0
 
-proc bank_clock_arrivals {} {
-  set arrivals {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq "dbm_bank"} {
-      dict set arrivals [$inst getName] [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
-    }
-  }
-  return $arrivals
-}
-
 estimate_parasitics -global_routing
-set arrivals [bank_clock_arrivals]
+set arrivals [bank_clock_pins]
 set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-utl::info FLW 970 "Bank clock pins at SS on the global routes: [join [lmap {name time} $arrivals {format {%s %.1f} $name $time}] {, }] ps."
+utl::info FLW 970 "Bank clock pins at SS on the global routes: [format_arrivals $arrivals] ps."
 
 global_route -start_incremental
 set added 0
@@ -50,11 +41,11 @@ for {set pass 0} {$pass < 4} {incr pass} {
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing
-  set arrivals [bank_clock_arrivals]
+  set arrivals [bank_clock_pins]
   global_route -start_incremental
 }
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
-set arrivals [bank_clock_arrivals]
-utl::info FLW 971 "$added clock buffers in front of the banks: [join [lmap {name time} $arrivals {format {%s %.1f} $name $time}] {, }] ps."
+set arrivals [bank_clock_pins]
+utl::info FLW 971 "$added clock buffers in front of the banks: [format_arrivals $arrivals] ps."
