@@ -390,5 +390,6 @@ standard-cell area without taps. A dash means the stage or figure was not reache
      - -
      - about 9,900 of 13,388 hold buffers padded ends that met hold
 
-Each run that decided something has a record in this folder, in the file whose name begins with
-the run's id (r14 to r16 share one, r24 is described in the record of r23, r27 in that of r25, and the flows r26b to r26f in that of r26).
+Each run that decided something has a record in this folder, in the file whose name begins with the
+run's id (r14 to r16 share one, r24 is described in the record of r23, r27 in that of r25, and the
+flows r26b to r26f in that of r26).
