@@ -132,7 +132,8 @@ not exist or has not been run yet.
      - Write buses run along a north strip and read data along a south strip, each sized at 70% of
        its tracks, and the outline grows to about 590 by 270 um.
      - congestion and overflow of the top's global route (runs r04, r08, r13 to r17); the top of
-       run r17 routes with 4,865 tracks of overflow on global route and no edge short of tracks
+       run r17 routes with 4,865 tracks of overflow on global route and no edge short of tracks;
+       the release layouts route with 0 router faults and pass DRC (run r30)
    * - B3
      - The 16.72 x 84 um cell SRAM has all its pins on one 84 um side. Turned to face a bus it is
        84 um wide, and four need 336 um in a 135 um bank.
@@ -140,7 +141,8 @@ not exist or has not been run yet.
      - The SRAMs stand upright in four 34 um slices, each pin column facing the logic of its slice,
        and read data leaves from the lowest pins to the south edge.
      - bank floorplan script and its routed layout at depth 6 (runs r06, r18), the floorplan and
-       scan target check in CI (passes on the placed bank)
+       scan target check in CI (passes on the placed bank) and on the routed layouts of the
+       release run r30
    * - B4
      - The credit loop counted from its stages is at least 5 cycles with no wait. This is O1 again.
      - misses the 1.96 target
