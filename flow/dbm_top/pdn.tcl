@@ -1,6 +1,7 @@
 # Top supply grid
 # Rails on M1 and M2 and straps on M5 and M6 where the top has cells, M7 straps over the whole
-# outline, which also take the banks' M6 supply pins, and a mesh on M8 and M9 over everything.
+# outline, with a grid of their own over the banks' M6 supply pins, and a mesh on M8 and M9 over
+# everything.
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
@@ -33,9 +34,18 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# banks: their M6 straps join the M7 straps that cross them
+# banks
+# Each bank's M6 straps join M7 straps of the bank's own grid, which take the place of the
+# core's over the bank. The sign-off's drop analysis feeds a block's whole current into the middle
+# of each of its supply pins, so with the core's straps alone, 5 um from the middle, half of the
+# drop at the banks' pins lay on their M6 straps. So three pairs stand over the middle of the
+# bank, and the others keep the core's pitch from there.
 define_pdn_grid -name banks -macro -cells dbm_bank -voltage_domains CORE
+add_pdn_stripe -grid banks -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 1.488
+add_pdn_stripe -grid banks -layer M7 -width 0.544 -spacing 0.256 -pitch 3.2 -offset 64.688 \
+  -number_of_straps 2
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid banks -layers {M7 M8}
 
 # descriptor SRAMs
 # Each draws about 8.6 mW through a footprint of 8.4 x 33.6 um, which the core's straps crossed
