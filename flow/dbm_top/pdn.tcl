@@ -35,17 +35,23 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # banks
-# Each bank's M6 straps join M7 straps of the bank's own grid, which take the place of the
-# core's over the bank. The sign-off's drop analysis feeds a block's whole current into the middle
-# of each of its supply pins, so with the core's straps alone, 5 um from the middle, half of the
-# drop at the banks' pins lay on their M6 straps. So three pairs stand over the middle of the
-# bank, and the others keep the core's pitch from there.
-define_pdn_grid -name banks -macro -cells dbm_bank -voltage_domains CORE
-add_pdn_stripe -grid banks -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 1.488
-add_pdn_stripe -grid banks -layer M7 -width 0.544 -spacing 0.256 -pitch 3.2 -offset 64.688 \
-  -number_of_straps 2
-add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch {0.34 0.08}
-add_pdn_connect -grid banks -layers {M7 M8}
+# The sign-off's drop analysis feeds a block's whole current into the middle of each of its supply
+# pins. With the core's M7 straps alone, 5 um from the middle of banks 1 and 3, most of the drop at
+# their pins lay on their own M6 straps. A bank grid with M7 straps takes the place of the core's
+# over the bank, so each grid repeats the core's straps at the same places and adds pairs on
+# either side of the middle: one pair for banks 0 and 2, where a core pair already stands there,
+# and three for banks 1 and 3. Each grid's M6 to M7 vias take the bank's M6 straps.
+foreach {grid banks offset extra pairs} {
+  banks_even {u_bank0 u_bank2} 0.92 67.32 1
+  banks_odd {u_bank1 u_bank3} 6.296 64.96 3
+} {
+  define_pdn_grid -name $grid -macro -instances $banks -voltage_domains CORE
+  add_pdn_stripe -grid $grid -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset $offset
+  add_pdn_stripe -grid $grid -layer M7 -width 0.544 -spacing 0.256 -pitch 1.6 -offset $extra \
+    -number_of_straps $pairs
+  add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch {0.34 0.08}
+  add_pdn_connect -grid $grid -layers {M7 M8}
+}
 
 # descriptor SRAMs
 # Each draws about 8.6 mW through a footprint of 8.4 x 33.6 um, which the core's straps crossed
