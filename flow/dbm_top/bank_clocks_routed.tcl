@@ -53,6 +53,16 @@ set dbu [$block getDbUnitsPerMicron]
 set tolerance 8.0
 set latest [tcl::mathfunc::max {*}[dict values $before]]
 
+# A later bank clock takes its time from the paths that the bank launches, so a bank is delayed
+# only as far as their setup slack allows, less the ECO's margin of 10 ps. Without the cap one
+# buffer of 18 ps took bank 0's link return from +14.2 to -1.4 ps.
+set margin 10.0
+set allowance {}
+foreach bank [dict keys $before] {
+  set slack [worst_through [get_pins $bank/* -filter "direction == output"] max]
+  dict set allowance $bank [expr {$slack eq "none" ? 0.0 : $slack - $margin}]
+}
+
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock M5-$::env(MAX_ROUTING_LAYER)
 remove_fillers
@@ -79,6 +89,19 @@ dict for {bank arrival} $before {
     set arrival [expr {[dict get $before $bank] + [get_property [get_pins $bank/clk] arrival_max_rise] \
       - [get_property $load arrival_max_rise]}]
     set stage [expr {$arrival - $previous}]
+    if {$arrival - [dict get $before $bank] > [dict get $allowance $bank]} {
+      set buffer [get_cells $name]
+      if {[llength $buffer] != 1} {
+        error "bank clocks: buffer $name not found to take back"
+      }
+      remove_buffers $buffer
+      set added [lrange $added 0 end-1]
+      incr count -1
+      set arrival $previous
+      puts [format "bank clocks: %s takes its last buffer back, which left %.1f ps of its outputs' slack" \
+        $bank [expr {[dict get $allowance $bank] + $margin - ($stage + $previous - [dict get $before $bank])}]]
+      break
+    }
   }
   puts [format "bank clocks: %s gets %d buffers, about %.1f ps" $bank $count $arrival]
 }
@@ -109,7 +132,7 @@ step_done "inserting [llength $added] buffers"
 global_route -end_incremental
 foreach name $touched {
   set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
