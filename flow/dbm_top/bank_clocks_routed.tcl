@@ -90,16 +90,17 @@ dict for {bank arrival} $before {
       - [get_property $load arrival_max_rise]}]
     set stage [expr {$arrival - $previous}]
     if {$arrival - [dict get $before $bank] > [dict get $allowance $bank]} {
-      set buffer [get_cells $name]
+      # insert_buffer numbers the names that it is given, so the buffer is found by the name it got.
+      set buffer [get_cells [lindex $added end]]
       if {[llength $buffer] != 1} {
-        error "bank clocks: buffer $name not found to take back"
+        error "bank clocks: buffer [lindex $added end] not found to take back"
       }
       remove_buffers $buffer
       set added [lrange $added 0 end-1]
       incr count -1
       set arrival $previous
-      puts [format "bank clocks: %s takes its last buffer back, which left %.1f ps of its outputs' slack" \
-        $bank [expr {[dict get $allowance $bank] + $margin - ($stage + $previous - [dict get $before $bank])}]]
+      puts [format "bank clocks: %s takes its last buffer back, %.1f ps past the pin's arrival, %.1f allowed" \
+        $bank [expr {$stage + $previous - [dict get $before $bank]}] [dict get $allowance $bank]]
       break
     }
   }
