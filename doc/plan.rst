@@ -471,7 +471,10 @@ Power grid
 Each bank has cell rails on M1 and M2 and straps on M5 and M6, and its M6 straps are its supply
 pins. The top adds the same rails and straps in its own areas, M7 straps every 10.8 um, which join
 the banks' M6 straps where they cross them and leave the top's signals most of M7, and a mesh on M8
-and M9 over the whole outline. M8 and M9 carry no signals, so the mesh has a supply and a ground
+and M9 over the whole outline. The sign-off's drop analysis feeds a block's whole current into the
+middle of each of its supply pins, so each bank has a grid of its own on M7 that keeps the core's
+straps and adds pairs on either side of the bank's middle (one for banks 0 and 2, where a core pair
+already stands close to it, three for banks 1 and 3). M8 and M9 carry no signals, so the mesh has a supply and a ground
 strap of 1.6 um every 5.4 um on each (the kit allows 2 um at most). Each descriptor SRAM has its own
 grid, because its 8.4 um width is crossed by only one of the core's M5 straps of each net: M5 straps
 every 1.08 um on its M4 supply pins, and M6 and M7 straps every 2.7 um up to the mesh.
