@@ -259,19 +259,29 @@ bank-equivalence: build/dbm_bank/equivalence/verdict.txt
 # flow's final report, extraction and GDS merge then run on the repaired database.
 ECO_RESULTS = build/dbm_top/results/asap7/dbm_top/eco
 ECO_FILES = tools/eco.mk $(ECO_SCRIPT) $(call FINAL_FILES,dbm_top) flow/dbm_top/bank_clocks_routed.tcl \
-  flow/dbm_top/bank_clock_figures.tcl
+  flow/dbm_top/bank_clock_figures.tcl $(BANK_INSIDE_REPORT)
 
-# The banks' clock pins are evened out once more on the repaired top's extracted wires, where the
-# global routes' estimate of the top's tree misled the first evening-out (run r26).
-bank_clocks_routed = @mkdir -p build/dbm_top/bank_clocks && \
-  BANK_CLOCK_LIBS='$(call orfs_variable,dbm_top,SLOW_LIB_FILES)' BANK_CLOCK_DB=$(ECO_RESULTS)/6_1_fill.odb \
-  BANK_CLOCK_SDC=$(ECO_RESULTS)/6_1_fill.sdc BANK_CLOCK_OUT=build/dbm_top/bank_clocks \
-  BANK_CLOCK_RESULT=$(ECO_RESULTS)/6_1_fill.odb RCX_RULES=$(call orfs_variable,dbm_top,RCX_RULES) \
+# The banks' clock pins are evened out again on the routed top's extracted wires, where the global
+# routes' estimate of the top's tree misled the first evening-out (runs r26 and r43): once before
+# the ECO, which then repairs what the new pins cost and where a late bank may lose delay buffers,
+# and once after it, where a bank is delayed only as far as its paths' slack allows. The pins are
+# aimed at the top's registers less the bank's own latency, from the bank's final report.
+# $(call bank_clocks_routed,DATABASE,FOLDER,SETTINGS)
+BANK_INSIDE_REPORT = build/dbm_bank/final_timing.rpt
+bank_inside = $$(awk '/^corner slow/ {slow = 1; next} /^corner/ {slow = 0} \
+  slow && $$1 == "clk" && $$5 == "min" && $$7 == "max" {if (n++ == 0 || $$6 < low) low = $$6; if ($$8 > high) high = $$8} \
+  END {if (n < 2) exit 1; print low, high}' $(BANK_INSIDE_REPORT))
+bank_clocks_routed = @mkdir -p $(2) && inside="$(bank_inside)" && test -n "$$inside" || \
+  { echo "bank clocks: no latency of the bank's registers in $(BANK_INSIDE_REPORT)"; exit 1; }; \
+  BANK_CLOCK_INSIDE="$$inside" $(3) \
+  BANK_CLOCK_LIBS='$(call orfs_variable,dbm_top,SLOW_LIB_FILES)' BANK_CLOCK_DB=$(ECO_RESULTS)/$(1).odb \
+  BANK_CLOCK_SDC=$(ECO_RESULTS)/$(1).sdc BANK_CLOCK_OUT=$(2) \
+  BANK_CLOCK_RESULT=$(ECO_RESULTS)/$(1).odb RCX_RULES=$(call orfs_variable,dbm_top,RCX_RULES) \
   MIN_ROUTING_LAYER=$(call orfs_variable,dbm_top,MIN_ROUTING_LAYER) \
   MAX_ROUTING_LAYER=$(call orfs_variable,dbm_top,MAX_ROUTING_LAYER) \
   FILL_CELLS='$(call orfs_variable,dbm_top,FILL_CELLS)' \
-  $(call layout_script,flow/dbm_top/bank_clocks_routed.tcl) > build/dbm_top/bank_clocks/even.log 2>&1 || \
-  { tail -5 build/dbm_top/bank_clocks/even.log; exit 1; }; grep -h 'bank clocks: pins' build/dbm_top/bank_clocks/even.log
+  $(call layout_script,flow/dbm_top/bank_clocks_routed.tcl) > $(2)/even.log 2>&1 || \
+  { tail -5 $(2)/even.log; exit 1; }; grep -h 'bank clocks: pins\|aimed\|loses' $(2)/even.log
 
 build/dbm_top/stamps/eco.sha: build/dbm_top/def/6_final.def $(ECO_FILES) FORCE
 	$(update_stamp)
@@ -281,8 +291,9 @@ build/dbm_top/def/7_eco.def: build/dbm_top/stamps/eco.sha
 	mkdir -p $(ECO_RESULTS)
 	cp $(call RESULTS,dbm_top)/6_final.odb $(ECO_RESULTS)/6_eco_start.odb
 	for name in 6_eco_start 6_1_fill 5_route; do cp $(call RESULTS,dbm_top)/6_final.sdc $(ECO_RESULTS)/$$name.sdc; done
+	$(call bank_clocks_routed,6_eco_start,build/dbm_top/bank_clocks/before_eco,BANK_CLOCK_REMOVE=1)
 	$(call eco,dbm_top)
-	$(bank_clocks_routed)
+	$(call bank_clocks_routed,6_1_fill,build/dbm_top/bank_clocks/after_eco,BANK_CLOCK_CAP=1)
 	$(call orfs,dbm_top) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 	cp $(ECO_RESULTS)/6_final.def $@
 	cp build/dbm_top/reports/asap7/dbm_top/eco/6_final_timing.rpt build/dbm_top/eco_timing.rpt
