@@ -20,6 +20,7 @@ include flow/checks.mk
 include flow/views.mk
 include flow/census.mk
 include flow/budgets.mk
+include flow/budget_view.mk
 include tb/bench.mk
 include ci.mk
 .DELETE_ON_ERROR:

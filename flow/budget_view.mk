@@ -1,0 +1,27 @@
+# Budget views of the bank for the top's repair stages (flow/budget_view.py)
+
+BUDGET_VIEW = build/dbm_bank/budget_view
+BUDGET_VIEW_LIBS = $(BUDGET_VIEW)/dbm_bank_budget_slow.lib $(BUDGET_VIEW)/dbm_bank_budget_fast.lib
+
+# The bank's clock latency behind its pin is taken as the budget check takes it, at the slew that
+# the top's tree gives the bank's clock pins: 17 to 24 ps at SS and 10 to 13 ps at FF in the
+# release run r30. A picosecond of slew there moves the latency by about 0.3 ps.
+BUDGET_VIEW_CLOCK_SLEW_slow = 20
+BUDGET_VIEW_CLOCK_SLEW_fast = 12
+
+# $(call budget_view,CORNER,LIB_VARIABLE)
+budget_view = printf 'clock %s 0 $(BUDGET_VIEW_CLOCK_SLEW_$(1)) $(BUDGET_VIEW_CLOCK_SLEW_$(1))\n' \
+    u_bank0 u_bank1 u_bank2 u_bank3 > $(BUDGET_VIEW)/views_$(1).txt && \
+  $(call budget_session,bank,$(1),$(2),$(BUDGET_VIEW)) && \
+  python3 flow/budget_view.py signoff/dbm_bank.toml constraints/dbm_common.sdc $(BUDGET_VIEW)/bank_$(1).txt \
+    build/dbm_bank/abstract/dbm_bank_$(1).lib $(BUDGET_VIEW)/dbm_bank_budget_$(1).lib
+
+$(BUDGET_VIEW_LIBS) &: $(ABSTRACT) build/dbm_bank/def/6_final.def \
+  signoff/dbm_bank.toml signoff/dbm_bank.limits.toml constraints/dbm_bank_func.sdc constraints/dbm_common.sdc \
+  flow/budget_view.py flow/budgets.py flow/budgets.tcl
+	@rm -rf $(BUDGET_VIEW) && mkdir -p $(BUDGET_VIEW)
+	@$(call budget_view,slow,SLOW_LIB_FILES)
+	@$(call budget_view,fast,FAST_LIB_FILES)
+
+bank-budget-view: $(BUDGET_VIEW_LIBS)
+.PHONY: bank-budget-view
