@@ -9,16 +9,25 @@ BUDGET_VIEW_LIBS = $(BUDGET_VIEW)/dbm_bank_budget_slow.lib $(BUDGET_VIEW)/dbm_ba
 BUDGET_VIEW_CLOCK_SLEW_slow = 20
 BUDGET_VIEW_CLOCK_SLEW_fast = 12
 
+# The scan ports keep their extracted arcs. Each bank's scan_out runs straight into the next bank's
+# scan_in, and with both ends budgeted at 0.30 ns in mode func the first bank may drive the link
+# 508 ps after its mean while the next one needs it 300 ps after its own, so the link would have to
+# take -208 ps. The chains that start at the top's scan_in ports also reach bank 0 after their
+# window from the port's input delay alone. The repair took such ends for a target out of reach
+# and then did less for the rest of the top.
+BUDGET_VIEW_KEPT = scan_in* scan_out*
+
 # $(call budget_view,CORNER,LIB_VARIABLE)
 budget_view = printf 'clock %s 0 $(BUDGET_VIEW_CLOCK_SLEW_$(1)) $(BUDGET_VIEW_CLOCK_SLEW_$(1))\n' \
     u_bank0 u_bank1 u_bank2 u_bank3 > $(BUDGET_VIEW)/views_$(1).txt && \
   $(call budget_session,bank,$(1),$(2),$(BUDGET_VIEW)) && \
   python3 flow/budget_view.py signoff/dbm_bank.toml constraints/dbm_common.sdc $(BUDGET_VIEW)/bank_$(1).txt \
-    build/dbm_bank/abstract/dbm_bank_$(1).lib $(BUDGET_VIEW)/dbm_bank_budget_$(1).lib
+    build/dbm_bank/abstract/dbm_bank_$(1).lib $(BUDGET_VIEW)/dbm_bank_budget_$(1).lib \
+    $(foreach pattern,$(BUDGET_VIEW_KEPT),'$(pattern)')
 
 $(BUDGET_VIEW_LIBS) &: $(ABSTRACT) build/dbm_bank/def/6_final.def \
   signoff/dbm_bank.toml signoff/dbm_bank.limits.toml constraints/dbm_bank_func.sdc constraints/dbm_common.sdc \
-  flow/budget_view.py flow/budgets.py flow/budgets.tcl
+  flow/budget_view.mk flow/budget_view.py flow/budgets.py flow/budgets.tcl
 	@rm -rf $(BUDGET_VIEW) && mkdir -p $(BUDGET_VIEW)
 	@$(call budget_view,slow,SLOW_LIB_FILES)
 	@$(call budget_view,fast,FAST_LIB_FILES)

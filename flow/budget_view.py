@@ -2,10 +2,10 @@
 """Budget view of the bank: its extracted Liberty view with the port arcs set by its budgets.
 
 Every pin of a port group of mode func gets the arcs that make the top's own setup and hold checks
-at that pin the budget's. The clock pin, the pins in no group, the capacitances, the output slews
-and the rest of the extracted view are kept as they are.
+at that pin the budget's. The clock pin, the pins in no group or named by a KEPT pattern, the
+capacitances, the output slews and the rest of the extracted view stay as they are.
 
-Usage: budget_view.py CONFIG SDC LATENCY EXTRACTED OUTPUT
+Usage: budget_view.py CONFIG SDC LATENCY EXTRACTED OUTPUT [KEPT...]
 """
 import fnmatch
 import pathlib
@@ -115,12 +115,12 @@ def output_arc(item, value):
 def budget_pin(lines, direction, value):
     """One pin group with its arcs from clk replaced by those of its window."""
     head, body, tail = lines[0], split_items(lines[1:-1]), lines[-1]
-    kept = []
+    written = []
     arcs = 0
     indent = re.match(r"\s*", head).group(0) + "  "
     for item in body:
         if not item[0].strip().startswith("timing()"):
-            kept.append(item)
+            written.append(item)
             continue
         if attribute(item, "related_pin") != "clk":
             stop(f"{head.strip()} has an arc from {attribute(item, 'related_pin')}, not from clk")
@@ -129,26 +129,32 @@ def budget_pin(lines, direction, value):
             arcs += 1
         elif direction == "output" and kind == "rising_edge":
             # the early clock-to-output stands in the group with an sdf_cond
-            kept.append(output_arc(item, value["early" if attribute(item, "sdf_cond") else "late"]))
+            written.append(output_arc(item, value["early" if attribute(item, "sdf_cond") else "late"]))
             arcs += 1
         else:
             stop(f"{head.strip()} has a {kind} arc, which the budget view has no value for")
     if direction == "input":
-        kept += [constraint_arc(indent, kind, value[kind]) for kind in ("hold_rising", "setup_rising")]
+        written += [constraint_arc(indent, kind, value[kind]) for kind in ("hold_rising", "setup_rising")]
     if arcs != 2:
         stop(f"{head.strip()} has {arcs} arcs from clk, where the extracted view gives two to every timed pin")
-    return [head] + [line for item in kept for line in item] + [tail]
+    return [head] + [line for item in written for line in item] + [tail]
 
 
-def pin_group(groups, name, direction):
+def named(patterns, name):
+    return any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)
+
+
+def pin_group(groups, name, direction, kept):
     """The first group that names the pin and has a window of its direction, as the budget check takes it."""
+    if named(kept, name):
+        return None
     for index, names, windows in groups:
-        if direction in windows and any(fnmatch.fnmatchcase(name, pattern) for pattern in names):
+        if direction in windows and named(names, name):
             return index
     return None
 
 
-def write_view(config_path, sdc_path, latency_path, extracted_path, output_path):
+def write_view(config_path, sdc_path, latency_path, extracted_path, output_path, *kept):
     config = read_config(config_path)
     groups = port_groups(config)
     period, setup, hold = clock_limits(config)
@@ -177,6 +183,8 @@ def write_view(config_path, sdc_path, latency_path, extracted_path, output_path)
             text = ", ".join(f"{kind} {number:.2f}" for kind, number in values[index, direction].items())
             low, high = windows[direction]
             notes.append(f"   group {index} ({' '.join(names)}), {direction} [{low:.0f}, {high:.0f}]: {text}")
+    if kept:
+        notes.append(f"   Pins that keep their extracted arcs: {' '.join(kept)}")
     notes[-1] += " */"
 
     written = []
@@ -202,7 +210,7 @@ def write_view(config_path, sdc_path, latency_path, extracted_path, output_path)
         position = end + 1
         name = match.group(1)
         direction = attribute(block, "direction")
-        index = pin_group(groups, name, direction)
+        index = pin_group(groups, name, direction, kept)
         if index is None:
             written += block
             continue
@@ -211,7 +219,7 @@ def write_view(config_path, sdc_path, latency_path, extracted_path, output_path)
 
     for index, names, windows in groups:
         for direction in windows:
-            if (index, direction) not in counts:
+            if (index, direction) not in counts and not all(named(kept, name) for name in names):
                 stop(f"group {index} has an {direction} window but no {direction} pin of the view")
     pathlib.Path(output_path).write_text("\n".join(notes + written) + "\n")
     print(f"budget view {output_path}: L {latency:.2f} ps, "
@@ -219,6 +227,6 @@ def write_view(config_path, sdc_path, latency_path, extracted_path, output_path)
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 6:
+    if len(sys.argv) < 6:
         stop(__doc__.split("Usage: ")[1])
     write_view(*sys.argv[1:])
