@@ -56,16 +56,27 @@ FLOORPLAN_FILES = flow/common.mk flow/wire_rc.tcl flow/dont_use.tcl flow/scan.tc
 PLACE_FILES = flow/common.mk flow/scan.tcl flow/$(1)/config.mk flow/$(1)/scan_stitch.tcl \
   $(wildcard flow/$(1)/regions.tcl)
 REPAIR_FILES = flow/common.mk flow/$(1)/config.mk flow/place_repair.tcl $(wildcard flow/$(1)/place_repair.tcl) \
-  flow/report_timing.tcl $(REPAIR_HOOKS_$(1))
+  flow/report_timing.tcl $(REPAIR_HOOKS_$(1)) $(REPAIR_VIEWS_$(1))
 REPAIR_HOOKS_dbm_top = flow/scan_enable_tree.tcl
 CTS_FILES = flow/common.mk flow/clock_route.mk flow/$(1)/config.mk $(wildcard flow/cts_*.tcl) $(HOLD_REPAIR_TCL) \
   $(wildcard flow/$(1)/clock_gates.tcl) \
-  flow/report_timing.tcl
+  flow/report_timing.tcl $(REPAIR_VIEWS_$(1))
 GRT_FILES = flow/common.mk flow/clock_route.mk flow/$(1)/config.mk flow/report_timing.tcl flow/grt_prepare.tcl \
   $(HOLD_REPAIR_TCL) \
   $(wildcard flow/$(1)/grt_repair.tcl flow/$(1)/grt_channels.tcl flow/$(1)/bank_clocks.tcl \
   flow/$(1)/bank_clock_figures.tcl) \
-  flow/report_grt.tcl
+  flow/report_grt.tcl $(REPAIR_VIEWS_$(1))
+
+# The top's stages that repair timing (placement repair, clock tree and global route) time the
+# banks through their budget views (flow/budget_view.mk), whose port arcs are the bank's budgets,
+# so that the repair shortens the top's side of every crossing to its budget. The bank's extracted
+# views are too fast inside for that. Every other stage, the views, the budget check and the
+# sign-off keep the extracted views.
+REPAIR_VIEWS_dbm_top = $(BUDGET_VIEW_LIBS)
+repair_views = $(if $(REPAIR_VIEWS_$(1)), \
+  MACRO_SLOW_LIBS='$(patsubst %/dbm_bank_slow.lib,$(abspath $(BUDGET_VIEW))/dbm_bank_budget_slow.lib,$(call orfs_variable,$(1),MACRO_SLOW_LIBS))' \
+  MACRO_FAST_LIBS='$(patsubst %/dbm_bank_fast.lib,$(abspath $(BUDGET_VIEW))/dbm_bank_budget_fast.lib,$(call orfs_variable,$(1),MACRO_FAST_LIBS))')
+
 # the top's detailed route also mends what the router leaves
 ROUTE_HOOK_dbm_top = tools/route_finish.tcl
 ROUTE_FILES = flow/common.mk flow/clock_route.mk flow/finish.mk flow/$(1)/config.mk $(ROUTE_HOOK_$(1))
@@ -162,7 +173,7 @@ build/%/stamps/place.sha: build/%/def/3_3_place_gp.def $$(call REPAIR_FILES,$$*)
 	$(update_stamp)
 
 build/%/def/3_place.def: build/%/stamps/place.sha
-	$(call orfs,$*) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call orfs,$*) $(call repair_views,$*) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(call save_def,$*,3_place)
 	cp $(call REPORTS,$*)/3_placed_timing.rpt build/$*/placed_timing.rpt
 
@@ -171,7 +182,7 @@ build/%/stamps/cts.sha: build/%/def/3_place.def $$(call CTS_FILES,$$*) FORCE
 	$(update_stamp)
 
 build/%/def/4_cts.def: build/%/stamps/cts.sha
-	$(call orfs,$*) do-4_1_cts do-4_cts
+	$(call orfs,$*) $(call repair_views,$*) do-4_1_cts do-4_cts
 	$(call save_def,$*,4_cts)
 	cp $(call REPORTS,$*)/4_cts_timing.rpt build/$*/cts_timing.rpt
 
@@ -180,7 +191,7 @@ build/%/stamps/grt.sha: build/%/def/4_cts.def $$(call GRT_FILES,$$*) FORCE
 	$(update_stamp)
 
 build/%/def/5_1_grt.def: build/%/stamps/grt.sha
-	$(call orfs,$*) do-5_1_grt
+	$(call orfs,$*) $(call repair_views,$*) do-5_1_grt
 	$(call save_def,$*,5_1_grt)
 	cp $(call REPORTS,$*)/5_grt_timing.rpt build/$*/grt_timing.rpt
 
