@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
-"""Budget view of the bank: its extracted Liberty view with the port arcs set by its budgets.
+"""Budget view of the bank: its extracted Liberty view with the port arcs held to its budgets.
 
-Every pin of a port group of mode func gets the arcs that make the top's own setup and hold checks
-at that pin the budget's. The clock pin, the pins in no group or named by a KEPT pattern, the
+Every pin of a port group of mode func gets arcs that make the top's own setup and hold checks at
+that pin at least as strict as the budget's, and as the extracted view's. The clock pin, the pins in no group or named by a KEPT pattern, the
 capacitances, the output slews and the rest of the extracted view stay as they are.
 
 Usage: budget_view.py CONFIG SDC LATENCY EXTRACTED OUTPUT [KEPT...]
@@ -89,35 +89,36 @@ def attribute(item, name):
     return None
 
 
-def scalar(indent, name, value):
-    return [f"{indent}{name}(scalar) {{", f'{indent}  values("{value:.2f}");', f"{indent}}}"]
+def bounded(item, tables, bound, stricter, tally):
+    """A timing group with every value of its delay or constraint tables held to the budget's bound.
 
-
-def constraint_arc(indent, timing_type, value):
-    inner = indent + "  "
-    return ([f"{indent}timing() {{", f'{inner}related_pin : "clk";', f"{inner}timing_type : {timing_type};"]
-            + scalar(inner, "rise_constraint", value) + scalar(inner, "fall_constraint", value) + [f"{indent}}}"])
-
-
-def output_arc(item, value):
-    """A clock-to-output group with its delays set to one value and its slew tables kept."""
+    The bound replaces a value only where it is the stricter of the two, so that a repair against
+    the view never leaves the bank's own timing broken. tally counts the values that the bank's own
+    timing kept.
+    """
     head, body, tail = item[0], split_items(item[1:-1]), item[-1]
     lines = [head]
     for sub in body:
-        name = sub[0].strip().split("(")[0]
-        if name in ("cell_rise", "cell_fall"):
-            lines += scalar(re.match(r"\s*", sub[0]).group(0), name, value)
-        else:
+        if sub[0].strip().split("(")[0] not in tables:
             lines += sub
+            continue
+        lines.append(sub[0])
+        for line in sub[1:-1]:
+            def bound_values(match):
+                values = [float(text) for text in match.group(1).split(",")]
+                tally[0] += sum(1 for value in values if stricter(value, bound) == value)
+                tally[1] += len(values)
+                return '"' + ",".join(f"{stricter(value, bound):.2f}" for value in values) + '"'
+            lines.append(re.sub(r'"([^"]*)"', bound_values, line))
+        lines.append(sub[-1])
     return lines + [tail]
 
 
-def budget_pin(lines, direction, value):
-    """One pin group with its arcs from clk replaced by those of its window."""
+def budget_pin(lines, direction, value, tally):
+    """One pin group with its arcs from clk held to the window's values."""
     head, body, tail = lines[0], split_items(lines[1:-1]), lines[-1]
     written = []
     arcs = 0
-    indent = re.match(r"\s*", head).group(0) + "  "
     for item in body:
         if not item[0].strip().startswith("timing()"):
             written.append(item)
@@ -126,15 +127,16 @@ def budget_pin(lines, direction, value):
             stop(f"{head.strip()} has an arc from {attribute(item, 'related_pin')}, not from clk")
         kind = attribute(item, "timing_type")
         if direction == "input" and kind in ("setup_rising", "hold_rising"):
-            arcs += 1
+            item = bounded(item, ("rise_constraint", "fall_constraint"), value[kind], max, tally[kind])
         elif direction == "output" and kind == "rising_edge":
             # the early clock-to-output stands in the group with an sdf_cond
-            written.append(output_arc(item, value["early" if attribute(item, "sdf_cond") else "late"]))
-            arcs += 1
+            edge = "early" if attribute(item, "sdf_cond") else "late"
+            item = bounded(item, ("cell_rise", "cell_fall"), value[edge], min if edge == "early" else max,
+                           tally[edge])
         else:
             stop(f"{head.strip()} has a {kind} arc, which the budget view has no value for")
-    if direction == "input":
-        written += [constraint_arc(indent, kind, value[kind]) for kind in ("hold_rising", "setup_rising")]
+        written.append(item)
+        arcs += 1
     if arcs != 2:
         stop(f"{head.strip()} has {arcs} arcs from clk, where the extracted view gives two to every timed pin")
     return [head] + [line for item in written for line in item] + [tail]
@@ -177,18 +179,13 @@ def write_view(config_path, sdc_path, latency_path, extracted_path, output_path,
              "   Input window [low, high]: setup = period - setup uncertainty - L - high,",
              "   hold = L + low - hold uncertainty.",
              "   Output window [low, high]: late = (L + period - setup uncertainty - high) / late derate,",
-             "   early = (L + hold uncertainty - low) / early derate."]
-    for index, names, windows in groups:
-        for direction in sorted(windows):
-            text = ", ".join(f"{kind} {number:.2f}" for kind, number in values[index, direction].items())
-            low, high = windows[direction]
-            notes.append(f"   group {index} ({' '.join(names)}), {direction} [{low:.0f}, {high:.0f}]: {text}")
-    if kept:
-        notes.append(f"   Pins that keep their extracted arcs: {' '.join(kept)}")
-    notes[-1] += " */"
+             "   early = (L + hold uncertainty - low) / early derate.",
+             "   Constraints and late clock-to-output are no less than these, early clock-to-output no more.",
+             "   Where the extracted value is the stricter one, it stays (its share in parentheses)."]
 
     written = []
     counts = {}
+    tallies = {}
     position = 0
     while position < len(lines):
         line = lines[position]
@@ -214,13 +211,26 @@ def write_view(config_path, sdc_path, latency_path, extracted_path, output_path,
         if index is None:
             written += block
             continue
-        written += budget_pin(block, direction, values[index, direction])
+        tally = tallies.setdefault((index, direction), {kind: [0, 0] for kind in values[index, direction]})
+        written += budget_pin(block, direction, values[index, direction], tally)
         counts[index, direction] = counts.get((index, direction), 0) + 1
 
     for index, names, windows in groups:
         for direction in windows:
             if (index, direction) not in counts and not all(named(kept, name) for name in names):
                 stop(f"group {index} has an {direction} window but no {direction} pin of the view")
+
+    for index, names, windows in groups:
+        for direction in sorted(windows):
+            if (index, direction) not in tallies:
+                continue
+            text = ", ".join(f"{kind} {number:.2f} ({100.0 * tallies[index, direction][kind][0] / tallies[index, direction][kind][1]:.0f}%)"
+                             for kind, number in values[index, direction].items())
+            low, high = windows[direction]
+            notes.append(f"   group {index} ({' '.join(names)}), {direction} [{low:.0f}, {high:.0f}]: {text}")
+    if kept:
+        notes.append(f"   Pins that keep their extracted arcs: {' '.join(kept)}")
+    notes[-1] += " */"
     pathlib.Path(output_path).write_text("\n".join(notes + written) + "\n")
     print(f"budget view {output_path}: L {latency:.2f} ps, "
           + ", ".join(f"group {index} {direction} {count} pins" for (index, direction), count in sorted(counts.items())))
