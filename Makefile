@@ -67,12 +67,14 @@ GRT_FILES = flow/common.mk flow/clock_route.mk flow/$(1)/config.mk flow/report_t
   flow/$(1)/bank_clock_figures.tcl) \
   flow/report_grt.tcl $(REPAIR_VIEWS_$(1))
 
-# The top's stages that repair timing (placement repair, clock tree and global route) time the
-# banks through their budget views (flow/budget_view.mk), whose port arcs are the bank's budgets,
-# so that the repair shortens the top's side of every crossing to its budget. The bank's extracted
-# views are too fast inside for that. Every other stage, the views, the budget check and the
-# sign-off keep the extracted views.
-REPAIR_VIEWS_dbm_top = $(BUDGET_VIEW_LIBS)
+# The top's stages that repair timing (placement repair, clock tree and global route) can time the
+# banks through their budget views (flow/budget_view.mk), whose port arcs hold the bank's budgets,
+# so that the repair shortens the top's side of every crossing towards its budget:
+#   make top-eco REPAIR_VIEWS_dbm_top='$(BUDGET_VIEW_LIBS)'
+# The layouts do not use them: in run r45 they brought the budget rows that break from 28 to 15
+# or 24 of 56, but the top's own setup or flat timing then failed (the run's record gives why).
+# Every other stage, the views, the budget check and the sign-off keep the extracted views.
+REPAIR_VIEWS_dbm_top ?=
 repair_views = $(if $(REPAIR_VIEWS_$(1)), \
   MACRO_SLOW_LIBS='$(patsubst %/dbm_bank_slow.lib,$(abspath $(BUDGET_VIEW))/dbm_bank_budget_slow.lib,$(call orfs_variable,$(1),MACRO_SLOW_LIBS))' \
   MACRO_FAST_LIBS='$(patsubst %/dbm_bank_fast.lib,$(abspath $(BUDGET_VIEW))/dbm_bank_budget_fast.lib,$(call orfs_variable,$(1),MACRO_FAST_LIBS))')
