@@ -389,6 +389,46 @@ standard-cell area without taps. A dash means the stage or figure was not reache
      - -
      - -
      - about 9,900 of 13,388 hold buffers padded ends that met hold
+   * - r42
+     - top, 6
+     - bank grids, power and IR
+     - a237247 and 96c1cf1
+     - +12.4
+     - 0
+     - -
+     - -
+     - -
+     - IR passes: VDD 1.65%, VSS 1.78%; flat skew 112.5 ps with the capped bank clocks
+   * - r43
+     - bank and top, 6
+     - release, whole sign-off of both
+     - 343d753
+     - +13.2
+     - 0
+     - +9.4
+     - -
+     - 0 (drc passes)
+     - both SIGNOFF PASS; flat setup -11.2 ps, flat skew 112.5 ps, budgets 28 of 56 break
+   * - r44
+     - bank and top, 6
+     - release, whole sign-off of both
+     - 149090d
+     - +19.3
+     - 0
+     - +9.4
+     - -
+     - 0 (drc passes)
+     - both SIGNOFF PASS; flat +4.9 ps, skew 92.2 ps; budgets 25 of 56 break; 74,608 cells
+   * - r45
+     - top, 6
+     - budget views in the top's repair
+     - trials A and B of the budget views (8dde8ad, 8da8f95)
+     - -14.6 / +11.0
+     - -0.17 / 0
+     - +0.9 / +6.2
+     - -
+     - -
+     - budgets 15 and 24 of 56 break; flat setup -14.6 and -41.6 ps
 
 Each run that decided something has a record in this folder, in the file whose name begins with the
 run's id (r14 to r16 share one, r24 is described in the record of r23, r27 in that of r25, and the
