@@ -14,50 +14,49 @@ hardened bank partition `dbm_bank`, 28 SRAM macros in all. The specification is
 banks across the middle, the write stage in the north strip over the middle channel, the core band
 with the descriptor SRAMs in the west leg](doc/images/dbm_top_routed.png)
 
-The routed top after its ECO in the release run r30. The routed bank is in
+The routed top after its ECO in the release run r44. The routed bank is in
 [doc/images/dbm_bank_routed.png](doc/images/dbm_bank_routed.png).
 
 ## Status
 
-**Not signed off.** The release run r30 is `make signoff` from a clean clone: both levels built
-to GDS, the whole sign-off of each, flat timing and the project's checks. The bank passes its
-whole sign-off (`SIGNOFF PASS`). The top ends `SIGNOFF FAIL` on its static IR drop alone: with
-each bank drawing its 45.6 mW, the drop at the banks' supply pins is 2.26% on VDD and 2.08% on VSS
-against the top's 2.0%, while its own cells stay within it. Every other check of the top passes,
-among them setup and hold, the slew limit at every corner with the planned scan-enable tree,
-DRC and LVS. Flat across both levels setup, hold, the link loop and the clock targets pass (skew
-81.6 ps). The bank's budgets do not hold in all four placements (24 of 56 rows, `make budgets`).
-The figures come from commit bd336f0: the clone was made at 575586a, and before the top's sign-off
-began it was brought to bd336f0, whose ECO evens out the banks' clock pins on extracted wires, and
-the top's ECO was rebuilt (run r30 gives the details). The commits after bd336f0 change documents,
-records and the bench's new steps, which ran on their own (runs r31 and r32). Every open item is
-in [signoff/pending](signoff/pending), and the runs are in [runs/runs.rst](runs/runs.rst).
+**Both levels signed off; one project check open.** The release run r44 is `make signoff` from
+a clean clone of commit 149090d: both levels built to GDS, the whole sign-off of each, flat timing
+and the project's checks. The bank and the top each end `SIGNOFF PASS`. The top's static drop is
+within its 2.0% on both rails since the bank grids of run r42 (VDD 1.65%, VSS 1.78%). Flat across
+both levels setup, hold, the link loop and the clock targets pass (setup +4.9 ps, skew 92.2 ps),
+after the routed evening-out of the bank clock pins was aimed at the top's registers (run r44).
+The one check that fails is the project's own `budgets`: the bank's budgets do not hold in all
+four placements (25 of 56 rows, worst -277.8 ps), after three attempts (runs r40 and r45), and
+the row stays in [signoff/pending](signoff/pending). `make signoff` therefore ends with
+`signoff: failed: budgets`. The figures below come from commit 149090d (run r44); the commits
+after it add the bank's budget views, off by default (run r45), and documents. Every run is in
+[runs/runs.rst](runs/runs.rst).
 
 | Target (specification) | Limit | Bank `dbm_bank` | Top `dbm_top` | Run |
 |---|---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 25 ps | 0 ps slack at 0.833 ns | +27.4 ps (sign-off) | +15.5 ps (sign-off); flat +10.6 ps | r30 |
-| Hold at FF, 8 ps | 0 ps slack | +7.1 ps (sign-off) | +9.4 ps (sign-off); flat +7.6 ps | r30 |
-| Shift mode, flat, setup / hold | 0 ps slack at 10 ns | | +148.5 ps / +7.6 ps | r30 |
-| Link loop, flat, read command / link back | 0 ps slack | | +244.3 ps / +16.3 ps | r30 |
+| Setup at SS 0.63 V 100 C, 5% OCV, 25 ps | 0 ps slack at 0.833 ns | +27.4 ps (sign-off) | +19.3 ps (sign-off); flat +4.9 ps | r44 |
+| Hold at FF, 8 ps | 0 ps slack | +7.1 ps (sign-off) | +9.4 ps (sign-off); flat +7.6 ps | r44 |
+| Shift mode, flat, setup / hold | 0 ps slack at 10 ns | | +175.5 ps / +7.6 ps | r44 |
+| Link loop, flat, read command / link back | 0 ps slack | | +271.6 ps / +36.4 ps | r44 |
 | Sustained workload, writes per cycle | 1.96 | | 1.960 (reads 1.958) | r30 |
 | Random destinations, writes per cycle | stated, not a target | | 1.960 (reads 1.894) | r30 |
 | Dequeue latency without bank conflict | 8 cycles | | 7 cycles, assertion in the bench | r30 |
 | Bench runs with seeds 1 to 8 | every run passes | | 88 of 88 | r31 |
-| Cells as placed (Design Specification, Sizing) | planned 23,000 a bank, 15,000 top | 19,606 | 75,719 (154,143 flat) | r30 |
+| Cells as placed (Design Specification, Sizing) | planned 23,000 a bank, 15,000 top | 19,606 | 74,608 (153,032 flat) | r44 |
 | Partition utilization | 53% | 51.0% | | r30 |
 | Outline (locked goal) | bank 17,940 um2, top 165,130 um2 | 17,935 um2 (133.92 um square) | 165,120 um2 (597.24 x 276.48 um bounding box of the L) | r30 |
 | Top channels | 12 um | | 11.86 to 11.90 um | r30 |
 | Routing layers | bank M6, top M7, power M8-M9 | M6 | M7, mesh M8-M9 | r30 |
-| SLVT share of cells | 35% | 6.1% | 14.0% (flat 10.0%) | r30 |
-| Hold buffers, share of cell area | 10% | 6.20% | 8.61% (flat 7.32%) | r30 |
-| Clock insertion, flat | 595 ps | | 510.9 to 592.5 ps | r30 |
-| Clock skew, flat over top and banks | 100 ps | | 81.6 ps | r30 |
+| SLVT share of cells | 35% | 6.1% | 14.2% (flat 10.1%) | r44 |
+| Hold buffers, share of cell area | 10% | 6.20% | 5.94% (flat 6.08%) | r44 |
+| Clock insertion, flat | 595 ps | | 388.2 to 480.4 ps | r44 |
+| Clock skew, flat over top and banks | 100 ps | | 92.2 ps | r44 |
 | Slew at SS, TT and FF | 0.32 ns | 0 pins over | 0 pins over (worst 0.263 ns at SS) | r30 |
-| Static IR drop (1.0% bank, 2.0% top) | 3% per rail | VDD 0.745%, VSS 0.728% (sign-off) | VDD 2.26%, VSS 2.08% at the banks' pins (**miss**) | r30 |
-| Power, sustained workload at TT | | 45.6 mW | 315.8 mW with its four banks | r30 |
-| Mutants caught (all / control) | 85% / 70% | 100% / 100% (at a release: 93.3% / 95.0%) | 90.0% / 95.0% (with the newest bench step: 90.0% / 100%) | r30, r32 |
+| Static IR drop (1.0% bank, 2.0% top) | 3% per rail | VDD 0.745%, VSS 0.728% (sign-off) | VDD 1.65%, VSS 1.78% (sign-off) | r44 |
+| Power, sustained workload at TT | | 45.6 mW | 316.5 mW with its four banks | r44 |
+| Mutants caught (all / control) | 85% / 70% | 100% / 100% (at a release: 93.3% / 95.0%) | 90.0% / 100% | r44 |
 | Coverage by the bench (lines / branches) | 90% / 90% | 100% / 100% (at a release: 100% / 100%) | 99.4% / 98.6% | r30 |
-| Bank budgets in all four placements | every group holds | 24 of 56 rows break, worst -261.6 ps (**miss**) | | r30 |
+| Bank budgets in all four placements | every group holds | 25 of 56 rows break, worst -277.8 ps (**miss**) | | r44 |
 
 Closed: the specification, the interface, the review table with the review of the write stage,
 the protocol models, the reference and throughput models, the RTL of every unit, the bench with
@@ -69,7 +68,7 @@ at both levels, flat timing in both modes with the clock report and its targets,
 simulation through every chain, the four-state reset run, the hand-off views (`make views`), and
 coverage and mutants in CI.
 
-Open: the top's static IR drop at the banks' pins, the bank's budgets in its four placements, and
+Open: the bank's budgets in its four placements, and
 whatever else [signoff/pending](signoff/pending) lists.
 
 Known weaknesses: three mutants survive at the top (run r32), and none can be seen at the ports
