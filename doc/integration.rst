@@ -539,8 +539,8 @@ block shares it out between its two levels, counted from the bumps.
    * - bumps to bank pins and top cells
      - 2.0%
      - 14 mV
-     - VDD 2.26%, VSS 2.08% at the banks' supply pins (sign-off, release run r30, a miss); the
-       top's own cells 1.69% and 1.78%
+     - VDD 1.65%, VSS 1.78% (sign-off, release run r44), with the bank grids that add M7
+       straps beside each bank's middle
    * - inside each bank
      - 1.0%
      - 7 mV
@@ -570,13 +570,11 @@ The SRAM macros alone draw 86 mW. Each bank draws 45.6 mW in all in its own sign
 with the sustained workload's activity, and the top with its four banks 316 mW, of which about
 134 mW are the top's own cells and descriptor SRAMs. The sign-off command runs power and static IR
 on the top in every sign-off run, with each net's activity from the workload. In the release run
-the top's own cells keep within 2.0%, worst at the descriptor SRAMs at the two ends of the core
-band, but the drop at the banks' supply pins is over it: each bank's current reaches its M6 pin
-straps through the top's M7 straps, which cross a bank every 10.8 um. An earlier run (r29) showed
-both rails within 1.8% only because it did not count the banks' power. Denser M7 straps over the
-whole outline took too many of the south strip's tracks to route, so the next step is denser
-straps over the banks alone. The two levels' drops add to 3.00% on VDD and 2.81% on VSS
-against the specification's 3% per rail, so the chip's own grid has no share left to spend.
+r44 both rails keep within the top's 2.0%: VDD 1.65% and VSS 1.78%. Each bank's current enters at
+its supply pins, which the analysis joins at the middle of the bank's M6 straps, so each bank has
+a grid of its own on M7 that repeats the core's straps over it and adds pairs beside its middle
+(run r42); before them the drop at the banks' pins was 2.26% and 2.08% (release run r30). The
+two levels' drops add to 2.40% on VDD and 2.51% on VSS against the specification's 3% per rail.
 
 Keep-outs
 =========
