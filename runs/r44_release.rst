@@ -6,7 +6,8 @@ empty build folder, 65 minutes. It differs from run r43 only in the routed eveni
 clock pins: every pin is aimed at the middle of the top's registers less the middle of the bank's
 own latency, from the bank's final report, and the step runs once before the ECO, where a late bank
 may lose the delay buffers that the evening-out on the global routes gave it, and once after it,
-where a bank is delayed only as far as its paths' slack allows. The bank is the bank of run r43.
+where a bank is delayed only as far as its paths' slack allows. The bank was built again from
+the same files as in run r43 and gives the same figures.
 
 The step before the ECO::
 

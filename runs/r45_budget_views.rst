@@ -11,8 +11,10 @@ both ends would have to take -208 ps. The top's repair stages then get these vie
 extracted ones (``make top-eco REPAIR_VIEWS_dbm_top='$(BUDGET_VIEW_LIBS)'``); the views, the budget
 check, flat timing and the sign-off keep the extracted views.
 
-Both trials ran in a work tree of their own with ``THREADS=4``, from synthesis, on the bank of runs
-r43 and r44, followed by ``make flat-timing`` and ``make budgets``. Neither ran the sign-off.
+Both trials ran in a work tree of their own with ``THREADS=4``, on a bank built from the same
+files as that of runs r43 and r44, followed by ``make flat-timing`` and ``make budgets``. Trial A
+ran from synthesis; trial B reused trial A's top up to global route and ran only its ECO stage
+again. Neither ran the sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -41,8 +43,8 @@ worst -52.1 ps, total -2127.0 ps``): paths that the budget views made too long f
 its effort from the top's real paths, and the top lost its own setup. In trial B the ECO repaired
 the real paths and the top closed its own timing, but the clock tree that the builder made against
 the budget views spread the top's registers over 104.9 ps at SS (441.4 to 546.3 ps, against 61.7
-ps in run r44), so flat setup and hold fail and the flat skew misses 100 ps; and the ECO gave back
-most of the budgets won before it. With the budget views, the write buses into the banks still
+ps in run r44), so flat setup and hold fail and the flat skew misses 100 ps; and with the ECO on
+extracted views 24 rows break against trial A's 15. With the budget views, the write buses into the banks still
 arrive up to 224 ps after their window (trial B) and the read data leaves the banks 145 ps late:
 the floorplan's distances, not the repair's aim, set these crossings.
 

@@ -95,7 +95,8 @@ of commit bd336f0, tagged `v1.0` on the commit that lands its records. It is han
 integration with the views that `make views` builds from a clean checkout, as the
 [integration notes](doc/integration.rst) describe. It is not signed off: the top misses its static
 IR drop at the banks' pins, and the bank's budgets do not hold in all four placements. Both are
-in [signoff/pending](signoff/pending) with their figures, causes and next steps.
+in [signoff/pending](signoff/pending) with their figures, causes and next steps. Since then the
+release run r44 signs off both levels; the budgets remain open.
 
 ## RTL freeze
 
