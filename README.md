@@ -112,8 +112,8 @@ The test command, which CI runs:
 
     make ci
 
-From a clean clone with an empty HOME it passed on commit a800d7a in 21 minutes (and on a63e252
-in 24 minutes, beside the release run's sign-off of the top on 8 cores).
+From a clean clone with an empty HOME it passed on commit 9d06a20 in 13 minutes (`ci: all checks
+passed`); the commit after it changes only records, the pending list and this file.
 
 It runs the reference model's tests, the sign-off command's `lock`, `design`, `bench`, `mutants`
 and `coverage` checks at both levels, the bank's flow through placement with its equivalence check
