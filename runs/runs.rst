@@ -429,6 +429,16 @@ standard-cell area without taps. A dash means the stage or figure was not reache
      - -
      - -
      - budgets 15 and 24 of 56 break; flat setup -14.6 and -41.6 ps
+   * - r46
+     - bank and top, 6
+     - A: bank windows rewritten, top to detailed route; B: top's ECO with the fast budget view; C: windows that r44's bank holds, top after its ECO
+     - trials on 2de82b7, not landed
+     - A: - / B: +10.7 / C: -55.2
+     - A: - / B: 0 / C: -0.75
+     - A: - / B: +9.7 / C: +4.6
+     - A: 5,259 tracks on 3,556 edges
+     - A: 154 (97 opens); C: 0
+     - A: the top does not route; B: budgets 24 of 56 break, none on hold; C: flat setup -54.2 ps, budgets 18 of 80 break
 
 Each run that decided something has a record in this folder, in the file whose name begins with the
 run's id (r14 to r16 share one, r24 is described in the record of r23, r27 in that of r25, and the
