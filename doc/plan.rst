@@ -694,6 +694,14 @@ only the register's clock to output and the wire to the pin. The top registers t
 trim codepoint once for each bank, and the layout places those registers over the bank's control
 pins, so the wire to the far banks gets a cycle of its own.
 
+These windows do not hold in the layouts. The top delivers the write buses to the far banks up to
+628 ps after the mean clock of the bank, and takes up to 621 ps for the returned link and 572 ps for
+the read data (release run r44). Run r46 gives the windows that the worst placement needs, about 15
+ps above those figures (0.65 ns for the write data), on which the bank closes. The top could not be
+routed on that bank, because both egress ports' muxes gather in the south strip's middle, and a
+top built on a bank with narrower changes missed setup, so these windows stand until the top
+closes on a new bank.
+
 Strip heights
 -------------
 
@@ -822,8 +830,8 @@ Planned size against the layouts
 --------------------------------
 
 Our plan counted about 107,000 cells as placed, 23,000 a bank and 15,000 at the top. The routed
-layouts hold 4 x 19,606 + 75,719 = 154,143 standard cells without taps and fill (``make
-cell-census`` on the layouts of the release run, r30). The table splits them by kind.
+layouts hold 4 x 19,606 + 74,608 = 153,032 standard cells without taps and fill (``make
+cell-census`` on the layouts of the release run, r44). The table splits them by kind.
 
 .. list-table::
    :header-rows: 1
@@ -836,13 +844,13 @@ cell-census`` on the layouts of the release run, r30). The table splits them by 
    * - logic from synthesis
      - 8,845
      - 926.4
-     - 24,615
-     - 2,560.8
+     - 24,837
+     - 2,585.9
    * - logic rebuilt by timing repair
      - 505
      - 56.5
-     - 1,522
-     - 162.7
+     - 1,109
+     - 116.6
    * - flops
      - 4,771
      - 1,739.1
@@ -851,43 +859,43 @@ cell-census`` on the layouts of the release run, r30). The table splits them by 
    * - clock gates and their copies by region
      - 32
      - 8.4
-     - 418
-     - 109.7
+     - 421
+     - 110.5
    * - clock buffers
      - 260
      - 50.4
-     - 1,278
-     - 208.7
+     - 1,203
+     - 222.1
    * - scan-enable buffers
      - 301
      - 21.5
-     - 1,406
-     - 224.8
+     - 1,382
+     - 221.4
    * - port buffers
      - 1,711
      - 125.5
-     - 1,660
-     - 130.0
+     - 1,662
+     - 133.3
    * - setup repair buffers
      - 520
      - 48.6
-     - 12,810
-     - 1,339.8
+     - 16,530
+     - 1,578.4
    * - slew, load and long-wire repeaters
      - 6
      - 0.4
-     - 8,500
-     - 820.5
+     - 7,647
+     - 681.9
    * - hold buffers
      - 2,655
      - 196.8
-     - 11,369
-     - 941.0
+     - 7,676
+     - 636.6
    * - all
      - 19,606
      - 3,173.6
-     - 75,719
-     - 10,925.8
+     - 74,608
+     - 10,714.5
    * - taps and end caps (apart)
      - 2,523
      - 73.6
@@ -899,17 +907,17 @@ estimate took more logic per flop than the design needs. Layout adds about 6,000
 nearly every one of its 1,731 pins, 2,655 hold buffers, and the clock, scan-enable and repair
 buffers. Its hold buffers doubled when the barred slow sizes left the repair (run r25).
 
-The top comes to five times its estimate. Its logic and flops are 38,000, 2.5 times the estimate,
+The top comes to five times its estimate. Its logic and flops are 37,000, 2.5 times the estimate,
 because it holds 12,141 flops where we counted the head cache's 2,000 and little else: the
 queues' slots, the ingress trackers, the write stage of 1,100 flops for the far banks and the
-egress registers are all at the top. Layout then adds 37,700 cells. Most of them serve the
-top-level wires: 12,810 setup buffers and 8,500 repeaters carry the 512-bit buses over up to
-600 um and round the notch. The 11,369 hold buffers pad the ports and the scan hops between leaf
-clusters, and the scan-enable tree takes 1,406. Cells that serve no function were looked for
-(run r41): no cell drives nothing, and after hold repair stopped padding ends that already met
-(run r26) 11 buffers stand in series beside another and 58 hold chains start beside another on 53
-nets. We neither pad the design nor cut its function to reach the planned figure, so the planned
-size of this block is the table above.
+egress registers are all at the top. Layout then adds 37,600 cells. Most of them serve the
+top-level wires: 16,530 setup buffers and 7,647 repeaters carry the 512-bit buses over up to
+600 um and round the notch. The 7,676 hold buffers pad the ports and the scan hops between leaf
+clusters, and the scan-enable tree takes 1,382. Cells that serve no function were looked for
+(run r41, and again on the layouts of r44): no cell drives nothing, and after hold repair stopped
+padding ends that already met (run r26) 45 buffers stand in series beside another and 17 hold
+chains start beside another on 17 nets. We neither pad the design nor cut its function to reach
+the planned figure, so the planned size of this block is the table above.
 
 
 Targets
