@@ -9,9 +9,10 @@ it a few things that the ports alone cannot enforce, and they are collected here
 rule is in the Deming-BM Interface Specification.
 
 Figures that come from the layout (slack, insertion, IR drop, slew) are those of the release run
-r30, its routed bank and its routed top after the ECO, and they carry their run. Run r26e built the
-same layouts from the same flow, file for file, so a figure measured on r26e is given as r30's. The
-figures are refreshed from the same make targets whenever the layouts change.
+r44, its routed bank and its routed top after the ECO, and they carry their run. The bank of r44 is
+built from the same files as those of runs r26e and r30 and gives the same layout, so a figure of
+the bank measured on one of those runs is given with that run. The figures are refreshed from the
+same make targets whenever the layouts change.
 
 
 What the chip must provide
@@ -77,7 +78,7 @@ descriptor SRAMs lies above the north strip in the west leg.
 
    The outline with the notch, the four banks, and each group of pins where it lies. Drawn by
    ``make doc-outline`` (flow/outline_figure.py) from the hand-off LEF and the routed DEF of
-   run r30.
+   run r44.
 
 .. list-table::
    :header-rows: 1
@@ -133,57 +134,55 @@ with this insertion.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - ``clk``, flat over the top and the four banks (run r30)
+   * - ``clk``, flat over the top and the four banks (run r44)
      - SS
      - FF
      - Limit
    * - insertion, 31,220 flop and SRAM clock pins
-     - 471.0 to 592.5 ps
-     - 287.5 to 358.9 ps
+     - 388.2 to 480.4 ps
+     - 235.2 to 304.1 ps
      - 595 ps
    * - skew
-     - 121.5 ps, a miss
-     - 71.4 ps
+     - 92.2 ps
+     - 68.9 ps
      - 100 ps
    * - the top's own 12,092 pins
-     - 525.2 to 572.1 ps
-     - 324.9 to 358.9 ps
+     - 401.7 to 463.5 ps
+     - 252.3 to 304.1 ps
      -
    * - each bank's 4,782 pins, spread
      - 77.5 ps
      - 46.8 ps
      -
    * - earliest pin of bank 0, 1, 2 and 3
-     - 510.9, 471.0, 513.6 and 515.0 ps
-     - 308.5, 287.5, 309.5 and 307.4 ps
+     - 388.2, 401.5, 402.8 and 389.2 ps
+     - 235.2, 240.8, 240.4 and 238.5 ps
      -
    * - reference arrival of the port budgets, early and late
-     - 487.2 and 550.4 ps
-     - 298.8 and 339.9 ps
+     - 380.8 and 438.1 ps
+     - 235.4 and 268.7 ps
      -
    * - clock tree path of the top's Liberty model, early and late (0 to 313 ps slew at the pin)
-     - 415 to 445 and 541 to 571 ps
+     - 338 to 368 and 435 to 465 ps
      -
      -
 
-At SS the flat skew is 121.5 ps against the specification's 100 ps. This is a miss, and it stays
-on the sign-off's list of misses until it is closed. Each bank spreads its own pins over 77.5 ps,
-and the top reaches bank 1's clock pin about 40 ps before the other three, so bank 1 sets the early
-end and bank 3 the late one. The top evens out the four bank clock pins on its global routes
-(``flow/dbm_top/bank_clocks.tcl``). A bank reached more than 8 ps before the latest gets clock
-buffers in front of its pin, and the timing repair that follows mends the paths out of a delayed
-bank on the top's side. In r30 the pins came within 13 ps of each other on the global routes, but
-the router laid two nets of bank 1's branch shorter than the global routes had priced them, so
-once routed bank 1 was early again. The latest pin is 2.5 ps inside the 595 ps. Flat timing
-includes this skew and passes (Port budgets).
+Each bank spreads its own pins over 77.5 ps at SS, and the top's own pins span 61.7 ps. The top
+evens out the four bank clock pins twice. On its global routes (``flow/dbm_top/bank_clocks.tcl``) a
+bank reached more than 8 ps before the latest gets clock buffers in front of its pin. On the routed
+top (``flow/dbm_top/bank_clocks_routed.tcl``), once before the ECO and once after it, each pin is
+aimed at the middle of the top's registers less the middle of the bank's own latency, which comes
+from the bank's final report, and a bank is delayed only as far as its paths' slack allows. In r44
+the router had left the four pins 54.8 ps apart and the step brought them within 14.5 ps. The latest
+sink is 114.6 ps inside the 595 ps, and flat timing includes the skew and passes (Port budgets).
 
 The chip's tree ends at the single ``clk`` pin, so it cannot add to the skew among the block's own
-sinks, and the 121.5 ps stays as it is wherever the block is placed. The figures above take the pin
+sinks, and the 92.2 ps stays as it is wherever the block is placed. The figures above take the pin
 driven by a ``BUFx4_ASAP7_75t_R``, as the constraints set it. A slower edge at the pin delays every
 sink by about the same amount, up to 30 ps more at 313 ps of slew (the model's clock tree path), so
-it leaves the skew much as it is but takes the latest pin past 595 ps. The chip's tree also adds its
-own delay up to the pin, which the 595 ps does not count, and any offset that it leaves between a
-chip register on a port path and the block's reference arrival. That offset comes out of the clock
+it leaves the skew much as it is and keeps the latest pin inside 595 ps. The chip's tree also adds
+its own delay up to the pin, which the 595 ps does not count, and any offset that it leaves between
+a chip register on a port path and the block's reference arrival. That offset comes out of the clock
 uncertainty, as described below.
 
 The port budgets count from the mean clock arrival at the block's port registers, the reference
@@ -191,7 +190,7 @@ arrival above, not from the ``clk`` pin. A chip register that talks to a port mu
 clocked about that much after the ``clk`` pin, which is what a tree that balances the block's
 Liberty clock tree path to the chip's other sinks gives. Any skew left between that register and
 the block's reference comes out of the clock uncertainty, and beyond it out of the budget. The
-reference arrival of ``hclk`` is 116.1 and 132.0 ps at SS, early and late (run r30).
+reference arrival of ``hclk`` is 88.7 and 101.1 ps at SS, early and late (run r44).
 
 
 Resets
@@ -280,9 +279,9 @@ and every output into 2 fF, as the sign-off configuration of the top sets them.
      - reset synchronizers
 
 In mode ``shift`` every port keeps 2.0 ns each way on its clock. Flat timing with the extracted
-parasitics of both levels (run r30) has +10.3 ps of setup at SS and +7.6 ps of hold at FF in mode
-``func``, and +148.5 ps and +7.6 ps in ``shift``. The link loop between the issue registers and the
-banks keeps +226.1 ps of setup on the read command and +16.3 ps on the link back at SS.
+parasitics of both levels (run r44) has +4.9 ps of setup at SS and +7.6 ps of hold at FF in mode
+``func``, and +175.5 ps and +7.6 ps in ``shift``. The link loop between the issue registers and the
+banks keeps +271.6 ps of setup on the read command and +36.4 ps on the link back at SS.
 
 Bank port budgets
 -----------------
@@ -290,11 +289,11 @@ Bank port budgets
 The bank partition carries one set of port budgets, which must hold in all four placements (the
 windows stand in the bank's sign-off configuration). ``make budgets`` times the top at each bank,
 once with the bank's Liberty view and once flat, and sets what the top takes on each side of the
-bank's pins against those windows. On the layouts of r30 24 of its 56 rows break the budget, so
-the check fails and stays on the sign-off's list of misses. The read command group holds at every
-bank, with +15.9 to +77.5 ps of setup margin at SS and +3.8 to +34.1 ps of hold margin at FF,
-because its issue registers stand over the banks' command pins. The rows that break are these
-(margins with the bank's view, which flat timing matches within 11 ps):
+bank's pins against those windows. On the layouts of release r44, 25 of its 56 rows break the
+budget, so the check fails and stays on the sign-off's list of misses. The read commands hold
+setup at banks 0 to 2 with +36.6 to +76.8 ps, because their issue registers stand over the banks'
+command pins. The rows that break are these (flat margins, which the bank's view matches within
+18 ps):
 
 .. list-table::
    :header-rows: 1
@@ -309,56 +308,65 @@ because its issue registers stand over the banks' command pins. The rows that br
      - 25 to 350 ps
      - setup, SS
      - 0, 1, 2, 3
-     - -95.9 to -286.0
+     - -96.3 to -277.8
    * - write buses and link writes, in
      - 25 to 350 ps
      - hold, FF
      - 0
-     - -15.3
+     - -12.9
+   * - read commands, reset and trim codepoint, in
+     - 25 to 300 ps
+     - setup, SS
+     - 3
+     - -34.6
+   * - read commands, reset and trim codepoint, in
+     - 25 to 300 ps
+     - hold, FF
+     - 1, 2
+     - -0.3 (bank 1, with the view only), -1.4
    * - returned link (``rd_link*``), out
      - 0 to 550 ps
      - setup, SS
-     - 0, 2, 3
-     - -0.7 to -85.8
+     - 0, 3
+     - -50.7 to -70.8
    * - read data (``rd_data*``), out
      - 0 to 450 ps
      - setup, SS
-     - 0, 2, 3
-     - -25.3 to -157.2
-   * - read data, out
-     - 0 to 450 ps
-     - hold, FF
-     - 1
-     - -12.9
+     - 0, 3
+     - -119.9 to -122.4
    * - status (``wr_done*``, ``wb_free*``, ``rd_block``, ``lk_done*``, ``alloc_*``), out
      - 0 to 500 ps
      - setup, SS
-     - 0, 2, 3
-     - -91.7 to -102.3
+     - 0, 1, 2, 3
+     - -36.4 to -102.6
    * - status, out
      - 0 to 500 ps
      - hold, FF
-     - 1
-     - -10.2
+     - 2
+     - -1.4
    * - scan (``scan_in*``), in, mode ``func``
      - 0 to 300 ps
      - setup, SS
      - 0, 1, 2, 3
-     - -116.9 to -295.0
+     - -135.1 to -205.7
    * - scan (``scan_out*``), out, mode ``func``
      - 0 to 300 ps
      - setup, SS
      - 0, 1, 2, 3
-     - -159.4 to -280.1
+     - -159.8 to -186.4
 
 A broken row is not a failing path, because flat timing of the same paths passes. It means that
 the top uses more of the cycle at that bank than the window leaves it, and the bank's inside makes
 up for it. The partition therefore closes in these four placements with this top, but not against
 its budgets alone. The top's repair times the banks through their extracted views, so it never
-shortens its side of a crossing to the window.
-The scan windows of mode ``func`` are not derived in the Deming-BM Design Specification, and the
-scan ports shift in mode ``shift`` only. The figures were taken on r26e's identical layouts
-(``make budgets``).
+shortens its side of a crossing to the window. The scan windows of mode ``func`` are not derived in
+the Deming-BM Design Specification, and the scan ports shift in mode ``shift`` only.
+
+Run r46 gives, for each name pattern, what the top takes at the worst placement and what the bank
+leaves. Windows about 15 ps above the top's figures (0.65 ns for the write data) hold on the bank's
+side once the bank is built on them, but the top built on that bank did not route in the south
+strip's middle, where both egress ports' muxes gather, and a top built on a bank with narrower
+changes missed setup, so the layouts keep the windows above.
 
 Ingress MACs
 ============
@@ -464,9 +472,8 @@ Test
 chains shift whatever the reset pins do. Each bank holds 8 chain segments of 596 or 597 flops, and
 the top's 8 ``clk`` chains run through its own flops and the four banks in turn. Every scan flop is
 ``SDFH``, whose output is inverted, so a chain gives its pattern back inverted or not, as listed.
-The lengths below come from the scan shift run on the final netlists of run r30 (``make
-scan-shift`` with ``BANK_NETLIST`` and ``TOP_NETLIST`` set to that run's), which traces every chain
-and then shifts a pattern through it.
+The lengths below come from the scan shift run on the final netlists of run r44 (``make
+scan-shift`` on that run's build), which traces every chain and then shifts a pattern through it.
 
 .. list-table::
    :header-rows: 1
@@ -502,13 +509,13 @@ and then shifts a pattern through it.
      - 67
      - inverted
 
-``scan_en`` enters on the north edge and reaches 12,125 scan flops and 418 clock gates of the top,
-and the ``scan_en`` pin of each bank, which buffers its own. It does so through a planned tree of
-1,405 buffers, at most 21 deep, which ``flow/scan_enable_tree.tcl`` builds after detailed placement
-and holds against later repair (run r30). The tree splits the loads north and south of the middle of
-the banks' row, then in halves down to leaves of at most 24 loads within 40 um, and a load more than
-60 um from its driver gets a repeater half way. The ECO added no buffer to it. The top's sign-off
-electrical check, slew included, passes at SS, TT and FF in both modes on this layout (run r26e).
+``scan_en`` enters on the north edge and reaches every scan flop and clock gate of the top and the
+``scan_en`` pin of each bank, which buffers its own, 12,360 loads in all. It does so through a
+planned tree of 1,381 buffers (run r44), which ``flow/scan_enable_tree.tcl`` builds after detailed
+placement and holds against later repair. The tree splits the loads north and south of the middle
+of the banks' row, then in halves down to leaves of at most 24 loads within 40 um, and a load more
+than 60 um from its driver gets a repeater half way. The top's sign-off electrical check, slew
+included, passes at SS, TT and FF in both modes on this layout (release run r44).
 Both modes hold ``scan_en`` and ``test_mode`` constant, so the tester must set them before the first
 shift edge and keep them for the whole shift.
 
@@ -668,7 +675,7 @@ each group. The bank's model stands at its four placements in the routed top wit
 parasitics, and the top's model stands alone with its ports driven and loaded as in the table of
 Port budgets. Because the top's budgets count from the reference arrival inside the block, the
 top's model is timed from its clock pin and moved by the reference arrivals of flat timing. Both
-levels are those of run r30, and the table comes from ``make views`` on that run's build. A
+levels are those of run r44, and the table comes from ``make views`` on that run's build. A
 positive difference is a model more optimistic than flat timing.
 
 .. list-table::
@@ -687,144 +694,146 @@ positive difference is a model more optimistic than flat timing.
    * - bank
      - write buses and link writes
      - in
-     - 10.3
      - 11.1
+     - 11.9
      - +0.8
-     - 25.5
-     - 24.8
-     - -0.7
+     - 18.8
+     - 18.0
+     - -0.8
    * - bank
-     - read commands (estimate)
+     - read commands
      - in
-     - 92.2
-     - 93.0
+     - 53.4
+     - 54.2
      - +0.8
-     - 33.6
-     - 32.8
+     - 30.5
+     - 29.7
      - -0.8
    * - bank
      - reset and configuration
      - in
-     - 116.3
-     - 115.7
-     - -0.6
-     - 59.5
-     - 58.8
-     - -0.7
+     - 157.1
+     - 156.6
+     - -0.5
+     - 53.7
+     - 52.9
+     - -0.8
    * - bank
      - returned link (estimate)
      - out
-     - 16.3
-     - 14.9
-     - -1.4
+     - 36.4
+     - 35.1
+     - -1.3
      - 33.6
-     - 32.8
-     - -0.8
+     - 32.9
+     - -0.7
    * - bank
      - read data
      - out
-     - 53.9
-     - 52.5
-     - -1.4
-     - 17.8
-     - 18.2
-     - +0.4
+     - 71.0
+     - 69.5
+     - -1.5
+     - 37.6
+     - 38.2
+     - +0.6
    * - bank
      - status
      - out
-     - 18.9
      - 17.5
-     - -1.4
-     - 26.5
-     - 26.9
-     - +0.4
+     - 16.2
+     - -1.3
+     - 39.1
+     - 39.8
+     - +0.7
    * - top
      - ingress data
      - in
-     - 28.2
-     - 24.4
-     - -3.8
-     - 14.8
-     - 13.8
-     - -1.0
+     - 4.9
+     - 1.0
+     - -3.9
+     - 18.1
+     - 23.3
+     - +5.2
    * - top
      - ingress credits
      - out
-     - 33.7
-     - 29.4
-     - -4.3
-     - 136.8
-     - 132.4
-     - -4.4
+     - 68.9
+     - 56.8
+     - -12.1
+     - 151.9
+     - 126.8
+     - -25.1
    * - top
      - egress
      - out
-     - 19.9
-     - 15.8
-     - -4.1
-     - 43.6
-     - 39.1
-     - -4.5
+     - 77.4
+     - 65.6
+     - -11.8
+     - 19.2
+     - 9.7
+     - -9.5
    * - top
      - scheduler requests
      - in
-     - 120.5
-     - 117.1
-     - -3.4
-     - 16.2
-     - 14.8
-     - -1.4
+     - 104.8
+     - 100.9
+     - -3.9
+     - 30.8
+     - 35.8
+     - +5.0
    * - top
      - scheduler answers and queue status
      - out
-     - 19.8
-     - 15.7
-     - -4.1
-     - 67.4
-     - 59.6
-     - -7.8
+     - 181.2
+     - 169.3
+     - -11.9
+     - 34.1
+     - 6.1
+     - -28.0
    * - top
      - PFC pause
      - in
-     - 42.0
-     - 38.7
-     - -3.3
-     - 15.1
-     - 13.8
-     - -1.3
+     - 63.9
+     - 59.8
+     - -4.1
+     - 30.8
+     - 35.9
+     - +5.1
    * - top
      - PFC XOFF
      - out
-     - 17.6
-     - 13.8
-     - -3.8
-     - 59.0
-     - 54.5
-     - -4.5
+     - 96.8
+     - 76.2
+     - -20.6
+     - 60.6
+     - 51.2
+     - -9.4
    * - top
      - AHB inputs
      - in
-     - 732.6
-     - 732.5
-     - -0.1
-     - 17.6
-     - 16.9
-     - -0.7
+     - 716.7
+     - 717.6
+     - +0.9
+     - 21.8
+     - 20.5
+     - -1.3
    * - top
      - AHB outputs
      - out
-     - 858.1
-     - 841.0
-     - -17.1
-     - 53.5
-     - 49.7
-     - -3.8
+     - 845.1
+     - 836.5
+     - -8.6
+     - 58.0
+     - 52.5
+     - -5.5
 
-The bank's model follows flat timing within 1.4 ps at every group. It is optimistic by at most
+The bank's model follows flat timing within 1.5 ps at every group. It is optimistic by at most
 0.8 ps (setup of the write buses and read commands), so the top's figures on it can be trusted as
-they stand. The hold path of both the read commands and the returned link at FF is the link loop
-into the link store SRAM, whose view is typical only, so those two rows are estimates. The top's
-model errs on the safe side at every group, by 0.1 to 17.1 ps, most at the AHB outputs at SS and the
-scheduler answers at FF. A model cannot know the clock path that its own registers share with the
-chip's reference, so it gives up the credit that flat timing takes for it. No group of the top's
-model is optimistic in r30, so the chip can time its port paths on the model as it stands.
+they stand. The returned link's path at both corners is the link loop into and out of the link
+store SRAM, whose view is typical only, so that row is an estimate. The top's model errs on the
+safe side at most groups, by up to 28.0 ps at the scheduler answers at FF. A model cannot know the
+clock path that its own registers share with the chip's reference, so it gives up the credit that
+flat timing takes for it. Four groups of the top's model are optimistic in r44: hold of the ingress
+data, scheduler requests and PFC pause inputs at FF by 5.0 to 5.2 ps, and setup of the AHB inputs
+at SS by 0.9 ps. A chip that times its port paths on the model must keep that much more margin on
+those inputs.
