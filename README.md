@@ -26,11 +26,13 @@ within its 2.0% on both rails since the bank grids of run r42 (VDD 1.65%, VSS 1.
 both levels setup, hold, the link loop and the clock targets pass (setup +4.9 ps, skew 92.2 ps),
 after the routed evening-out of the bank clock pins was aimed at the top's registers (run r44).
 The one check that fails is the project's own `budgets`: the bank's budgets do not hold in all
-four placements (25 of 56 rows, worst -277.8 ps), after three attempts (runs r40 and r45), and
-the row stays in [signoff/pending](signoff/pending). `make signoff` therefore ends with
-`signoff: failed: budgets`. The figures below come from commit 149090d (run r44); the commits
-after it add the bank's budget views, off by default (run r45), and documents. Every run is in
-[runs/runs.rst](runs/runs.rst).
+four placements (25 of 56 rows, worst -277.8 ps), after six attempts (runs r40, r45 and r46),
+and the row stays in [signoff/pending](signoff/pending). `make signoff` therefore ends with
+`signoff: failed: budgets`. Run r46 rewrote the windows twice, and the bank closes on both sets,
+but neither top built on a new bank closed: one did not route in the south strip's middle, where
+both egress ports' muxes gather, and the other missed setup by 55.2 ps. The figures below come from commit 149090d (run r44); the commits
+after it add the bank's budget views, off by default (run r45), and records and documents. Every
+run is in [runs/runs.rst](runs/runs.rst).
 
 | Target (specification) | Limit | Bank `dbm_bank` | Top `dbm_top` | Run |
 |---|---|---|---|---|
@@ -83,9 +85,11 @@ one a cycle later, which the specification leaves free. At a release the bank's 
 top's bench alone, whose eleven runs catch 28 of 30 and 19 of 20 (run r28); the three they miss,
 in the write buffer's slot reservation, are caught only by the bank's own bench. The release
 run's top was signed off with the bench before its step of pops that meet an append (19 of 20
-control mutants); that step catches the fourth (run r32). The evening-out of the banks' clock pins
-on the global routes delays three banks that the routed step then matches, so the latest clock
-pin stands at 592.5 ps against 595. The assertion gating on a reset of two cycles is written out
+control mutants); that step catches the fourth (run r32). The top's Liberty model is optimistic
+by 5.0 to 5.2 ps on the hold of the ingress data, scheduler request and PFC pause inputs at FF
+(r44, [integration notes](doc/integration.rst), Model accuracy). The south strip's middle, where
+both egress ports' muxes and registers gather, is at the edge of what the router takes: a top
+built on another bank left 97 opens there (run r46). The assertion gating on a reset of two cycles is written out
 in each module that has assertions.
 
 ## Release 1.0
