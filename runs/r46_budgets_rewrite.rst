@@ -139,8 +139,15 @@ Its global route started at -359.3 ps against -135.5 ps in r44, and its worst pa
 run from bank 0's ``wb_free`` to the steering registers. The top's side of the crossings grew
 everywhere: the write data reach bank 1 696 ps after its clock (627 ps in r44) and ``wb_free``
 of bank 0 takes 702 ps to its register (603 ps), although the new bank gives its outputs about
-30 ps earlier. We did not find in this session why this top came out so much slower; its bank
-clock pins stood between 236.6 and 290.5 ps on the global routes against 213.6 to 276.0 ps in r44.
+30 ps earlier. At global route the worst paths were the steering's own loop, from
+``u_ingress.u_steer.wr0_en[0]`` to ``cand_q`` (-179.3 ps), and bank 0's ``rd_link`` into the read
+arbiter (-171.9 ps), and some steering and ingress tracker flops stood in the channel between banks
+0 and 1. The bank clock pins stood between 236.6 and 290.5 ps on the global routes, against 213.6 to
+276.0 ps in r44. A clock gate of the second ingress tracker, moved by the clock tree step after the
+scan-enable tree was built, was left on a leaf 112 um away, with 1,009 ps of slew at its ``SE`` pin
+at global route and 593 ps still after the ECO. We did not find in this session which of these
+set the top's timing back. The scan-enable leaf that a moved clock gate keeps is a weakness of the
+tree's script: in r44 no gate moved that far, and the sign-off's slew check passes there.
 
 What limits the budgets
 -----------------------

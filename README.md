@@ -89,7 +89,9 @@ control mutants); that step catches the fourth (run r32). The top's Liberty mode
 by 5.0 to 5.2 ps on the hold of the ingress data, scheduler request and PFC pause inputs at FF
 (r44, [integration notes](doc/integration.rst), Model accuracy). The south strip's middle, where
 both egress ports' muxes and registers gather, is at the edge of what the router takes: a top
-built on another bank left 97 opens there (run r46). The assertion gating on a reset of two cycles is written out
+built on another bank left 97 opens there (run r46). A clock gate that the clock tree step moves
+keeps its scan-enable leaf, which in one trial of r46 was 112 um away (593 ps of slew after the
+ECO); in r44 no gate moved that far. The assertion gating on a reset of two cycles is written out
 in each module that has assertions.
 
 ## Release 1.0
