@@ -916,8 +916,11 @@ top-level wires: 16,530 setup buffers and 7,647 repeaters carry the 512-bit buse
 clusters, and the scan-enable tree takes 1,382. Cells that serve no function were looked for
 (run r41, and again on the layouts of r44): no cell drives nothing, and after hold repair stopped
 padding ends that already met (run r26) 45 buffers stand in series beside another and 17 hold
-chains start beside another on 17 nets. We neither pad the design nor cut its function to reach
-the planned figure, so the planned size of this block is the table above.
+chains start beside another on 17 nets. In 39 of the 45 pairs a buffer feeds a larger one, 33 of
+them within a micron (such as a BUFx3 into a BUFx12f), as repair builds a stronger driver in front
+of a long wire. They and the 17 chains are candidates, not proven idle, and they stay until a
+routed trial without them keeps timing, which has not been run. We neither pad the design nor cut
+its function to reach the planned figure, so the planned size of this block is the table above.
 
 
 Targets
