@@ -18,15 +18,7 @@ proc is_repeater {master} {
   regexp {^(BUF|HB|INV|CKINV)} [$master getName]
 }
 
-proc loads_of {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
+source [file join [file dirname [info script]] net_loads.tcl]
 
 # the cells that a net's buffers, inverters and clock gates fan out to, from a set of ports
 proc tree_cells {port_names gate_output} {
