@@ -24,11 +24,21 @@ set before [eco_figures]
 # evened out to the 30 ps that it was built for, and timing is repaired behind it.
 repair_clock_tree -max_skew 30 -extract_args $extract
 
+# Buffers in series and side-by-side hold chains that the flow's repair left go first, and the
+# repair below takes up their nets.
+source [file join [file dirname [info script]] .. flow dbm_top series_cleanup.tcl]
+
 # Hold keeps the flow's 4 ps on the routes. Setup aims at 10 ps, because the sign-off command
 # measures port paths from its own mean register and read an input of the PFC pause 12 ps worse
 # than this repair did (run r26).
 # Design repair covers the scan enable too, which the constraints hold at 0.
 repair_routed_timing -rounds 3 -setup_margin 10 -hold_margin 4 -extract_args $extract \
+  -design_args {-case_ports -slew_margin 10}
+
+# The repair's own rounds string in a few more, so they go again, and one more round routes and
+# repairs what that changed (run r47).
+source [file join [file dirname [info script]] .. flow dbm_top series_cleanup.tcl]
+repair_routed_timing -rounds 1 -setup_margin 10 -hold_margin 4 -extract_args $extract \
   -design_args {-case_ports -slew_margin 10}
 
 # The repair keeps a round whose route left faults when its timing gains (434 opens once), so
