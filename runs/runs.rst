@@ -439,6 +439,16 @@ standard-cell area without taps. A dash means the stage or figure was not reache
      - A: 5,259 tracks on 3,556 edges
      - A: 154 (97 opens); C: 0
      - A: the top does not route; B: budgets 24 of 56 break, none on hold; C: flat setup -54.2 ps, budgets 18 of 80 break
+   * - r47
+     - bank and top, 6
+     - release, whole sign-off of both
+     - bb0e9f4
+     - +18.0
+     - 0
+     - +9.4
+     - -
+     - 0 (drc passes)
+     - both SIGNOFF PASS; flat +10.8 ps, skew 92.2 ps; no buffers in series; budgets 25 of 56 break; 74,713 cells
 
 Each run that decided something has a record in this folder, in the file whose name begins with the
 run's id (r14 to r16 share one, r24 is described in the record of r23, r27 in that of r25, and the

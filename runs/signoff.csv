@@ -27,7 +27,7 @@ dbm_top,bench_reads_per_cycle,1.958
 dbm_top,bench_window_end_ns,2293.7
 dbm_top,bench_window_start_ns,627.7
 dbm_top,bench_writes_per_cycle,1.96
-dbm_top,cell_area_um2,10714.5
+dbm_top,cell_area_um2,10721.3
 dbm_top,core_area_um2,163242
 dbm_top,die_area_um2,165125
 dbm_top,excepted_endpoints,652
@@ -35,8 +35,8 @@ dbm_top,exceptions,14
 dbm_top,hold_slack_ns,0.009355
 dbm_top,max_delays_ns,0.833
 dbm_top,period_ns,0.833
-dbm_top,power_mw,316.465
-dbm_top,setup_slack_ns,0.01926
+dbm_top,power_mw,316.402
+dbm_top,setup_slack_ns,0.017977
 dbm_top,synth_cells,37891
 dbm_top,timed_endpoints,63053
-dbm_top,wire_length_um,2.0989e+06
+dbm_top,wire_length_um,2.09859e+06
