@@ -830,8 +830,8 @@ Planned size against the layouts
 --------------------------------
 
 Our plan counted about 107,000 cells as placed, 23,000 a bank and 15,000 at the top. The routed
-layouts hold 4 x 19,606 + 74,608 = 153,032 standard cells without taps and fill (``make
-cell-census`` on the layouts of the release run, r44). The table splits them by kind.
+layouts hold 4 x 19,606 + 74,713 = 153,137 standard cells without taps and fill (``make
+cell-census`` on the layouts of the release run, r47). The table splits them by kind.
 
 .. list-table::
    :header-rows: 1
@@ -850,7 +850,7 @@ cell-census`` on the layouts of the release run, r44). The table splits them by 
      - 505
      - 56.5
      - 1,109
-     - 116.6
+     - 116.5
    * - flops
      - 4,771
      - 1,739.1
@@ -875,27 +875,27 @@ cell-census`` on the layouts of the release run, r44). The table splits them by 
      - 1,711
      - 125.5
      - 1,662
-     - 133.3
+     - 134.0
    * - setup repair buffers
      - 520
      - 48.6
-     - 16,530
-     - 1,578.4
+     - 16,499
+     - 1,573.9
    * - slew, load and long-wire repeaters
      - 6
      - 0.4
-     - 7,647
-     - 681.9
+     - 7,643
+     - 680.2
    * - hold buffers
      - 2,655
      - 196.8
-     - 7,676
-     - 636.6
+     - 7,816
+     - 649.0
    * - all
      - 19,606
      - 3,173.6
-     - 74,608
-     - 10,714.5
+     - 74,713
+     - 10,721.3
    * - taps and end caps (apart)
      - 2,523
      - 73.6
@@ -908,19 +908,17 @@ nearly every one of its 1,731 pins, 2,655 hold buffers, and the clock, scan-enab
 buffers. Its hold buffers doubled when the barred slow sizes left the repair (run r25).
 
 The top comes to five times its estimate. Its logic and flops are 37,000, 2.5 times the estimate,
-because it holds 12,141 flops where we counted the head cache's 2,000 and little else: the
-queues' slots, the ingress trackers, the write stage of 1,100 flops for the far banks and the
-egress registers are all at the top. Layout then adds 37,600 cells. Most of them serve the
-top-level wires: 16,530 setup buffers and 7,647 repeaters carry the 512-bit buses over up to
-600 um and round the notch. The 7,676 hold buffers pad the ports and the scan hops between leaf
-clusters, and the scan-enable tree takes 1,382. Cells that serve no function were looked for
-(run r41, and again on the layouts of r44): no cell drives nothing, and after hold repair stopped
-padding ends that already met (run r26) 45 buffers stand in series beside another and 17 hold
-chains start beside another on 17 nets. In 39 of the 45 pairs a buffer feeds a larger one, 33 of
-them within a micron (such as a BUFx3 into a BUFx12f), as repair builds a stronger driver in front
-of a long wire. They and the 17 chains are candidates, not proven idle, and they stay until a
-routed trial without them keeps timing, which has not been run. We neither pad the design nor cut
-its function to reach the planned figure, so the planned size of this block is the table above.
+because it holds 12,141 flops where we counted the head cache's 2,000 and little else: the queues'
+slots, the ingress trackers, the write stage of 1,100 flops for the far banks and the egress
+registers are all at the top. Layout then adds 37,700 cells. Most of them serve the top-level wires:
+16,499 setup buffers and 7,643 repeaters carry the 512-bit buses over up to 600 um and round the
+notch. The 7,816 hold buffers pad the ports and the scan hops between leaf clusters, and the scan-
+enable tree takes 1,382. Cells that serve no function were looked for (runs r41 and r47), and no
+cell drives nothing. Repair also left buffers in series, a buffer whose only load is another buffer
+within 5 um, and hold chains that open side by side on one net, 45 and 17 of them in release r44.
+The top's ECO now takes them out (flow/dbm_top/series_cleanup.tcl) before its repair and again after
+it, and one hold chain that its last round adds is left. We neither pad the design nor cut its
+function to reach the planned figure, so the planned size of this block is the table above.
 
 
 Targets
