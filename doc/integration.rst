@@ -9,10 +9,10 @@ it a few things that the ports alone cannot enforce, and they are collected here
 rule is in the Deming-BM Interface Specification.
 
 Figures that come from the layout (slack, insertion, IR drop, slew) are those of the release run
-r44, its routed bank and its routed top after the ECO, and they carry their run. The bank of r44 is
-built from the same files as those of runs r26e and r30 and gives the same layout, so a figure of
-the bank measured on one of those runs is given with that run. The figures are refreshed from the
-same make targets whenever the layouts change.
+r47, its routed bank and its routed top after the ECO, and they carry their run. The bank of r47 is
+built from the same files as those of runs r26e, r30 and r44 and gives the same layout, and so does
+the top of r44 up to its ECO, so a figure measured on one of those runs is given with that run. The
+figures are refreshed from the same make targets whenever the layouts change.
 
 
 What the chip must provide
@@ -78,7 +78,7 @@ descriptor SRAMs lies above the north strip in the west leg.
 
    The outline with the notch, the four banks, and each group of pins where it lies. Drawn by
    ``make doc-outline`` (flow/outline_figure.py) from the hand-off LEF and the routed DEF of
-   run r44.
+   run r47.
 
 .. list-table::
    :header-rows: 1
@@ -134,7 +134,7 @@ with this insertion.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - ``clk``, flat over the top and the four banks (run r44)
+   * - ``clk``, flat over the top and the four banks (run r47)
      - SS
      - FF
      - Limit
@@ -147,8 +147,8 @@ with this insertion.
      - 68.9 ps
      - 100 ps
    * - the top's own 12,092 pins
-     - 401.7 to 463.5 ps
-     - 252.3 to 304.1 ps
+     - 401.8 to 463.5 ps
+     - 252.2 to 304.1 ps
      -
    * - each bank's 4,782 pins, spread
      - 77.5 ps
@@ -159,8 +159,8 @@ with this insertion.
      - 235.2, 240.8, 240.4 and 238.5 ps
      -
    * - reference arrival of the port budgets, early and late
-     - 380.8 and 438.1 ps
-     - 235.4 and 268.7 ps
+     - 381.1 and 437.9 ps
+     - 235.3 and 268.7 ps
      -
    * - clock tree path of the top's Liberty model, early and late (0 to 313 ps slew at the pin)
      - 338 to 368 and 435 to 465 ps
@@ -172,9 +172,10 @@ evens out the four bank clock pins twice. On its global routes (``flow/dbm_top/b
 bank reached more than 8 ps before the latest gets clock buffers in front of its pin. On the routed
 top (``flow/dbm_top/bank_clocks_routed.tcl``), once before the ECO and once after it, each pin is
 aimed at the middle of the top's registers less the middle of the bank's own latency, which comes
-from the bank's final report, and a bank is delayed only as far as its paths' slack allows. In r44
-the router had left the four pins 54.8 ps apart and the step brought them within 14.5 ps. The latest
-sink is 114.6 ps inside the 595 ps, and flat timing includes the skew and passes (Port budgets).
+from the bank's final report, and a bank is delayed only as far as its paths' slack allows. In r47,
+as in r44, the router had left the four pins 54.8 ps apart and the step brought them within 14.5 ps.
+The latest sink is 114.6 ps inside the 595 ps, and flat timing includes the skew and passes (Port
+budgets).
 
 The chip's tree ends at the single ``clk`` pin, so it cannot add to the skew among the block's own
 sinks, and the 92.2 ps stays as it is wherever the block is placed. The figures above take the pin
@@ -190,7 +191,7 @@ arrival above, not from the ``clk`` pin. A chip register that talks to a port mu
 clocked about that much after the ``clk`` pin, which is what a tree that balances the block's
 Liberty clock tree path to the chip's other sinks gives. Any skew left between that register and
 the block's reference comes out of the clock uncertainty, and beyond it out of the budget. The
-reference arrival of ``hclk`` is 88.7 and 101.1 ps at SS, early and late (run r44).
+reference arrival of ``hclk`` is 88.7 and 101.1 ps at SS, early and late (run r47).
 
 
 Resets
@@ -279,9 +280,9 @@ and every output into 2 fF, as the sign-off configuration of the top sets them.
      - reset synchronizers
 
 In mode ``shift`` every port keeps 2.0 ns each way on its clock. Flat timing with the extracted
-parasitics of both levels (run r44) has +4.9 ps of setup at SS and +7.6 ps of hold at FF in mode
+parasitics of both levels (run r47) has +10.8 ps of setup at SS and +7.6 ps of hold at FF in mode
 ``func``, and +175.5 ps and +7.6 ps in ``shift``. The link loop between the issue registers and the
-banks keeps +271.6 ps of setup on the read command and +36.4 ps on the link back at SS.
+banks keeps +271.7 ps of setup on the read command and +36.5 ps on the link back at SS.
 
 Bank port budgets
 -----------------
@@ -289,9 +290,9 @@ Bank port budgets
 The bank partition carries one set of port budgets, which must hold in all four placements (the
 windows stand in the bank's sign-off configuration). ``make budgets`` times the top at each bank,
 once with the bank's Liberty view and once flat, and sets what the top takes on each side of the
-bank's pins against those windows. On the layouts of release r44, 25 of its 56 rows break the
+bank's pins against those windows. On the layouts of release r47, 25 of its 56 rows break the
 budget, so the check fails and stays on the sign-off's list of misses. The read commands hold
-setup at banks 0 to 2 with +36.6 to +76.8 ps, because their issue registers stand over the banks'
+setup at banks 0 to 2 with +36.4 to +76.6 ps, because their issue registers stand over the banks'
 command pins. The rows that break are these (flat margins, which the bank's view matches within
 18 ps):
 
@@ -308,12 +309,12 @@ command pins. The rows that break are these (flat margins, which the bank's view
      - 25 to 350 ps
      - setup, SS
      - 0, 1, 2, 3
-     - -96.3 to -277.8
+     - -96.3 to -277.9
    * - write buses and link writes, in
      - 25 to 350 ps
      - hold, FF
      - 0
-     - -12.9
+     - -13.0
    * - read commands, reset and trim codepoint, in
      - 25 to 300 ps
      - setup, SS
@@ -323,37 +324,37 @@ command pins. The rows that break are these (flat margins, which the bank's view
      - 25 to 300 ps
      - hold, FF
      - 1, 2
-     - -0.3 (bank 1, with the view only), -1.4
+     - -0.3 (bank 1, with the view only), -1.3
    * - returned link (``rd_link*``), out
      - 0 to 550 ps
      - setup, SS
      - 0, 3
-     - -50.7 to -70.8
+     - -50.9 to -70.8
    * - read data (``rd_data*``), out
      - 0 to 450 ps
      - setup, SS
      - 0, 3
-     - -119.9 to -122.4
+     - -120.0 to -122.3
    * - status (``wr_done*``, ``wb_free*``, ``rd_block``, ``lk_done*``, ``alloc_*``), out
      - 0 to 500 ps
      - setup, SS
      - 0, 1, 2, 3
-     - -36.4 to -102.6
+     - -36.3 to -102.6
    * - status, out
      - 0 to 500 ps
      - hold, FF
      - 2
-     - -1.4
+     - -1.2
    * - scan (``scan_in*``), in, mode ``func``
      - 0 to 300 ps
      - setup, SS
      - 0, 1, 2, 3
-     - -135.1 to -205.7
+     - -135.1 to -205.5
    * - scan (``scan_out*``), out, mode ``func``
      - 0 to 300 ps
      - setup, SS
      - 0, 1, 2, 3
-     - -159.8 to -186.4
+     - -159.8 to -186.2
 
 A broken row is not a failing path, because flat timing of the same paths passes. It means that
 the top uses more of the cycle at that bank than the window leaves it, and the bank's inside makes
@@ -472,7 +473,7 @@ Test
 chains shift whatever the reset pins do. Each bank holds 8 chain segments of 596 or 597 flops, and
 the top's 8 ``clk`` chains run through its own flops and the four banks in turn. Every scan flop is
 ``SDFH``, whose output is inverted, so a chain gives its pattern back inverted or not, as listed.
-The lengths below come from the scan shift run on the final netlists of run r44 (``make
+The lengths below come from the scan shift run on the final netlists of run r47 (``make
 scan-shift`` on that run's build), which traces every chain and then shifts a pattern through it.
 
 .. list-table::
@@ -511,11 +512,11 @@ scan-shift`` on that run's build), which traces every chain and then shifts a pa
 
 ``scan_en`` enters on the north edge and reaches every scan flop and clock gate of the top and the
 ``scan_en`` pin of each bank, which buffers its own, 12,360 loads in all. It does so through a
-planned tree of 1,381 buffers (run r44), which ``flow/scan_enable_tree.tcl`` builds after detailed
+planned tree of 1,381 buffers (run r47), which ``flow/scan_enable_tree.tcl`` builds after detailed
 placement and holds against later repair. The tree splits the loads north and south of the middle
 of the banks' row, then in halves down to leaves of at most 24 loads within 40 um, and a load more
 than 60 um from its driver gets a repeater half way. The top's sign-off electrical check, slew
-included, passes at SS, TT and FF in both modes on this layout (release run r44).
+included, passes at SS, TT and FF in both modes on this layout (release run r47).
 Both modes hold ``scan_en`` and ``test_mode`` constant, so the tester must set them before the first
 shift edge and keep them for the whole shift.
 
@@ -546,7 +547,7 @@ block shares it out between its two levels, counted from the bumps.
    * - bumps to bank pins and top cells
      - 2.0%
      - 14 mV
-     - VDD 1.65%, VSS 1.78% (sign-off, release run r44), with the bank grids that add M7
+     - VDD 1.65%, VSS 1.78% (sign-off, release runs r44 and r47), with the bank grids that add M7
        straps beside each bank's middle
    * - inside each bank
      - 1.0%
@@ -573,15 +574,15 @@ block shares it out between its two levels, counted from the bumps.
      - 8
      - 16 mW
 
-The SRAM macros alone draw 86 mW. Each bank draws 45.6 mW in all in its own sign-off run (r30),
-with the sustained workload's activity, and the top with its four banks 316 mW, of which about
-134 mW are the top's own cells and descriptor SRAMs. The sign-off command runs power and static IR
-on the top in every sign-off run, with each net's activity from the workload. In the release run
-r44 both rails keep within the top's 2.0%: VDD 1.65% and VSS 1.78%. Each bank's current enters at
-its supply pins, which the analysis joins at the middle of the bank's M6 straps, so each bank has
-a grid of its own on M7 that repeats the core's straps over it and adds pairs beside its middle
-(run r42); before them the drop at the banks' pins was 2.26% and 2.08% (release run r30). The
-two levels' drops add to 2.40% on VDD and 2.51% on VSS against the specification's 3% per rail.
+The SRAM macros alone draw 86 mW. Each bank draws 45.6 mW in all in its own sign-off run (r30), with
+the sustained workload's activity, and the top with its four banks 316 mW, of which about 134 mW are
+the top's own cells and descriptor SRAMs. The sign-off command runs power and static IR on the top
+in every sign-off run, with each net's activity from the workload. In the release run r44 and again
+in r47 both rails keep within the top's 2.0%: VDD 1.65% and VSS 1.78%. Each bank's current enters at
+its supply pins, which the analysis joins at the middle of the bank's M6 straps, so each bank has a
+grid of its own on M7 that repeats the core's straps over it and adds pairs beside its middle (run
+r42); before them the drop at the banks' pins was 2.26% and 2.08% (release run r30). The two levels'
+drops add to 2.40% on VDD and 2.51% on VSS against the specification's 3% per rail.
 
 Keep-outs
 =========
@@ -675,7 +676,7 @@ each group. The bank's model stands at its four placements in the routed top wit
 parasitics, and the top's model stands alone with its ports driven and loaded as in the table of
 Port budgets. Because the top's budgets count from the reference arrival inside the block, the
 top's model is timed from its clock pin and moved by the reference arrivals of flat timing. Both
-levels are those of run r44, and the table comes from ``make views`` on that run's build. A
+levels are those of run r47, and the table comes from ``make views`` on that run's build. A
 positive difference is a model more optimistic than flat timing.
 
 .. list-table::
@@ -694,11 +695,11 @@ positive difference is a model more optimistic than flat timing.
    * - bank
      - write buses and link writes
      - in
-     - 11.1
-     - 11.9
-     - +0.8
-     - 18.8
-     - 18.0
+     - 10.8
+     - 11.5
+     - +0.7
+     - 18.9
+     - 18.1
      - -0.8
    * - bank
      - read commands
@@ -706,9 +707,9 @@ positive difference is a model more optimistic than flat timing.
      - 53.4
      - 54.2
      - +0.8
-     - 30.5
-     - 29.7
-     - -0.8
+     - 30.6
+     - 29.9
+     - -0.7
    * - bank
      - reset and configuration
      - in
@@ -716,22 +717,22 @@ positive difference is a model more optimistic than flat timing.
      - 156.6
      - -0.5
      - 53.7
-     - 52.9
-     - -0.8
+     - 53.0
+     - -0.7
    * - bank
      - returned link (estimate)
      - out
-     - 36.4
+     - 36.5
      - 35.1
-     - -1.3
+     - -1.4
      - 33.6
      - 32.9
      - -0.7
    * - bank
      - read data
      - out
-     - 71.0
-     - 69.5
+     - 70.7
+     - 69.2
      - -1.5
      - 37.6
      - 38.2
@@ -742,69 +743,69 @@ positive difference is a model more optimistic than flat timing.
      - 17.5
      - 16.2
      - -1.3
-     - 39.1
-     - 39.8
-     - +0.7
+     - 39.4
+     - 40.0
+     - +0.6
    * - top
      - ingress data
      - in
-     - 4.9
-     - 1.0
-     - -3.9
-     - 18.1
-     - 23.3
-     - +5.2
+     - 23.9
+     - 20.1
+     - -3.8
+     - 18.2
+     - 23.6
+     - +5.4
    * - top
      - ingress credits
      - out
-     - 68.9
-     - 56.8
-     - -12.1
-     - 151.9
+     - 68.8
+     - 57.1
+     - -11.7
+     - 151.8
      - 126.8
-     - -25.1
+     - -25.0
    * - top
      - egress
      - out
-     - 77.4
-     - 65.6
-     - -11.8
-     - 19.2
-     - 9.7
+     - 63.2
+     - 51.5
+     - -11.7
+     - 21.6
+     - 12.1
      - -9.5
    * - top
      - scheduler requests
      - in
      - 104.8
-     - 100.9
-     - -3.9
+     - 101.1
+     - -3.7
      - 30.8
-     - 35.8
-     - +5.0
+     - 35.7
+     - +4.9
    * - top
      - scheduler answers and queue status
      - out
      - 181.2
-     - 169.3
-     - -11.9
+     - 169.6
+     - -11.6
      - 34.1
      - 6.1
      - -28.0
    * - top
      - PFC pause
      - in
-     - 63.9
-     - 59.8
-     - -4.1
+     - 64.0
+     - 60.0
+     - -4.0
      - 30.8
-     - 35.9
-     - +5.1
+     - 35.8
+     - +5.0
    * - top
      - PFC XOFF
      - out
-     - 96.8
-     - 76.2
-     - -20.6
+     - 96.7
+     - 76.5
+     - -20.2
      - 60.6
      - 51.2
      - -9.4
@@ -833,7 +834,7 @@ they stand. The returned link's path at both corners is the link loop into and o
 store SRAM, whose view is typical only, so that row is an estimate. The top's model errs on the
 safe side at most groups, by up to 28.0 ps at the scheduler answers at FF. A model cannot know the
 clock path that its own registers share with the chip's reference, so it gives up the credit that
-flat timing takes for it. Four groups of the top's model are optimistic in r44: hold of the ingress
-data, scheduler requests and PFC pause inputs at FF by 5.0 to 5.2 ps, and setup of the AHB inputs
+flat timing takes for it. Four groups of the top's model are optimistic in r47: hold of the ingress
+data, scheduler requests and PFC pause inputs at FF by 4.9 to 5.4 ps, and setup of the AHB inputs
 at SS by 0.9 ps. A chip that times its port paths on the model must keep that much more margin on
 those inputs.
