@@ -14,58 +14,59 @@ hardened bank partition `dbm_bank`, 28 SRAM macros in all. The specification is
 banks across the middle, the write stage in the north strip over the middle channel, the core band
 with the descriptor SRAMs in the west leg](doc/images/dbm_top_routed.png)
 
-The routed top after its ECO in the release run r44. The routed bank is in
+The routed top after its ECO in the release run r47. The routed bank is in
 [doc/images/dbm_bank_routed.png](doc/images/dbm_bank_routed.png).
 
 ## Status
 
-**Both levels signed off; one project check open.** The release run r44 is `make signoff` from
-a clean clone of commit 149090d: both levels built to GDS, the whole sign-off of each, flat timing
+**Both levels signed off; one project check open.** The release run r47 is `make signoff` from
+a clean clone of commit bb0e9f4: both levels built to GDS, the whole sign-off of each, flat timing
 and the project's checks. The bank and the top each end `SIGNOFF PASS`. The top's static drop is
 within its 2.0% on both rails since the bank grids of run r42 (VDD 1.65%, VSS 1.78%). Flat across
-both levels setup, hold, the link loop and the clock targets pass (setup +4.9 ps, skew 92.2 ps),
-after the routed evening-out of the bank clock pins was aimed at the top's registers (run r44).
-The one check that fails is the project's own `budgets`: the bank's budgets do not hold in all
-four placements (25 of 56 rows, worst -277.8 ps), after six attempts (runs r40, r45 and r46),
-and the row stays in [signoff/pending](signoff/pending). `make signoff` therefore ends with
+both levels setup, hold, the link loop and the clock targets pass (setup +10.8 ps, skew 92.2 ps).
+The top's ECO takes out the buffers in series and the side-by-side hold chains that repair leaves
+(run r47). The one check that fails is the project's own `budgets`: the bank's budgets do not hold
+in all four placements (25 of 56 rows, worst -277.9 ps), after six attempts (runs r40, r45 and
+r46), and the row stays in [signoff/pending](signoff/pending). `make signoff` therefore ends with
 `signoff: failed: budgets`. Run r46 rewrote the windows twice, and the bank closes on both sets,
 but neither top built on a new bank closed: one did not route in the south strip's middle, where
-both egress ports' muxes gather, and the other missed setup by 55.2 ps. The figures below come from commit 149090d (run r44); the commits
-after it add the bank's budget views, off by default (run r45), and records and documents. Every
-run is in [runs/runs.rst](runs/runs.rst).
+both egress ports' muxes gather, and the other missed setup by 55.2 ps. The figures below come
+from commit bb0e9f4 (run r47) unless a row names an earlier run; the commits after it add only
+records and documents. Every run is in [runs/runs.rst](runs/runs.rst).
 
 | Target (specification) | Limit | Bank `dbm_bank` | Top `dbm_top` | Run |
 |---|---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 25 ps | 0 ps slack at 0.833 ns | +27.4 ps (sign-off) | +19.3 ps (sign-off); flat +4.9 ps | r44 |
-| Hold at FF, 8 ps | 0 ps slack | +7.1 ps (sign-off) | +9.4 ps (sign-off); flat +7.6 ps | r44 |
-| Shift mode, flat, setup / hold | 0 ps slack at 10 ns | | +175.5 ps / +7.6 ps | r44 |
-| Link loop, flat, read command / link back | 0 ps slack | | +271.6 ps / +36.4 ps | r44 |
+| Setup at SS 0.63 V 100 C, 5% OCV, 25 ps | 0 ps slack at 0.833 ns | +27.4 ps (sign-off) | +18.0 ps (sign-off); flat +10.8 ps | r47 |
+| Hold at FF, 8 ps | 0 ps slack | +7.1 ps (sign-off) | +9.4 ps (sign-off); flat +7.6 ps | r47 |
+| Shift mode, flat, setup / hold | 0 ps slack at 10 ns | | +175.5 ps / +7.6 ps | r47 |
+| Link loop, flat, read command / link back | 0 ps slack | | +271.7 ps / +36.5 ps | r47 |
 | Sustained workload, writes per cycle | 1.96 | | 1.960 (reads 1.958) | r30 |
 | Random destinations, writes per cycle | stated, not a target | | 1.960 (reads 1.894) | r30 |
 | Dequeue latency without bank conflict | 8 cycles | | 7 cycles, assertion in the bench | r30 |
 | Bench runs with seeds 1 to 8 | every run passes | | 88 of 88 | r31 |
-| Cells as placed (Design Specification, Sizing) | planned 23,000 a bank, 15,000 top | 19,606 | 74,608 (153,032 flat) | r44 |
+| Cells as placed (Design Specification, Sizing) | planned 23,000 a bank, 15,000 top | 19,606 | 74,713 (153,137 flat) | r47 |
 | Partition utilization | 53% | 51.0% | | r30 |
 | Outline (locked goal) | bank 17,940 um2, top 165,130 um2 | 17,935 um2 (133.92 um square) | 165,120 um2 (597.24 x 276.48 um bounding box of the L) | r30 |
 | Top channels | 12 um | | 11.86 to 11.90 um | r30 |
 | Routing layers | bank M6, top M7, power M8-M9 | M6 | M7, mesh M8-M9 | r30 |
-| SLVT share of cells | 35% | 6.1% | 14.2% (flat 10.1%) | r44 |
-| Hold buffers, share of cell area | 10% | 6.20% | 5.94% (flat 6.08%) | r44 |
-| Clock insertion, flat | 595 ps | | 388.2 to 480.4 ps | r44 |
-| Clock skew, flat over top and banks | 100 ps | | 92.2 ps | r44 |
+| SLVT share of cells | 35% | 6.1% | 14.1% (flat 10.0%) | r47 |
+| Hold buffers, share of cell area | 10% | 6.20% | 6.05% (flat 6.13%) | r47 |
+| Clock insertion, flat | 595 ps | | 388.2 to 480.4 ps | r47 |
+| Clock skew, flat over top and banks | 100 ps | | 92.2 ps | r47 |
 | Slew at SS, TT and FF | 0.32 ns | 0 pins over | 0 pins over (worst 0.263 ns at SS) | r30 |
-| Static IR drop (1.0% bank, 2.0% top) | 3% per rail | VDD 0.745%, VSS 0.728% (sign-off) | VDD 1.65%, VSS 1.78% (sign-off) | r44 |
-| Power, sustained workload at TT | | 45.6 mW | 316.5 mW with its four banks | r44 |
-| Mutants caught (all / control) | 85% / 70% | 100% / 100% (at a release: 93.3% / 95.0%) | 90.0% / 100% | r44 |
+| Static IR drop (1.0% bank, 2.0% top) | 3% per rail | VDD 0.745%, VSS 0.728% (sign-off) | VDD 1.65%, VSS 1.78% (sign-off) | r47 |
+| Power, sustained workload at TT | | 45.6 mW | 316.4 mW with its four banks | r47 |
+| Mutants caught (all / control) | 85% / 70% | 100% / 100% (at a release: 93.3% / 95.0%) | 90.0% / 100% | r47 |
 | Coverage by the bench (lines / branches) | 90% / 90% | 100% / 100% (at a release: 100% / 100%) | 99.4% / 98.6% | r30 |
-| Bank budgets in all four placements | every group holds | 25 of 56 rows break, worst -277.8 ps (**miss**) | | r44 |
+| Bank budgets in all four placements | every group holds | 25 of 56 rows break, worst -277.9 ps (**miss**) | | r47 |
 
 Closed: the specification, the interface, the review table with the review of the write stage,
 the protocol models, the reference and throughput models, the RTL of every unit, the bench with
 all eleven runs and seeds 1 to 8, the write-buffer depth (6), both levels routed to GDS with 0
 router faults, the bank's whole sign-off, the top's ECO stage, the planned scan-enable tree and the
 slew limit, hold repair that pads only misses (hold buffers from 9.55% to 8.61% of the top's cell
-area), the dont-use list in every stage with its check, the sign-off command's power and IR checks
+area), the dont-use list in every stage with its check, the buffers in series and side-by-side hold
+chains that repair leaves, taken out in the ECO, the sign-off command's power and IR checks
 at both levels, flat timing in both modes with the clock report and its targets, the scan shift
 simulation through every chain, the four-state reset run, the hand-off views (`make views`), and
 coverage and mutants in CI.
@@ -86,8 +87,8 @@ top's bench alone, whose eleven runs catch 28 of 30 and 19 of 20 (run r28); the 
 in the write buffer's slot reservation, are caught only by the bank's own bench. The release
 run's top was signed off with the bench before its step of pops that meet an append (19 of 20
 control mutants); that step catches the fourth (run r32). The top's Liberty model is optimistic
-by 5.0 to 5.2 ps on the hold of the ingress data, scheduler request and PFC pause inputs at FF
-(r44, [integration notes](doc/integration.rst), Model accuracy). The south strip's middle, where
+by 4.9 to 5.4 ps on the hold of the ingress data, scheduler request and PFC pause inputs at FF
+(r47, [integration notes](doc/integration.rst), Model accuracy). The south strip's middle, where
 both egress ports' muxes and registers gather, is at the edge of what the router takes: a top
 built on another bank left 97 opens there (run r46). A clock gate that the clock tree step moves
 keeps its scan-enable leaf, which in one trial of r46 was 112 um away (593 ps of slew after the
@@ -102,7 +103,7 @@ integration with the views that `make views` builds from a clean checkout, as th
 [integration notes](doc/integration.rst) describe. It is not signed off: the top misses its static
 IR drop at the banks' pins, and the bank's budgets do not hold in all four placements. Both are
 in [signoff/pending](signoff/pending) with their figures, causes and next steps. Since then the
-release run r44 signs off both levels; the budgets remain open.
+release runs r44 and r47 sign off both levels; the budgets remain open.
 
 ## RTL freeze
 
