@@ -1,5 +1,5 @@
 r46: the bank's budgets rewritten from the top's crossings, and the top's hold padded at the banks
-================================================================================================
+==================================================================================================
 
 Release r44 signs off both levels, but 25 of the 56 budget rows break: the top delivers the write
 buses to the far banks up to 278 ps after their window, and four hold rows miss by up to 12.9 ps.
