@@ -74,26 +74,24 @@ coverage and mutants in CI.
 Open: the bank's budgets in its four placements, and
 whatever else [signoff/pending](signoff/pending) lists.
 
-Known weaknesses: three mutants survive at the top (run r32), and none can be seen at the ports
-as the Interface Specification gives them. The room compare of bank 3 (`dbm_steer.sv:178`, bit 1
-of the index reach stuck at 1 in `gap1_rich`) differs only when bank 3 has eight or more free
-cells, two or three queued indices and at least two more empty buffer entries than queued
-indices, a state that never occurs once the banks are primed. The link store written on the
-falling edge (`dbm_rf_64x64.sv:13`) stores the same word half a cycle early, because its enable,
-address, data and mask all come from registers, and the word is never read in that cycle. A pair
-term of bank 0's free-index search (`dbm_bank_alloc.sv:55`) gives another free index or the same
-one a cycle later, which the specification leaves free. At a release the bank's mutants count the
-top's bench alone, whose eleven runs catch 28 of 30 and 19 of 20 (run r28); the three they miss,
-in the write buffer's slot reservation, are caught only by the bank's own bench. The release
-run's top was signed off with the bench before its step of pops that meet an append (19 of 20
-control mutants); that step catches the fourth (run r32). The top's Liberty model is optimistic
-by 4.9 to 5.4 ps on the hold of the ingress data, scheduler request and PFC pause inputs at FF
-(r47, [integration notes](doc/integration.rst), Model accuracy). The south strip's middle, where
-both egress ports' muxes and registers gather, is at the edge of what the router takes: a top
-built on another bank left 97 opens there (run r46). A clock gate that the clock tree step moves
-keeps its scan-enable leaf, which in one trial of r46 was 112 um away (593 ps of slew after the
-ECO); in r44 no gate moved that far. The assertion gating on a reset of two cycles is written out
-in each module that has assertions.
+Known weaknesses: three mutants survive at the top (run r32), and none can be seen at the ports as
+the Interface Specification gives them. The room compare of bank 3 (`dbm_steer.sv:178`, bit 1 of the
+index reach stuck at 1 in `gap1_rich`) differs only when bank 3 has eight or more free cells, two or
+three queued indices and at least two more empty buffer entries than queued indices, a state that
+never occurs once the banks are primed. The link store written on the falling edge
+(`dbm_rf_64x64.sv:13`) stores the same word half a cycle early, because its enable, address, data
+and mask all come from registers, and the word is never read in that cycle. A pair term of bank 0's
+free-index search (`dbm_bank_alloc.sv:55`) gives another free index or the same one a cycle later,
+which the specification leaves free. At a release the bank's mutants count the top's bench alone,
+whose eleven runs catch 28 of 30 and 19 of 20 (run r28); the three they miss, in the write buffer's
+slot reservation, are caught only by the bank's own bench. The top's Liberty model is optimistic by
+4.9 to 5.4 ps on the hold of the ingress data, scheduler request and PFC pause inputs at FF (r47,
+[integration notes](doc/integration.rst), Model accuracy). The south strip's middle, where both
+egress ports' muxes and registers gather, is at the edge of what the router takes: a top built on
+another bank left 97 opens there (run r46). A clock gate that the clock tree step moves keeps its
+scan-enable leaf, which in one trial of r46 was 112 um away (593 ps of slew after the ECO); in r44
+and r47 no gate moved that far. The assertion gating on a reset of two cycles is written out in each
+module that has assertions.
 
 ## Release 1.0
 
