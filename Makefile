@@ -273,7 +273,7 @@ bank-equivalence: build/dbm_bank/equivalence/verdict.txt
 # flow's final report, extraction and GDS merge then run on the repaired database.
 ECO_RESULTS = build/dbm_top/results/asap7/dbm_top/eco
 ECO_FILES = tools/eco.mk $(ECO_SCRIPT) $(call FINAL_FILES,dbm_top) flow/dbm_top/bank_clocks_routed.tcl \
-  flow/dbm_top/series_cleanup.tcl flow/net_loads.tcl \
+  flow/dbm_top/series_cleanup.tcl flow/buffer_rules.tcl \
   flow/dbm_top/bank_clock_figures.tcl $(BANK_INSIDE_REPORT)
 
 # The banks' clock pins are evened out again on the routed top's extracted wires, where the global

@@ -18,7 +18,7 @@ proc is_repeater {master} {
   regexp {^(BUF|HB|INV|CKINV)} [$master getName]
 }
 
-source [file join [file dirname [info script]] net_loads.tcl]
+source [file join [file dirname [info script]] buffer_rules.tcl]
 
 # the cells that a net's buffers, inverters and clock gates fan out to, from a set of ports
 proc tree_cells {port_names gate_output} {
@@ -196,57 +196,32 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Buffers in series: a buffer whose output net has no port and one load, another buffer within
-# reach. Two such buffers side by side do the work of one. Hold buffers are left out, since their
-# chains are their delay, as are the clock and scan-enable trees.
-set reach [expr {[info exists ::env(CENSUS_REACH_UM)] ? $::env(CENSUS_REACH_UM) : 5.0}]
-set series {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $kind_of $name]} {
-    continue
-  }
-  set kind [dict get $kind_of $name]
-  if {$kind ni {port_buffers setup_buffers design_buffers logic} || ![string match BUF* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set net [[$inst findITerm Y] getNet]
-  if {$net eq "NULL" || [llength [$net getBTerms]]} {
-    continue
-  }
-  set loads [loads_of $net]
-  if {[llength $loads] != 1} {
-    continue
-  }
-  set next [[lindex $loads 0] getInst]
-  set next_name [$next getName]
-  if {![dict exists $kind_of $next_name] || [dict get $kind_of $next_name] ni {port_buffers setup_buffers design_buffers logic} \
-        || ![string match BUF* [[$next getMaster] getName]]} {
-    continue
-  }
-  lassign [$inst getLocation] x0 y0
-  lassign [$next getLocation] x1 y1
-  set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / $unit}]
-  if {$distance <= $reach} {
-    dict lappend series [dict get $kind_of $next_name] $next_name
-  }
-}
-
-# Hold chains that start side by side on one net: every chain after the first on a net repeats the
-# first chain's opening buffer.
-set parallel 0
-set parallel_nets 0
-foreach net [$block getNets] {
-  set starts 0
-  foreach iterm [loads_of $net] {
-    if {[regexp {^hold[0-9]+$} [[$iterm getInst] getName]]} {
-      incr starts
+# Buffers in series, and hold chains side by side. Hold buffers are left out of the first, since
+# their chains are their delay, as are the clock and scan-enable trees.
+proc census_kinds_accept {first second} {
+  global kind_of
+  foreach inst [list $first $second] {
+    set name [$inst getName]
+    if {![dict exists $kind_of $name] || [dict get $kind_of $name] ni {port_buffers setup_buffers design_buffers logic}} {
+      return 0
     }
   }
-  if {$starts > 1} {
-    incr parallel [expr {$starts - 1}]
-    incr parallel_nets
-  }
+  return 1
+}
+if {[info exists ::env(CENSUS_REACH_UM)]} {
+  set series_reach_um $::env(CENSUS_REACH_UM)
+}
+set reach $series_reach_um
+set series {}
+foreach pair [series_pairs census_kinds_accept] {
+  set next_name [lindex $pair 1]
+  dict lappend series [dict get $kind_of $next_name] $next_name
+}
+set parallel 0
+set parallel_nets 0
+foreach group [side_by_side_holds] {
+  incr parallel [expr {[llength [lindex $group 1]] - 1}]
+  incr parallel_nets
 }
 
 lappend lines "" "$level: cells that serve no function"

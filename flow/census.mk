@@ -10,7 +10,7 @@ census_db_dbm_top = $(ECO_RESULTS)/6_final.odb
 census = CENSUS_DB=$(census_db_$(1)) CENSUS_REPORT=build/census/$(1).txt \
   $(call layout_script,flow/cell_census.tcl) > build/census/$(1).log 2>&1 || { tail -5 build/census/$(1).log; exit 1; }
 
-cell-census: flow/cell_census.tcl
+cell-census: flow/cell_census.tcl flow/buffer_rules.tcl
 	@mkdir -p build/census
 	@$(call census,dbm_bank)
 	@$(call census,dbm_top)

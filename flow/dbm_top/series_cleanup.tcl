@@ -6,13 +6,21 @@
 # repair and router take them up again.
 
 set block [ord::get_db_block]
-set unit [expr {double([$block getDbUnitsPerMicron])}]
-set reach 5.0
 
-source [file join [file dirname [info script]] .. net_loads.tcl]
+source [file join [file dirname [info script]] .. buffer_rules.tcl]
 
 proc held_cell {name} {
   regexp {^(hold|clkbuf|clkload|scan_enable|u_bank)} $name
+}
+
+# Only buffers outside the trees and hold chains, on nets that are free to change, and never the
+# last buffer in front of a port.
+proc cleanup_accept {first second} {
+  if {[held_cell [$first getName]] || [held_cell [$second getName]] || [[[$first findITerm Y] getNet] isDoNotTouch]} {
+    return 0
+  }
+  set output [[$second findITerm Y] getNet]
+  expr {$output ne "NULL" && ![llength [$output getBTerms]] && ![$output isDoNotTouch]}
 }
 
 # Moves every load of one net onto another, and takes the first net's wires away.
@@ -30,36 +38,9 @@ proc series_merge {from to} {
 }
 
 # buffers in series, found first and then taken out
-set pairs {}
-foreach inst [$block getInsts] {
-  if {![string match BUF* [[$inst getMaster] getName]] || [held_cell [$inst getName]]} {
-    continue
-  }
-  set net [[$inst findITerm Y] getNet]
-  if {$net eq "NULL" || [llength [$net getBTerms]] || [$net isDoNotTouch]} {
-    continue
-  }
-  set loads [loads_of $net]
-  if {[llength $loads] != 1} {
-    continue
-  }
-  set next [[lindex $loads 0] getInst]
-  if {![string match BUF* [[$next getMaster] getName]] || [held_cell [$next getName]]} {
-    continue
-  }
-  set output [[$next findITerm Y] getNet]
-  if {$output eq "NULL" || [llength [$output getBTerms]] || [$output isDoNotTouch]} {
-    continue
-  }
-  lassign [$inst getLocation] x0 y0
-  lassign [$next getLocation] x1 y1
-  if {(abs($x1 - $x0) + abs($y1 - $y0)) / $unit <= $reach} {
-    lappend pairs [list [$inst getName] [$next getName]]
-  }
-}
 set removed 0
 set gone {}
-foreach pair $pairs {
+foreach pair [series_pairs cleanup_accept] {
   lassign $pair first second
   if {[dict exists $gone $first] || [dict exists $gone $second]} {
     continue
@@ -77,20 +58,8 @@ foreach pair $pairs {
 }
 
 # hold chains side by side, found first and then joined
-set groups {}
-foreach net [$block getNets] {
-  set openers {}
-  foreach iterm [loads_of $net] {
-    if {[regexp {^hold[0-9]+$} [[$iterm getInst] getName]]} {
-      lappend openers [[$iterm getInst] getName]
-    }
-  }
-  if {[llength $openers] > 1} {
-    lappend groups [list [$net getName] $openers]
-  }
-}
 set merged 0
-foreach group $groups {
+foreach group [side_by_side_holds] {
   lassign $group net_name openers
   set first [[[$block findInst [lindex $openers 0]] findITerm Y] getNet]
   foreach name [lrange $openers 1 end] {
