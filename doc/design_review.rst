@@ -124,8 +124,8 @@ not exist or has not been run yet.
      - Not taken, because port budgets count from the mean clock arrival at the port registers, so
        insertion cancels. What stands is that each port's registers stay within about 30 ps of their
        mean, on one balanced branch.
-     - sign-off clock and constraint checks: pass at both levels in the release run r30 (port
-       registers within 21 ps of their mean at the bank)
+     - sign-off clock and constraint checks: pass at both levels in the release runs r30 (port
+       registers within 21 ps of their mean at the bank) and r47
    * - B2
      - One strip of 55 um gives 2,005 tracks on M4 and M6 for 2,150 wires.
      - blocks the floorplan
@@ -133,7 +133,7 @@ not exist or has not been run yet.
        its tracks, and the outline grows to about 590 by 270 um.
      - congestion and overflow of the top's global route (runs r04, r08, r13 to r17); the top of
        run r17 routes with 4,865 tracks of overflow on global route and no edge short of tracks;
-       the release layouts route with 0 router faults and pass DRC (run r30)
+       the release layouts route with 0 router faults and pass DRC (runs r30 and r47)
    * - B3
      - The 16.72 x 84 um cell SRAM has all its pins on one 84 um side. Turned to face a bus it is
        84 um wide, and four need 336 um in a 135 um bank.
@@ -142,7 +142,7 @@ not exist or has not been run yet.
        and read data leaves from the lowest pins to the south edge.
      - bank floorplan script and its routed layout at depth 6 (runs r06, r18), the floorplan and
        scan target check in CI (passes on the placed bank) and on the routed layouts of the
-       release run r30
+       release runs r30 and r47
    * - B4
      - The credit loop counted from its stages is at least 5 cycles with no wait. This is O1 again.
      - misses the 1.96 target
@@ -156,8 +156,9 @@ not exist or has not been run yet.
      - Crossing stages are budgeted separately, and the dequeue issue registers sit in the north
        strip beside the banks' read-command pins.
      - flat timing of the link loop with extracted parasitics at SS (make flat-timing): read command
-       +244.3 ps and link back +16.3 ps on the release layouts (run r30); the read command gained
-       when its issue registers were held over the banks' command pins (run r26)
+       +271.7 ps and link back +36.5 ps on the release layouts of run r47 (+244.3 and +16.3 ps in
+       run r30); the read command gained when its issue registers were held over the banks'
+       command pins (run r26)
 
 
 Second review
