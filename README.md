@@ -31,8 +31,9 @@ r46), and the row stays in [signoff/pending](signoff/pending). `make signoff` th
 `signoff: failed: budgets`. Run r46 rewrote the windows twice, and the bank closes on both sets,
 but neither top built on a new bank closed: one did not route in the south strip's middle, where
 both egress ports' muxes gather, and the other missed setup by 55.2 ps. The figures below come
-from commit bb0e9f4 (run r47) unless a row names an earlier run; the commits after it add only
-records and documents. Every run is in [runs/runs.rst](runs/runs.rst).
+from commit bb0e9f4 (run r47) unless a row names an earlier run; the commits after it add records
+and documents, and give the census and the ECO's cleanup one rule, with which the ECO gives r47's
+layout byte for byte. Every run is in [runs/runs.rst](runs/runs.rst).
 
 | Target (specification) | Limit | Bank `dbm_bank` | Top `dbm_top` | Run |
 |---|---|---|---|---|
