@@ -118,8 +118,8 @@ The test command, which CI runs:
 
     make ci
 
-From a clean clone with an empty HOME it passed on commit 447cf06 in 13 minutes (`ci: all checks
-passed`); the commits after it change only records and documents.
+From a clean clone with an empty HOME it passed on commit 6e95ce1 in 13 minutes (`ci: all checks
+passed`); the commit after it changes only this line.
 
 It runs the reference model's tests, the sign-off command's `lock`, `design`, `bench`, `mutants`
 and `coverage` checks at both levels, the bank's flow through placement with its equivalence check
