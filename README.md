@@ -47,7 +47,7 @@ layout byte for byte. Every run is in [runs/runs.rst](runs/runs.rst).
 | Bench runs with seeds 1 to 8 | every run passes | | 88 of 88 | r31 |
 | Cells as placed (Design Specification, Sizing) | planned 23,000 a bank, 15,000 top | 19,606 | 74,713 (153,137 flat) | r47 |
 | Partition utilization | 53% | 51.0% | | r30 |
-| Outline (locked goal) | bank 17,940 um2, top 165,130 um2 | 17,935 um2 (133.92 um square) | 165,120 um2 (597.24 x 276.48 um bounding box of the L) | r30 |
+| Outline (locked goal) | bank 17,940 um2, top 165,130 um2 | 17,935 um2 (133.92 um square) | 165,124.9 um2 (597.24 x 276.48 um bounding box of the L) | r47 |
 | Top channels | 12 um | | 11.86 to 11.90 um | r30 |
 | Routing layers | bank M6, top M7, power M8-M9 | M6 | M7, mesh M8-M9 | r30 |
 | SLVT share of cells | 35% | 6.1% | 14.1% (flat 10.0%) | r47 |
@@ -103,6 +103,26 @@ integration with the views that `make views` builds from a clean checkout, as th
 IR drop at the banks' pins, and the bank's budgets do not hold in all four placements. Both are
 in [signoff/pending](signoff/pending) with their figures, causes and next steps. Since then the
 release runs r44 and r47 sign off both levels; the budgets remain open.
+
+## Release 1.0.1
+
+Release 1.0.1 is the state that the release run r47 signed off: the layouts of commit bb0e9f4,
+which the later commits up to 1b740ed rebuild byte for byte, tagged `v1.0.1` on the commit that
+adds this note. `make signoff` from a clean clone of 1b740ed gave r47's verdicts and figures once
+more.
+
+| Item | Result |
+|---|---|
+| Sign-off of `dbm_bank` | `SIGNOFF PASS`, 28 checks passed |
+| Sign-off of `dbm_top` | `SIGNOFF PASS`, 29 checks passed |
+| Flat timing, mode `func`, setup / hold | +10.8 ps / +7.6 ps |
+| Flat timing, mode `shift`, setup / hold | +175.5 ps / +7.6 ps |
+| Link loop, read command / link back | +271.7 ps / +36.5 ps |
+| Project checks | every check passes but `budgets`, and every fault target is caught |
+| Bank budgets in all four placements | 25 of 56 rows break, worst -277.9 ps |
+
+The one open item is the bank's budgets, listed with its cause and attempts in
+[signoff/pending](signoff/pending), so `make signoff` ends with `signoff: failed: budgets`.
 
 ## RTL freeze
 
