@@ -7,6 +7,7 @@ export FLOW_HOME
 include flow/common.mk
 include tools/flow.mk
 include tools/eco.mk
+include tools/sim.mk
 
 # for the layout scripts that run outside the flow
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)

@@ -238,7 +238,16 @@ tracker's write counts). The bench ran under the sign-off command with all eleve
 run was also simulated with seed 4 and a probe on the steering state.
 The change's own assertions (no two cells on their way to one bank hold one index, and steering
 never counts more cells on their way than a bank has empty entries and queued indices) hold in
-every run, but they have not yet been seen to fail on a bad input.
+every run, and each was seen to fail on a fault planted in a copy of steering
+(``make assertions-fault``). With a far bank's candidate indices skipping the cells in the write
+registers but not those in the stage, ``index_in_flight_twice`` failed at 67.9 ns in the bench
+run mixed with seed 1. With room against empty entries counting a far bank's cells only while
+they are in the write registers, a cycle too short, the check against empty entries failed at
+221.2 ns in the same run and seed with ``bank 3 has 2 cells on their way and 1 empty entries``.
+With the same fault in room against queued indices instead, the check against queued indices
+failed at 1,609.8 ns in run conflict with seed 1 with ``bank 2 has 2 cells on their way and 1
+queued indices``. In each run the assertion was the first failure, and both runs pass on the RTL
+as it stands.
 
 The stage itself holds up. Both buses and both link buses pass one register together, so a far
 bank gets its writes and links in the same relative order as a near bank, one cycle later. The

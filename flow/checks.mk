@@ -121,7 +121,7 @@ targets-final-fault:
 	  grep FAIL build/final/fault/dbm_bank.txt; echo "targets-final-fault: the all-SLVT bank was caught"; \
 	fi
 
-checks-fault: scan-fault xcheck-fault targets-final-fault barred-fault budgets-fault
+checks-fault: scan-fault xcheck-fault targets-final-fault barred-fault budgets-fault assertions-fault
 
 # sign-off
 # Both levels are built to GDS with the bank's views, the command judges each level in its own

@@ -1,6 +1,6 @@
-# Bench runs of the top in the simulator over several seeds
+# Bench runs of the top in the simulator over several seeds, and faults for the assertions
 
-.PHONY: bench-seeds
+.PHONY: bench-seeds assertions-fault
 
 # runs and files as the sign-off command takes them from design.json
 BENCH_RUNS  := $(shell python3 -c "import json; print(' '.join(entry.split('=')[1] for entry in json.load(open('design.json'))['bench']['plusargs']))")
@@ -28,3 +28,65 @@ bench-seeds: $(BENCH_SEED_RESULTS)
 	    echo "bench-seeds: $$failed of $(words $^) runs failed: $(BENCH_SEED_DIR)/summary.txt"; exit 1; \
 	  fi
 	@echo "bench-seeds: all $(words $^) runs passed: $(BENCH_SEED_DIR)/summary.txt"
+
+# Faults for the write stage's assertions
+# Each case plants one fault in a copy of the RTL, and one bench run on that copy must fail first
+# on the assertion that the case names, before any other assertion or bench check. The same run
+# and seed must pass on the RTL as it stands.
+ASSERTION_FAULTS = stage_skip room_entries room_indices
+ASSERTION_FAULT_DIR = build/assertion_fault
+ASSERTION_FAULT_FILE = dbm_steer.sv
+
+# A far bank's candidate indices skip the cells in the write registers and not those in the
+# stage, so a new cell can take the index of a cell still in the stage.
+FAULT_EDIT_stage_skip = /cand_q\[b\]\[k\] <=/s/unseen\[b\]/inflight[b]/
+FAULT_RUN_stage_skip = mixed.1
+FAULT_EXPECT_stage_skip = (dbm_tb\.dut\.u_wr_stage\.index_in_flight_twice)$$
+
+# Room against empty entries counts a far bank's cells only while they are in the write
+# registers, so they drop out a cycle before the bank's status shows them.
+FAULT_EDIT_room_entries = /room_q\[b\]\[k\] <=/s/4'(unseen\[b\])/4'(inflight[b])/
+FAULT_RUN_room_entries = mixed.1
+FAULT_EXPECT_room_entries = : bank [0-9] has [0-9] cells on their way and [0-9] empty entries (dbm_tb\.dut\.u_ingress\.u_steer)$$
+
+# the same for room against queued indices
+FAULT_EDIT_room_indices = /room_q\[b\]\[k\] <=/s/4'(unseen\[b\])/4'(inflight[b])/2
+FAULT_RUN_room_indices = conflict.1
+FAULT_EXPECT_room_indices = : bank [0-9] has [0-9] cells on their way and [0-9] queued indices (dbm_tb\.dut\.u_ingress\.u_steer)$$
+
+# The planted copy must differ from the RTL in exactly one line. A failure is a simulator error
+# or a line of the bench's own that begins with "ERROR cycle", whichever comes first in the log.
+$(ASSERTION_FAULT_DIR)/%.result: THREADS = 1
+$(ASSERTION_FAULT_DIR)/%.result: FORCE $(SIM_CELL_MODELS)
+	@rm -rf $@ $(ASSERTION_FAULT_DIR)/$* && mkdir -p $(ASSERTION_FAULT_DIR)/$*
+	@cp -r rtl $(ASSERTION_FAULT_DIR)/$*/rtl
+	sed "$(FAULT_EDIT_$*)" rtl/$(ASSERTION_FAULT_FILE) > $(ASSERTION_FAULT_DIR)/$*/rtl/$(ASSERTION_FAULT_FILE)
+	@diff rtl/$(ASSERTION_FAULT_FILE) $(ASSERTION_FAULT_DIR)/$*/rtl/$(ASSERTION_FAULT_FILE) \
+	  > $(ASSERTION_FAULT_DIR)/$*/fault.diff; \
+	  if [ $$(grep -c '^>' $(ASSERTION_FAULT_DIR)/$*/fault.diff) -ne 1 ]; then \
+	    echo "FAIL assertions-fault: $* did not change exactly one line"; exit 1; \
+	  fi
+	@log=$(ASSERTION_FAULT_DIR)/$*/bench.log; \
+	  if $(call simulate,dbm_tb,,$(SIM_MODELS) $(patsubst rtl/%,$(ASSERTION_FAULT_DIR)/$*/rtl/%,$(BENCH_FILES)),+test=$(basename $(FAULT_RUN_$*)) +seed=$(patsubst .%,%,$(suffix $(FAULT_RUN_$*))),$$log); then \
+	    first="the run passed"; \
+	  else \
+	    first=$$($(call sim_errors,$$log) | grep -m 1 '^simulator error\|^ERROR cycle'); \
+	  fi; \
+	  if echo "$$first" | grep -q '$(FAULT_EXPECT_$*)'; then \
+	    echo "caught  $*  $(basename $(FAULT_RUN_$*)) seed $(patsubst .%,%,$(suffix $(FAULT_RUN_$*)))  $$first"; \
+	  else \
+	    echo "MISSED  $*  $(basename $(FAULT_RUN_$*)) seed $(patsubst .%,%,$(suffix $(FAULT_RUN_$*)))  $${first:-no failure found}  $$log"; \
+	  fi > $@
+	@cat $@
+
+ASSERTION_FAULT_RESULTS = $(foreach case,$(ASSERTION_FAULTS),$(ASSERTION_FAULT_DIR)/$(case).result)
+ASSERTION_CLEAN_RESULTS = $(sort $(foreach case,$(ASSERTION_FAULTS),$(BENCH_SEED_DIR)/$(FAULT_RUN_$(case)).result))
+
+assertions-fault: $(ASSERTION_CLEAN_RESULTS) $(ASSERTION_FAULT_RESULTS)
+	@if grep -q '^FAIL' $(ASSERTION_CLEAN_RESULTS); then \
+	  echo "FAIL assertions-fault: a run that the faults use fails on the RTL as it stands"; exit 1; \
+	fi
+	@if grep -q '^MISSED' $(ASSERTION_FAULT_RESULTS); then \
+	  echo "FAIL assertions-fault: a fault was not caught by its assertion"; exit 1; \
+	fi
+	@echo "assertions-fault: every fault was caught by its assertion"

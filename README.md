@@ -176,6 +176,7 @@ Each has a fault target that plants a fault in a copy and fails if the check sti
 | `targets-final` | On the final layouts: the bank's utilization within 2 points of 53%, channels at most 12 um, SLVT at most 35% and hold buffers under 10% of each level and flat, and from flat timing the clock insertion (595 ps) and skew (100 ps) over every flop and SRAM clock pin at the slow corner, and no negative slack in either mode. | `targets-final-fault`: every cell of the bank turned SLVT |
 | `bank-targets`, `top-targets`, `routed-targets` | The floorplan and scan targets of a placed level, and of both routed levels (the top's after its ECO): the bank's utilization as placed, no cell within a macro's halo, every pin on its edge, the SRAMs upright and facing their slices, the banks alike and the channels at most 12 um, every flop on a chain of one clock from its `scan_in` to its `scan_out`, the routing layers, and no cell of the platform's or the flow's dont-use list (scan flops and clock gates, which the flow places on purpose, aside). | `targets-fault`: one SRAM turned; `barred-fault`: one repeater made HB1xp67 |
 | `budgets` | Every port group of the bank's sign-off configuration in mode `func`, at each of the four banks: the worst arrival (inputs) or required time (outputs) that the routed top gives at the bank's pins, counted from the mean clock arrival at that bank's registers as the sign-off counts its budgets, at SS against the window's upper end and at FF against its lower end. It times the top with the bank's views and flat with both levels' parasitics, and a row fails where either breaks the window. The report is build/budgets/report.txt. Driver and load of the groups and mode `shift` are not judged. | `budgets-fault`: the `rd_link` window's lower end raised to 0.2 ns |
+| `bench-seeds` | The write stage's own assertions, which every bench run carries in the simulator: no two cells on their way to one far bank hold one index (`index_in_flight_twice` in `dbm_wr_stage`), and steering never counts more cells on their way to a bank than the bank has empty buffer entries or queued indices (`dbm_steer`). | `assertions-fault`: three copies of steering with one fault each, and one bench run on each must fail first on its own assertion: the far banks' candidate indices skip the write registers but not the stage (run mixed, seed 1), and room against empty entries (mixed, seed 1) or against queued indices (conflict, seed 1) drops a far bank's cells a cycle early |
 
 The bank's utilization may lie 2 points off its target because the die is sized before layout,
 from the synthesized netlist, in steps of 1.08 um. The dequeue latency of at most 8 cycles is
