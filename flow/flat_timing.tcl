@@ -52,6 +52,22 @@ if {[llength $banks] != 4} {
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
+
+# reference registers of the port budgets
+# The constraints pick each clock's reference register as they are read, before the parasitics.
+# It is asked for again here in that same state, because the views move the top's model by the
+# arrival of this register and no other.
+set ::flat_references {}
+foreach clock [all_clocks] {
+  set reference [at_mean_arrival [get_name $clock]]
+  set index [lsearch $reference -reference_pin]
+  if {$index >= 0} {
+    set pin [lindex $reference [expr {$index + 1}]]
+    dict set ::flat_references [get_name $clock] $pin
+    puts "flat timing: the port budgets of [get_name $clock] count from [get_full_name $pin]"
+  }
+}
+
 read_spef $::env(FLAT_TOP_SPEF)
 foreach bank $banks {
   read_spef -path $bank $::env(FLAT_BANK_SPEF)

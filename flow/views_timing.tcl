@@ -106,17 +106,17 @@ if {$setup eq "constraints"} {
 }
 
 # The flat run's references for the top's budgets: the early and late clock arrival at the
-# register of each clock that the constraints count the port delays from
+# register of each clock that the constraints count the port delays from. Asked for again once
+# the parasitics are in, the constraints would pick another register (6 ps later at FF in run
+# r47), so the register is the one that flat_timing.tcl kept from the reading of the constraints.
 set clocks {clk hclk}
 if {$setup eq "flat"} {
   set out [open $::env(VIEWS_REFERENCE) a]
   foreach clock $clocks {
-    set reference [at_mean_arrival $clock]
-    set index [lsearch $reference -reference_pin]
-    if {$index < 0} {
-      fail "the constraints give no reference pin for the port budgets of $clock: $reference"
+    if {![dict exists $::flat_references $clock]} {
+      fail "the constraints give no reference pin for the port budgets of $clock"
     }
-    set pin [lindex $reference [expr {$index + 1}]]
+    set pin [dict get $::flat_references $clock]
     puts $out [format "%s %s %.1f %.1f %s" $corner $clock [get_property $pin arrival_min_rise] \
       [get_property $pin arrival_max_rise] [get_full_name $pin]]
   }
