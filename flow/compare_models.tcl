@@ -48,3 +48,22 @@ close $out
 if {$missing || [dict size $rows] == 0} {
   exit 1
 }
+
+# The chip times its ports on the top's model, so that model must never give more slack than flat
+# timing. The bank's model serves only the top, whose paths flat timing judges itself.
+set optimistic 0
+dict for {key sides} $rows {
+  lassign $key level group direction
+  foreach corner {slow fast} check {"setup at SS" "hold at FF"} {
+    set model [dict get $sides $corner model]
+    set flat [dict get $sides $corner flat]
+    if {$level eq "top" && $model > $flat} {
+      puts stderr [format "FAIL models: the top's model of the %s gives %.1f ps more slack than flat timing (%s)" \
+        $group [expr {$model - $flat}] $check]
+      incr optimistic
+    }
+  }
+}
+if {$optimistic} {
+  exit 1
+}

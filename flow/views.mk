@@ -31,11 +31,13 @@ views_kit_lefs = $(eval views_kit_lefs := $(views_tech_lef) $(filter-out %/dbm_b
 views_slow_libs = $(eval views_slow_libs := $(call flat_libs,SLOW_LIB_FILES))$(views_slow_libs)
 views_fast_libs = $(eval views_fast_libs := $(call flat_libs,FAST_LIB_FILES))$(views_fast_libs)
 
-# The top's models are written with the bank's model of the same corner, one corner a session.
+# The top's models are written with the bank's model of the same corner, one corner a session,
+# with the input ports' wires out of their early paths (flow/write_abstract.tcl).
 # $(call views_top_model,CORNER,FOLDER)
 views_top_model = ABSTRACT_LIBS='$(views_$(1)_libs) $(2)/dbm_bank/dbm_bank_$(1).lib' \
   ABSTRACT_DB=$(VIEWS_TOP_RESULTS)/6_final.odb ABSTRACT_SDC=constraints/dbm_top_func.sdc \
-  ABSTRACT_CLOCK_TREE=1 ABSTRACT_CELL=dbm_top ABSTRACT_SPEF=$(2)/dbm_top/dbm_top.spef \
+  ABSTRACT_CLOCK_TREE=1 ABSTRACT_CAUTIOUS_INPUTS=1 ABSTRACT_CELL=dbm_top \
+  ABSTRACT_SPEF=$(2)/dbm_top/dbm_top.spef \
   ABSTRACT_NAME=dbm_top_$(1) ABSTRACT_LEF= ABSTRACT_LIB=$(2)/dbm_top/dbm_top_$(1).lib \
   $(call layout_script,flow/write_abstract.tcl) > $(2)/logs/dbm_top_$(1).log 2>&1 || \
   { tail -5 $(2)/logs/dbm_top_$(1).log; exit 1; }
@@ -134,8 +136,10 @@ views: $(VIEWS_LAYOUTS)
 	@echo "views: every view built and read back into $(VIEWS)"
 
 # One bad view must fail the read-back: the bank's LEF cut off halfway, beside links to the
-# other views.
+# other views. One optimistic model must fail the comparison: the views' slacks with the hold of
+# the top's model at the ingress data raised to 99.9 ps.
 VIEWS_FAULT = build/views_fault
+VIEWS_FAULT_SLACKS = $(foreach setup,flat bank top,$(foreach corner,slow fast,$(VIEWS_FAULT)/models/slacks_$(setup)_$(corner).txt))
 
 views-fault:
 	@test -f $(VIEWS)/manifest.txt || { echo "FAIL views-fault: no views in $(VIEWS), make views first"; exit 1; }
@@ -149,6 +153,18 @@ views-fault:
 	else \
 	  grep -h '^FAIL' $(VIEWS_FAULT)/readback.log $(VIEWS_FAULT)/readback/views.txt 2>/dev/null | sort -u; \
 	  echo "views-fault: the truncated LEF was caught"; \
+	fi
+	@mkdir -p $(VIEWS_FAULT)/models && cp $(VIEWS)/readback/slacks_*.txt $(VIEWS_FAULT)/models/
+	@sed -i 's/^top top fast {ingress data} in [-0-9.]*/top top fast {ingress data} in 99.9/' \
+	  $(VIEWS_FAULT)/models/slacks_top_fast.txt
+	@grep -q '^top top fast {ingress data} in 99.9 ' $(VIEWS_FAULT)/models/slacks_top_fast.txt || \
+	  { echo "FAIL views-fault: no ingress data row to raise in $(VIEWS)/readback/slacks_top_fast.txt"; exit 1; }
+	@if tclsh flow/compare_models.tcl $(VIEWS_FAULT)/models/models.txt $(VIEWS_FAULT_SLACKS) \
+	  2> $(VIEWS_FAULT)/models/compare.log; then \
+	  echo "FAIL views-fault: an optimistic model of the top passed the comparison"; exit 1; \
+	else \
+	  cat $(VIEWS_FAULT)/models/compare.log; \
+	  echo "views-fault: the optimistic model was caught"; \
 	fi
 
 # The integration notes' picture of the outline, from the views' LEF and the routed DEF

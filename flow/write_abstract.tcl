@@ -19,6 +19,16 @@ read_sdc $::env(ABSTRACT_SDC)
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
+
+# A model holds each input's wire as a lumped capacitance at its pin, so the driver outside is
+# timed into all of it at once and the edge reaches the pin later than in the layout, by up to the
+# wire's own delay. With ABSTRACT_CAUTIOUS_INPUTS the input ports' own nets are therefore left out
+# of every early path, which moves the clock of an input's setup check and the data of its hold
+# check earlier by that delay.
+if {[info exists ::env(ABSTRACT_CAUTIOUS_INPUTS)] && $::env(ABSTRACT_CAUTIOUS_INPUTS)} {
+  set_timing_derate -early -net_delay 0.0 [get_nets -of_objects [all_inputs]]
+}
+
 if {$::env(ABSTRACT_SPEF) != ""} {
   read_spef $::env(ABSTRACT_SPEF)
 } else {
