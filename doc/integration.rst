@@ -159,8 +159,8 @@ with this insertion.
      - 235.2, 240.8, 240.4 and 238.5 ps
      -
    * - reference arrival of the port budgets, early and late
-     - 381.1 and 437.9 ps
-     - 235.3 and 268.7 ps
+     - 385.4 and 433.7 ps
+     - 229.8 and 262.0 ps
      -
    * - clock tree path of the top's Liberty model, early and late (0 to 313 ps slew at the pin)
      - 338 to 368 and 435 to 465 ps
@@ -191,7 +191,13 @@ arrival above, not from the ``clk`` pin. A chip register that talks to a port mu
 clocked about that much after the ``clk`` pin, which is what a tree that balances the block's
 Liberty clock tree path to the chip's other sinks gives. Any skew left between that register and
 the block's reference comes out of the clock uncertainty, and beyond it out of the budget. The
-reference arrival of ``hclk`` is 88.7 and 101.1 ps at SS, early and late (run r47).
+reference arrival of ``hclk`` is 88.5 and 100.6 ps at SS, early and late (run r47).
+
+The reference arrival is that of one register, the one that the constraints find nearest the mean
+as they are read, before the parasitics. In r47 that is ``bank_rst_n[2]`` at SS and
+``u_qmgr.g_queue[15].u_queue.follow_next[1]`` at FF for ``clk``, and
+``u_regs.u_slave.armed`` at both corners for ``hclk``. Flat timing counts every port path from
+it, and ``make views`` writes it with its arrivals to ``build/views/readback/reference.txt``.
 
 
 Resets
@@ -650,6 +656,12 @@ and must see the read-back fail.
 Each model is written in a timer session of its own corner, from the constraints without their
 driving cell (``::dbm_for_views``), behind the built tree and on the level's extracted parasitics.
 The top's models take the bank's model of the same corner, and they describe mode ``func``.
+They also leave the wires of the input ports out of every early path. A model holds such a wire
+as a capacitance at its pin, so the chip's timer drives all of it at once and puts the edge at the
+pin later than the layout does, at the clock pins by 0.9 ps (``clk``) and 2.3 ps (``hclk``) at SS
+in r47. The model therefore takes the clock of an input's setup check and the data of its hold
+check earlier by the wire's own delay (Model accuracy). The bank's models keep their input wires,
+because the top was built and signed off on them.
 ``build/views/manifest.txt`` lists every file with its checksum.
 
 Some things the views cannot give:
@@ -675,9 +687,11 @@ parasitics of both levels, port group by port group: setup at SS, hold at FF, an
 each group. The bank's model stands at its four placements in the routed top with the top's own
 parasitics, and the top's model stands alone with its ports driven and loaded as in the table of
 Port budgets. Because the top's budgets count from the reference arrival inside the block, the
-top's model is timed from its clock pin and moved by the reference arrivals of flat timing. Both
-levels are those of run r47, and the table comes from ``make views`` on that run's build. A
-positive difference is a model more optimistic than flat timing.
+top's model is timed from its clock pin and moved by the arrival of the reference register that
+flat timing counts from (Clocks). Both levels are those of run r47, and the table comes from
+``make views VIEWS_FROM=`` on that run's saved build with the view scripts of commit f54167a (run
+r48). A positive difference is a model more optimistic than flat timing, and ``make views`` fails
+if any group of the top's model has one.
 
 .. list-table::
    :header-rows: 1
@@ -750,91 +764,100 @@ positive difference is a model more optimistic than flat timing.
      - ingress data
      - in
      - 23.9
-     - 20.1
-     - -3.8
+     - 22.4
+     - -1.5
      - 18.2
-     - 23.6
-     - +5.4
+     - 15.8
+     - -2.4
    * - top
      - ingress credits
      - out
      - 68.8
-     - 57.1
-     - -11.7
+     - 61.4
+     - -7.4
      - 151.8
-     - 126.8
-     - -25.0
+     - 133.5
+     - -18.3
    * - top
      - egress
      - out
      - 63.2
-     - 51.5
-     - -11.7
+     - 55.8
+     - -7.4
      - 21.6
-     - 12.1
-     - -9.5
+     - 18.8
+     - -2.8
    * - top
      - scheduler requests
      - in
      - 104.8
-     - 101.1
-     - -3.7
+     - 103.4
+     - -1.4
      - 30.8
-     - 35.7
-     - +4.9
+     - 30.2
+     - -0.6
    * - top
      - scheduler answers and queue status
      - out
      - 181.2
-     - 169.6
-     - -11.6
+     - 173.9
+     - -7.3
      - 34.1
-     - 6.1
-     - -28.0
+     - 12.8
+     - -21.3
    * - top
      - PFC pause
      - in
      - 64.0
-     - 60.0
-     - -4.0
+     - 62.3
+     - -1.7
      - 30.8
-     - 35.8
-     - +5.0
+     - 30.1
+     - -0.7
    * - top
      - PFC XOFF
      - out
      - 96.7
-     - 76.5
-     - -20.2
+     - 80.8
+     - -15.9
      - 60.6
-     - 51.2
-     - -9.4
+     - 57.9
+     - -2.7
    * - top
      - AHB inputs
      - in
      - 716.7
-     - 717.6
-     - +0.9
+     - 713.8
+     - -2.9
      - 21.8
-     - 20.5
-     - -1.3
+     - 19.4
+     - -2.4
    * - top
      - AHB outputs
      - out
      - 845.1
-     - 836.5
-     - -8.6
+     - 836.3
+     - -8.8
      - 58.0
-     - 52.5
-     - -5.5
+     - 53.1
+     - -4.9
 
 The bank's model follows flat timing within 1.5 ps at every group. It is optimistic by at most
 0.8 ps (setup of the write buses and read commands), so the top's figures on it can be trusted as
 they stand. The returned link's path at both corners is the link loop into and out of the link
-store SRAM, whose view is typical only, so that row is an estimate. The top's model errs on the
-safe side at most groups, by up to 28.0 ps at the scheduler answers at FF. A model cannot know the
-clock path that its own registers share with the chip's reference, so it gives up the credit that
-flat timing takes for it. Four groups of the top's model are optimistic in r47: hold of the ingress
-data, scheduler requests and PFC pause inputs at FF by 4.9 to 5.4 ps, and setup of the AHB inputs
-at SS by 0.9 ps. A chip that times its port paths on the model must keep that much more margin on
-those inputs.
+store SRAM, whose view is typical only, so that row is an estimate.
+
+The top's model is at or below flat timing at every group, so a chip that times its port paths on
+it, moved by the reference arrival, keeps at least the slack of flat timing. Its inputs lie 0.6
+to 2.9 ps below, because the model leaves the wires of the input ports out of its early paths
+(Hand-off views). Its outputs lie 2.7 to 21.3 ps below, most at the scheduler answers at FF. A
+model cannot know the clock path that its own registers share with the chip's reference, so it
+gives up the credit that flat timing takes for it (6.2 ps at SS on the ingress credits).
+
+Until run r48 the views moved the top's model by the arrival of another register, the one nearest
+the mean once the parasitics are read (235.3 ps early at FF, against 229.8 ps for the register that
+flat timing counts from), and wrote it with the input wires in its early paths. That model was
+optimistic on the hold of the ingress data, scheduler requests and PFC pause inputs at FF by 4.9
+to 5.4 ps and on the setup of the AHB inputs at SS by 0.9 ps. The views handed over with release
+1.0.1 are of that kind. ``make views`` from commit f54167a on gives the figures above from the
+same layouts.

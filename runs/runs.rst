@@ -449,6 +449,16 @@ standard-cell area without taps. A dash means the stage or figure was not reache
      - -
      - 0 (drc passes)
      - both SIGNOFF PASS; flat +10.8 ps, skew 92.2 ps; no buffers in series; budgets 25 of 56 break; 74,713 cells
+   * - r48
+     - top, 6
+     - hand-off views of r47's saved build, no layout step
+     - afd14d4, f54167a
+     - +10.8
+     - 0
+     - +7.6
+     - -
+     - -
+     - the top's model at or below flat timing at every port group, against +4.9 to +5.4 ps on input hold at FF in r47's views
 
 Each run that decided something has a record in this folder, in the file whose name begins with the
 run's id (r14 to r16 share one, r24 is described in the record of r23, r27 in that of r25, and the

@@ -85,14 +85,17 @@ and mask all come from registers, and the word is never read in that cycle. A pa
 free-index search (`dbm_bank_alloc.sv:55`) gives another free index or the same one a cycle later,
 which the specification leaves free. At a release the bank's mutants count the top's bench alone,
 whose eleven runs catch 28 of 30 and 19 of 20 (run r28); the three they miss, in the write buffer's
-slot reservation, are caught only by the bank's own bench. The top's Liberty model is optimistic by
-4.9 to 5.4 ps on the hold of the ingress data, scheduler request and PFC pause inputs at FF (r47,
-[integration notes](doc/integration.rst), Model accuracy). The south strip's middle, where both
-egress ports' muxes and registers gather, is at the edge of what the router takes: a top built on
-another bank left 97 opens there (run r46). A clock gate that the clock tree step moves keeps its
-scan-enable leaf, which in one trial of r46 was 112 um away (593 ps of slew after the ECO); in r44
-and r47 no gate moved that far. The assertion gating on a reset of two cycles is written out in each
-module that has assertions.
+slot reservation, are caught only by the bank's own bench. The top's Liberty model handed over with
+release 1.0.1 is optimistic by 4.9 to 5.4 ps on the hold of the ingress data, scheduler request and
+PFC pause inputs at FF. The views that `make views` writes now, from the same layouts, lie at or
+below flat timing at every port group of the top (run r48, [integration notes](doc/integration.rst),
+Model accuracy). The bank's model still gives up to 0.8 ps more setup slack than flat timing on its
+write buses and read commands. The south strip's middle, where both egress ports' muxes and
+registers gather, is at the edge of what the router takes: a top built on another bank left 97 opens
+there (run r46). A clock gate that the clock tree step moves keeps its scan-enable leaf, which in
+one trial of r46 was 112 um away (593 ps of slew after the ECO); in r44 and r47 no gate moved that
+far. The assertion gating on a reset of two cycles is written out in each module that has
+assertions.
 
 ## Release 1.0
 
@@ -153,7 +156,7 @@ top. Other targets:
 | `make place`, `make final` | both levels to placement, or to GDS with the top's ECO (`bank-final`, `top-final`, `top-eco` for one) |
 | `make bank-views` | the bank's LEF and slow, fast and typical Liberty, one corner a session |
 | `make flat-timing` | the top with its four banks on extracted parasitics, both corners and modes, with the flat clock report and the link loop |
-| `make views` | every hand-off view of both levels from the final layouts into `build/views`, each read back by the tool that takes it, and the Liberty models against flat timing (`VIEWS_FROM=FOLDER` takes a saved build as it stands); `views-fault` must see a truncated LEF fail it, `doc-outline` draws the outline of the integration notes |
+| `make views` | every hand-off view of both levels from the final layouts into `build/views`, each read back by the tool that takes it, and the Liberty models against flat timing, failing where the top's model gives more slack than flat timing (`VIEWS_FROM=FOLDER` takes a saved build as it stands); `views-fault` must see a truncated LEF and an optimistic model fail it, `doc-outline` draws the outline of the integration notes |
 | `make signoff-checks` | flat timing, scan shift (`scan-shift`), the four-state reset run (`xcheck`), the final targets (`targets-final`), the floorplan and scan targets of the routed layouts (`routed-targets`), the bank's budgets in its four placements (`budgets`) and their fault targets (`checks-fault`) |
 | `make bank-equivalence` | equivalence of the placed bank against its RTL |
 | `make bench-seeds` | every run of the top's bench with seeds 1 to 8 (the bench takes `+seed=N`) in the simulator, one pass or fail line a run and seed |
