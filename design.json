@@ -13,6 +13,7 @@
     "rtl/dbm_clock_gate.sv",
     "rtl/dbm_deq.sv",
     "rtl/dbm_egress.sv",
+    "rtl/dbm_egress_half.sv",
     "rtl/dbm_ingress.sv",
     "rtl/dbm_ingress_port.sv",
     "rtl/dbm_qmgr.sv",

@@ -11,17 +11,25 @@ module dbm_egress
 );
 
   // The select is one-hot with the valid folded in, so the mux is an AND-OR and an idle cycle
-  // drives zero data.
+  // drives zero data. Each half of the south strip picks between its own two banks first.
+  logic [CELL_BITS-1:0] west_word;
+  logic [CELL_BITS-1:0] east_word;
   logic [CELL_BITS-1:0] data_next;
   logic                 valid_next;
 
-  always_comb begin
-    data_next = '0;
-    for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      data_next = data_next | (rd_data[bank] & {CELL_BITS{select[bank]}});
-    end
-  end
+  dbm_egress_half u_west (
+    .select  (select[1:0]),
+    .rd_data (rd_data[1:0]),
+    .word    (west_word)
+  );
 
+  dbm_egress_half u_east (
+    .select  (select[3:2]),
+    .rd_data (rd_data[3:2]),
+    .word    (east_word)
+  );
+
+  assign data_next = west_word | east_word;
   assign valid_next = |select;
 
   always_ff @(posedge clk) begin
