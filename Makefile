@@ -8,6 +8,7 @@ include flow/common.mk
 include tools/flow.mk
 include tools/eco.mk
 include tools/sim.mk
+include tools/equivalence.mk
 
 # for the layout scripts that run outside the flow
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)

@@ -1,6 +1,6 @@
 # Cells by kind at both levels, and the top's hold buffers by the path that each one pads
 
-.PHONY: cell-census hold-groups hold-trial
+.PHONY: cell-census hold-groups hold-trial grt-middle
 
 # cells of the routed bank and of the top after its ECO
 census_db_dbm_bank = $(call RESULTS,dbm_bank)/6_final.odb
@@ -58,3 +58,10 @@ hold-trial: tools/hold_trial.tcl
 	@$(call hold_trial,1)
 	@$(call hold_trial,0)
 	@cat build/hold/trial.txt
+
+# The global route's congestion in the south strip's middle, where the read data of both halves
+# crossed before the egress pre-muxes (run r46): x 280 to 320 um, y 20 to 40 um. GRT_REPORTS names
+# another build's report folder.
+GRT_REPORTS ?= $(call REPORTS,dbm_top)
+grt-middle: flow/congestion_window.py
+	@python3 flow/congestion_window.py $(GRT_REPORTS)/congestion.rpt 280 20 320 40
