@@ -61,13 +61,13 @@ REPAIR_FILES = flow/common.mk flow/$(1)/config.mk flow/place_repair.tcl $(wildca
   flow/report_timing.tcl $(REPAIR_HOOKS_$(1)) $(REPAIR_VIEWS_$(1))
 REPAIR_HOOKS_dbm_top = flow/scan_enable_tree.tcl
 CTS_FILES = flow/common.mk flow/clock_route.mk flow/$(1)/config.mk $(wildcard flow/cts_*.tcl) $(HOLD_REPAIR_TCL) \
-  $(wildcard flow/$(1)/clock_gates.tcl) \
+  $(wildcard flow/$(1)/clock_gates.tcl) flow/scan_enable_leaves.tcl flow/scan_enable_report.tcl \
   flow/report_timing.tcl $(REPAIR_VIEWS_$(1))
 GRT_FILES = flow/common.mk flow/clock_route.mk flow/$(1)/config.mk flow/report_timing.tcl flow/grt_prepare.tcl \
   $(HOLD_REPAIR_TCL) \
   $(wildcard flow/$(1)/grt_repair.tcl flow/$(1)/grt_channels.tcl flow/$(1)/bank_clocks.tcl \
   flow/$(1)/bank_clock_figures.tcl) \
-  flow/report_grt.tcl $(REPAIR_VIEWS_$(1))
+  flow/report_grt.tcl flow/scan_enable_report.tcl $(REPAIR_VIEWS_$(1))
 
 # The top's stages that repair timing (placement repair, clock tree and global route) can time the
 # banks through their budget views (flow/budget_view.mk), whose port arcs hold the bank's budgets,
@@ -87,7 +87,7 @@ ROUTE_FILES = flow/common.mk flow/clock_route.mk flow/finish.mk flow/$(1)/config
 # the routed bank, whose GDS the top's takes in
 BLOCK_GDS_dbm_top = build/dbm_bank/def/6_final.def build/dbm_bank/results/asap7/dbm_bank/base/6_final.gds
 FINAL_FILES = flow/common.mk flow/clock_route.mk flow/finish.mk flow/$(1)/config.mk flow/report_timing.tcl \
-  flow/report_clock.tcl flow/report_final.tcl $(BLOCK_GDS_$(1))
+  flow/report_clock.tcl flow/report_final.tcl flow/scan_enable_report.tcl $(BLOCK_GDS_$(1))
 
 bank-synth: build/dbm_bank/synth/netlist.v
 bank-floorplan: build/dbm_bank/def/2_floorplan.def

@@ -1,5 +1,7 @@
-# Behind the clock tree: SRAM clocks onto the tree, constraints read again, setup and hold repair
+# Behind the clock tree: SRAM clocks onto the tree, clock gates onto their nearest scan-enable leaf,
+# constraints read again, setup and hold repair
 source [file join [file dirname [info script]] cts_hang_macros.tcl]
+source [file join [file dirname [info script]] scan_enable_leaves.tcl]
 
 # Hold repair pads only the ends that miss its margin.
 source $::env(HOLD_REPAIR_TCL)
@@ -17,3 +19,5 @@ estimate_parasitics -placement
 set report_file $::env(REPORTS_DIR)/4_cts_timing.rpt
 source [file join [file dirname [info script]] report_timing.tcl]
 source [file join [file dirname [info script]] report_clock.tcl]
+source [file join [file dirname [info script]] scan_enable_report.tcl]
+report_scan_enable "the clock tree" placement $report_file

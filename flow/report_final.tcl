@@ -7,3 +7,5 @@ foreach corner {slow fast} {
 set report_file $::env(REPORTS_DIR)/6_final_timing.rpt
 source [file join [file dirname [info script]] report_timing.tcl]
 source [file join [file dirname [info script]] report_clock.tcl]
+source [file join [file dirname [info script]] scan_enable_report.tcl]
+report_scan_enable "the final stage" "" $report_file

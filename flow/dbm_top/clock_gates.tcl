@@ -26,8 +26,10 @@ proc inst_centre {inst} {
 
 # The test enable of a gate that moves, or of a copy, comes from the scan-enable leaf of its own
 # registers, which lies near it. Left on the leaf of the gate's old place, 13 moved gates of the
-# ingress broke the slew limit on their enable (run r26). The scan-enable tree is held against
-# changes, so each connection lifts the hold for its own step.
+# ingress broke the slew limit on their enable (run r26). The tree builder moves the gates again,
+# and one that it takes out of its leaf's reach gets the nearest leaf behind the tree
+# (scan_enable_leaves.tcl). The scan-enable tree is held against changes, so each connection
+# lifts the hold for its own step.
 proc enable_leaf {pins fallback} {
   foreach iterm $pins {
     set enable [[$iterm getInst] findITerm SE]
