@@ -3,7 +3,7 @@
 # afterwards, first by region (clock_gates.tcl) and then in the tree builder, by up to 69 um more
 # on the layout of run r47. A gate could then lie far from the leaf that it was given: 74 um in
 # r47, and 112 um in a trial of run r46, with 1,009 ps of slew on its test enable at global route.
-# A gate that now lies outside its leaf's reach is taken from the leaf whose buffer is nearest.
+# Every gate is therefore taken from the leaf whose buffer is now nearest.
 # Flops and banks do not move at this step. A level without the tree has no leaves, and its gates
 # stay as they are.
 
@@ -31,12 +31,6 @@ if {[llength $leaves] == 0} {
   return
 }
 
-# A leaf's buffer sits in the middle of its loads, so every load that it was built for lies within
-# half the leaf's span, and a gate within that reach stays on its leaf. Moved as well, 393 of the
-# 421 gates on the layout of run r47 changed leaves for no gain in slew, and the global routes
-# that followed came out different throughout.
-set reach [expr {$::env(SCAN_ENABLE_LEAF_SPAN) * [$block getDbUnitsPerMicron] / 2.0}]
-
 # The leaves are held against repair, so the hold is lifted for each connection.
 set gates 0
 set moved 0
@@ -53,11 +47,7 @@ foreach inst [$block getInsts] {
   incr gates
   lassign [inst_centre $inst] x y
   lassign [inst_centre [[$old getFirstOutput] getInst]] old_x old_y
-  set distance [expr {abs($old_x - $x) + abs($old_y - $y)}]
-  set farthest [expr {max($farthest, $distance)}]
-  if {$distance <= $reach} {
-    continue
-  }
+  set farthest [expr {max($farthest, abs($old_x - $x) + abs($old_y - $y))}]
   set best {}
   foreach leaf $leaves {
     lassign $leaf net leaf_x leaf_y
