@@ -45,9 +45,10 @@ set_io_pin_constraint -pin_names [port_names {ig0_* ig1_*}] -region "left:$north
 # egress pins
 # Each port's pins are spread evenly under its two home banks, bit order west to east as the
 # banks' read data leaves their south edges. Left to the pin placer, both ports gathered around the
-# notch's x and read data from banks 0 and 3 ran up to 250 um along the strip. The egress muxes
-# and registers still gather on either side of the middle channel, because each takes the read
-# data of all four banks (run r46).
+# notch's x and read data from banks 0 and 3 ran up to 250 um along the strip. The egress registers
+# stand over their pins (regions.tcl). Pins packed into 150 um next to the middle channel would
+# shorten the far banks' read data from about 440 to 310 um, but the two tops so built ended global
+# route 221 and 128 ps short, against 198 and 66 ps with the pins spread (run r49).
 set bank_width [lindex [master_size dbm_bank] 0]
 set channel $::env(TOP_CHANNEL)
 set pin_pitch 0.48

@@ -126,13 +126,124 @@ foreach inst [$block getInsts] {
 place_in_region write_stage $stage [expr {$middle - $stage_half}] $stage_bottom \
   [expr {$middle + $stage_half}] $stage_top
 
-# channel west of bank 0
+# channels beside the banks
 # With the write stage in, global placement put the ingress and steering registers down the
 # 11.88 um channel west of bank 0, their median 67 um below the north strip, and their wires then
-# overflowed that channel. A soft blockage keeps global placement out of it, and repair may still
-# put buffers there. The channels between banks stay open, because with all of them blocked the
-# read-data logic crowded into the middle of the south strip and global route overflowed there.
+# overflowed that channel. A soft blockage keeps global placement out of every channel, and repair
+# may still put buffers there. With one egress mux over all four banks this crowded the read-data
+# logic into the south strip's middle, which the pre-muxes' regions below now prevent.
+# Buffers that repair put into the top 16 um of the channel between banks 0 and 1, a few microns
+# from cells in the north strip, had their nets routed over a bank to the south strip and back
+# (13 to 17 nets, up to 180 ps each, run r49), so no cell may stand within 16 um of a channel's
+# ends, but for the end caps of the rows along its sides.
 set bank0 [[lindex $banks 0] getBBox]
-set blockage [odb::dbBlockage_create $block [[$block getCoreArea] xMin] [$bank0 yMin] [$bank0 xMin] \
-  [$bank0 yMax]]
-$blockage setSoft
+set core [$block getCoreArea]
+set mouth [expr {round(16 * $dbu)}]
+set edge [expr {round(2.16 * $dbu)}]
+set channel_west [$core xMin]
+foreach bank [concat $banks {{}}] {
+  set channel_east [expr {$bank eq "" ? [$core xMax] : [[$bank getBBox] xMin]}]
+  set blockage [odb::dbBlockage_create $block $channel_west [$bank0 yMin] $channel_east [$bank0 yMax]]
+  $blockage setSoft
+  odb::dbBlockage_create $block [expr {$channel_west + $edge}] [expr {[$bank0 yMax] - $mouth}] \
+    [expr {$channel_east - $edge}] [$bank0 yMax]
+  odb::dbBlockage_create $block [expr {$channel_west + $edge}] [$bank0 yMin] \
+    [expr {$channel_east - $edge}] [expr {[$bank0 yMin] + $mouth}]
+  if {$bank ne ""} {
+    set channel_west [[$bank getBBox] xMax]
+  }
+}
+
+# egress pre-muxes, each half's under its own two banks
+# Each port first picks between the two banks of a half, so only two words cross the middle
+# channel. With one mux over all four banks, both ports' muxes gathered on either side of that
+# channel and the top built on another bank left 97 opens there (run r46). The band under the
+# banks' read-data pins holds the pre-muxes, and the rows below it stay for the words that cross.
+# The dequeue engines' select registers, each of which drives 512 pre-mux gates of one half, stand
+# with them: left free, they pulled the engines' other registers down the channels, away from the
+# read arbiter.
+set south_top [expr {[$bank0 yMin] - round(1.08 * $dbu)}]
+set premux_bottom [expr {$south_top - round(12 * $dbu)}]
+foreach half {west east} first {0 2} {
+  set west_edge [expr {$first == 0 ? [$core xMin] : $middle}]
+  set east_edge [expr {$first == 0 ? $middle : [$core xMax]}]
+  set members {}
+  set selects {}
+  foreach inst [$block getInsts] {
+    if {![string match u_read.u_egress?.u_$half/* [$inst getName]]} {
+      continue
+    }
+    lappend members $inst
+    set input [$inst findITerm A]
+    if {$input != "NULL"} {
+      lappend selects [lindex [driving_register $input] 0]
+    }
+  }
+  set selects [lsort -unique [lsearch -all -inline -not -exact $selects {}]]
+  utl::info FLW 934 "The $half pre-muxes take their selects from [llength $selects] registers."
+  place_in_region "egress_premux_$half" [concat $members $selects] $west_edge $premux_bottom \
+    $east_edge $south_top
+}
+
+# egress registers under their pins
+# The registers behind each port's data, metadata and valid pins are held in tiles of the lowest
+# rows, each tile under its own pins, so that a register's output wire stays short and the register
+# does not drift towards the middle with its inputs. The metadata registers are the dequeue
+# engines' last stage.
+proc port_register {port} {
+  set net [$port getNet]
+  for {set step 0} {$step < 3 && $net != "NULL"} {incr step} {
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm CLK] != "NULL"} {
+      return $inst
+    }
+    set input [$inst findITerm A]
+    if {$input == "NULL"} {
+      return {}
+    }
+    set net [$input getNet]
+  }
+  return {}
+}
+
+set register_top [expr {[$core yMin] + round(8 * $dbu)}]
+set tiles 16
+foreach port_name {eg0 eg1} {
+  set placed {}
+  foreach port [$block getBTerms] {
+    if {![string match "${port_name}_*" [$port getName]]} {
+      continue
+    }
+    set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+    if {$box == ""} {
+      utl::error FLW 932 "Pin [$port getName] is not placed before global placement."
+    }
+    set register [port_register $port]
+    if {$register == ""} {
+      utl::warn FLW 933 "No register drives pin [$port getName]."
+      continue
+    }
+    lappend placed [list [expr {([$box xMin] + [$box xMax]) / 2}] $register]
+  }
+  set placed [lsort -integer -index 0 $placed]
+  set span_west [lindex $placed 0 0]
+  set span_east [lindex $placed end 0]
+  set tile_width [expr {($span_east - $span_west) / double($tiles)}]
+  for {set tile 0} {$tile < $tiles} {incr tile} {
+    set tile_west [expr {round($span_west + $tile * $tile_width)}]
+    set tile_east [expr {round($span_west + ($tile + 1) * $tile_width)}]
+    set members {}
+    foreach entry $placed {
+      lassign $entry x register
+      if {$x >= $tile_west && ($x < $tile_east || $tile == $tiles - 1)} {
+        lappend members $register
+      }
+    }
+    place_in_region "${port_name}_registers_$tile" $members $tile_west [$core yMin] $tile_east \
+      $register_top
+  }
+}
