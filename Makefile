@@ -62,12 +62,12 @@ REPAIR_FILES = flow/common.mk flow/$(1)/config.mk flow/place_repair.tcl $(wildca
 REPAIR_HOOKS_dbm_top = flow/scan_enable_tree.tcl
 CTS_FILES = flow/common.mk flow/clock_route.mk flow/$(1)/config.mk $(wildcard flow/cts_*.tcl) $(HOLD_REPAIR_TCL) \
   $(wildcard flow/$(1)/clock_gates.tcl) flow/scan_enable_leaves.tcl flow/scan_enable_report.tcl \
-  flow/report_timing.tcl $(REPAIR_VIEWS_$(1))
+  flow/report_timing.tcl $(REPAIR_VIEWS_$(1)) $(HOLD_VIEW_$(1))
 GRT_FILES = flow/common.mk flow/clock_route.mk flow/$(1)/config.mk flow/report_timing.tcl flow/grt_prepare.tcl \
   $(HOLD_REPAIR_TCL) \
   $(wildcard flow/$(1)/grt_repair.tcl flow/$(1)/grt_channels.tcl flow/$(1)/bank_clocks.tcl \
   flow/$(1)/bank_clock_figures.tcl) \
-  flow/report_grt.tcl flow/scan_enable_report.tcl $(REPAIR_VIEWS_$(1))
+  flow/report_grt.tcl flow/scan_enable_report.tcl $(REPAIR_VIEWS_$(1)) $(HOLD_VIEW_$(1))
 
 # The top's stages that repair timing (placement repair, clock tree and global route) can time the
 # banks through their budget views (flow/budget_view.mk), whose port arcs hold the bank's budgets,
@@ -80,6 +80,16 @@ REPAIR_VIEWS_dbm_top ?=
 repair_views = $(if $(REPAIR_VIEWS_$(1)), \
   MACRO_SLOW_LIBS='$(patsubst %/dbm_bank_slow.lib,$(abspath $(BUDGET_VIEW))/dbm_bank_budget_slow.lib,$(call orfs_variable,$(1),MACRO_SLOW_LIBS))' \
   MACRO_FAST_LIBS='$(patsubst %/dbm_bank_fast.lib,$(abspath $(BUDGET_VIEW))/dbm_bank_budget_fast.lib,$(call orfs_variable,$(1),MACRO_FAST_LIBS))')
+
+# Hold at the banks' inputs is repaired against the windows' lower ends. The top's stages that
+# repair hold (clock tree, global route and the ECO) time the banks' hold through the fast budget
+# view, whose input arcs ask for the earliest change that the budget allows. Timed through the
+# extracted view, bank 0's write buses came from the steering registers beside it 12 ps after its
+# clock, where the window allows 25 ps (release r47), since the bank itself needs less. Setup, the
+# final reports, the budget check and the sign-off keep the extracted views.
+HOLD_VIEW_dbm_top = $(BUDGET_VIEW)/dbm_bank_budget_fast.lib
+hold_view = $(if $(HOLD_VIEW_$(1)), \
+  MACRO_FAST_LIBS='$(patsubst %/dbm_bank_fast.lib,$(abspath $(HOLD_VIEW_$(1))),$(call orfs_variable,$(1),MACRO_FAST_LIBS))')
 
 # the top's detailed route also mends what the router leaves
 ROUTE_HOOK_dbm_top = tools/route_finish.tcl
@@ -186,7 +196,7 @@ build/%/stamps/cts.sha: build/%/def/3_place.def $$(call CTS_FILES,$$*) FORCE
 	$(update_stamp)
 
 build/%/def/4_cts.def: build/%/stamps/cts.sha
-	$(call orfs,$*) $(call repair_views,$*) do-4_1_cts do-4_cts
+	$(call orfs,$*) $(call repair_views,$*) $(call hold_view,$*) do-4_1_cts do-4_cts
 	$(call save_def,$*,4_cts)
 	cp $(call REPORTS,$*)/4_cts_timing.rpt build/$*/cts_timing.rpt
 
@@ -195,7 +205,7 @@ build/%/stamps/grt.sha: build/%/def/4_cts.def $$(call GRT_FILES,$$*) FORCE
 	$(update_stamp)
 
 build/%/def/5_1_grt.def: build/%/stamps/grt.sha
-	$(call orfs,$*) $(call repair_views,$*) do-5_1_grt
+	$(call orfs,$*) $(call repair_views,$*) $(call hold_view,$*) do-5_1_grt
 	$(call save_def,$*,5_1_grt)
 	cp $(call REPORTS,$*)/5_grt_timing.rpt build/$*/grt_timing.rpt
 
@@ -276,7 +286,7 @@ bank-equivalence: build/dbm_bank/equivalence/verdict.txt
 ECO_RESULTS = build/dbm_top/results/asap7/dbm_top/eco
 ECO_FILES = tools/eco.mk $(ECO_SCRIPT) $(call FINAL_FILES,dbm_top) flow/dbm_top/bank_clocks_routed.tcl \
   flow/dbm_top/series_cleanup.tcl flow/buffer_rules.tcl \
-  flow/dbm_top/bank_clock_figures.tcl $(BANK_INSIDE_REPORT)
+  flow/dbm_top/bank_clock_figures.tcl $(BANK_INSIDE_REPORT) $(HOLD_VIEW_dbm_top)
 
 # The banks' clock pins are evened out again on the routed top's extracted wires, where the global
 # routes' estimate of the top's tree misled the first evening-out (runs r26 and r43): once before
@@ -309,7 +319,7 @@ build/dbm_top/def/7_eco.def: build/dbm_top/stamps/eco.sha
 	cp $(call RESULTS,dbm_top)/6_final.odb $(ECO_RESULTS)/6_eco_start.odb
 	for name in 6_eco_start 6_1_fill 5_route; do cp $(call RESULTS,dbm_top)/6_final.sdc $(ECO_RESULTS)/$$name.sdc; done
 	$(call bank_clocks_routed,6_eco_start,build/dbm_top/bank_clocks/before_eco,BANK_CLOCK_REMOVE=1)
-	$(call eco,dbm_top)
+	$(call eco,dbm_top,$(call hold_view,dbm_top))
 	$(call bank_clocks_routed,6_1_fill,build/dbm_top/bank_clocks/after_eco,BANK_CLOCK_CAP=1)
 	$(call orfs,dbm_top) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 	cp $(ECO_RESULTS)/6_final.def $@

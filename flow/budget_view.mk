@@ -17,13 +17,19 @@ BUDGET_VIEW_CLOCK_SLEW_fast = 12
 # and then did less for the rest of the top.
 BUDGET_VIEW_KEPT = scan_in* scan_out*
 
+# The fast view's outputs keep their extracted arcs too, so that the top's hold repair pads only
+# the bank inputs that its side of a crossing reaches before the window's lower end. With every
+# output held to its lower end of 0 ps as well, the repair padded the top's registers behind the
+# read data, whose real clock to output is about 100 ps, and broke their setup (run r46).
+BUDGET_VIEW_KEPT_fast = rd_link* rd_data* wr_done* wb_free* rd_block lk_done* alloc_*
+
 # $(call budget_view,CORNER,LIB_VARIABLE)
 budget_view = printf 'clock %s 0 $(BUDGET_VIEW_CLOCK_SLEW_$(1)) $(BUDGET_VIEW_CLOCK_SLEW_$(1))\n' \
     u_bank0 u_bank1 u_bank2 u_bank3 > $(BUDGET_VIEW)/views_$(1).txt && \
   $(call budget_session,bank,$(1),$(2),$(BUDGET_VIEW)) && \
   python3 flow/budget_view.py signoff/dbm_bank.toml constraints/dbm_common.sdc $(BUDGET_VIEW)/bank_$(1).txt \
     build/dbm_bank/abstract/dbm_bank_$(1).lib $(BUDGET_VIEW)/dbm_bank_budget_$(1).lib \
-    $(foreach pattern,$(BUDGET_VIEW_KEPT),'$(pattern)')
+    $(foreach pattern,$(BUDGET_VIEW_KEPT) $(BUDGET_VIEW_KEPT_$(1)),'$(pattern)')
 
 $(BUDGET_VIEW_LIBS) &: $(ABSTRACT) build/dbm_bank/def/6_final.def \
   signoff/dbm_bank.toml signoff/dbm_bank.limits.toml constraints/dbm_bank_func.sdc constraints/dbm_common.sdc \
