@@ -40,9 +40,9 @@ budgets-fault: flow/budgets.tcl flow/budgets.py
 	  { echo "FAIL budgets-fault: the link return's window could not be raised"; exit 1; }
 	@if ( $(call budgets,build/budgets/fault/dbm_bank.toml,build/budgets/fault/run) ); then \
 	  echo "FAIL budgets-fault: a raised window passed the budgets"; exit 1; \
-	elif [ $$(grep -c '^FAIL   3 rd_link\* *output hold' build/budgets/fault/run/report.txt 2>/dev/null) -ne 4 ]; then \
+	elif [ $$(grep -Ec '^FAIL +[0-9]+ rd_link\* +output hold' build/budgets/fault/run/report.txt 2>/dev/null) -ne 4 ]; then \
 	  cat build/budgets/fault/run/report.txt 2>/dev/null; \
 	  echo "FAIL budgets-fault: the budgets failed, but not on the raised window of every bank"; exit 1; \
 	else \
-	  grep '^FAIL   3 rd_link' build/budgets/fault/run/report.txt; echo "budgets-fault: the raised window was caught"; \
+	  grep -E '^FAIL +[0-9]+ rd_link' build/budgets/fault/run/report.txt; echo "budgets-fault: the raised window was caught"; \
 	fi

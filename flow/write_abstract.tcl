@@ -22,10 +22,12 @@ if {$::clock_tree_built} {
 
 # A model holds each input's wire as a lumped capacitance at its pin, so the driver outside is
 # timed into all of it at once and the edge reaches the pin later than in the layout, by up to the
-# wire's own delay. With ABSTRACT_CAUTIOUS_INPUTS the input ports' own nets are therefore left out
-# of every early path, which moves the clock of an input's setup check and the data of its hold
-# check earlier by that delay.
-if {[info exists ::env(ABSTRACT_CAUTIOUS_INPUTS)] && $::env(ABSTRACT_CAUTIOUS_INPUTS)} {
+# wire's own delay. The input ports' own nets are therefore left out of every early path, which
+# moves the clock of an input's setup check and the data of its hold check earlier by that delay.
+# The bank's views take this too: with the wires in, its write-bus and read-command arcs were 0.7
+# and 0.8 ps more optimistic than flat timing at SS (run r48). ABSTRACT_CAUTIOUS_INPUTS=0 leaves
+# the wires in.
+if {![info exists ::env(ABSTRACT_CAUTIOUS_INPUTS)] || $::env(ABSTRACT_CAUTIOUS_INPUTS)} {
   set_timing_derate -early -net_delay 0.0 [get_nets -of_objects [all_inputs]]
 }
 
