@@ -15,17 +15,38 @@ sdc = ["constraints/dbm_bank_func.sdc"]
 name = "shift"
 sdc = ["constraints/dbm_bank_shift.sdc"]
 
-# Port budgets of the bank, one set for all four placements (doc/plan.rst, Budgets). Every input
-# comes from a register of the top, so none changes earlier than 25 ps after the clock.
+# Port budgets of the bank, one set for all four placements (doc/plan.rst, Bank port budgets).
+# Every input comes from a register of the top, so none changes earlier than 25 ps after the clock.
 [[timing.port]]
-name = ["wr0_*", "wr1_*", "lk0_*", "lk1_*"]
+name = ["wr0_data*", "wr1_data*", "wr0_index*", "wr1_index*", "wr0_tag*", "wr1_tag*", "lk0_index*", "lk1_index*", "lk0_link*", "lk1_link*", "lk0_tag*", "lk1_tag*"]
+modes = ["func"]
+input_ns = [0.025, 0.645]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = ["wr0_en", "wr1_en"]
+modes = ["func"]
+input_ns = [0.025, 0.42]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = ["lk0_en", "lk1_en"]
+modes = ["func"]
+input_ns = [0.025, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = ["rd_en", "rd_link_en", "rd_index*", "rd_free", "rd_rewrite"]
 modes = ["func"]
 input_ns = [0.025, 0.35]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 2
 
 [[timing.port]]
-name = ["rd_en", "rd_link_en", "rd_index*", "rd_free", "rd_rewrite", "rst_n", "cfg_trim_dscp*"]
+name = ["rst_n", "cfg_trim_dscp*"]
 modes = ["func"]
 input_ns = [0.025, 0.3]
 driver = "BUFx4_ASAP7_75t_R"
@@ -34,29 +55,29 @@ load_ff = 2
 [[timing.port]]
 name = ["rd_link*"]
 modes = ["func"]
-output_ns = [0.0, 0.55]
+output_ns = [0.0, 0.64]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 2
 
 [[timing.port]]
 name = ["rd_data*"]
 modes = ["func"]
-output_ns = [0.0, 0.45]
+output_ns = [0.0, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 2
 
 [[timing.port]]
 name = ["wr_done*", "wb_free*", "rd_block", "lk_done*", "alloc_*"]
 modes = ["func"]
-output_ns = [0.0, 0.5]
+output_ns = [-0.01, 0.62]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 2
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.3]
-output_ns = [0.0, 0.3]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 2
 
