@@ -61,7 +61,8 @@ REPAIR_FILES = flow/common.mk flow/$(1)/config.mk flow/place_repair.tcl $(wildca
   flow/report_timing.tcl $(REPAIR_HOOKS_$(1)) $(REPAIR_VIEWS_$(1))
 REPAIR_HOOKS_dbm_top = flow/scan_enable_tree.tcl
 CTS_FILES = flow/common.mk flow/clock_route.mk flow/$(1)/config.mk $(wildcard flow/cts_*.tcl) $(HOLD_REPAIR_TCL) \
-  $(wildcard flow/$(1)/clock_gates.tcl) flow/scan_enable_leaves.tcl flow/scan_enable_report.tcl \
+  $(wildcard flow/$(1)/clock_gates.tcl flow/$(1)/egress_clock.tcl) flow/scan_enable_leaves.tcl \
+  flow/scan_enable_report.tcl \
   flow/report_timing.tcl $(REPAIR_VIEWS_$(1)) $(HOLD_VIEW_$(1))
 GRT_FILES = flow/common.mk flow/clock_route.mk flow/$(1)/config.mk flow/report_timing.tcl flow/grt_prepare.tcl \
   $(HOLD_REPAIR_TCL) \

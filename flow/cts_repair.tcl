@@ -11,6 +11,11 @@ set ::clock_tree_built 1
 read_sdc $::env(DBM_CONSTRAINTS)
 estimate_parasitics -placement
 
+# the level's own clock adjustments behind the tree
+if {[info exists ::env(CLOCK_ADJUST_TCL)]} {
+  source $::env(CLOCK_ADJUST_TCL)
+}
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

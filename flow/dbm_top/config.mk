@@ -67,6 +67,11 @@ export PRE_CTS_TCL = $(DESIGN_DIR)/clock_gates.tcl
 # registers late against the mean, and 15,000 hold buffers went onto the ingress inputs.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -distance_between_buffers 90 \
   -buf_list {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL} -root_buf BUFx12_ASAP7_75t_SL
+# Behind the tree the egress registers' leaf nets get delay cells until those registers are
+# clocked 30 ps past the mean of all registers at SS (egress_clock.tcl).
+export CLOCK_ADJUST_TCL = $(DESIGN_DIR)/egress_clock.tcl
+export EGRESS_CLOCK_LEAD = 30
+export EGRESS_CLOCK_CELL = BUFx2_ASAP7_75t_R
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/grt_repair.tcl
 # A second round of setup repair on the global routes lost ground (-288 to -343 ps), so one.
 export GRT_SETUP_ROUNDS = 1

@@ -210,7 +210,9 @@ proc port_register {port} {
   return {}
 }
 
-set register_top [expr {[$core yMin] + round(8 * $dbu)}]
+# The tiles take the lowest 16 um: with 8 um, the wires into the registers and the hold buffers of
+# their outputs left 347 opens along the tiles' upper edge in the ECO's route (run r49).
+set register_top [expr {[$core yMin] + round(16 * $dbu)}]
 set tiles 16
 foreach port_name {eg0 eg1} {
   set placed {}
