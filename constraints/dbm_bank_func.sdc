@@ -23,9 +23,12 @@ set earliest 25
 # write buses and link writes
 # The top's steering registers, or for banks 2 and 3 its write stage, reach the bank over up to
 # about 300 um of the north strip.
-set write_in [get_ports {wr0_data* wr1_data* wr0_index* wr1_index* wr0_tag* wr1_tag* lk0_index* lk1_index* lk0_link* lk1_link* lk0_tag* lk1_tag*}]
+set write_in [get_ports {wr0_data* wr1_data* wr0_index* wr1_index* wr0_tag* wr1_tag*}]
 set_input_delay {*}$core -max 645 $write_in
 set_input_delay {*}$core -min $earliest $write_in
+set link_in [get_ports {lk0_index* lk1_index* lk0_link* lk1_link* lk0_tag* lk1_tag*}]
+set_input_delay {*}$core -max 630 $link_in
+set_input_delay {*}$core -min $earliest $link_in
 
 # write and link-write enables
 # The enables open the write buffer's clock gates, which sit ahead of the bank's tree, so they

@@ -18,9 +18,16 @@ sdc = ["constraints/dbm_bank_shift.sdc"]
 # Port budgets of the bank, one set for all four placements (doc/plan.rst, Bank port budgets).
 # Every input comes from a register of the top, so none changes earlier than 25 ps after the clock.
 [[timing.port]]
-name = ["wr0_data*", "wr1_data*", "wr0_index*", "wr1_index*", "wr0_tag*", "wr1_tag*", "lk0_index*", "lk1_index*", "lk0_link*", "lk1_link*", "lk0_tag*", "lk1_tag*"]
+name = ["wr0_data*", "wr1_data*", "wr0_index*", "wr1_index*", "wr0_tag*", "wr1_tag*"]
 modes = ["func"]
 input_ns = [0.025, 0.645]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = ["lk0_index*", "lk1_index*", "lk0_link*", "lk1_link*", "lk0_tag*", "lk1_tag*"]
+modes = ["func"]
+input_ns = [0.025, 0.63]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 2
 
