@@ -38,6 +38,10 @@ export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 # queue manager and ingress into the west leg more tightly than their wires can be routed:
 # 0.3 halved the global route's overflow.
 export PLACE_DENSITY = 0.30
+# A site of room on either side of every cell in detailed placement. The egress registers with
+# their output inverters and port buffers stood packed along their tiles' upper edge, and the
+# router could not reach the M1 pins of 16 port buffers there (run r49).
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/regions.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/place_repair.tcl
 
