@@ -43,9 +43,12 @@ set_input_delay {*}$core -min $earliest $link_enable
 # read commands
 # The issue registers sit in the north strip above the bank's command pins, and the
 # command goes unregistered to the SRAM and link store address pins.
+# The issue register's clock came up to 8 ps early against the bank's mean at FF (bank 2, run
+# r49), so these may change from the mean on: the bank pads its own paths to the SRAMs, which
+# have over 370 ps to spare at SS.
 set read_in [get_ports {rd_en rd_link_en rd_index* rd_free rd_rewrite}]
 set_input_delay {*}$core -max 350 $read_in
-set_input_delay {*}$core -min $earliest $read_in
+set_input_delay {*}$core -min 0 $read_in
 
 # reset and static configuration
 set control_in [get_ports {rst_n cfg_trim_dscp*}]
@@ -54,12 +57,12 @@ set_input_delay {*}$core -min $earliest $control_in
 
 # link return
 # The returned link feeds the top's issue choice in the same cycle.
-set_output_delay {*}$core -max 640 [get_ports {rd_link[*]}]
+set_output_delay {*}$core -max 650 [get_ports {rd_link[*]}]
 set_output_delay {*}$core -min 0 [get_ports {rd_link[*]}]
 
 # read data
 # The pre-mux of the bank's half and the egress register over its pin, up to the other half.
-set_output_delay {*}$core -max 600 [get_ports rd_data*]
+set_output_delay {*}$core -max 655 [get_ports rd_data*]
 set_output_delay {*}$core -min 0 [get_ports rd_data*]
 
 # status to the top
@@ -67,12 +70,12 @@ set_output_delay {*}$core -min 0 [get_ports rd_data*]
 # check came 1.4 ps short of the bank's mean clock at bank 2 (release r47), so the window allows
 # 10 ps, which the bank's own clock to output covers many times.
 set status_out [get_ports {wr_done* wb_free* rd_block lk_done* alloc_*}]
-set_output_delay {*}$core -max 620 $status_out
+set_output_delay {*}$core -max 630 $status_out
 set_output_delay {*}$core -min -10 $status_out
 
 # scan ports, idle in this mode
 # The top links the banks' chains over 100 to 200 um.
-set_input_delay {*}$core -max 550 [get_ports scan_in*]
+set_input_delay {*}$core -max 600 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 550 [get_ports scan_out*]
+set_output_delay {*}$core -max 600 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

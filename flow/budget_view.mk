@@ -23,11 +23,18 @@ BUDGET_VIEW_KEPT = scan_in* scan_out*
 # read data, whose real clock to output is about 100 ps, and broke their setup (run r46).
 BUDGET_VIEW_KEPT_fast = rd_link* rd_data* wr_done* wb_free* rd_block lk_done* alloc_*
 
+# Each input's hold arc asks for this much over its window's lower end in the fast view. The top
+# built on r47's bank with the fast view in its hold repair brought the write buses to bank 0 at
+# 24.8 ps through the bank's views against the lower end of 25 ps (run r49): the view reads up to
+# 5 ps better than the budget check at FF (release run r30).
+BUDGET_VIEW_HOLD_MARGIN_slow = 0
+BUDGET_VIEW_HOLD_MARGIN_fast = 10
+
 # $(call budget_view,CORNER,LIB_VARIABLE)
 budget_view = printf 'clock %s 0 $(BUDGET_VIEW_CLOCK_SLEW_$(1)) $(BUDGET_VIEW_CLOCK_SLEW_$(1))\n' \
     u_bank0 u_bank1 u_bank2 u_bank3 > $(BUDGET_VIEW)/views_$(1).txt && \
   $(call budget_session,bank,$(1),$(2),$(BUDGET_VIEW)) && \
-  python3 flow/budget_view.py signoff/dbm_bank.toml constraints/dbm_common.sdc $(BUDGET_VIEW)/bank_$(1).txt \
+  HOLD_MARGIN=$(BUDGET_VIEW_HOLD_MARGIN_$(1)) python3 flow/budget_view.py signoff/dbm_bank.toml constraints/dbm_common.sdc $(BUDGET_VIEW)/bank_$(1).txt \
     build/dbm_bank/abstract/dbm_bank_$(1).lib $(BUDGET_VIEW)/dbm_bank_budget_$(1).lib \
     $(foreach pattern,$(BUDGET_VIEW_KEPT) $(BUDGET_VIEW_KEPT_$(1)),'$(pattern)')
 

@@ -5,8 +5,13 @@ Every pin of a port group of mode func gets arcs that make the top's own setup a
 that pin at least as strict as the budget's, and as the extracted view's. The clock pin, the pins in no group or named by a KEPT pattern, the
 capacitances, the output slews and the rest of the extracted view stay as they are.
 
+Every input's hold constraint asks for HOLD_MARGIN ps (an environment variable, 0 if unset) over the
+window's lower end, since the top's hold checks against the view read up to 5 ps better than the
+budget check (see arc_values).
+
 Usage: budget_view.py CONFIG SDC LATENCY EXTRACTED OUTPUT [KEPT...]
 """
+import os
 import fnmatch
 import pathlib
 import re
@@ -38,7 +43,7 @@ def bank_latency(path):
     return sum(latencies.values()) / len(latencies)
 
 
-def arc_values(groups, period, setup, hold, latency, early, late):
+def arc_values(groups, period, setup, hold, latency, early, late, margin=0.0):
     """Per group and direction, the constraint or clock-to-output values that stand for its window.
 
     An input's setup check at the pin then reads arrival <= pin clock + latency + upper end, and its
@@ -58,7 +63,7 @@ def arc_values(groups, period, setup, hold, latency, early, late):
         if "input" in windows:
             low, high = windows["input"]
             values[index, "input"] = {"setup_rising": period - setup - latency - high,
-                                      "hold_rising": latency + low - hold}
+                                      "hold_rising": latency + low + margin - hold}
         if "output" in windows:
             low, high = windows["output"]
             values[index, "output"] = {"late": (latency + period - setup - high) / late,
@@ -162,7 +167,11 @@ def write_view(config_path, sdc_path, latency_path, extracted_path, output_path,
     period, setup, hold = clock_limits(config)
     early, late = cell_derates(sdc_path)
     latency = bank_latency(latency_path)
-    values = arc_values(groups, period, setup, hold, latency, early, late)
+    try:
+        margin = float(os.environ.get("HOLD_MARGIN", "0"))
+    except ValueError:
+        stop(f"HOLD_MARGIN {os.environ['HOLD_MARGIN']!r} is not a number of ps")
+    values = arc_values(groups, period, setup, hold, latency, early, late, margin)
 
     lines = pathlib.Path(extracted_path).read_text().splitlines()
     if not any(line.strip() == 'time_unit : "1ps";' for line in lines[:40]):
@@ -177,7 +186,7 @@ def write_view(config_path, sdc_path, latency_path, extracted_path, output_path,
              f"   clock latency L from the clk pin to the mean of the registers {latency:.2f},",
              f"   cell delay derates {early:.2f} early and {late:.2f} late.",
              "   Input window [low, high]: setup = period - setup uncertainty - L - high,",
-             "   hold = L + low - hold uncertainty.",
+             f"   hold = L + low + margin - hold uncertainty, with a margin of {margin:.0f}.",
              "   Output window [low, high]: late = (L + period - setup uncertainty - high) / late derate,",
              "   early = (L + hold uncertainty - low) / early derate.",
              "   Constraints and late clock-to-output are no less than these, early clock-to-output no more.",

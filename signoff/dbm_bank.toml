@@ -16,7 +16,8 @@ name = "shift"
 sdc = ["constraints/dbm_bank_shift.sdc"]
 
 # Port budgets of the bank, one set for all four placements (doc/plan.rst, Bank port budgets).
-# Every input comes from a register of the top, so none changes earlier than 25 ps after the clock.
+# Every input comes from a register of the top, so none changes earlier than 25 ps after the
+# clock; the read commands may change from the bank's mean clock on.
 [[timing.port]]
 name = ["wr0_data*", "wr1_data*", "wr0_index*", "wr1_index*", "wr0_tag*", "wr1_tag*"]
 modes = ["func"]
@@ -48,7 +49,7 @@ load_ff = 2
 [[timing.port]]
 name = ["rd_en", "rd_link_en", "rd_index*", "rd_free", "rd_rewrite"]
 modes = ["func"]
-input_ns = [0.025, 0.35]
+input_ns = [0.0, 0.35]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 2
 
@@ -62,29 +63,29 @@ load_ff = 2
 [[timing.port]]
 name = ["rd_link*"]
 modes = ["func"]
-output_ns = [0.0, 0.64]
+output_ns = [0.0, 0.65]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 2
 
 [[timing.port]]
 name = ["rd_data*"]
 modes = ["func"]
-output_ns = [0.0, 0.6]
+output_ns = [0.0, 0.655]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 2
 
 [[timing.port]]
 name = ["wr_done*", "wb_free*", "rd_block", "lk_done*", "alloc_*"]
 modes = ["func"]
-output_ns = [-0.01, 0.62]
+output_ns = [-0.01, 0.63]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 2
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.55]
-output_ns = [0.0, 0.55]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 2
 
