@@ -26,9 +26,10 @@ BUDGET_VIEW_KEPT_fast = rd_link* rd_data* wr_done* wb_free* rd_block lk_done* al
 # Each input's hold arc asks for this much over its window's lower end in the fast view. The top
 # built on r47's bank with the fast view in its hold repair brought the write buses to bank 0 at
 # 24.8 ps through the bank's views against the lower end of 25 ps (run r49): the view reads up to
-# 5 ps better than the budget check at FF (release run r30).
+# 5 ps better than the budget check at FF (release run r30). With 10 ps the top's hold buffers
+# rose to 9.5% of its cell area, against 10% at most (run r50).
 BUDGET_VIEW_HOLD_MARGIN_slow = 0
-BUDGET_VIEW_HOLD_MARGIN_fast = 10
+BUDGET_VIEW_HOLD_MARGIN_fast = 5
 
 # $(call budget_view,CORNER,LIB_VARIABLE)
 budget_view = printf 'clock %s 0 $(BUDGET_VIEW_CLOCK_SLEW_$(1)) $(BUDGET_VIEW_CLOCK_SLEW_$(1))\n' \

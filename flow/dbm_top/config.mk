@@ -72,10 +72,14 @@ export PRE_CTS_TCL = $(DESIGN_DIR)/clock_gates.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -distance_between_buffers 90 \
   -buf_list {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL} -root_buf BUFx12_ASAP7_75t_SL
 # Behind the tree the egress registers' leaf nets get delay cells until those registers are
-# clocked 30 ps past the mean of all registers at SS (egress_clock.tcl).
+# clocked 15 ps past the mean of all registers at SS (egress_clock.tcl). The delay cell drives
+# the whole leaf, up to 42 clock pins and 24 fF: a BUFx2 there took 93 ps and gave 184 ps of
+# slew, and the egress registers were clocked 80 to 100 ps past the mean once routed, which set
+# the flat clock at 607 ps of insertion and 126 ps of skew and padded every pre-mux path's hold
+# (run r50). A BUFx12 in SLVT, the tree's own leaf buffer, adds about 28 ps a step.
 export CLOCK_ADJUST_TCL = $(DESIGN_DIR)/egress_clock.tcl
-export EGRESS_CLOCK_LEAD = 30
-export EGRESS_CLOCK_CELL = BUFx2_ASAP7_75t_R
+export EGRESS_CLOCK_LEAD = 15
+export EGRESS_CLOCK_CELL = BUFx12_ASAP7_75t_SL
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/grt_repair.tcl
 # A second round of setup repair on the global routes lost ground (-288 to -343 ps), so one.
 export GRT_SETUP_ROUNDS = 1

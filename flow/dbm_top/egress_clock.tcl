@@ -6,7 +6,8 @@
 # the router left 347 opens there (run r49). A later clock also gives the far banks' read data
 # more time to reach them, and the outputs have time to spare. Delay cells go onto each leaf net of
 # the tree in front of its egress registers alone, until those registers' mean arrival lies past
-# the mean of all registers of clk.
+# the mean of all registers of clk. Each cell drives the whole leaf, so it must be as strong as
+# the tree's own leaf buffers (run r50).
 
 set block [ord::get_db_block]
 set lead $::env(EGRESS_CLOCK_LEAD)
