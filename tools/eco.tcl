@@ -41,15 +41,6 @@ source [file join [file dirname [info script]] .. flow dbm_top series_cleanup.tc
 repair_routed_timing -rounds 1 -setup_margin 10 -hold_margin 4 -extract_args $extract \
   -design_args {-case_ports -slew_margin 10}
 
-# That round strings in side-by-side hold chains of its own (10 on 10 nets in run r50), so the
-# cleanup goes once more and the nets that it changed are routed again from new guides, with no
-# repair behind it whose hold repair would open new ones. Run without the new guides, the cleanup
-# left 21 nets open that mending did not route (run r47).
-global_route -start_incremental
-source [file join [file dirname [info script]] .. flow dbm_top series_cleanup.tcl]
-global_route -end_incremental
-detailed_route -verbose 1
-
 # The repair keeps a round whose route left faults when its timing gains (434 opens once), so
 # the router mends what is left before the database is written.
 set markers [finish_route]
