@@ -57,7 +57,8 @@ FLOORPLAN_FILES = flow/common.mk flow/wire_rc.tcl flow/dont_use.tcl flow/scan.tc
   flow/$(1)/macros.tcl flow/$(1)/pdn.tcl flow/$(1)/pins.tcl flow/$(1)/scan_swap.tcl build/$(1)/die.mk
 PLACE_FILES = flow/common.mk flow/scan.tcl flow/$(1)/config.mk flow/$(1)/scan_stitch.tcl \
   $(wildcard flow/$(1)/regions.tcl)
-REPAIR_FILES = flow/common.mk flow/$(1)/config.mk flow/place_repair.tcl $(wildcard flow/$(1)/place_repair.tcl) \
+REPAIR_FILES = flow/common.mk flow/$(1)/config.mk flow/place_repair.tcl \
+  $(wildcard flow/$(1)/place_repair.tcl flow/$(1)/egress_ports.tcl) \
   flow/report_timing.tcl $(REPAIR_HOOKS_$(1)) $(REPAIR_VIEWS_$(1))
 REPAIR_HOOKS_dbm_top = flow/scan_enable_tree.tcl
 CTS_FILES = flow/common.mk flow/clock_route.mk flow/$(1)/config.mk $(wildcard flow/cts_*.tcl) $(HOLD_REPAIR_TCL) \
@@ -70,14 +71,15 @@ GRT_FILES = flow/common.mk flow/clock_route.mk flow/$(1)/config.mk flow/report_t
   flow/$(1)/bank_clock_figures.tcl) \
   flow/report_grt.tcl flow/scan_enable_report.tcl $(REPAIR_VIEWS_$(1)) $(HOLD_VIEW_$(1))
 
-# The top's stages that repair timing (placement repair, clock tree and global route) can time the
-# banks through their budget views (flow/budget_view.mk), whose port arcs hold the bank's budgets,
-# so that the repair shortens the top's side of every crossing towards its budget:
-#   make top-eco REPAIR_VIEWS_dbm_top='$(BUDGET_VIEW_LIBS)'
-# The layouts do not use them: in run r45 they brought the budget rows that break from 28 to 15
-# or 24 of 56, but the top's own setup or flat timing then failed (the run's record gives why).
-# Every other stage, the views, the budget check and the sign-off keep the extracted views.
-REPAIR_VIEWS_dbm_top ?=
+# The top's stages that repair timing (placement repair, clock tree, global route and the ECO) time
+# the banks through their budget views (flow/budget_view.mk), whose port arcs hold the bank's
+# budgets, so that the repair shortens the top's side of every crossing to its window. Timed
+# through the extracted views, the top's side of a crossing came out wherever its placement put
+# it, 15 to 25 ps either way from one build to the next, and 3 of 88 rows broke in each of two
+# builds (run r50). In run r45 the same views chased windows that were 280 ps out of reach, and
+# the top's own setup failed. The final reports, the views, the budget check and the sign-off keep
+# the extracted views.
+REPAIR_VIEWS_dbm_top ?= $(BUDGET_VIEW_LIBS)
 repair_views = $(if $(REPAIR_VIEWS_$(1)), \
   MACRO_SLOW_LIBS='$(patsubst %/dbm_bank_slow.lib,$(abspath $(BUDGET_VIEW))/dbm_bank_budget_slow.lib,$(call orfs_variable,$(1),MACRO_SLOW_LIBS))' \
   MACRO_FAST_LIBS='$(patsubst %/dbm_bank_fast.lib,$(abspath $(BUDGET_VIEW))/dbm_bank_budget_fast.lib,$(call orfs_variable,$(1),MACRO_FAST_LIBS))')
@@ -287,7 +289,7 @@ bank-equivalence: build/dbm_bank/equivalence/verdict.txt
 ECO_RESULTS = build/dbm_top/results/asap7/dbm_top/eco
 ECO_FILES = tools/eco.mk $(ECO_SCRIPT) $(call FINAL_FILES,dbm_top) flow/dbm_top/bank_clocks_routed.tcl \
   flow/dbm_top/series_cleanup.tcl flow/buffer_rules.tcl \
-  flow/dbm_top/bank_clock_figures.tcl $(BANK_INSIDE_REPORT) $(HOLD_VIEW_dbm_top)
+  flow/dbm_top/bank_clock_figures.tcl $(BANK_INSIDE_REPORT) $(HOLD_VIEW_dbm_top) $(REPAIR_VIEWS_dbm_top)
 
 # The banks' clock pins are evened out again on the routed top's extracted wires, where the global
 # routes' estimate of the top's tree misled the first evening-out (runs r26 and r43): once before
@@ -320,7 +322,7 @@ build/dbm_top/def/7_eco.def: build/dbm_top/stamps/eco.sha
 	cp $(call RESULTS,dbm_top)/6_final.odb $(ECO_RESULTS)/6_eco_start.odb
 	for name in 6_eco_start 6_1_fill 5_route; do cp $(call RESULTS,dbm_top)/6_final.sdc $(ECO_RESULTS)/$$name.sdc; done
 	$(call bank_clocks_routed,6_eco_start,build/dbm_top/bank_clocks/before_eco,BANK_CLOCK_REMOVE=1)
-	$(call eco,dbm_top,$(call hold_view,dbm_top))
+	$(call eco,dbm_top,$(call repair_views,dbm_top) $(call hold_view,dbm_top))
 	$(call bank_clocks_routed,6_1_fill,build/dbm_top/bank_clocks/after_eco,BANK_CLOCK_CAP=1)
 	$(call orfs,dbm_top) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 	cp $(ECO_RESULTS)/6_final.def $@
