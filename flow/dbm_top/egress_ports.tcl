@@ -1,0 +1,58 @@
+# Egress port cells into their register's tile
+# The port buffers, and the inverters behind the registers' QN, join no tile of regions.tcl, so
+# placement stacked all 1,090 of them in the one row above the tiles' upper edge, 17 um from their
+# pins, where the router could not reach the M1 pins of some (13 opens, run r50). Each cell from a
+# tiled register to its pin joins that register's tile and goes to the lowest row under its pin,
+# and detailed placement spreads them from there. Moved into the tile by detailed placement
+# alone, they stacked in the tile's highest row instead.
+
+proc egress_ports_to_tiles {} {
+  set block [ord::get_db_block]
+  set bottom [[$block getCoreArea] yMin]
+
+  set joined 0
+  foreach port [$block getBTerms] {
+    if {![string match eg?_* [$port getName]]} {
+      continue
+    }
+    set chain {}
+    set net [$port getNet]
+    set region NULL
+    for {set step 0} {$step < 4 && $net != "NULL"} {incr step} {
+      set driver [$net getFirstOutput]
+      if {$driver == "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      if {[$inst findITerm CLK] != "NULL"} {
+        set region [$inst getRegion]
+        break
+      }
+      set input [$inst findITerm A]
+      if {$input == "NULL"} {
+        break
+      }
+      lappend chain $inst
+      set net [$input getNet]
+    }
+    if {$region == "NULL"} {
+      continue
+    }
+    set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    foreach inst $chain {
+      if {[$inst getRegion] == "NULL" && [llength [[[$inst findITerm Y] getNet] getITerms]] <= 2} {
+        $region addInst $inst
+        $inst setLocation [expr {$pin_x - [[$inst getMaster] getWidth] / 2}] $bottom
+        incr joined
+      }
+    }
+  }
+
+  return $joined
+}
+
+set egress_ports_joined [egress_ports_to_tiles]
+detailed_placement
+check_placement -verbose
+utl::info FLW 934 "Egress ports: $egress_ports_joined port buffers and inverters joined their registers' tiles."
