@@ -25,8 +25,14 @@ set before [eco_figures]
 repair_clock_tree -max_skew 30 -extract_args $extract
 
 # Buffers in series and side-by-side hold chains that the flow's repair left go first, and the
-# repair below takes up their nets.
-source [file join [file dirname [info script]] .. flow dbm_top series_cleanup.tcl]
+# nets that they change are routed again at once. A repair round routes nothing when it finds
+# nothing to repair, and on a top that met its timing the cleanup's nets were left without wires
+# (42 opens, run r50).
+set cleanup [file join [file dirname [info script]] .. flow dbm_top series_cleanup.tcl]
+global_route -start_incremental
+source $cleanup
+global_route -end_incremental
+detailed_route -verbose 1
 
 # Hold keeps the flow's 4 ps on the routes. Setup aims at 10 ps, because the sign-off command
 # measures port paths from its own mean register and read an input of the PFC pause 12 ps worse
@@ -35,9 +41,12 @@ source [file join [file dirname [info script]] .. flow dbm_top series_cleanup.tc
 repair_routed_timing -rounds 3 -setup_margin 10 -hold_margin 4 -extract_args $extract \
   -design_args {-case_ports -slew_margin 10}
 
-# The repair's own rounds string in a few more, so they go again, and one more round routes and
-# repairs what that changed (run r47).
-source [file join [file dirname [info script]] .. flow dbm_top series_cleanup.tcl]
+# The repair's own rounds string in a few more, so they go again, and one more round repairs what
+# that changed (run r47).
+global_route -start_incremental
+source $cleanup
+global_route -end_incremental
+detailed_route -verbose 1
 repair_routed_timing -rounds 1 -setup_margin 10 -hold_margin 4 -extract_args $extract \
   -design_args {-case_ports -slew_margin 10}
 
