@@ -68,7 +68,7 @@ set_output_delay {*}$core -min 0 [get_ports rd_data*]
 # status to the top
 # Steering at the west end uses it in the same cycle. The top's side of an allocation index's hold
 # check came 1.4 ps short of the bank's mean clock at bank 2 (release r47), so the window allows
-# 10 ps, which the bank's own clock to output covers many times.
+# 10 ps.
 set status_out [get_ports {wr_done* wb_free* rd_block lk_done* alloc_*}]
 set_output_delay {*}$core -max 630 $status_out
 set_output_delay {*}$core -min -10 $status_out
