@@ -330,3 +330,119 @@ throughput model's rows with the longer loop, the ingress unit bench's loop coun
 chains through the stage's flops. Why port 0's in-order table stayed full for about 120 cycles of
 one-cell packets before the stall in W1 was not read either. It lies in the appends of the queue
 manager, outside the change.
+
+
+Review of the egress read path
+==============================
+
+The egress read path changed the architecture after the release 1.0 runs, because the top built
+on a new bank left 97 opens in the south strip's middle (run r46). Each half of the south strip
+now picks between its own two banks for each egress port (``dbm_egress_half``), so only two
+512-bit words cross the middle, the pre-muxes stand under their banks with the dequeue engines'
+select registers, and the egress registers stand over their pins (Deming-BM Design
+Specification, Strips and core band). No register stage was added. The change was reviewed by a
+reader who had no part in it and was given only the requirements and the changed plan
+(Floorplan, Budgets and Strip heights, with the second set of bank windows). The reader worked
+the tracks across the south strip's cuts, the far bank's read data to the egress register at SS,
+hold at FF, the dequeue latency, and the budgets of every bank port group at all four placements.
+A first reading of an earlier draft, before the link writes had a window of their own, stopped
+before its end; its findings were the far bank's read data (E2), the worst placement argued for
+one bank only (E2) and the windows' lower ends (E4), and the register stage that it proposed for
+the far bank's read data is ruled out by the dequeue latency that the bench holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 11 27 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - E1
+     - The south strip's widest cut is no longer at the middle but under bank 1 (and bank 2):
+       the west half's word for egress 1, the east half's word for egress 0 on its way to the
+       registers west of the cut, and the read data of banks 0 and 1 on its way to the pre-mux
+       gates between their pins, about 1,145 to 1,202 wires, which at 70% use need 45 to 47 um
+       against the strip's 41.04 um.
+     - risk to routing
+     - The outline is frozen, so the strip keeps its height and plans 76% to 80% of its M4 and M6
+       tracks there, with the rest on the other layers. The Strip heights section now gives that
+       cut.
+     - global route's congestion under banks 1 and 2 and over the middle, and the detailed
+       route's opens, of both new tops (run r50)
+   * - E2
+     - The far bank's read data runs 454 to 471 um of wire from its pin to the egress register
+       of the other half. At 0.60 ns for the read data window the top keeps no margin, and the
+       worst placement was argued for one bank only.
+     - misses the budget
+     - The window is 0.655 ns, from the new top's 637.0 ps at bank 0 on release 1.0's bank with
+       15 ps for the banks' clock spread (run r49), and the bank closes with 123 ps inside. Every
+       window is checked at all four placements by the budget check.
+     - ``make budgets`` in the release run r51 (every row at u_bank0 to u_bank3, SS and FF,
+       through the bank's views and flat)
+   * - E3
+     - The pre-mux's select register drives 512 AND-OR gates over about 246 um, and the plan's
+       Stage budget gave that path no figure.
+     - misses timing if unplanned
+     - The select registers stand in their pre-mux's region (``regions.tcl`` finds them from the
+       pre-mux's buffers), and the Stage budget now names the path as a stage inside the top.
+     - the top's setup at SS in its sign-off (run r51)
+   * - E4
+     - The inputs' lower end of 25 ps is the top's earliest clock to output at FF, but the
+       bank's own hold inside its short share was not worked, and the reader proposed about
+       45 ps, padded by the top.
+     - risk to hold
+     - Kept at 25 ps: the bank closes its hold against it, and a higher lower end would put hold
+       buffers on the top's 4,368 write-bus and link-write bits, whose setup share is the tighter one.
+       The top's hold repair asks for 5 ps over the lower end through the fast budget view,
+       because the view reads up to 5 ps better than the budget check.
+     - the bank's hold in its sign-off and the budgets' hold rows (run r51)
+   * - E5
+     - The read commands go without a register to the SRAM addresses, whose hold at FF the bank
+       must pad inside its share.
+     - costs setup inside the bank
+     - The bank keeps 378 ps inside for them, and their lower end is now 0, since the top's issue
+       register was clocked up to 8 ps early at bank 2 (16.8 ps against 25, run r49); the bank
+       pads its SRAM paths against it.
+     - the bank's setup and hold in its sign-off and the read commands' hold rows (run r51)
+   * - E6
+     - The plan said that the bank's clock to output covers the status outputs' lower end of
+       -10 ps many times; the reader's arithmetic gives no such margin.
+     - the text was wrong
+     - The sentence is gone. The lower end is the top's share, which the budgets' hold rows hold
+       the top to, and the bank's sign-off checks its own share against it.
+     - the status hold rows of ``make budgets`` (run r51)
+   * - E7
+     - The left-inside figures did not count the bank's own 5% derate, about 15 ps.
+     - the text was incomplete
+     - The Bank port budgets section says that the derate takes about 15 ps of each inside share.
+     - the bank's sign-off at SS (run r51)
+   * - E8
+     - "The banks' clock pins reach their mean arrivals within 14 ps" named the mean register
+       arrivals as clock pin figures.
+     - the text was wrong
+     - The sentence now speaks of the banks' mean register arrivals.
+     - none needed
+   * - E9
+     - The Port budgets table's left-inside figures were rounded to 10 ps, so some did not follow
+       from the rule (0.45, 0.46, 0.30, 1.20 against 0.445, 0.455, 0.297 and 1.195).
+     - the text was inexact
+     - The table gives them to the picosecond.
+     - none needed
+   * - E10
+     - The floorplan figure's heights (43.20, 177.12, 233.28) counted two margins under the banks,
+       while the text counts one.
+     - the text was wrong
+     - The figure gives the core's edges (42.12, 176.04, 232.20, 275.40) and says that the notch's
+       floor lies at 233.28 um.
+     - ``flow/dbm_top/die.tcl``, which computes them
+
+The reader found that the rest holds. The dequeue latency stays 7 cycles (8 with one bank
+conflict), since the pre-mux adds two gate levels and no register to the stage from the bank's
+output register to the egress register; the bench's latency assertion covers it in every run.
+The cut at the middle carries about 1,030 wires against about 2,060 before (69% against 138% of
+the M4 and M6 tracks). The windows' arithmetic of the second set is right as written.
+
+Not read: the RTL of ``dbm_egress_half`` and ``dbm_egress`` (the equivalence run of run r49 proves
+the changed top equal to the frozen RTL), the floorplan scripts, the layouts and the budget view.

@@ -358,22 +358,24 @@ and read data runs along a south strip to the egress pins on the south edge.
 
 .. code-block:: text
 
-  276.48 +------------------------------+
+  275.40 +------------------------------+
          | core band (43.2 um)          |   notch (egress scheduler)
-  233.28 +------------------------------+-----------------------------+
+  232.20 +------------------------------+-----------------------------+ 233.28
      ig  | north strip (56.16 um)                                     |
-  177.12 +-------------+-+-------------+-+-------------+-+-------------+
+  176.04 +-------------+-+-------------+-+-------------+-+-------------+
          |    bank 0   | |    bank 1   | |    bank 2   | |    bank 3   |
          | 133.92 sq.  | |             | |             | |             |
-   43.20 +-------------+-+-------------+-+-------------+-+-------------+
+   42.12 +-------------+-+-------------+-+-------------+-+-------------+
          | south strip (41.04 um)                                     |
-       0 +------------------------------------------------------------+
-                eg0                              eg1
+    1.08 +------------------------------------------------------------+
+       0    eg0                              eg1
          0                          299.70                        597.24
 
 From south to north the heights are a 1.08 um margin, the south strip (41.04 um), the banks
 (133.92 um), the north strip (56.16 um) and the core band (43.2 um), with another 1.08 um margin
-inside the outline. Across, four banks of 133.92 um stand between five channels of 11.88 um (one at
+inside the outline. The figure's heights are those of the core's edges, inside the outline's
+276.48 um, and its widths are the outline's. The notch's floor lies 1.08 um above the north strip,
+at 233.28 um, and the egress pins stand on the outline's south edge. Across, four banks of 133.92 um stand between five channels of 11.88 um (one at
 each end and three between banks), inside 1.08 um margins, which gives 597.24 um. The bank's square
 comes from its synthesized netlist at 53% utilization, and the layout scripts derive the outline
 from the bank's abstract, so these figures follow the bank.
@@ -417,8 +419,21 @@ the data without an inverter. The stage's registers therefore take each bus as i
 inverter a bit follows each of them and drives the east half of the bus.
 
 The south strip runs below the banks and holds the egress muxes and egress registers. Each half of
-the south strip first picks between its own two banks, so only two 512-bit words cross between the
-halves.
+the strip first picks between its own two banks, once for each egress port. A pre-mux
+(``dbm_egress_half``) takes the read data of its two banks and the two select bits of one port and
+gives one 512-bit word, so each half holds two pre-muxes. The two words of a port meet in an OR
+ahead of the port's egress register. Egress 0's word from the east half and egress 1's word from
+the west half cross the middle channel, 1,024 wires in all, and nothing else of the read data
+does. With one mux over all four banks for each port (release 1.0), both ports' muxes gathered on
+either side of the middle channel, the read data of all four banks ran to them, and about 2,060
+wires crossed there.
+
+The strip is laid out in three bands. The pre-muxes stand in the upper 12 um, under the banks'
+read-data pins, with the dequeue engines' last select registers, each of which drives the 512
+gates of one pre-mux. The egress registers, for data, metadata and valid, stand in the lowest
+8 um, each over its own pin. The words that cross the middle run in the rows between. The
+pre-muxes add no register: a cell still passes the bank output register, the two mux levels and
+the egress register in consecutive cycles, and the dequeue latency stays 7 cycles.
 
 The strips lie between the banks and the outline, so they are not channels, and their height comes
 from their track count (see Budgets). The gaps between banks are channels of 12 um at most. Over a
@@ -457,8 +472,12 @@ Pins
 
 The ingress pins use the horizontal layers M4 and M6, which give 36.5 tracks a micron (20.8 on M4
 at 48 nm and 15.6 on M6 at 64 nm). The 1,156 pins need 32 um of edge at full use, so the 56 um
-beside the north strip holds them at 57%. The egress pins use M5 and M7 at the same density and
-spread over about 150 um under each port's home banks.
+beside the north strip holds them at 57%. The egress pins use M5, 0.48 um apart, spread evenly
+under each port's two home banks in bit order west to east as the read data leaves a bank. A far
+bank's read data then runs up to about 440 um along the strip to the egress register of its bit
+(bank 0 to the high bits of egress 1). Pins packed into 150 um beside the middle channel would
+cut that to about 310 um, but the two tops so built ended global route 221 and 128 ps short,
+against 198 and 66 ps with the pins spread (run r49).
 
 The bank has one pin plan for all four placements. Write buses, link writes, read commands,
 allocation and status pins, ``clk`` and the scan pins are on its north edge, and ``rd_data`` is on
@@ -593,9 +612,13 @@ macro's clock pin, which hangs on the bank tree and can arrive after the flops t
 data. That leaves 833 - 25 - 23 - 12 - 50 - 240 = 483 ps, or about 0.46 ns after the 5% data
 derate. The SRAM figures rest on the typical-only views and are estimates.
 
-The longest crossing carries read data from a bank output register to the egress register of the
-other half, up to about 300 um of wire in the south strip with two mux levels. It must fit the
-0.55 ns crossing budget with repeaters and nothing else.
+The longest crossing carries read data from a far bank's output register through the pre-mux of
+its own half and across the middle to the egress register over its pin: about 450 to 470 um of
+wire along and down the strip, through an AND-OR and an OR. It must fit the crossing budget with
+repeaters and nothing else, and its window (Bank port budgets) gives the top most of the stage.
+The pre-mux's select comes from the dequeue engine's last select register, which stands in the
+pre-mux region of its half and drives the 512 AND-OR gates of one pre-mux through a buffer tree
+over up to about 250 um of the region. That is a stage inside the top, with about 0.66 ns.
 
 Port budgets
 ------------
@@ -613,94 +636,151 @@ register's setup. An output's time includes the register's own clock to output (
      - Rule
    * - ``ig*`` inputs
      - 0.375
-     - 0.38
+     - 0.380
      - register at the pins
    * - ``ig*_credit``
      - 0.375
-     - 0.40
+     - 0.403
      - straight from the credit register
    * - ``eg*`` outputs
      - 0.333
-     - 0.45
+     - 0.445
      - straight from the egress register
    * - ``sch*`` inputs
      - 0.300
-     - 0.46
+     - 0.455
      - request register at the notch corner
    * - ``sch*`` outputs
      - 0.300
-     - 0.48
+     - 0.478
      - from registers
    * - ``pfc_pause*``
      - 0.458
-     - 0.30
+     - 0.297
      - register near the pins
    * - ``pfc_xoff*``
      - 0.458
-     - 0.32
+     - 0.320
      - straight from a register near the pins
    * - ``ahb_*`` (on ``hclk``)
      - 1.25
-     - 1.17 in, 1.20 out
+     - 1.172 in, 1.195 out
      - short logic allowed
 
 The left-inside figures are the period less the external delay, the 25 ps uncertainty, the 30 ps
-register spread and, for inputs, the 23 ps setup. The PFC ports have the least room, so their
+register spread and, for inputs, the 23 ps setup, to the picosecond. The PFC ports have the least room, so their
 registers sit at the pins on the north edge.
 
 Bank port budgets
 -----------------
 
-The bank has one set of port budgets for all four placements. Each figure is the part of a
-crossing stage that lies outside the bank, counted from the mean clock arrival at the bank's port
-registers, and is taken at the far bank (bank 3), where the write and link-write buses have come
-about 300 um along the north strip from the write stage. What is left inside follows the same rule as for the top's ports.
+The bank has one set of port budgets for all four placements. Each crossing between a bank and the
+top is one stage, and its window gives the top's share of it, counted from the mean clock arrival
+at the bank's registers: for an input the earliest and latest change at the bank pin, for an
+output the time that the top takes from the pin to its register. The bank keeps the rest of the
+stage. Inside it, an input has 833 ps less the window's upper end, the 25 ps uncertainty, the
+capture register's 23 ps setup (50 ps at an SRAM) and 30 ps for the spread of the bank's registers,
+and an output has the same less the window but for the setup. Of that inside share the bank's own
+5% derate takes about 15 ps on its clock and data paths, which the table's figure still holds.
+
+The upper ends come from the routed top at the worst of the four placements, flat at SS. The mean
+register arrivals of the four banks lie within 14 ps of one another (412.3 to 426.3 ps at SS in
+release r47), and a top built on a new bank moves them by that much, so each window keeps at least
+15 ps above the top's figure and is rounded up to 5 ps. The lower ends are 25 ps for the inputs,
+the earliest clock to output of the top's registers at FF, and the bank closes its own hold
+against them. The top meets them itself: its hold repair times the banks through a view whose
+input arcs ask for 5 ps over the windows' lower ends. A hold buffer at a bank input would cost
+about twice its FF delay at SS out of the bank's short share. The read commands start at the
+bank's mean clock instead, because their issue registers were clocked up to 8 ps early against
+it at FF, and the bank pads its own paths from them to the SRAMs, which keep over 370 ps at SS.
 
 .. list-table::
    :header-rows: 1
 
    * - Bank ports
-     - Outside (ns)
-     - Left inside (ns)
-     - Reason for the outside figure
-   * - ``wr0_*``, ``wr1_*``, ``lk0_*``, ``lk1_*``
-     - 0.35
-     - 0.40
-     - steering registers at the west end for banks 0 and 1, and the write stage for banks 2 and
-       3, at most about 300 um of north strip
+     - Top's figure, worst placement (ps)
+     - Window (ns)
+     - Left inside (ps)
+     - Reason for the top's figure
+   * - ``wr*_data``, ``wr*_index``, ``wr*_tag``
+     - 627.8 (bank 3, r47)
+     - 0.025 to 0.645
+     - 110
+     - steering registers at the west end for banks 0 and 1, the write stage over the middle
+       channel for banks 2 and 3, up to about 300 um of north strip
+   * - ``lk*_index``, ``lk*_link``, ``lk*_tag``
+     - 613.1 (bank 3, r47)
+     - 0.025 to 0.63
+     - 125
+     - the same
+   * - ``wr0_en``, ``wr1_en``
+     - 402.7 (bank 0, r46)
+     - 0.025 to 0.42
+     - 335 to the write buffer's clock gates
+     - the same registers, with steering's choice of bank in front
+   * - ``lk0_en``, ``lk1_en``
+     - 430.2 (bank 0, r46)
+     - 0.025 to 0.45
+     - 305 to the link queue's clock gate
+     - the same
    * - ``rd_en``, ``rd_link_en``, ``rd_index``, ``rd_free``, ``rd_rewrite``
-     - 0.30
-     - 0.43 to the SRAM address pins
+     - 334.6 (bank 3, r47); hold 16.8 (bank 2, r49)
+     - 0 to 0.35
+     - 378 to the SRAM address pins, whose setup is 50 ps
      - issue register just above the bank's command pins
    * - ``rst_n``, ``cfg_trim_dscp``
-     - 0.30
-     - 0.46
+     - 191.8 (bank 3, r47)
+     - 0.025 to 0.30
+     - 455
      - bank reset register and configuration register beside the bank
    * - ``rd_link``
-     - 0.55
-     - 0.23
-     - the dequeue engines choose the next address from it in the same cycle
+     - 634.0 (bank 0, r49)
+     - 0 to 0.65
+     - 128
+     - the dequeue engines at the notch choose the next address from it in the same cycle
    * - ``rd_data``
-     - 0.45
-     - 0.33
-     - egress mux and register in the south strip, up to the other half
+     - 637.0 (bank 0, r49)
+     - 0 to 0.655
+     - 123
+     - pre-mux of the bank's half and the egress register over its pin, up to the other half
    * - status (``wr_done*``, ``lk_done*``, ``wb_free``, ``rd_block``, ``alloc_*``)
-     - 0.50
-     - 0.28
+     - 611.3 (bank 0, r49)
+     - -0.01 to 0.63
+     - 148
      - steering at the west end uses it in the same cycle
+   * - ``scan_in``, ``scan_out`` in mode ``func``
+     - 583.0 and 565.5 (r49)
+     - 0 to 0.60
+     - 155 and 178
+     - the chains link the banks over 100 to 200 um of the top
 
-The outputs leave straight from registers at the bank's edge, so their small inside figures hold
-only the register's clock to output and the wire to the pin. The top registers the reset and the
-trim codepoint once for each bank, and the layout places those registers over the bank's control
-pins, so the wire to the far banks gets a cycle of its own.
+The outputs leave straight from registers at the bank's edge, and the inputs go to the bank's
+first register with little logic, so the short shares inside are wire and buffers. The write
+enables and the read commands keep more inside, because they open clock gates or address the SRAMs
+without a register. The status outputs may be taken up to 10 ps before the bank's mean clock,
+because the top's allocation index register beside bank 2 was 1.4 ps short of 0 in release r47.
+That is the top's share, which the budgets' hold rows hold the top to; the bank's own share, its
+clock to output and the wire to the pin, is checked against it by the bank's sign-off, and nothing
+else is claimed for it. The
+scan ports carry no data in mode ``func``, but the sign-off times them there too.
 
-These windows do not hold in the layouts. The top delivers the write buses to the far banks up to
-628 ps after the mean clock of the bank, and takes up to 621 ps for the returned link and 572 ps for
-the read data (release run r44). Run r46 gives the windows that the worst placement needs, about 15
-ps above those figures (0.65 ns for the write data), on which the bank closes. The top could not be
-routed on that bank, because both egress ports' muxes gather in the south strip's middle, and a
-top built on a bank with narrower changes missed setup, so these windows stand until the top
-closes on a new bank.
+In release 1.0 the windows were estimates from the plan (0.35 ns for the write buses, 0.45 ns for
+the read data), and the top's figures broke 25 of the 56 rows by up to 278 ps. The first set
+written from the top's figures took the north strip's crossings from the routed top of release 1.0
+(release r47, and for the enables the check with one group for each name pattern of run r46),
+which the egress change does not touch, and the read data from the new top's global route (about
+585 ps, 0.60 ns). At 0.645 ns for the link writes too, the bank built on it ended 0.9 ps short on
+``lk1_index``, so the link writes got a window of their own (the second set). The new top built on
+release 1.0's bank then took 637.0 ps for the read data, 634.0 ps for the link return, 611.3 ps
+for the status and 583.0 ps for the scan input, and 16.8 ps for the hold of the read commands
+(run r49), which the table's third set takes.
+
+The top's setup repair times the banks through a view whose input and output arcs stand for these
+windows, as its hold repair does for the lower ends. Timed through the banks' extracted views, the
+top's side of a crossing lands wherever its placement puts it, 15 to 25 ps either way from one
+build to the next: the top built on the third set that way took 655.1 ps for the write buses into
+bank 3 and broke 3 of the 88 rows, and one built on windows widened to its figures broke 3 others.
+With the repair held to the windows, the top built on the third set keeps every row (run r50).
 
 Strip heights
 -------------
@@ -731,8 +811,45 @@ use M4 and M6 (36.5 tracks a micron together), and we plan 70% use, or 25.5 wire
    * - total
      - 1,412
 
-The north strip needs 1,412 / 25.5 = 56 um. The south strip's widest cut, between the halves,
-carries two 512-bit words with their valid and select lines, about 1,030 wires, so it needs 41 um.
+The north strip needs 1,412 / 25.5 = 56 um.
+
+With one mux for each port the south strip's widest cut lay at the middle channel, between the
+halves. Its 41.04 um give 1,498 tracks on M4 and M6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - South strip, cut at the middle channel
+     - One mux for each port (release 1.0)
+     - Pre-muxes in each half
+   * - read data of the other half's two banks, for each port
+     - 2,048
+     -
+   * - pre-mux words of the other half, for each port
+     -
+     - 1,024
+   * - select, valid and egress register wires
+     - about 10
+     - about 10
+   * - total
+     - about 2,060
+     - about 1,030
+   * - share of the M4 and M6 tracks
+     - 138%
+     - 69%
+
+With the pre-muxes the middle cut needs 1,030 / 25.5 = 40 um, which the strip gives. With one mux
+for each port the wires over the tracks went to M2 and M3 and round the middle, and the router was
+at its limit there (run r46).
+
+With the pre-muxes the widest cut moves west and east of the middle, under banks 1 and 2. Under
+bank 1 it carries the west half's word for egress 1 on its way to the middle, the east half's word
+for egress 0 on its way to the egress registers that stand west of the cut, and the read data of
+banks 0 and 1 on its way to the pre-mux gates between their pins: about 1,145 to 1,202 wires
+(Deming-BM Design Review, Review of the egress read path, E1), or 76% to 80% of the tracks, which
+would need 45 to 47 um at 70%. The outline is frozen, so the strip stays 41.04 um and the router
+takes what lies over 70% on the other layers; the global route's congestion under banks 1 and 2
+is in run r50.
 A 12 um channel holds about 300 wires at 70% of M5 and M7, which is enough for the egress metadata
 and the few control lines that run between the strips.
 
