@@ -459,6 +459,26 @@ standard-cell area without taps. A dash means the stage or figure was not reache
      - -
      - -
      - the top's model at or below flat timing at every port group, against +4.9 to +5.4 ps on input hold at FF in r47's views
+   * - r49
+     - top, 6
+     - egress read path: pre-muxes per half, floorplan trials at global route, trial C's cause, the new top on r47's bank
+     - 9be633d to e262d58
+     - -65.8 (GRT, committed floorplan on r47's bank); +7.7 after the ECO
+     - -0.13 (GRT)
+     - +7.5
+     - middle 212 to 223, against 1,047 in r47
+     - 0
+     - equivalence against the frozen RTL passes; 88 of 88 bench runs; the second set of windows breaks on read data, scan and read-command hold
+   * - r50
+     - bank and top, 6
+     - third set of windows; six tops (A to F), the top's setup repair held to the windows
+     - a785e34 to e3dd22d
+     - +11.4 (flat, build E)
+     - 0
+     - +4.7
+     - middle 202 (build E)
+     - 0
+     - bank SIGNOFF PASS (+19.1 / +4.1 ps); build E holds all 88 budget rows (5.0 ps at the least), skew 53.8 ps
 
 Each run that decided something has a record in this folder, in the file whose name begins with the
 run's id (r14 to r16 share one, r24 is described in the record of r23, r27 in that of r25, and the
