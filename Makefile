@@ -56,13 +56,13 @@ SDC_FILES = constraints/$(1)_func.sdc constraints/dbm_common.sdc
 FLOORPLAN_FILES = flow/common.mk flow/wire_rc.tcl flow/dont_use.tcl flow/scan.tcl flow/$(1)/config.mk \
   flow/$(1)/macros.tcl flow/$(1)/pdn.tcl flow/$(1)/pins.tcl flow/$(1)/scan_swap.tcl build/$(1)/die.mk
 PLACE_FILES = flow/common.mk flow/scan.tcl flow/$(1)/config.mk flow/$(1)/scan_stitch.tcl \
-  $(wildcard flow/$(1)/regions.tcl)
+  $(wildcard flow/$(1)/regions.tcl flow/$(1)/port_chain.tcl)
 REPAIR_FILES = flow/common.mk flow/$(1)/config.mk flow/place_repair.tcl \
-  $(wildcard flow/$(1)/place_repair.tcl flow/$(1)/egress_ports.tcl) \
+  $(wildcard flow/$(1)/place_repair.tcl flow/$(1)/egress_ports.tcl flow/$(1)/port_chain.tcl) \
   flow/report_timing.tcl $(REPAIR_HOOKS_$(1)) $(REPAIR_VIEWS_$(1))
 REPAIR_HOOKS_dbm_top = flow/scan_enable_tree.tcl
 CTS_FILES = flow/common.mk flow/clock_route.mk flow/$(1)/config.mk $(wildcard flow/cts_*.tcl) $(HOLD_REPAIR_TCL) \
-  $(wildcard flow/$(1)/clock_gates.tcl flow/$(1)/egress_clock.tcl) flow/scan_enable_leaves.tcl \
+  $(wildcard flow/$(1)/clock_gates.tcl flow/$(1)/egress_clock.tcl flow/$(1)/port_chain.tcl) flow/scan_enable_leaves.tcl \
   flow/scan_enable_report.tcl \
   flow/report_timing.tcl $(REPAIR_VIEWS_$(1)) $(HOLD_VIEW_$(1))
 GRT_FILES = flow/common.mk flow/clock_route.mk flow/$(1)/config.mk flow/report_timing.tcl flow/grt_prepare.tcl \

@@ -13,25 +13,7 @@ set block [ord::get_db_block]
 set lead $::env(EGRESS_CLOCK_LEAD)
 set delay_cell $::env(EGRESS_CLOCK_CELL)
 
-proc port_register {port} {
-  set net [$port getNet]
-  for {set step 0} {$step < 3 && $net != "NULL"} {incr step} {
-    set driver [$net getFirstOutput]
-    if {$driver == "NULL"} {
-      return {}
-    }
-    set inst [$driver getInst]
-    if {[$inst findITerm CLK] != "NULL"} {
-      return $inst
-    }
-    set input [$inst findITerm A]
-    if {$input == "NULL"} {
-      return {}
-    }
-    set net [$input getNet]
-  }
-  return {}
-}
+source [file join [file dirname [info script]] port_chain.tcl]
 
 proc mean_arrival {pins} {
   set sum 0.0

@@ -1,10 +1,12 @@
 # Egress port cells into their register's tile
 # The port buffers, and the inverters behind the registers' QN, join no tile of regions.tcl, so
-# placement stacked all 1,090 of them in the one row above the tiles' upper edge, 17 um from their
+# placement stacked all of them in the one row above the tiles' upper edge, 17 um from their
 # pins, where the router could not reach the M1 pins of some (13 opens, run r50). Each cell from a
 # tiled register to its pin joins that register's tile and goes to the lowest row under its pin,
 # and detailed placement spreads them from there. Moved into the tile by detailed placement
 # alone, they stacked in the tile's highest row instead.
+
+source [file join [file dirname [info script]] port_chain.tcl]
 
 proc egress_ports_to_tiles {} {
   set block [ord::get_db_block]
@@ -15,29 +17,11 @@ proc egress_ports_to_tiles {} {
     if {![string match eg?_* [$port getName]]} {
       continue
     }
-    set chain {}
-    set net [$port getNet]
-    set region NULL
-    for {set step 0} {$step < 4 && $net != "NULL"} {incr step} {
-      set driver [$net getFirstOutput]
-      if {$driver == "NULL"} {
-        break
-      }
-      set inst [$driver getInst]
-      if {[$inst findITerm CLK] != "NULL"} {
-        set region [$inst getRegion]
-        break
-      }
-      set input [$inst findITerm A]
-      if {$input == "NULL"} {
-        break
-      }
-      lappend chain $inst
-      set net [$input getNet]
-    }
-    if {$region == "NULL"} {
+    lassign [port_chain $port 4] register chain
+    if {$register == "" || [$register getRegion] == "NULL"} {
       continue
     }
+    set region [$register getRegion]
     set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     foreach inst $chain {

@@ -190,25 +190,7 @@ foreach half {west east} first {0 2} {
 # rows, each tile under its own pins, so that a register's output wire stays short and the register
 # does not drift towards the middle with its inputs. The metadata registers are the dequeue
 # engines' last stage.
-proc port_register {port} {
-  set net [$port getNet]
-  for {set step 0} {$step < 3 && $net != "NULL"} {incr step} {
-    set driver [$net getFirstOutput]
-    if {$driver == "NULL"} {
-      return {}
-    }
-    set inst [$driver getInst]
-    if {[$inst findITerm CLK] != "NULL"} {
-      return $inst
-    }
-    set input [$inst findITerm A]
-    if {$input == "NULL"} {
-      return {}
-    }
-    set net [$input getNet]
-  }
-  return {}
-}
+source [file join [file dirname [info script]] port_chain.tcl]
 
 # The tiles take the lowest 16 um: with 8 um, the wires into the registers and the hold buffers of
 # their outputs left 347 opens along the tiles' upper edge in the ECO's route (run r49).
