@@ -680,8 +680,8 @@ at the bank's registers: for an input the earliest and latest change at the bank
 output the time that the top takes from the pin to its register. The bank keeps the rest of the
 stage. Inside it, an input has 833 ps less the window's upper end, the 25 ps uncertainty, the
 capture register's 23 ps setup (50 ps at an SRAM) and 30 ps for the spread of the bank's registers,
-and an output has the same less the window but for the setup. Of that inside share the bank's own
-5% derate takes about 15 ps on its clock and data paths, which the table's figure still holds.
+and an output has the same less the window but for the setup. The bank's own 5% derate on its
+clock and data paths takes about 15 ps of that share, and the table's figures include it.
 
 The upper ends come from the routed top at the worst of the four placements, flat at SS. The mean
 register arrivals of the four banks lie within 14 ps of one another (412.3 to 426.3 ps at SS in
