@@ -9,10 +9,9 @@ it a few things that the ports alone cannot enforce, and they are collected here
 rule is in the Deming-BM Interface Specification.
 
 Figures that come from the layout (slack, insertion, IR drop, slew) are those of the release run
-r47, its routed bank and its routed top after the ECO, and they carry their run. The bank of r47 is
-built from the same files as those of runs r26e, r30 and r44 and gives the same layout, and so does
-the top of r44 up to its ECO, so a figure measured on one of those runs is given with that run. The
-figures are refreshed from the same make targets whenever the layouts change.
+r51, its routed bank and its routed top after the ECO, and they carry their run. Where a figure
+still names an earlier run, it was measured there and has not been measured again on the layouts
+of r51. The figures are refreshed from the same make targets whenever the layouts change.
 
 
 What the chip must provide
@@ -78,7 +77,7 @@ descriptor SRAMs lies above the north strip in the west leg.
 
    The outline with the notch, the four banks, and each group of pins where it lies. Drawn by
    ``make doc-outline`` (flow/outline_figure.py) from the hand-off LEF and the routed DEF of
-   run r47.
+   run r51.
 
 .. list-table::
    :header-rows: 1
@@ -134,53 +133,53 @@ with this insertion.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - ``clk``, flat over the top and the four banks (run r47)
+   * - ``clk``, flat over the top and the four banks (run r51)
      - SS
      - FF
      - Limit
    * - insertion, 31,220 flop and SRAM clock pins
-     - 388.2 to 480.4 ps
-     - 235.2 to 304.1 ps
+     - 442.7 to 496.5 ps
+     - 264.2 to 308.6 ps
      - 595 ps
    * - skew
-     - 92.2 ps
-     - 68.9 ps
+     - 53.8 ps
+     - 44.5 ps
      - 100 ps
    * - the top's own 12,092 pins
-     - 401.8 to 463.5 ps
-     - 252.2 to 304.1 ps
+     - 447.4 to 490.2 ps
+     - 278.2 to 308.6 ps
      -
    * - each bank's 4,782 pins, spread
-     - 77.5 ps
-     - 46.8 ps
+     - 48.1 ps
+     - 30.6 ps
      -
    * - earliest pin of bank 0, 1, 2 and 3
-     - 388.2, 401.5, 402.8 and 389.2 ps
-     - 235.2, 240.8, 240.4 and 238.5 ps
+     - 448.3, 445.6, 442.7 and 444.2 ps
+     - 269.8, 264.2, 265.3 and 266.1 ps
      -
    * - reference arrival of the port budgets, early and late
-     - 385.4 and 433.7 ps
-     - 229.8 and 262.0 ps
+     - 427.2 and 487.2 ps
+     - 251.3 and 287.3 ps
      -
-   * - clock tree path of the top's Liberty model, early and late (0 to 313 ps slew at the pin)
-     - 338 to 368 and 435 to 465 ps
+   * - clock tree path of the top's Liberty model, early and late (0 to 305 ps slew at the pin)
+     - 384 to 412 and 443 to 471 ps
      -
      -
 
-Each bank spreads its own pins over 77.5 ps at SS, and the top's own pins span 61.7 ps. The top
+Each bank spreads its own pins over 48.1 ps at SS, and the top's own pins span 42.8 ps. The top
 evens out the four bank clock pins twice. On its global routes (``flow/dbm_top/bank_clocks.tcl``) a
 bank reached more than 8 ps before the latest gets clock buffers in front of its pin. On the routed
 top (``flow/dbm_top/bank_clocks_routed.tcl``), once before the ECO and once after it, each pin is
 aimed at the middle of the top's registers less the middle of the bank's own latency, which comes
-from the bank's final report, and a bank is delayed only as far as its paths' slack allows. In r47,
-as in r44, the router had left the four pins 54.8 ps apart and the step brought them within 14.5 ps.
-The latest sink is 114.6 ps inside the 595 ps, and flat timing includes the skew and passes (Port
+from the bank's final report, and a bank is delayed only as far as its paths' slack allows. In r51
+the router had left the four pins 36.8 ps apart and the step brought them within 7.2 ps. The
+latest sink is 98.5 ps inside the 595 ps, and flat timing includes the skew and passes (Port
 budgets).
 
 The chip's tree ends at the single ``clk`` pin, so it cannot add to the skew among the block's own
-sinks, and the 92.2 ps stays as it is wherever the block is placed. The figures above take the pin
+sinks, and the 53.8 ps stays as it is wherever the block is placed. The figures above take the pin
 driven by a ``BUFx4_ASAP7_75t_R``, as the constraints set it. A slower edge at the pin delays every
-sink by about the same amount, up to 30 ps more at 313 ps of slew (the model's clock tree path), so
+sink by about the same amount, up to 30 ps more at 305 ps of slew (the model's clock tree path), so
 it leaves the skew much as it is and keeps the latest pin inside 595 ps. The chip's tree also adds
 its own delay up to the pin, which the 595 ps does not count, and any offset that it leaves between
 a chip register on a port path and the block's reference arrival. That offset comes out of the clock
@@ -191,12 +190,15 @@ arrival above, not from the ``clk`` pin. A chip register that talks to a port mu
 clocked about that much after the ``clk`` pin, which is what a tree that balances the block's
 Liberty clock tree path to the chip's other sinks gives. Any skew left between that register and
 the block's reference comes out of the clock uncertainty, and beyond it out of the budget. The
-reference arrival of ``hclk`` is 88.5 and 100.6 ps at SS, early and late (run r47).
+reference arrival of ``hclk`` is 110.0 and 124.7 ps at SS, early and late (run r51).
 
 The reference arrival is that of one register, the one that the constraints find nearest the mean
-as they are read, before the parasitics. In r47 that is ``bank_rst_n[2]`` at SS and
-``u_qmgr.g_queue[15].u_queue.follow_next[1]`` at FF for ``clk``, and
-``u_regs.u_slave.armed`` at both corners for ``hclk``. Flat timing counts every port path from
+as they are read, before the parasitics. In r51 that is a register of bank 0
+(``u_bank0/g_quarter[1].u_quarter.g_entry[2].data_q[0]``) at SS and one of bank 2
+(``u_bank2/g_quarter[0].u_quarter.g_entry[0].data_q[100]``) at FF for ``clk``, and
+``u_regs.u_slave.ahb_hrdata[12]`` at both corners for ``hclk``. Because the banks hold more than
+half of the registers, the reference can be a bank register, and it then moves with the banks'
+clock pins against the top's own registers (run r50). Flat timing counts every port path from
 it, and ``make views`` writes it with its arrivals to ``build/views/readback/reference.txt``.
 
 
@@ -286,94 +288,91 @@ and every output into 2 fF, as the sign-off configuration of the top sets them.
      - reset synchronizers
 
 In mode ``shift`` every port keeps 2.0 ns each way on its clock. Flat timing with the extracted
-parasitics of both levels (run r47) has +10.8 ps of setup at SS and +7.6 ps of hold at FF in mode
-``func``, and +175.5 ps and +7.6 ps in ``shift``. The link loop between the issue registers and the
-banks keeps +271.7 ps of setup on the read command and +36.5 ps on the link back at SS.
+parasitics of both levels (run r51) has +11.4 ps of setup at SS and +4.7 ps of hold at FF in mode
+``func``, and +118.4 ps and +4.7 ps in ``shift``. The link loop between the issue registers and the
+banks keeps +232.8 ps of setup on the read command and +70.3 ps on the link back at SS.
 
 Bank port budgets
 -----------------
 
 The bank partition carries one set of port budgets, which must hold in all four placements (the
-windows stand in the bank's sign-off configuration). ``make budgets`` times the top at each bank,
-once with the bank's Liberty view and once flat, and sets what the top takes on each side of the
-bank's pins against those windows. On the layouts of release r47, 25 of its 56 rows break the
-budget, so the check fails and stays on the sign-off's list of misses. The read commands hold
-setup at banks 0 to 2 with +36.4 to +76.6 ps, because their issue registers stand over the banks'
-command pins. The rows that break are these (flat margins, which the bank's view matches within
-18 ps):
+windows stand in the bank's sign-off configuration, and the Deming-BM Design Specification,
+Bank port budgets, derives them). ``make budgets`` times the top at each bank, once with the
+bank's Liberty view and once flat, and sets what the top takes on each side of the bank's pins
+against those windows. On the layouts of release r51 every one of its 88 rows holds. The table
+gives the least margin of each group over the four banks, from either way of timing it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 20 12 18 16
+   :widths: 36 16 12 16 20
 
    * - Group
-     - Window
+     - Window (ns)
      - Check
-     - Banks that break
-     - Margin (ps)
-   * - write buses and link writes (``wr0_*``, ``wr1_*``, ``lk0_*``, ``lk1_*``), in
-     - 25 to 350 ps
-     - setup, SS
-     - 0, 1, 2, 3
-     - -96.3 to -277.9
-   * - write buses and link writes, in
-     - 25 to 350 ps
-     - hold, FF
-     - 0
-     - -13.0
-   * - read commands, reset and trim codepoint, in
-     - 25 to 300 ps
-     - setup, SS
-     - 3
-     - -34.6
-   * - read commands, reset and trim codepoint, in
-     - 25 to 300 ps
-     - hold, FF
-     - 1, 2
-     - -0.3 (bank 1, with the view only), -1.3
+     - Least margin (ps)
+     - At
+   * - write buses (``wr0_*``, ``wr1_*`` data, index and tag), in
+     - 0.025 to 0.645
+     - setup, SS / hold, FF
+     - 14.8 / 15.1
+     - bank 1 / bank 0
+   * - link writes (``lk0_*``, ``lk1_*`` index, link and tag), in
+     - 0.025 to 0.63
+     - setup / hold
+     - 19.6 / 34.1
+     - bank 3 / bank 0
+   * - write enables, in
+     - 0.025 to 0.42
+     - setup / hold
+     - 54.6 / 35.2
+     - bank 0 / bank 2
+   * - link-write enables, in
+     - 0.025 to 0.45
+     - setup / hold
+     - 67.2 / 69.0
+     - bank 0 / bank 2
+   * - read commands, in
+     - 0 to 0.35
+     - setup / hold
+     - 41.8 / 31.9
+     - bank 0 / bank 3
+   * - reset and trim codepoint, in
+     - 0.025 to 0.30
+     - setup / hold
+     - 80.9 / 12.8
+     - bank 1 / bank 2
    * - returned link (``rd_link*``), out
-     - 0 to 550 ps
-     - setup, SS
-     - 0, 3
-     - -50.9 to -70.8
+     - 0 to 0.65
+     - setup / hold
+     - 67.3 / 44.5
+     - bank 3 / bank 1
    * - read data (``rd_data*``), out
-     - 0 to 450 ps
-     - setup, SS
-     - 0, 3
-     - -120.0 to -122.3
+     - 0 to 0.655
+     - setup / hold
+     - 22.8 / 5.0
+     - bank 0 / bank 2
    * - status (``wr_done*``, ``wb_free*``, ``rd_block``, ``lk_done*``, ``alloc_*``), out
-     - 0 to 500 ps
-     - setup, SS
-     - 0, 1, 2, 3
-     - -36.3 to -102.6
-   * - status, out
-     - 0 to 500 ps
-     - hold, FF
-     - 2
-     - -1.2
+     - -0.01 to 0.63
+     - setup / hold
+     - 30.7 / 11.8
+     - bank 3 / bank 0
    * - scan (``scan_in*``), in, mode ``func``
-     - 0 to 300 ps
-     - setup, SS
-     - 0, 1, 2, 3
-     - -135.1 to -205.5
+     - 0 to 0.60
+     - setup / hold
+     - 49.2 / 15.1
+     - bank 3 / bank 0
    * - scan (``scan_out*``), out, mode ``func``
-     - 0 to 300 ps
-     - setup, SS
-     - 0, 1, 2, 3
-     - -159.8 to -186.2
+     - 0 to 0.60
+     - setup / hold
+     - 69.4 / 31.2
+     - bank 2 / bank 3
 
-A broken row is not a failing path, because flat timing of the same paths passes. It means that
-the top uses more of the cycle at that bank than the window leaves it, and the bank's inside makes
-up for it. The partition therefore closes in these four placements with this top, but not against
-its budgets alone. The top's repair times the banks through their extracted views, so it never
-shortens its side of a crossing to the window. The scan windows of mode ``func`` are not derived in
-the Deming-BM Design Specification, and the scan ports shift in mode ``shift`` only.
-
-Run r46 gives, for each name pattern, what the top takes at the worst placement and what the bank
-leaves. Windows about 15 ps above the top's figures (0.65 ns for the write data) hold on the bank's
-side once the bank is built on them, but the top built on that bank did not route in the south
-strip's middle, where both egress ports' muxes gather, and a top built on a bank with narrower
-changes missed setup, so the layouts keep the windows above.
+The top's repair stages and its ECO time the banks through budget views, whose port arcs stand for
+the windows, so the top shortens its side of each crossing to the window. A top built with the
+banks' extracted views in its repair broke 3 of the 88 rows by up to 11.4 ps (run r50), since its
+side of a crossing then lands wherever its placement puts it. A chip that builds its own top on
+this bank should keep the windows the same way. The scan ports carry no data in mode ``func`` and
+shift in mode ``shift`` only, but the sign-off times them in both.
 
 Ingress MACs
 ============
@@ -479,8 +478,9 @@ Test
 chains shift whatever the reset pins do. Each bank holds 8 chain segments of 596 or 597 flops, and
 the top's 8 ``clk`` chains run through its own flops and the four banks in turn. Every scan flop is
 ``SDFH``, whose output is inverted, so a chain gives its pattern back inverted or not, as listed.
-The lengths below come from the scan shift run on the final netlists of run r47 (``make
-scan-shift`` on that run's build), which traces every chain and then shifts a pattern through it.
+The lengths below come from the scan shift run on the final netlists of run r51 (``make
+scan-shift`` in that run), which traces every chain and then shifts a pattern through it. They are
+the same as in release r47.
 
 .. list-table::
    :header-rows: 1
@@ -518,11 +518,13 @@ scan-shift`` on that run's build), which traces every chain and then shifts a pa
 
 ``scan_en`` enters on the north edge and reaches every scan flop and clock gate of the top and the
 ``scan_en`` pin of each bank, which buffers its own, 12,360 loads in all. It does so through a
-planned tree of 1,381 buffers (run r47), which ``flow/scan_enable_tree.tcl`` builds after detailed
+planned tree of 1,236 buffers (run r51), which ``flow/scan_enable_tree.tcl`` builds after detailed
 placement and holds against later repair. The tree splits the loads north and south of the middle
 of the banks' row, then in halves down to leaves of at most 24 loads within 40 um, and a load more
 than 60 um from its driver gets a repeater half way. The top's sign-off electrical check, slew
-included, passes at SS, TT and FF in both modes on this layout (release run r47).
+included, passes at SS, TT and FF in both modes on this layout, and the worst scan-enable pin sees
+128.9 ps of slew at SS after the ECO (release run r51). Every clock gate takes its scan enable
+from its nearest leaf after the clock tree step (run r49).
 Both modes hold ``scan_en`` and ``test_mode`` constant, so the tester must set them before the first
 shift edge and keep them for the whole shift.
 
@@ -553,12 +555,12 @@ block shares it out between its two levels, counted from the bumps.
    * - bumps to bank pins and top cells
      - 2.0%
      - 14 mV
-     - VDD 1.65%, VSS 1.78% (sign-off, release runs r44 and r47), with the bank grids that add M7
+     - VDD 1.81%, VSS 1.78% (sign-off, release run r51), with the bank grids that add M7
        straps beside each bank's middle
    * - inside each bank
      - 1.0%
      - 7 mV
-     - VDD 0.745%, VSS 0.728% (sign-off, run r27 on the bank of r30)
+     - VDD 0.745%, VSS 0.728% (sign-off, release run r51)
 
 .. list-table::
    :header-rows: 1
@@ -580,15 +582,15 @@ block shares it out between its two levels, counted from the bumps.
      - 8
      - 16 mW
 
-The SRAM macros alone draw 86 mW. Each bank draws 45.6 mW in all in its own sign-off run (r30), with
-the sustained workload's activity, and the top with its four banks 316 mW, of which about 134 mW are
+The SRAM macros alone draw 86 mW. Each bank draws 45.8 mW in all in its own sign-off run (r51), with
+the sustained workload's activity, and the top with its four banks 315.5 mW, of which about 132 mW are
 the top's own cells and descriptor SRAMs. The sign-off command runs power and static IR on the top
-in every sign-off run, with each net's activity from the workload. In the release run r44 and again
-in r47 both rails keep within the top's 2.0%: VDD 1.65% and VSS 1.78%. Each bank's current enters at
+in every sign-off run, with each net's activity from the workload. In the release run r51 both
+rails keep within the top's 2.0%: VDD 1.81% and VSS 1.78%. Each bank's current enters at
 its supply pins, which the analysis joins at the middle of the bank's M6 straps, so each bank has a
 grid of its own on M7 that repeats the core's straps over it and adds pairs beside its middle (run
 r42); before them the drop at the banks' pins was 2.26% and 2.08% (release run r30). The two levels'
-drops add to 2.40% on VDD and 2.51% on VSS against the specification's 3% per rail.
+drops add to 2.56% on VDD and 2.51% on VSS against the specification's 3% per rail (run r51).
 
 Keep-outs
 =========
@@ -660,8 +662,7 @@ They also leave the wires of the input ports out of every early path. A model ho
 as a capacitance at its pin, so the chip's timer drives all of it at once and puts the edge at the
 pin later than the layout does, at the clock pins by 0.9 ps (``clk``) and 2.3 ps (``hclk``) at SS
 in r47. The model therefore takes the clock of an input's setup check and the data of its hold
-check earlier by the wire's own delay (Model accuracy). The bank's models keep their input wires,
-because the top was built and signed off on them.
+check earlier by the wire's own delay (Model accuracy). The bank's models do the same (run r48).
 ``build/views/manifest.txt`` lists every file with its checksum.
 
 Some things the views cannot give:
@@ -688,10 +689,9 @@ each group. The bank's model stands at its four placements in the routed top wit
 parasitics, and the top's model stands alone with its ports driven and loaded as in the table of
 Port budgets. Because the top's budgets count from the reference arrival inside the block, the
 top's model is timed from its clock pin and moved by the arrival of the reference register that
-flat timing counts from (Clocks). Both levels are those of run r47, and the table comes from
-``make views VIEWS_FROM=`` on that run's saved build with the view scripts of commit f54167a (run
-r48). A positive difference is a model more optimistic than flat timing, and ``make views`` fails
-if any group of the top's model has one.
+flat timing counts from (Clocks). Both levels are those of the release run r51, and the table
+comes from ``make views`` on that run's build. A positive difference is a model more optimistic
+than flat timing, and ``make views`` fails if any group of the top's model has one.
 
 .. list-table::
    :header-rows: 1
@@ -709,155 +709,155 @@ if any group of the top's model has one.
    * - bank
      - write buses and link writes
      - in
-     - 10.8
-     - 11.5
-     - +0.7
-     - 18.9
-     - 18.1
-     - -0.8
-   * - bank
-     - read commands
-     - in
-     - 53.4
-     - 54.2
-     - +0.8
-     - 30.6
-     - 29.9
+     - 57.9
+     - 56.9
+     - -1.0
+     - 43.9
+     - 43.2
      - -0.7
+   * - bank
+     - read commands (estimate)
+     - in
+     - 94.2
+     - 93.0
+     - -1.2
+     - 53.7
+     - 52.8
+     - -0.9
    * - bank
      - reset and configuration
      - in
-     - 157.1
-     - 156.6
-     - -0.5
-     - 53.7
-     - 53.0
-     - -0.7
-   * - bank
-     - returned link (estimate)
-     - out
-     - 36.5
-     - 35.1
+     - 136.5
+     - 135.1
      - -1.4
-     - 33.6
-     - 32.9
-     - -0.7
+     - 80.0
+     - 79.2
+     - -0.8
+   * - bank
+     - returned link
+     - out
+     - 70.3
+     - 68.8
+     - -1.5
+     - 58.3
+     - 57.5
+     - -0.8
    * - bank
      - read data
      - out
-     - 70.7
-     - 69.2
-     - -1.5
-     - 37.6
-     - 38.2
+     - 35.7
+     - 34.3
+     - -1.4
+     - 25.3
+     - 25.9
      - +0.6
    * - bank
      - status
      - out
-     - 17.5
-     - 16.2
+     - 52.7
+     - 51.4
      - -1.3
-     - 39.4
-     - 40.0
-     - +0.6
+     - 34.0
+     - 34.4
+     - +0.4
    * - top
      - ingress data
      - in
-     - 23.9
-     - 22.4
-     - -1.5
-     - 18.2
-     - 15.8
-     - -2.4
+     - 33.6
+     - 30.7
+     - -2.9
+     - 8.3
+     - 3.6
+     - -4.7
    * - top
      - ingress credits
      - out
-     - 68.8
-     - 61.4
-     - -7.4
-     - 151.8
-     - 133.5
-     - -18.3
+     - 69.9
+     - 60.2
+     - -9.7
+     - 150.8
+     - 138.1
+     - -12.7
    * - top
      - egress
      - out
-     - 63.2
-     - 55.8
-     - -7.4
-     - 21.6
-     - 18.8
-     - -2.8
+     - 255.3
+     - 236.8
+     - -18.5
+     - 26.4
+     - 22.2
+     - -4.2
    * - top
      - scheduler requests
      - in
-     - 104.8
-     - 103.4
-     - -1.4
-     - 30.8
-     - 30.2
-     - -0.6
+     - 13.2
+     - 10.2
+     - -3.0
+     - 29.7
+     - 27.7
+     - -2.0
    * - top
      - scheduler answers and queue status
      - out
-     - 181.2
-     - 173.9
-     - -7.3
-     - 34.1
-     - 12.8
-     - -21.3
+     - 133.5
+     - 118.7
+     - -14.8
+     - 48.1
+     - 45.8
+     - -2.3
    * - top
      - PFC pause
      - in
-     - 64.0
-     - 62.3
-     - -1.7
-     - 30.8
-     - 30.1
-     - -0.7
+     - 61.2
+     - 57.8
+     - -3.4
+     - 11.7
+     - 9.6
+     - -2.1
    * - top
      - PFC XOFF
      - out
-     - 96.7
-     - 80.8
-     - -15.9
-     - 60.6
-     - 57.9
-     - -2.7
+     - 63.1
+     - 53.5
+     - -9.6
+     - 78.1
+     - 65.2
+     - -12.9
    * - top
      - AHB inputs
      - in
-     - 716.7
-     - 713.8
-     - -2.9
-     - 21.8
-     - 19.4
+     - 716.4
+     - 712.8
+     - -3.6
+     - 18.3
+     - 15.9
      - -2.4
    * - top
      - AHB outputs
      - out
-     - 845.1
-     - 836.3
-     - -8.8
-     - 58.0
-     - 53.1
-     - -4.9
+     - 881.7
+     - 872.4
+     - -9.3
+     - 40.2
+     - 38.3
+     - -1.9
 
-The bank's model follows flat timing within 1.5 ps at every group. It is optimistic by at most
-0.8 ps (setup of the write buses and read commands), so the top's figures on it can be trusted as
-they stand. The returned link's path at both corners is the link loop into and out of the link
-store SRAM, whose view is typical only, so that row is an estimate.
+The bank's model follows flat timing within 1.5 ps at every group. It is optimistic only on the
+hold of the read data and the status outputs at FF, by 0.6 and 0.4 ps, where flat timing keeps
+25.3 and 34.0 ps. The read commands' path at both corners ends at the
+cell SRAMs' address pins, whose view is typical only, so that row is an estimate.
 
 The top's model is at or below flat timing at every group, so a chip that times its port paths on
-it, moved by the reference arrival, keeps at least the slack of flat timing. Its inputs lie 0.6
-to 2.9 ps below, because the model leaves the wires of the input ports out of its early paths
-(Hand-off views). Its outputs lie 2.7 to 21.3 ps below, most at the scheduler answers at FF. A
-model cannot know the clock path that its own registers share with the chip's reference, so it
-gives up the credit that flat timing takes for it (6.2 ps at SS on the ingress credits).
+it, moved by the reference arrival, keeps at least the slack of flat timing. Its inputs lie 2.0 to
+4.7 ps below, because the model leaves the wires of the input ports out of its early paths
+(Hand-off views). Its outputs lie 1.9 to 18.5 ps below, most at the egress data at SS. A model
+cannot know the clock path that its own registers share with the chip's reference, so it gives up
+the credit that flat timing takes for it.
 
 Until run r48 the views moved the top's model by the arrival of another register, the one nearest
 the mean once the parasitics are read (235.3 ps early at FF, against 229.8 ps for the register that
 flat timing counts from), and wrote it with the input wires in its early paths. That model was
 optimistic on the hold of the ingress data, scheduler requests and PFC pause inputs at FF by 4.9
 to 5.4 ps and on the setup of the AHB inputs at SS by 0.9 ps. The views handed over with release
-1.0.1 are of that kind. ``make views`` from commit f54167a on gives the figures above from the
-same layouts.
+1.0.1 are of that kind. From commit f54167a on, ``make views`` writes the models as described
+here (run r48).

@@ -7,18 +7,18 @@ dbm_bank,bench_reads_per_cycle,1.958
 dbm_bank,bench_window_end_ns,2293.7
 dbm_bank,bench_window_start_ns,627.7
 dbm_bank,bench_writes_per_cycle,1.96
-dbm_bank,cell_area_um2,3173.57
+dbm_bank,cell_area_um2,3188.12
 dbm_bank,core_area_um2,17360.7
 dbm_bank,die_area_um2,17934.6
 dbm_bank,excepted_endpoints,0
 dbm_bank,exceptions,2
-dbm_bank,hold_slack_ns,0.00713
+dbm_bank,hold_slack_ns,0.004136
 dbm_bank,period_ns,0.833
-dbm_bank,power_mw,45.5988
-dbm_bank,setup_slack_ns,0.0274
-dbm_bank,synth_cells,13900
+dbm_bank,power_mw,45.8069
+dbm_bank,setup_slack_ns,0.019062
+dbm_bank,synth_cells,13960
 dbm_bank,timed_endpoints,21700
-dbm_bank,wire_length_um,147923
+dbm_bank,wire_length_um,148305
 dbm_top,bench_credit_return_cycles,5
 dbm_top,bench_cycles,2000
 dbm_top,bench_random_reads_per_cycle,1.894
@@ -27,16 +27,16 @@ dbm_top,bench_reads_per_cycle,1.958
 dbm_top,bench_window_end_ns,2293.7
 dbm_top,bench_window_start_ns,627.7
 dbm_top,bench_writes_per_cycle,1.96
-dbm_top,cell_area_um2,10721.3
+dbm_top,cell_area_um2,11176.2
 dbm_top,core_area_um2,163242
 dbm_top,die_area_um2,165125
 dbm_top,excepted_endpoints,652
 dbm_top,exceptions,14
-dbm_top,hold_slack_ns,0.009355
+dbm_top,hold_slack_ns,0.002958
 dbm_top,max_delays_ns,0.833
 dbm_top,period_ns,0.833
-dbm_top,power_mw,316.402
-dbm_top,setup_slack_ns,0.017977
-dbm_top,synth_cells,37891
-dbm_top,timed_endpoints,63053
-dbm_top,wire_length_um,2.09859e+06
+dbm_top,power_mw,315.466
+dbm_top,setup_slack_ns,0.013585
+dbm_top,synth_cells,39099
+dbm_top,timed_endpoints,63031
+dbm_top,wire_length_um,2.08631e+06

@@ -14,66 +14,62 @@ hardened bank partition `dbm_bank`, 28 SRAM macros in all. The specification is
 banks across the middle, the write stage in the north strip over the middle channel, the core band
 with the descriptor SRAMs in the west leg](doc/images/dbm_top_routed.png)
 
-The routed top after its ECO in the release run r47. The routed bank is in
+The routed top after its ECO in the release run r51. The routed bank is in
 [doc/images/dbm_bank_routed.png](doc/images/dbm_bank_routed.png).
 
 ## Status
 
-**Both levels signed off; one project check open.** The release run r47 is `make signoff` from
-a clean clone of commit bb0e9f4: both levels built to GDS, the whole sign-off of each, flat timing
-and the project's checks. The bank and the top each end `SIGNOFF PASS`. The top's static drop is
-within its 2.0% on both rails since the bank grids of run r42 (VDD 1.65%, VSS 1.78%). Flat across
-both levels setup, hold, the link loop and the clock targets pass (setup +10.8 ps, skew 92.2 ps).
-The top's ECO takes out the buffers in series and the side-by-side hold chains that repair leaves
-(run r47). The one check that fails is the project's own `budgets`: the bank's budgets do not hold
-in all four placements (25 of 56 rows, worst -277.9 ps), after six attempts (runs r40, r45 and
-r46), and the row stays in [signoff/pending](signoff/pending). `make signoff` therefore ends with
-`signoff: failed: budgets`. Run r46 rewrote the windows twice, and the bank closes on both sets,
-but neither top built on a new bank closed: one did not route in the south strip's middle, where
-both egress ports' muxes gather, and the other missed setup by 55.2 ps. The figures below come
-from commit bb0e9f4 (run r47) unless a row names an earlier run; the commits after it add records
-and documents, and give the census and the ECO's cleanup one rule, with which the ECO gives r47's
-layout byte for byte. Every run is in [runs/runs.rst](runs/runs.rst).
+**Release 1.1: both levels signed off, and every project check passes.** The release run r51 is
+`make signoff` from a clean clone of commit e3dd22d: both levels built to GDS, the whole sign-off
+of each, flat timing and the project's checks, budgets included. The bank and the top each end
+`SIGNOFF PASS`, and the run ends `signoff: both levels and the project's checks passed`. The
+bank's budgets hold in all four placements (88 of 88 rows, 5.0 ps at the least), because each half
+of the south strip now picks between its own banks before the read data crosses the middle, and
+the top's repair holds each crossing to the bank's windows. The figures below come from run r51
+unless a row names an earlier run; the commits after e3dd22d add records and documents, and one
+shares a trace between three floorplan scripts, with which the layouts come out the same. Every
+run is in [runs/runs.rst](runs/runs.rst).
 
 | Target (specification) | Limit | Bank `dbm_bank` | Top `dbm_top` | Run |
 |---|---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 25 ps | 0 ps slack at 0.833 ns | +27.4 ps (sign-off) | +18.0 ps (sign-off); flat +10.8 ps | r47 |
-| Hold at FF, 8 ps | 0 ps slack | +7.1 ps (sign-off) | +9.4 ps (sign-off); flat +7.6 ps | r47 |
-| Shift mode, flat, setup / hold | 0 ps slack at 10 ns | | +175.5 ps / +7.6 ps | r47 |
-| Link loop, flat, read command / link back | 0 ps slack | | +271.7 ps / +36.5 ps | r47 |
+| Setup at SS 0.63 V 100 C, 5% OCV, 25 ps | 0 ps slack at 0.833 ns | +19.1 ps (sign-off) | +13.6 ps (sign-off); flat +11.4 ps | r51 |
+| Hold at FF, 8 ps | 0 ps slack | +4.1 ps (sign-off) | +3.0 ps (sign-off); flat +4.7 ps | r51 |
+| Shift mode, flat, setup / hold | 0 ps slack at 10 ns | | +118.4 ps / +4.7 ps | r51 |
+| Link loop, flat, read command / link back | 0 ps slack | | +232.8 ps / +70.3 ps | r51 |
 | Sustained workload, writes per cycle | 1.96 | | 1.960 (reads 1.958) | r30 |
 | Random destinations, writes per cycle | stated, not a target | | 1.960 (reads 1.894) | r30 |
 | Dequeue latency without bank conflict | 8 cycles | | 7 cycles, assertion in the bench | r30 |
-| Bench runs with seeds 1 to 8 | every run passes | | 88 of 88 | r31 |
-| Cells as placed (Design Specification, Sizing) | planned 23,000 a bank, 15,000 top | 19,606 | 74,713 (153,137 flat) | r47 |
-| Partition utilization | 53% | 51.0% | | r30 |
+| Bench runs with seeds 1 to 8 | every run passes | | 88 of 88 | r49 |
+| Cells as placed (Design Specification, Sizing) | planned 23,000 a bank, 15,000 top | 19,701 | 79,798 (158,602 flat) | r51 |
+| Partition utilization | 53% | 52.5% | | r51 |
 | Outline (locked goal) | bank 17,940 um2, top 165,130 um2 | 17,935 um2 (133.92 um square) | 165,124.9 um2 (597.24 x 276.48 um bounding box of the L) | r47 |
-| Top channels | 12 um | | 11.86 to 11.90 um | r30 |
+| Top channels | 12 um | | 11.86 to 11.90 um | r51 |
 | Routing layers | bank M6, top M7, power M8-M9 | M6 | M7, mesh M8-M9 | r30 |
-| SLVT share of cells | 35% | 6.1% | 14.1% (flat 10.0%) | r47 |
-| Hold buffers, share of cell area | 10% | 6.20% | 6.05% (flat 6.13%) | r47 |
-| Clock insertion, flat | 595 ps | | 388.2 to 480.4 ps | r47 |
-| Clock skew, flat over top and banks | 100 ps | | 92.2 ps | r47 |
-| Slew at SS, TT and FF | 0.32 ns | 0 pins over | 0 pins over (worst 0.263 ns at SS) | r30 |
-| Static IR drop (1.0% bank, 2.0% top) | 3% per rail | VDD 0.745%, VSS 0.728% (sign-off) | VDD 1.65%, VSS 1.78% (sign-off) | r47 |
-| Power, sustained workload at TT | | 45.6 mW | 316.4 mW with its four banks | r47 |
-| Mutants caught (all / control) | 85% / 70% | 100% / 100% (at a release: 93.3% / 95.0%) | 90.0% / 100% | r47 |
-| Coverage by the bench (lines / branches) | 90% / 90% | 100% / 100% (at a release: 100% / 100%) | 99.4% / 98.6% | r30 |
-| Bank budgets in all four placements | every group holds | 25 of 56 rows break, worst -277.9 ps (**miss**) | | r47 |
+| SLVT share of cells | 35% | 16.9% | 19.6% (flat 18.2%) | r51 |
+| Hold buffers, share of cell area | 10% | 6.28% | 7.42% (flat 6.81%) | r51 |
+| Clock insertion, flat | 595 ps | | 442.7 to 496.5 ps | r51 |
+| Clock skew, flat over top and banks | 100 ps | | 53.8 ps | r51 |
+| Slew at SS, TT and FF | 0.32 ns | 0 pins over | 0 pins over | r51 |
+| Static IR drop (1.0% bank, 2.0% top) | 3% per rail | VDD 0.745%, VSS 0.728% (sign-off) | VDD 1.81%, VSS 1.78% (sign-off) | r51 |
+| Power, sustained workload at TT | | 45.8 mW | 315.5 mW with its four banks | r51 |
+| Mutants caught (all / control) | 85% / 70% | 100% / 100% (at a release: 93.3% / 95.0%) | 90.0% / 100% | r51 |
+| Coverage by the bench (lines / branches) | 90% / 90% | 100% / 100% | 99.4% / 98.6% | r51 |
+| Bank budgets in all four placements | every group holds | 88 of 88 rows, 5.0 ps at the least | | r51 |
 
-Closed: the specification, the interface, the review table with the review of the write stage,
-the protocol models, the reference and throughput models, the RTL of every unit, the bench with
-all eleven runs and seeds 1 to 8, the write-buffer depth (6), both levels routed to GDS with 0
-router faults, the bank's whole sign-off, the top's ECO stage, the planned scan-enable tree and the
-slew limit, hold repair that pads only misses (hold buffers from 9.55% to 8.61% of the top's cell
-area), the dont-use list in every stage with its check, the buffers in series and side-by-side hold
-chains that repair leaves, taken out in the ECO, the sign-off command's power and IR checks
-at both levels, flat timing in both modes with the clock report and its targets, the scan shift
-simulation through every chain, the four-state reset run, the hand-off views (`make views`), and
-coverage and mutants in CI.
+Closed: the specification, the interface, the review table with the reviews of the write stage
+and of the egress read path, the protocol models, the reference and throughput models, the RTL of
+every unit, the bench with all eleven runs and seeds 1 to 8, the write-buffer depth (6), both
+levels routed to GDS with 0 router faults, the bank's whole sign-off and its budgets in all four
+placements, the top's ECO stage, the planned scan-enable tree with each clock gate on its nearest
+leaf and the slew limit, hold repair that pads only misses, the dont-use list in every stage with
+its check, the buffers in series and side-by-side hold chains that repair leaves, taken out in the
+ECO but for one, the sign-off command's power and IR checks at both levels, flat timing in both
+modes with the clock report and its targets, the scan shift simulation through every chain, the
+four-state reset run, the hand-off views (`make views`) with models at or on the cautious side of
+flat timing, and coverage and mutants in CI.
 
-Open: the bank's budgets in its four placements, and
-whatever else [signoff/pending](signoff/pending) lists.
+Open: nothing. [signoff/pending](signoff/pending), the project's one pending list, is empty, and
+the known weaknesses below are what the runs and their reading have shown.
 
 Known weaknesses: three mutants survive at the top (run r32), and none can be seen at the ports as
 the Interface Specification gives them. The room compare of bank 3 (`dbm_steer.sv:178`, bit 1 of the
@@ -85,17 +81,43 @@ and mask all come from registers, and the word is never read in that cycle. A pa
 free-index search (`dbm_bank_alloc.sv:55`) gives another free index or the same one a cycle later,
 which the specification leaves free. At a release the bank's mutants count the top's bench alone,
 whose eleven runs catch 28 of 30 and 19 of 20 (run r28); the three they miss, in the write buffer's
-slot reservation, are caught only by the bank's own bench. The top's Liberty model handed over with
-release 1.0.1 is optimistic by 4.9 to 5.4 ps on the hold of the ingress data, scheduler request and
-PFC pause inputs at FF. The views that `make views` writes now, from the same layouts, lie at or
-below flat timing at every port group of the top (run r48, [integration notes](doc/integration.rst),
-Model accuracy). The bank's model still gives up to 0.8 ps more setup slack than flat timing on its
-write buses and read commands. The south strip's middle, where both egress ports' muxes and
-registers gather, is at the edge of what the router takes: a top built on another bank left 97 opens
-there (run r46). A clock gate that the clock tree step moves keeps its scan-enable leaf, which in
-one trial of r46 was 112 um away (593 ps of slew after the ECO); in r44 and r47 no gate moved that
-far. The assertion gating on a reset of two cycles is written out in each module that has
-assertions.
+slot reservation, are caught only by the bank's own bench. The assertion gating on a reset of two
+cycles is written out in each module that has assertions.
+
+The budgets hold with 5.0 ps at the least (the read data's hold at bank 2), and the top keeps them
+only because its repair times the banks through their budget views: timed through the extracted
+views, the top's side of a crossing moved 15 to 25 ps from one placement to the next, and two
+such tops broke 3 of the 88 rows each (run r50). The bank's hold at FF keeps +4.1 ps, against
++7.1 ps in release 1.0.1. One hold chain still opens beside another on the top, two single hold
+buffers on one net (`net32819`), one for `u_qmgr.seen_next[3]` and one for the gate behind it:
+the ECO's last repair round adds it, and taking it out would need another cleanup, route and repair
+round, whose hold repair can open another. In the top's ECO, repair rounds whose route breaks can
+be undone with their wires gone: one build of run r50 ended with 123 opens on the egress port nets
+and did not finish, and the release's layout does not show it. Flat timing counts the top's port
+budgets from the register nearest the mean of all registers, a bank register at SS in one build of
+run r50, which moved the PFC pause inputs by 65 ps and broke their setup by 17.8 ps there. The
+bank's Liberty model gives 0.6 ps more hold slack than flat timing on its read data at FF and
+0.4 ps on its status outputs, where flat timing keeps 25.3 and 34.0 ps (the top's model is on the
+cautious side everywhere).
+
+## Release 1.1
+
+Release 1.1 is the state of the release run r51: the layouts of commit e3dd22d, tagged `v1.1` on
+the commit that lands its records. Both levels end `SIGNOFF PASS`, and every project check passes,
+the bank's budgets among them, so `make signoff` ends `signoff: both levels and the project's
+checks passed`. Against release 1.0.1 it changes the egress read path (a pre-mux in each half of
+the south strip, run r49, with the equivalence run against the frozen RTL), the floorplan of the
+south strip (pre-muxes under their banks, egress registers and their port cells in tiles over
+their pins), the bank's windows (the third set, Deming-BM Design Specification, Bank port
+budgets), the top's repair (setup and hold timed through the banks' budget views), the
+scan-enable leaves, and the Liberty models, which now lie at or on the cautious side of flat
+timing at every port group. The views of `make views` and the
+[integration notes](doc/integration.rst) come from this run. The run record is
+[runs/r51_release.rst](runs/r51_release.rst), with a table against release r47.
+
+Open items of release 1.1: none is pending and no target is missed; the known weaknesses above
+stand, the bank model's 0.6 ps of optimism on the hold of its read data at FF among them
+([integration notes](doc/integration.rst), Model accuracy).
 
 ## Release 1.0
 
@@ -105,7 +127,7 @@ integration with the views that `make views` builds from a clean checkout, as th
 [integration notes](doc/integration.rst) describe. It is not signed off: the top misses its static
 IR drop at the banks' pins, and the bank's budgets do not hold in all four placements. Both are
 in [signoff/pending](signoff/pending) with their figures, causes and next steps. Since then the
-release runs r44 and r47 sign off both levels; the budgets remain open.
+release runs r44 and r47 sign off both levels, and release 1.1 (run r51) closes the budgets too.
 
 ## Release 1.0.1
 
@@ -124,16 +146,27 @@ more.
 | Project checks | every check passes but `budgets`, and every fault target is caught |
 | Bank budgets in all four placements | 25 of 56 rows break, worst -277.9 ps |
 
-The one open item is the bank's budgets, listed with its cause and attempts in
-[signoff/pending](signoff/pending), so `make signoff` ends with `signoff: failed: budgets`.
+The one open item was the bank's budgets, then listed with its cause and attempts in
+[signoff/pending](signoff/pending), so `make signoff` ended with `signoff: failed: budgets`.
+Release 1.0.1 builds from its tag, whose files the later commits leave as they are.
 
 ## RTL freeze
 
-The RTL is frozen as of commit 4a025cd, its last change, with the outline of the top at 597.24 by
-276.48 um (152,271 um2 inside the L) and the bank at 133.92 um square. A later RTL change needs a
-reason from a report, a review or a failing test, and is recorded in [runs/](runs/runs.rst). The
-bench's seed-4 failure of the conflict run was the bench's own assumption, so it changed no RTL
-(the review of the write stage, W1 and W2).
+The RTL was frozen at commit 4a025cd with the outline of the top at 597.24 by 276.48 um
+(152,271 um2 inside the L) and the bank at 133.92 um square. A later RTL change needs a reason
+from a report, a review or a failing test, and is recorded in [runs/](runs/runs.rst). The bench's
+seed-4 failure of the conflict run was the bench's own assumption, so it changed no RTL (the
+review of the write stage, W1 and W2).
+
+One change followed, at commit 9be633d: each half of the south strip now picks between its own two
+banks before the read data crosses the middle (`dbm_egress_half`). Its reason is run r46: with one
+mux over all four banks for each egress port, both ports' muxes gathered at the middle channel, the
+global route's congestion summed over x 280 to 320 um and y 20 to 40 um rose from 829 (release
+r44) to 1,262 on a top built on a new bank, and the router left 97 opens there. The change keeps
+every register and the behaviour at every port cycle for cycle: `make rtl-change-equivalence`
+proves the top's synthesized netlist equal to the RTL of 4a025cd, with the bank as a box on both
+sides (`EQUIVALENT`, run r49), and every bench run passes on it with seeds 1 to 8 (88 of 88). The
+outline is unchanged.
 
 ## Building and testing
 
@@ -141,8 +174,9 @@ The test command, which CI runs:
 
     make ci
 
-From a clean clone with an empty HOME it passed on commit 6e95ce1 in 13 minutes (`ci: all checks
-passed`); the commit after it changes only this line.
+From a clean clone with an empty HOME it passed on commit e3dd22d in 12 minutes (`ci: all checks
+passed`). The commits after it change documents and records, and share one trace among three
+floorplan scripts, with which the layouts are the same.
 
 It runs the reference model's tests, the sign-off command's `lock`, `design`, `bench`, `mutants`
 and `coverage` checks at both levels, the bank's flow through placement with its equivalence check
@@ -159,6 +193,8 @@ top. Other targets:
 | `make views` | every hand-off view of both levels from the final layouts into `build/views`, each read back by the tool that takes it, and the Liberty models against flat timing, failing where the top's model gives more slack than flat timing (`VIEWS_FROM=FOLDER` takes a saved build as it stands); `views-fault` must see a truncated LEF and an optimistic model fail it, `doc-outline` draws the outline of the integration notes |
 | `make signoff-checks` | flat timing, scan shift (`scan-shift`), the four-state reset run (`xcheck`), the final targets (`targets-final`), the floorplan and scan targets of the routed layouts (`routed-targets`), the bank's budgets in its four placements (`budgets`) and their fault targets (`checks-fault`) |
 | `make bank-equivalence` | equivalence of the placed bank against its RTL |
+| `make rtl-change-equivalence` | equivalence of the top's synthesized netlist against the RTL frozen at commit 4a025cd, the bank a box on both sides |
+| `make grt-middle` | the global route's congestion summed over the south strip's middle (x 280 to 320 um, y 20 to 40 um); `GRT_REPORTS=FOLDER` names the reports |
 | `make bench-seeds` | every run of the top's bench with seeds 1 to 8 (the bench takes `+seed=N`) in the simulator, one pass or fail line a run and seed |
 | `make cell-census`, `make hold-groups` | the cells of both final layouts by kind, and the top's hold buffers by the path that each one pads |
 | `make bank-targets`, `make top-targets` | floorplan and scan targets of a placed level |
