@@ -65,13 +65,13 @@ leaf and the slew limit, hold repair that pads only misses, the dont-use list in
 its check, the buffers in series and side-by-side hold chains that repair leaves, taken out in the
 ECO but for one, the sign-off command's power and IR checks at both levels, flat timing in both
 modes with the clock report and its targets, the scan shift simulation through every chain, the
-four-state reset run, the hand-off views (`make views`) with models at or on the cautious side of
-flat timing, and coverage and mutants in CI.
+four-state reset run, the hand-off views (`make views`) with the top's model at or on the cautious
+side of flat timing, and coverage and mutants in CI.
 
 Open: nothing. [signoff/pending](signoff/pending), the project's one pending list, is empty, and
 the known weaknesses below are what the runs and their reading have shown.
 
-Known weaknesses: three mutants survive at the top (run r32), and none can be seen at the ports as
+Known weaknesses: three mutants survive at the top (run r32, and the same three in r51), and none can be seen at the ports as
 the Interface Specification gives them. The room compare of bank 3 (`dbm_steer.sv:178`, bit 1 of the
 index reach stuck at 1 in `gap1_rich`) differs only when bank 3 has eight or more free cells, two or
 three queued indices and at least two more empty buffer entries than queued indices, a state that
@@ -93,7 +93,7 @@ buffers on one net (`net32819`), one for `u_qmgr.seen_next[3]` and one for the g
 the ECO's last repair round adds it, and taking it out would need another cleanup, route and repair
 round, whose hold repair can open another. In the top's ECO, repair rounds whose route breaks can
 be undone with their wires gone: one build of run r50 ended with 123 opens on the egress port nets
-and did not finish, and the release's layout does not show it. Flat timing counts the top's port
+and did not finish; the release's ECO routed without a fault. Flat timing counts the top's port
 budgets from the register nearest the mean of all registers, a bank register at SS in one build of
 run r50, which moved the PFC pause inputs by 65 ps and broke their setup by 17.8 ps there. The
 bank's Liberty model gives 0.6 ps more hold slack than flat timing on its read data at FF and
@@ -110,7 +110,7 @@ the south strip, run r49, with the equivalence run against the frozen RTL), the 
 south strip (pre-muxes under their banks, egress registers and their port cells in tiles over
 their pins), the bank's windows (the third set, Deming-BM Design Specification, Bank port
 budgets), the top's repair (setup and hold timed through the banks' budget views), the
-scan-enable leaves, and the Liberty models, which now lie at or on the cautious side of flat
+scan-enable leaves, and the top's Liberty model, which now lies at or on the cautious side of flat
 timing at every port group. The views of `make views` and the
 [integration notes](doc/integration.rst) come from this run. The run record is
 [runs/r51_release.rst](runs/r51_release.rst), with a table against release r47.
