@@ -109,8 +109,10 @@ across the mouth of the channel between banks 0 and 1 (y 168 to 180 um). The glo
 each over bank 0 or 1 on M7 to the south strip and back, about 270 um in place of a few, which put
 up to 180 ps on the write data to bank 1 and on bank 0's ``wb_free``. The bank clock pins came
 about 20 ps later because the top's own tree came later. The fix is the hard blockages at each
-channel's ends, which keep cells out of the mouths (trial 7, one such detour left), and the count
-of detours is read in each new top.
+channel's ends, which keep cells out of the mouths (trial 7, one such detour left). In the release
+run r51 the write buses into bank 1 and the status outputs of bank 0 hold their budget rows with
+14.8 ps and more, so no such detour costs a crossing there; the detours themselves were not
+counted in that layout.
 
 The scan-enable leaves
 ----------------------
