@@ -117,7 +117,13 @@ Build F shows the same for windows widened to A's figures, but its bank missed t
 below). Build E is the committed flow. It holds every budget row at SS and FF, through the bank's views
 and flat, with 5.0 ps at the least, and meets the flat targets (setup +11.4 ps, hold +4.7 ps,
 insertion 442.7 to 496.5 ps, skew 53.8 ps). Its hold buffers are 7.42% of its cell area (6.05% in
-r47), and its worst scan-enable slew is given in the release run r51.
+r47).
+
+The worst scan-enable slew at SS of each top after its detailed route, against the limit of
+0.32 ns, with every clock gate on its nearest leaf: A 146.3 ps, B 128.6 ps, C 112.9 ps, E
+128.9 ps (also after its ECO) and F 197.7 ps; D did not route. The bank's is 215.1 ps (build E's
+bank), and the new top on release 1.0's bank gives 131.5 ps with the flow of commit a785e34 and
+134.2 ps with that of build E.
 
 The south strip
 ---------------
