@@ -479,6 +479,16 @@ standard-cell area without taps. A dash means the stage or figure was not reache
      - middle 202 (build E)
      - 0
      - bank SIGNOFF PASS (+19.1 / +4.1 ps); build E holds all 88 budget rows (5.0 ps at the least), skew 53.8 ps
+   * - r51
+     - bank and top, 6
+     - release 1.1, whole sign-off of both, views
+     - e3dd22d
+     - +13.6
+     - 0
+     - +3.0
+     - middle 202
+     - 0 (drc passes)
+     - both SIGNOFF PASS; flat +11.4 ps, skew 53.8 ps; budgets 88 of 88 hold; 79,798 cells
 
 Each run that decided something has a record in this folder, in the file whose name begins with the
 run's id (r14 to r16 share one, r24 is described in the record of r23, r27 in that of r25, and the
