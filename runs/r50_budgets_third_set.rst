@@ -132,7 +132,7 @@ The congestion summed over the south strip's middle (x 280 to 320 um, y 20 to 40
 r47. The new tops give 101 to 210. The review of the egress read path expected the widest cut
 under banks 1 and 2 (Deming-BM Design Review, E1); over the strip under bank 1 the congestion is
 0 in A, 19 in E and 20 in the new top on release 1.0's bank (below), and under bank 2 it is 1, 0
-and 1, so those cuts route with little to spare on no edge.
+and 1: at most 15 gcell edges over their capacity there.
 
 The new top on release 1.0's bank
 ---------------------------------
