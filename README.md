@@ -174,9 +174,9 @@ The test command, which CI runs:
 
     make ci
 
-From a clean clone with an empty HOME it passed on commit e3dd22d in 12 minutes (`ci: all checks
-passed`). The commits after it change documents and records, and share one trace among three
-floorplan scripts, with which the layouts are the same.
+From a clean clone with an empty HOME it passed on commit c5508a1 in 10 minutes (`ci: all checks
+passed`), as it did on e3dd22d, the commit of the release run. The commits after c5508a1 change
+only run records and this line.
 
 It runs the reference model's tests, the sign-off command's `lock`, `design`, `bench`, `mutants`
 and `coverage` checks at both levels, the bank's flow through placement with its equivalence check
