@@ -54,6 +54,6 @@ dict for {net names} $leaves {
   }
   lappend after $arrival
 }
-utl::info FLW 971 [format "Egress clock: %d delay cells on %d leaf nets, the earliest leaf from %.1f to %.1f ps at SS against %.1f ps." \
+utl::info FLW 972 [format "Egress clock: %d delay cells on %d leaf nets, the earliest leaf from %.1f to %.1f ps at SS against %.1f ps." \
   $inserted [dict size $leaves] [tcl::mathfunc::min {*}$before] [tcl::mathfunc::min {*}$after] \
   $target]

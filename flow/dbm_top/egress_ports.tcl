@@ -39,4 +39,4 @@ proc egress_ports_to_tiles {} {
 set egress_ports_joined [egress_ports_to_tiles]
 detailed_placement
 check_placement -verbose
-utl::info FLW 934 "Egress ports: $egress_ports_joined port buffers and inverters joined their registers' tiles."
+utl::info FLW 942 "Egress ports: $egress_ports_joined port buffers and inverters joined their registers' tiles."

@@ -66,7 +66,7 @@ proc registers_driving {banks pin_patterns} {
 # Puts the instances into an inclusive region of the given box (in database units).
 proc place_in_region {name members x0 y0 x1 y1} {
   if {![llength $members]} {
-    utl::warn FLW 931 "Region $name has no registers to hold."
+    utl::warn FLW 936 "Region $name has no registers to hold."
     return
   }
   set region [odb::dbRegion_create [ord::get_db_block] $name]
@@ -180,7 +180,7 @@ foreach half {west east} first {0 2} {
     }
   }
   set selects [lsort -unique [lsearch -all -inline -not -exact $selects {}]]
-  utl::info FLW 934 "The $half pre-muxes take their selects from [llength $selects] registers."
+  utl::info FLW 939 "The $half pre-muxes take their selects from [llength $selects] registers."
   place_in_region "egress_premux_$half" [concat $members $selects] $west_edge $premux_bottom \
     $east_edge $south_top
 }
@@ -204,11 +204,11 @@ foreach port_name {eg0 eg1} {
     }
     set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
     if {$box == ""} {
-      utl::error FLW 932 "Pin [$port getName] is not placed before global placement."
+      utl::error FLW 937 "Pin [$port getName] is not placed before global placement."
     }
     set register [port_register $port]
     if {$register == ""} {
-      utl::warn FLW 933 "No register drives pin [$port getName]."
+      utl::warn FLW 938 "No register drives pin [$port getName]."
       continue
     }
     lappend placed [list [expr {([$box xMin] + [$box xMax]) / 2}] $register]
