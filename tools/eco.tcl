@@ -28,11 +28,14 @@ repair_clock_tree -max_skew 30 -extract_args $extract
 # nets that they change are routed again at once. A repair round routes nothing when it finds
 # nothing to repair, and on a top that met its timing the cleanup's nets were left without wires
 # (42 opens, run r50).
+proc cleanup_and_route {script} {
+  global_route -start_incremental
+  uplevel #0 [list source $script]
+  global_route -end_incremental
+  detailed_route -verbose 1
+}
 set cleanup [file join [file dirname [info script]] .. flow dbm_top series_cleanup.tcl]
-global_route -start_incremental
-source $cleanup
-global_route -end_incremental
-detailed_route -verbose 1
+cleanup_and_route $cleanup
 
 # Hold keeps the flow's 4 ps on the routes. Setup aims at 10 ps, because the sign-off command
 # measures port paths from its own mean register and read an input of the PFC pause 12 ps worse
@@ -43,10 +46,7 @@ repair_routed_timing -rounds 3 -setup_margin 10 -hold_margin 4 -extract_args $ex
 
 # The repair's own rounds string in a few more, so they go again, and one more round repairs what
 # that changed (run r47).
-global_route -start_incremental
-source $cleanup
-global_route -end_incremental
-detailed_route -verbose 1
+cleanup_and_route $cleanup
 repair_routed_timing -rounds 1 -setup_margin 10 -hold_margin 4 -extract_args $extract \
   -design_args {-case_ports -slew_margin 10}
 
