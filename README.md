@@ -26,8 +26,9 @@ of each, flat timing and the project's checks, budgets included. The bank and th
 bank's budgets hold in all four placements (88 of 88 rows, 5.0 ps at the least), because each half
 of the south strip now picks between its own banks before the read data crosses the middle, and
 the top's repair holds each crossing to the bank's windows. The figures below come from run r51
-unless a row names an earlier run; the commits after e3dd22d add records and documents, and one
-shares a trace between three floorplan scripts, with which the layouts come out the same. Every
+unless a row names an earlier run; the commits after e3dd22d add records and documents, share a
+trace among three floorplan scripts, give those scripts message numbers of their own and make the
+ECO's cleanup one procedure, and with them the layouts come out byte for byte the same. Every
 run is in [runs/runs.rst](runs/runs.rst).
 
 | Target (specification) | Limit | Bank `dbm_bank` | Top `dbm_top` | Run |
@@ -174,9 +175,9 @@ The test command, which CI runs:
 
     make ci
 
-From a clean clone with an empty HOME it passed on commit c5508a1 in 10 minutes (`ci: all checks
-passed`), as it did on e3dd22d, the commit of the release run. The commits after c5508a1 change
-only run records and this line.
+From a clean clone with an empty HOME it passed on commit 33de3c6 in 10 minutes (`ci: all checks
+passed`), as it did on e3dd22d, the commit of the release run. The commit after 33de3c6 changes
+only this line and the status paragraph.
 
 It runs the reference model's tests, the sign-off command's `lock`, `design`, `bench`, `mutants`
 and `coverage` checks at both levels, the bank's flow through placement with its equivalence check
