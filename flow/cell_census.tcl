@@ -246,3 +246,21 @@ set report [open $::env(CENSUS_REPORT) w]
 puts $report [join $lines \n]
 close $report
 puts [join $lines \n]
+
+# kind of every cell, for the power split
+if {[info exists ::env(CENSUS_KINDS)]} {
+  set rows [open $::env(CENSUS_KINDS) w]
+  puts $rows [join {instance master kind area_um2} \t]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $kind_of $name]} {
+      set kind [dict get $kind_of $name]
+    } elseif {[[$inst getMaster] isBlock]} {
+      set kind macros
+    } else {
+      continue
+    }
+    puts $rows [join [list $name [[$inst getMaster] getName] $kind [format %.4f [area [$inst getMaster]]]] \t]
+  }
+  close $rows
+}

@@ -1,13 +1,15 @@
 # Cells by kind at both levels, and the top's hold buffers by the path that each one pads
 
-.PHONY: cell-census hold-groups hold-trial grt-middle
+.PHONY: cell-census power-split setup-groups hold-groups hold-trial grt-middle
 
-# cells of the routed bank and of the top after its ECO
-census_db_dbm_bank = $(call RESULTS,dbm_bank)/6_final.odb
-census_db_dbm_top = $(ECO_RESULTS)/6_final.odb
+# Cells of the routed bank and of the top after its ECO, from this checkout's build or from the
+# saved build that CENSUS_FROM names
+CENSUS_FROM ?= build
+census_db_dbm_bank = $(CENSUS_FROM)/dbm_bank/results/asap7/dbm_bank/base/6_final.odb
+census_db_dbm_top = $(CENSUS_FROM)/dbm_top/results/asap7/dbm_top/eco/6_final.odb
 
 # $(call census,LEVEL)
-census = CENSUS_DB=$(census_db_$(1)) CENSUS_REPORT=build/census/$(1).txt \
+census = CENSUS_DB=$(census_db_$(1)) CENSUS_REPORT=build/census/$(1).txt CENSUS_KINDS=build/census/$(1)_kinds.tsv \
   $(call layout_script,flow/cell_census.tcl) > build/census/$(1).log 2>&1 || { tail -5 build/census/$(1).log; exit 1; }
 
 cell-census: flow/cell_census.tcl flow/buffer_rules.tcl
@@ -15,6 +17,17 @@ cell-census: flow/cell_census.tcl flow/buffer_rules.tcl
 	@$(call census,dbm_bank)
 	@$(call census,dbm_top)
 	@cat build/census/dbm_bank.txt build/census/dbm_top.txt
+
+# The sign-off command's power of each cell on the sustained workload at TT, summed by the kinds
+# of the census. The bank's figures are those of its own sign-off, the top's hold its four banks
+# and the descriptor SRAMs as macros.
+# $(call power_split,LEVEL)
+power_split = python3 flow/power_split.py $(1) build/census/$(1)_kinds.tsv \
+  $(CENSUS_FROM)/signoff/$(1)/power/instances.tsv $(CENSUS_FROM)/signoff/$(1)/report.json build/census/$(1)_power.txt
+
+power-split: cell-census flow/power_split.py
+	@$(call power_split,dbm_bank)
+	@$(call power_split,dbm_top)
 
 # Hold buffers of the top after its ECO, one corner a session. The written constraints name the
 # slow library on their driving cells, which a session of the fast corner lacks, so the copy read
@@ -65,3 +78,15 @@ hold-trial: tools/hold_trial.tcl
 GRT_REPORTS ?= $(call REPORTS,dbm_top)
 grt-middle: flow/congestion_window.py
 	@python3 flow/congestion_window.py $(GRT_REPORTS)/congestion.rpt 280 20 320 40
+
+# The top's setup repair buffers and repeaters by the class of path that each serves and its
+# slack at SS on the extracted database after the ECO
+census_top_results = $(CENSUS_FROM)/dbm_top/results/asap7/dbm_top/eco
+setup-groups: power-split flow/setup_groups.tcl flow/path_sides.tcl
+	@SETUP_LIBS='$(patsubst %/dbm_bank_slow.lib,$(abspath $(CENSUS_FROM))/dbm_bank/abstract/dbm_bank_slow.lib,$(call orfs_variable,dbm_top,SLOW_LIB_FILES))' \
+	  SETUP_DB=$(census_top_results)/6_final.odb SETUP_SDC=$(census_top_results)/6_final.sdc \
+	  SETUP_PARASITICS=$(census_top_results)/6_final.spef SETUP_KINDS=build/census/dbm_top_kinds.tsv \
+	  SETUP_POWER=$(CENSUS_FROM)/signoff/dbm_top/power/instances.tsv SETUP_ROWS=build/census/setup_buffers.tsv \
+	  SETUP_REPORT=build/census/setup_groups.txt $(call layout_script,flow/setup_groups.tcl) \
+	  > build/census/setup_groups.log 2>&1 || { tail -5 build/census/setup_groups.log; exit 1; }
+	@cat build/census/setup_groups.txt
