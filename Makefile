@@ -23,6 +23,7 @@ include flow/views.mk
 include flow/census.mk
 include flow/budgets.mk
 include flow/budget_view.mk
+include flow/windows.mk
 include tb/bench.mk
 include ci.mk
 .DELETE_ON_ERROR:

@@ -121,7 +121,7 @@ targets-final-fault:
 	  grep FAIL build/final/fault/dbm_bank.txt; echo "targets-final-fault: the all-SLVT bank was caught"; \
 	fi
 
-checks-fault: scan-fault xcheck-fault targets-final-fault barred-fault budgets-fault assertions-fault
+checks-fault: scan-fault xcheck-fault targets-final-fault barred-fault budgets-fault assertions-fault windows-fault
 
 # sign-off
 # Both levels are built to GDS with the bank's views, the command judges each level in its own
@@ -139,7 +139,7 @@ signoff-bank signoff-top: signoff-%:
 	@signoff run signoff/dbm_$*.toml -j $(SIGNOFF_CORES) --record --out build/signoff/dbm_$* > build/signoff/dbm_$*.log 2>&1; \
 	  status=$$?; tail -1 build/signoff/dbm_$*.log; exit $$status
 
-SIGNOFF_CHECKS = flat-timing scan-shift xcheck targets-final routed-targets budgets checks-fault
+SIGNOFF_CHECKS = flat-timing scan-shift xcheck targets-final routed-targets budgets windows checks-fault
 
 signoff-checks:
 	@failed=; \

@@ -15,7 +15,7 @@ sdc = ["constraints/dbm_bank_func.sdc"]
 name = "shift"
 sdc = ["constraints/dbm_bank_shift.sdc"]
 
-# Port budgets of the bank, one set for all four placements (doc/plan.rst, Bank port budgets).
+# Port budgets of the bank, one set for all four placements (Deming-BM Design Specification, Bank port budgets).
 # Every input comes from a register of the top, so none changes earlier than 25 ps after the
 # clock; the read commands may change from the bank's mean clock on.
 [[timing.port]]
