@@ -62,8 +62,10 @@ REPAIR_FILES = flow/common.mk flow/$(1)/config.mk flow/place_repair.tcl \
   $(wildcard flow/$(1)/place_repair.tcl flow/$(1)/egress_ports.tcl flow/$(1)/port_chain.tcl) \
   flow/report_timing.tcl $(REPAIR_HOOKS_$(1)) $(REPAIR_VIEWS_$(1))
 REPAIR_HOOKS_dbm_top = flow/scan_enable_tree.tcl
+CTS_HOOKS_dbm_top = flow/scan_restitch.tcl flow/scan.tcl
 CTS_FILES = flow/common.mk flow/clock_route.mk flow/$(1)/config.mk $(wildcard flow/cts_*.tcl) $(HOLD_REPAIR_TCL) \
-  $(wildcard flow/$(1)/clock_gates.tcl flow/$(1)/egress_clock.tcl flow/$(1)/port_chain.tcl) flow/scan_enable_leaves.tcl \
+  $(wildcard flow/$(1)/clock_gates.tcl flow/$(1)/egress_clock.tcl flow/$(1)/port_chain.tcl flow/$(1)/scan_leaves.tcl) \
+  flow/scan_enable_leaves.tcl $(CTS_HOOKS_$(1)) \
   flow/scan_enable_report.tcl \
   flow/report_timing.tcl $(REPAIR_VIEWS_$(1)) $(HOLD_VIEW_$(1))
 GRT_FILES = flow/common.mk flow/clock_route.mk flow/$(1)/config.mk flow/report_timing.tcl flow/grt_prepare.tcl \
@@ -289,7 +291,7 @@ bank-equivalence: build/dbm_bank/equivalence/verdict.txt
 # flow's final report, extraction and GDS merge then run on the repaired database.
 ECO_RESULTS = build/dbm_top/results/asap7/dbm_top/eco
 ECO_FILES = tools/eco.mk $(ECO_SCRIPT) $(call FINAL_FILES,dbm_top) flow/dbm_top/bank_clocks_routed.tcl \
-  flow/dbm_top/series_cleanup.tcl flow/buffer_rules.tcl \
+  flow/dbm_top/series_cleanup.tcl flow/dbm_top/hold_trim.tcl flow/buffer_rules.tcl \
   flow/dbm_top/bank_clock_figures.tcl $(BANK_INSIDE_REPORT) $(HOLD_VIEW_dbm_top) $(REPAIR_VIEWS_dbm_top)
 
 # The banks' clock pins are evened out again on the routed top's extracted wires, where the global

@@ -80,13 +80,14 @@ grt-middle: flow/congestion_window.py
 	@python3 flow/congestion_window.py $(GRT_REPORTS)/congestion.rpt 280 20 320 40
 
 # The top's setup repair buffers and repeaters by the class of path that each serves and its
-# slack at SS on the extracted database after the ECO
+# slack at SS on the extracted database after the ECO, with their power where the build holds
+# the sign-off command's power report
 census_top_results = $(CENSUS_FROM)/dbm_top/results/asap7/dbm_top/eco
-setup-groups: power-split flow/setup_groups.tcl flow/path_sides.tcl
+setup-groups: cell-census flow/setup_groups.tcl flow/path_sides.tcl
 	@SETUP_LIBS='$(patsubst %/dbm_bank_slow.lib,$(abspath $(CENSUS_FROM))/dbm_bank/abstract/dbm_bank_slow.lib,$(call orfs_variable,dbm_top,SLOW_LIB_FILES))' \
 	  SETUP_DB=$(census_top_results)/6_final.odb SETUP_SDC=$(census_top_results)/6_final.sdc \
 	  SETUP_PARASITICS=$(census_top_results)/6_final.spef SETUP_KINDS=build/census/dbm_top_kinds.tsv \
-	  SETUP_POWER=$(CENSUS_FROM)/signoff/dbm_top/power/instances.tsv SETUP_ROWS=build/census/setup_buffers.tsv \
+	  SETUP_POWER=$(wildcard $(CENSUS_FROM)/signoff/dbm_top/power/instances.tsv) SETUP_ROWS=build/census/setup_buffers.tsv \
 	  SETUP_REPORT=build/census/setup_groups.txt $(call layout_script,flow/setup_groups.tcl) \
 	  > build/census/setup_groups.log 2>&1 || { tail -5 build/census/setup_groups.log; exit 1; }
 	@cat build/census/setup_groups.txt

@@ -3,6 +3,11 @@
 source [file join [file dirname [info script]] cts_hang_macros.tcl]
 source [file join [file dirname [info script]] scan_enable_leaves.tcl]
 
+# the level's scan chains ordered by leaf of the tree
+if {[info exists ::env(SCAN_LEAVES_TCL)]} {
+  source $::env(SCAN_LEAVES_TCL)
+}
+
 # Hold repair pads only the ends that miss its margin.
 source $::env(HOLD_REPAIR_TCL)
 

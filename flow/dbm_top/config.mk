@@ -80,7 +80,15 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -dista
 export CLOCK_ADJUST_TCL = $(DESIGN_DIR)/egress_clock.tcl
 export EGRESS_CLOCK_LEAD = 15
 export EGRESS_CLOCK_CELL = BUFx12_ASAP7_75t_SL
+# The chains are stitched again behind the tree, one leaf buffer's flops after another
+# (scan_leaves.tcl), so that hold repair pads only the hops between leaves.
+export SCAN_LEAVES_TCL = $(DESIGN_DIR)/scan_leaves.tcl
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/grt_repair.tcl
-# A second round of setup repair on the global routes lost ground (-288 to -343 ps), so one.
-export GRT_SETUP_ROUNDS = 1
+# No setup repair on the global routes. On one routed top the routes' estimate read setup 87 ps
+# worse than extraction (-76.3 against +11.3 ps, and -76.3 against +37.9 ps on one path from a
+# bank's status to steering), and the round there added about 8,000 buffers to paths that kept
+# 100 ps and more once extracted (run r52). The ECO repairs setup on extracted wires.
+export GRT_SETUP_ROUNDS = 0
+# the hold slack that a path keeps when the ECO takes its spare hold buffers out, in ps
+export HOLD_TRIM_KEEP = 10
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/grt_channels.tcl
