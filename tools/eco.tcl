@@ -11,12 +11,13 @@ set_propagated_clock [all_clocks]
 # to HB1xp67, whose routed nets then broke the slew limit (run r19).
 set_dont_use $::env(DONT_USE_CELLS)
 
+# A plain extraction reaches the timer only through a SPEF file, so the figures take -for_timing.
 set extract [list -ext_model_file $::env(RCX_RULES)]
 proc eco_figures {} {
   return [format "setup worst %.1f ps, total %.1f ps, hold worst %.1f ps" [worst_slack -max] \
     [total_negative_slack -max] [worst_slack -min]]
 }
-extract_parasitics {*}$extract
+extract_parasitics -for_timing {*}$extract
 set before [eco_figures]
 
 # The tree first: a gated branch of 13 tracker registers was clocked at 590 to 596 ps, 60 ps after
@@ -37,24 +38,33 @@ proc cleanup_and_route {script} {
 set cleanup [file join [file dirname [info script]] .. flow dbm_top series_cleanup.tcl]
 cleanup_and_route $cleanup
 
-# Hold keeps the flow's 4 ps on the routes. Setup aims at 10 ps, because the sign-off command
-# measures port paths from its own mean register and read an input of the PFC pause 12 ps worse
-# than this repair did (run r26).
+# Hold buffers that the extracted slack does not need come out before the repair. Taken out
+# again after the repair rounds, with no round behind it to mend what that changed, they left
+# hold at -17.5 ps (run r52).
+cleanup_and_route [file join [file dirname [info script]] .. flow dbm_top hold_trim.tcl]
+
+# Hold pads only the ends that miss, as in the stages before. Padded also where they met it
+# narrowly, 93 failing ends took 3,100 hold buffers (run r52). It keeps 12 ps, because the sign-off
+# command reads the ingress inputs' hold about 8 ps worse than this session, from a reference
+# register clocked 4.3 ps earlier at FF and a port buffer 3.8 ps faster on its own extraction, so
+# an input left at 4 ps here failed by 3.3 ps there (run r52). Setup aims at 10 ps, because the
+# sign-off command measures port paths from its own mean register and read an input of the PFC
+# pause 12 ps worse than this repair did (run r26).
 # Design repair covers the scan enable too, which the constraints hold at 0.
-repair_routed_timing -rounds 3 -setup_margin 10 -hold_margin 4 -extract_args $extract \
-  -design_args {-case_ports -slew_margin 10}
+repair_routed_timing -rounds 3 -setup_margin 10 -hold_margin 12 -extract_args $extract \
+  -hold_args {-hold_missed_only} -design_args {-case_ports -slew_margin 10}
 
 # The repair's own rounds string in a few more, so they go again, and one more round repairs what
 # that changed (run r47).
 cleanup_and_route $cleanup
-repair_routed_timing -rounds 1 -setup_margin 10 -hold_margin 4 -extract_args $extract \
-  -design_args {-case_ports -slew_margin 10}
+repair_routed_timing -rounds 1 -setup_margin 10 -hold_margin 12 -extract_args $extract \
+  -hold_args {-hold_missed_only} -design_args {-case_ports -slew_margin 10}
 
 # The repair keeps a round whose route left faults when its timing gains (434 opens once), so
 # the router mends what is left before the database is written.
 set markers [finish_route]
 
-extract_parasitics {*}$extract
+extract_parasitics -for_timing {*}$extract
 set after [eco_figures]
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 

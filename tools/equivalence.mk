@@ -20,22 +20,5 @@ $(FROZEN_EQUIVALENCE)/verdict.txt: build/dbm_top/synth/netlist.v
 	  > $(@D)/golden/reference.log 2>&1
 	@cp build/dbm_top/synth/netlist.v $(@D)/revised/dbm_top.v
 	@cp -r build/dbm_top/synth/stages $(@D)/hints/
-	@printf '%s\n' "input_paths:" \
-	  "  - ['golden/dbm_top.v', 'golden/dbm_top.v.boxes']" \
-	  "  - ['revised/dbm_top.v', 'golden/dbm_top.v.boxes']" \
-	  "verilog_design1_top: 'dbm_top'" \
-	  "verilog_design2_top: 'dbm_top'" \
-	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(call orfs_variable,dbm_top,LIB_FILES),'$(lib)'))]" \
-	  "mode: replace" \
-	  "golden_x: free" \
-	  "coarse_cells: true" \
-	  "clock: ['clk', 'hclk']" \
-	  "control_rule: off" \
-	  "hints: ['hints/stages']" \
-	  "report_json: 'report.json'" \
-	  "log_file: 'check.log'" \
-	  "threads: $(THREADS)" \
-	  "budget_wall_s: 3600" > $(@D)/job.yaml
-	@cd "$$(realpath $(@D))" && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; \
-	  status=$$?; grep -h 'Verdict' run.log; exit $$status
-	@grep -h 'Verdict' $(@D)/run.log > $@
+	@$(call equivalence_job,dbm_top,'clk'$(comma) 'hclk',"control_rule: off",3600)
+	$(run_equivalence)

@@ -105,22 +105,32 @@ define prove_equivalence
 	@awk '/^ *scan_out,$$/ {next} {sub(/^ *output (\[[0-9]+:0\] )?scan_out;/, " wire [7:0] scan_out;"); print}' \
 	  $(@D)/revised/layout.v > $(@D)/revised/$(1).v
 	@cp -r build/$(1)/synth/stages $(@D)/hints/
-	@printf '%s\n' "input_paths:" \
-	  "  - ['golden/$(1).v', 'golden/$(1).v.boxes']" \
-	  "  - ['revised/$(1).v', 'golden/$(1).v.boxes']" \
-	  "verilog_design1_top: '$(1)'" \
-	  "verilog_design2_top: '$(1)'" \
-	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(call orfs_variable,$(1),LIB_FILES),'$(lib)'))]" \
-	  "mode: replace" \
-	  "golden_x: free" \
-	  "coarse_cells: true" \
-	  "clock: ['clk']" \
-	  "constants: {scan_en: 0}" \
-	  "hints: ['hints/stages']" \
-	  "report_json: 'report.json'" \
-	  "log_file: 'check.log'" \
-	  "threads: $(THREADS)" \
-	  "budget_wall_s: 1800" > $(@D)/job.yaml
+	@$(call equivalence_job,$(1),'clk',"constants: {scan_en: 0}",1800)
+	$(run_equivalence)
+endef
+
+# The checker's job file in the target's folder, with the reference in golden/, the netlist in
+# revised/ and synthesis's stages in hints/: $(call equivalence_job,TOP,CLOCKS,LINES,SECONDS)
+equivalence_job = printf '%s\n' "input_paths:" \
+  "  - ['golden/$(1).v', 'golden/$(1).v.boxes']" \
+  "  - ['revised/$(1).v', 'golden/$(1).v.boxes']" \
+  "verilog_design1_top: '$(1)'" \
+  "verilog_design2_top: '$(1)'" \
+  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(call orfs_variable,$(1),LIB_FILES),'$(lib)'))]" \
+  "mode: replace" \
+  "golden_x: free" \
+  "coarse_cells: true" \
+  "clock: [$(2)]" \
+  $(3) \
+  "hints: ['hints/stages']" \
+  "report_json: 'report.json'" \
+  "log_file: 'check.log'" \
+  "threads: $(THREADS)" \
+  "budget_wall_s: $(4)" > $(@D)/job.yaml
+
+# The checker runs in the real folder of the target. Only exit 0 passes, and the verdict line
+# becomes the target.
+define run_equivalence
 	@cd "$$(realpath $(@D))" && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; \
 	  status=$$?; grep -h 'Verdict' run.log; exit $$status
 	@grep -h 'Verdict' $(@D)/run.log > $@
