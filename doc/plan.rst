@@ -552,6 +552,13 @@ through the four banks in turn and pick up the top's own ``clk`` flops, and a ni
 ``hclk`` flops. Clock gates use ``ICG`` with the test enable
 on ``scan_en``.
 
+Behind the top's tree, each chain keeps its flops, its start and its end but is stitched again one
+leaf buffer's flops after another, nearest first within a leaf. A scan hop between two leaves
+needs hold padding, because the derate on the unshared part of the tree outgrows a flop's
+clock-to-output, and a hop within one leaf needs none. Ordered so, the top's clk chains cross
+between leaves 1,094 times instead of 9,405, and the hold buffers between the top's registers fell
+from 5,564 to under 1,000 (run r52).
+
 
 Budgets
 =======
