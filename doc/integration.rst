@@ -9,9 +9,9 @@ it a few things that the ports alone cannot enforce, and they are collected here
 rule is in the Deming-BM Interface Specification.
 
 Figures that come from the layout (slack, insertion, IR drop, slew) are those of the release run
-r51, its routed bank and its routed top after the ECO, and they carry their run. Where a figure
+r53, its routed bank and its routed top after the ECO, and they carry their run. Where a figure
 still names an earlier run, it was measured there and has not been measured again on the layouts
-of r51. The figures are refreshed from the same make targets whenever the layouts change.
+of r53. The figures are refreshed from the same make targets whenever the layouts change.
 
 
 What the chip must provide
@@ -133,51 +133,50 @@ with this insertion.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - ``clk``, flat over the top and the four banks (run r51)
+   * - ``clk``, flat over the top and the four banks (run r53)
      - SS
      - FF
      - Limit
    * - insertion, 31,220 flop and SRAM clock pins
-     - 442.7 to 496.5 ps
-     - 264.2 to 308.6 ps
+     - 449.6 to 514.2 ps
+     - 270.0 to 311.9 ps
      - 595 ps
    * - skew
-     - 53.8 ps
-     - 44.5 ps
+     - 64.7 ps
+     - 42.0 ps
      - 100 ps
    * - the top's own 12,092 pins
-     - 447.4 to 490.2 ps
-     - 278.2 to 308.6 ps
+     - 449.6 to 501.7 ps
+     - 280.6 to 311.9 ps
      -
    * - each bank's 4,782 pins, spread
      - 48.1 ps
      - 30.6 ps
      -
    * - earliest pin of bank 0, 1, 2 and 3
-     - 448.3, 445.6, 442.7 and 444.2 ps
-     - 269.8, 264.2, 265.3 and 266.1 ps
+     - 464.3, 466.1, 449.9 and 450.3 ps
+     - 280.8, 276.7, 270.5 and 270.0 ps
      -
    * - reference arrival of the port budgets, early and late
-     - 427.2 and 487.2 ps
-     - 251.3 and 287.3 ps
+     - 434.7 and 497.1 ps
+     - 267.9 and 303.6 ps
      -
    * - clock tree path of the top's Liberty model, early and late (0 to 305 ps slew at the pin)
-     - 384 to 412 and 443 to 471 ps
+     - 390 to 417 and 459 to 487 ps
      -
      -
 
-Each bank spreads its own pins over 48.1 ps at SS, and the top's own pins span 42.8 ps. The top
+Each bank spreads its own pins over 48.1 ps at SS, and the top's own pins span 52.1 ps. The top
 evens out the four bank clock pins twice. On its global routes (``flow/dbm_top/bank_clocks.tcl``) a
 bank reached more than 8 ps before the latest gets clock buffers in front of its pin. On the routed
 top (``flow/dbm_top/bank_clocks_routed.tcl``), once before the ECO and once after it, each pin is
 aimed at the middle of the top's registers less the middle of the bank's own latency, which comes
-from the bank's final report, and a bank is delayed only as far as its paths' slack allows. In r51
-the router had left the four pins 36.8 ps apart and the step brought them within 7.2 ps. The
-latest sink is 98.5 ps inside the 595 ps, and flat timing includes the skew and passes (Port
+from the bank's final report, and a bank is delayed only as far as its paths' slack allows. In r53
+the router had left the four pins 19.7 ps apart and the step brought them within 16.5 ps. The latest sink is 80.8 ps inside the 595 ps, and flat timing includes the skew and passes (Port
 budgets).
 
 The chip's tree ends at the single ``clk`` pin, so it cannot add to the skew among the block's own
-sinks, and the 53.8 ps stays as it is wherever the block is placed. The figures above take the pin
+sinks, and the 64.7 ps stays as it is wherever the block is placed. The figures above take the pin
 driven by a ``BUFx4_ASAP7_75t_R``, as the constraints set it. A slower edge at the pin delays every
 sink by about the same amount, up to 30 ps more at 305 ps of slew (the model's clock tree path), so
 it leaves the skew much as it is and keeps the latest pin inside 595 ps. The chip's tree also adds
@@ -190,13 +189,13 @@ arrival above, not from the ``clk`` pin. A chip register that talks to a port mu
 clocked about that much after the ``clk`` pin, which is what a tree that balances the block's
 Liberty clock tree path to the chip's other sinks gives. Any skew left between that register and
 the block's reference comes out of the clock uncertainty, and beyond it out of the budget. The
-reference arrival of ``hclk`` is 110.0 and 124.7 ps at SS, early and late (run r51).
+reference arrival of ``hclk`` is 109.6 and 124.3 ps at SS, early and late (run r53).
 
 The reference arrival is that of one register, the one that the constraints find nearest the mean
-as they are read, before the parasitics. In r51 that is a register of bank 0
-(``u_bank0/g_quarter[1].u_quarter.g_entry[2].data_q[0]``) at SS and one of bank 2
-(``u_bank2/g_quarter[0].u_quarter.g_entry[0].data_q[100]``) at FF for ``clk``, and
-``u_regs.u_slave.ahb_hrdata[12]`` at both corners for ``hclk``. Because the banks hold more than
+as they are read, before the parasitics. In r53 that is a register of bank 1
+(``u_bank1/g_quarter[2].u_quarter.read_q[0]``) at SS and one of bank 0
+(``u_bank0/u_alloc.bitmap_q[144]``) at FF for ``clk``, and ``u_regs.u_slave.ahb_hrdata[12]`` at
+both corners for ``hclk``. Because the banks hold more than
 half of the registers, the reference can be a bank register, and it then moves with the banks'
 clock pins against the top's own registers (run r50). Flat timing counts every port path from
 it, and ``make views`` writes it with its arrivals to ``build/views/readback/reference.txt``.
@@ -288,9 +287,9 @@ and every output into 2 fF, as the sign-off configuration of the top sets them.
      - reset synchronizers
 
 In mode ``shift`` every port keeps 2.0 ns each way on its clock. Flat timing with the extracted
-parasitics of both levels (run r51) has +11.4 ps of setup at SS and +4.7 ps of hold at FF in mode
-``func``, and +118.4 ps and +4.7 ps in ``shift``. The link loop between the issue registers and the
-banks keeps +232.8 ps of setup on the read command and +70.3 ps on the link back at SS.
+parasitics of both levels (run r53) has +12.3 ps of setup at SS and +5.1 ps of hold at FF in mode
+``func``, and +148.6 ps and +5.1 ps in ``shift``. The link loop between the issue registers and the
+banks keeps +255.6 ps of setup on the read command and +17.4 ps on the link back at SS.
 
 Bank port budgets
 -----------------
@@ -299,7 +298,7 @@ The bank partition carries one set of port budgets, which must hold in all four 
 windows stand in the bank's sign-off configuration, and the Deming-BM Design Specification,
 Bank port budgets, derives them). ``make budgets`` times the top at each bank, once with the
 bank's Liberty view and once flat, and sets what the top takes on each side of the bank's pins
-against those windows. On the layouts of release r51 every one of its 88 rows holds. The table
+against those windows. On the layouts of release r53 every one of its 88 rows holds. The table
 gives the least margin of each group over the four banks, from either way of timing it.
 
 .. list-table::
@@ -314,58 +313,58 @@ gives the least margin of each group over the four banks, from either way of tim
    * - write buses (``wr0_*``, ``wr1_*`` data, index and tag), in
      - 0.025 to 0.645
      - setup, SS / hold, FF
-     - 14.8 / 15.1
-     - bank 1 / bank 0
+     - 17.4 / 13.1
+     - bank 3 / bank 2
    * - link writes (``lk0_*``, ``lk1_*`` index, link and tag), in
      - 0.025 to 0.63
      - setup / hold
-     - 19.6 / 34.1
-     - bank 3 / bank 0
+     - 21.0 / 27.4
+     - bank 0 / bank 0
    * - write enables, in
      - 0.025 to 0.42
      - setup / hold
-     - 54.6 / 35.2
+     - 36.9 / 37.6
      - bank 0 / bank 2
    * - link-write enables, in
      - 0.025 to 0.45
      - setup / hold
-     - 67.2 / 69.0
-     - bank 0 / bank 2
+     - 30.2 / 69.3
+     - bank 3 / bank 2
    * - read commands, in
      - 0 to 0.35
      - setup / hold
-     - 41.8 / 31.9
+     - 14.2 / 30.1
      - bank 0 / bank 3
    * - reset and trim codepoint, in
      - 0.025 to 0.30
      - setup / hold
-     - 80.9 / 12.8
+     - 96.7 / 12.9
      - bank 1 / bank 2
    * - returned link (``rd_link*``), out
      - 0 to 0.65
      - setup / hold
-     - 67.3 / 44.5
-     - bank 3 / bank 1
+     - 23.2 / 27.0
+     - bank 0 / bank 2
    * - read data (``rd_data*``), out
      - 0 to 0.655
      - setup / hold
-     - 22.8 / 5.0
-     - bank 0 / bank 2
+     - 29.6 / 6.9
+     - bank 3 / bank 2
    * - status (``wr_done*``, ``wb_free*``, ``rd_block``, ``lk_done*``, ``alloc_*``), out
      - -0.01 to 0.63
      - setup / hold
-     - 30.7 / 11.8
-     - bank 3 / bank 0
+     - 24.5 / 10.6
+     - bank 0 / bank 2
    * - scan (``scan_in*``), in, mode ``func``
      - 0 to 0.60
      - setup / hold
-     - 49.2 / 15.1
-     - bank 3 / bank 0
+     - 78.8 / 5.4
+     - bank 1 / bank 0
    * - scan (``scan_out*``), out, mode ``func``
      - 0 to 0.60
      - setup / hold
-     - 69.4 / 31.2
-     - bank 2 / bank 3
+     - 77.7 / 29.6
+     - bank 3 / bank 3
 
 The top's repair stages and its ECO time the banks through budget views, whose port arcs stand for
 the windows, so the top shortens its side of each crossing to the window. A top built with the
@@ -478,9 +477,10 @@ Test
 chains shift whatever the reset pins do. Each bank holds 8 chain segments of 596 or 597 flops, and
 the top's 8 ``clk`` chains run through its own flops and the four banks in turn. Every scan flop is
 ``SDFH``, whose output is inverted, so a chain gives its pattern back inverted or not, as listed.
-The lengths below come from the scan shift run on the final netlists of run r51 (``make
+The lengths below come from the scan shift run on the final netlists of run r53 (``make
 scan-shift`` in that run), which traces every chain and then shifts a pattern through it. They are
-the same as in release r47.
+the same as in release r51: behind the clock tree the top orders each chain's flops by leaf buffer
+(Deming-BM Design Specification, Clock structure) but keeps its flops, start and end.
 
 .. list-table::
    :header-rows: 1
@@ -518,12 +518,12 @@ the same as in release r47.
 
 ``scan_en`` enters on the north edge and reaches every scan flop and clock gate of the top and the
 ``scan_en`` pin of each bank, which buffers its own, 12,360 loads in all. It does so through a
-planned tree of 1,236 buffers (run r51), which ``flow/scan_enable_tree.tcl`` builds after detailed
+planned tree of 1,235 buffers (run r53), which ``flow/scan_enable_tree.tcl`` builds after detailed
 placement and holds against later repair. The tree splits the loads north and south of the middle
 of the banks' row, then in halves down to leaves of at most 24 loads within 40 um, and a load more
 than 60 um from its driver gets a repeater half way. The top's sign-off electrical check, slew
 included, passes at SS, TT and FF in both modes on this layout, and the worst scan-enable pin sees
-128.9 ps of slew at SS after the ECO (release run r51). Every clock gate takes its scan enable
+139.5 ps of slew at SS after the ECO (release run r53). Every clock gate takes its scan enable
 from its nearest leaf after the clock tree step (run r49).
 Both modes hold ``scan_en`` and ``test_mode`` constant, so the tester must set them before the first
 shift edge and keep them for the whole shift.
@@ -555,12 +555,12 @@ block shares it out between its two levels, counted from the bumps.
    * - bumps to bank pins and top cells
      - 2.0%
      - 14 mV
-     - VDD 1.81%, VSS 1.78% (sign-off, release run r51), with the bank grids that add M7
+     - VDD 1.81%, VSS 1.77% (sign-off, release run r53), with the bank grids that add M7
        straps beside each bank's middle
    * - inside each bank
      - 1.0%
      - 7 mV
-     - VDD 0.745%, VSS 0.728% (sign-off, release run r51)
+     - VDD 0.745%, VSS 0.728% (sign-off, release run r53)
 
 .. list-table::
    :header-rows: 1
@@ -582,15 +582,55 @@ block shares it out between its two levels, counted from the bumps.
      - 8
      - 16 mW
 
-The SRAM macros alone draw 86 mW. Each bank draws 45.8 mW in all in its own sign-off run (r51), with
-the sustained workload's activity, and the top with its four banks 315.5 mW, of which about 132 mW are
-the top's own cells and descriptor SRAMs. The sign-off command runs power and static IR on the top
-in every sign-off run, with each net's activity from the workload. In the release run r51 both
-rails keep within the top's 2.0%: VDD 1.81% and VSS 1.78%. Each bank's current enters at
+The SRAM macros alone draw 86 mW. Each bank draws 45.8 mW in all in its own sign-off run (r53), with
+the sustained workload's activity, and the top with its four banks 309.7 mW (release 1.1: 315.5
+mW). The top's own cells draw 57.7 mW of it (release 1.1: 63.5 mW). The sign-off command runs
+power and static IR on the top in every sign-off run, with each net's activity from the workload.
+In the release run r53 both rails keep within the top's 2.0%: VDD 1.81% and VSS 1.77%.
+
+The top's own power by kind of cell, from the sign-off command's report of each cell (``make
+power-split``, run r53):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - mW
+   * - flops
+     - 12,141
+     - 16.78
+   * - setup repair buffers
+     - 8,727
+     - 12.19
+   * - slew, load and long-wire repeaters
+     - 7,979
+     - 12.27
+   * - clock buffers
+     - 1,258
+     - 9.50
+   * - logic from synthesis and rebuilt by repair
+     - 29,072
+     - 4.40
+   * - port buffers
+     - 2,273
+     - 1.30
+   * - hold buffers
+     - 3,686
+     - 1.09
+   * - clock gates and their copies
+     - 410
+     - 0.23
+   * - all
+     - 66,781
+     - 57.74
+
+Most of the setup buffers' and repeaters' power is the switching of the 512-bit buses' long wires
+that they drive, and the descriptor SRAMs add 52.7 mW as the report gives them. Each bank's current enters at
 its supply pins, which the analysis joins at the middle of the bank's M6 straps, so each bank has a
 grid of its own on M7 that repeats the core's straps over it and adds pairs beside its middle (run
 r42); before them the drop at the banks' pins was 2.26% and 2.08% (release run r30). The two levels'
-drops add to 2.56% on VDD and 2.51% on VSS against the specification's 3% per rail (run r51).
+drops add to 2.55% on VDD and 2.50% on VSS against the specification's 3% per rail (run r53).
 
 Keep-outs
 =========
@@ -689,7 +729,7 @@ each group. The bank's model stands at its four placements in the routed top wit
 parasitics, and the top's model stands alone with its ports driven and loaded as in the table of
 Port budgets. Because the top's budgets count from the reference arrival inside the block, the
 top's model is timed from its clock pin and moved by the arrival of the reference register that
-flat timing counts from (Clocks). Both levels are those of the release run r51, and the table
+flat timing counts from (Clocks). Both levels are those of the release run r53, and the table
 comes from ``make views`` on that run's build. A positive difference is a model more optimistic
 than flat timing, and ``make views`` fails if any group of the top's model has one.
 
@@ -709,148 +749,152 @@ than flat timing, and ``make views`` fails if any group of the top's model has o
    * - bank
      - write buses and link writes
      - in
-     - 57.9
-     - 56.9
+     - 55.9
+     - 54.9
      - -1.0
-     - 43.9
-     - 43.2
+     - 39.3
+     - 38.6
      - -0.7
    * - bank
      - read commands (estimate)
      - in
-     - 94.2
-     - 93.0
+     - 63.6
+     - 62.4
      - -1.2
-     - 53.7
-     - 52.8
+     - 52.6
+     - 51.7
      - -0.9
    * - bank
      - reset and configuration
      - in
-     - 136.5
-     - 135.1
+     - 145.2
+     - 143.8
      - -1.4
-     - 80.0
-     - 79.2
+     - 75.8
+     - 75.0
      - -0.8
    * - bank
      - returned link
      - out
-     - 70.3
-     - 68.8
-     - -1.5
-     - 58.3
-     - 57.5
-     - -0.8
+     - 17.4
+     - 15.2
+     - -2.2
+     - 56.1
+     - 55.2
+     - -0.9
    * - bank
      - read data
      - out
-     - 35.7
-     - 34.3
-     - -1.4
-     - 25.3
-     - 25.9
-     - +0.6
+     - 25.0
+     - 22.3
+     - -2.7
+     - 28.5
+     - 29.1
+     - 0.6
    * - bank
      - status
      - out
-     - 52.7
-     - 51.4
-     - -1.3
-     - 34.0
-     - 34.4
-     - +0.4
+     - 26.4
+     - 23.6
+     - -2.8
+     - 32.8
+     - 33.2
+     - 0.4
    * - top
      - ingress data
      - in
-     - 33.6
-     - 30.7
-     - -2.9
-     - 8.3
-     - 3.6
-     - -4.7
+     - 24.4
+     - 21.0
+     - -3.4
+     - 11.7
+     - -0.1
+     - -11.8
    * - top
      - ingress credits
      - out
-     - 69.9
-     - 60.2
-     - -9.7
-     - 150.8
-     - 138.1
-     - -12.7
+     - 40.9
+     - 30.8
+     - -10.1
+     - 138.8
+     - 136.5
+     - -2.3
    * - top
      - egress
      - out
-     - 255.3
-     - 236.8
-     - -18.5
-     - 26.4
-     - 22.2
-     - -4.2
+     - 243.2
+     - 227.6
+     - -15.6
+     - 9.2
+     - 7.0
+     - -2.2
    * - top
      - scheduler requests
      - in
-     - 13.2
-     - 10.2
-     - -3.0
-     - 29.7
-     - 27.7
-     - -2.0
+     - 140.5
+     - 136.9
+     - -3.6
+     - 13.4
+     - 11.1
+     - -2.3
    * - top
      - scheduler answers and queue status
      - out
-     - 133.5
-     - 118.7
-     - -14.8
-     - 48.1
-     - 45.8
-     - -2.3
+     - 118.5
+     - 95.2
+     - -23.3
+     - 29.2
+     - 20.0
+     - -9.2
    * - top
      - PFC pause
      - in
-     - 61.2
-     - 57.8
-     - -3.4
-     - 11.7
-     - 9.6
-     - -2.1
+     - 90.0
+     - 86.4
+     - -3.6
+     - 16.0
+     - 13.6
+     - -2.4
    * - top
      - PFC XOFF
      - out
-     - 63.1
-     - 53.5
-     - -9.6
-     - 78.1
-     - 65.2
-     - -12.9
+     - 73.6
+     - 63.4
+     - -10.2
+     - 44.3
+     - 42.2
+     - -2.1
    * - top
      - AHB inputs
      - in
-     - 716.4
-     - 712.8
-     - -3.6
-     - 18.3
-     - 15.9
-     - -2.4
+     - 739.0
+     - 735.2
+     - -3.8
+     - 18.1
+     - 15.6
+     - -2.5
    * - top
      - AHB outputs
      - out
-     - 881.7
-     - 872.4
-     - -9.3
-     - 40.2
+     - 895.1
+     - 885.7
+     - -9.4
+     - 40.3
      - 38.3
-     - -1.9
+     - -2.0
 
-The bank's model follows flat timing within 1.5 ps at every group. It is optimistic only on the
+The bank's model follows flat timing within 2.8 ps at every group. It is optimistic only on the
 hold of the read data and the status outputs at FF, by 0.6 and 0.4 ps, where flat timing keeps
-25.3 and 34.0 ps. The read commands' path at both corners ends at the
+28.5 and 32.8 ps. The read commands' path at both corners ends at the
 cell SRAMs' address pins, whose view is typical only, so that row is an estimate.
 
 The top's model is at or below flat timing at every group, so a chip that times its port paths on
-it, moved by the reference arrival, keeps at least the slack of flat timing. Its inputs lie 2.0 to
-4.7 ps below, because the model leaves the wires of the input ports out of its early paths
-(Hand-off views). Its outputs lie 1.9 to 18.5 ps below, most at the egress data at SS. A model
+it, moved by the reference arrival, keeps at least the slack of flat timing. Its inputs lie 2.3 to
+3.8 ps below, because the model leaves the wires of the input ports out of its early paths
+(Hand-off views), but for the ingress data's hold at FF, which it reads 11.8 ps below flat timing,
+at -0.1 ps. The release 1.2 top keeps 12 ps of hold there on its own extraction, which flat
+timing confirms (+11.7 ps). A chip that
+times its ingress ports on the model sees that group fail hold by 0.1 ps, and flat timing is the
+figure to take. Its outputs lie 2.0 to 23.3 ps below, most at the scheduler answers at SS. A model
 cannot know the clock path that its own registers share with the chip's reference, so it gives up
 the credit that flat timing takes for it.
 

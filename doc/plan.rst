@@ -954,8 +954,8 @@ Planned size against the layouts
 --------------------------------
 
 Our plan counted about 107,000 cells as placed, 23,000 a bank and 15,000 at the top. The routed
-layouts hold 4 x 19,606 + 74,713 = 153,137 standard cells without taps and fill (``make
-cell-census`` on the layouts of the release run, r47). The table splits them by kind.
+layouts hold 4 x 19,701 + 66,781 = 145,585 standard cells without taps and fill (``make
+cell-census`` on the layouts of the release run, r53). The table splits them by kind.
 
 .. list-table::
    :header-rows: 1
@@ -966,83 +966,90 @@ cell-census`` on the layouts of the release run, r47). The table splits them by 
      - Top cells
      - Top um2
    * - logic from synthesis
-     - 8,845
-     - 926.4
-     - 24,837
-     - 2,585.9
+     - 8,905
+     - 927.6
+     - 28,228
+     - 2,831.3
    * - logic rebuilt by timing repair
-     - 505
-     - 56.5
-     - 1,109
-     - 116.5
+     - 447
+     - 49.1
+     - 844
+     - 91.0
    * - flops
      - 4,771
-     - 1,739.1
+     - 1,739.0
      - 12,141
-     - 4,427.8
+     - 4,425.9
    * - clock gates and their copies by region
      - 32
      - 8.4
-     - 421
-     - 110.5
+     - 410
+     - 107.6
    * - clock buffers
-     - 260
-     - 50.4
-     - 1,203
-     - 222.1
+     - 272
+     - 50.1
+     - 1,258
+     - 232.2
    * - scan-enable buffers
-     - 301
-     - 21.5
-     - 1,382
-     - 221.4
+     - 275
+     - 21.9
+     - 1,235
+     - 198.9
    * - port buffers
      - 1,711
-     - 125.5
-     - 1,662
-     - 134.0
+     - 137.7
+     - 2,273
+     - 167.3
    * - setup repair buffers
-     - 520
-     - 48.6
-     - 16,499
-     - 1,573.9
+     - 600
+     - 53.5
+     - 8,727
+     - 757.7
    * - slew, load and long-wire repeaters
      - 6
-     - 0.4
-     - 7,643
-     - 680.2
+     - 0.5
+     - 7,979
+     - 658.9
    * - hold buffers
-     - 2,655
-     - 196.8
-     - 7,816
-     - 649.0
+     - 2,682
+     - 200.4
+     - 3,686
+     - 307.7
    * - all
-     - 19,606
-     - 3,173.6
-     - 74,713
-     - 10,721.3
+     - 19,701
+     - 3,188.1
+     - 66,781
+     - 9,778.5
    * - taps and end caps (apart)
      - 2,523
      - 73.6
      - 12,593
      - 367.2
 
-A bank comes to 85% of its estimate. Its synthesis gave 13,489 cells at depth 6, because the
-estimate took more logic per flop than the design needs. Layout adds about 6,000: a buffer on
-nearly every one of its 1,731 pins, 2,655 hold buffers, and the clock, scan-enable and repair
+A bank comes to 86% of its estimate. Its synthesis gave 13,960 cells at depth 6, because the
+estimate took more logic per flop than the design needs. Layout adds about 5,700: a buffer on
+nearly every one of its 1,731 pins, 2,682 hold buffers, and the clock, scan-enable and repair
 buffers. Its hold buffers doubled when the barred slow sizes left the repair (run r25).
 
-The top comes to five times its estimate. Its logic and flops are 37,000, 2.5 times the estimate,
+The top comes to 4.5 times its estimate. Its logic and flops are 41,200, 2.7 times the estimate,
 because it holds 12,141 flops where we counted the head cache's 2,000 and little else: the queues'
 slots, the ingress trackers, the write stage of 1,100 flops for the far banks and the egress
-registers are all at the top. Layout then adds 37,700 cells. Most of them serve the top-level wires:
-16,499 setup buffers and 7,643 repeaters carry the 512-bit buses over up to 600 um and round the
-notch. The 7,816 hold buffers pad the ports and the scan hops between leaf clusters, and the scan-
-enable tree takes 1,382. Cells that serve no function were looked for (runs r41 and r47), and no
-cell drives nothing. Repair also left buffers in series, a buffer whose only load is another buffer
-within 5 um, and hold chains that open side by side on one net, 45 and 17 of them in release r44.
-The top's ECO now takes them out (flow/dbm_top/series_cleanup.tcl) before its repair and again after
-it, and one hold chain that its last round adds is left. We neither pad the design nor cut its
-function to reach the planned figure, so the planned size of this block is the table above.
+registers are all at the top. Layout then adds 25,600 cells. Most of them serve the top-level
+wires: 8,727 setup buffers and 7,979 repeaters carry the 512-bit buses over up to 600 um and round
+the notch. The 3,686 hold buffers pad the ingress inputs above all (2,769 of them in run r52's
+build B5, whose top r53 repeats), because the ingress registers are clocked about 15 ps after the
+mean that the inputs count from. The scan-enable tree takes 1,235.
+
+Release 1.1 held 79,798 cells at the top. Three causes were found (run r52). The global routes'
+estimate read setup up to 87 ps worse than extraction, and the setup round there added about
+10,700 cells to paths that kept 100 ps and more once extracted, so the global routes now repair no
+setup. The scan chains were stitched by place before the tree, and 9,405 hops went from one leaf
+buffer's flops to another's, each needing hold padding; they are now ordered by leaf behind the
+tree, with 1,094 such hops. The ECO padded hold at ends that met its margin narrowly; it now pads
+only misses, after taking out the hold buffers that extracted slack spares. Cells that serve no
+function were looked for, and in r53 no cell drives nothing, no buffer stands in series with
+another and no hold chain opens beside another. We neither pad the design nor cut its function to
+reach the planned figure, so the planned size of this block is the table above.
 
 
 Targets

@@ -489,6 +489,26 @@ standard-cell area without taps. A dash means the stage or figure was not reache
      - middle 202
      - 0 (drc passes)
      - both SIGNOFF PASS; flat +11.4 ps, skew 53.8 ps; budgets 88 of 88 hold; 79,798 cells
+   * - r52
+     - top, 6
+     - census of release 1.1; six tops (B1 to B6) from the clock tree or the ECO on
+     - 317037e to e38a440
+     - +19.3 (sign-off, B5)
+     - 0
+     - +4.3
+     - -
+     - 0 (B5)
+     - B5: 66,781 cells, 9,778.5 um2, 57.74 mW of the top's own cells; B2 and B4 left router markers, B3 failed sign-off hold by 3.3 ps
+   * - r53
+     - bank and top, 6
+     - release 1.2, whole sign-off of both, views
+     - e38a440
+     - +19.3
+     - 0
+     - +4.3
+     - -
+     - 0 (drc passes)
+     - both SIGNOFF PASS; flat +12.3 ps, skew 64.7 ps; budgets 88 of 88 hold; 66,781 cells, 9,778.5 um2, 57.74 mW
 
 Each run that decided something has a record in this folder, in the file whose name begins with the
 run's id (r14 to r16 share one, r24 is described in the record of r23, r27 in that of r25, and the

@@ -27,16 +27,16 @@ dbm_top,bench_reads_per_cycle,1.958
 dbm_top,bench_window_end_ns,2293.7
 dbm_top,bench_window_start_ns,627.7
 dbm_top,bench_writes_per_cycle,1.96
-dbm_top,cell_area_um2,11176.2
+dbm_top,cell_area_um2,9778.51
 dbm_top,core_area_um2,163242
 dbm_top,die_area_um2,165125
 dbm_top,excepted_endpoints,652
 dbm_top,exceptions,14
-dbm_top,hold_slack_ns,0.002958
+dbm_top,hold_slack_ns,0.004265
 dbm_top,max_delays_ns,0.833
 dbm_top,period_ns,0.833
-dbm_top,power_mw,315.466
-dbm_top,setup_slack_ns,0.013585
+dbm_top,power_mw,309.685
+dbm_top,setup_slack_ns,0.019344
 dbm_top,synth_cells,39099
 dbm_top,timed_endpoints,63031
-dbm_top,wire_length_um,2.08631e+06
+dbm_top,wire_length_um,2.01708e+06
