@@ -47,6 +47,10 @@ proc scan_chain_from_end {port} {
   return [list [[[lindex $flops 0] findITerm SI] getNet] $flops]
 }
 
+proc scan_leaf {inst} {
+  [[$inst findITerm CLK] getNet] getName
+}
+
 proc scan_distance {first second} {
   lassign [$first getLocation] x0 y0
   lassign [$second getLocation] x1 y1
@@ -58,13 +62,13 @@ proc scan_leaf_order {flops} {
   set groups {}
   set index 0
   foreach inst $flops {
-    set leaf [[[$inst findITerm CLK] getNet] getName]
+    set leaf [scan_leaf $inst]
     dict lappend groups $leaf $inst
     dict lappend positions $leaf $index
     incr index
   }
   set ranked {}
-  dict for {leaf members} $groups {
+  foreach leaf [dict keys $groups] {
     set indices [dict get $positions $leaf]
     lappend ranked [list $leaf [expr {double([tcl::mathop::+ {*}$indices]) / [llength $indices]}]]
   }
@@ -90,14 +94,14 @@ proc scan_leaf_order {flops} {
       set left [lreplace $left $best $best]
     }
   }
-  return [list $order [dict size $groups]]
+  return $order
 }
 
-proc scan_leaf_count {flops} {
+proc scan_leaf_hops {flops} {
   set hops 0
   set leaf ""
   foreach inst $flops {
-    set next [[[$inst findITerm CLK] getNet] getName]
+    set next [scan_leaf $inst]
     if {$leaf ne "" && $next ne $leaf} {
       incr hops
     }
@@ -114,9 +118,9 @@ proc restitch_scan_chains {ports clock} {
   foreach port $ports {
     lassign [scan_chain_from_end $port] net flops
     incr total [llength $flops]
-    incr before [scan_leaf_count $flops]
-    set order [lindex [scan_leaf_order $flops] 0]
-    incr after [scan_leaf_count $order]
+    incr before [scan_leaf_hops $flops]
+    set order [scan_leaf_order $flops]
+    incr after [scan_leaf_hops $order]
 
     set old_nets {}
     foreach inst $order {
