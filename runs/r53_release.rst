@@ -40,7 +40,11 @@ doc-images`` wrote the hand-off views and the pictures from it::
     SIGNOFF PASS dbm_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS dbm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-``make bench-seeds`` ran all 11 bench runs with seeds 1 to 8 on the same RTL: 88 of 88 passed.
+``make bench-seeds`` ran all 11 bench runs with seeds 1 to 8 on the same RTL: 88 of 88 passed. ``make
+rtl-change-equivalence`` on the same build, with the job file now shared with the bank's
+equivalence, gave ``Verdict: EQUIVALENT`` against the RTL of 4a025cd. The commit after the records
+tidies the scan leaf order script, and the top rebuilt from its clock tree with it gives this
+run's final DEF byte for byte.
 
 Against release 1.1
 -------------------

@@ -28,7 +28,9 @@ instead of 79,798, 9,778.5 um2 of cells instead of 11,176.2, and its own cells d
 of 63.5 mW on the sustained workload. The chains are ordered by leaf buffer behind the clock tree,
 the global routes no longer repair setup on their estimate, and the ECO pads hold only where
 extraction shows a miss (run r52). The bank is the layout of release 1.1. The figures below come
-from run r53 unless a row names an earlier run. Every run is in [runs/runs.rst](runs/runs.rst).
+from run r53 unless a row names an earlier run. The commits after e38a440 add records and
+documents and tidy one scan script, with which the top's final DEF comes out byte for byte the
+same. Every run is in [runs/runs.rst](runs/runs.rst).
 
 | Target (specification) | Limit | Bank `dbm_bank` | Top `dbm_top` | Run |
 |---|---|---|---|---|
