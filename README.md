@@ -190,8 +190,8 @@ The test command, which CI runs:
     make ci
 
 From a clean clone with an empty HOME it passed on commit e38a440, the commit of the release run
-r53, in 12 minutes (`ci: all checks passed`). The commits after it change records and documents
-only.
+r53, in 12 minutes (`ci: all checks passed`), and again on b98798e in 12 minutes. The commit after
+b98798e changes only this line.
 
 It runs the reference model's tests, the sign-off command's `lock`, `design`, `bench`, `mutants`
 and `coverage` checks at both levels, the bank's flow through placement with its equivalence check
