@@ -4,7 +4,7 @@
 .PHONY: budgets budgets-fault
 
 # The routed levels and the bank's views; override these to judge another build's layouts.
-BUDGET_TOP_RESULTS ?= $(ECO_RESULTS)
+BUDGET_TOP_RESULTS ?= $(TOP_FINAL)
 BUDGET_BANK_RESULTS ?= $(call RESULTS,dbm_bank)
 BUDGET_BANK_VIEWS ?= build/dbm_bank/abstract
 BUDGET_TIMEOUT ?= 1800
@@ -28,21 +28,21 @@ budgets = rm -rf $(2) && mkdir -p $(2) && python3 flow/budgets.py groups $(1) $(
   python3 flow/budgets.py table $(1) $(2)/groups.txt $(2) $(2)/report.txt
 
 budgets: flow/budgets.tcl flow/budgets.py
-	@$(call budgets,signoff/dbm_bank.toml,build/budgets)
+	@$(call budgets,signoff/dbm_bank.toml,$(CHECKS_DIR)/budgets)
 
 # The link return's window raised to start at 0.2 ns, above the earliest time that the top needs
 # at every bank, must fail its hold row in all four placements. Its rows pass with the committed
 # window, so the fault alone fails them.
 budgets-fault: flow/budgets.tcl flow/budgets.py
-	@rm -rf build/budgets/fault && mkdir -p build/budgets/fault
+	@rm -rf $(CHECKS_DIR)/budgets/fault && mkdir -p $(CHECKS_DIR)/budgets/fault
 	@awk '/^name = \["rd_link\*"\]/ {found = 1} found && sub(/output_ns = \[0\.0, /, "output_ns = [0.2, ") \
-	  {found = 0; cut = 1} {print} END {exit !cut}' signoff/dbm_bank.toml > build/budgets/fault/dbm_bank.toml || \
+	  {found = 0; cut = 1} {print} END {exit !cut}' signoff/dbm_bank.toml > $(CHECKS_DIR)/budgets/fault/dbm_bank.toml || \
 	  { echo "FAIL budgets-fault: the link return's window could not be raised"; exit 1; }
-	@if ( $(call budgets,build/budgets/fault/dbm_bank.toml,build/budgets/fault/run) ); then \
+	@if ( $(call budgets,$(CHECKS_DIR)/budgets/fault/dbm_bank.toml,$(CHECKS_DIR)/budgets/fault/run) ); then \
 	  echo "FAIL budgets-fault: a raised window passed the budgets"; exit 1; \
-	elif [ $$(grep -Ec '^FAIL +[0-9]+ rd_link\* +output hold' build/budgets/fault/run/report.txt 2>/dev/null) -ne 4 ]; then \
-	  cat build/budgets/fault/run/report.txt 2>/dev/null; \
+	elif [ $$(grep -Ec '^FAIL +[0-9]+ rd_link\* +output hold' $(CHECKS_DIR)/budgets/fault/run/report.txt 2>/dev/null) -ne 4 ]; then \
+	  cat $(CHECKS_DIR)/budgets/fault/run/report.txt 2>/dev/null; \
 	  echo "FAIL budgets-fault: the budgets failed, but not on the raised window of every bank"; exit 1; \
 	else \
-	  grep -E '^FAIL +[0-9]+ rd_link' build/budgets/fault/run/report.txt; echo "budgets-fault: the raised window was caught"; \
+	  grep -E '^FAIL +[0-9]+ rd_link' $(CHECKS_DIR)/budgets/fault/run/report.txt; echo "budgets-fault: the raised window was caught"; \
 	fi

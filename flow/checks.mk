@@ -23,7 +23,7 @@ SIM_MODELS = tb/cells/ICGx1_ASAP7_75t_R.v tb/macros/fakeram_256x128.v tb/macros/
   tb/macros/fakeregfile_128x64.v
 
 BANK_NETLIST ?= $(call RESULTS,dbm_bank)/6_final.v
-TOP_NETLIST ?= $(ECO_RESULTS)/6_final.v
+TOP_NETLIST ?= $(TOP_FINAL)/6_final.v
 
 # scan shift
 # The chains' lengths and inversions come from CHAIN_NETLISTS, and the simulation runs on
@@ -40,20 +40,20 @@ scan_shift = rm -rf $(5) && mkdir -p $(5) && \
   grep -h '^scan:' $(5)/shift.log && echo "scan shift of $(1) passed"
 
 scan-bank: $(SIM_CELL_MODELS)
-	@$(call scan_shift,dbm_bank,$(BANK_NETLIST),$(BANK_NETLIST),,build/scan/dbm_bank)
+	@$(call scan_shift,dbm_bank,$(BANK_NETLIST),$(BANK_NETLIST),,$(CHECKS_DIR)/scan/dbm_bank)
 
 # The top's chains run through its own flops and the four banks' chains in series.
 scan-top: $(SIM_CELL_MODELS)
-	@$(call scan_shift,dbm_top,$(BANK_NETLIST) $(TOP_NETLIST),$(BANK_NETLIST) $(TOP_NETLIST),SCAN_TOP,build/scan/dbm_top)
+	@$(call scan_shift,dbm_top,$(BANK_NETLIST) $(TOP_NETLIST),$(BANK_NETLIST) $(TOP_NETLIST),SCAN_TOP,$(CHECKS_DIR)/scan/dbm_top)
 
 scan-shift: scan-bank scan-top
 
 # One link of a bank chain cut: the first scan flop of the netlist takes a constant.
 scan-fault: $(SIM_CELL_MODELS)
-	@rm -rf build/scan/fault && mkdir -p build/scan/fault
+	@rm -rf $(CHECKS_DIR)/scan/fault && mkdir -p $(CHECKS_DIR)/scan/fault
 	awk '/^ *SDFH/ {found = 1} found && !cut && sub(/\.SI\([^)]*\)/, ".SI(1'"'"'b0)") {cut = 1} {print} \
-	  END {exit !cut}' $(BANK_NETLIST) > build/scan/fault/dbm_bank.v
-	@if ( $(call scan_shift,dbm_bank,$(BANK_NETLIST),build/scan/fault/dbm_bank.v,,build/scan/fault/run) ); then \
+	  END {exit !cut}' $(BANK_NETLIST) > $(CHECKS_DIR)/scan/fault/dbm_bank.v
+	@if ( $(call scan_shift,dbm_bank,$(BANK_NETLIST),$(CHECKS_DIR)/scan/fault/dbm_bank.v,,$(CHECKS_DIR)/scan/fault/run) ); then \
 	  echo "FAIL scan-fault: a cut chain passed the scan shift"; exit 1; \
 	else \
 	  echo "scan-fault: the cut chain was caught"; \
@@ -67,14 +67,14 @@ xcheck = rm -rf $(2) && mkdir -p $(2) && \
   grep -h '^xcheck:' $(2)/xcheck.log && echo "four-state check passed"
 
 xcheck: $(SIM_CELL_MODELS)
-	@$(call xcheck,$(BANK_NETLIST) $(TOP_NETLIST),build/xcheck)
+	@$(call xcheck,$(BANK_NETLIST) $(TOP_NETLIST),$(CHECKS_DIR)/xcheck)
 
 # The request register of egress port 0 loses its reset: its data input is its own value, which
 # is what that register holds with idle inputs once nothing clears it.
 XCHECK_FAULT_FLOP = u_read.u_deq0.request_valid$$
 
 xcheck-fault: $(SIM_CELL_MODELS)
-	@rm -rf build/xcheck/fault && mkdir -p build/xcheck/fault
+	@rm -rf $(CHECKS_DIR)/xcheck/fault && mkdir -p $(CHECKS_DIR)/xcheck/fault
 	awk -v name='$(XCHECK_FAULT_FLOP)' ' \
 	  FNR == NR { \
 	    if (index($$0, name)) inside = 1; \
@@ -87,8 +87,8 @@ xcheck-fault: $(SIM_CELL_MODELS)
 	    print " wire fault_hold;"; print " INVx1_ASAP7_75t_R fault_inverter (.A(" output_net "), .Y(fault_hold));"; added = 1 \
 	  } \
 	  {print} \
-	  END {exit !added}' $(TOP_NETLIST) $(TOP_NETLIST) > build/xcheck/fault/dbm_top.v
-	@if ( $(call xcheck,$(BANK_NETLIST) build/xcheck/fault/dbm_top.v,build/xcheck/fault/run) ); then \
+	  END {exit !added}' $(TOP_NETLIST) $(TOP_NETLIST) > $(CHECKS_DIR)/xcheck/fault/dbm_top.v
+	@if ( $(call xcheck,$(BANK_NETLIST) $(CHECKS_DIR)/xcheck/fault/dbm_top.v,$(CHECKS_DIR)/xcheck/fault/run) ); then \
 	  echo "FAIL xcheck-fault: a register without reset passed the four-state check"; exit 1; \
 	else \
 	  echo "xcheck-fault: the register without reset was caught"; \
@@ -98,27 +98,27 @@ xcheck-fault: $(SIM_CELL_MODELS)
 # $(call targets_final,LEVEL,DEF,REPORT)
 targets_final = FINAL_LEVEL=$(1) FINAL_LEFS='$(call target_lefs,$(1))' FINAL_DEF=$(2) \
   FINAL_LIMITS=flow/final_targets.txt FINAL_FIGURES=$(dir $(3))dbm_bank_figures.txt \
-  FINAL_FLAT=build/flat/summary.txt FINAL_REPORT=$(3) \
+  FINAL_FLAT=$(CHECKS_DIR)/flat/summary.txt FINAL_REPORT=$(3) \
   $(VIEWER) -no_init -exit flow/check_final.tcl > $(3:.txt=.log) 2>&1
 
 targets-final:
-	@rm -rf build/final && mkdir -p build/final
-	@$(call targets_final,dbm_bank,$(call RESULTS,dbm_bank)/6_final.def,build/final/dbm_bank.txt); \
-	  status=$$?; cat build/final/dbm_bank.txt; \
-	  $(call targets_final,dbm_top,$(ECO_RESULTS)/6_final.def,build/final/dbm_top.txt) || status=1; \
-	  cat build/final/dbm_top.txt; \
-	  if [ $$status -ne 0 ]; then echo "final targets failed: build/final"; exit 1; fi
+	@rm -rf $(CHECKS_DIR)/final && mkdir -p $(CHECKS_DIR)/final
+	@$(call targets_final,dbm_bank,$(call RESULTS,dbm_bank)/6_final.def,$(CHECKS_DIR)/final/dbm_bank.txt); \
+	  status=$$?; cat $(CHECKS_DIR)/final/dbm_bank.txt; \
+	  $(call targets_final,dbm_top,$(TOP_FINAL)/6_final.def,$(CHECKS_DIR)/final/dbm_top.txt) || status=1; \
+	  cat $(CHECKS_DIR)/final/dbm_top.txt; \
+	  if [ $$status -ne 0 ]; then echo "final targets failed: $(CHECKS_DIR)/final"; exit 1; fi
 	@echo "final targets passed"
 
 # Every standard cell of the bank turned SLVT must fail the SLVT share.
 targets-final-fault:
-	@rm -rf build/final/fault && mkdir -p build/final/fault
+	@rm -rf $(CHECKS_DIR)/final/fault && mkdir -p $(CHECKS_DIR)/final/fault
 	sed 's/^\(    - [^ ]* [A-Za-z0-9]*\)_ASAP7_75t_[RL] /\1_ASAP7_75t_SL /' $(call RESULTS,dbm_bank)/6_final.def \
-	  > build/final/fault/dbm_bank.def
-	@if $(call targets_final,dbm_bank,build/final/fault/dbm_bank.def,build/final/fault/dbm_bank.txt); then \
+	  > $(CHECKS_DIR)/final/fault/dbm_bank.def
+	@if $(call targets_final,dbm_bank,$(CHECKS_DIR)/final/fault/dbm_bank.def,$(CHECKS_DIR)/final/fault/dbm_bank.txt); then \
 	  echo "FAIL targets-final-fault: an all-SLVT bank passed the final targets"; exit 1; \
 	else \
-	  grep FAIL build/final/fault/dbm_bank.txt; echo "targets-final-fault: the all-SLVT bank was caught"; \
+	  grep FAIL $(CHECKS_DIR)/final/fault/dbm_bank.txt; echo "targets-final-fault: the all-SLVT bank was caught"; \
 	fi
 
 checks-fault: scan-fault xcheck-fault targets-final-fault barred-fault budgets-fault assertions-fault windows-fault

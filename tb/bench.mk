@@ -2,11 +2,13 @@
 
 .PHONY: bench-seeds assertions-fault
 
-# runs and files as the sign-off command takes them from design.json
-BENCH_RUNS  := $(shell python3 -c "import json; print(' '.join(entry.split('=')[1] for entry in json.load(open('design.json'))['bench']['plusargs']))")
-BENCH_FILES := $(shell python3 -c "import json; design = json.load(open('design.json')); print(' '.join(design['files'] + design['bench']['files']))")
+# runs and files as the sign-off command takes them from the design file, which can also be one
+# of designs/ (BENCH_DESIGN=designs/dbm_top_rev2.json BENCH_SEED_DIR=build/rev2/bench_seeds)
+BENCH_DESIGN ?= design.json
+BENCH_RUNS  := $(shell python3 -c "import json; print(' '.join(entry.split('=')[1] for entry in json.load(open('$(BENCH_DESIGN)'))['bench']['plusargs']))")
+BENCH_FILES := $(shell python3 -c "import json; design = json.load(open('$(BENCH_DESIGN)')); print(' '.join(design['files'] + design['bench']['files']))")
 BENCH_SEEDS ?= 1 2 3 4 5 6 7 8
-BENCH_SEED_DIR = build/bench_seeds
+BENCH_SEED_DIR ?= build/bench_seeds
 BENCH_SEED_RESULTS = $(foreach seed,$(BENCH_SEEDS),$(foreach run,$(BENCH_RUNS),$(BENCH_SEED_DIR)/$(run).$(seed).result))
 
 # One simulation a run and seed, each on one thread, so that make -j N runs N side by side. A
