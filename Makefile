@@ -332,3 +332,6 @@ build/dbm_top/def/7_eco.def: build/dbm_top/stamps/eco.sha
 	cp build/dbm_top/reports/asap7/dbm_top/eco/6_final_timing.rpt build/dbm_top/eco_timing.rpt
 
 top-eco: build/dbm_top/def/7_eco.def build/dbm_top/dbm_top_eco.png
+
+# revision 2, a functional ECO on the routed top (it reads the lists above)
+include flow/rev2.mk

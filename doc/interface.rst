@@ -572,11 +572,11 @@ Register map
 
 The registers are in the ``clk`` domain and take their reset values on a core reset. A fabric reset
 leaves them as they are. The occupancy registers count cells (a lossy reservation counts in full),
-and the counters wrap.
+and the counters wrap. This map is that of revision 2, which is release 1.3 (see Revisions).
 
 .. list-table::
    :header-rows: 1
-   :widths: 9 20 8 37 26
+   :widths: 9 18 14 34 25
 
    * - Address
      - Name
@@ -586,8 +586,8 @@ and the counters wrap.
    * - 0x000
      - ID
      - RO
-     - [31:0] block identifier
-     - 0x44424D01
+     - [31:0] block identifier, the revision in [7:0]
+     - 0x44424D02
    * - 0x004
      - STATUS
      - RO
@@ -650,22 +650,55 @@ and the counters wrap.
      - 0
    * - 0x050
      - DROP_COUNT
-     - RO
+     - read, write to clear
      - [31:0] lossy packets dropped at admission
      - 0
    * - 0x054
      - NOCREDIT_COUNT
-     - RO
+     - read, write to clear
      - [31:0] cells that arrived without a credit
      - 0
    * - 0x058
      - TRIM_COUNT
-     - RO
+     - read, write to clear
      - [31:0] packets trimmed
      - 0
 
 Any other address is unmapped. Both ingress ports can count in one cycle, so DROP_COUNT and
-NOCREDIT_COUNT may step by 2.
+NOCREDIT_COUNT may step by 2. Both count a cell in cycle t+2 when it is at the ingress pins in
+cycle t.
+
+A write of any value to DROP_COUNT, NOCREDIT_COUNT or TRIM_COUNT gets OKAY and clears that counter
+in the cycle in which the register changes, while the events counted in that same cycle are kept.
+The counter then holds that cycle's events alone (0, 1 or 2, and at most 1 for TRIM_COUNT), and no
+event is lost. For example, with one drop counted in cycle c-1, two in cycle c and a clear in cycle
+c, DROP_COUNT reads 2 afterwards. A write to any other read-only register gets ERROR and changes
+nothing, and so does a clear while the core is in reset.
+
+Revisions
+---------
+
+The low byte of ID is the revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 16 58
+
+   * - Revision
+     - Release
+     - ID
+     - Differences
+   * - 1
+     - 1.2
+     - 0x44424D01
+     - DROP_COUNT, NOCREDIT_COUNT and TRIM_COUNT are read-only, and a write to them gets ERROR
+       and changes nothing
+   * - 2
+     - 1.3
+     - 0x44424D02
+     - a write clears DROP_COUNT, NOCREDIT_COUNT or TRIM_COUNT and gets OKAY
+
+The two revisions have the same ports, clocks, banks and other registers.
 
 
 Resets
@@ -1064,3 +1097,6 @@ Where requests meet
        begins.
    * - an AHB read of a counter or occupancy in the cycle it changes
      - The old or the new value is returned.
+   * - a clear of a counter and a count in one cycle
+     - The count is kept. The counter holds the events of that cycle (0, 1 or 2) and no event is
+       lost (see Register map).

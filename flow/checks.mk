@@ -125,8 +125,9 @@ checks-fault: scan-fault xcheck-fault targets-final-fault barred-fault budgets-f
 
 # sign-off
 # Both levels are built to GDS with the bank's views, the command judges each level in its own
-# folder, and then flat timing, the project's checks and their faults run. Every step runs even
-# when one before it has failed, and the target fails if any did.
+# folder, and then flat timing, the project's checks and their faults run. Revision 2, the ECO on
+# that top, follows with its own sign-off and checks (flow/rev2.mk). Every step runs even when one
+# before it has failed, and the target fails if any did.
 signoff-build:
 	$(MAKE) --no-print-directory final bank-views
 
@@ -152,12 +153,12 @@ signoff-checks:
 
 signoff: signoff-build
 	@failed=; \
-	for step in signoff-bank signoff-top signoff-checks; do \
+	for step in signoff-bank signoff-top signoff-checks rev2-signoff; do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	for level in dbm_bank dbm_top; do \
+	for level in dbm_bank dbm_top dbm_top_rev2; do \
 	  echo "$$level: $$(tail -1 build/signoff/$$level.log 2>/dev/null)"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: both levels and the project's checks passed"
+	echo "signoff: both levels, revision 2 and the project's checks passed"
