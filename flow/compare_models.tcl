@@ -1,6 +1,7 @@
 # Liberty models against flat timing, port group by port group: setup at SS, hold at FF
 # usage: tclsh compare_models.tcl TABLE SLACK_FILES...
-# A positive difference is a model more optimistic than flat timing.
+# A positive difference is a model more optimistic than flat timing. The top's model must also
+# meet the port budgets, which its slacks count from.
 
 lassign $argv table
 set rows {}
@@ -50,20 +51,34 @@ if {$missing || [dict size $rows] == 0} {
 }
 
 # The chip times its ports on the top's model, so that model must never give more slack than flat
-# timing. The bank's model serves only the top, whose paths flat timing judges itself.
-set optimistic 0
+# timing, and its slack under the port budgets must not be negative. The bank's model serves only
+# the top, whose paths flat timing judges itself.
+set failed 0
 dict for {key sides} $rows {
   lassign $key level group direction
+  if {$level ne "top"} {
+    continue
+  }
   foreach corner {slow fast} check {"setup at SS" "hold at FF"} {
     set model [dict get $sides $corner model]
     set flat [dict get $sides $corner flat]
-    if {$level eq "top" && $model > $flat} {
+    if {![string is double -strict $model] || ![string is double -strict $flat]} {
+      puts stderr "FAIL models: the $check figures of the top's $group are '$model' and '$flat'"
+      incr failed
+      continue
+    }
+    if {$model > $flat} {
       puts stderr [format "FAIL models: the top's model of the %s gives %.1f ps more slack than flat timing (%s)" \
         $group [expr {$model - $flat}] $check]
-      incr optimistic
+      incr failed
+    }
+    if {$model < 0} {
+      puts stderr [format "FAIL models: the top's model of the %s misses its port budget by %.1f ps (%s)" \
+        $group [expr {-$model}] $check]
+      incr failed
     }
   }
 }
-if {$optimistic} {
+if {$failed} {
   exit 1
 }

@@ -6,19 +6,24 @@
 # The views come from this checkout's build, which make brings up to date first. VIEWS_FROM names
 # another build folder of the same layout instead, which is read as it stands. A saved build
 # without flat reports gets them from its own layouts, timed into this checkout's build/flat.
+# VIEWS_TOP_VARIANT names the flow variant of the top's final layout. A variant other than eco is
+# read as it stands, unless VIEWS_TOP_LAYOUT names the target that builds it, and is timed flat
+# afresh, because the flat reports of a build are those of its eco layout.
+VIEWS_TOP_VARIANT ?= eco
+VIEWS_TOP_LAYOUT ?= $(if $(filter eco,$(VIEWS_TOP_VARIANT)),top-eco)
 ifeq ($(VIEWS_FROM),)
 VIEWS_SOURCE = build
-VIEWS_LAYOUTS = bank-final bank-views top-eco flat-timing
+VIEWS_LAYOUTS = bank-final bank-views $(VIEWS_TOP_LAYOUT) flat-timing
 else
 VIEWS_SOURCE = $(VIEWS_FROM)
-VIEWS_LAYOUTS = $(if $(wildcard $(VIEWS_FROM)/flat/summary.txt),,flat-timing)
+VIEWS_LAYOUTS = $(if $(and $(filter eco,$(VIEWS_TOP_VARIANT)),$(wildcard $(VIEWS_FROM)/flat/summary.txt)),,flat-timing)
 endif
 VIEWS = build/views
 VIEWS_BANK_RESULTS = $(VIEWS_SOURCE)/dbm_bank/results/asap7/dbm_bank/base
 VIEWS_BANK_ABSTRACT = $(VIEWS_SOURCE)/dbm_bank/abstract
-VIEWS_TOP_RESULTS = $(VIEWS_SOURCE)/dbm_top/results/asap7/dbm_top/eco
-VIEWS_FLAT = $(if $(VIEWS_LAYOUTS),build,$(VIEWS_SOURCE))/flat
-ifneq ($(VIEWS_FROM),)
+VIEWS_TOP_RESULTS = $(VIEWS_SOURCE)/dbm_top/results/asap7/dbm_top/$(VIEWS_TOP_VARIANT)
+VIEWS_FLAT = $(if $(VIEWS_LAYOUTS),$(or $(CHECKS_DIR),build),$(VIEWS_SOURCE))/flat
+ifneq ($(VIEWS_FROM)$(filter-out eco,$(VIEWS_TOP_VARIANT)),)
 FLAT_TOP_RESULTS = $(VIEWS_TOP_RESULTS)
 FLAT_BANK_RESULTS = $(VIEWS_BANK_RESULTS)
 endif
@@ -31,16 +36,26 @@ views_kit_lefs = $(eval views_kit_lefs := $(views_tech_lef) $(filter-out %/dbm_b
 views_slow_libs = $(eval views_slow_libs := $(call flat_libs,SLOW_LIB_FILES))$(views_slow_libs)
 views_fast_libs = $(eval views_fast_libs := $(call flat_libs,FAST_LIB_FILES))$(views_fast_libs)
 
-# The top's models are written with the bank's model of the same corner, one corner a session,
-# with the input ports' wires out of their early paths (flow/write_abstract.tcl).
+# The top's models are written with the bank's model of the same corner, one corner a session
+# (flow/write_top_model.tcl): a first model with the input ports' wires out of their early paths,
+# the constraints' driving cell on those wires and into the first model's pins, then the model
+# with each wire's early delay cut to what that driver into the lumped pin leaves of it.
+# $(call views_top_step,CORNER,FOLDER,STEP,LOG,VARIABLES)
+views_top_step = TOP_MODEL_STEP=$(3) TOP_MODEL_LIBS='$(views_$(1)_libs) $(2)/dbm_bank/dbm_bank_$(1).lib' \
+  TOP_MODEL_DB=$(VIEWS_TOP_RESULTS)/6_final.odb TOP_MODEL_SDC=constraints/dbm_top_func.sdc \
+  TOP_MODEL_SPEF=$(2)/dbm_top/dbm_top.spef TOP_MODEL_NAME=dbm_top_$(1) $(5) \
+  $(call layout_script,flow/write_top_model.tcl) > $(2)/logs/dbm_top_$(1)_$(4).log 2>&1 || \
+  { tail -5 $(2)/logs/dbm_top_$(1)_$(4).log; exit 1; }
+
 # $(call views_top_model,CORNER,FOLDER)
-views_top_model = ABSTRACT_LIBS='$(views_$(1)_libs) $(2)/dbm_bank/dbm_bank_$(1).lib' \
-  ABSTRACT_DB=$(VIEWS_TOP_RESULTS)/6_final.odb ABSTRACT_SDC=constraints/dbm_top_func.sdc \
-  ABSTRACT_CLOCK_TREE=1 ABSTRACT_CAUTIOUS_INPUTS=1 ABSTRACT_CELL=dbm_top \
-  ABSTRACT_SPEF=$(2)/dbm_top/dbm_top.spef \
-  ABSTRACT_NAME=dbm_top_$(1) ABSTRACT_LEF= ABSTRACT_LIB=$(2)/dbm_top/dbm_top_$(1).lib \
-  $(call layout_script,flow/write_abstract.tcl) > $(2)/logs/dbm_top_$(1).log 2>&1 || \
-  { tail -5 $(2)/logs/dbm_top_$(1).log; exit 1; }
+views_top_files = TOP_MODEL_FIRST=$(2)/logs/dbm_top_$(1)_first.lib TOP_MODEL_FLAT=$(2)/logs/dbm_top_$(1)_flat.txt \
+  TOP_MODEL_LUMPED=$(2)/logs/dbm_top_$(1)_lumped.txt
+views_top_model = $(call views_top_step,$(1),$(2),model,first,TOP_MODEL_LIB=$(2)/logs/dbm_top_$(1)_first.lib) && \
+  $(call views_top_step,$(1),$(2),flat,flat,$(views_top_files)) && \
+  $(call views_top_step,$(1),$(2),lumped,lumped,$(views_top_files)) && \
+  $(call views_top_step,$(1),$(2),model,model,$(views_top_files) TOP_MODEL_WIRES=$(2)/logs/dbm_top_$(1)_wires.txt \
+    TOP_MODEL_LIB=$(2)/dbm_top/dbm_top_$(1).lib) && \
+  sed -n '/ ps later at /!s/^top model: /views: dbm_top_$(1): /p' $(2)/logs/dbm_top_$(1)_model.log
 
 # $(call views_timing,SETUP,CORNER,FOLDER,LIBERTY) for the port groups' slacks
 views_timing = VIEWS_SETUP=$(1) VIEWS_CORNER=$(2) VIEWS_LIBS='$(views_$(2)_libs) $(4)' \
@@ -104,13 +119,16 @@ define views_readback
 	@$(call views_timing,top,slow,$(1),$(1)/dbm_top/dbm_top_slow.lib)
 	@$(call views_timing,top,fast,$(1),$(1)/dbm_top/dbm_top_fast.lib)
 	@tclsh flow/compare_models.tcl $(1)/models.txt \
-	  $(foreach setup,flat bank top,$(foreach corner,slow fast,$(1)/readback/slacks_$(setup)_$(corner).txt))
+	  $(foreach setup,flat bank top,$(foreach corner,slow fast,$(1)/readback/slacks_$(setup)_$(corner).txt)) || \
+	  { cat $(1)/models.txt; exit 1; }
 	@cat $(1)/readback/views.txt $(1)/models.txt
 endef
 
 views: $(VIEWS_LAYOUTS)
+	@test -f $(VIEWS_TOP_RESULTS)/6_final.odb || \
+	  { echo "FAIL views: no final layout of the top's $(VIEWS_TOP_VARIANT) variant in $(VIEWS_TOP_RESULTS)"; exit 1; }
 	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)/dbm_bank $(VIEWS)/dbm_top $(VIEWS)/flat $(VIEWS)/logs
-	@echo "views of $(VIEWS_SOURCE) into $(VIEWS)"
+	@echo "views of $(VIEWS_SOURCE), the top's $(VIEWS_TOP_VARIANT) layout, into $(VIEWS)"
 	cp $(VIEWS_BANK_RESULTS)/6_final.gds $(VIEWS)/dbm_bank/dbm_bank.gds
 	cp $(VIEWS_BANK_RESULTS)/6_final.v $(VIEWS)/dbm_bank/dbm_bank.v
 	cp $(VIEWS_BANK_RESULTS)/6_final.spef $(VIEWS)/dbm_bank/dbm_bank.spef
@@ -137,9 +155,13 @@ views: $(VIEWS_LAYOUTS)
 
 # One bad view must fail the read-back: the bank's LEF cut off halfway, beside links to the
 # other views. One optimistic model must fail the comparison: the views' slacks with the hold of
-# the top's model at the ingress data raised to 99.9 ps.
+# the top's model at the ingress data raised to 99.9 ps. One model that misses a port budget must
+# fail the read-back on that alone: the top's FF model with every hold check of ig0_data[335] set
+# to 300 ps, beside links to the other views.
 VIEWS_FAULT = build/views_fault
 VIEWS_FAULT_SLACKS = $(foreach setup,flat bank top,$(foreach corner,slow fast,$(VIEWS_FAULT)/models/slacks_$(setup)_$(corner).txt))
+VIEWS_FAULT_BUDGET = $(VIEWS_FAULT)/budget
+VIEWS_FAULT_HOLD = /pin("ig0_data\[335\]")/,/timing_type : setup_rising/
 
 views-fault:
 	@test -f $(VIEWS)/manifest.txt || { echo "FAIL views-fault: no views in $(VIEWS), make views first"; exit 1; }
@@ -165,6 +187,24 @@ views-fault:
 	else \
 	  cat $(VIEWS_FAULT)/models/compare.log; \
 	  echo "views-fault: the optimistic model was caught"; \
+	fi
+	@mkdir -p $(VIEWS_FAULT_BUDGET) && cp -rs $(abspath $(VIEWS))/. $(VIEWS_FAULT_BUDGET)/
+	@rm $(VIEWS_FAULT_BUDGET)/dbm_top/dbm_top_fast.lib
+	@sed '$(VIEWS_FAULT_HOLD){/^ *\(values(\)\?"/s/-\?[0-9][0-9.]*/300/g}' $(VIEWS)/dbm_top/dbm_top_fast.lib \
+	  > $(VIEWS_FAULT_BUDGET)/dbm_top/dbm_top_fast.lib
+	@test $$(sed -n '$(VIEWS_FAULT_HOLD){/^ *\(values(\)\?"/p}' $(VIEWS_FAULT_BUDGET)/dbm_top/dbm_top_fast.lib | \
+	  grep -c '^ *\(values(\)\?"300\(,300\)*"') -eq 16 || \
+	  { echo "FAIL views-fault: no hold tables of ig0_data[335] to raise in $(VIEWS)/dbm_top/dbm_top_fast.lib"; exit 1; }
+	@if ( $(MAKE) --no-print-directory views-readback VIEWS_READBACK=$(VIEWS_FAULT_BUDGET) ) > $(VIEWS_FAULT_BUDGET)/readback.log 2>&1; then \
+	  echo "FAIL views-fault: a model of the top that misses its port budget passed the read-back"; exit 1; \
+	elif [ "$$(grep -h '^FAIL' $(VIEWS_FAULT_BUDGET)/readback.log)" != \
+	  "$$(grep -h '^FAIL models: the top.s model of the ingress data misses its port budget' $(VIEWS_FAULT_BUDGET)/readback.log)" ] || \
+	  ! grep -q '^FAIL' $(VIEWS_FAULT_BUDGET)/readback.log; then \
+	  tail -20 $(VIEWS_FAULT_BUDGET)/readback.log; \
+	  echo "FAIL views-fault: the read-back failed, but not on the ingress data's budget alone"; exit 1; \
+	else \
+	  grep -h '^FAIL\|^top *ingress data ' $(VIEWS_FAULT_BUDGET)/readback.log; \
+	  echo "views-fault: the model that misses its budget was caught"; \
 	fi
 
 # The integration notes' picture of the outline, from the views' LEF and the routed DEF

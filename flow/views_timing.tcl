@@ -6,6 +6,7 @@
 # Setup is taken at the slow corner and hold at the fast one. The top's budgets count from the
 # mean clock arrival at its registers, which only the flat run sees, so the top's model is timed
 # from the clock pin and moved by the flat run's reference arrival (VIEWS_REFERENCE).
+source [file join [file dirname [info script]] model_context.tcl]
 
 set setup $::env(VIEWS_SETUP)
 set corner $::env(VIEWS_CORNER)
@@ -71,15 +72,7 @@ if {$setup eq "flat"} {
     if {[llength $names] < 40} {
       fail "only [llength $names] ports of dbm_top found in $::env(VIEWS_TOP_NETLIST)"
     }
-    set context $::env(VIEWS_SLACKS).v
-    set out [open $context w]
-    puts $out "module dbm_top_context ([join $names {, }]);"
-    puts $out [join $declarations \n]
-    puts $out "  dbm_top u_top ([join [lmap name $names {string cat . $name ( $name )}] {, }]);"
-    puts $out "endmodule"
-    close $out
-    read_verilog $context
-    link_design dbm_top_context
+    write_model_context $::env(VIEWS_SLACKS).v $names $declarations
   } else {
     fail "unknown setup '$setup'"
   }
