@@ -30,7 +30,10 @@ rev2-model-test: $(REV2_SOURCE)/applied.txt
 # that the ECO's sign-off proves the layout against.
 REV2_RTL := $(patsubst rtl/%,$(REV2_SOURCE)/rtl/%,$(RTL_dbm_top))
 
-$(REV2)/stamps/synth.sha: $(REV2_SOURCE)/applied.txt $(call SDC_FILES,dbm_top) $(BLOCK_VIEWS_dbm_top) tools/synth.tcl \
+# The patched RTL files themselves are inputs of its synthesis, not only the list of patches.
+$(REV2_RTL): $(REV2_SOURCE)/applied.txt ;
+
+$(REV2)/stamps/synth.sha: $(REV2_SOURCE)/applied.txt $(REV2_RTL) $(call SDC_FILES,dbm_top) $(BLOCK_VIEWS_dbm_top) tools/synth.tcl \
   tools/flow.mk flow/common.mk flow/dbm_top/config.mk FORCE
 	$(update_stamp)
 
