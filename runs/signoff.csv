@@ -40,3 +40,24 @@ dbm_top,setup_slack_ns,0.019344
 dbm_top,synth_cells,39099
 dbm_top,timed_endpoints,63031
 dbm_top,wire_length_um,2.01708e+06
+dbm_top_rev2,bench_credit_return_cycles,5
+dbm_top_rev2,bench_cycles,2000
+dbm_top_rev2,bench_random_reads_per_cycle,1.894
+dbm_top_rev2,bench_random_writes_per_cycle,1.96
+dbm_top_rev2,bench_reads_per_cycle,1.958
+dbm_top_rev2,bench_window_end_ns,2293.7
+dbm_top_rev2,bench_window_start_ns,627.7
+dbm_top_rev2,bench_writes_per_cycle,1.96
+dbm_top_rev2,cell_area_um2,9802.43
+dbm_top_rev2,core_area_um2,163242
+dbm_top_rev2,die_area_um2,165125
+dbm_top_rev2,excepted_endpoints,1036
+dbm_top_rev2,exceptions,14
+dbm_top_rev2,hold_slack_ns,0.004267
+dbm_top_rev2,max_delays_ns,0.833
+dbm_top_rev2,period_ns,0.833
+dbm_top_rev2,power_mw,126.465
+dbm_top_rev2,setup_slack_ns,0.019344
+dbm_top_rev2,synth_cells,39103
+dbm_top_rev2,timed_endpoints,63031
+dbm_top_rev2,wire_length_um,2.02022e+06
