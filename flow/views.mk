@@ -157,7 +157,8 @@ views: $(VIEWS_LAYOUTS)
 # other views. One optimistic model must fail the comparison: the views' slacks with the hold of
 # the top's model at the ingress data raised to 99.9 ps. One model that misses a port budget must
 # fail the read-back on that alone: the top's FF model with every hold check of ig0_data[335] set
-# to 300 ps, beside links to the other views.
+# to 300 ps, beside links to the other views. The read-back writes its comparison table over the
+# copy's link to the views' own, so that link goes first.
 VIEWS_FAULT = build/views_fault
 VIEWS_FAULT_SLACKS = $(foreach setup,flat bank top,$(foreach corner,slow fast,$(VIEWS_FAULT)/models/slacks_$(setup)_$(corner).txt))
 VIEWS_FAULT_BUDGET = $(VIEWS_FAULT)/budget
@@ -167,7 +168,7 @@ views-fault:
 	@test -f $(VIEWS)/manifest.txt || { echo "FAIL views-fault: no views in $(VIEWS), make views first"; exit 1; }
 	@rm -rf $(VIEWS_FAULT) && mkdir -p $(VIEWS_FAULT)
 	@cp -rs $(abspath $(VIEWS))/. $(VIEWS_FAULT)/
-	@rm $(VIEWS_FAULT)/dbm_bank/dbm_bank.lef
+	@rm $(VIEWS_FAULT)/dbm_bank/dbm_bank.lef $(VIEWS_FAULT)/models.txt
 	@head -c $$(($$(stat -c %s $(VIEWS)/dbm_bank/dbm_bank.lef) / 2)) $(VIEWS)/dbm_bank/dbm_bank.lef \
 	  > $(VIEWS_FAULT)/dbm_bank/dbm_bank.lef
 	@if ( $(MAKE) --no-print-directory views-readback VIEWS_READBACK=$(VIEWS_FAULT) ) > $(VIEWS_FAULT)/readback.log 2>&1; then \
@@ -189,7 +190,7 @@ views-fault:
 	  echo "views-fault: the optimistic model was caught"; \
 	fi
 	@mkdir -p $(VIEWS_FAULT_BUDGET) && cp -rs $(abspath $(VIEWS))/. $(VIEWS_FAULT_BUDGET)/
-	@rm $(VIEWS_FAULT_BUDGET)/dbm_top/dbm_top_fast.lib
+	@rm $(VIEWS_FAULT_BUDGET)/dbm_top/dbm_top_fast.lib $(VIEWS_FAULT_BUDGET)/models.txt
 	@sed '$(VIEWS_FAULT_HOLD){/^ *\(values(\)\?"/s/-\?[0-9][0-9.]*/300/g}' $(VIEWS)/dbm_top/dbm_top_fast.lib \
 	  > $(VIEWS_FAULT_BUDGET)/dbm_top/dbm_top_fast.lib
 	@test $$(sed -n '$(VIEWS_FAULT_HOLD){/^ *\(values(\)\?"/p}' $(VIEWS_FAULT_BUDGET)/dbm_top/dbm_top_fast.lib | \
