@@ -267,8 +267,8 @@ build/%_final.png: $$(@D)/def/6_final.def flow/picture.tcl
 # The README's pictures are these, cut down to 900 (top) and 420 (bank) pixels wide in 256 colours
 # by ImageMagick.
 .PHONY: doc-images
-doc-images: build/dbm_top/dbm_top_eco.png build/dbm_bank/dbm_bank_final.png
-	convert build/dbm_top/dbm_top_eco.png -resize 900x -colors 256 doc/images/dbm_top_routed.png
+doc-images: build/rev2/dbm_top_rev2.png build/dbm_bank/dbm_bank_final.png
+	convert build/rev2/dbm_top_rev2.png -resize 900x -colors 256 doc/images/dbm_top_routed.png
 	convert build/dbm_bank/dbm_bank_final.png -resize 420x -colors 256 doc/images/dbm_bank_routed.png
 
 build/%_eco.png: $$(@D)/def/7_eco.def flow/picture.tcl

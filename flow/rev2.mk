@@ -131,3 +131,7 @@ rev2-signoff: $(REV2)/def/7_rev2.def
 	echo "dbm_top_rev2: $$(tail -1 build/signoff/dbm_top_rev2.log 2>/dev/null)"; \
 	if [ -n "$$failed" ]; then echo "rev2: failed:$$failed"; exit 1; fi; \
 	echo "rev2: the ECO's sign-off and the project's checks passed"
+
+# the picture of the changed top, for the README
+$(REV2)/dbm_top_rev2.png: $(REV2)/def/7_rev2.def flow/picture.tcl
+	$(call picture,dbm_top,$<,$@)
