@@ -9,9 +9,13 @@ it a few things that the ports alone cannot enforce, and they are collected here
 rule is in the Deming-BM Interface Specification.
 
 Figures that come from the layout (slack, insertion, IR drop, slew) are those of the release run
-r53, its routed bank and its routed top after the ECO, and they carry their run. Where a figure
-still names an earlier run, it was measured there and has not been measured again on the layouts
-of r53. The figures are refreshed from the same make targets whenever the layouts change.
+r53, its routed bank and its routed top after the ECO, and they carry their run. Release 1.3 hands
+over revision 2 of the top (run r56), a functional ECO on that top that changes 256 cells and the
+register map (Interface Specification, Revisions). On it the flat slacks in mode ``func``, the
+clock insertion and skew, the budgets, the scan chains and the reset behaviour are those of r53 to
+0.1 ps, the static drop is VDD 1.81% and VSS 1.77% as before, flat setup in mode ``shift`` keeps 81.7 ps
+instead of 148.6 ps, and the Liberty models are those of Model accuracy. Where a figure still names
+an earlier run, it was measured there and has not been measured again on the layouts of r53.
 
 
 What the chip must provide
@@ -698,11 +702,14 @@ and must see the read-back fail.
 Each model is written in a timer session of its own corner, from the constraints without their
 driving cell (``::dbm_for_views``), behind the built tree and on the level's extracted parasitics.
 The top's models take the bank's model of the same corner, and they describe mode ``func``.
-They also leave the wires of the input ports out of every early path. A model holds such a wire
-as a capacitance at its pin, so the chip's timer drives all of it at once and puts the edge at the
-pin later than the layout does, at the clock pins by 0.9 ps (``clk``) and 2.3 ps (``hclk``) at SS
-in r47. The model therefore takes the clock of an input's setup check and the data of its hold
-check earlier by the wire's own delay (Model accuracy). The bank's models do the same (run r48).
+A model holds an input port's wire as a capacitance at its pin, so the chip's timer drives all of
+it at once and puts the edge at the pin later than the layout does. The bank's models therefore
+leave the wires of the input ports out of every early path (run r48). The top's models do that in
+a first model, time each input with the sign-off's port driver on its extracted wire as flat timing
+does and into that first model's pin as a chip would, and then keep of each wire's early delay the
+share (0 to 0.95) that gives the chip the arrival of flat timing behind the port's driver
+(``flow/write_top_model.tcl``). Leaving the whole wire out had cost the long ingress data wires up
+to 25.1 ps of hold against 7.7 ps that the driver into the lumped pin gives back (release 1.2).
 ``build/views/manifest.txt`` lists every file with its checksum.
 
 Some things the views cannot give:
@@ -729,9 +736,10 @@ each group. The bank's model stands at its four placements in the routed top wit
 parasitics, and the top's model stands alone with its ports driven and loaded as in the table of
 Port budgets. Because the top's budgets count from the reference arrival inside the block, the
 top's model is timed from its clock pin and moved by the arrival of the reference register that
-flat timing counts from (Clocks). Both levels are those of the release run r53, and the table
-comes from ``make views`` on that run's build. A positive difference is a model more optimistic
-than flat timing, and ``make views`` fails if any group of the top's model has one.
+flat timing counts from (Clocks). The bank is that of release 1.2 and the top is revision 2 of the
+release run r56, and the table comes from ``make rev2-views`` on that run's build. A positive
+difference is a model more optimistic than flat timing, and ``make views`` fails if any group of
+the top's model has one, or has negative slack.
 
 .. list-table::
    :header-rows: 1
@@ -804,16 +812,16 @@ than flat timing, and ``make views`` fails if any group of the top's model has o
      - ingress data
      - in
      - 24.4
-     - 21.0
-     - -3.4
+     - 24.0
+     - -0.4
      - 11.7
-     - -0.1
-     - -11.8
+     - 9.5
+     - -2.2
    * - top
      - ingress credits
      - out
-     - 40.9
-     - 30.8
+     - 40.8
+     - 30.7
      - -10.1
      - 138.8
      - 136.5
@@ -830,57 +838,57 @@ than flat timing, and ``make views`` fails if any group of the top's model has o
    * - top
      - scheduler requests
      - in
-     - 140.5
-     - 136.9
-     - -3.6
+     - 140.4
+     - 139.8
+     - -0.6
      - 13.4
-     - 11.1
-     - -2.3
+     - 11.2
+     - -2.2
    * - top
      - scheduler answers and queue status
      - out
      - 118.5
      - 95.2
      - -23.3
-     - 29.2
-     - 20.0
+     - 29.3
+     - 20.1
      - -9.2
    * - top
      - PFC pause
      - in
      - 90.0
-     - 86.4
-     - -3.6
+     - 89.4
+     - -0.6
      - 16.0
-     - 13.6
-     - -2.4
+     - 13.9
+     - -2.1
    * - top
      - PFC XOFF
      - out
-     - 73.6
-     - 63.4
-     - -10.2
-     - 44.3
-     - 42.2
+     - 72.1
+     - 61.8
+     - -10.3
+     - 46.2
+     - 44.1
      - -2.1
    * - top
      - AHB inputs
      - in
-     - 739.0
-     - 735.2
-     - -3.8
-     - 18.1
-     - 15.6
-     - -2.5
+     - 738.4
+     - 737.5
+     - -0.9
+     - 18.0
+     - 15.9
+     - -2.1
    * - top
      - AHB outputs
      - out
-     - 895.1
-     - 885.7
-     - -9.4
-     - 40.3
+     - 890.8
+     - 881.7
+     - -9.1
+     - 40.2
      - 38.3
-     - -2.0
+     - -1.9
 
 The bank's model follows flat timing within 2.8 ps at every group. It is optimistic only on the
 hold of the read data and the status outputs at FF, by 0.6 and 0.4 ps, where flat timing keeps
@@ -888,15 +896,18 @@ hold of the read data and the status outputs at FF, by 0.6 and 0.4 ps, where fla
 cell SRAMs' address pins, whose view is typical only, so that row is an estimate.
 
 The top's model is at or below flat timing at every group, so a chip that times its port paths on
-it, moved by the reference arrival, keeps at least the slack of flat timing. Its inputs lie 2.3 to
-3.8 ps below, because the model leaves the wires of the input ports out of its early paths
-(Hand-off views), but for the ingress data's hold at FF, which it reads 11.8 ps below flat timing,
-at -0.1 ps. The release 1.2 top keeps 12 ps of hold there on its own extraction, which flat
-timing confirms (+11.7 ps). A chip that
-times its ingress ports on the model sees that group fail hold by 0.1 ps, and flat timing is the
-figure to take. Its outputs lie 2.0 to 23.3 ps below, most at the scheduler answers at SS. A model
-cannot know the clock path that its own registers share with the chip's reference, so it gives up
-the credit that flat timing takes for it.
+it, moved by the reference arrival, keeps at least the slack of flat timing, and every group keeps
+positive slack under the port budgets, which ``make views`` checks. Its inputs lie 0.4 to 0.9 ps
+below at SS and 2.1 to 2.2 ps below at FF, the second mostly the clock port's driver into the
+lumped clock pin. Its outputs lie 1.9 to 23.3 ps below, most at the scheduler answers at SS. A
+model cannot know the clock path that its own registers share with the chip's reference, so it
+gives up the credit that flat timing takes for it. The input wires' early delays assume the
+sign-off's driver (BUFx4), and a weaker driver on the chip would make the model optimistic.
+
+Release 1.2's model left every input wire out of its early paths, and read the ingress data's
+hold at FF as -0.1 ps, 11.8 ps below flat timing (+11.7 ps): on ``ig0_data[335]`` the wire's early
+delay was 25.1 ps, of which the driver into the lumped pin gave back 7.7 ps. The layout keeps the
+margin, so the views changed and the layout did not.
 
 Until run r48 the views moved the top's model by the arrival of another register, the one nearest
 the mean once the parasitics are read (235.3 ps early at FF, against 229.8 ps for the register that

@@ -185,3 +185,9 @@ before, because the top was built and signed off on them. Written with the same 
 the bank's model would lie 1.2 to 2.4 ps below flat timing on its inputs at SS and 0.9 ps below at
 FF, in place of +0.7 and +0.8 ps on the write buses and read commands at SS. The margin of the
 input wires was measured with the constraints' ``BUFx4_ASAP7_75t_R`` driver only.
+
+Later, in the views of release 1.3 (run r56), the long ingress data wires showed that leaving the
+whole wire out can cost far more than the lumped driver gives back: 25.1 ps of early delay against
+7.7 ps on ``ig0_data[335]`` at FF, which put the top's model at -0.1 ps of hold. The top's model
+now keeps the share of each input wire that matches flat timing behind the port's driver
+(``flow/write_top_model.tcl``). The bank's models are written as here.

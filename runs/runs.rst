@@ -509,6 +509,36 @@ standard-cell area without taps. A dash means the stage or figure was not reache
      - -
      - 0 (drc passes)
      - both SIGNOFF PASS; flat +12.3 ps, skew 64.7 ps; budgets 88 of 88 hold; 66,781 cells, 9,778.5 um2, 57.74 mW
+   * - r54
+     - bank and top, 6
+     - release 1.2 rebuilt, whole sign-off of both
+     - 0e88832
+     - +19.3
+     - 0
+     - +4.3
+     - -
+     - 0 (drc passes)
+     - both SIGNOFF PASS, every project check passes; both final DEFs byte for byte those of r53
+   * - r55
+     - top, revision 2
+     - gate-level change, six ECO builds (E1 to E6), sign-off under its own configuration
+     - 5c00107
+     - +19.3 (E6)
+     - 0
+     - +4.3
+     - -
+     - 0 (drc passes)
+     - E6: 256 cells added, 6 removed, 0 moved, 521 nets rerouted; every check passes but levels, whose bank run was a copy; 67,031 cells, 9,802.4 um2, 57.75 mW
+   * - r56
+     - top, revision 2
+     - release 1.3: the ECO on r54's build, ``--release`` sign-off, checks, views
+     - cbc1620
+     - +19.3
+     - 0
+     - +4.3
+     - -
+     - 0 (drc passes)
+     - --release: 30 of 31 checks pass, record fails on r55's power figure (126.47 mW without the banks, measured 309.69 mW), renewed; frozen: 256 added, 6 removed, 0 moved, 521 nets; every project check passes; 67,031 cells, 9,802.4 um2, 57.75 mW
 
 Each run that decided something has a record in this folder, in the file whose name begins with the
 run's id (r14 to r16 share one, r24 is described in the record of r23, r27 in that of r25, and the

@@ -56,7 +56,7 @@ dbm_top_rev2,exceptions,14
 dbm_top_rev2,hold_slack_ns,0.004267
 dbm_top_rev2,max_delays_ns,0.833
 dbm_top_rev2,period_ns,0.833
-dbm_top_rev2,power_mw,126.465
+dbm_top_rev2,power_mw,309.693
 dbm_top_rev2,setup_slack_ns,0.019344
 dbm_top_rev2,synth_cells,39103
 dbm_top_rev2,timed_endpoints,63031

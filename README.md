@@ -14,52 +14,61 @@ hardened bank partition `dbm_bank`, 28 SRAM macros in all. The specification is
 banks across the middle, the write stage in the north strip over the middle channel, the core band
 with the descriptor SRAMs in the west leg](doc/images/dbm_top_routed.png)
 
-The routed top after its ECO in the release run r53. The routed bank is in
+The routed top of revision 2 in the release run r56. The routed bank is in
 [doc/images/dbm_bank_routed.png](doc/images/dbm_bank_routed.png).
 
 ## Status
 
-**Release 1.2: both levels signed off, every project check passes, and the top is smaller.** The
-release run r53 is `make signoff` from a clean clone of commit e38a440: both levels built to GDS,
-the whole sign-off of each, flat timing and the project's checks. The bank and the top each end
-`SIGNOFF PASS`, the run ends `signoff: both levels and the project's checks passed`, and both
-levels pass `signoff run ... --release`. Against release 1.1 the top holds 66,781 placed cells
-instead of 79,798, 9,778.5 um2 of cells instead of 11,176.2, and its own cells draw 57.7 mW instead
-of 63.5 mW on the sustained workload. The chains are ordered by leaf buffer behind the clock tree,
-the global routes no longer repair setup on their estimate, and the ECO pads hold only where
-extraction shows a miss (run r52). The bank is the layout of release 1.1. The figures below come
-from run r53 unless a row names an earlier run. The commits after e38a440 add records and
-documents and tidy one scan script, with which the top's final DEF comes out byte for byte the
-same. Every run is in [runs/runs.rst](runs/runs.rst).
+**Release 1.3: revision 2 of the top, made as a functional ECO on release 1.2; its sign-off passes
+every check but the record of one figure.** A write now clears DROP_COUNT, NOCREDIT_COUNT and TRIM_COUNT, and ID reads
+0x44424D02 ([doc/interface.rst](doc/interface.rst), Register map and Revisions). The tree keeps the
+RTL, bench, model and scripts of release 1.2, so `make` still rebuilds release 1.2 byte for byte,
+and revision 2 is three patches in `eco/` and an ECO script on the release's routed top. The ECO
+adds 256 cells and removes 6, moves no cell and reroutes 521 nets, against its goals of at most
+298, 16, 0 and 1,260. The release run r54 is `make signoff` from a clean clone of commit 0e88832
+(release 1.2): both levels `SIGNOFF PASS`, every project check passes, and the final DEFs of both
+levels are byte for byte those of run r53. Run r56 then pulled commit cbc1620 into that clone, in
+which make rebuilt no stage of release 1.2, and ran the ECO, `signoff run
+signoff/dbm_top_rev2.toml --release`, the project's checks on the changed top and
+its hand-off views. That sign-off passed 30 of its 31 checks, [frozen], equivalence with the
+patched RTL and levels among them, and ended `SIGNOFF FAIL` on `record` alone: the recorded power
+(126.47 mW, from run r55, whose copy of the bank's run was not taken, so the banks' power was
+left out) against the measured 309.69 mW. The record was renewed from the release build with
+`--only power --record`, and `--release` has not run again since, so revision 2 is not signed off
+by a whole run. Every target of release 1.2 still holds on the changed top. The figures below
+come from run r56 for the top and from r53 for the bank unless a row names another run. Every run
+is in [runs/runs.rst](runs/runs.rst).
 
-| Target (specification) | Limit | Bank `dbm_bank` | Top `dbm_top` | Run |
+| Target (specification) | Limit | Bank `dbm_bank` (r53) | Top `dbm_top`, revision 2 (r56) | Top, release 1.2 (r53) |
 |---|---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 25 ps | 0 ps slack at 0.833 ns | +19.1 ps (sign-off) | +19.3 ps (sign-off); flat +12.3 ps | r53 |
-| Hold at FF, 8 ps | 0 ps slack | +4.1 ps (sign-off) | +4.3 ps (sign-off); flat +5.1 ps | r53 |
-| Shift mode, flat, setup / hold | 0 ps slack at 10 ns | | +148.6 ps / +5.1 ps | r53 |
-| Link loop, flat, read command / link back | 0 ps slack | | +255.6 ps / +17.4 ps | r53 |
-| Sustained workload, writes per cycle | 1.96 | | 1.960 (reads 1.958) | r53 |
-| Random destinations, writes per cycle | stated, not a target | | 1.960 (reads 1.894) | r53 |
-| Dequeue latency without bank conflict | 8 cycles | | 7 cycles, assertion in the bench | r30 |
-| Bench runs with seeds 1 to 8 | every run passes | | 88 of 88 | r53 |
-| Top's placed standard cells, taps and fill apart (release 1.2) | 70,000 | | 66,781 (r51: 79,798) | r53 |
-| Top's cell area (release 1.2) | 10,400 um2 | | 9,778.5 um2 (r51: 11,176.2) | r53 |
-| Top's own cells' power, sustained workload at TT (release 1.2) | 58 mW | | 57.74 mW (r51: 63.52) | r53 |
-| Cells as placed (Design Specification, Sizing) | planned 23,000 a bank, 15,000 top | 19,701 | 66,781 (145,585 flat) | r53 |
-| Partition utilization | 53% | 52.5% | | r53 |
-| Outline (locked goal) | bank 17,940 um2, top 165,130 um2 | 17,935 um2 (133.92 um square) | 165,124.9 um2 (597.24 x 276.48 um bounding box of the L) | r47 |
-| Top channels | 12 um | | 11.86 to 11.90 um | r53 |
-| Routing layers | bank M6, top M7, power M8-M9 | M6 | M7, mesh M8-M9 | r30 |
-| SLVT share of cells | 35% | 16.9% | 13.6% (flat 15.4%) | r53 |
-| Hold buffers, share of cell area | 10% | 6.28% | 3.15% (flat 4.92%) | r53 |
-| Clock insertion, flat | 595 ps | | 449.6 to 514.2 ps | r53 |
-| Clock skew, flat over top and banks | 100 ps | | 64.7 ps | r53 |
-| Slew at SS, TT and FF | 0.32 ns | 0 pins over | 0 pins over | r53 |
-| Static IR drop (1.0% bank, 2.0% top) | 3% per rail | VDD 0.745%, VSS 0.728% (sign-off) | VDD 1.81%, VSS 1.77% (sign-off) | r53 |
-| Power, sustained workload at TT | | 45.8 mW | 309.7 mW with its four banks (r51: 315.5) | r53 |
-| Mutants caught (all / control) | 85% / 70% | 100% / 100% (at a release: 93.3% / 95.0%) | 90.0% / 100% | r53 |
-| Coverage by the bench (lines / branches) | 90% / 90% | 100% / 100% | 99.4% / 98.6% | r53 |
-| Bank budgets in all four placements | every group holds | 88 of 88 rows, 5.4 ps at the least | | r53 |
+| Setup at SS 0.63 V 100 C, 5% OCV, 25 ps | 0 ps slack at 0.833 ns | +19.1 ps (sign-off) | +19.3 ps (sign-off); flat +12.3 ps | +19.3 ps; flat +12.3 ps |
+| Hold at FF, 8 ps | 0 ps slack | +4.1 ps (sign-off) | +4.3 ps (sign-off); flat +5.1 ps | +4.3 ps; flat +5.1 ps |
+| Shift mode, flat, setup / hold | 0 ps slack at 10 ns | | +81.7 ps / +5.1 ps | +148.6 ps / +5.1 ps |
+| Link loop, flat, read command / link back | 0 ps slack | | +255.6 ps / +17.4 ps | the same |
+| Sustained workload, writes per cycle | 1.96 | | 1.960 (reads 1.958) | the same |
+| Random destinations, writes per cycle | stated, not a target | | 1.960 (reads 1.894) | the same |
+| Dequeue latency without bank conflict | 8 cycles | | 7 cycles, assertion in the bench (r30) | |
+| Bench runs with seeds 1 to 8 | every run passes | | 96 of 96 (twelve runs, r55) | 88 of 88 |
+| Top's placed standard cells, taps and fill apart (release 1.2) | 70,000 | | 67,031 | 66,781 |
+| Top's cell area (release 1.2) | 10,400 um2 | | 9,802.4 um2 | 9,778.5 um2 |
+| Top's own cells' power, sustained workload at TT (release 1.2) | 58 mW | | 57.75 mW | 57.74 mW |
+| Cells as placed (Design Specification, Sizing) | planned 23,000 a bank, 15,000 top | 19,701 | 67,031 (145,835 flat) | 66,781 |
+| Partition utilization | 53% | 52.5% | | |
+| Outline (locked goal) | bank 17,940 um2, top 165,130 um2 | 17,935 um2 (133.92 um square) | 165,124.9 um2 (597.24 x 276.48 um bounding box of the L, r47) | the same |
+| Top channels | 12 um | | 11.86 to 11.90 um | the same |
+| Routing layers | bank M6, top M7, power M8-M9 | M6 | M7, mesh M8-M9 (r30) | the same |
+| SLVT share of cells | 35% | 16.9% | 13.6% (flat 15.4%) | the same |
+| Hold buffers, share of cell area | 10% | 6.28% | 3.14% (flat 4.92%) | 3.15% |
+| Clock insertion, flat | 595 ps | | 449.6 to 514.3 ps | 449.6 to 514.2 ps |
+| Clock skew, flat over top and banks | 100 ps | | 64.7 ps | the same |
+| Slew at SS, TT and FF | 0.32 ns | 0 pins over | 0 pins over | the same |
+| Static IR drop (1.0% bank, 2.0% top) | 3% per rail | VDD 0.745%, VSS 0.728% (sign-off) | VDD 1.81%, VSS 1.77% (sign-off) | the same |
+| Power, sustained workload at TT | | 45.8 mW | 309.7 mW with its four banks | 309.7 mW |
+| Mutants caught (all / control) | 85% / 70% | 100% / 100% (at a release: 93.3% / 95.0%) | 90.0% / 100% | the same |
+| Coverage by the bench (lines / branches) | 90% / 90% | 100% / 100% | 99.7% / 99.0% | 99.4% / 98.6% |
+| Bank budgets in all four placements | every group holds | 88 of 88 rows, 5.4 ps at the least | 88 of 88 rows, 5.4 ps at the least | the same |
+| Revision 2's ECO (its own goals) | cells moved 0; added, removed and nets rerouted at most 298, 16 and 1,260 | | moved 0, added 256, removed 6, resized 0, nets rerouted 521 | |
+| Top's hand-off model, every port group at SS and FF | no negative slack | | ingress data hold at FF +9.5 ps, the least of all groups | -0.1 ps |
 
 Closed: the specification, the interface, the review table with the reviews of the write stage
 and of the egress read path, the protocol models, the reference and throughput models, the RTL of
@@ -72,11 +81,15 @@ hold chains that repair leaves (none left in r53), the sign-off command's power 
 both levels, flat timing in both modes with the clock report and its targets, the scan shift
 simulation through every chain, the four-state reset run, the bank's windows checked between its
 constraints and its sign-off configuration, the hand-off views (`make views`) with the top's model
-at or on the cautious side of flat timing, coverage and mutants in CI, and the three size and
-power targets of release 1.2.
+at or on the cautious side of flat timing and within every port budget, coverage and mutants in
+CI, the three size and power targets of release 1.2, and revision 2 with its ECO, its sign-off
+under its own configuration and the project's checks on it.
 
-Open: nothing. [signoff/pending](signoff/pending), the project's one pending list, is empty, and
-the known weaknesses below are what the runs and their reading have shown.
+Open: revision 2's whole sign-off with `--release` must run again on the renewed record (run
+r56). Nothing is pending otherwise. [signoff/pending](signoff/pending), the project's one pending list, is
+empty, and the known weaknesses below are what the runs and their reading have shown. The planned
+bus drivers, repeaters and upper layers for the 512-bit crossings were not built (run r52) and
+remain open work.
 
 Known weaknesses: three mutants survive at the top (run r32, and the same three in r53), and none
 can be seen at the ports as the Interface Specification gives them. The room compare of bank 3
@@ -91,7 +104,7 @@ mutants count the top's bench alone, whose eleven runs catch 28 of 30 and 19 of 
 three they miss, in the write buffer's slot reservation, are caught only by the bank's own bench.
 The assertion gating on a reset of two cycles is written out in each module that has assertions.
 
-The top's own power keeps only 0.26 mW under its 58 mW target. A top whose ingress registers were
+The top's own power keeps only 0.25 mW under its 58 mW target in revision 2 (0.26 mW in release 1.2). A top whose ingress registers were
 clocked earlier drew 0.6 mW less, but with less sign-off margin, and is not in this release (run
 r52, B6). The top's ECO keeps 12 ps of hold on extracted wires, because the sign-off command reads
 the ingress inputs' hold about 8 ps worse than the ECO does (a reference register clocked 4.3 ps
@@ -106,23 +119,59 @@ r52 ended with 48 router markers and failed setup, and one build of run r50 with
 release's ECO routed without a fault. Flat timing counts the top's port budgets from the register
 nearest the mean of all registers, a bank register at both corners in r53. The bank's Liberty model
 gives 0.6 ps more hold slack than flat timing on its read data at FF and 0.4 ps on its status
-outputs, where flat timing keeps 28.5 and 32.8 ps. The top's model is on the cautious side
-everywhere, but on the ingress data at FF it reads -0.1 ps of hold where flat timing keeps +11.7
-ps ([integration notes](doc/integration.rst), Model accuracy).
+outputs, where flat timing keeps 28.5 and 32.8 ps. The top's model reads every port group 0.4 to
+23.3 ps below flat timing and keeps positive slack everywhere. Its input wires' early delays
+assume the sign-off's port driver (BUFx4), so a weaker driver on the chip would make the model
+optimistic ([integration notes](doc/integration.rst), Model accuracy).
+
+Revision 2 (run r55): the gate-level change finds the changed registers on random values and,
+where a cone holds a net that those values seldom move, by the solver; 113 registers with larger
+cones rest on the random values alone, and the sign-off's equivalence checks prove the result.
+Setup in mode `shift` fell from +148.6 to +81.7 ps on the path from the AHB request address to
+`ack_error`, whose next state takes the new decode. The bench's clear run takes the trim unit to
+trim at a steady rate on one paused queue, which the specification does not state. No mutant of
+the sign-off's draw falls in the new logic, so twelve faults planted by hand in it were each seen
+to fail the clear run.
 
 ## Releases
 
 Each release is the state of one release run, `make signoff` from a clean clone of the layouts'
 commit, whose records landed in a later commit. The repository holds no tags. A release is rebuilt
-with `git checkout` of its layouts' commit and `make signoff`; only release 1.2 was rebuilt on the
-tools installed now.
+with `git checkout` of its layouts' commit and `make signoff`, which from commit cbc1620 on also
+runs revision 2's ECO, its sign-off and its checks (`make rev2-signoff` runs those alone on a built
+release 1.2). Only releases 1.2 and 1.3 were rebuilt on the tools installed now.
 
 | Release | Run | Layouts' commit | Records' commit | Sign-off | Top cells, um2, own power |
 |---|---|---|---|---|---|
+| 1.3 (revision 2) | r54, r56 | cbc1620 (release 1.2 rebuilt from 0e88832 in r54) | the commit after 3bf4833 | bank and top as in 1.2; revision 2 `--release`: 30 of 31 checks pass, `record` fails on a stale power figure (renewed), every project check passes | 67,031, 9,802.4 um2, 57.75 mW |
 | 1.2 | r53 | e38a440 | edae9ea | both levels `SIGNOFF PASS`, every project check passes | 66,781, 9,778.5 um2, 57.7 mW |
 | 1.1 | r51 | e3dd22d | b06b7fc | both levels `SIGNOFF PASS`, every project check passes | 79,798, 11,176.2 um2, 63.5 mW |
 | 1.0.1 | r47 | bb0e9f4 (1b740ed rebuilds it byte for byte) | a295a47 | both levels `SIGNOFF PASS`, the bank's budgets break (25 of 56 rows) | 74,713, 10,721.3 um2 |
 | 1.0 | r30 | 575586a, with the top's ECO of bd336f0 (check out bd336f0) | 27fe56d | the bank passes, the top misses its static drop at the banks' pins, the budgets break | |
+
+### Release 1.3
+
+Release 1.3 is revision 2 of the top: the counters clear on a write and ID reads 0x44424D02. It is
+a functional ECO on the routed top of release 1.2, whose RTL, scripts and layouts stay as they
+are. The patches in `eco/` change the register file, the reference model and the bench (a twelfth
+run, `+test=clear`) in a copy under `build/rev2/source`, and `make rev2-synth` synthesizes the
+patched RTL with the top's own script. `flow/rev2_patch.py` derives the gate-level change from that
+netlist and the routed one, with each reused net and each gating select proved by the solver z3:
+99 registers change, 91 counter bits and three acknowledge bits take one gate behind their old
+next state, and five low counter bits take a copied cone. `flow/rev2_eco.tcl` applies it to a copy
+of the routed top in the flow variant `rev2`, places each new cell beside its loads with every start
+cell locked, routes the touched nets, repairs only the changed registers' cones on extracted wires,
+fills and writes the database, DEF, GDS and views. The ECO took 107 seconds with its final report,
+against about 9 minutes for the top's rebuild from synthesis through its timing ECO (run r54), and
+the gate-level change 3 minutes. The sign-off configuration `signoff/dbm_top_rev2.toml` takes the
+top's locked limits unchanged, holds the layout to release 1.2's by its [frozen] table, lists the 6
+removed gates by name, and proves the layout against the patched RTL. The records are
+[runs/r55_rev2_eco.rst](runs/r55_rev2_eco.rst) and [runs/r56_release.rst](runs/r56_release.rst).
+
+The top's hand-off model now gives each input wire the early delay that flat timing keeps behind
+the port's driver (`flow/write_top_model.tcl`), instead of none, and `make views` fails on a group
+of the top's model with negative slack (`views-fault` shows it). The ingress data's hold at FF reads
++9.5 ps on the model against +11.7 ps flat, where release 1.2's model read -0.1 ps.
 
 ### Release 1.2
 
@@ -189,12 +238,15 @@ The test command, which CI runs:
 
     make ci
 
-From a clean clone with an empty HOME it passed on commit e38a440, the commit of the release run
-r53, in 12 minutes (`ci: all checks passed`), and again on b98798e in 12 minutes. The commit after
-b98798e changes only this line.
+From a clean clone with an empty HOME it passed on commit cbc1620, the commit of the release run
+r56, in 22 minutes (`ci: all checks passed`), beside the release run's sign-off on the same
+machine. Revision 2's bench, mutants and coverage add about 5 minutes to the 12 that it took on
+release 1.2 alone. The later commits change the views' fault target, the README's picture and the
+records, which CI does not run.
 
-It runs the reference model's tests, the sign-off command's `lock`, `design`, `bench`, `mutants`
-and `coverage` checks at both levels, the bank's flow through placement with its equivalence check
+It runs the reference model's tests, those of revision 2's patched model, the sign-off command's
+`lock`, `design`, `bench`, `mutants` and `coverage` checks at both levels and on revision 2's
+patched RTL and bench, the bank's flow through placement with its equivalence check
 and its floorplan and scan target check (and two broken copies that must fail it, a turned SRAM
 and a barred cell), the bank's windows in its constraints against its sign-off configuration
 (`windows`, with `windows-fault`), and the sign-off command's early checks on the placed bank and
@@ -202,7 +254,8 @@ the synthesized top. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | both levels from a clean build to GDS with the top's ECO, the whole sign-off of the bank and then of the top, flat timing and the project's own checks |
+| `make signoff` | both levels from a clean build to GDS with the top's ECO, the whole sign-off of the bank and then of the top, flat timing and the project's own checks, then revision 2 (`rev2-signoff`) |
+| `make rev2-signoff` | revision 2 on the built release 1.2: the patched sources (`rev2-source`), their synthesis (`rev2-synth`), the gate-level change (`rev2-patch`), the ECO (`rev2-eco`), its sign-off under `signoff/dbm_top_rev2.toml` and the project's checks on it into `build/rev2` (`rev2-checks`); `rev2-views` writes its hand-off views, `rev2-model-test` tests the patched reference model |
 | `make place`, `make final` | both levels to placement, or to GDS with the top's ECO (`bank-final`, `top-final`, `top-eco` for one) |
 | `make bank-views` | the bank's LEF and slow, fast and typical Liberty, one corner a session |
 | `make flat-timing` | the top with its four banks on extracted parasitics, both corners and modes, with the flat clock report and the link loop |
@@ -211,7 +264,7 @@ the synthesized top. Other targets:
 | `make bank-equivalence` | equivalence of the placed bank against its RTL |
 | `make rtl-change-equivalence` | equivalence of the top's synthesized netlist against the RTL frozen at commit 4a025cd, the bank a box on both sides |
 | `make grt-middle` | the global route's congestion summed over the south strip's middle (x 280 to 320 um, y 20 to 40 um); `GRT_REPORTS=FOLDER` names the reports |
-| `make bench-seeds` | every run of the top's bench with seeds 1 to 8 (the bench takes `+seed=N`) in the simulator, one pass or fail line a run and seed |
+| `make bench-seeds` | every run of the top's bench with seeds 1 to 8 (the bench takes `+seed=N`) in the simulator, one pass or fail line a run and seed; `BENCH_DESIGN=designs/dbm_top_rev2.json BENCH_SEED_DIR=build/rev2/bench_seeds` runs revision 2's bench after `make rev2-source` |
 | `make cell-census`, `make hold-groups` | the cells of both final layouts by kind, and the top's hold buffers by the path that each one pads |
 | `make power-split`, `make setup-groups` | the sign-off command's power of each cell on the sustained workload at TT summed by the census's kinds, and the top's setup buffers and repeaters by the class of path that each serves and its slack at SS (`CENSUS_FROM=FOLDER` reads a saved build) |
 | `make bank-targets`, `make top-targets` | floorplan and scan targets of a placed level |
@@ -243,8 +296,8 @@ checked by the bench itself on every request that finds its engine idle.
 
 The project needs the installed `signoff` command, which is its sign-off: only `SIGNOFF PASS` at
 both levels signs the design off. It also needs OpenROAD-flow-scripts with the ASAP7 platform in
-`$FLOW_HOME`, OpenROAD, KLayout, Verilator, Python 3 with pytest, and ImageMagick for the README's
-pictures (`make doc-images`). The team's own synthesis,
+`$FLOW_HOME`, OpenROAD, KLayout, Verilator, Python 3 with pytest, the solver z3 and `patch` for
+revision 2, and ImageMagick for the README's pictures (`make doc-images`). The team's own synthesis,
 place-and-route, simulation and equivalence tools, their versions and the step each one runs are
 described in [tools/README.rst](tools/README.rst).
 
@@ -257,7 +310,9 @@ described in [tools/README.rst](tools/README.rst).
 | `model/` | Murphi models, the Python reference model and its tests, the throughput model |
 | `constraints/` | SDC of each level in modes `func` and `shift` |
 | `flow/` | floorplan, power grid, pins, scan, placement, clock tree, route, flat timing and target scripts and settings |
-| `tools/` | the tool command lines, the synthesis script and the ECO hook |
+| `tools/` | the tool command lines, the synthesis script and the ECO hooks |
+| `eco/` | revision 2's patches of the RTL, the reference model and the benches, each opening with a line that says what it changes |
+| `designs/` | the bank's design file for the sign-off command, and revision 2's, which names the patched files in `build/rev2/source` |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, review table, models |
 | `runs/` | the table of runs, a record of each run that decided something, and the sign-off figures |
