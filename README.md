@@ -143,7 +143,7 @@ release 1.2). Only releases 1.2 and 1.3 were rebuilt on the tools installed now.
 
 | Release | Run | Layouts' commit | Records' commit | Sign-off | Top cells, um2, own power |
 |---|---|---|---|---|---|
-| 1.3 (revision 2) | r54, r56 | cbc1620 (release 1.2 rebuilt from 0e88832 in r54) | the commit after 3bf4833 | bank and top as in 1.2; revision 2 `--release`: 30 of 31 checks pass, `record` fails on a stale power figure (renewed), every project check passes | 67,031, 9,802.4 um2, 57.75 mW |
+| 1.3 (revision 2) | r54, r56 | cbc1620 (release 1.2 rebuilt from 0e88832 in r54) | 9018662 | bank and top as in 1.2; revision 2 `--release`: 30 of 31 checks pass, `record` fails on a stale power figure (renewed), every project check passes | 67,031, 9,802.4 um2, 57.75 mW |
 | 1.2 | r53 | e38a440 | edae9ea | both levels `SIGNOFF PASS`, every project check passes | 66,781, 9,778.5 um2, 57.7 mW |
 | 1.1 | r51 | e3dd22d | b06b7fc | both levels `SIGNOFF PASS`, every project check passes | 79,798, 11,176.2 um2, 63.5 mW |
 | 1.0.1 | r47 | bb0e9f4 (1b740ed rebuilds it byte for byte) | a295a47 | both levels `SIGNOFF PASS`, the bank's budgets break (25 of 56 rows) | 74,713, 10,721.3 um2 |
