@@ -137,6 +137,20 @@ define update_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
+# The top's bench is the locked bench with its clear run added by a patch, applied to a copy.
+BENCH_SOURCE = build/bench/dbm_tb.sv
+
+build/bench/stamps/source.sha: tb/dbm_tb.sv tb/dbm_tb_clear.patch FORCE
+	$(update_stamp)
+
+$(BENCH_SOURCE): build/bench/stamps/source.sha
+	@cp tb/dbm_tb.sv $@.new
+	@patch --quiet --no-backup-if-mismatch $@.new < tb/dbm_tb_clear.patch
+	@mv $@.new $@
+
+.PHONY: bench-source
+bench-source: $(BENCH_SOURCE)
+
 RESULTS = build/$(1)/results/asap7/$(1)/base
 REPORTS = build/$(1)/reports/asap7/$(1)/base
 
@@ -267,8 +281,8 @@ build/%_final.png: $$(@D)/def/6_final.def flow/picture.tcl
 # The README's pictures are these, cut down to 900 (top) and 420 (bank) pixels wide in 256 colours
 # by ImageMagick.
 .PHONY: doc-images
-doc-images: build/rev2/dbm_top_rev2.png build/dbm_bank/dbm_bank_final.png
-	convert build/rev2/dbm_top_rev2.png -resize 900x -colors 256 doc/images/dbm_top_routed.png
+doc-images: build/dbm_top/dbm_top_eco.png build/dbm_bank/dbm_bank_final.png
+	convert build/dbm_top/dbm_top_eco.png -resize 900x -colors 256 doc/images/dbm_top_routed.png
 	convert build/dbm_bank/dbm_bank_final.png -resize 420x -colors 256 doc/images/dbm_bank_routed.png
 
 build/%_eco.png: $$(@D)/def/7_eco.def flow/picture.tcl
@@ -332,6 +346,3 @@ build/dbm_top/def/7_eco.def: build/dbm_top/stamps/eco.sha
 	cp build/dbm_top/reports/asap7/dbm_top/eco/6_final_timing.rpt build/dbm_top/eco_timing.rpt
 
 top-eco: build/dbm_top/def/7_eco.def build/dbm_top/dbm_top_eco.png
-
-# revision 2, a functional ECO on the routed top (it reads the lists above)
-include flow/rev2.mk

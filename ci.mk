@@ -7,13 +7,11 @@ ci: ci-model ci-bench bank-place windows windows-fault bank-equivalence bank-tar
 
 ci-model:
 	$(MAKE) --no-print-directory model-test
-	$(MAKE) --no-print-directory rev2-model-test
 
 # A run of signoff empties its folder, so each gets its own.
-ci-bench: rev2-source
+ci-bench: bench-source
 	signoff run signoff/dbm_bank.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_bank
 	signoff run signoff/dbm_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_top
-	signoff run signoff/dbm_top_rev2.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_top_rev2
 
 # The bank is judged on its placed layout, the top on its synthesized netlist.
 ci-early: build/dbm_bank/def/3_place.def build/dbm_top/synth/netlist.v bank-views

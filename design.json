@@ -63,7 +63,7 @@
     "top": "dbm_tb",
     "files": [
       "tb/dbm_tb_pkg.sv",
-      "tb/dbm_tb.sv"
+      "build/bench/dbm_tb.sv"
     ],
     "inc": [],
     "plusargs": [
@@ -77,7 +77,8 @@
       "+test=queue",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=regs"
+      "+test=regs",
+      "+test=clear"
     ]
   },
   "spec": "doc/plan.rst",

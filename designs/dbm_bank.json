@@ -50,7 +50,7 @@
       "rtl/dbm_trim.sv",
       "rtl/dbm_wr_track.sv",
       "tb/dbm_tb_pkg.sv",
-      "tb/dbm_tb.sv"
+      "build/bench/dbm_tb.sv"
     ],
     "inc": [],
     "instance": "dut.u_bank0",

@@ -125,16 +125,15 @@ checks-fault: scan-fault xcheck-fault targets-final-fault barred-fault budgets-f
 
 # sign-off
 # Both levels are built to GDS with the bank's views, the command judges each level in its own
-# folder, and then flat timing, the project's checks and their faults run. Revision 2, the ECO on
-# that top, follows with its own sign-off and checks (flow/rev2.mk). Every step runs even when one
-# before it has failed, and the target fails if any did.
+# folder, and then flat timing, the project's checks and their faults run. Every step runs even
+# when one before it has failed, and the target fails if any did.
 signoff-build:
 	$(MAKE) --no-print-directory final bank-views
 
 # The command's output goes beside its folder, which each run empties. Each run writes its
 # figures into runs/signoff.csv.
 SIGNOFF_CORES ?= 8
-signoff-bank signoff-top: signoff-%:
+signoff-bank signoff-top: signoff-%: $(BENCH_SOURCE)
 	@mkdir -p build/signoff
 	@echo "signoff run signoff/dbm_$*.toml -j $(SIGNOFF_CORES) --record --out build/signoff/dbm_$*"
 	@signoff run signoff/dbm_$*.toml -j $(SIGNOFF_CORES) --record --out build/signoff/dbm_$* > build/signoff/dbm_$*.log 2>&1; \
@@ -153,12 +152,12 @@ signoff-checks:
 
 signoff: signoff-build
 	@failed=; \
-	for step in signoff-bank signoff-top signoff-checks rev2-signoff; do \
+	for step in signoff-bank signoff-top signoff-checks; do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	for level in dbm_bank dbm_top dbm_top_rev2; do \
+	for level in dbm_bank dbm_top; do \
 	  echo "$$level: $$(tail -1 build/signoff/$$level.log 2>/dev/null)"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: both levels, revision 2 and the project's checks passed"
+	echo "signoff: both levels and the project's checks passed"

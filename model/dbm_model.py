@@ -29,7 +29,8 @@ REG_DROP_COUNT = 0x050
 REG_NOCREDIT_COUNT = 0x054
 REG_TRIM_COUNT = 0x058
 
-ID_VALUE = 0x44424D01
+# The low byte is the revision (release 1.2 reads 0x44424D01).
+ID_VALUE = 0x44424D02
 
 
 # packed formats, first field is the most significant
@@ -245,6 +246,11 @@ class BufferModel:
         return values[address]
 
     def write_register(self, address, value):
+        """A write to a counter clears it, whatever the value.
+
+        The events of the clear's own cycle still count, so a clear is applied ahead of the
+        calls that stand for its cycle and the counter then holds those events alone.
+        """
         if address == REG_LOSSLESS_MASK:
             self.lossless_mask = value & 0xFF
         elif address == REG_LOSSLESS_LIMIT:
@@ -263,6 +269,12 @@ class BufferModel:
             self.trim_dscp = (value >> 8) & 0x3F
         elif address == REG_TRIM_TIMEOUT:
             self.trim_timeout = value & 0xFFFF
+        elif address == REG_DROP_COUNT:
+            self.drop_count = 0
+        elif address == REG_NOCREDIT_COUNT:
+            self.nocredit_count = 0
+        elif address == REG_TRIM_COUNT:
+            self.trim_count = 0
         else:
             self.read_register(address)
             raise PermissionError(f"register {address:#05x} is read-only")

@@ -118,7 +118,7 @@ module dbm_regs_tb;
     repeat (4) @(posedge hclk);
 
     // reset values and ids
-    expect_read(12'h000, 32'h4442_4D01, 1'b0);
+    expect_read(12'h000, 32'h4442_4D02, 1'b0);
     expect_read(12'h014, 32'd384, 1'b0);
     expect_read(12'h030, 32'h0000_0171, 1'b0);
     expect_read(12'h040, 32'd5, 1'b0);
@@ -155,6 +155,15 @@ module dbm_regs_tb;
     @(posedge clk);
     ev_drop = 2'b00;
     expect_read(12'h050, 32'd2, 1'b0);
+
+    // a write clears the counter, which then counts again
+    expect_write(12'h050, 32'h1234_5678, 1'b0);
+    expect_read(12'h050, 32'd0, 1'b0);
+    @(posedge clk);
+    ev_drop = 2'b01;
+    @(posedge clk);
+    ev_drop = 2'b00;
+    expect_read(12'h050, 32'd1, 1'b0);
 
     // fabric reset alone: configuration untouched
     expect_write(12'h024, 32'd11, 1'b0);
