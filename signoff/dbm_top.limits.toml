@@ -67,8 +67,13 @@ top_supply_layer = "M9"
 macro_mw.fakeregfile_128x64 = 2.0
 
 [[goal]]
-figure = "bench_writes_per_cycle"   # FIGURE writes_per_cycle from the sustained workload
+figure = "bench_writes_per_cycle"   # FIGURE writes_per_cycle from the sustained workload, offered at line rate
 min = 1.96
+
+[[goal]]
+figure = "reads_behind_writes"      # sustained: reads keep pace, at most 10 cells of growth in the 2,000-cycle window
+value = "bench_writes_per_cycle - bench_reads_per_cycle"
+max = 0.005
 
 [[goal]]
 figure = "die_area_um2"             # outline at RTL freeze: 597.24 x 276.48 um bounding box of the L

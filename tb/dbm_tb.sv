@@ -457,10 +457,11 @@ module dbm_tb;
     int       index;
     m     = mac[port];
     valid = 1'b0;
+    // line rate of a 400GbE port at 65-byte frames: 50 cells in 51 cycles
     if (m.paced) begin
-      m.pace_sum += 49;
-      if (m.pace_sum >= 50) begin
-        m.pace_sum -= 50;
+      m.pace_sum += 50;
+      if (m.pace_sum >= 51) begin
+        m.pace_sum -= 51;
         m.available++;
       end
     end
@@ -593,9 +594,9 @@ module dbm_tb;
     int      candidate;
     s = sched[port];
     if (s.mode == SCHED_PACED) begin
-      s.pace_sum += 49;
-      if (s.pace_sum >= 50) begin
-        s.pace_sum -= 50;
+      s.pace_sum += 50;
+      if (s.pace_sum >= 51) begin
+        s.pace_sum -= 51;
         if (s.tokens < 4) begin
           s.tokens++;
         end
@@ -1628,11 +1629,11 @@ module dbm_tb;
     $display("credits held by the MACs on average: %0.2f and %0.2f of %0d", real'(window_credits[0]) / 2000.0,
              real'(window_credits[1]) / 2000.0, MAX_CREDITS);
     if (random_destinations) begin
-      $display("FIGURE random_writes_per_cycle %0.3f", writes);
-      $display("FIGURE random_reads_per_cycle %0.3f", reads);
+      $display("FIGURE random_writes_per_cycle %0.4f", writes);
+      $display("FIGURE random_reads_per_cycle %0.4f", reads);
     end else begin
-      $display("FIGURE writes_per_cycle %0.3f", writes);
-      $display("FIGURE reads_per_cycle %0.3f", reads);
+      $display("FIGURE writes_per_cycle %0.4f", writes);
+      $display("FIGURE reads_per_cycle %0.4f", reads);
       $display("FIGURE cycles %0d", cyc - window_start);
     end
     drain(3000, 1'b1);

@@ -232,10 +232,18 @@ package dbm_tb_pkg;
       value.reserved   = 24'($urandom);
       value.arrival    = arrival;
       value.pkt_len    = 14'(pkt_len);
-      value.last_bytes = (index == count - 1) ? 6'(last_bytes) : 6'd0;
+      value.last_bytes = (index == count - 1) ? 6'(last_bytes) : 6'($urandom);
       value.ipv4       = ipv4;
       value.cls        = 3'(cls);
       value.dst        = dst[0];
+      // the block reads these from the first cell alone, so later cells carry other values
+      if (index != 0) begin
+        value.arrival = 13'($urandom);
+        value.pkt_len = 14'($urandom);
+        value.ipv4    = 1'($urandom);
+        value.cls     = 3'($urandom);
+        value.dst     = 1'($urandom);
+      end
       value.eop        = (index == count - 1);
       value.sop        = (index == 0);
       return value;
