@@ -2,7 +2,7 @@
 
 .PHONY: ci ci-model ci-bench ci-early
 
-ci: ci-model ci-bench bank-place windows windows-fault bank-equivalence bank-targets targets-fault barred-fault ci-early
+ci: ci-model unit-tests ci-bench bank-place windows windows-fault bank-equivalence bank-targets targets-fault barred-fault ci-early
 	@echo "ci: all checks passed"
 
 ci-model:

@@ -444,8 +444,12 @@ class BufferModel:
         packet = self.queues[port][cls].popleft()
         count = len(packet.cells)
         self.free_cells += count - 1
-        self.lossless_occ -= count
-        self.pc_occ[packet.in_port][packet.cls] -= count
+        # the packet releases the pool it was charged to, which the mask may have changed since
+        if packet.lossless:
+            self.lossless_occ -= count
+            self.pc_occ[packet.in_port][packet.cls] -= count
+        else:
+            self.lossy_occ -= count
         self.lossy_occ += 1
         packet.cells = packet.cells[:1]
         if count > 1:

@@ -25,6 +25,7 @@ module dbm_admission
   input  logic [COUNT_BITS-1:0]        trim_rel_count,
   input  logic                         trim_rel_in_port,
   input  logic [2:0]                   trim_rel_cls,
+  input  logic                         trim_rel_lossless,
 
   // configuration
   input  logic [7:0]                   cfg_lossless_mask,
@@ -115,20 +116,23 @@ module dbm_admission
   logic [1:0]            rel_ly_q;
   logic [1:0]            rel_in_port_q;
   logic [1:0][2:0]       rel_cls_q;
-  logic                  trim_q;
+  logic                  trim_ll_q;
+  logic                  trim_ly_q;
   logic [COUNT_BITS-1:0] trim_count_q;
   logic                  trim_in_port_q;
   logic [2:0]            trim_cls_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rel_ll_q <= '0;
-      rel_ly_q <= '0;
-      trim_q   <= 1'b0;
+      rel_ll_q  <= '0;
+      rel_ly_q  <= '0;
+      trim_ll_q <= 1'b0;
+      trim_ly_q <= 1'b0;
     end else begin
-      rel_ll_q <= rel_valid & rel_lossless;
-      rel_ly_q <= rel_valid & ~rel_lossless;
-      trim_q   <= trim_rel_valid;
+      rel_ll_q  <= rel_valid & rel_lossless;
+      rel_ly_q  <= rel_valid & ~rel_lossless;
+      trim_ll_q <= trim_rel_valid & trim_rel_lossless;
+      trim_ly_q <= trim_rel_valid & ~trim_rel_lossless;
     end
   end
 
@@ -287,7 +291,7 @@ module dbm_admission
 
   always_comb begin
     ll_release = occ_t'(rel_ll_q[0]) + occ_t'(rel_ll_q[1]);
-    if (trim_q) begin
+    if (trim_ll_q) begin
       ll_release = ll_release + occ_t'(trim_count_q);
     end
     ll_base = ll_over - ll_limit_step - ll_release;
@@ -325,7 +329,10 @@ module dbm_admission
       end
     end
     ly_release = occ_t'(rel_ly_q[0]) + occ_t'(rel_ly_q[1]);
-    ly_release = ly_release - occ_t'(trim_q);
+    if (trim_ly_q) begin
+      ly_release = ly_release + occ_t'(trim_count_q);
+    end
+    ly_release = ly_release - occ_t'(trim_ll_q | trim_ly_q);
     room_base   = ly_room + ly_total_step + ly_release - early_charge[0] - early_charge[1];
     first_both  = occ_t'(first_charge[0]) + occ_t'(first_charge[1]);
     room_next_0 = room_base;
@@ -364,7 +371,7 @@ module dbm_admission
             pc_base[p][c] = pc_base[p][c] - 1'b1;
           end
         end
-        if (trim_q && (trim_in_port_q == 1'(p)) && (trim_cls_q == 3'(c))) begin
+        if (trim_ll_q && (trim_in_port_q == 1'(p)) && (trim_cls_q == 3'(c))) begin
           pc_base[p][c] = pc_base[p][c] - POOL_BITS'(trim_count_q);
         end
         if (charge_ll[p] && (cell_cls[p] == 3'(c))) begin

@@ -79,6 +79,7 @@ module dbm_ingress
   input  logic [COUNT_BITS-1:0]                     trim_rel_count,
   input  logic                                      trim_rel_in_port,
   input  logic [2:0]                                trim_rel_cls,
+  input  logic                                      trim_rel_lossless,
 
   // configuration
   input  logic [7:0]                                cfg_lossless_mask,
@@ -131,9 +132,11 @@ module dbm_ingress
   );
 
   // meta fields of the two cells
+  // dst is read from a packet's first cell alone, and later cells are steered by the copy kept here.
   logic [1:0]       cell_sop;
   logic [1:0]       cell_eop;
   logic [1:0]       cell_dst;
+  logic [1:0]       pkt_dst;
   logic [1:0][2:0]  cell_cls;
   logic [1:0][13:0] cell_len;
 
@@ -141,9 +144,21 @@ module dbm_ingress
     for (int p = 0; p < 2; p++) begin
       cell_sop[p] = cell_meta[p].sop;
       cell_eop[p] = cell_meta[p].eop;
-      cell_dst[p] = cell_meta[p].dst;
+      cell_dst[p] = cell_meta[p].sop ? cell_meta[p].dst : pkt_dst[p];
       cell_cls[p] = cell_meta[p].cls;
       cell_len[p] = cell_meta[p].pkt_len;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pkt_dst <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        if (cell_valid[p] & cell_sop[p]) begin
+          pkt_dst[p] <= cell_meta[p].dst;
+        end
+      end
     end
   end
 
@@ -170,6 +185,7 @@ module dbm_ingress
     .trim_rel_count     (trim_rel_count),
     .trim_rel_in_port   (trim_rel_in_port),
     .trim_rel_cls       (trim_rel_cls),
+    .trim_rel_lossless  (trim_rel_lossless),
     .cfg_lossless_mask  (cfg_lossless_mask),
     .cfg_lossless_limit (cfg_lossless_limit),
     .cfg_lossy_limit    (cfg_lossy_limit),

@@ -173,6 +173,7 @@ module dbm_top
   logic [COUNT_BITS-1:0] trim_rel_count;
   logic                  trim_rel_in_port;
   logic [2:0]            trim_rel_cls;
+  logic                  trim_rel_lossless;
 
   // trim link reads and frees
   logic                  trim_req_valid;
@@ -257,6 +258,7 @@ module dbm_top
     .trim_rel_count     (trim_rel_count),
     .trim_rel_in_port   (trim_rel_in_port),
     .trim_rel_cls       (trim_rel_cls),
+    .trim_rel_lossless  (trim_rel_lossless),
     .cfg_lossless_mask  (cfg_lossless_mask),
     .cfg_lossless_limit (cfg_lossless_limit),
     .cfg_lossy_limit    (cfg_lossy_limit),
@@ -326,6 +328,7 @@ module dbm_top
     .trim_rel_count    (trim_rel_count),
     .trim_rel_in_port  (trim_rel_in_port),
     .trim_rel_cls      (trim_rel_cls),
+    .trim_rel_lossless (trim_rel_lossless),
     .ev_trim           (ev_trim)
   );
 

@@ -46,11 +46,12 @@ module dbm_trim
   input  logic                                 trim_req_grant,
   input  logic [NUM_BANKS-1:0][ADDR_BITS-1:0]  rd_link,
 
-  // release of the lossless charge
+  // release of the packet's charge
   output logic                                 trim_rel_valid,
   output logic [COUNT_BITS-1:0]                trim_rel_count,
   output logic                                 trim_rel_in_port,
   output logic [2:0]                           trim_rel_cls,
+  output logic                                 trim_rel_lossless,
   output logic                                 ev_trim
 );
 
@@ -100,6 +101,7 @@ module dbm_trim
   logic [COUNT_BITS-1:0]               count;
   logic [5:0]                          last_bytes;
   logic [2:0]                          cls;
+  logic                                lossless;
   logic                                in_port;
   logic                                ipv4;
   logic [12:0]                         arrival;
@@ -225,6 +227,7 @@ module dbm_trim
       count <= pop_resp_desc.count;
       last_bytes <= pop_resp_desc.last_bytes;
       cls <= pop_resp_desc.cls;
+      lossless <= pop_resp_desc.lossless;
       in_port <= pop_resp_desc.in_port;
       ipv4 <= pop_resp_desc.ipv4;
       arrival <= pop_resp_desc.arrival;
@@ -304,6 +307,7 @@ module dbm_trim
   assign trim_rel_count = count;
   assign trim_rel_in_port = in_port;
   assign trim_rel_cls = cls;
+  assign trim_rel_lossless = lossless;
 
   // Assertions wait for a reset of two cycles or more, because a random start can give one unit
   // a single reset cycle that its neighbours miss.
@@ -330,8 +334,5 @@ module dbm_trim
     !(push && fifo_count == 2'd3 && !issue));
   link_lost: assert property (@(posedge clk) disable iff (!(checks_on && rst_n))
     push |-> state == FREE);
-  // a lossless class queue holds lossless packets unless the mask changed under traffic
-  trimmed_lossy_packet: assert property (@(posedge clk) disable iff (!(checks_on && rst_n))
-    (state == RESPONSE && !pop_resp_empty) |-> (pop_resp_desc.lossless && !pop_resp_desc.trimmed));
 
 endmodule

@@ -3,7 +3,7 @@
 .PHONY: bench-seeds assertions-fault
 
 # runs and files as the sign-off command takes them from the design file, which can also be one
-# of designs/ (BENCH_DESIGN=designs/dbm_top_rev2.json BENCH_SEED_DIR=build/rev2/bench_seeds)
+# of designs/ (BENCH_DESIGN=designs/dbm_bank.json BENCH_SEED_DIR=build/bench_seeds_bank)
 BENCH_DESIGN ?= design.json
 BENCH_RUNS  := $(shell python3 -c "import json; print(' '.join(entry.split('=')[1] for entry in json.load(open('$(BENCH_DESIGN)'))['bench']['plusargs']))")
 BENCH_FILES := $(shell python3 -c "import json; design = json.load(open('$(BENCH_DESIGN)')); print(' '.join(design['files'] + design['bench']['files']))")
@@ -14,7 +14,7 @@ BENCH_SEED_RESULTS = $(foreach seed,$(BENCH_SEEDS),$(foreach run,$(BENCH_RUNS),$
 # One simulation a run and seed, each on one thread, so that make -j N runs N side by side. A
 # run passes when the simulator ends cleanly and the bench's last word is BENCH PASS.
 $(BENCH_SEED_DIR)/%.result: THREADS = 1
-$(BENCH_SEED_DIR)/%.result: FORCE $(SIM_CELL_MODELS)
+$(BENCH_SEED_DIR)/%.result: FORCE $(SIM_CELL_MODELS) $(BENCH_SOURCE)
 	@mkdir -p $(@D)
 	@if $(call simulate,dbm_tb,,$(SIM_MODELS) $(BENCH_FILES),+test=$(basename $*) +seed=$(patsubst .%,%,$(suffix $*)),$(@D)/$*.log) \
 	  && tail -n 1 $(@D)/$*.log | grep -q '^BENCH PASS'; then \
@@ -59,7 +59,7 @@ FAULT_EXPECT_room_indices = : bank [0-9] has [0-9] cells on their way and [0-9] 
 # The planted copy must differ from the RTL in exactly one line. A failure is a simulator error
 # or a line of the bench's own that begins with "ERROR cycle", whichever comes first in the log.
 $(ASSERTION_FAULT_DIR)/%.result: THREADS = 1
-$(ASSERTION_FAULT_DIR)/%.result: FORCE $(SIM_CELL_MODELS)
+$(ASSERTION_FAULT_DIR)/%.result: FORCE $(SIM_CELL_MODELS) $(BENCH_SOURCE)
 	@rm -rf $@ $(ASSERTION_FAULT_DIR)/$* && mkdir -p $(ASSERTION_FAULT_DIR)/$*
 	@cp -r rtl $(ASSERTION_FAULT_DIR)/$*/rtl
 	sed "$(FAULT_EDIT_$*)" rtl/$(ASSERTION_FAULT_FILE) > $(ASSERTION_FAULT_DIR)/$*/rtl/$(ASSERTION_FAULT_FILE)
@@ -92,3 +92,41 @@ assertions-fault: $(ASSERTION_CLEAN_RESULTS) $(ASSERTION_FAULT_RESULTS)
 	  echo "FAIL assertions-fault: a fault was not caught by its assertion"; exit 1; \
 	fi
 	@echo "assertions-fault: every fault was caught by its assertion"
+
+# Unit benches of the top's units and of the bank
+# One simulation a run, each on one thread. Ingress runs are its phases, the bank's are the
+# runs that its sign-off bench takes, and the other benches have one run. A run name is
+# UNIT.TEST.SEED, and a run passes when the simulator ends cleanly and the bench's last word is
+# BENCH PASS. UNIT_RTL_DIR takes a copy of rtl/ in its place.
+.PHONY: unit-tests
+
+UNIT_DIR ?= build/unit
+UNIT_RTL_DIR ?= rtl
+UNIT_RTL = $(patsubst rtl/%,$(UNIT_RTL_DIR)/%,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
+UNIT_INGRESS_TESTS = mixed throughput admission loop full nocredit idle reset fields trim
+UNIT_RUNS = $(foreach test,$(UNIT_INGRESS_TESTS),ingress.$(test).1) qmgr.all.1 read.all.1 regs.all.1 trim.all.1 \
+  bank.random.1 bank.exhaust.2 bank.links.3 bank.starve.4 bank.rewrite.5
+UNIT_RESULTS = $(foreach run,$(UNIT_RUNS),$(UNIT_DIR)/$(run).result)
+
+unit_field = $(word $(2),$(subst ., ,$(1)))
+
+# The units use no library cell but the clock gate, whose model is in SIM_MODELS, so the kit's
+# cell models are left out.
+$(UNIT_DIR)/%.result: THREADS = 1
+$(UNIT_DIR)/%.result: SIM_CELL_MODELS =
+$(UNIT_DIR)/%.result: FORCE
+	@mkdir -p $(@D)
+	@if $(call simulate,dbm_$(call unit_field,$*,1)_tb,,$(SIM_MODELS) $(UNIT_RTL) tb/unit/dbm_$(call unit_field,$*,1)_tb.sv,+test=$(call unit_field,$*,2) +seed=$(call unit_field,$*,3),$(@D)/$*.log) \
+	  && tail -n 1 $(@D)/$*.log | grep -q '^BENCH PASS'; then \
+	  echo "PASS  $*"; \
+	else \
+	  echo "FAIL  $*  $(@D)/$*.log"; \
+	fi | tee $@
+
+unit-tests: $(UNIT_RESULTS)
+	@cat $^ > $(UNIT_DIR)/summary.txt
+	@failed=$$(grep -c '^FAIL' $(UNIT_DIR)/summary.txt); \
+	  if [ $$failed -ne 0 ]; then \
+	    echo "unit-tests: $$failed of $(words $^) runs failed: $(UNIT_DIR)/summary.txt"; exit 1; \
+	  fi
+	@echo "unit-tests: all $(words $^) runs passed: $(UNIT_DIR)/summary.txt"

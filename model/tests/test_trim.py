@@ -82,3 +82,24 @@ def test_trim_disabled():
     model.write_register(0x030, 0x170)
     model.advance(500)
     assert model.trim_count == 0
+
+
+def test_trim_of_a_packet_charged_lossy_releases_the_lossy_pool():
+    model = BufferModel()
+    model.write_register(0x034, 5)
+    for arrival in range(4):
+        send_packet(model, 0, 0, 5, 6, arrival=arrival)
+    assert model.lossy_occ == 24
+
+    # class 5 turns lossless while its packets are queued
+    model.write_register(0x010, 0x2F)
+    model.set_pause(0, 5, True)
+    model.advance(400)
+    assert model.trim_count == 4
+    assert model.lossless_occ == 0 and model.pc_occ[0][5] == 0
+    assert model.lossy_occ == 4
+
+    for _ in range(4):
+        assert len(model.dequeue(0, 7)) == 1
+    assert model.lossy_occ == 0 and model.lossless_occ == 0
+    assert model.free_cells == 1024

@@ -65,6 +65,7 @@ module dbm_ingress_tb;
   logic [7:0]                trim_rel_count;
   logic                      trim_rel_in_port;
   logic [2:0]                trim_rel_cls;
+  logic                      trim_rel_lossless;
   logic [7:0]                cfg_lossless_mask;
   logic [10:0]               cfg_lossless_limit;
   logic [10:0]               cfg_lossy_limit;
@@ -134,6 +135,7 @@ module dbm_ingress_tb;
     .trim_rel_count     (trim_rel_count),
     .trim_rel_in_port   (trim_rel_in_port),
     .trim_rel_cls       (trim_rel_cls),
+    .trim_rel_lossless  (trim_rel_lossless),
     .cfg_lossless_mask  (cfg_lossless_mask),
     .cfg_lossless_limit (cfg_lossless_limit),
     .cfg_lossy_limit    (cfg_lossy_limit),
@@ -210,6 +212,7 @@ module dbm_ingress_tb;
   int  read_rate;         // percent of cycles a bank is read
   int  release_delay;     // most cycles an append waits for release
   int  trim_rate;         // percent of lossless packets trimmed
+  int  lossy_trim_rate;   // percent of lossy packets trimmed, as after a mask change
   int  ready_rate;        // percent of cycles app_ready is high
   int  link_stall;        // percent of cycles a link queue does not drain
   int  lossy_share;       // percent of packets of a lossy class, or -1 for any class
@@ -221,6 +224,12 @@ module dbm_ingress_tb;
   int  drain_bank;
   bit  one_dst;
   bit  release_hold;
+  bit  trim_step;         // with releases held, release the next trim alone
+  bit  field_noise;       // later cells carry random values in the first-cell fields
+  bit  home_check;        // every cell must sit in its packet's home pair
+  int  packet_cls;        // class of every new packet, or -1 for the usual choice
+  int  packet_cells;      // cells of every new packet, or 0 for the usual choice
+  int  packet_budget [2]; // packets each port may still start, or -1 for no limit
 
   // banks
   logic [7:0]           bq        [4][AD];
@@ -504,6 +513,8 @@ module dbm_ingress_tb;
   int    lost_cells [2];
   bit    cur_cheated[2];
   bit    stray;
+  int    noisy_cells;
+  int    noisy_dst;
 
   function automatic pkt_t new_packet(input int port);
     pkt_t pkt;
@@ -515,6 +526,9 @@ module dbm_ingress_tb;
     end else begin
       cells = $urandom_range(max_cells, 1);
     end
+    if (packet_cells > 0) begin
+      cells = packet_cells;
+    end
     last           = $urandom_range(64, 1);
     pkt.ncells     = 8'(cells);
     pkt.last_bytes = 6'(last % 64);
@@ -524,6 +538,9 @@ module dbm_ingress_tb;
     if (lossy_share >= 0) begin
       // classes 0-3 are lossless and 4-7 lossy under the mask of these phases
       pkt.cls = {1'($urandom_range(99) < lossy_share), 2'($urandom_range(3))};
+    end
+    if (packet_cls >= 0) begin
+      pkt.cls = 3'(packet_cls);
     end
     pkt.ipv4       = 1'($urandom_range(1));
     pkt.arrival    = 13'($urandom);
@@ -554,13 +571,16 @@ module dbm_ingress_tb;
     if (stray) begin
       pin_cell[p].valid      = 1'b1;
       pin_cell[p].pkt.ncells = 8'd1;
-    end else if ((traffic_on || cur_open[p]) && (credits[p] > 0 || ((!cur_cheated[p] || !cheat_once) && $urandom_range(99) < cheat_rate)) && $urandom_range(99) < mac_rate) begin
+    end else if (((traffic_on && packet_budget[p] != 0) || cur_open[p]) && (credits[p] > 0 || ((!cur_cheated[p] || !cheat_once) && $urandom_range(99) < cheat_rate)) && $urandom_range(99) < mac_rate) begin
       if (!cur_open[p]) begin
         cur_pkt[p]     = new_packet(p);
         cur_num[p]     = 0;
         cur_open[p]    = 1'b1;
         cur_cheated[p] = 1'b0;
         next_id[p]++;
+        if (packet_budget[p] > 0) begin
+          packet_budget[p]--;
+        end
       end
       pin_cell[p].valid    = 1'b1;
       pin_cell[p].credited = 1'b1;
@@ -589,6 +609,22 @@ module dbm_ingress_tb;
     meta.last_bytes = pin_cell[p].pkt.last_bytes;
     meta.pkt_len    = pin_cell[p].pkt.len;
     meta.arrival    = pin_cell[p].pkt.arrival;
+
+    // the fields that the block reads from one cell alone hold anything on the others
+    if (field_noise && pin_cell[p].valid) begin
+      if (!meta.sop) begin
+        meta.dst     = 1'($urandom_range(1));
+        meta.cls     = 3'($urandom_range(7));
+        meta.ipv4    = 1'($urandom_range(1));
+        meta.pkt_len = 14'($urandom);
+        meta.arrival = 13'($urandom);
+        noisy_cells++;
+        noisy_dst = noisy_dst + int'(meta.dst != pin_cell[p].pkt.dst);
+      end
+      if (!meta.eop) begin
+        meta.last_bytes = 6'($urandom);
+      end
+    end
     in_valid[p] <= pin_cell[p].valid;
     in_meta[p]  <= meta;
     in_data[p]  <= pattern(p, pin_cell[p].pkt.id, pin_cell[p].num);
@@ -635,6 +671,7 @@ module dbm_ingress_tb;
   logic [7:0]      q_trim_count;
   logic            q_trim_in_port;
   logic [2:0]      q_trim_cls;
+  logic            q_trim_lossless;
 
   function automatic int max0(input int v);
     return v < 0 ? 0 : v;
@@ -865,19 +902,25 @@ module dbm_ingress_tb;
         end
       end
     end
+    // a trim returns the packet's cells to the pool it was charged to and charges one lossy cell
     if (q_trim_valid) begin
-      ll_add = ll_add - int'(q_trim_count);
-      pc_add[q_trim_in_port][q_trim_cls] = pc_add[q_trim_in_port][q_trim_cls] - int'(q_trim_count);
+      if (q_trim_lossless) begin
+        ll_add = ll_add - int'(q_trim_count);
+        pc_add[q_trim_in_port][q_trim_cls] = pc_add[q_trim_in_port][q_trim_cls] - int'(q_trim_count);
+      end else begin
+        ly_add = ly_add - int'(q_trim_count);
+      end
       ly_add++;
     end
-    q_rel_valid    = rel_valid;
-    q_rel_lossless = rel_lossless;
-    q_rel_in_port  = rel_in_port;
-    q_rel_cls      = rel_cls;
-    q_trim_valid   = trim_rel_valid;
-    q_trim_count   = trim_rel_count;
-    q_trim_in_port = trim_rel_in_port;
-    q_trim_cls     = trim_rel_cls;
+    q_rel_valid     = rel_valid;
+    q_rel_lossless  = rel_lossless;
+    q_rel_in_port   = rel_in_port;
+    q_rel_cls       = rel_cls;
+    q_trim_valid    = trim_rel_valid;
+    q_trim_count    = trim_rel_count;
+    q_trim_in_port  = trim_rel_in_port;
+    q_trim_cls      = trim_rel_cls;
+    q_trim_lossless = trim_rel_lossless;
     m_ll = m_ll + ll_add;
     m_ly = m_ly + ly_add - ly_back;
     for (int p = 0; p < 2; p++) begin
@@ -911,12 +954,14 @@ module dbm_ingress_tb;
     logic       release_pool;
     logic       trim;
     logic [7:0] trim_count;
+    logic       trim_lossless;
     logic [31:0] due;
   } rel_t;
 
   rel_t relq[$];
   int   appended [2];
   int   released;
+  int   home_cells;
 
   task automatic take_append(input int p);
     expect_t    e;
@@ -973,6 +1018,12 @@ module dbm_ingress_tb;
       end
       b = addr[i][9:8];
       x = addr[i][7:0];
+      if (home_check) begin
+        if (b[1] != e.pkt.dst) begin
+          fail($sformatf("port %0d packet %0d cell %0d in bank %0d, outside the pair of egress %0d", p, e.pkt.id, i, b, e.pkt.dst));
+        end
+        home_cells++;
+      end
       if (!written[b][x]) begin
         fail($sformatf("port %0d packet %0d cell %0d not written at append", p, e.pkt.id, i));
         return;
@@ -984,20 +1035,21 @@ module dbm_ingress_tb;
       num++;
     end
 
-    // schedule the release: a trimmed lossless packet frees cells 1.. at once and keeps this_cell 0
-    trim = e.lossless && n >= 2 && $urandom_range(99) < trim_rate;
+    // schedule the release: a trimmed packet frees cells 1.. at once and keeps this_cell 0
+    trim = n >= 2 && (e.lossless || lossy_trim_rate > 0) && $urandom_range(99) < (e.lossless ? trim_rate : lossy_trim_rate);
     due  = cycle + $urandom_range(release_delay);
     for (int i = 0; i < n; i++) begin
       rel_t r;
-      r.bank         = addr[i][9:8];
-      r.index        = addr[i][7:0];
-      r.lossless     = e.lossless && !trim;
-      r.port         = 1'(p);
-      r.cls          = e.pkt.cls;
-      r.release_pool = !(trim && i > 0);
-      r.trim         = trim && i == 0;
-      r.trim_count   = 8'(n);
-      r.due          = 32'(due);
+      r.bank          = addr[i][9:8];
+      r.index         = addr[i][7:0];
+      r.lossless      = e.lossless && !trim;
+      r.port          = 1'(p);
+      r.cls           = e.pkt.cls;
+      r.release_pool  = !(trim && i > 0);
+      r.trim          = trim && i == 0;
+      r.trim_count    = 8'(n);
+      r.trim_lossless = e.lossless;
+      r.due           = 32'(due);
       relq.push_back(r);
     end
   endtask
@@ -1014,6 +1066,7 @@ module dbm_ingress_tb;
     logic [7:0] tn;
     bit         tp;
     logic [2:0] tc;
+    bit         tl;
     int         k;
     used      = 0;
     trim_used = 1'b0;
@@ -1025,7 +1078,24 @@ module dbm_ingress_tb;
     tn = '0;
     tp = 1'b0;
     tc = '0;
+    tl = 1'b0;
     k  = 0;
+    if (release_hold && trim_step) begin
+      while (k < relq.size() && !tv) begin
+        rel_t r;
+        r = relq[k];
+        if (r.trim) begin
+          tv = 1'b1;
+          tn = r.trim_count;
+          tp = r.port;
+          tc = r.cls;
+          tl = r.trim_lossless;
+          r.trim = 1'b0;
+          relq[k] = r;
+        end
+        k++;
+      end
+    end
     while (k < relq.size() && used < 2) begin
       rel_t r;
       r = relq[k];
@@ -1041,6 +1111,7 @@ module dbm_ingress_tb;
         tn = r.trim_count;
         tp = r.port;
         tc = r.cls;
+        tl = r.trim_lossless;
         r.trim = 1'b0;
         relq[k] = r;
         k++;
@@ -1061,14 +1132,15 @@ module dbm_ingress_tb;
       released++;
       relq.delete(k);
     end
-    rel_valid        <= rv;
-    rel_lossless     <= rl;
-    rel_in_port      <= rp;
-    rel_cls          <= rc;
-    trim_rel_valid   <= tv;
-    trim_rel_count   <= tn;
-    trim_rel_in_port <= tp;
-    trim_rel_cls     <= tc;
+    rel_valid         <= rv;
+    rel_lossless      <= rl;
+    rel_in_port       <= rp;
+    rel_cls           <= rc;
+    trim_rel_valid    <= tv;
+    trim_rel_count    <= tn;
+    trim_rel_in_port  <= tp;
+    trim_rel_cls      <= tc;
+    trim_rel_lossless <= tl;
   endtask
 
   // main cycle
@@ -1151,6 +1223,7 @@ module dbm_ingress_tb;
     app_ready[1] <= ($urandom_range(99) < ready_rate);
     rst_q <= rst_n;
     drain_once = 1'b0;
+    trim_step  = 1'b0;
   end
 
   // phases
@@ -1219,6 +1292,68 @@ module dbm_ingress_tb;
     $display("FIGURE %s %0.3f", label, real'(captures - start_captures) / real'(window));
   endtask
 
+  // The per-class count has no port of its own, so it is read inside admission.
+  function automatic int pc_count(input int port, input int cls);
+    return int'(dut.u_admission.pc_occ[port][cls]);
+  endfunction
+
+  task automatic check_pools(input string label, input int lossless_cells, input int lossy_cells, input int port, input int class_cells);
+    if (int'(lossless_occ) != lossless_cells || int'(lossy_occ) != lossy_cells || pc_count(port, 5) != class_cells || pfc_xoff0 != '0 || pfc_xoff1 != '0) begin
+      fail($sformatf("%s: lossless_occ %0d, lossy_occ %0d, port %0d class 5 count %0d, XOFF %h %h, expected %0d, %0d, %0d and no XOFF",
+                     label, lossless_occ, lossy_occ, port, pc_count(port, 5), pfc_xoff0, pfc_xoff1, lossless_cells, lossy_cells, class_cells));
+    end
+  endtask
+
+  // four 6-cell packets of class 5 from one port, appended with their releases held
+  task automatic send_held(input int port);
+    int start;
+    int waited;
+    packet_budget[port]     = 4;
+    packet_budget[1 - port] = 0;
+    release_hold = 1'b1;
+    start        = appended[port];
+    waited       = 0;
+    traffic_on   = 1'b1;
+    while (appended[port] < start + 4 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    traffic_on = 1'b0;
+    packet_budget[0] = -1;
+    packet_budget[1] = -1;
+    if (appended[port] < start + 4) begin
+      fail($sformatf("port %0d appended %0d of 4 held packets", port, appended[port] - start));
+    end
+    repeat (10) @(posedge clk);
+  endtask
+
+  // Release the held trims one at a time. Each takes 6 cells from the pool that its packet was
+  // charged to and charges one lossy cell, which the trimmed first cell releases when it leaves.
+  task automatic trim_held(input int port, input bit lossless);
+    int lossless_cells;
+    int lossy_cells;
+    int class_cells;
+    for (int k = 0; k < 4; k++) begin
+      lossless_cells = int'(lossless_occ);
+      lossy_cells    = int'(lossy_occ);
+      class_cells    = pc_count(port, 5);
+      @(negedge clk);
+      trim_step = 1'b1;
+      repeat (6) @(posedge clk);
+      if (lossless) begin
+        check_pools($sformatf("trim %0d of a lossless packet", k), lossless_cells - 6, lossy_cells + 1, port, class_cells - 6);
+      end else begin
+        check_pools($sformatf("trim %0d of a packet charged lossy", k), lossless_cells, lossy_cells - 5, port, class_cells);
+      end
+    end
+    release_hold = 1'b0;
+    settle(20000);
+    check_pools("after the trimmed cells left", 0, 0, port, 0);
+    if (shared_occ != '0) begin
+      fail($sformatf("shared_occ %0d after the trimmed cells left", shared_occ));
+    end
+  endtask
+
   initial begin
     int seed;
     errors = 0;
@@ -1241,9 +1376,15 @@ module dbm_ingress_tb;
     drain_bank   = 0;
     one_dst      = 1'b0;
     release_hold = 1'b0;
+    trim_step    = 1'b0;
+    field_noise  = 1'b0;
+    home_check   = 1'b0;
+    packet_cls   = -1;
+    packet_cells = 0;
     jumbo_rate   = 0;
     unknown_rate = 0;
     trim_rate    = 0;
+    lossy_trim_rate = 0;
     ready_rate   = 90;
     link_stall   = 0;
     lossy_share  = -1;
@@ -1253,6 +1394,9 @@ module dbm_ingress_tb;
     nocredit_first  = 0;
     nocredit_middle = 0;
     nocredit_last   = 0;
+    noisy_cells     = 0;
+    noisy_dst       = 0;
+    home_cells      = 0;
     for (int p = 0; p < 2; p++) begin
       cheats[p]       = 0;
       lost_cells[p]   = 0;
@@ -1270,6 +1414,7 @@ module dbm_ingress_tb;
       admits[p]       = 0;
       sent_cells[p]   = 0;
       credit_total[p] = 0;
+      packet_budget[p] = -1;
     end
     captures           = 0;
     order_cases        = 0;
@@ -1285,6 +1430,7 @@ module dbm_ingress_tb;
     trim_rel_count     = '0;
     trim_rel_in_port   = 1'b0;
     trim_rel_cls       = '0;
+    trim_rel_lossless  = 1'b0;
     cfg_lossless_mask  = 8'h0f;
     cfg_lossless_limit = 11'd384;
     cfg_lossy_limit    = 11'd384;
@@ -1530,6 +1676,64 @@ module dbm_ingress_tb;
       traffic_on = 1'b0;
       settle(20000);
       check_empty("reset");
+    end
+
+    // Later cells carry random values in the fields that the block reads from a first cell
+    // alone. Without reads every bank drains a cell a cycle, so the home pair always has room
+    // and every cell must land there. The descriptor checks cover the other fields.
+    if (phase_on("fields")) begin
+      $display("phase fields");
+      set_traffic(70, 8, 0, 40);
+      trim_rate   = 20;
+      field_noise = 1'b1;
+      home_check  = 1'b1;
+      traffic_on  = 1'b1;
+      repeat (4000) @(posedge clk);
+      traffic_on = 1'b0;
+      settle(20000);
+      check_empty("fields");
+      $display("fields: %0d later cells with random fields, %0d of them naming the other egress, %0d cells found in their home pair", noisy_cells, noisy_dst, home_cells);
+      if (noisy_dst == 0 || home_cells == 0) begin
+        fail("fields phase missed a case: later cells naming the other egress");
+      end
+      field_noise = 1'b0;
+      home_check  = 1'b0;
+      trim_rate   = 0;
+      set_traffic(100, 4, 30, 40);
+    end
+
+    // Class 5 is lossy at reset, so port 0's packets are charged to the lossy pool. The class is
+    // then made lossless, as the trim unit needs, and each trim must return its cells to the
+    // lossy pool. Port 1's packets, admitted after the change, are lossless.
+    if (phase_on("trim")) begin
+      $display("phase trim");
+      core_reset(4);
+      wait_primed();
+      set_traffic(100, 6, 0, 10);
+      packet_cls      = 5;
+      packet_cells    = 6;
+      trim_rate       = 100;
+      lossy_trim_rate = 100;
+      send_held(0);
+      check_pools("four lossy packets admitted", 0, 24, 0, 0);
+      @(negedge clk);
+      cfg_lossless_mask = 8'h2f;
+      repeat (10) @(posedge clk);
+      trim_held(0, 1'b0);
+
+      send_held(1);
+      check_pools("four lossless packets admitted", 24, 0, 1, 24);
+      trim_held(1, 1'b1);
+
+      @(negedge clk);
+      cfg_lossless_mask = 8'h0f;
+      packet_cls      = -1;
+      packet_cells    = 0;
+      trim_rate       = 0;
+      lossy_trim_rate = 0;
+      repeat (10) @(posedge clk);
+      check_empty("trim");
+      set_traffic(100, 4, 30, 40);
     end
 
     $display("cells sent %0d %0d, appended %0d %0d, released %0d", sent_cells[0], sent_cells[1], appended[0], appended[1], released);

@@ -38,6 +38,7 @@ module dbm_trim_tb;
   logic [COUNT_BITS-1:0]                trim_rel_count;
   logic                                 trim_rel_in_port;
   logic [2:0]                           trim_rel_cls;
+  logic                                 trim_rel_lossless;
   logic                                 ev_trim;
 
   always #0.4165 clk = !clk;
@@ -74,6 +75,7 @@ module dbm_trim_tb;
     .trim_rel_count    (trim_rel_count),
     .trim_rel_in_port  (trim_rel_in_port),
     .trim_rel_cls      (trim_rel_cls),
+    .trim_rel_lossless (trim_rel_lossless),
     .ev_trim           (ev_trim)
   );
 
@@ -113,6 +115,7 @@ module dbm_trim_tb;
   longint cycle = 0;
   int     errors = 0;
   int     trimmed = 0;
+  int     trimmed_lossy = 0;
   int     engine_pops = 0;
   int     empty_answers = 0;
   int     link_reads = 0;
@@ -168,7 +171,8 @@ module dbm_trim_tb;
     desc.cell2 = packet_cells[2];
     desc.count = COUNT_BITS'(length);
     desc.cls = 3'(qid % 8);
-    desc.lossless = 1'b1;
+    // a packet admitted before its class was made lossless is charged lossy
+    desc.lossless = $urandom_range(3) != 0;
     desc.trimmed = 1'b0;
     queue_head[qid][queue_size[qid]] = packet_cells[0];
     queue_desc[qid][queue_size[qid]] = desc;
@@ -340,12 +344,15 @@ module dbm_trim_tb;
       end
       if (trim_rel_valid) begin
         if (trim_rel_count != trim_desc.count || trim_rel_in_port != trim_desc.in_port
-            || trim_rel_cls != trim_desc.cls) begin
-          $error("release of %0d cells, port %0d, class %0d", trim_rel_count, trim_rel_in_port, trim_rel_cls);
+            || trim_rel_cls != trim_desc.cls || trim_rel_lossless != trim_desc.lossless) begin
+          $error("release of %0d cells, port %0d, class %0d, lossless %0b, from a packet of %0d cells, port %0d, class %0d, lossless %0b",
+                 trim_rel_count, trim_rel_in_port, trim_rel_cls, trim_rel_lossless,
+                 trim_desc.count, trim_desc.in_port, trim_desc.cls, trim_desc.lossless);
           errors++;
         end
         trimming = 1'b0;
         trimmed++;
+        trimmed_lossy = trimmed_lossy + int'(!trim_desc.lossless);
       end
       appended_before = append_taken;
       paused_before = dut.paused;
@@ -480,10 +487,10 @@ module dbm_trim_tb;
       $error("trim still running after it was disabled");
       errors++;
     end
-    $display("trimmed %0d, engine pops %0d, empty answers %0d, link reads %0d, withdrawn pops %0d, pauses ended mid-trim %0d, long packets %0d",
-             trimmed, engine_pops, empty_answers, link_reads, withdrawn, pause_ends, long_packets);
-    if (trimmed < 100 || empty_answers == 0 || withdrawn == 0 || pause_ends == 0 || long_packets == 0
-        || resets_mid_trim == 0) begin
+    $display("trimmed %0d (%0d charged lossy), engine pops %0d, empty answers %0d, link reads %0d, withdrawn pops %0d, pauses ended mid-trim %0d, long packets %0d",
+             trimmed, trimmed_lossy, engine_pops, empty_answers, link_reads, withdrawn, pause_ends, long_packets);
+    if (trimmed < 100 || trimmed_lossy == 0 || empty_answers == 0 || withdrawn == 0 || pause_ends == 0
+        || long_packets == 0 || resets_mid_trim == 0) begin
       $error("the run missed a case");
       errors++;
     end
