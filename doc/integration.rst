@@ -53,6 +53,9 @@ them.
    * - both clocks during their reset
      - running while the reset pin is low
      - Interface Specification, Resets
+   * - ``hresetn`` pulse
+     - low for at least three rising edges of ``hclk``
+     - Interface Specification, Resets
    * - ingress MACs' credit counters
      - cleared by the same core reset as the block
      - specification
@@ -422,8 +425,11 @@ names the class that was asked for.
 
 ``sch_qstat_nonempty`` shows which queues hold a packet, one cycle late. Trim can also empty a
 lossless queue at any time. A request made on a stale status bit is harmless and gets an empty
-response. The block does not hold back dequeues of a paused class, so the scheduler must stop
-requesting a class while its egress port is paused.
+response. The block does not hold back dequeues of a paused class. Not requesting a class while
+its egress port is paused is the PFC rule of that port, which the scheduler must keep. A request
+that comes anyway is still served with its packet or an empty response, because the Interface
+Specification (Where requests meet) defines what happens when a dequeue and a trim of one queue
+meet.
 
 
 PFC

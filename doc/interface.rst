@@ -200,9 +200,11 @@ A cell is one cycle with ``ig<p>_valid`` high, with its data and metadata in the
 block counts a credit from the cycle in which ``ig<p>_credit`` is high, so a cell in that same
 cycle already has it.
 
-At most 2 x ``WB_DEPTH`` = 12 credits are outstanding on a port. The block returns a credit when a
-cell leaves its write buffer for the SRAM, or at once when admission drops it. It gives a credit
-only while the usable write-buffer entries exceed the credits outstanding plus the cells in flight.
+At most 2 x ``WB_DEPTH`` = 12 credits are outstanding on a port, counting in each cycle the credits
+up to and including that cycle's pulse less the cells of earlier cycles. The block returns a credit
+when a cell leaves its write buffer for the SRAM, or at once when admission drops it. It gives a
+credit only while the usable write-buffer entries exceed the credits outstanding plus the cells in
+flight.
 A bank's usable entries are the smaller of its empty entries and its unreserved free indices, and
 the block sums them over the four banks. When the banks run out of free cells the credits stop and
 no cell is lost. A port also needs a free slot in its in-order table for every credit it holds. The
@@ -326,14 +328,20 @@ and is dropped, while a 1,500-byte one needs 24 and is admitted.
 
 A cell at the ingress pins in cycle t is checked and charged in t+1, and the check in t+2 sees the
 charge. The occupancy registers take up to two charges and all releases in one cycle. When both
-ports bring a first cell in one cycle, port 0 is checked first and port 1 sees port 0's charge.
+ports bring a first cell in one cycle, port 0 is checked first and port 1 sees port 0's charge. The
+unused reservation that a last cell hands back is a release, which the checks see from the next
+cycle. That includes port 1's check in the same cycle, which sees port 0's charge but not what port
+0's last cell hands back.
 
 Every cell read by a dequeue releases one cell. A lossless cell releases ``lossless_occ`` and
 ``pc_occ`` of the ingress port and class in its descriptor, and a lossy cell releases
-``lossy_occ``. Trimming an n-cell lossless packet releases n from ``lossless_occ`` and ``pc_occ``
-and charges 1 to ``lossy_occ``. Releases come in through a register, so the checks see a dequeued
-cell's release from two cycles before the cell leaves on ``eg<e>``, and a trim's release from the
-third cycle after the trimmed packet is appended to its lossy queue.
+``lossy_occ``. Trimming an n-cell packet releases n from the pool that it was charged to and
+charges 1 to ``lossy_occ``. A lossless packet releases n from ``lossless_occ`` and ``pc_occ``. A
+packet charged lossy (its class turned lossless while it was queued) releases n from ``lossy_occ``
+and is charged 1 there, with no change to ``lossless_occ`` or ``pc_occ``. Releases come in through
+a register, so the checks see a dequeued cell's release from two cycles before the cell leaves on
+``eg<e>``, and a trim's release from the third cycle after the trimmed packet is appended to its
+lossy queue.
 
 Admission keeps its own copy of the configuration. It uses a new LOSSLESS_MASK, XOFF_THRESH or
 XON_THRESH from the second cycle after the register changes, and new pool limits from the fourth,
@@ -347,10 +355,13 @@ XOFF_THRESH. It also rises when the lossless cells have used up their own pool a
 shared pool that the lossy class leaves them, which is when ``lossless_occ`` >= LOSSLESS_LIMIT +
 SHARED_LIMIT - max(0, ``lossy_occ`` - LOSSY_LIMIT). This second rule raises XOFF for every lossless
 port and class whose ``pc_occ`` is above 0. XOFF falls when ``pc_occ[p][c]`` is below XON_THRESH and
-the pool condition is gone, and holds its value in between. A cell at the ingress pins in cycle t
-that takes ``pc_occ`` to XOFF_THRESH raises ``pfc_xoff`` in t+3. A change that comes through the
-pool condition shows one cycle later, in t+4. A dequeued cell lowers ``pc_occ`` two cycles before
-it leaves on ``eg<e>``, and XOFF can fall one cycle before it leaves.
+the pool condition is gone, and holds its value in between. Where the conditions to rise and to fall
+both hold, as they can with XON_THRESH above XOFF_THRESH, XOFF rises. A cell at the ingress pins in
+cycle t that takes ``pc_occ`` to XOFF_THRESH raises ``pfc_xoff`` in t+3. ``pc_occ`` enters the pool
+rule with the same timing, and only the pool condition comes a cycle later. A cell that takes
+``pc_occ`` above 0 while the pool condition holds therefore raises XOFF in t+3, and a cell that
+brings about the pool condition raises it in t+4. A dequeued cell lowers ``pc_occ`` two cycles
+before it leaves on ``eg<e>``, and XOFF can fall one cycle before it leaves.
 
 
 Egress
@@ -363,7 +374,9 @@ or a starving write can leave idle cycles inside a packet. Packets never interle
 they leave in the order of the requests that asked for them.
 
 The metadata comes from the packet's descriptor, with ``sop``, ``eop`` and ``seq`` added for each
-cell. Its reserved bits are 0, and in a cycle without a cell both data and metadata are 0.
+cell. Its reserved bits are 0, and in a cycle without a cell both data and metadata are 0. The
+exception is the cycle after the first edge of a core reset, in which they still carry the cell
+that was on its way while ``eg<e>_valid`` is already low (see Resets).
 
 Egress metadata
 ---------------
@@ -496,6 +509,11 @@ even if the pause ends meanwhile. When several queues have timed out, the order 
 served is free. Trim pops a queue of egress port e only in a cycle in which the dequeue engine of
 port e asks for no pop, so the engine wins a queue that both want.
 
+With ``pfc_pause<e>[c]`` high at the pins from cycle t on and ``sch_qstat_nonempty[8e+c]`` high
+from t+1 or earlier, the first trim pop comes in t + TRIM_TIMEOUT + 4 at the earliest, and later
+when the engine of port e asks for a pop. As after a dequeue, ``sch_qstat_nonempty[8e+c]`` falls
+in the cycle after a trim pop that takes the last packet.
+
 The trim unit frees a packet's cells with the bank's read command and the data read off. For a
 packet of four or more cells it first reads the link of cell 0, without freeing cell 0, to find
 cell 3. It then frees cells 1 to n-1 in order, each in the command that reads its own link when
@@ -572,7 +590,7 @@ Register map
 
 The registers are in the ``clk`` domain and take their reset values on a core reset. A fabric reset
 leaves them as they are. The occupancy registers count cells (a lossy reservation counts in full),
-and the counters wrap. This map is that of revision 2, which is release 1.3 (see Revisions).
+and the counters wrap. This map is that of revision 2, which is releases 1.3 and 1.4 (see Revisions).
 
 .. list-table::
    :header-rows: 1
@@ -694,7 +712,7 @@ The low byte of ID is the revision.
      - DROP_COUNT, NOCREDIT_COUNT and TRIM_COUNT are read-only, and a write to them gets ERROR
        and changes nothing
    * - 2
-     - 1.3
+     - 1.3, 1.4
      - 0x44424D02
      - a write clears DROP_COUNT, NOCREDIT_COUNT or TRIM_COUNT and gets OKAY
 
@@ -709,7 +727,9 @@ core logic is in reset at the rising edges of ``clk`` from the third after ``rst
 fourth after it rises, and the banks one edge later on both ends. The AHB slave is in reset at the
 edges of ``hclk`` from the third after ``hresetn`` falls to the fourth after it rises. A pin that
 changes close to an edge can add one edge. A ``rst_n`` pulse shorter than a cycle still gives a
-full reset of two edges. Both clocks must run while their reset is applied.
+full reset of two edges. ``hresetn`` must stay low for at least three rising edges of ``hclk``.
+After a shorter pulse the slave may not yet be in reset at the first edges after the rise, where
+the rules below have it answer ERROR at once. Both clocks must run while their reset is applied.
 
 .. list-table::
    :header-rows: 1
@@ -725,7 +745,8 @@ full reset of two edges. Both clocks must run while their reset is applied.
      - low, then credits as after any core reset (see Credits)
      - unaffected
    * - ``eg*``
-     - ``eg*_valid`` low, a packet being sent is cut short
+     - ``eg*_valid`` low, a packet being sent is cut short, and data and metadata are 0 from the
+       second cycle of the reset
      - unaffected
    * - ``sch*_deq_ready``
      - low
@@ -923,20 +944,26 @@ some buffered cell would otherwise wait longer, so a cell captured in cycle t is
 
 Link writes go into an 8-entry queue and are written one a cycle, in arrival order, into their
 16-bit slot of the link store. Two links of one cycle go in either order and are told apart by
-port. If a link is written in cycle v, ``lk_done`` with its port and tag is high in v+1.
+port. A link at the bank's pins in cycle t is written in t+1 at the earliest. If a link is written
+in cycle v, ``lk_done`` with its port and tag is high in v+1.
 
 Allocation
 ----------
 
 ``alloc_index`` shows up to six free indices. At the end of every cycle the bank removes as many
 entries from the front as it got cells (``wr0_en`` plus ``wr1_en``), and port 0's cell takes the
-first. The top's write register is one cycle ahead of that removal for banks 0 and 1 and two cycles
-ahead for banks 2 and 3, so the top skips the entries of the cells that it has sent and the bank
-has not yet taken. The bank refills at least one entry a cycle from its bitmap while free
-cells remain. A cell freed in cycle t counts in ``alloc_free`` from t+2, may enter the queue from
-t+2, and enters it by t+3 if the queue has room. After reset ``wr_done``, ``lk_done`` and
-``rd_block`` are low, ``wb_free`` is 6, ``alloc_count`` is 0 and ``alloc_free`` is 256, and the queue
-fills by one index a cycle, so a bank is primed (``alloc_count`` = 6) six cycles after its reset.
+first. The index of a cell captured in cycle t leaves ``alloc_free`` from t+1. The top's write
+register is one cycle ahead of that removal for banks 0 and 1 and two cycles ahead for banks 2 and
+3, so the top skips the entries of the cells that it has sent and the bank has not yet taken. The
+bank adds an index from its bitmap only at the end of a cycle that starts with fewer than
+``ALLOC_DEPTH`` queued indices, and then adds one while free cells remain. A full queue that gives
+up two cells therefore holds four in the next cycle. A cell freed in cycle t counts in
+``alloc_free`` from t+2 and may enter the queue from t+2. The bank queues the lowest free index of
+a group that it chooses, so a freed cell can wait while others are free. When it is the bank's only
+free cell, it enters by t+3 if the queue has room.
+After reset ``wr_done``, ``lk_done`` and ``rd_block`` are low, ``wb_free`` is 6, ``alloc_count`` is
+0 and ``alloc_free`` is 256, and the queue fills by one index a cycle, so a bank is primed
+(``alloc_count`` = 6) six cycles after its reset.
 
 Read commands
 -------------
@@ -1080,8 +1107,9 @@ Where requests meet
      - All are applied together, and the next cycle's checks see the result.
    * - a cell without a credit
      - The cell is dropped and NOCREDIT_COUNT counts it, and no credit comes back for it. It still
-       opens or closes its packet. If it carries ``sop`` the whole packet is dropped, and its later
-       cells are dropped with their credits back at once (counted only if they too lack a credit).
+       opens or closes its packet. If it carries ``sop`` the whole packet is dropped without a count
+       in DROP_COUNT, and its later cells are dropped with their credits back at once (counted only
+       if they too lack a credit).
        If it is a later cell the packet goes on without it, is closed by its ``eop``, and leaves one
        cell short. When the lost cell is the last one, the packet's ``last_bytes`` still comes from
        that cell's metadata.
@@ -1093,8 +1121,9 @@ Where requests meet
      - Every unit uses the new value before the write ends with OKAY, which at the nominal clocks
        comes more than ten ``clk`` cycles after the register changes. A decision made in between
        may use either value (see Admission for its delays). LOSSLESS_MASK is read once per packet,
-       at its first cell, and a queue's pause timer starts from TRIM_TIMEOUT only when its pause
-       begins.
+       at its first cell. A pause timer takes the TRIM_TIMEOUT of the cycle before it starts to
+       count (pause, a packet in the queue and trim enabled), and a write while it counts applies
+       from the next time it starts to count.
    * - an AHB read of a counter or occupancy in the cycle it changes
      - The old or the new value is returned.
    * - a clear of a counter and a count in one cycle

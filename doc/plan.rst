@@ -33,12 +33,12 @@ Write
 
 Each cell is registered at the west edge, charged to its pool, and steered to a bank. Egress port 0
 has banks 0 and 1 as its home banks and egress port 1 has banks 2 and 3. Steering picks a home bank
-that has write-buffer room and a free cell index, preferring one that is not being read and has the
-emptiest buffer. A cell goes to the other pair only when both home banks are out of room or
-indices. Our three cells land in banks 2 and 3, and later reads of egress port 1 come almost only
-from those two banks, so the two read ports rarely meet on one bank. Without home banks the two
-in-order read ports meet on one of four banks a quarter of the time, which we estimated at about
-1.78 reads a cycle whatever the buffer depth.
+of the packet's egress port that has write-buffer room and a free cell index, preferring one that
+is not being read and has the emptiest buffer. A cell goes to the other pair only when both home
+banks are out of room or indices. Our three cells land in banks 2 and 3, and later reads of egress
+port 1 come almost only from those two banks, so the two read ports rarely meet on one bank. Without
+home banks the two in-order read ports meet on one of four banks a quarter of the time, which we
+estimated at about 1.78 reads a cycle whatever the buffer depth.
 
 The cell index comes from a short queue of six free indices (``ALLOC_DEPTH``) that each bank refills
 from its free-cell bitmap, one index a cycle. The steering registers drive the write and link-write
@@ -167,10 +167,12 @@ bank cycles, and for a packet of four or more cells it first reads the link of c
 freeing it, to find cell 3. A cell whose link is needed is freed in the same command that reads that
 link, so a link is never read after its cell has been freed. Link-only reads and frees use the
 bank's ordinary read command with the data read turned off. The unit keeps cell 0, marks the
-descriptor trimmed with a count of one, moves the lossless charge to the lossy pool and appends the
-packet to the configured lossy queue of the same egress port. As the trimmed cell leaves its bank,
-the bank sets DSCP to the trim codepoint, cuts the IPv4 total length to the 64-byte frame and
-updates the header checksum incrementally.
+descriptor trimmed with a count of one, releases the packet's charge from the pool it was charged
+to, charges its one cell to the lossy pool and appends the packet to the configured lossy queue of
+the same egress port. The charge is lossy when the packet's class turned lossless while it was
+queued, and such a packet is trimmed like any other. As the trimmed cell leaves its bank, the bank
+sets DSCP to the trim codepoint, cuts the IPv4 total length to the 64-byte frame and updates the
+header checksum incrementally.
 
 Admission
 ---------
@@ -881,9 +883,10 @@ Sizing
 ``WB_DEPTH`` is the write-buffer depth of a bank and the block's sizing parameter. The RTL works
 for any depth from 2 to 6, the accepted range, as long as the sustained workload still shows 1.96
 writes a cycle. Each entry adds a 512-bit cell register with its index and tag, about 530 flops and
-their input muxes, to every bank. The queue of pre-allocated indices (``ALLOC_DEPTH``) is as deep
-as the buffer, because credits count only queued indices. With four a bank, the two ports could
-hold only 16 credits between them instead of 24.
+their input muxes, to every bank. The queue of pre-allocated indices (``ALLOC_DEPTH``) holds six
+indices at every depth, as many as the deepest buffer has entries, because credits count only
+queued indices. With four a bank, the two ports could hold only 16 credits between them instead of
+24 at depth 6.
 
 We set the depth to 6. The table gives the bank's first synthesis at each depth (SS, before scan
 and repair buffers), the closed-loop throughput model with evenly spread destinations, and the
