@@ -43,3 +43,8 @@ if {$markers > 0} {
   set markers [finish_route]
   utl::info FLW 960 "$markers router markers left after mending."
 }
+
+# A route that still has markers stops the flow, so its database is written for reading first.
+if {$markers > 0} {
+  write_def $::env(RESULTS_DIR)/5_2_route_markers.def
+}
