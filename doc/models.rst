@@ -334,20 +334,23 @@ Throughput model
 ================
 
 ``model/throughput.py`` steps the cell path cycle by cycle with the credit loop closed. Two ingress
-MACs offer 0.98 cells a cycle each of 65-byte packets (two cells) and send on credits. The block
-returns a credit to a port while the usable entries exceed the credits out and the cells in flight,
-with at most 2 x ``WB_DEPTH`` per port. Each bank keeps a queue of six pre-allocated free indices,
-refilled with one index a cycle from its bitmap, and steering and credits count only the queued
-indices, as the RTL does. The RTL's credit count also counts up to two refills due before a credited
-cell can arrive when the bank has eight or more free cells, so the model's count is a little lower.
-Steering prefers the home banks of the destination, a bank not read this cycle and the emptiest
-buffer, and spills to the other pair only when the home banks have no room or no queued index. Each
-bank reads first and writes its oldest buffered cell otherwise, and a write that would wait 16
-cycles blocks the next read. A packet is appended four cycles after its last write and only after
-every older packet of its port. Each scheduler asks at line rate with a four-cell egress FIFO. Each
-engine takes a request while it holds at most three cells not yet granted and reads its packets in
-order, with the stride-3 link walk (which never holds back a two-cell packet) and alternating
-priority when both engines want one bank.
+MACs offer 65-byte packets (two cells) and send on credits. Such a packet arrives every 1.7 ns on a
+400GbE port, so each MAC offers 50 cells in 51 cycles at 1.2 GHz, and both together 100/51 = 1.9608
+a cycle, a little more than the 1.96 writes that the block must sustain. The model keeps the rate as
+an exact fraction, so a case that keeps up shows 1.9608 and a case that falls short shows less. The
+block returns a credit to a port while the usable entries exceed the credits out and the cells in
+flight, with at most 2 x ``WB_DEPTH`` per port. Each bank keeps a queue of six pre-allocated free
+indices, refilled with one index a cycle from its bitmap, and steering and credits count only the
+queued indices, as the RTL does. The RTL's credit count also counts up to two refills due before a
+credited cell can arrive when the bank has eight or more free cells, so the model's count is a
+little lower. Steering prefers the home banks of the destination, a bank not read this cycle and the
+emptiest buffer, and spills to the other pair only when the home banks have no room or no queued
+index. Each bank reads first and writes its oldest buffered cell otherwise, and a write that would
+wait 16 cycles blocks the next read. A packet is appended four cycles after its last write and only
+after every older packet of its port. Each scheduler asks at the same line rate with a four-cell
+egress FIFO. Each engine takes a request while it holds at most three cells not yet granted and
+reads its packets in order, with the stride-3 link walk (which never holds back a two-cell packet)
+and alternating priority when both engines want one bank.
 
 The credit loop is counted from the cycle t in which a bank writes a cell and frees its entry. With
 a 5-cycle loop the credit is at the MAC in t+2, the cell is sent in t+2 and captured into the entry
@@ -358,8 +361,10 @@ the loop 6/7 run the 6-cycle loop with that stage (``far_stage``), so cells for 
 captured a cycle later and steering counts them as on their way for two cycles.
 
 The table below is the output of ``make throughput`` (seed 1, six pre-allocated indices a bank,
-50,000 cycles of warm-up, then a window of 150,000 cycles, on two processes). Figures are
-writes per cycle, and reads equal writes within 0.001 in every case.
+50,000 cycles of warm-up, then a window of 150,000 cycles, on two processes). Each entry gives the
+writes and then the reads per cycle. The shares of cycles with a read conflict or with a read held
+back for a starving write, quoted below, are the ``conflicts`` and ``blocked`` figures that
+``throughput.run`` returns for the same cases.
 
 .. list-table::
    :header-rows: 1
@@ -373,67 +378,70 @@ writes per cycle, and reads equal writes within 0.001 in every case.
      - Depth 6
    * - even
      - 5
-     - 1.333
-     - 1.800
-     - 1.960
-     - 1.960
-     - 1.960
+     - 1.3333 / 1.3333
+     - 1.7982 / 1.7982
+     - 1.9608 / 1.9605
+     - 1.9608 / 1.9608
+     - 1.9608 / 1.9608
    * - even
      - 6
-     - 1.238
-     - 1.632
-     - 1.960
-     - 1.960
-     - 1.960
+     - 1.2381 / 1.2381
+     - 1.6324 / 1.6324
+     - 1.9606 / 1.9606
+     - 1.9601 / 1.9602
+     - 1.9608 / 1.9608
    * - even
      - 6/7
-     - 1.143
-     - 1.551
-     - 1.839
-     - 1.960
-     - 1.960
+     - 1.1429 / 1.1429
+     - 1.5513 / 1.5513
+     - 1.8396 / 1.8396
+     - 1.9607 / 1.9606
+     - 1.9607 / 1.9591
    * - random
      - 5
-     - 1.382
-     - 1.753
-     - 1.907
-     - 1.900
-     - 1.891
+     - 1.3820 / 1.3820
+     - 1.7547 / 1.7547
+     - 1.9076 / 1.9072
+     - 1.9008 / 1.9013
+     - 1.8880 / 1.8882
    * - random
      - 6
-     - 1.208
-     - 1.605
-     - 1.822
-     - 1.922
-     - 1.910
+     - 1.2077 / 1.2077
+     - 1.6045 / 1.6045
+     - 1.8227 / 1.8227
+     - 1.9213 / 1.9211
+     - 1.9093 / 1.9094
    * - random
      - 6/7
-     - 1.136
-     - 1.542
-     - 1.782
-     - 1.906
-     - 1.912
+     - 1.1365 / 1.1365
+     - 1.5416 / 1.5417
+     - 1.7824 / 1.7824
+     - 1.9062 / 1.9064
+     - 1.9142 / 1.9149
 
 ``WB_DEPTH`` is 6, the depth that brings the bank nearest its cell estimate (see Sizing in the
-Deming-BM Design Specification), and it holds 1.96 writes a cycle with evenly spread destinations,
-with a 5-cycle and with a 6-cycle credit loop. Over a window of 400,000 cycles both loops give
-1.9600 at depth 6. Depths 4 and 5 reach 1.96 as well, while depths 2 and 3 cannot (1.333 and 1.800
-with a 5-cycle loop), because their credits cover too little of the loop. Against a count of all
-free cells, the index queue changes none of the even figures and moves the random ones at depths 5
-and 6 by 0.007 at most, because a bank that takes two cells in a cycle gets only one index back a
-cycle.
+Deming-BM Design Specification). With evenly spread destinations it holds line rate, 1.9608 writes
+and reads a cycle, with a 5-cycle and with a 6-cycle credit loop, and a window of 400,000 cycles
+(``python3 model/throughput.py --window 400000``) gives the same. Depths 4 and 5 stay above 1.96
+as well, up to 0.0007 short of line rate. Depths 2 and 3 cannot reach 1.96 (1.3333 and 1.7982 with
+a 5-cycle loop), because their credits cover too little of the loop. An index queue as deep as the
+bank (``--alloc-depth 256``) leaves every figure of the table unchanged, so the six pre-allocated
+indices never hold a cell back in these cases.
 
-With the write stage depth 6 still gives 1.960 writes a cycle, and depth 5 as well, while depth 4
-falls to 1.839 because its credits no longer cover the longer loop. At depth 6 the reads come to
-1.959 and the buffer grows to 351 cells by the end of the window, against 34 without the stage.
-Writes to banks 2 and 3 wait longer behind reads (4.9 cycles on average against 2.7, and 0.7% of
-the reads are held back for a starving write), because the model's steering prefers the bank that
-is not read in the current cycle, and a far cell reaches its bank a cycle later than the others.
+With the write stage, depths 5 and 6 still take 1.9607 writes a cycle, while depth 4 falls to
+1.8396 because its credits no longer cover the longer loop. At depth 6 the reads do not keep up.
+They come to 1.9591, below 1.96, and the buffer grows to 363 cells by the end of the window, against
+32 without the stage. Over 400,000 cycles the figures are 1.9604 writes and 1.9594 reads, with 544
+cells in the buffer at the end. Writes wait longer behind reads (4.85 cycles on average against
+2.87 without the stage), and in 0.80% of cycles a read is held back for a starving write, because
+the model's steering prefers the bank that is not read in the current cycle, and a far cell reaches
+its bank a cycle later than the others. The egress FIFO makes up most of those reads, but not all.
 
-With random destinations no depth reaches 1.96, and depth 6 gives 1.891 with a 5-cycle loop and
-1.910 with a 6-cycle loop. A burst of packets for one egress port fills its home banks' buffers, 4
-to 8% of the cells spill into the other pair, and there they meet the other engine's reads. At depth
-6 about 7 to 9% of cycles lose a read to such a conflict, which an egress port at line rate cannot
-make up, and wherever the buffer fills it holds 760 to 940 cells at the end of the window. A deeper
-buffer does not help (1.907 at depth 4, 1.891 at depth 6, both with a 5-cycle loop). We state this
-as a limitation of the random workload and do not tune it away.
+With random destinations no depth reaches 1.96, and depth 6 gives 1.8880 writes a cycle with a
+5-cycle loop, 1.9093 with a 6-cycle loop and 1.9142 with the write stage. A burst of packets for one
+egress port fills its home banks' buffers, 4 to 8% of the cells spill into the other pair, and there
+they meet the other engine's reads. At depth 6 about 6.5 to 9% of cycles lose a read to such a
+conflict, which an egress port at line rate cannot make up, and wherever the buffer fills it holds
+760 to 930 cells at the end of the window. A deeper buffer does not help (1.9076 at depth 4, 1.8880
+at depth 6, both with a 5-cycle loop). We state this as a limitation of the random workload and do
+not tune it away.

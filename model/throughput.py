@@ -4,9 +4,12 @@
 import argparse
 import collections
 import random
+from fractions import Fraction
 from multiprocessing import Pool
 
-LINE_RATE = 0.98
+# 400GbE at 65-byte frames: 50 cells in 51 cycles. Kept as a fraction so that pacing
+# never drifts from line rate.
+LINE_RATE = Fraction(50, 51)
 NUM_BANKS = 4
 BANK_CELLS = 256
 STARVATION_LIMIT = 16
@@ -53,7 +56,7 @@ def run(depth, loop, pattern, cells=2, warmup=50000, window=150000, seed=1,
     rng = random.Random(seed)
 
     # ingress side
-    offered = [0.0, 0.0]
+    offered = [0, 0]
     backlog = [0, 0]
     sent = [0, 0]
     credit_arrivals = [collections.deque(), collections.deque()]
@@ -73,7 +76,7 @@ def run(depth, loop, pattern, cells=2, warmup=50000, window=150000, seed=1,
 
     # egress side, an engine entry is [bank, earliest grant cycle, link follower]
     queues = [collections.deque(), collections.deque()]
-    allowance = [0.0, 0.0]
+    allowance = [0, 0]
     engine_cells = [collections.deque(), collections.deque()]
     engine_pending = [0, 0]
     pops = collections.deque()
@@ -223,8 +226,8 @@ def run(depth, loop, pattern, cells=2, warmup=50000, window=150000, seed=1,
         # MAC: cells arrive at line rate and leave on a credit
         for port in range(2):
             offered[port] += LINE_RATE
-            if offered[port] >= 1.0:
-                offered[port] -= 1.0
+            if offered[port] >= 1:
+                offered[port] -= 1
                 backlog[port] += 1
             arrivals = credit_arrivals[port]
             while arrivals and arrivals[0] <= cycle:
@@ -303,7 +306,7 @@ def main():
     with Pool(args.jobs) as pool:
         results = pool.starmap(run, cases)
 
-    print(f"{args.cells}-cell packets, 0.98 cells/cycle per ingress port, "
+    print(f"{args.cells}-cell packets, {LINE_RATE} cells/cycle per ingress port and scheduler, "
           f"{args.alloc_depth} pre-allocated indices a bank, "
           f"window {args.window} cycles after {args.warmup}, seed {args.seed}")
     print()
@@ -312,7 +315,7 @@ def main():
     print("  ".join(f"{h:>12}" for h in header))
     for r in results:
         loop = f"{r['loop']}/{r['loop'] + 1}" if r["far_stage"] else r["loop"]
-        row = (r["pattern"], loop, r["depth"], f"{r['writes']:.3f}", f"{r['reads']:.3f}",
+        row = (r["pattern"], loop, r["depth"], f"{r['writes']:.4f}", f"{r['reads']:.4f}",
                f"{100 * r['spill']:.1f}%", f"{r['mean_wait']:.2f}", r["worst_wait"], r["fill_end"])
         print("  ".join(f"{v:>12}" for v in row))
 
