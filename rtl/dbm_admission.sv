@@ -113,26 +113,35 @@ module dbm_admission
   // Releases come from the dequeue engines and the trim unit across the floorplan. They are
   // registered here and counted one cycle later, so no long wire feeds the occupancy adders.
   logic [1:0]            rel_ll_q;
-  logic [1:0]            rel_ly_q;
   logic [1:0]            rel_in_port_q;
   logic [1:0][2:0]       rel_cls_q;
   logic                  trim_ll_q;
-  logic                  trim_ly_q;
   logic [COUNT_BITS-1:0] trim_count_q;
   logic                  trim_in_port_q;
   logic [2:0]            trim_cls_q;
+  occ_t                  ly_release_in;
+  occ_t                  ly_release;
+
+  // The lossy pool's releases are summed ahead of their register. The room update below already
+  // adds five terms, and a trim count as a sixth put one more adder level behind the late charges
+  // of the cycle's first cells.
+  always_comb begin
+    ly_release_in = occ_t'(rel_valid[0] & ~rel_lossless[0]) + occ_t'(rel_valid[1] & ~rel_lossless[1]);
+    if (trim_rel_valid & ~trim_rel_lossless) begin
+      ly_release_in = ly_release_in + occ_t'(trim_rel_count);
+    end
+    ly_release_in = ly_release_in - occ_t'(trim_rel_valid);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rel_ll_q  <= '0;
-      rel_ly_q  <= '0;
-      trim_ll_q <= 1'b0;
-      trim_ly_q <= 1'b0;
+      rel_ll_q   <= '0;
+      trim_ll_q  <= 1'b0;
+      ly_release <= '0;
     end else begin
-      rel_ll_q  <= rel_valid & rel_lossless;
-      rel_ly_q  <= rel_valid & ~rel_lossless;
-      trim_ll_q <= trim_rel_valid & trim_rel_lossless;
-      trim_ly_q <= trim_rel_valid & ~trim_rel_lossless;
+      rel_ll_q   <= rel_valid & rel_lossless;
+      trim_ll_q  <= trim_rel_valid & trim_rel_lossless;
+      ly_release <= ly_release_in;
     end
   end
 
@@ -306,7 +315,6 @@ module dbm_admission
   // Everything but the reservation of a first cell is known early, so we form all four sums
   // and let the two admit results pick one at the end of the cycle.
   occ_t [1:0] early_charge;
-  occ_t       ly_release;
   occ_t       room_base;
   occ_t       room_next_0;
   occ_t       room_next_1;
@@ -328,11 +336,6 @@ module dbm_admission
         early_charge[p] = -occ_t'(pkt_rem[p]);
       end
     end
-    ly_release = occ_t'(rel_ly_q[0]) + occ_t'(rel_ly_q[1]);
-    if (trim_ly_q) begin
-      ly_release = ly_release + occ_t'(trim_count_q);
-    end
-    ly_release = ly_release - occ_t'(trim_ll_q | trim_ly_q);
     room_base   = ly_room + ly_total_step + ly_release - early_charge[0] - early_charge[1];
     first_both  = occ_t'(first_charge[0]) + occ_t'(first_charge[1]);
     room_next_0 = room_base;
