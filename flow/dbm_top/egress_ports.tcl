@@ -5,6 +5,10 @@
 # tiled register to its pin joins that register's tile and goes to the lowest row under its pin,
 # and detailed placement spreads them from there. Moved into the tile by detailed placement
 # alone, they stacked in the tile's highest row instead.
+# With the design's padding of one site they filled the two lowest rows, and the router left
+# groups of four port buffers there without a wire (7 and 16 opens in two routes of run r57, each
+# telling of more room as the cure). They keep two sites on either side, so that they spread
+# over three rows.
 
 source [file join [file dirname [info script]] port_chain.tcl]
 
@@ -12,7 +16,7 @@ proc egress_ports_to_tiles {} {
   set block [ord::get_db_block]
   set bottom [[$block getCoreArea] yMin]
 
-  set joined 0
+  set joined {}
   foreach port [$block getBTerms] {
     if {![string match eg?_* [$port getName]]} {
       continue
@@ -28,7 +32,7 @@ proc egress_ports_to_tiles {} {
       if {[$inst getRegion] == "NULL" && [llength [[[$inst findITerm Y] getNet] getITerms]] <= 2} {
         $region addInst $inst
         $inst setLocation [expr {$pin_x - [[$inst getMaster] getWidth] / 2}] $bottom
-        incr joined
+        lappend joined $inst
       }
     }
   }
@@ -37,6 +41,7 @@ proc egress_ports_to_tiles {} {
 }
 
 set egress_ports_joined [egress_ports_to_tiles]
+set_placement_padding -instances $egress_ports_joined -left 2 -right 2
 detailed_placement
 check_placement -verbose
-utl::info FLW 942 "Egress ports: $egress_ports_joined port buffers and inverters joined their registers' tiles."
+utl::info FLW 942 "Egress ports: [llength $egress_ports_joined] port buffers and inverters joined their registers' tiles."
