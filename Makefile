@@ -59,7 +59,8 @@ FLOORPLAN_FILES = flow/common.mk flow/wire_rc.tcl flow/dont_use.tcl flow/scan.tc
 PLACE_FILES = flow/common.mk flow/scan.tcl flow/$(1)/config.mk flow/$(1)/scan_stitch.tcl \
   $(wildcard flow/$(1)/regions.tcl flow/$(1)/port_chain.tcl)
 REPAIR_FILES = flow/common.mk flow/$(1)/config.mk flow/place_repair.tcl \
-  $(wildcard flow/$(1)/place_repair.tcl flow/$(1)/egress_ports.tcl flow/$(1)/port_chain.tcl) \
+  $(wildcard flow/$(1)/place_repair.tcl flow/$(1)/egress_ports.tcl flow/$(1)/reset_buffer.tcl \
+  flow/$(1)/port_chain.tcl) \
   flow/report_timing.tcl $(REPAIR_HOOKS_$(1)) $(REPAIR_VIEWS_$(1))
 REPAIR_HOOKS_dbm_top = flow/scan_enable_tree.tcl
 CTS_HOOKS_dbm_top = flow/scan_restitch.tcl flow/scan.tcl
@@ -96,6 +97,8 @@ repair_views = $(if $(REPAIR_VIEWS_$(1)), \
 HOLD_VIEW_dbm_top = $(BUDGET_VIEW)/dbm_bank_budget_fast.lib
 hold_view = $(if $(HOLD_VIEW_$(1)), \
   MACRO_FAST_LIBS='$(patsubst %/dbm_bank_fast.lib,$(abspath $(HOLD_VIEW_$(1))),$(call orfs_variable,$(1),MACRO_FAST_LIBS))')
+# The ECO's last round times the banks' outputs against their windows at FF (tools/eco_window.tcl).
+window_view = MACRO_FAST_LIBS='$(patsubst %/dbm_bank_fast.lib,$(abspath $(WINDOW_VIEW)),$(call orfs_variable,dbm_top,MACRO_FAST_LIBS))'
 
 # the top's detailed route also mends what the router leaves
 ROUTE_HOOK_dbm_top = tools/route_finish.tcl
@@ -301,12 +304,14 @@ bank-equivalence: build/dbm_bank/equivalence/verdict.txt
 
 # ECO of the routed top
 # The last setup and hold misses are repaired on the routed database, in a flow variant of its
-# own that starts from a copy of the final stage, so the routed top stays as the flow left it. The
-# flow's final report, extraction and GDS merge then run on the repaired database.
+# own that starts from a copy of the final stage, so the routed top stays as the flow left it. A
+# last round pads the top's paths from the banks' outputs that miss the outputs' windows at FF.
+# The flow's final report, extraction and GDS merge then run on the repaired database.
 ECO_RESULTS = build/dbm_top/results/asap7/dbm_top/eco
-ECO_FILES = tools/eco.mk $(ECO_SCRIPT) $(call FINAL_FILES,dbm_top) flow/dbm_top/bank_clocks_routed.tcl \
-  flow/dbm_top/series_cleanup.tcl flow/dbm_top/hold_trim.tcl flow/buffer_rules.tcl \
-  flow/dbm_top/bank_clock_figures.tcl $(BANK_INSIDE_REPORT) $(HOLD_VIEW_dbm_top) $(REPAIR_VIEWS_dbm_top)
+ECO_FILES = tools/eco.mk $(ECO_SCRIPT) $(ECO_WINDOW_SCRIPT) $(call FINAL_FILES,dbm_top) \
+  flow/dbm_top/bank_clocks_routed.tcl flow/dbm_top/series_cleanup.tcl flow/dbm_top/hold_trim.tcl \
+  flow/buffer_rules.tcl flow/dbm_top/bank_clock_figures.tcl $(BANK_INSIDE_REPORT) $(HOLD_VIEW_dbm_top) \
+  $(REPAIR_VIEWS_dbm_top) $(WINDOW_VIEW)
 
 # The banks' clock pins are evened out again on the routed top's extracted wires, where the global
 # routes' estimate of the top's tree misled the first evening-out (runs r26 and r43): once before
@@ -341,6 +346,7 @@ build/dbm_top/def/7_eco.def: build/dbm_top/stamps/eco.sha
 	$(call bank_clocks_routed,6_eco_start,build/dbm_top/bank_clocks/before_eco,BANK_CLOCK_REMOVE=1)
 	$(call eco,dbm_top,$(call repair_views,dbm_top) $(call hold_view,dbm_top))
 	$(call bank_clocks_routed,6_1_fill,build/dbm_top/bank_clocks/after_eco,BANK_CLOCK_CAP=1)
+	$(call eco_window,dbm_top,$(call repair_views,dbm_top) $(window_view))
 	$(call orfs,dbm_top) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 	cp $(ECO_RESULTS)/6_final.def $@
 	cp build/dbm_top/reports/asap7/dbm_top/eco/6_final_timing.rpt build/dbm_top/eco_timing.rpt

@@ -39,12 +39,19 @@ budget_view = printf 'clock %s 0 $(BUDGET_VIEW_CLOCK_SLEW_$(1)) $(BUDGET_VIEW_CL
     build/dbm_bank/abstract/dbm_bank_$(1).lib $(BUDGET_VIEW)/dbm_bank_budget_$(1).lib \
     $(foreach pattern,$(BUDGET_VIEW_KEPT) $(BUDGET_VIEW_KEPT_$(1)),'$(pattern)')
 
-$(BUDGET_VIEW_LIBS) &: $(ABSTRACT) build/dbm_bank/def/6_final.def \
+# The window view is the fast view with every output held to its window as well, for the ECO's
+# last round, which pads only the paths that miss the window.
+WINDOW_VIEW = $(BUDGET_VIEW)/dbm_bank_window_fast.lib
+
+$(BUDGET_VIEW_LIBS) $(WINDOW_VIEW) &: $(ABSTRACT) build/dbm_bank/def/6_final.def \
   signoff/dbm_bank.toml signoff/dbm_bank.limits.toml constraints/dbm_bank_func.sdc constraints/dbm_common.sdc \
   flow/budget_view.mk flow/budget_view.py flow/budgets.py flow/budgets.tcl
 	@rm -rf $(BUDGET_VIEW) && mkdir -p $(BUDGET_VIEW)
 	@$(call budget_view,slow,SLOW_LIB_FILES)
 	@$(call budget_view,fast,FAST_LIB_FILES)
+	@HOLD_MARGIN=$(BUDGET_VIEW_HOLD_MARGIN_fast) python3 flow/budget_view.py signoff/dbm_bank.toml constraints/dbm_common.sdc \
+	  $(BUDGET_VIEW)/bank_fast.txt build/dbm_bank/abstract/dbm_bank_fast.lib $(WINDOW_VIEW) \
+	  $(foreach pattern,$(BUDGET_VIEW_KEPT),'$(pattern)')
 
 bank-budget-view: $(BUDGET_VIEW_LIBS)
 .PHONY: bank-budget-view
