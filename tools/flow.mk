@@ -7,8 +7,9 @@ PLACE_ROUTE := $(shell command -v laypnr)
 EQUIVALENCE := eqcheck
 VIEWER      := openroad
 
-# 4 threads a run, at most two runs side by side
-THREADS ?= 4
+# Threads a run. The layouts repeat exactly at one thread count, and the releases from 1.4 on are
+# built at 8.
+THREADS ?= 8
 
 # The flow's hold repair keeps no margin beyond its own at ends that meet hold (hold_repair.tcl).
 HOLD_REPAIR_TCL = tools/hold_repair.tcl
