@@ -889,8 +889,10 @@ queued indices. With four a bank, the two ports could hold only 16 credits betwe
 24 at depth 6.
 
 We set the depth to 6. The table gives the bank's first synthesis at each depth (SS, before scan
-and repair buffers), the closed-loop throughput model with evenly spread destinations, and the
-testbench's workload run under the sign-off command.
+and repair buffers), the closed-loop throughput model with evenly spread destinations and its
+5-cycle loop (``make throughput``), and the testbench's workload run (seed 1, in the simulator
+with ``make bench-seeds``). Both pace the MACs and schedulers at line rate, 50 cells in 51 cycles
+a port, so a design that keeps up shows 1.9608 writes and reads a cycle.
 
 .. list-table::
    :header-rows: 1
@@ -899,58 +901,62 @@ testbench's workload run under the sign-off command.
      - Cells
      - Flops
      - Cell area (um2)
-     - Model (writes a cycle)
-     - Workload run (writes a cycle)
+     - Model, writes / reads a cycle
+     - Workload run, writes / reads a cycle
    * - 2
      - 7,703
      - 2,627
      - 1,140
-     - 1.333
+     - 1.3333 / 1.3333
      -
    * - 3
      - 9,329
      - 3,159
      - 1,392
-     - 1.800
+     - 1.7982 / 1.7982
      -
    * - 4
      - 11,123
      - 3,691
      - 1,692
-     - 1.960
-     - 1.882
+     - 1.9608 / 1.9605
+     - 1.8615 / 1.8605
    * - 5
      - 12,264
      - 4,223
      - 1,928
-     - 1.960
+     - 1.9608 / 1.9608
      -
    * - 6
      - 13,489
      - 4,755
      - 2,192
-     - 1.960
-     - 1.960
+     - 1.9608 / 1.9608
+     - 1.9610 / 1.9580
 
-No depth comes near the 23,000-cell estimate, and depth 6 comes nearest. The model reaches 1.96 from
-depth 4 on, but the workload run at depth 4 gave only 1.882, because under load the banks are busy
-with reads, the write buffers drain late and 8 credits a port do not cover the wait. Its MACs waited
-for a credit in 118 of 2,000 cycles a port. At depth 6 they never wait, they hold 4.0 and 3.5 of
-their 12 credits on average, and the run shows 1.960 writes and 1.958 reads a cycle.
+No depth comes near the 23,000-cell estimate, and depth 6 comes nearest. The model keeps up from
+depth 4 on, but the workload run at depth 4 gives only 1.8615 writes and 1.8605 reads, because
+under load the banks are busy with reads, the write buffers drain late and 8 credits a port do not
+cover the wait. Its MACs wait for a credit in 139 and 138 of 2,000 cycles. At depth 6 they never
+wait, they hold 3.98 and 3.44 of their 12 credits on average, and the run shows 1.9610 writes and
+1.9580 reads a cycle, with the buffer at 45 cells when the window opens and 51 when it closes. The
+figures are the same with seeds 1 to 9.
 
 Our 5-cycle credit loop ends with the capture that fills the freed entry. The throughput model
 counts on to the entry's next SRAM write and calls the same loop 6 cycles. Both of its loop lengths
-give 1.960 at depth 6 (Deming-BM Protocol Models, section Throughput model). The write stage makes
-the loop through banks 2 and 3 one cycle longer, 7 in the model's count, and depth 6 still gives
-1.960 writes a cycle with evenly spread destinations and 1.912 with random ones.
+give 1.9608 writes and reads at depth 6 (Deming-BM Protocol Models, section Throughput model). The
+write stage makes the loop through banks 2 and 3 one cycle longer, 7 in the model's count, and
+depth 6 then gives 1.9607 writes and 1.9591 reads a cycle with evenly spread destinations, so the
+model's buffer grows slowly, and 1.9142 writes and 1.9149 reads with random ones.
 
-With random destinations no depth reaches 1.96. The model gives 1.891 writes a cycle at depth 6
-(1.910 with its 6-cycle loop). The testbench's random run still writes 1.960 a cycle over its
-window but reads only 1.894, and the buffer grows from 105 to 237 cells meanwhile, so the writes
-would fall once the buffer fills. The reads move by about 0.01 with the seed of the run (1.894 to
-1.919 over nine seeds, 1.906 on average). Cells that spill into the other bank pair meet the other engine's
-reads, and an egress port at line rate cannot make up the read slots it loses. We state this as a
-limitation of the block and do not tune it away.
+With random destinations no depth keeps up. The model gives 1.8880 writes and 1.8882 reads a cycle
+at depth 6 (1.9093 and 1.9094 with its 6-cycle loop). The testbench's random run still writes
+1.9615 a cycle over its window (seed 1) but reads only 1.9130, and the buffer grows by about 100
+cells meanwhile, so the writes would fall once the buffer fills. Over seeds 1 to 9 the writes lie
+between 1.9600 and 1.9625 and the reads between 1.8965 and 1.9140, 1.9087 on average. Cells that
+spill into the other bank pair meet the other engine's reads, and an egress port at line rate
+cannot make up the read slots it loses. We state this as a limitation of the block and do not tune
+it away.
 
 
 Planned size against the layouts
@@ -1082,7 +1088,7 @@ Targets
    * - static IR drop
      - 3% per rail (1.0% bank, 2.0% top)
    * - writes per cycle, sustained workload
-     - at least 1.96
+     - at least 1.96, with reads at most 0.005 a cycle behind
    * - dequeue to first cell, without bank conflict
      - at most 8 cycles
 
@@ -1102,7 +1108,7 @@ The top testbench is self-checking and follows the Interface Specification, inde
 RTL. A scoreboard checks every cell's data against what went in, every packet's cell count and the
 order within each flow, so a read that met a pending write would show as wrong data. The bench also
 checks the dequeue latency, and the banks assert that no cell is read or freed while it waits in a
-write buffer. All eleven runs pass under the sign-off command at depth 6.
+write buffer. All twelve runs pass under the sign-off command at depth 6.
 
 .. list-table::
    :header-rows: 1
@@ -1111,11 +1117,12 @@ write buffer. All eleven runs pass under the sign-off command at depth 6.
    * - Run
      - What it does
    * - workload
-     - 65-byte packets at 0.98 cells a cycle on both ingress ports, each port cycling over both
-       egress ports and all classes, schedulers at line rate. It first measures the credit return
-       of a lone cell (``FIGURE credit_return_cycles``), then prints ``FIGURE writes_per_cycle`` and
-       ``FIGURE reads_per_cycle`` from a 2,000-cycle window after 600 cycles of fill, and gives the
-       window's times for the power activity.
+     - 65-byte packets at line rate (50 cells in 51 cycles) on both ingress ports, each port
+       cycling over both egress ports and all classes, with other values on later cells in the
+       fields read from the first cell, and schedulers at line rate. It first measures the credit
+       return of a lone cell (``FIGURE credit_return_cycles``), then prints ``FIGURE
+       writes_per_cycle`` and ``FIGURE reads_per_cycle`` to four decimals from a 2,000-cycle window
+       after 600 cycles of fill, and gives the window's times for the power activity.
    * - random
      - the same with random destinations and classes, printing its own figures
    * - mixed
@@ -1144,11 +1151,17 @@ write buffer. All eleven runs pass under the sign-off command at depth 6.
        cycle after it, with traffic untouched
    * - regs
      - register reset values, reads and writes, ERROR responses, pipelined AHB transfers
+   * - clear
+     - writes that clear DROP_COUNT, NOCREDIT_COUNT and TRIM_COUNT while drops, cells without a
+       credit and trims stream in, with each count checked against the events after its clear,
+       clears in the cycle of an event, during a core reset and in the first cycle after each
+       reset, read-only registers refusing writes, and ID
 
 Each unit of the top and the bank also has a unit testbench in tb/unit (bank, ingress, queue
-manager, read side, registers, trim) that checks it against its own model. All pass at depth 6.
+manager, read side, registers, trim) that checks it against its own model, and ``make unit-tests``
+runs them all. All pass at depth 6.
 
-The bank is signed off where it stands, as bank 0 of the top testbench with all eleven runs, and its
+The bank is signed off where it stands, as bank 0 of the top testbench with all twelve runs, and its
 power comes from the workload run alone. The bank's unit testbench runs beside them as an extra
 bench for coverage and mutants, which the sign-off command counts outside a release only.
 
