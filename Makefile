@@ -14,6 +14,10 @@ include tools/equivalence.mk
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
 
 .DEFAULT_GOAL := place
+
+# The top's bench as the sign-off and the seed runs take it (rule below), named ahead of the
+# includes whose rules depend on it.
+BENCH_SOURCE = build/bench/dbm_tb.sv
 .SECONDEXPANSION:
 
 include model/model.mk
@@ -141,8 +145,6 @@ define update_stamp
 endef
 
 # The top's bench is the locked bench with its clear run added by a patch, applied to a copy.
-BENCH_SOURCE = build/bench/dbm_tb.sv
-
 build/bench/stamps/source.sha: tb/dbm_tb.sv tb/dbm_tb_clear.patch FORCE
 	$(update_stamp)
 
