@@ -93,11 +93,11 @@ assertions-fault: $(ASSERTION_CLEAN_RESULTS) $(ASSERTION_FAULT_RESULTS)
 	fi
 	@echo "assertions-fault: every fault was caught by its assertion"
 
-# Unit benches of the top's units and of the bank
-# One simulation a run, each on one thread. Ingress runs are its phases, the bank's are the
-# runs that its sign-off bench takes, and the other benches have one run. A run name is
-# UNIT.TEST.SEED, and a run passes when the simulator ends cleanly and the bench's last word is
-# BENCH PASS. UNIT_RTL_DIR takes a copy of rtl/ in its place.
+# Unit benches of the top's units, of the bank and of the whole top
+# One simulation a run, each on one thread. Ingress runs are its phases, the bank's and the
+# top's are the runs that their sign-off benches take, and the other benches have one run. A run
+# name is UNIT.TEST.SEED, and a run passes when the simulator ends cleanly and the bench's last
+# word is BENCH PASS. UNIT_RTL_DIR takes a copy of rtl/ in its place.
 .PHONY: unit-tests
 
 UNIT_DIR ?= build/unit
@@ -105,18 +105,21 @@ UNIT_RTL_DIR ?= rtl
 UNIT_RTL = $(patsubst rtl/%,$(UNIT_RTL_DIR)/%,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
 UNIT_INGRESS_TESTS = mixed throughput admission loop full nocredit idle reset fields trim
 UNIT_RUNS = $(foreach test,$(UNIT_INGRESS_TESTS),ingress.$(test).1) qmgr.all.1 read.all.1 regs.all.1 trim.all.1 \
-  bank.random.1 bank.exhaust.2 bank.links.3 bank.starve.4 bank.rewrite.5
+  bank.random.1 bank.exhaust.2 bank.links.3 bank.starve.4 bank.rewrite.5 \
+  top.steer.1 top.trim_pool.1 top.refill.1
 UNIT_RESULTS = $(foreach run,$(UNIT_RUNS),$(UNIT_DIR)/$(run).result)
 
 unit_field = $(word $(2),$(subst ., ,$(1)))
 
 # The units use no library cell but the clock gate, whose model is in SIM_MODELS, so the kit's
-# cell models are left out.
+# cell models are left out. The top's bench also checks the bank write buses through
+# hierarchical names, which the sign-off command's flattened netlist does not have.
 $(UNIT_DIR)/%.result: THREADS = 1
 $(UNIT_DIR)/%.result: SIM_CELL_MODELS =
+$(UNIT_DIR)/top.%.result: UNIT_DEFINES = WRITE_BUS_PROBES
 $(UNIT_DIR)/%.result: FORCE
 	@mkdir -p $(@D)
-	@if $(call simulate,dbm_$(call unit_field,$*,1)_tb,,$(SIM_MODELS) $(UNIT_RTL) tb/unit/dbm_$(call unit_field,$*,1)_tb.sv,+test=$(call unit_field,$*,2) +seed=$(call unit_field,$*,3),$(@D)/$*.log) \
+	@if $(call simulate,dbm_$(call unit_field,$*,1)_tb,$(UNIT_DEFINES),$(SIM_MODELS) $(UNIT_RTL) tb/unit/dbm_$(call unit_field,$*,1)_tb.sv,+test=$(call unit_field,$*,2) +seed=$(call unit_field,$*,3),$(@D)/$*.log) \
 	  && tail -n 1 $(@D)/$*.log | grep -q '^BENCH PASS'; then \
 	  echo "PASS  $*"; \
 	else \
