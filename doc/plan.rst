@@ -963,8 +963,8 @@ Planned size against the layouts
 --------------------------------
 
 Our plan counted about 107,000 cells as placed, 23,000 a bank and 15,000 at the top. The routed
-layouts hold 4 x 19,701 + 66,781 = 145,585 standard cells without taps and fill (``make
-cell-census`` on the layouts of the release run, r53). The table splits them by kind.
+layouts hold 4 x 19,701 + 65,946 = 144,750 standard cells without taps and fill (``make
+cell-census`` on the layouts of the release run r58). The table splits them by kind.
 
 .. list-table::
    :header-rows: 1
@@ -977,58 +977,58 @@ cell-census`` on the layouts of the release run, r53). The table splits them by 
    * - logic from synthesis
      - 8,905
      - 927.6
-     - 28,228
-     - 2,831.3
+     - 28,073
+     - 2,865.8
    * - logic rebuilt by timing repair
      - 447
      - 49.1
-     - 844
-     - 91.0
+     - 773
+     - 85.4
    * - flops
      - 4,771
      - 1,739.0
-     - 12,141
-     - 4,425.9
+     - 12,157
+     - 4,431.7
    * - clock gates and their copies by region
      - 32
      - 8.4
-     - 410
-     - 107.6
+     - 373
+     - 97.9
    * - clock buffers
      - 272
      - 50.1
-     - 1,258
-     - 232.2
+     - 1,049
+     - 208.3
    * - scan-enable buffers
      - 275
      - 21.9
-     - 1,235
-     - 198.9
+     - 1,215
+     - 196.2
    * - port buffers
      - 1,711
      - 137.7
-     - 2,273
-     - 167.3
+     - 2,288
+     - 168.6
    * - setup repair buffers
      - 600
      - 53.5
-     - 8,727
-     - 757.7
+     - 8,895
+     - 788.3
    * - slew, load and long-wire repeaters
      - 6
      - 0.5
-     - 7,979
-     - 658.9
+     - 7,106
+     - 591.1
    * - hold buffers
      - 2,682
      - 200.4
-     - 3,686
-     - 307.7
+     - 4,017
+     - 342.9
    * - all
      - 19,701
      - 3,188.1
-     - 66,781
-     - 9,778.5
+     - 65,946
+     - 9,776.1
    * - taps and end caps (apart)
      - 2,523
      - 73.6
@@ -1040,14 +1040,15 @@ estimate took more logic per flop than the design needs. Layout adds about 5,700
 nearly every one of its 1,731 pins, 2,682 hold buffers, and the clock, scan-enable and repair
 buffers. Its hold buffers doubled when the barred slow sizes left the repair (run r25).
 
-The top comes to 4.5 times its estimate. Its logic and flops are 41,200, 2.7 times the estimate,
-because it holds 12,141 flops where we counted the head cache's 2,000 and little else: the queues'
+The top comes to 4.4 times its estimate. Its logic and flops are 41,000, 2.7 times the estimate,
+because it holds 12,157 flops where we counted the head cache's 2,000 and little else: the queues'
 slots, the ingress trackers, the write stage of 1,100 flops for the far banks and the egress
-registers are all at the top. Layout then adds 25,600 cells. Most of them serve the top-level
-wires: 8,727 setup buffers and 7,979 repeaters carry the 512-bit buses over up to 600 um and round
-the notch. The 3,686 hold buffers pad the ingress inputs above all (2,769 of them in run r52's
-build B5, whose top r53 repeats), because the ingress registers are clocked about 15 ps after the
-mean that the inputs count from. The scan-enable tree takes 1,235.
+registers are all at the top. Layout then adds 24,900 cells. Most of them serve the top-level
+wires: 8,895 setup buffers and 7,106 repeaters carry the 512-bit buses over up to 600 um and round
+the notch. The 4,017 hold buffers pad the ingress inputs above all (2,769 of 3,686 in run r52's
+build B5, whose top release 1.2 repeats), because the ingress registers are clocked about 15 ps
+after the mean that the inputs count from, and 237 of them pad the paths from the banks' outputs
+to their windows (run r57). The scan-enable tree takes 1,215.
 
 Release 1.1 held 79,798 cells at the top. Three causes were found (run r52). The global routes'
 estimate read setup up to 87 ps worse than extraction, and the setup round there added about
@@ -1056,7 +1057,7 @@ setup. The scan chains were stitched by place before the tree, and 9,405 hops we
 buffer's flops to another's, each needing hold padding; they are now ordered by leaf behind the
 tree, with 1,094 such hops. The ECO padded hold at ends that met its margin narrowly; it now pads
 only misses, after taking out the hold buffers that extracted slack spares. Cells that serve no
-function were looked for, and in r53 no cell drives nothing, no buffer stands in series with
+function were looked for, and in r58 no cell drives nothing, no buffer stands in series with
 another and no hold chain opens beside another. We neither pad the design nor cut its function to
 reach the planned figure, so the planned size of this block is the table above.
 

@@ -539,6 +539,26 @@ standard-cell area without taps. A dash means the stage or figure was not reache
      - -
      - 0 (drc passes)
      - --release: 30 of 31 checks pass, record fails on r55's power figure (126.47 mW without the banks, measured 309.69 mW), renewed; frozen: 256 added, 6 removed, 0 moved, 521 nets; every project check passes; 67,031 cells, 9,802.4 um2, 57.75 mW
+   * - r57
+     - top, 6
+     - the two mends and revision 2 laid out afresh: eight builds, route, admission, budgets and the reset's port buffer
+     - 1ee17b5 to cd41636
+     - +10.5 (ECO of cd41636)
+     - 0
+     - +4.6 against the banks' windows, +12.1
+     - -
+     - 0 (router)
+     - first route 7 opens, admission -92.7 ps behind the tree, budgets 2 of 88 broken, port_buffers failed on rst_n; last build: slack and electrical pass (+17.0 / +9.6 ps), budgets 88 of 88
+   * - r58
+     - bank and top, 6
+     - release 1.4, make signoff from a clean clone
+     - b8a1460
+     - +17.0 (sign-off), flat +10.5
+     - 0
+     - +9.6 (sign-off), flat +5.1
+     - -
+     - 0 (drc passes)
+     - both SIGNOFF PASS, every project check passes; budgets 88 of 88 (10.0 ps); 65,946 cells, 9,776.1 um2, own power 58.02 mW against 58 mW
 
 Each run that decided something has a record in this folder, in the file whose name begins with the
 run's id (r14 to r16 share one, r24 is described in the record of r23, r27 in that of r25, and the
