@@ -9,13 +9,13 @@ it a few things that the ports alone cannot enforce, and they are collected here
 rule is in the Deming-BM Interface Specification.
 
 Figures that come from the layout (slack, insertion, IR drop, slew) are those of the release run
-r53, its routed bank and its routed top after the ECO, and they carry their run. Release 1.3 hands
-over revision 2 of the top (run r56), a functional ECO on that top that changes 256 cells and the
-register map (Interface Specification, Revisions). On it the flat slacks in mode ``func``, the
-clock insertion and skew, the budgets, the scan chains and the reset behaviour are those of r53 to
-0.1 ps, the static drop is VDD 1.81% and VSS 1.77% as before, flat setup in mode ``shift`` keeps 81.7 ps
-instead of 148.6 ps, and the Liberty models are those of Model accuracy. Where a figure still names
-an earlier run, it was measured there and has not been measured again on the layouts of r53.
+r58 of release 1.4, its routed bank and its routed top, and they carry their run. Release 1.4 hands
+over revision 2 of the top, whose counters clear on a write (Interface Specification, Revisions),
+with two faults mended, so that the later cells of a packet are steered by the ``dst`` of its first
+cell and a trimmed packet releases the pool it was charged to. The top is laid out afresh from
+that RTL rather than changed by a functional ECO, and the bank is unchanged from release 1.2, with
+the same figures. Where a figure still names an earlier run, it was measured there and has not been
+measured again on the layouts of r58.
 
 
 What the chip must provide
@@ -140,52 +140,53 @@ with this insertion.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - ``clk``, flat over the top and the four banks (run r53)
+   * - ``clk``, flat over the top and the four banks (run r58)
      - SS
      - FF
      - Limit
-   * - insertion, 31,220 flop and SRAM clock pins
-     - 449.6 to 514.2 ps
-     - 270.0 to 311.9 ps
+   * - insertion, 31,236 flop and SRAM clock pins
+     - 456.1 to 513.3 ps
+     - 279.4 to 331.3 ps
      - 595 ps
    * - skew
-     - 64.7 ps
-     - 42.0 ps
+     - 57.2 ps
+     - 51.9 ps
      - 100 ps
-   * - the top's own 12,092 pins
-     - 449.6 to 501.7 ps
-     - 280.6 to 311.9 ps
+   * - the top's own 12,108 pins
+     - 456.1 to 510.2 ps
+     - 293.7 to 331.3 ps
      -
    * - each bank's 4,782 pins, spread
      - 48.1 ps
      - 30.6 ps
      -
    * - earliest pin of bank 0, 1, 2 and 3
-     - 464.3, 466.1, 449.9 and 450.3 ps
-     - 280.8, 276.7, 270.5 and 270.0 ps
+     - 460.6, 465.1, 458.0 and 456.1 ps
+     - 288.3, 290.0, 280.0 and 279.4 ps
      -
    * - reference arrival of the port budgets, early and late
-     - 434.7 and 497.1 ps
-     - 267.9 and 303.6 ps
+     - 418.3 and 478.3 ps
+     - 277.3 and 314.5 ps
      -
-   * - clock tree path of the top's Liberty model, early and late (0 to 305 ps slew at the pin)
-     - 390 to 417 and 459 to 487 ps
+   * - clock tree path of the top's Liberty model, early and late (0 to 315 ps slew at the pin)
+     - 405 to 436 and 468 to 498 ps
      -
      -
 
-Each bank spreads its own pins over 48.1 ps at SS, and the top's own pins span 52.1 ps. The top
+Each bank spreads its own pins over 48.1 ps at SS, and the top's own pins span 54.1 ps. The top
 evens out the four bank clock pins twice. On its global routes (``flow/dbm_top/bank_clocks.tcl``) a
 bank reached more than 8 ps before the latest gets clock buffers in front of its pin. On the routed
 top (``flow/dbm_top/bank_clocks_routed.tcl``), once before the ECO and once after it, each pin is
 aimed at the middle of the top's registers less the middle of the bank's own latency, which comes
-from the bank's final report, and a bank is delayed only as far as its paths' slack allows. In r53
-the router had left the four pins 19.7 ps apart and the step brought them within 16.5 ps. The latest sink is 80.8 ps inside the 595 ps, and flat timing includes the skew and passes (Port
+from the bank's final report, and a bank is delayed only as far as its paths' slack allows. In r58
+the router had left the four pins 15.6 ps apart and the step brought them within 11.1 ps. The
+latest sink is 81.7 ps inside the 595 ps, and flat timing includes the skew and passes (Port
 budgets).
 
 The chip's tree ends at the single ``clk`` pin, so it cannot add to the skew among the block's own
-sinks, and the 64.7 ps stays as it is wherever the block is placed. The figures above take the pin
+sinks, and the 57.2 ps stays as it is wherever the block is placed. The figures above take the pin
 driven by a ``BUFx4_ASAP7_75t_R``, as the constraints set it. A slower edge at the pin delays every
-sink by about the same amount, up to 30 ps more at 305 ps of slew (the model's clock tree path), so
+sink by about the same amount, up to 30 ps more at 315 ps of slew (the model's clock tree path), so
 it leaves the skew much as it is and keeps the latest pin inside 595 ps. The chip's tree also adds
 its own delay up to the pin, which the 595 ps does not count, and any offset that it leaves between
 a chip register on a port path and the block's reference arrival. That offset comes out of the clock
@@ -196,12 +197,12 @@ arrival above, not from the ``clk`` pin. A chip register that talks to a port mu
 clocked about that much after the ``clk`` pin, which is what a tree that balances the block's
 Liberty clock tree path to the chip's other sinks gives. Any skew left between that register and
 the block's reference comes out of the clock uncertainty, and beyond it out of the budget. The
-reference arrival of ``hclk`` is 109.6 and 124.3 ps at SS, early and late (run r53).
+reference arrival of ``hclk`` is 98.0 and 111.9 ps at SS, early and late (run r58).
 
 The reference arrival is that of one register, the one that the constraints find nearest the mean
-as they are read, before the parasitics. In r53 that is a register of bank 1
-(``u_bank1/g_quarter[2].u_quarter.read_q[0]``) at SS and one of bank 0
-(``u_bank0/u_alloc.bitmap_q[144]``) at FF for ``clk``, and ``u_regs.u_slave.ahb_hrdata[12]`` at
+as they are read, before the parasitics. In r58 that is a register of the top
+(``u_ingress.u_track0.g_slot[8].first_q[24]``) at SS and one of bank 1
+(``u_bank1/u_alloc.bitmap_q[0]``) at FF for ``clk``, and ``u_regs.u_slave.ahb_hrdata[0]`` at
 both corners for ``hclk``. Because the banks hold more than
 half of the registers, the reference can be a bank register, and it then moves with the banks'
 clock pins against the top's own registers (run r50). Flat timing counts every port path from
@@ -294,9 +295,9 @@ and every output into 2 fF, as the sign-off configuration of the top sets them.
      - reset synchronizers
 
 In mode ``shift`` every port keeps 2.0 ns each way on its clock. Flat timing with the extracted
-parasitics of both levels (run r53) has +12.3 ps of setup at SS and +5.1 ps of hold at FF in mode
-``func``, and +148.6 ps and +5.1 ps in ``shift``. The link loop between the issue registers and the
-banks keeps +255.6 ps of setup on the read command and +17.4 ps on the link back at SS.
+parasitics of both levels (run r58) has +10.5 ps of setup at SS and +5.1 ps of hold at FF in mode
+``func``, and +122.5 ps and +5.1 ps in ``shift``. The link loop between the issue registers and the
+banks keeps +281.3 ps of setup on the read command and +20.5 ps on the link back at SS.
 
 Bank port budgets
 -----------------
@@ -305,8 +306,8 @@ The bank partition carries one set of port budgets, which must hold in all four 
 windows stand in the bank's sign-off configuration, and the Deming-BM Design Specification,
 Bank port budgets, derives them). ``make budgets`` times the top at each bank, once with the
 bank's Liberty view and once flat, and sets what the top takes on each side of the bank's pins
-against those windows. On the layouts of release r53 every one of its 88 rows holds. The table
-gives the least margin of each group over the four banks, from either way of timing it.
+against those windows. On the layouts of the release run r58 every one of its 88 rows holds. The
+table gives the least margin of each group over the four banks, from either way of timing it.
 
 .. list-table::
    :header-rows: 1
@@ -320,58 +321,58 @@ gives the least margin of each group over the four banks, from either way of tim
    * - write buses (``wr0_*``, ``wr1_*`` data, index and tag), in
      - 0.025 to 0.645
      - setup, SS / hold, FF
-     - 17.4 / 13.1
-     - bank 3 / bank 2
+     - 10.0 / 11.2
+     - bank 1 / bank 0
    * - link writes (``lk0_*``, ``lk1_*`` index, link and tag), in
      - 0.025 to 0.63
      - setup / hold
-     - 21.0 / 27.4
-     - bank 0 / bank 0
+     - 13.4 / 47.1
+     - bank 0 / bank 1
    * - write enables, in
      - 0.025 to 0.42
      - setup / hold
-     - 36.9 / 37.6
+     - 15.0 / 60.8
      - bank 0 / bank 2
    * - link-write enables, in
      - 0.025 to 0.45
      - setup / hold
-     - 30.2 / 69.3
-     - bank 3 / bank 2
+     - 111.9 / 41.9
+     - bank 1 / bank 1
    * - read commands, in
      - 0 to 0.35
      - setup / hold
-     - 14.2 / 30.1
-     - bank 0 / bank 3
+     - 25.2 / 34.9
+     - bank 3 / bank 3
    * - reset and trim codepoint, in
      - 0.025 to 0.30
      - setup / hold
-     - 96.7 / 12.9
-     - bank 1 / bank 2
+     - 76.1 / 17.0
+     - bank 2 / bank 0
    * - returned link (``rd_link*``), out
      - 0 to 0.65
      - setup / hold
-     - 23.2 / 27.0
-     - bank 0 / bank 2
+     - 23.7 / 43.1
+     - bank 3 / bank 2
    * - read data (``rd_data*``), out
      - 0 to 0.655
      - setup / hold
-     - 29.6 / 6.9
-     - bank 3 / bank 2
+     - 31.0 / 15.0
+     - bank 3 / bank 1
    * - status (``wr_done*``, ``wb_free*``, ``rd_block``, ``lk_done*``, ``alloc_*``), out
      - -0.01 to 0.63
      - setup / hold
-     - 24.5 / 10.6
+     - 29.9 / 15.7
      - bank 0 / bank 2
    * - scan (``scan_in*``), in, mode ``func``
      - 0 to 0.60
      - setup / hold
-     - 78.8 / 5.4
+     - 66.2 / 23.1
      - bank 1 / bank 0
    * - scan (``scan_out*``), out, mode ``func``
      - 0 to 0.60
      - setup / hold
-     - 77.7 / 29.6
-     - bank 3 / bank 3
+     - 81.8 / 25.7
+     - bank 0 / bank 3
 
 The top's repair stages and its ECO time the banks through budget views, whose port arcs stand for
 the windows, so the top shortens its side of each crossing to the window. A top built with the
@@ -487,10 +488,10 @@ Test
 chains shift whatever the reset pins do. Each bank holds 8 chain segments of 596 or 597 flops, and
 the top's 8 ``clk`` chains run through its own flops and the four banks in turn. Every scan flop is
 ``SDFH``, whose output is inverted, so a chain gives its pattern back inverted or not, as listed.
-The lengths below come from the scan shift run on the final netlists of run r53 (``make
-scan-shift`` in that run), which traces every chain and then shifts a pattern through it. They are
-the same as in release r51: behind the clock tree the top orders each chain's flops by leaf buffer
-(Deming-BM Design Specification, Clock structure) but keeps its flops, start and end.
+The lengths below come from the scan shift run on the final netlists of run r58 (``make
+scan-shift`` in that run), which traces every chain and then shifts a pattern through it. Behind
+the clock tree the top orders each chain's flops by leaf buffer (Deming-BM Design Specification,
+Clock structure) but keeps its flops, start and end.
 
 .. list-table::
    :header-rows: 1
@@ -503,22 +504,22 @@ the same as in release r51: behind the clock tree the top orders each chain's fl
    * - 0, 1, 4, 6
      - ``scan_in[n]`` to ``scan_out[n]``
      - ``clk``
-     - 3,891 each
+     - 3,893 each
      - inverted
    * - 2, 5
      - ``scan_in[n]`` to ``scan_out[n]``
      - ``clk``
-     - 3,895 each
+     - 3,897 each
      - inverted
    * - 3
      - ``scan_in[3]`` to ``scan_out[3]``
      - ``clk``
-     - 3,892
+     - 3,894
      - not inverted
    * - 7
      - ``scan_in[7]`` to ``scan_out[7]``
      - ``clk``
-     - 3,896
+     - 3,898
      - not inverted
    * - 8
      - ``scan_in[8]`` to ``scan_out[8]``
@@ -527,13 +528,13 @@ the same as in release r51: behind the clock tree the top orders each chain's fl
      - inverted
 
 ``scan_en`` enters on the north edge and reaches every scan flop and clock gate of the top and the
-``scan_en`` pin of each bank, which buffers its own, 12,360 loads in all. It does so through a
-planned tree of 1,235 buffers (run r53), which ``flow/scan_enable_tree.tcl`` builds after detailed
+``scan_en`` pin of each bank, which buffers its own, 12,376 loads in all. It does so through a
+planned tree of 1,215 buffers (run r58), which ``flow/scan_enable_tree.tcl`` builds after detailed
 placement and holds against later repair. The tree splits the loads north and south of the middle
 of the banks' row, then in halves down to leaves of at most 24 loads within 40 um, and a load more
 than 60 um from its driver gets a repeater half way. The top's sign-off electrical check, slew
 included, passes at SS, TT and FF in both modes on this layout, and the worst scan-enable pin sees
-139.5 ps of slew at SS after the ECO (release run r53). Every clock gate takes its scan enable
+114.6 ps of slew at SS after the ECO (release run r58). Every clock gate takes its scan enable
 from its nearest leaf after the clock tree step (run r49).
 Both modes hold ``scan_en`` and ``test_mode`` constant, so the tester must set them before the first
 shift edge and keep them for the whole shift.
@@ -565,12 +566,12 @@ block shares it out between its two levels, counted from the bumps.
    * - bumps to bank pins and top cells
      - 2.0%
      - 14 mV
-     - VDD 1.81%, VSS 1.77% (sign-off, release run r53), with the bank grids that add M7
+     - VDD 1.79%, VSS 1.78% (sign-off, release run r58), with the bank grids that add M7
        straps beside each bank's middle
    * - inside each bank
      - 1.0%
      - 7 mV
-     - VDD 0.745%, VSS 0.728% (sign-off, release run r53)
+     - VDD 0.745%, VSS 0.728% (sign-off, release run r58)
 
 .. list-table::
    :header-rows: 1
@@ -592,14 +593,14 @@ block shares it out between its two levels, counted from the bumps.
      - 8
      - 16 mW
 
-The SRAM macros alone draw 86 mW. Each bank draws 45.8 mW in all in its own sign-off run (r53), with
-the sustained workload's activity, and the top with its four banks 309.7 mW (release 1.1: 315.5
-mW). The top's own cells draw 57.7 mW of it (release 1.1: 63.5 mW). The sign-off command runs
+The SRAM macros alone draw 86 mW. Each bank draws 45.8 mW in all in its own sign-off run (r58), with
+the sustained workload's activity, and the top with its four banks 310.0 mW (release 1.1: 315.5
+mW). The top's own cells draw 58.0 mW of it (release 1.1: 63.5 mW). The sign-off command runs
 power and static IR on the top in every sign-off run, with each net's activity from the workload.
-In the release run r53 both rails keep within the top's 2.0%: VDD 1.81% and VSS 1.77%.
+In the release run r58 both rails keep within the top's 2.0%: VDD 1.79% and VSS 1.78%.
 
 The top's own power by kind of cell, from the sign-off command's report of each cell (``make
-power-split``, run r53):
+power-split``, run r58):
 
 .. list-table::
    :header-rows: 1
@@ -608,39 +609,39 @@ power-split``, run r53):
      - Cells
      - mW
    * - flops
-     - 12,141
-     - 16.78
+     - 12,157
+     - 17.05
    * - setup repair buffers
-     - 8,727
-     - 12.19
+     - 8,895
+     - 12.98
    * - slew, load and long-wire repeaters
-     - 7,979
-     - 12.27
+     - 7,106
+     - 11.15
    * - clock buffers
-     - 1,258
-     - 9.50
+     - 1,049
+     - 9.36
    * - logic from synthesis and rebuilt by repair
-     - 29,072
-     - 4.40
+     - 28,846
+     - 4.63
    * - port buffers
-     - 2,273
-     - 1.30
+     - 2,288
+     - 1.36
    * - hold buffers
-     - 3,686
-     - 1.09
+     - 4,017
+     - 1.31
    * - clock gates and their copies
-     - 410
-     - 0.23
+     - 373
+     - 0.20
    * - all
-     - 66,781
-     - 57.74
+     - 65,946
+     - 58.02
 
 Most of the setup buffers' and repeaters' power is the switching of the 512-bit buses' long wires
 that they drive, and the descriptor SRAMs add 52.7 mW as the report gives them. Each bank's current enters at
 its supply pins, which the analysis joins at the middle of the bank's M6 straps, so each bank has a
 grid of its own on M7 that repeats the core's straps over it and adds pairs beside its middle (run
 r42); before them the drop at the banks' pins was 2.26% and 2.08% (release run r30). The two levels'
-drops add to 2.55% on VDD and 2.50% on VSS against the specification's 3% per rail (run r53).
+drops add to 2.53% on VDD and 2.51% on VSS against the specification's 3% per rail (run r58).
 
 Keep-outs
 =========
@@ -742,10 +743,10 @@ each group. The bank's model stands at its four placements in the routed top wit
 parasitics, and the top's model stands alone with its ports driven and loaded as in the table of
 Port budgets. Because the top's budgets count from the reference arrival inside the block, the
 top's model is timed from its clock pin and moved by the arrival of the reference register that
-flat timing counts from (Clocks). The bank is that of release 1.2 and the top is revision 2 of the
-release run r56, and the table comes from ``make rev2-views`` on that run's build. A positive
-difference is a model more optimistic than flat timing, and ``make views`` fails if any group of
-the top's model has one, or has negative slack.
+flat timing counts from (Clocks). Both levels are those of the release run r58 (release 1.4,
+whose bank is that of release 1.2), and the table comes from ``make views`` on that run's build. A
+positive difference is a model more optimistic than flat timing, and ``make views`` fails if any
+group of the top's model has one, or has negative slack.
 
 .. list-table::
    :header-rows: 1
@@ -763,149 +764,148 @@ the top's model has one, or has negative slack.
    * - bank
      - write buses and link writes
      - in
-     - 55.9
-     - 54.9
-     - -1.0
-     - 39.3
-     - 38.6
+     - 62.6
+     - 61.7
+     - -0.9
+     - 46.7
+     - 46.0
      - -0.7
    * - bank
      - read commands (estimate)
      - in
-     - 63.6
-     - 62.4
-     - -1.2
-     - 52.6
-     - 51.7
+     - 62.9
+     - 62.0
+     - -0.9
+     - 55.0
+     - 54.1
      - -0.9
    * - bank
      - reset and configuration
      - in
-     - 145.2
-     - 143.8
-     - -1.4
-     - 75.8
-     - 75.0
-     - -0.8
+     - 119.5
+     - 118.0
+     - -1.5
+     - 74.4
+     - 73.4
+     - -1.0
    * - bank
      - returned link
      - out
-     - 17.4
-     - 15.2
-     - -2.2
-     - 56.1
-     - 55.2
-     - -0.9
+     - 20.5
+     - 18.8
+     - -1.7
+     - 59.2
+     - 58.4
+     - -0.8
    * - bank
      - read data
      - out
-     - 25.0
-     - 22.3
-     - -2.7
-     - 28.5
-     - 29.1
+     - 24.8
+     - 21.4
+     - -3.4
+     - 32.3
+     - 32.9
      - 0.6
    * - bank
      - status
      - out
-     - 26.4
-     - 23.6
-     - -2.8
-     - 32.8
-     - 33.2
+     - 35.4
+     - 33.9
+     - -1.5
+     - 35.0
+     - 35.4
      - 0.4
    * - top
      - ingress data
      - in
-     - 24.4
-     - 24.0
-     - -0.4
-     - 11.7
-     - 9.5
-     - -2.2
+     - 132.7
+     - 131.7
+     - -1.0
+     - 15.4
+     - 14.7
+     - -0.7
    * - top
      - ingress credits
      - out
-     - 40.8
-     - 30.7
-     - -10.1
-     - 138.8
-     - 136.5
-     - -2.3
+     - 20.2
+     - 1.3
+     - -18.9
+     - 164.5
+     - 147.7
+     - -16.8
    * - top
      - egress
      - out
-     - 243.2
-     - 227.6
-     - -15.6
-     - 9.2
-     - 7.0
-     - -2.2
+     - 225.1
+     - 214.8
+     - -10.3
+     - 12.5
+     - 7.5
+     - -5.0
    * - top
      - scheduler requests
      - in
-     - 140.4
-     - 139.8
+     - 144.6
+     - 144.1
+     - -0.5
+     - 16.4
+     - 15.8
      - -0.6
-     - 13.4
-     - 11.2
-     - -2.2
    * - top
      - scheduler answers and queue status
      - out
-     - 118.5
-     - 95.2
-     - -23.3
-     - 29.3
-     - 20.1
-     - -9.2
+     - 67.5
+     - 48.5
+     - -19.0
+     - 28.3
+     - 11.3
+     - -17.0
    * - top
      - PFC pause
      - in
-     - 90.0
-     - 89.4
+     - 106.0
+     - 105.6
+     - -0.4
+     - 16.1
+     - 15.5
      - -0.6
-     - 16.0
-     - 13.9
-     - -2.1
    * - top
      - PFC XOFF
      - out
-     - 72.1
-     - 61.8
-     - -10.3
-     - 46.2
-     - 44.1
-     - -2.1
+     - 27.6
+     - 17.7
+     - -9.9
+     - 42.6
+     - 37.8
+     - -4.8
    * - top
      - AHB inputs
      - in
-     - 738.4
-     - 737.5
-     - -0.9
-     - 18.0
-     - 15.9
-     - -2.1
+     - 682.7
+     - 682.2
+     - -0.5
+     - 14.9
+     - 14.7
+     - -0.2
    * - top
      - AHB outputs
      - out
-     - 890.8
-     - 881.7
-     - -9.1
-     - 40.2
-     - 38.3
-     - -1.9
+     - 810.9
+     - 801.7
+     - -9.2
+     - 47.2
+     - 42.1
+     - -5.1
 
-The bank's model follows flat timing within 2.8 ps at every group. It is optimistic only on the
+The bank's model follows flat timing within 3.4 ps at every group. It is optimistic only on the
 hold of the read data and the status outputs at FF, by 0.6 and 0.4 ps, where flat timing keeps
-28.5 and 32.8 ps. The read commands' path at both corners ends at the
+32.3 and 35.0 ps. The read commands' path at both corners ends at the
 cell SRAMs' address pins, whose view is typical only, so that row is an estimate.
 
 The top's model is at or below flat timing at every group, so a chip that times its port paths on
 it, moved by the reference arrival, keeps at least the slack of flat timing, and every group keeps
-positive slack under the port budgets, which ``make views`` checks. Its inputs lie 0.4 to 0.9 ps
-below at SS and 2.1 to 2.2 ps below at FF, the second mostly the clock port's driver into the
-lumped clock pin. Its outputs lie 1.9 to 23.3 ps below, most at the scheduler answers at SS. A
+positive slack under the port budgets, which ``make views`` checks. Its inputs lie 0.4 to 1.0 ps
+below at SS and 0.2 to 0.7 ps below at FF. Its outputs lie 4.8 to 19.0 ps below, most at the scheduler answers at SS. A
 model cannot know the clock path that its own registers share with the chip's reference, so it
 gives up the credit that flat timing takes for it. The input wires' early delays assume the
 sign-off's driver (BUFx4), and a weaker driver on the chip would make the model optimistic.
