@@ -85,5 +85,8 @@ refill waits) stand here, and ``--only bench,mutants`` with the extra bench catc
 100%). ``make ci`` passed on commit 760b18b in a clean clone with an empty HOME in 957 s, beside
 this run.
 
-Not run: ``--release``, and the bench's seeds in this clone (96 of 96 passed on the same sources
-in the development checkout, ``make bench-seeds``).
+After the run, ``signoff run --release`` on the same build ended ``SIGNOFF PASS dbm_top: 30
+passed`` and ``SIGNOFF PASS dbm_bank: 29 passed``, the record of this run's figures among them.
+
+Not run: the bench's seeds in this clone (96 of 96 passed on the same sources in the development
+checkout, ``make bench-seeds``).

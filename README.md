@@ -4,8 +4,8 @@ Deming-BM is the shared packet buffer of one 800G pipe of a 51.2 Tb/s switch, in
 Two ingress ports write 64-byte cells, two egress ports read them back on the egress scheduler's
 requests, and a queue manager keeps 16 packet lists (2 egress ports by 8 classes) over 1,024 cells.
 Admission charges RoCE classes to a lossless pool with PFC headroom and Ultra Ethernet classes to a
-lossy pool, with a shared pool lent between them, and the trim unit cuts lossless packets that stay
-paused past a timeout down to their first cell. The top level `dbm_top` holds four instances of one
+lossy pool, with a shared pool lent between them, and the trim unit cuts the packets of lossless
+queues that stay paused past a timeout down to their first cell. The top level `dbm_top` holds four instances of one
 hardened bank partition `dbm_bank`, 28 SRAM macros in all. The specification is
 [doc/plan.rst](doc/plan.rst), and the ports and registers are in
 [doc/interface.rst](doc/interface.rst).
@@ -14,140 +14,160 @@ hardened bank partition `dbm_bank`, 28 SRAM macros in all. The specification is
 banks across the middle, the write stage in the north strip over the middle channel, the core band
 with the descriptor SRAMs in the west leg](doc/images/dbm_top_routed.png)
 
-The routed top of revision 2 in the release run r56. The routed bank is in
+The routed top of release 1.4 in the release run r58. The routed bank is in
 [doc/images/dbm_bank_routed.png](doc/images/dbm_bank_routed.png).
 
 ## Status
 
-**Release 1.3: revision 2 of the top, made as a functional ECO on release 1.2; its sign-off passes
-every check but the record of one figure.** A write now clears DROP_COUNT, NOCREDIT_COUNT and TRIM_COUNT, and ID reads
-0x44424D02 ([doc/interface.rst](doc/interface.rst), Register map and Revisions). The tree keeps the
-RTL, bench, model and scripts of release 1.2, so `make` still rebuilds release 1.2 byte for byte,
-and revision 2 is three patches in `eco/` and an ECO script on the release's routed top. The ECO
-adds 256 cells and removes 6, moves no cell and reroutes 521 nets, against its goals of at most
-298, 16, 0 and 1,260. The release run r54 is `make signoff` from a clean clone of commit 0e88832
-(release 1.2): both levels `SIGNOFF PASS`, every project check passes, and the final DEFs of both
-levels are byte for byte those of run r53. Run r56 then pulled commit cbc1620 into that clone, in
-which make rebuilt no stage of release 1.2, and ran the ECO, `signoff run
-signoff/dbm_top_rev2.toml --release`, the project's checks on the changed top and
-its hand-off views. That sign-off passed 30 of its 31 checks, [frozen], equivalence with the
-patched RTL and levels among them, and ended `SIGNOFF FAIL` on `record` alone: the recorded power
-(126.47 mW, from run r55, whose copy of the bank's run was not taken, so the banks' power was
-left out) against the measured 309.69 mW. The record was renewed from the release build with
-`--only power --record`, and `--release` has not run again since, so revision 2 is not signed off
-by a whole run. Every target of release 1.2 still holds on the changed top. The figures below
-come from run r56 for the top and from r53 for the bank unless a row names another run. Every run
-is in [runs/runs.rst](runs/runs.rst).
+**Release 1.4: both levels `SIGNOFF PASS` and every project check passes in the release run r58;
+one target of release 1.2, the top's own power, is missed by 0.02 mW.** Release 1.4 is revision 2
+of the top (a write clears DROP_COUNT, NOCREDIT_COUNT and TRIM_COUNT, and ID reads 0x44424D02)
+with two faults mended: every cell of a packet is steered by the packet's `dst` from its first
+cell, and a trimmed packet releases the pool that it was charged to. `rtl/` holds revision 2, and
+the top is laid out afresh from it. Run r58 is `make signoff` at 8 threads from a clean clone of
+commit b8a1460 with an empty HOME, in 87 minutes (`signoff: both levels and the project's checks
+passed`). The figures below come from run r58 unless a row names another run. Every run is in
+[runs/runs.rst](runs/runs.rst).
 
-| Target (specification) | Limit | Bank `dbm_bank` (r53) | Top `dbm_top`, revision 2 (r56) | Top, release 1.2 (r53) |
+| Target (specification) | Limit | Bank `dbm_bank` (r58) | Top `dbm_top`, release 1.4 (r58) | Top, release 1.3 (r56) |
 |---|---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 25 ps | 0 ps slack at 0.833 ns | +19.1 ps (sign-off) | +19.3 ps (sign-off); flat +12.3 ps | +19.3 ps; flat +12.3 ps |
-| Hold at FF, 8 ps | 0 ps slack | +4.1 ps (sign-off) | +4.3 ps (sign-off); flat +5.1 ps | +4.3 ps; flat +5.1 ps |
-| Shift mode, flat, setup / hold | 0 ps slack at 10 ns | | +81.7 ps / +5.1 ps | +148.6 ps / +5.1 ps |
-| Link loop, flat, read command / link back | 0 ps slack | | +255.6 ps / +17.4 ps | the same |
-| Sustained workload, writes per cycle | 1.96 | | 1.960 (reads 1.958) | the same |
-| Random destinations, writes per cycle | stated, not a target | | 1.960 (reads 1.894) | the same |
-| Dequeue latency without bank conflict | 8 cycles | | 7 cycles, assertion in the bench (r30) | |
-| Bench runs with seeds 1 to 8 | every run passes | | 96 of 96 (twelve runs, r55) | 88 of 88 |
-| Top's placed standard cells, taps and fill apart (release 1.2) | 70,000 | | 67,031 | 66,781 |
-| Top's cell area (release 1.2) | 10,400 um2 | | 9,802.4 um2 | 9,778.5 um2 |
-| Top's own cells' power, sustained workload at TT (release 1.2) | 58 mW | | 57.75 mW | 57.74 mW |
-| Cells as placed (Design Specification, Sizing) | planned 23,000 a bank, 15,000 top | 19,701 | 67,031 (145,835 flat) | 66,781 |
+| Setup at SS 0.63 V 100 C, 5% OCV, 25 ps | 0 ps slack at 0.833 ns | +19.1 ps (sign-off) | +17.0 ps (sign-off); flat +10.5 ps | +19.3 ps; flat +12.3 ps |
+| Hold at FF, 8 ps | 0 ps slack | +4.1 ps (sign-off) | +9.6 ps (sign-off); flat +5.1 ps | +4.3 ps; flat +5.1 ps |
+| Shift mode, flat, setup / hold | 0 ps slack at 10 ns | | +122.5 ps / +5.1 ps | +81.7 ps / +5.1 ps |
+| Link loop, flat, read command / link back | 0 ps slack | | +281.3 ps / +20.5 ps | +255.6 ps / +17.4 ps |
+| Sustained workload at line rate, writes per cycle | 1.96 | | 1.9610 (bench, seed 1; sign-off 1.961) | 1.960 at 49 cells in 50 cycles |
+| Sustained workload, writes less reads | 0.005 a cycle | | 0.0030 (reads 1.9580; sign-off 0.003) | |
+| Random destinations, writes / reads per cycle | stated, not a target | | 1.9615 / 1.9130 (seed 1), reads 1.8965 to 1.9140 over seeds 1 to 9; sign-off 1.961 / 1.916 | 1.960 / 1.894 |
+| Dequeue latency without bank conflict | 8 cycles | | 7 cycles, assertion in the bench | 7 cycles |
+| Bench runs with seeds 1 to 8 | every run passes | | 96 of 96 (twelve runs, on b8a1460's sources) | 96 of 96 |
+| Top's placed standard cells, taps and fill apart (release 1.2) | 70,000 | | 65,946 | 67,031 |
+| Top's cell area (release 1.2) | 10,400 um2 | | 9,776.1 um2 | 9,802.4 um2 |
+| Top's own cells' power, sustained workload at TT (release 1.2) | 58 mW | | **58.02 mW, missed by 0.02 mW** | 57.75 mW |
+| Cells as placed (Design Specification, Sizing) | planned 23,000 a bank, 15,000 top | 19,701 | 65,946 (144,750 flat) | 67,031 |
 | Partition utilization | 53% | 52.5% | | |
-| Outline (locked goal) | bank 17,940 um2, top 165,130 um2 | 17,935 um2 (133.92 um square) | 165,124.9 um2 (597.24 x 276.48 um bounding box of the L, r47) | the same |
+| Outline (locked goal) | bank 17,940 um2, top 165,130 um2 | 17,935 um2 (133.92 um square) | 165,124.9 um2 (597.24 x 276.48 um bounding box of the L) | the same |
 | Top channels | 12 um | | 11.86 to 11.90 um | the same |
-| Routing layers | bank M6, top M7, power M8-M9 | M6 | M7, mesh M8-M9 (r30) | the same |
-| SLVT share of cells | 35% | 16.9% | 13.6% (flat 15.4%) | the same |
-| Hold buffers, share of cell area | 10% | 6.28% | 3.14% (flat 4.92%) | 3.15% |
-| Clock insertion, flat | 595 ps | | 449.6 to 514.3 ps | 449.6 to 514.2 ps |
-| Clock skew, flat over top and banks | 100 ps | | 64.7 ps | the same |
+| Routing layers | bank M6, top M7, power M8-M9 | M6 | M7, mesh M8-M9 | the same |
+| SLVT share of cells | 35% | 16.9% | 16.2% (flat 16.6%) | 13.6% |
+| Hold buffers, share of cell area | 10% | 6.28% | 3.51% (flat 5.08%) | 3.14% |
+| Clock insertion, flat | 595 ps | | 456.1 to 513.3 ps | 449.6 to 514.3 ps |
+| Clock skew, flat over top and banks | 100 ps | | 57.2 ps | 64.7 ps |
 | Slew at SS, TT and FF | 0.32 ns | 0 pins over | 0 pins over | the same |
-| Static IR drop (1.0% bank, 2.0% top) | 3% per rail | VDD 0.745%, VSS 0.728% (sign-off) | VDD 1.81%, VSS 1.77% (sign-off) | the same |
-| Power, sustained workload at TT | | 45.8 mW | 309.7 mW with its four banks | 309.7 mW |
-| Mutants caught (all / control) | 85% / 70% | 100% / 100% (at a release: 93.3% / 95.0%) | 90.0% / 100% | the same |
-| Coverage by the bench (lines / branches) | 90% / 90% | 100% / 100% | 99.7% / 99.0% | 99.4% / 98.6% |
-| Bank budgets in all four placements | every group holds | 88 of 88 rows, 5.4 ps at the least | 88 of 88 rows, 5.4 ps at the least | the same |
-| Revision 2's ECO (its own goals) | cells moved 0; added, removed and nets rerouted at most 298, 16 and 1,260 | | moved 0, added 256, removed 6, resized 0, nets rerouted 521 | |
-| Top's hand-off model, every port group at SS and FF | no negative slack | | ingress data hold at FF +9.5 ps, the least of all groups | -0.1 ps |
+| Static IR drop (1.0% bank, 2.0% top) | 3% per rail | VDD 0.745%, VSS 0.728% (sign-off) | VDD 1.79%, VSS 1.78% (sign-off) | VDD 1.81%, VSS 1.77% |
+| Power, sustained workload at TT | | 45.8 mW | 310.0 mW with its four banks | 309.7 mW |
+| Mutants caught (all / control) | 85% / 70% | 93.3% / 95.0% (the top's bench alone) | 86.7% / 95.0%; 90.0% / 100% with the top's extra bench (commit 760b18b) | 90.0% / 100% |
+| Coverage by the bench (lines / branches) | 90% / 90% | 100% / 100% | 99.5% / 98.8% | 99.7% / 99.0% |
+| Bank budgets in all four placements | every group holds | 88 of 88 rows, 10.0 ps at the least | the same | 88 of 88, 5.4 ps |
+| Top's hand-off model, every port group at SS and FF | no negative slack | | ingress credits setup at SS +1.3 ps (flat +20.2 ps), the least of all groups | ingress data hold at FF +9.5 ps |
 
 Closed: the specification, the interface, the review table with the reviews of the write stage
 and of the egress read path, the protocol models, the reference and throughput models, the RTL of
-every unit, the bench with all eleven runs and seeds 1 to 8, the write-buffer depth (6), both
-levels routed to GDS with 0 router faults, the bank's whole sign-off and its budgets in all four
-placements, the top's ECO stage, the planned scan-enable tree with each clock gate on its nearest
-leaf and the slew limit, hold repair that pads only misses, the scan chains ordered by leaf behind
-the tree, the dont-use list in every stage with its check, the buffers in series and side-by-side
-hold chains that repair leaves (none left in r53), the sign-off command's power and IR checks at
-both levels, flat timing in both modes with the clock report and its targets, the scan shift
-simulation through every chain, the four-state reset run, the bank's windows checked between its
-constraints and its sign-off configuration, the hand-off views (`make views`) with the top's model
-at or on the cautious side of flat timing and within every port budget, coverage and mutants in
-CI, the three size and power targets of release 1.2, and revision 2 with its ECO, its sign-off
-under its own configuration and the project's checks on it.
+every unit with revision 2 and both mends, the locked bench with all twelve runs and seeds 1 to 8,
+the unit benches and the top's bench of directed runs (`make unit-tests`), the write-buffer depth
+(6), both levels routed to GDS with 0 router faults, the whole sign-off of both levels, the bank's
+budgets in all four placements, the top's ECO with its last round against the banks' output
+windows, the planned scan-enable tree, hold repair that pads only misses, the scan chains ordered
+by leaf, the dont-use list in every stage with its check, the sign-off command's power and IR
+checks at both levels, flat timing in both modes with the clock report and its targets, the scan
+shift simulation through every chain, the four-state reset run, the bank's windows, the hand-off
+views (`make views`) with the top's model within every port budget, coverage and mutants in CI,
+and two of the three size and power targets of release 1.2.
 
-Open: revision 2's whole sign-off with `--release` must run again on the renewed record (run
-r56). Nothing is pending otherwise. [signoff/pending](signoff/pending), the project's one pending list, is
-empty, and the known weaknesses below are what the runs and their reading have shown. The planned
-bus drivers, repeaters and upper layers for the 512-bit crossings were not built (run r52) and
-remain open work.
+Open:
 
-Known weaknesses: three mutants survive at the top (run r32, and the same three in r53), and none
-can be seen at the ports as the Interface Specification gives them. The room compare of bank 3
-(`dbm_steer.sv:178`, bit 1 of the index reach stuck at 1 in `gap1_rich`) differs only when bank 3
-has eight or more free cells, two or three queued indices and at least two more empty buffer
-entries than queued indices, a state that never occurs once the banks are primed. The link store
-written on the falling edge (`dbm_rf_64x64.sv:13`) stores the same word half a cycle early,
-because its enable, address, data and mask all come from registers, and the word is never read in
-that cycle. A pair term of bank 0's free-index search (`dbm_bank_alloc.sv:55`) gives another free
-index or the same one a cycle later, which the specification leaves free. At a release the bank's
-mutants count the top's bench alone, whose eleven runs catch 28 of 30 and 19 of 20 (run r28); the
-three they miss, in the write buffer's slot reservation, are caught only by the bank's own bench.
-The assertion gating on a reset of two cycles is written out in each module that has assertions.
+- The top's own cells draw 58.02 mW on the sustained workload at TT against release 1.2's 58 mW
+  (run r58, `make power-split`). Setup repair buffers and repeaters draw 24.13 mW of it and hold
+  buffers 1.31 mW; the mends, the ECO's last round (237 hold buffers) and the new placement came
+  on top of release 1.2's 57.74 mW. No attempt to recover it has been made yet. The project's
+  pending list cannot hold it: the sign-off command's `lock` check fails on any row of
+  [signoff/pending](signoff/pending) that the locked list does not hold, so that file is empty and
+  the miss stands here.
+- The planned bus drivers, repeaters and upper layers for the 512-bit crossings were not built
+  (run r52) and remain open work.
 
-The top's own power keeps only 0.25 mW under its 58 mW target in revision 2 (0.26 mW in release 1.2). A top whose ingress registers were
-clocked earlier drew 0.6 mW less, but with less sign-off margin, and is not in this release (run
-r52, B6). The top's ECO keeps 12 ps of hold on extracted wires, because the sign-off command reads
-the ingress inputs' hold about 8 ps worse than the ECO does (a reference register clocked 4.3 ps
-earlier, and a faster port buffer on its own extraction); with 4 ps, 155 inputs failed by up to
-3.3 ps (run r52, B3). The global routes' estimate reads setup up to 87 ps worse than extraction,
-so the top's figures on its global routes (-147.7 ps in r53) say nothing of the routed result,
-and setup is repaired in the ECO alone. The budgets hold with 5.4 ps at the least (the scan input's
-hold at bank 0), and the top keeps them only because its repair times the banks through their
-budget views (run r50). The bank's hold at FF keeps +4.1 ps, against +7.1 ps in release 1.0.1.
-In the top's ECO, repair rounds whose route breaks are undone: given `-recover`, one build of run
-r52 ended with 48 router markers and failed setup, and one build of run r50 with 123 opens; the
-release's ECO routed without a fault. Flat timing counts the top's port budgets from the register
-nearest the mean of all registers, a bank register at both corners in r53. The bank's Liberty model
-gives 0.6 ps more hold slack than flat timing on its read data at FF and 0.4 ps on its status
-outputs, where flat timing keeps 28.5 and 32.8 ps. The top's model reads every port group 0.4 to
-23.3 ps below flat timing and keeps positive slack everywhere. Its input wires' early delays
-assume the sign-off's port driver (BUFx4), so a weaker driver on the chip would make the model
-optimistic ([integration notes](doc/integration.rst), Model accuracy).
+On the release build, `signoff run signoff/dbm_top.toml --release` also ended `SIGNOFF PASS
+dbm_top: 30 passed`, its record check among them, and `signoff run signoff/dbm_bank.toml --release` ended `SIGNOFF PASS
+dbm_bank: 29 passed`.
 
-Revision 2 (run r55): the gate-level change finds the changed registers on random values and,
-where a cone holds a net that those values seldom move, by the solver; 113 registers with larger
-cones rest on the random values alone, and the sign-off's equivalence checks prove the result.
-Setup in mode `shift` fell from +148.6 to +81.7 ps on the path from the AHB request address to
-`ack_error`, whose next state takes the new decode. The bench's clear run takes the trim unit to
-trim at a steady rate on one paused queue, which the specification does not state. No mutant of
-the sign-off's draw falls in the new logic, so twelve faults planted by hand in it were each seen
-to fail the clear run.
+Known weaknesses: at a release the top's mutants count the locked bench alone, and four survive
+there (run r58). The pair term of bank 0's free-index search (`dbm_bank_alloc.sv:55`) gives
+another free index or the same one a cycle later, which the specification leaves free. The link
+store written on the falling edge (`dbm_rf_64x64.sv:13`) stores the same word half a cycle
+early, because its enable, address, data and mask all come from registers, and the word is never
+read in that cycle. The room compare of bank 3 (`dbm_steer.sv:178`) differs only when bank 3 has
+eight or more free cells, two or three queued indices and at least two more empty buffer entries
+than queued indices, a state that never occurs once the banks are primed. The packet's `dst`
+inverted for port 1 (`dbm_ingress.sv:159`) only slows the reads, which the locked bench measures
+but does not fail on. The top's bench of directed runs catches that one and a head slot fixed
+while its refill waits (`dbm_qmgr_queue.sv:188`), which counts only outside a release. At a
+release the bank's mutants count the top's bench alone (93.3% and 95.0% in r58); the write
+buffer's slot reservation is caught only by the bank's own bench. The seed has no effect on the
+ingress, trim and read unit benches in the simulator, whose random choices run in processes that
+the seed does not reach; in Verilator it does.
+
+The sustained workload keeps pace by 0.0030 a cycle: 1.9610 writes and 1.9580 reads over the
+2,000-cycle window, with the buffer growing from 45 to 51 cells, so the reads stay below 1.96. The
+throughput model with the write stage's longer loop shows the same, 1.9607 writes against 1.9591
+reads, and its buffer keeps growing over long windows (Deming-BM Design Specification, Sizing).
+With random destinations the reads fall to about 1.91 and the buffer grows by about 100 cells a
+window, a stated limitation of the block. The top's model reads every port group 0.2 to 19.0 ps
+below flat timing, the most on the scheduler answers and the ingress credits; its input wires'
+early delays assume the sign-off's port driver (BUFx4), so a weaker driver on the chip would make
+it optimistic ([integration notes](doc/integration.rst), Model accuracy). The bank's model gives
+0.6 ps more hold slack than flat timing on its read data at FF and 0.4 ps on its status outputs,
+where flat timing keeps 32.3 and 35.0 ps. The top's ECO keeps 12
+ps of hold on extracted wires, because the sign-off command reads the ingress inputs' hold about
+8 ps worse than the ECO does (run r52, B3). The global routes' estimate reads setup far worse than
+extraction, so setup is repaired in the ECO alone. The top keeps its budgets because its repair
+times the banks through their budget views (run r50) and its last ECO round pads the paths from
+the banks' outputs against their windows (run r57). The bank's hold at FF keeps +4.1 ps. The
+egress port buffers route only with two sites kept free beside them (run r57), and `rst_n` gets
+its port buffer from a script of the flow, since the port buffering passes it over. The assertion
+gating on a reset of two cycles is written out in each module that has assertions.
 
 ## Releases
 
 Each release is the state of one release run, `make signoff` from a clean clone of the layouts'
 commit, whose records landed in a later commit. The repository holds no tags. A release is rebuilt
-with `git checkout` of its layouts' commit and `make signoff`, which from commit cbc1620 on also
-runs revision 2's ECO, its sign-off and its checks (`make rev2-signoff` runs those alone on a built
-release 1.2). Only releases 1.2 and 1.3 were rebuilt on the tools installed now.
+with `git checkout` of its layouts' commit and `make signoff`, which from commit cbc1620 to
+c673282 also runs revision 2's ECO, its sign-off and its checks (`make rev2-signoff` runs those
+alone on a built release 1.2). Only releases 1.2 to 1.4 were rebuilt on the tools installed now,
+and 1.4 at 8 threads a run, the others at 4.
 
 | Release | Run | Layouts' commit | Records' commit | Sign-off | Top cells, um2, own power |
 |---|---|---|---|---|---|
+| 1.4 (revision 2, two faults mended) | r58 | b8a1460 | f9c0af7 | both levels `SIGNOFF PASS`, every project check passes; the top's own power misses 58 mW by 0.02 mW | 65,946, 9,776.1 um2, 58.02 mW |
 | 1.3 (revision 2) | r54, r56 | cbc1620 (release 1.2 rebuilt from 0e88832 in r54) | 9018662 | bank and top as in 1.2; revision 2 `--release`: 30 of 31 checks pass, `record` fails on a stale power figure (renewed), every project check passes | 67,031, 9,802.4 um2, 57.75 mW |
 | 1.2 | r53 | e38a440 | edae9ea | both levels `SIGNOFF PASS`, every project check passes | 66,781, 9,778.5 um2, 57.7 mW |
 | 1.1 | r51 | e3dd22d | b06b7fc | both levels `SIGNOFF PASS`, every project check passes | 79,798, 11,176.2 um2, 63.5 mW |
 | 1.0.1 | r47 | bb0e9f4 (1b740ed rebuilds it byte for byte) | a295a47 | both levels `SIGNOFF PASS`, the bank's budgets break (25 of 56 rows) | 74,713, 10,721.3 um2 |
 | 1.0 | r30 | 575586a, with the top's ECO of bd336f0 (check out bd336f0) | 27fe56d | the bank passes, the top misses its static drop at the banks' pins, the budgets break | |
+
+### Release 1.4
+
+Release 1.4 mends two faults of revision 2 and lays the top out afresh. Every cell of a packet is
+now steered by the packet's `dst`, kept from its first cell, where each later cell went by its own
+`dst` field, which the block ignores on later cells, and spilled into the other bank pair. A
+trimmed packet now releases the pool that it was charged to, where one charged lossy (its class
+made lossless by LOSSLESS_MASK while it was queued) released the lossless pool, so that
+LOSSLESS_OCC wrapped and every later lossy packet was dropped. The unit benches check both
+(`make unit-tests`, new checks in `tb/unit/dbm_ingress_tb.sv` and `tb/unit/dbm_trim_tb.sv`), and
+so does the reference model. ID still reads 0x44424D02.
+
+The locked bench now paces its MACs and schedulers at line rate (50 cells in 51 cycles a port),
+varies the fields that the block reads from the first cell alone on later cells, and prints its
+figures to four decimals. The top's limits add the goal `reads_behind_writes` (writes less reads
+at most 0.005 a cycle). Before the mends the workload gave 1.9610 writes and 1.8340 reads a cycle,
+after them 1.9610 and 1.9580 (run r57). The throughput model paces at line rate too.
+
+`rtl/` now holds revision 2, so the top is built from its RTL like the bank. Three changes of the
+flow came with the new layout (run r57): the egress port cells keep two sites free on either side,
+since at one site the router left groups of four port buffers without a wire; the ECO ends with a
+round that pads the paths from the banks' outputs that miss their windows at FF, which took the
+budgets from 2 broken rows to none; and `rst_n` gets a port buffer of its own. Admission sums the
+lossy releases ahead of their register, since the trim count as a sixth term of the room update
+missed setup by 92.7 ps. The records are [runs/r57_mends_layout.rst](runs/r57_mends_layout.rst)
+and [runs/r58_release.rst](runs/r58_release.rst).
 
 ### Release 1.3
 
@@ -238,41 +258,46 @@ The test command, which CI runs:
 
     make ci
 
-From a clean clone with an empty HOME it passed on commit cbc1620, the commit of the release run
-r56, in 22 minutes (`ci: all checks passed`), beside the release run's sign-off on the same
-machine. Revision 2's bench, mutants and coverage add about 5 minutes to the 12 that it took on
-release 1.2 alone. The later commits change the views' fault target, the README's picture and the
-records, which CI does not run.
+It runs the reference model's tests, the unit benches of the top's units and of the bank
+(`unit-tests`), the sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks
+at both levels, the bank's flow through placement with its equivalence check and its floorplan
+and scan target check (and two broken copies that must fail it, a turned SRAM and a barred cell),
+the bank's windows in its constraints against its sign-off configuration (`windows`, with
+`windows-fault`), and the sign-off command's early checks on the placed bank and the synthesized
+top. From a clean clone with an empty HOME it passed on commit 760b18b in 16 minutes (957 s,
+`ci: all checks passed`), beside the release run's sign-off on the same machine.
 
-It runs the reference model's tests, those of revision 2's patched model, the sign-off command's
-`lock`, `design`, `bench`, `mutants` and `coverage` checks at both levels and on revision 2's
-patched RTL and bench, the bank's flow through placement with its equivalence check
-and its floorplan and scan target check (and two broken copies that must fail it, a turned SRAM
-and a barred cell), the bank's windows in its constraints against its sign-off configuration
-(`windows`, with `windows-fault`), and the sign-off command's early checks on the placed bank and
-the synthesized top. Other targets:
+The top's bench is the locked bench with its clear run added by `tb/dbm_tb_clear.patch`, which make
+applies to a copy in `build/bench` (`make bench-source`). Other targets:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | both levels from a clean build to GDS with the top's ECO, the whole sign-off of the bank and then of the top, flat timing and the project's own checks, then revision 2 (`rev2-signoff`) |
-| `make rev2-signoff` | revision 2 on the built release 1.2: the patched sources (`rev2-source`), their synthesis (`rev2-synth`), the gate-level change (`rev2-patch`), the ECO (`rev2-eco`), its sign-off under `signoff/dbm_top_rev2.toml` and the project's checks on it into `build/rev2` (`rev2-checks`); `rev2-views` writes its hand-off views, `rev2-model-test` tests the patched reference model |
+| `make signoff` | both levels from a clean build to GDS with the top's ECO, the whole sign-off of the bank and then of the top, flat timing and the project's own checks |
 | `make place`, `make final` | both levels to placement, or to GDS with the top's ECO (`bank-final`, `top-final`, `top-eco` for one) |
 | `make bank-views` | the bank's LEF and slow, fast and typical Liberty, one corner a session |
 | `make flat-timing` | the top with its four banks on extracted parasitics, both corners and modes, with the flat clock report and the link loop |
 | `make views` | every hand-off view of both levels from the final layouts into `build/views`, each read back by the tool that takes it, and the Liberty models against flat timing, failing where the top's model gives more slack than flat timing (`VIEWS_FROM=FOLDER` takes a saved build as it stands); `views-fault` must see a truncated LEF and an optimistic model fail it, `doc-outline` draws the outline of the integration notes |
 | `make signoff-checks` | flat timing, scan shift (`scan-shift`), the four-state reset run (`xcheck`), the final targets (`targets-final`), the floorplan and scan targets of the routed layouts (`routed-targets`), the bank's budgets in its four placements (`budgets`), the bank's windows (`windows`) and their fault targets (`checks-fault`) |
+| `make unit-tests` | every run of the unit benches in `tb/unit` in the simulator, one pass or fail line a run (`UNIT_RTL_DIR=FOLDER` takes a copy of the RTL) |
 | `make bank-equivalence` | equivalence of the placed bank against its RTL |
-| `make rtl-change-equivalence` | equivalence of the top's synthesized netlist against the RTL frozen at commit 4a025cd, the bank a box on both sides |
+| `make rtl-change-equivalence` | equivalence of the top's synthesized netlist against the RTL frozen at commit 4a025cd, the bank a box on both sides (made for the egress change of release 1.1; revision 2 and the mends change the RTL on purpose, so it is not run on them) |
 | `make grt-middle` | the global route's congestion summed over the south strip's middle (x 280 to 320 um, y 20 to 40 um); `GRT_REPORTS=FOLDER` names the reports |
-| `make bench-seeds` | every run of the top's bench with seeds 1 to 8 (the bench takes `+seed=N`) in the simulator, one pass or fail line a run and seed; `BENCH_DESIGN=designs/dbm_top_rev2.json BENCH_SEED_DIR=build/rev2/bench_seeds` runs revision 2's bench after `make rev2-source` |
+| `make bench-seeds` | every run of the top's bench with seeds 1 to 8 (the bench takes `+seed=N`) in the simulator, one pass or fail line a run and seed; `BENCH_DESIGN=designs/dbm_bank.json` runs the bank's |
 | `make cell-census`, `make hold-groups` | the cells of both final layouts by kind, and the top's hold buffers by the path that each one pads |
 | `make power-split`, `make setup-groups` | the sign-off command's power of each cell on the sustained workload at TT summed by the census's kinds, and the top's setup buffers and repeaters by the class of path that each serves and its slack at SS (`CENSUS_FROM=FOLDER` reads a saved build) |
 | `make bank-targets`, `make top-targets` | floorplan and scan targets of a placed level |
 | `make model` | both Murphi models and their broken variants (needs Debian's `rumur`; not in CI) |
-| `make model-test`, `make throughput` | the reference model's tests, the closed-loop throughput model |
+| `make model-test`, `make throughput` | the reference model's tests, the closed-loop throughput model at line rate |
 
 Everything is rebuilt from the committed files into `build/`. A stage runs again when the content
-of its inputs changes.
+of its inputs changes. The layouts repeat exactly at one thread count, and `make` uses 8 threads a
+run unless `THREADS` says otherwise.
+
+Revision 2's ECO on release 1.2's routed top (`flow/rev2.mk`, `flow/rev2_eco.tcl`,
+`flow/rev2_patch.py`, `tools/rev2_steps.tcl`, the patches in `eco/`, `signoff/dbm_top_rev2.toml`
+and `designs/dbm_top_rev2.json`) is no longer part of the build or of CI, since release 1.4 lays
+the top out afresh from `rtl/`, which holds revision 2. It runs at commit c673282 (`make
+rev2-signoff` on a built release 1.2).
 
 ### The project's own checks
 
@@ -296,8 +321,9 @@ checked by the bench itself on every request that finds its engine idle.
 
 The project needs the installed `signoff` command, which is its sign-off: only `SIGNOFF PASS` at
 both levels signs the design off. It also needs OpenROAD-flow-scripts with the ASAP7 platform in
-`$FLOW_HOME`, OpenROAD, KLayout, Verilator, Python 3 with pytest, the solver z3 and `patch` for
-revision 2, and ImageMagick for the README's pictures (`make doc-images`). The team's own synthesis,
+`$FLOW_HOME`, OpenROAD, KLayout, Verilator, Python 3 with pytest, `patch` for the top's bench, and
+ImageMagick for the README's pictures (`make doc-images`). Revision 2's ECO, which runs at commit
+c673282, also needs the solver z3. The team's own synthesis,
 place-and-route, simulation and equivalence tools, their versions and the step each one runs are
 described in [tools/README.rst](tools/README.rst).
 
@@ -306,13 +332,13 @@ described in [tools/README.rst](tools/README.rst).
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `dbm_pkg.sv` holds the sizes and formats |
-| `tb/` | the top-level bench (`dbm_tb.sv`), the scan shift and four-state benches, unit benches in `tb/unit/`, macro and cell models |
+| `tb/` | the locked top-level bench (`dbm_tb.sv`) and the patch that adds its clear run, the scan shift and four-state benches, unit benches in `tb/unit/`, macro and cell models |
 | `model/` | Murphi models, the Python reference model and its tests, the throughput model |
 | `constraints/` | SDC of each level in modes `func` and `shift` |
 | `flow/` | floorplan, power grid, pins, scan, placement, clock tree, route, flat timing and target scripts and settings |
 | `tools/` | the tool command lines, the synthesis script and the ECO hooks |
-| `eco/` | revision 2's patches of the RTL, the reference model and the benches, each opening with a line that says what it changes |
-| `designs/` | the bank's design file for the sign-off command, and revision 2's, which names the patched files in `build/rev2/source` |
+| `eco/` | revision 2's patches of the RTL and the reference model for its ECO, which runs at commit c673282; `rtl/` and `model/` hold them since release 1.4 |
+| `designs/` | the bank's design file for the sign-off command, and that of revision 2's ECO (commit c673282) |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, review table, models |
 | `runs/` | the table of runs, a record of each run that decided something, and the sign-off figures |
