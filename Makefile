@@ -99,10 +99,11 @@ repair_views = $(if $(REPAIR_VIEWS_$(1)), \
 # clock, where the window allows 25 ps (release r47), since the bank itself needs less. Setup, the
 # final reports, the budget check and the sign-off keep the extracted views.
 HOLD_VIEW_dbm_top = $(BUDGET_VIEW)/dbm_bank_budget_fast.lib
-hold_view = $(if $(HOLD_VIEW_$(1)), \
-  MACRO_FAST_LIBS='$(patsubst %/dbm_bank_fast.lib,$(abspath $(HOLD_VIEW_$(1))),$(call orfs_variable,$(1),MACRO_FAST_LIBS))')
+# $(call fast_bank_view,LEVEL,LIBERTY) puts LIBERTY in the place of the bank's fast view
+fast_bank_view = MACRO_FAST_LIBS='$(patsubst %/dbm_bank_fast.lib,$(abspath $(2)),$(call orfs_variable,$(1),MACRO_FAST_LIBS))'
+hold_view = $(if $(HOLD_VIEW_$(1)),$(call fast_bank_view,$(1),$(HOLD_VIEW_$(1))))
 # The ECO's last round times the banks' outputs against their windows at FF (tools/eco_window.tcl).
-window_view = MACRO_FAST_LIBS='$(patsubst %/dbm_bank_fast.lib,$(abspath $(WINDOW_VIEW)),$(call orfs_variable,dbm_top,MACRO_FAST_LIBS))'
+window_view = $(call fast_bank_view,dbm_top,$(WINDOW_VIEW))
 
 # the top's detailed route also mends what the router leaves
 ROUTE_HOOK_dbm_top = tools/route_finish.tcl

@@ -31,13 +31,16 @@ BUDGET_VIEW_KEPT_fast = rd_link* rd_data* wr_done* wb_free* rd_block lk_done* al
 BUDGET_VIEW_HOLD_MARGIN_slow = 0
 BUDGET_VIEW_HOLD_MARGIN_fast = 5
 
+# $(call budget_view_lib,CORNER,OUTPUT,KEPT PATTERNS) from the bank session's latency of the corner
+budget_view_lib = HOLD_MARGIN=$(BUDGET_VIEW_HOLD_MARGIN_$(1)) python3 flow/budget_view.py signoff/dbm_bank.toml \
+    constraints/dbm_common.sdc $(BUDGET_VIEW)/bank_$(1).txt build/dbm_bank/abstract/dbm_bank_$(1).lib $(2) \
+    $(foreach pattern,$(3),'$(pattern)')
+
 # $(call budget_view,CORNER,LIB_VARIABLE)
 budget_view = printf 'clock %s 0 $(BUDGET_VIEW_CLOCK_SLEW_$(1)) $(BUDGET_VIEW_CLOCK_SLEW_$(1))\n' \
     u_bank0 u_bank1 u_bank2 u_bank3 > $(BUDGET_VIEW)/views_$(1).txt && \
   $(call budget_session,bank,$(1),$(2),$(BUDGET_VIEW)) && \
-  HOLD_MARGIN=$(BUDGET_VIEW_HOLD_MARGIN_$(1)) python3 flow/budget_view.py signoff/dbm_bank.toml constraints/dbm_common.sdc $(BUDGET_VIEW)/bank_$(1).txt \
-    build/dbm_bank/abstract/dbm_bank_$(1).lib $(BUDGET_VIEW)/dbm_bank_budget_$(1).lib \
-    $(foreach pattern,$(BUDGET_VIEW_KEPT) $(BUDGET_VIEW_KEPT_$(1)),'$(pattern)')
+  $(call budget_view_lib,$(1),$(BUDGET_VIEW)/dbm_bank_budget_$(1).lib,$(BUDGET_VIEW_KEPT) $(BUDGET_VIEW_KEPT_$(1)))
 
 # The window view is the fast view with every output held to its window as well, for the ECO's
 # last round, which pads only the paths that miss the window.
@@ -49,9 +52,7 @@ $(BUDGET_VIEW_LIBS) $(WINDOW_VIEW) &: $(ABSTRACT) build/dbm_bank/def/6_final.def
 	@rm -rf $(BUDGET_VIEW) && mkdir -p $(BUDGET_VIEW)
 	@$(call budget_view,slow,SLOW_LIB_FILES)
 	@$(call budget_view,fast,FAST_LIB_FILES)
-	@HOLD_MARGIN=$(BUDGET_VIEW_HOLD_MARGIN_fast) python3 flow/budget_view.py signoff/dbm_bank.toml constraints/dbm_common.sdc \
-	  $(BUDGET_VIEW)/bank_fast.txt build/dbm_bank/abstract/dbm_bank_fast.lib $(WINDOW_VIEW) \
-	  $(foreach pattern,$(BUDGET_VIEW_KEPT),'$(pattern)')
+	@$(call budget_view_lib,fast,$(WINDOW_VIEW),$(BUDGET_VIEW_KEPT))
 
 bank-budget-view: $(BUDGET_VIEW_LIBS)
 .PHONY: bank-budget-view
