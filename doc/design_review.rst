@@ -30,10 +30,11 @@ not exist or has not been run yet.
      - misses the 1.96 target
      - The credit loop is held to 5 cycles through banks 0 and 1, and to 6 through banks 2 and 3,
        which take their writes through the write stage. The throughput model is closed-loop with
-       the loop in. Depths 2 and 3 are ruled out (1.333 and 1.800 writes a cycle), and depth 6 gives
-       each port 12 credits.
-     - throughput model (1.960 at depth 6, also with the far banks' longer loop), bench run
-       workload (1.960 writes a cycle, lone-cell credit return 5 cycles through bank 0 or 1),
+       the loop in. Depths 2 and 3 are ruled out (1.3333 and 1.7982 writes a cycle at line rate),
+       and depth 6 gives each port 12 credits.
+     - throughput model at line rate (1.9608 writes and reads at depth 6, 1.9607 writes and 1.9591
+       reads with the far banks' longer loop), bench run workload at line rate (1.9610 writes and
+       1.9580 reads a cycle, lone-cell credit return 5 cycles through bank 0 or 1),
        ingress unit bench (loop of 5 cycles through banks 0 and 1, 6 through banks 2 and 3). No run
        record of the loop yet.
    * - O2
@@ -43,8 +44,8 @@ not exist or has not been run yet.
      - misses the target under random traffic
      - The workload is defined with evenly spread destinations, where depth 6 gives 1.96. The
        shortfall with random destinations is stated as a limitation (Design Specification, Sizing).
-     - bench runs workload and random (random 1.960 writes and 1.894 reads a cycle while the
-       buffer fills), throughput model (1.891 at depth 6)
+     - bench runs workload and random (random 1.9615 writes and 1.9130 reads a cycle with seed 1
+       while the buffer fills), throughput model (1.8880 writes at depth 6)
    * - O3
      - A one-cell packet waits 18 to 28 cycles behind reads in bank 0, while the scheduler can ask
        for it 4 cycles after it is enqueued. The read returns the index's previous cell and the
