@@ -76,12 +76,9 @@ and two of the three size and power targets of release 1.2.
 Open:
 
 - The top's own cells draw 58.02 mW on the sustained workload at TT against release 1.2's 58 mW
-  (run r58, `make power-split`). Setup repair buffers and repeaters draw 24.13 mW of it and hold
-  buffers 1.31 mW; the mends, the ECO's last round (237 hold buffers) and the new placement came
-  on top of release 1.2's 57.74 mW. No attempt to recover it has been made yet. The project's
-  pending list cannot hold it: the sign-off command's `lock` check fails on any row of
-  [signoff/pending](signoff/pending) that the locked list does not hold, so that file is empty and
-  the miss stands here.
+  (run r58, `make power-split`), and no attempt to recover it has been made. The miss stands in
+  the pending list [signoff/pending](signoff/pending) as its row `power-split`, which gives its
+  cause.
 - The planned bus drivers, repeaters and upper layers for the 512-bit crossings were not built
   (run r52) and remain open work.
 
