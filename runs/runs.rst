@@ -559,6 +559,16 @@ standard-cell area without taps. A dash means the stage or figure was not reache
      - -
      - 0 (drc passes)
      - both SIGNOFF PASS, every project check passes; budgets 88 of 88 (10.0 ps); 65,946 cells, 9,776.1 um2, own power 58.02 mW against 58 mW
+   * - r59
+     - bank and top, 6
+     - release 1.4's --release on r58's build, with the pending row power-split
+     - ed7d601 (pending list), layouts of b8a1460
+     - +17.0 (sign-off)
+     - 0
+     - +9.6 (sign-off)
+     - -
+     - 0 (drc passes)
+     - both SIGNOFF PASS (bank 29, top 30 checks with record); the command counts no row of the project's own as open
 
 Each run that decided something has a record in this folder, in the file whose name begins with the
 run's id (r14 to r16 share one, r24 is described in the record of r23, r27 in that of r25, and the

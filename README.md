@@ -84,7 +84,7 @@ Open:
 
 On the release build, `signoff run signoff/dbm_top.toml --release` also ended `SIGNOFF PASS
 dbm_top: 30 passed`, its record check among them, and `signoff run signoff/dbm_bank.toml --release` ended `SIGNOFF PASS
-dbm_bank: 29 passed`.
+dbm_bank: 29 passed`. Both ended the same with the pending row `power-split` in place (run r59).
 
 Known weaknesses: at a release the top's mutants count the locked bench alone, and four survive
 there (run r58). The pair term of bank 0's free-index search (`dbm_bank_alloc.sv:55`) gives
@@ -261,8 +261,8 @@ at both levels, the bank's flow through placement with its equivalence check and
 and scan target check (and two broken copies that must fail it, a turned SRAM and a barred cell),
 the bank's windows in its constraints against its sign-off configuration (`windows`, with
 `windows-fault`), and the sign-off command's early checks on the placed bank and the synthesized
-top. From a clean clone with an empty HOME it passed on commit 760b18b in 16 minutes (957 s,
-`ci: all checks passed`), beside the release run's sign-off on the same machine.
+top. From a clean clone with an empty HOME it passed on commit ed7d601 in 16 minutes (943 s,
+`ci: all checks passed`), beside the sign-off runs of run r59 on the same machine.
 
 The top's bench is the locked bench with its clear run added by `tb/dbm_tb_clear.patch`, which make
 applies to a copy in `build/bench` (`make bench-source`). Other targets:
